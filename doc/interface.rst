@@ -1,0 +1,112 @@
+.. ==============================================================================
+.. interface.rst                Ports, registers and contention rules
+.. ==============================================================================
+
+================================
+Tundra-TFM Interface Specification
+================================
+
+1 Ports
+=======
+
+Every stream and ring port is registered inside the block. The ports are
+listed by edge in the following table.
+
+=====  ================  ====  =====  ========  =============================================
+Edge   Port              Dir   Width  Clock     Function
+=====  ================  ====  =====  ========  =============================================
+West   s_valid           in    1      clk       Beat offered
+West   s_ready           out   1      clk       Beat accepted when high with s_valid
+West   s_first           in    1      clk       Beat 0 of a capture
+West   s_data            in    128    clk       16 samples of one element, sample 16c+j in byte j
+East   p_valid           out   1      clk       Pixel strobe, no back-pressure
+East   p_first           out   1      clk       Pixel 0 of a frame, with p_valid
+East   p_data            out   24     clk       [23:8] magnitude, [7:0] coherence
+North  clk               in    1               Core clock
+North  rst_n             in    1               Core reset, active low
+North  ring_clk          in    1               Ring clock
+North  ring_rst_n        in    1               Ring reset, active low
+North  ring_in_valid     in    1      ring_clk  Flit in
+North  ring_in_data      in    32     ring_clk  Flit in
+North  ring_out_valid    out   1      ring_clk  Flit out
+North  ring_out_data     out   32     ring_clk  Flit out, zero when not valid
+South  tck               in    1               Test clock
+South  tms               in    1      tck       Test mode select
+South  tdi               in    1      tck       Test data in
+South  trst_n            in    1               TAP reset, active low
+South  tdo               out   1      tck       Test data out, on the falling edge
+South  scan_in           in    16     test      Scan chain inputs
+South  scan_out          out   16     test      Scan chain outputs
+South  scan_en           in    1      test      Shift enable
+South  test_mode         in    1      test      Test configuration
+North  VDD, VSS          pwr                   Five TopMetal1 taps per rail
+=====  ================  ====  =====  ========  =============================================
+
+The stream and pixel timing, the beat order and the frame timing are given
+in the Tundra-TFM Block Specification, sections 4 and 7. ``tdo`` is valid at
+the pin within 50% of the ``tck`` period after the falling edge that
+launches it.
+
+2 Registers
+===========
+
+The registers are reached over the ring (Tundra-TFM Block Specification,
+section 5.1). Addresses are 10 bits and values 16 bits. Bits that a format
+leaves out read as zero and ignore writes. The map is given in the following
+table.
+
+=======  ========  ======  =======  ===================================================
+Address  Name      Access  Default  Format
+=======  ========  ======  =======  ===================================================
+0x000    IDENT     R       0x7F31   Block identity
+0x001    STATUS    R       0x0000   [15] refused, [14] pending, [11:8] generation,
+                                    [7:0] completed frames
+0x002    COMMIT    W       0x0000   Any write commits the staging set; reads 0
+0x010    PITCH     RW      600      Element pitch, unsigned, um
+0x011    SPEED     RW      5900     Sound speed, unsigned, m/s
+0x012    RATE      RW      12800    Sample rate, unsigned 8.8, MHz (12800 = 50 MHz)
+0x013    X0        RW      -2400    Grid origin x, signed, um
+0x014    Z0        RW      2000     Grid origin z, signed, um
+0x015    DX        RW      300      Grid step x, signed, um
+0x016    DZ        RW      300      Grid step z, signed, um
+0x017    NX        RW      15       [7:0] pixel count in x minus 1
+0x018    NZ        RW      15       [7:0] pixel count in z minus 1
+=======  ========  ======  =======  ===================================================
+
+Reads of PITCH to NZ return the staging registers, not the held or adopted
+sets. STATUS bit 14 is high from an accepted commit until the four-phase
+handshake has completed. The generation and frame counts are those of the
+core and restart from zero at a core reset.
+
+3 Contention
+============
+
+Where requests can meet on one register, resource or cycle, the outcome is
+given in the following table.
+
+==================================================  ============================================================
+Case                                                Outcome
+==================================================  ============================================================
+Ring write to a staging register while a commit     Written; the held set is unchanged until the next accepted
+is pending                                          commit
+COMMIT while a commit is pending                    Refused: STATUS[15] set, the held set unchanged
+COMMIT during imaging                               Accepted; the core adopts when the frame's last pixel has
+                                                    left, so a second commit in the same frame is refused
+COMMIT during capture                               Adopted for the frame that this capture starts if the
+                                                    request is seen by the cycle of the last beat; the frame
+                                                    then starts when the divider has finished
+MBIST_RUN during capture or imaging                 The frame is abandoned, no further pixel leaves, s_ready is
+                                                    low during the run, and beats are discarded afterwards
+                                                    until s_first
+MBIST_RUN during a run                              No effect until MBIST_RUN is reloaded; the run continues
+rst_n during a commit handshake                     The core's acknowledge falls; after release the core asks
+                                                    for the held set again and adopts it
+ring_rst_n during a commit handshake                The request falls; whether the core adopted the held set is
+                                                    shown by the generation count
+trst_n during an MBIST run                          The run continues in the core; its result is readable after
+                                                    MBIST_STATUS is loaded again
+s_first on a beat other than beat 0                 That beat is stored as beat 0 and the capture restarts
+s_valid without s_first while discarding            Accepted and dropped
+Ring request with hops above 0                      Passed on with hops decremented, nothing executed
+Ring response                                       Passed on unchanged
+==================================================  ============================================================

@@ -1,0 +1,478 @@
+.. ==============================================================================
+.. plan.rst                     Tundra-TFM block specification
+.. ==============================================================================
+
+==============================
+Tundra-TFM Block Specification
+==============================
+
+1 Design
+========
+
+Tundra-TFM is the total focusing method (TFM) imaging engine of a portable
+16-element phased-array ultrasonic flaw detector. It stores one full-matrix
+capture of 16 transmit by 16 receive elements, each 256 signed 8-bit samples,
+in sixteen single-port 512x64 SRAM macros (RM_IHPSG13_1P_512x64_c2_bm_bist),
+and forms every pixel of an image from all 256 transmit-receive pairs. Eight
+lanes each interpolate one pair per cycle, so one pixel leaves every 32 cycles
+of the 115 MHz core clock. The block is implemented flat in IHP SG13G2. The
+top module is ``tfm_top`` and the sign-off level is ``tfm``.
+
+The block alternates between two phases. In capture, the write path accepts
+4,096 beats from the west stream and writes each beat into both macros of one
+pair. In imaging, the stream is held off, the sequencer walks the pixel grid,
+the time-of-flight generator gives the delay of every pair, the lanes read
+and interpolate, and the sum tree and accumulator form each pixel and send it
+east. Imaging starts by itself when capture ends, and capture resumes when
+the last pixel has left. A memory test (MBIST) is entered only from the TAP.
+
+The port list and register map are in the Tundra-TFM Interface
+Specification. This document fixes the behaviour, the arithmetic, the timing
+and the physical plan. The reference model (``model/``) implements sections
+4 to 7 bit for bit, and where the two disagree this document is right.
+
+2 Clocks and Modes
+==================
+
+The three clocks are mutually asynchronous in function. Their periods by
+mode are given in the following table.
+
+=========  ==================  ==================  ==============================
+Clock      func and mbist      shift and capture   Logic
+=========  ==================  ==================  ==============================
+clk        8.696 ns (115 MHz)  40 ns               Datapath, macros, MBIST
+ring_clk   25 ns (40 MHz)      40 ns               Ring node, configuration
+tck        50 ns (20 MHz)      40 ns               TAP
+=========  ==================  ==================  ==============================
+
+The four sign-off modes are set by two pins and the TAP, as the following
+table shows. Test mode is active only while ``test_mode`` is high and the TAP
+holds the SCAN instruction.
+
+=========  =========  =======  ================================================
+Mode       test_mode  scan_en  Purpose
+=========  =========  =======  ================================================
+func       0          0        Capture and imaging
+shift      1          1        Scan load and unload, all clocks at 25 MHz
+capture    1          0        Stuck-at capture, all clocks at 25 MHz
+mbist      0          0        March C- through the macros' BIST ports
+=========  =========  =======  ================================================
+
+In test mode the reset synchronizers are bypassed, every clock gate is
+opened by ``scan_en``, ``A_BIST_EN`` of every macro is held low, and
+``A_MEN`` of every macro is held low while ``scan_en`` is high, so that
+shifting never writes the store.
+
+3 Resets
+========
+
+Each clock has its own active-low reset. The effect of each and its minimum
+length are given in the following table. A reset shorter than its minimum
+has no defined effect.
+
+===========  ==============================  ====================================================
+Reset        Minimum length                  Effect
+===========  ==============================  ====================================================
+rst_n        12 clk cycles (104 ns), with    Abandons capture, imaging or MBIST. s_ready and
+             clk and ring_clk running        p_valid go low. The adopted configuration returns
+                                             to its defaults, MBIST results are cleared, and the
+                                             write path discards beats until the next s_first.
+                                             After release the core requests the held set again.
+ring_rst_n   4 ring_clk cycles (100 ns)      ring_out_valid goes low and the staging registers
+                                             and the refused flag return to their defaults. The
+                                             held set and the core's adopted set are kept.
+trst_n       2 tck cycles (100 ns), with     The TAP enters Test-Logic-Reset and selects IDCODE.
+             tms high while trst_n rises     Test mode is disarmed.
+===========  ==============================  ====================================================
+
+While ``rst_n`` and ``ring_rst_n`` are both asserted, the held set is loaded
+with the register defaults, so that a power-up, which asserts both, leaves
+every configuration set at its defaults.
+
+Resets are asserted and released synchronously in their own domain. A
+two-stage synchronizer samples the reset pin. The output port registers of
+that domain are cleared through their data inputs in the cycle that the
+synchronizer's output falls, and the rest of the domain is cleared
+asynchronously one cycle later. A port therefore changes only at its own
+clock edge, goes idle before the logic behind it is cleared, and accepts no
+transfer while that logic is in reset. On release, the domain leaves reset
+one cycle after the synchronizer's output rises. The TAP controller and its
+instruction register are the exception: ``trst_n`` clears them directly and
+asynchronously, so that the controller follows ``tms`` from the first rising
+edge of ``tck`` after release, as IEEE 1149.1 requires.
+
+4 Capture
+=========
+
+4.1 Beat order
+--------------
+
+A capture is 4,096 beats of 128 bits. Beat ``b = 256 t + 16 r + c`` carries
+chunk ``c`` (samples ``16 c`` to ``16 c + 15``) of receive element ``r`` for
+transmit ``t``, with sample ``16 c + j`` in byte ``j`` (bits ``8 j + 7`` to
+``8 j``). Samples are two's complement. ``s_first`` marks beat 0.
+
+4.2 Memory map
+--------------
+
+Pair ``p`` (0 to 7) holds receive elements ``2 p`` and ``2 p + 1`` for all
+transmits. Its even macro holds the even samples and its odd macro the odd
+ones. A beat of element ``r`` goes to pair ``r div 2`` at word address
+``a = 32 t + 16 (r mod 2) + c``, and writes both macros of the pair in one
+cycle. Byte ``j`` of the even macro's word holds sample ``16 c + 2 j`` (beat
+byte ``2 j``), and byte ``j`` of the odd macro's word holds sample
+``16 c + 2 j + 1`` (beat byte ``2 j + 1``). Macro number ``m`` is ``2 p`` for
+the even macro of pair ``p`` and ``2 p + 1`` for its odd macro.
+
+4.3 Write path
+--------------
+
+``s_ready`` is high only in capture, and ``s_valid`` and ``s_ready`` high at
+a rising edge of ``clk`` transfer one beat. The write path counts beats from
+0. A beat with ``s_first`` high is always taken as beat 0, so ``s_first`` in
+mid-capture restarts the capture at that beat. After a core reset or an
+MBIST run the write path is discarding: ``s_ready`` is high, and beats are
+accepted and dropped until one with ``s_first`` arrives, which is stored as
+beat 0. The capture ends with the acceptance of beat 4,095, after which
+``s_ready`` is low until the frame's last pixel has left.
+
+5 Configuration
+===============
+
+5.1 Ring node
+-------------
+
+The block is one node of a daisy-chained register ring clocked by
+``ring_clk``. A flit is 32 bits, with the fields given in the following
+table.
+
+======  ========  ==========================================================
+Bits    Field     Meaning
+======  ========  ==========================================================
+31      resp      1 for a response, 0 for a request
+30      write     1 for a write request, 0 for a read
+29:26   hops      Nodes still to pass before the target
+25:16   addr      Register address
+15:0    value     Write data, or the response's read data
+======  ========  ==========================================================
+
+The node takes ``ring_in_valid`` and ``ring_in_data`` at each rising edge of
+``ring_clk`` and drives ``ring_out_valid`` and ``ring_out_data`` from one
+register, one cycle later. A request with hops 0 is executed: a write stores
+``value``, and the node returns the flit with ``resp`` set and ``value``
+replaced by the register's contents after the write (for a read, its
+contents). A request with hops above 0 is passed on with hops decremented. A
+response is passed on unchanged. ``ring_out_data`` is zero in every cycle in
+which ``ring_out_valid`` is low. A request to an address that the map does
+not list is answered with value 0 and changes nothing.
+
+5.2 Staging, held and adopted sets
+----------------------------------
+
+Ring writes go to staging registers. A write to COMMIT copies every staging
+register into the held set and raises a request to the core, unless a
+transfer is pending, in which case the commit is refused, the held set is
+unchanged and the refused flag in STATUS is set. The held set is frozen from
+the commit until the core has acknowledged and the request and acknowledge
+have both returned low (a four-phase handshake). An accepted commit clears
+the refused flag.
+
+The core samples the request through a two-stage synchronizer. On a rising
+request it adopts the held set, unless imaging or MBIST is in progress, in
+which case it adopts when that ends. Adoption copies the held set into the
+adopted set, increments the 4-bit generation count, raises the acknowledge,
+and starts the divider (section 6.2). A request seen in or before the cycle
+in which the last beat of a capture is accepted is adopted for the frame that
+this capture starts.
+
+After a core reset, the core raises a resend request. The ring side answers
+it, once no transfer is pending, with a transfer of the held set as if
+committed, without changing the staging registers or the refused flag. A
+ring reset withdraws a request that the core has not yet acknowledged. The
+held set keeps the committed values either way, and the generation count in
+STATUS shows whether the core adopted them.
+
+5.3 Status
+----------
+
+The core's generation count and completed-frame count reach STATUS through
+Gray-coded synchronized counters, so a ring read returns a value that the
+core held within the last three ring cycles.
+
+6 Imaging Arithmetic
+====================
+
+6.1 Geometry
+------------
+
+All lengths are in micrometres. Element ``e`` (0 to 15) sits at
+``x_e = (e - 7.5) PITCH`` on the surface ``z = 0``. Pixel ``(ix, iz)``, with
+``ix`` from 0 to NX and ``iz`` from 0 to NZ, sits at ``x = X0 + ix DX`` and
+``z = Z0 + iz DZ``, computed exactly. Pixels leave in raster order with
+``ix`` fastest: pixel ``n = iz (NX + 1) + ix``.
+
+6.2 Samples per length
+----------------------
+
+After each adoption a serial divider computes
+
+``K = min(65535, floor(4096 RATE / SPEED))``, with ``K = 65535`` for
+``SPEED = 0``,
+
+where RATE is the sample rate in MHz as an unsigned 8.8 fixed-point number
+and SPEED the sound speed in m/s. One micrometre is then ``K / 2^17`` of an
+eighth of a sample (``8 fs / c``). The divider takes at most 40 cycles.
+
+6.3 Legs
+--------
+
+The leg of element ``e`` for a pixel is computed in half micrometres, in the
+following steps, each exact in integers:
+
+#. ``dx = 2 x - (2 e - 15) PITCH`` and ``dz = 2 z``;
+#. ``ax = min(|dx|, 65535)`` and ``az = min(|dz|, 65535)``;
+#. ``r = floor(sqrt(ax^2 + az^2))``, at most 92,680;
+#. ``leg = min(2047, floor((r K + 2^17) / 2^18))``, in eighths of a sample.
+
+A pixel further than 32.767 mm from an element along either axis is clamped
+there, which saturates the leg at every rate and speed that a contact probe
+uses. A contact probe transmits and receives on the same elements, so one
+generator computes the 16 legs of a pixel, and the pair delay is
+``D(t, r) = leg(t) + leg(r)``, 12 bits, so ``D(t, r) = D(r, t)`` always.
+
+6.4 Interpolation
+-----------------
+
+From ``D``, the sample index is ``i = D div 8`` and the fraction
+``f = D mod 8``. A pair with ``i`` above 254 is outside the window and
+contributes nothing. Otherwise the pair's value is
+
+``v = 8 s[i] + f (s[i+1] - s[i])``,
+
+exactly, where ``s`` are the stored samples of transmit ``t`` and receive
+element ``r``. ``v`` lies in -1,024 to 1,016 and is held in 12 bits.
+
+6.5 Pixel
+---------
+
+Over the 256 pairs, ``S`` is the sum of all values, ``P`` the number of
+values above zero and ``Q`` the number below zero. Pairs outside the window
+count in neither. The coherence is ``C = min(255, |P - Q|)`` and the
+magnitude is ``M = floor(|S| C / 1024)``. Since ``|S|`` is at most 262,144,
+``M`` is at most 65,280 and needs no clamp. ``p_data`` carries ``M`` in bits
+23 to 8 and ``C`` in bits 7 to 0.
+
+7 Schedule and Timing
+=====================
+
+7.1 Lanes
+---------
+
+Lane ``L`` owns pair ``L`` (LANES = 8). In cycle ``k`` (0 to 31) of a pixel
+slot it handles transmit ``t = k mod 16`` and receive element
+``r = 2 L + k div 16``. With LANES = 4, a slot is 64 cycles, and lane ``L``
+handles pair ``L + 4 (k div 32)`` with ``t = k mod 16`` and
+``r = 2 (L + 4 (k div 32)) + (k div 16) mod 2``. The generator computes the
+16 legs of the next pixel during each slot, one per cycle, into a
+double-buffered leg table, and the slot before pixel 0 fills the table for
+pixel 0.
+
+7.2 Pipeline
+------------
+
+The stages from the lane address register to the pixel port are given in
+the following table. A pair is addressed in cycle 0.
+
+=======  ====================================================================
+Cycle    Stage
+=======  ====================================================================
+0        Lane addresses and enables registered
+1        Macros sample the addresses
+2        A_DOUT registered at the macro pins
+3        Byte select and interpolation
+4        Lane result registered
+5, 6     Transport registers toward the sum tree
+7        Sum of the lanes and sign counts
+8        Accumulator, closed in one cycle
+9, 10    Magnitude, coherence and product
+11       p_valid, p_first and p_data registered
+=======  ====================================================================
+
+A pixel leaves 11 cycles after its last pair is addressed, within the bound
+of 13.
+
+7.3 Frame timing
+----------------
+
+Let ``E`` be the rising edge of ``clk`` at which the last beat of a capture
+is accepted, or, if later, the edge at which the divider's result is
+registered. Pixel ``n`` of that frame is presented with ``p_valid`` high at
+rising edge ``E + OFFSET + 32 n`` (``E + OFFSET + 64 n`` with LANES = 4),
+where OFFSET is 80 for LANES = 8 and 144 for LANES = 4. ``p_first`` is high
+with pixel 0 only. ``p_data`` is zero in every cycle in which ``p_valid`` is
+low. The completed-frame count increments with the last pixel, and
+``s_ready`` rises within 16 cycles after the last pixel has left.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flip-flop is a scan flip-flop except the TAP controller, its
+instruction register and decode, which arm test mode and must hold through
+scan, and the falling-edge ``tdo`` register. Sixteen chains run from
+``scan_in[i]`` to ``scan_out[i]``, of equal length within one flip-flop
+counted in shift cycles, stitched in placement order with a lockup latch at
+each change of clock domain. In RTL the scan outputs are driven low.
+
+8.2 MBIST
+---------
+
+One March C- engine drives all 16 macros in parallel through their BIST
+ports, with an all-zero and an all-one data background and every mask bit
+set:
+
+``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``
+
+over the 512 words, 10 operations per word. Each macro's read data is
+registered and compared with the expected word, and a sticky fail bit is kept
+per macro. ``A_BIST_EN`` is raised one cycle before the first operation and
+lowered one cycle after the last, with ``A_BIST_MEN`` low in both guard
+cycles. A run takes 5,130 cycles of ``clk`` or fewer.
+
+The run starts on the rising edge, synchronized into the core, of the TAP's
+MBIST_RUN instruction being current. It aborts capture or imaging and holds
+``s_ready`` low, and afterwards the write path discards beats until the next
+``s_first``, because the test overwrites the store. The results stay until
+the next run or core reset.
+
+8.3 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``0001``. The instructions are given in the following table. Any
+other code selects BYPASS. ``tdo`` changes on the falling edge of ``tck`` and
+is driven low outside Shift-IR and Shift-DR.
+
+========  ============  =====  ==============================================
+Code      Instruction   DR     Data register
+========  ============  =====  ==============================================
+0001      IDCODE        32     0x10F31001 (default after reset)
+0010      SCAN          1      Bypass; arms test mode
+0100      MBIST_RUN     1      Bypass; starts a run
+0101      MBIST_STATUS  22     Run result, captured in Capture-DR
+1111      BYPASS        1      Bypass
+========  ============  =====  ==============================================
+
+The IDCODE holds version 1 in bits 31 to 28, part number 0x0F31 in bits 27
+to 12 and a zero manufacturer field. MBIST_STATUS shifts out least
+significant bit first, with the fields in the following table.
+
+=======  =====================================================================
+Bits     Field
+=======  =====================================================================
+0        done: a run has finished since the last core reset
+1        pass: done and no macro failed
+17:2     fail mask, bit 2 + m for macro m
+21:18    lowest failing macro number, 0 when none failed
+=======  =====================================================================
+
+The result bits cross into the TCK domain qualified by a synchronized done,
+and read as zero while done is low.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The die is a 2:1 rectangle with its long side from west to east.
+Utilization is the standard-cell area, fill and decap excluded, plus the
+macro area, over the core area, and is held at 53%. Each macro is 784.48 by
+191.34 um, so the sixteen take 2.402 mm2. The core follows from the
+synthesized cell area ``A_cells`` as
+
+``A_core = (2.402 mm2 + A_cells) / 0.53``, ``W = sqrt(2 A_core)``,
+``H = W / 2``.
+
+At the planned 0.64 mm2 of cells this gives a core of about 3,390 by
+1,695 um. The flow derives the outline from each synthesis and prints the
+derivation, and section 12 records the frozen figures.
+
+9.2 Macros and channels
+-----------------------
+
+The macros stand in four columns and four rows, in R0 and MX only. Each pair
+is a vertical stack whose pin edges face a shared pair channel: the even
+macro above in R0, the odd macro below in MX. Row A holds pairs 0 to 3 and
+row B pairs 4 to 7, from west to east. The first cut is given in core
+coordinates from the south-west corner in the following table.
+
+=====================  ==============  =======================================================
+Region                 y (um)          Contents
+=====================  ==============  =======================================================
+North band             1600 to 1690    Clock and ring pin entry, supply taps
+Row A even macros      1409 to 1600    Pairs 0 to 3, R0
+Channel A              1309 to 1409    Read, write and BIST registers, comparators, lanes 0-3
+Row A odd macros       1117 to 1309    Pairs 0 to 3, MX
+Middle band            573 to 1117     Input registers (west), ring node and configuration,
+                                       generator, divider, sequencer, MBIST engine, sum tree,
+                                       accumulator, output (east)
+Row B                  90 to 573       Pairs 4 to 7 and channel B, as row A
+South band             0 to 90         TAP, scan ports
+=====================  ==============  =======================================================
+
+The 1,024 bits of read data are reduced to LANES lane results inside the
+channels, so about 110 bits travel to the sum tree. The ring node sits in
+the middle band, so only the 68 ring port wires cross a macro row. The
+column channels narrow first when the cell area is below plan, and the
+floorplan check holds their track demand in CI.
+
+9.3 Pins
+--------
+
+The stream pins sit at mid-height on the west edge and the pixel pins at
+mid-height on the east edge. ``clk`` and ``rst_n`` enter at the middle of the
+north edge with the ring ports, and the TAP and scan ports sit on the south
+edge. Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip.
+
+10 Power Grid
+=============
+
+The grid uses Metal1 followpins, Metal5 straps across the core and over
+every macro, crossing the macros' Metal4 supply stripes, and TopMetal1
+trunks. Each of the five north taps per rail feeds a trunk that runs the
+full height, made of two 19 um straps 2 um apart, because TopMetal1 wider
+than 30 um needs slits. The static drop limit of 2% at 1.25 times the peak
+draw is 1.6% (19.2 mV at 1.20 V) at the peak draw.
+
+The peak is the higher of two workloads. Imaging reads all 16 macros every
+cycle (about 127 mW of macro power at 68.9 pJ per read, plus logic). The
+all-write element of March C- writes all 16 macros for 512 cycles
+(16 x 80.0 pJ x 115 MHz = 147 mW, plus logic). That is about 150 mA per rail
+and 30 mA per tap. These energies are the kit's typical figures, so the
+currents are estimates. Sign-off's power and drop checks take one workload,
+and the project's own script measures the other. Current density at 1.25
+times the peak is held to 70% of the technology LEF's limits.
+
+11 Timing Budgets
+=================
+
+The setup uncertainty is 3% of each period (0.261 ns on ``clk``), the hold
+uncertainty 50 ps, and cells and nets carry 5% derates early and late.
+
+The macro read path binds. A_CLK to A_DOUT is 6.56 ns at the slow corner,
+6.89 ns with the derate, which leaves 8.696 - 6.89 - 0.261 = 1.55 ns for the
+read register's setup, wire and clock skew. The read registers therefore
+stand at the macro pins, and the macro clock pins are clocked about 0.5 ns
+ahead of the registers. The same offset eases the macro's input hold of
+1.05 ns, and delay cells close the rest.
+
+The port budgets are 3.5 ns on the west inputs, 4.3 ns on the east outputs
+and on ``s_ready``, 45% of the period on ring ports and 50% of the test
+period on test ports, each counted from the mean clock arrival at the port
+registers. ``tdo`` leaves on the falling edge of ``tck``, so its budget
+counts from that edge. Every crossing between clocks is bounded by the
+faster clock's period and has no hold check.

@@ -1,0 +1,45 @@
+# ==============================================================================
+# tfm.toml                     Sign-off configuration of the TFM engine
+# ==============================================================================
+
+include = "signoff/tfm.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/tfm/base/1_2_yosys.v"
+def   = "build/flow/results/ihp-sg13g2/tfm/base/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/tfm/base/6_final.gds"
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan, inserted by the flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in placement order after the first global placement"
