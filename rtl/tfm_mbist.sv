@@ -1,0 +1,193 @@
+// ==============================================================================
+// tfm_mbist.sv                 March C- engine for the sixteen macros
+// ==============================================================================
+
+module tfm_mbist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run_request,
+  output logic        active,
+  output logic        done,
+  output logic [15:0] fail_mask,
+  output logic [3:0]  lowest_fail,
+  output logic        bist_en,
+  output logic        bist_men,
+  output logic        bist_wen,
+  output logic        bist_ren,
+  output logic [8:0]  bist_addr,
+  output logic        bist_data,
+  output logic        compare_en,
+  output logic        compare_data,
+  input  logic [15:0] mismatch
+);
+
+  // ---------------------------------------------------------------------------
+  // Start
+  // ---------------------------------------------------------------------------
+
+  logic run_seen;
+  logic run_before;
+  logic start;
+
+  // MBIST_RUN level via tfm_sync2
+  // Both stages reset high, so an instruction that is still current after a
+  // core reset starts nothing until it is reloaded.
+  tfm_sync2 #(.RESET_VALUE(1'b1)) u_run_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (run_request),
+    .q     (run_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      run_before <= 1'b1;
+    else
+      run_before <= run_seen;
+  end
+
+  assign start = run_seen & ~run_before & ~active;
+
+  // ---------------------------------------------------------------------------
+  // March sequence
+  // ---------------------------------------------------------------------------
+
+  // Elements 0 to 5: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+  typedef enum logic [1:0] {
+    LEAD  = 2'd0,
+    MARCH = 2'd1,
+    DRAIN = 2'd2
+  } step_t;
+
+  step_t      step;
+  logic [2:0] element;
+  logic       second;
+  logic       single;
+  logic       down;
+  logic       step_address;
+  logic       element_end;
+  logic       turn;
+  logic       finish;
+
+  assign single       = (element == 3'd0) | (element == 3'd5);
+  assign down         = (element == 3'd3) | (element == 3'd4);
+  assign step_address = single | second;
+  assign element_end  = step_address & (bist_addr == (down ? 9'd0 : 9'd511));
+
+  // The address holds where the direction turns, after elements 2 and 4
+  assign turn = (element == 3'd2) | (element == 3'd4);
+
+  // The drain counts on the address from 0 to 3, which covers the trailing
+  // guard cycle and the compare latency of the last read.
+  assign finish = (step == DRAIN) & (bist_addr == 9'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active    <= 1'b0;
+      step      <= LEAD;
+      element   <= 3'd0;
+      second    <= 1'b0;
+      bist_addr <= 9'd0;
+    end else if (start) begin
+      active    <= 1'b1;
+      step      <= LEAD;
+      element   <= 3'd0;
+      second    <= 1'b0;
+      bist_addr <= 9'd0;
+    end else if (active) begin
+      case (step)
+        LEAD:
+          step <= MARCH;
+        MARCH: begin
+          second <= ~single & ~second;
+          if (element_end) begin
+            element <= element + 3'd1;
+            if (element == 3'd5) begin
+              step      <= DRAIN;
+              bist_addr <= 9'd0;
+            end else if (!turn) begin
+              bist_addr <= down ? bist_addr - 9'd1 : bist_addr + 9'd1;
+            end
+          end else if (step_address) begin
+            bist_addr <= down ? bist_addr - 9'd1 : bist_addr + 9'd1;
+          end
+        end
+        default: begin
+          bist_addr <= bist_addr + 9'd1;
+          if (finish)
+            active <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro BIST controls
+  // ---------------------------------------------------------------------------
+
+  logic marching;
+  logic expected;
+
+  // BIST_EN covers one guard cycle on each side of the march, with MEN low
+  assign marching  = active & (step == MARCH);
+  assign bist_en   = active & ((step != DRAIN) | (bist_addr == 9'd0));
+  assign bist_men  = marching;
+  assign bist_ren  = marching & (element != 3'd0) & ~second;
+  assign bist_wen  = marching & (element != 3'd5) & (single | second);
+  assign bist_data = (element == 3'd1) | (element == 3'd3);
+  assign expected  = (element == 3'd2) | (element == 3'd4);
+
+  // ---------------------------------------------------------------------------
+  // Compare alignment
+  // ---------------------------------------------------------------------------
+
+  // A read driven here in cycle n is registered by the pair in n+1, sampled
+  // by the macro at the end of n+1, held in the pair's read register from
+  // n+3, and compared there against compare_en and compare_data of cycle
+  // n+3. The comparator register gives mismatch in n+4, which is folded
+  // into the sticky mask at the end of that cycle.
+  localparam int LATENCY = 3;
+
+  logic [LATENCY-1:0] compare_enable_pipe;
+  logic [LATENCY-1:0] compare_data_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_enable_pipe <= '0;
+      compare_data_pipe   <= '0;
+    end else begin
+      compare_enable_pipe <= {compare_enable_pipe[LATENCY-2:0], bist_ren};
+      compare_data_pipe   <= {compare_data_pipe[LATENCY-2:0], expected};
+    end
+  end
+
+  assign compare_en   = compare_enable_pipe[LATENCY-1];
+  assign compare_data = compare_data_pipe[LATENCY-1];
+
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done      <= 1'b0;
+      fail_mask <= 16'h0000;
+    end else if (start) begin
+      done      <= 1'b0;
+      fail_mask <= 16'h0000;
+    end else begin
+      fail_mask <= fail_mask | mismatch;
+      if (finish)
+        done <= 1'b1;
+    end
+  end
+
+  // Results held from done to the next run, read behind done
+  always_comb begin
+    lowest_fail = 4'd0;
+    for (int m = 15; m >= 0; m--)
+      if (fail_mask[m])
+        lowest_fail = 4'(m);
+  end
+
+endmodule

@@ -1,0 +1,186 @@
+// ==============================================================================
+// tfm_pair.sv                  Even and odd macros of one pair
+// ==============================================================================
+
+module tfm_pair #(
+  parameter int PAIR = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode_active,
+  input  logic        scan_en,
+
+  input  logic        write_strobe,
+  input  logic [2:0]  write_pair,
+  input  logic [8:0]  write_addr,
+  input  logic [63:0] write_even,
+  input  logic [63:0] write_odd,
+
+  input  logic        read_en,
+  input  logic [8:0]  read_addr_even,
+  input  logic [8:0]  read_addr_odd,
+  output logic [63:0] read_even,
+  output logic [63:0] read_odd,
+
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        compare_en,
+  input  logic        compare_data,
+  output logic [1:0]  mismatch
+);
+
+  // ===========================================================================
+  // Write registers
+  // ===========================================================================
+
+  logic        write_select;
+  logic        write_clk;
+  logic        write_enable_q;
+  logic [8:0]  write_addr_q;
+  logic [63:0] write_even_q;
+  logic [63:0] write_odd_q;
+
+  assign write_select = write_strobe && (write_pair == 3'(PAIR));
+
+  tfm_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_select),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr_q <= '0;
+      write_even_q <= '0;
+      write_odd_q  <= '0;
+    end else begin
+      write_addr_q <= write_addr;
+      write_even_q <= write_even;
+      write_odd_q  <= write_odd;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_q <= 1'b0;
+    end else begin
+      write_enable_q <= write_select;
+    end
+  end
+
+  // ===========================================================================
+  // BIST registers
+  // ===========================================================================
+
+  logic       bist_en_q;
+  logic       bist_men_q;
+  logic       bist_wen_q;
+  logic       bist_ren_q;
+  logic [8:0] bist_addr_q;
+  logic       bist_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q   <= 1'b0;
+      bist_men_q  <= 1'b0;
+      bist_wen_q  <= 1'b0;
+      bist_ren_q  <= 1'b0;
+      bist_addr_q <= '0;
+      bist_data_q <= 1'b0;
+    end else begin
+      bist_en_q   <= bist_en;
+      bist_men_q  <= bist_men;
+      bist_wen_q  <= bist_wen;
+      bist_ren_q  <= bist_ren;
+      bist_addr_q <= bist_addr;
+      bist_data_q <= bist_data;
+    end
+  end
+
+  // ===========================================================================
+  // Macro pins
+  // ===========================================================================
+
+  // Test mode keeps the BIST port off, and shifting keeps the macros
+  // disabled, so that scan data never reaches the store.
+  logic       macro_men;
+  logic       macro_bist_en;
+  logic [8:0] addr_even;
+  logic [8:0] addr_odd;
+
+  assign macro_men     = (write_enable_q || read_en) && !(test_mode_active && scan_en);
+  assign macro_bist_en = bist_en_q && !test_mode_active;
+  assign addr_even     = write_enable_q ? write_addr_q : read_addr_even;
+  assign addr_odd      = write_enable_q ? write_addr_q : read_addr_odd;
+
+  logic [63:0] dout_even;
+  logic [63:0] dout_odd;
+
+  tfm_sram u_even (
+    .clk       (clk),
+    .men       (macro_men),
+    .wen       (write_enable_q),
+    .ren       (read_en),
+    .addr      (addr_even),
+    .din       (write_even_q),
+    .dout      (dout_even),
+    .bist_en   (macro_bist_en),
+    .bist_men  (bist_men_q),
+    .bist_wen  (bist_wen_q),
+    .bist_ren  (bist_ren_q),
+    .bist_addr (bist_addr_q),
+    .bist_din  ({64{bist_data_q}})
+  );
+
+  tfm_sram u_odd (
+    .clk       (clk),
+    .men       (macro_men),
+    .wen       (write_enable_q),
+    .ren       (read_en),
+    .addr      (addr_odd),
+    .din       (write_odd_q),
+    .dout      (dout_odd),
+    .bist_en   (macro_bist_en),
+    .bist_men  (bist_men_q),
+    .bist_wen  (bist_wen_q),
+    .bist_ren  (bist_ren_q),
+    .bist_addr (bist_addr_q),
+    .bist_din  ({64{bist_data_q}})
+  );
+
+  // ===========================================================================
+  // Read registers
+  // ===========================================================================
+
+  // A_DOUT arrives late in the cycle, so it goes straight into these
+  // registers with no enable or mux in front. The macro holds its output
+  // between reads, which makes a load in every cycle harmless.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_even <= '0;
+      read_odd  <= '0;
+    end else begin
+      read_even <= dout_even;
+      read_odd  <= dout_odd;
+    end
+  end
+
+  // ===========================================================================
+  // BIST comparators
+  // ===========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch <= '0;
+    end else begin
+      mismatch[0] <= compare_en && (read_even != {64{compare_data}});
+      mismatch[1] <= compare_en && (read_odd != {64{compare_data}});
+    end
+  end
+
+endmodule

@@ -1,0 +1,207 @@
+// ==============================================================================
+// tfm_tof.sv                   Pipelined time-of-flight leg generator
+// ==============================================================================
+
+module tfm_tof (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Issue, one element per cycle
+  input  logic               issue_valid,
+  input  logic [3:0]         issue_element,
+  input  logic signed [23:0] pixel_x,
+  input  logic signed [23:0] pixel_z,
+  input  logic signed [20:0] element_offset,
+  input  logic [15:0]        k,
+
+  // Leg, 12 cycles after issue
+  output logic               leg_valid,
+  output logic [3:0]         leg_element,
+  output logic [10:0]        leg
+);
+
+  // ============================================================================
+  // Pipeline stages
+  // ============================================================================
+
+  // Distance, clamp, sum of squares, eight square-root stages and the
+  // product. The rounded leg leaves without a register of its own because
+  // the leg table loads it at the next edge.
+  localparam int STAGES = 12;
+
+  logic [STAGES-1:0]      valid_pipe;
+  logic [STAGES-1:0][3:0] element_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_pipe   <= '0;
+      element_pipe <= '0;
+    end else begin
+      valid_pipe   <= {valid_pipe[STAGES-2:0], issue_valid};
+      element_pipe <= {element_pipe[STAGES-2:0], issue_element};
+    end
+  end
+
+  assign leg_valid   = valid_pipe[STAGES-1];
+  assign leg_element = element_pipe[STAGES-1];
+
+  // ============================================================================
+  // Distances
+  // ============================================================================
+
+  // Depth term, once per pixel
+  // These registers run freely behind pixel_z, which holds for a whole slot,
+  // and settle long before the first sum of the slot. Bit 1 of a square is
+  // always zero and is not stored.
+  logic signed [24:0] depth;
+  logic        [24:0] depth_magnitude;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [31:0] depth_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [15:0] depth_clamped;
+  logic        [30:0] depth_square;
+
+  assign depth           = {pixel_z, 1'b0};
+  assign depth_magnitude = depth[24] ? 25'(-depth) : 25'(depth);
+  assign depth_product   = depth_clamped * depth_clamped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      depth_clamped <= '0;
+      depth_square  <= '0;
+    end else begin
+      depth_clamped <= (|depth_magnitude[24:16]) ? 16'hFFFF : depth_magnitude[15:0];
+      depth_square  <= {depth_product[31:2], depth_product[0]};
+    end
+  end
+
+  // Lateral distance
+  logic signed [25:0] lateral;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lateral <= '0;
+    end else begin
+      lateral <= {pixel_x[23], pixel_x, 1'b0} - 26'(element_offset);
+    end
+  end
+
+  // Lateral clamp
+  logic [25:0] lateral_magnitude;
+  logic [15:0] lateral_clamped;
+
+  assign lateral_magnitude = lateral[25] ? 26'(-lateral) : 26'(lateral);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lateral_clamped <= '0;
+    end else begin
+      lateral_clamped <= (|lateral_magnitude[25:16]) ? 16'hFFFF : lateral_magnitude[15:0];
+    end
+  end
+
+  // Sum of squares
+  logic [32:0] radicand;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      radicand <= '0;
+    end else begin
+      radicand <= 33'(lateral_clamped * lateral_clamped) + 33'({depth_square[30:1], 1'b0, depth_square[0]});
+    end
+  end
+
+  // ============================================================================
+  // Square root
+  // ============================================================================
+
+  // Restoring, one root bit per step from bit 16 down to bit 0. Before step
+  // j the root holds 16 - j bits, the remainder 17 - j bits, and 2 j
+  // radicand bits are still to come. The first stage takes the three narrow
+  // steps 16 to 14 and every later stage two. The radicand is below 2^33, so
+  // step 16 sees a single bit.
+  function automatic bit registered_after(input int step);
+    return (step == 14) || (step < 14 && step % 2 == 0);
+  endfunction
+
+  for (genvar j = 16; j >= 1; j--) begin : g_step
+    localparam int ROOT_IN = 16 - j;
+
+    logic [ROOT_IN:0]   root_out;
+    logic [ROOT_IN+1:0] remainder_out;
+    logic [2*j-1:0]     rest_out;
+
+    if (j == 16) begin : g_top
+      assign root_out      = radicand[32];
+      assign remainder_out = '0;
+      assign rest_out      = radicand[31:0];
+    end else begin : g_next
+      logic [ROOT_IN-1:0] root_in;
+      logic [ROOT_IN:0]   remainder_in;
+      logic [2*j+1:0]     rest_in;
+      logic [ROOT_IN+2:0] partial;
+      logic [ROOT_IN+2:0] difference;
+      logic               fits;
+
+      if (registered_after(j + 1)) begin : g_registered
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            root_in      <= '0;
+            remainder_in <= '0;
+            rest_in      <= '0;
+          end else begin
+            root_in      <= g_step[j+1].root_out;
+            remainder_in <= g_step[j+1].remainder_out;
+            rest_in      <= g_step[j+1].rest_out;
+          end
+        end
+      end else begin : g_direct
+        assign root_in      = g_step[j+1].root_out;
+        assign remainder_in = g_step[j+1].remainder_out;
+        assign rest_in      = g_step[j+1].rest_out;
+      end
+
+      assign partial       = {remainder_in, rest_in[2*j+1:2*j]};
+      assign difference    = partial - {1'b0, root_in, 2'b01};
+      assign fits          = !difference[ROOT_IN+2];
+      assign root_out      = {root_in, fits};
+      assign remainder_out = fits ? difference[ROOT_IN+1:0] : partial[ROOT_IN+1:0];
+      assign rest_out      = rest_in[2*j-1:0];
+    end
+  end
+
+  // Last step, only its result bit is kept
+  logic [18:0] last_partial;
+  logic [16:0] root;
+
+  assign last_partial = {g_step[1].remainder_out, g_step[1].rest_out};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root <= '0;
+    end else begin
+      root <= {g_step[1].root_out, last_partial >= {1'b0, g_step[1].root_out, 2'b01}};
+    end
+  end
+
+  // ============================================================================
+  // Scale and round
+  // ============================================================================
+
+  // Product bits below 2^17 never reach the leg and are not kept
+  logic [15:0] scaled;
+  logic [15:0] rounded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled <= '0;
+    end else begin
+      scaled <= 16'((33'(root) * 33'(k)) >> 17);
+    end
+  end
+
+  // Adding 2^17 before the shift by 18 is an increment by bit 17
+  assign rounded = 16'(scaled[15:1]) + 16'(scaled[0]);
+  assign leg     = (rounded > 16'd2047) ? 11'd2047 : rounded[10:0];
+
+endmodule
