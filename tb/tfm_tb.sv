@@ -1,0 +1,2241 @@
+// ==============================================================================
+// tfm_tb.sv                    Self-checking top-level testbench
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module tfm_tb;
+
+  import tfm_tb_pkg::*;
+
+  // ============================================================================
+  // Constants
+  // ============================================================================
+
+  localparam int  LANES          = 8;
+  localparam int  SLOT           = 256 / LANES;
+  localparam int  OFFSET         = (LANES == 8) ? 80 : 144;
+  localparam int  BEATS          = 4096;
+  localparam int  READY_RISE     = 16;
+  localparam int  DIVIDER_CYCLES = 40;
+  localparam int  MBIST_CYCLES   = 5130;
+  localparam int  MARCH_CYCLES   = 5120;
+  localparam real RING_PERIOD    = 25.0;
+  localparam real TCK_PERIOD     = 50.0;
+
+  // Edges from a reset pin first sampled low to an idle port, and from
+  // release to the last edge still in reset. The pin passes two
+  // synchronizer stages, then clears the port register, then the rest of
+  // the domain.
+  localparam int  PORT_DELAY     = 3;
+  localparam int  RELEASE_DELAY  = 2;
+
+  // One ring register from ring_in to ring_out
+  localparam int  RING_LATENCY   = 1;
+
+  // The start of a run reaches the core through a synchronizer. This bounds
+  // the clk edges from the Update-IR falling edge to a stopped port.
+  localparam int  MBIST_START    = 12;
+
+  localparam int  RESET_CORE     = 12;
+  localparam int  RESET_RING     = 4;
+  localparam int  RESET_TAP      = 2;
+
+  // ============================================================================
+  // Pins and design
+  // ============================================================================
+
+  logic         clk           = 1'b0;
+  logic         rst_n         = 1'b0;
+  logic         ring_clk      = 1'b0;
+  logic         ring_rst_n    = 1'b0;
+  logic         tck           = 1'b0;
+  logic         trst_n        = 1'b0;
+  logic         tms           = 1'b1;
+  logic         tdi           = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  logic         scan_en       = 1'b0;
+  logic         test_mode     = 1'b0;
+  logic         s_valid       = 1'b0;
+  logic         s_first       = 1'b0;
+  logic [127:0] s_data        = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [31:0]  ring_in_data  = '0;
+
+  wire          s_ready;
+  wire          p_valid;
+  wire          p_first;
+  wire [23:0]   p_data;
+  wire          ring_out_valid;
+  wire [31:0]   ring_out_data;
+  wire          tdo;
+  wire [15:0]   scan_out;
+
+  tfm_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_valid        (s_valid),
+    .s_ready        (s_ready),
+    .s_first        (s_first),
+    .s_data         (s_data),
+    .p_valid        (p_valid),
+    .p_first        (p_first),
+    .p_data         (p_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .trst_n         (trst_n),
+    .tdo            (tdo),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode)
+  );
+
+  // ============================================================================
+  // Clocks
+  // ============================================================================
+
+  real clk_period = 8.696;
+
+  // Start phases differ so that the three clocks never share an edge
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #0.9;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #11.3;
+    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+  end
+
+  // ============================================================================
+  // Random numbers and verdict
+  // ============================================================================
+
+  int unsigned random_state = 32'h2545F491;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic logic [127:0] random_beat();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  int    error_count = 0;
+  string first_error = "";
+  string test_name   = "";
+
+  longint clk_edge   = 0;
+  longint ring_edge  = 0;
+  longint tck_edge   = 0;
+  int     generation = 0;
+
+  int    error_limit = 40;
+
+  function automatic void fail(string text);
+    error_count = error_count + 1;
+    if (error_count == 1) first_error = text;
+    if (error_count <= error_limit)
+      $display("ERROR %0.3f ns, clk edge %0d, ring edge %0d: %s", $realtime, clk_edge, ring_edge, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.3f ns, clk edge %0d: %s", $realtime, clk_edge, text);
+  endfunction
+
+  // The verdict is printed first, since $error can end the run
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", clk_edge);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed in test %s", error_count, test_name);
+      $display("BENCH FAIL %s", first_error);
+      $error("testbench found %0d faults", error_count);
+    end
+    $finish;
+  endtask
+
+  // ============================================================================
+  // Case data
+  // ============================================================================
+
+  // One bit wider than the file so that a short or missing file shows
+  logic [131:0] case_capture_raw [4096];
+  logic [19:0]  case_words_raw   [9];
+  logic [31:0]  case_pixels      [65536];
+  logic [127:0] case_capture     [4096];
+  config_set    case_config;
+  int           case_count = 0;
+  string        case_name  = "";
+
+  task automatic load_case(string name);
+    string folder;
+    folder = "tests/cases/";
+    foreach (case_capture_raw[b]) case_capture_raw[b] = '1;
+    foreach (case_words_raw[i])   case_words_raw[i]   = '1;
+    foreach (case_pixels[n])      case_pixels[n]      = '1;
+    $readmemh({folder, name, "_capture.hex"}, case_capture_raw);
+    $readmemh({folder, name, "_config.hex"},  case_words_raw);
+    foreach (case_capture_raw[b]) begin
+      if (case_capture_raw[b][131:128] != 4'h0) begin
+        fail($sformatf("%s_capture.hex has no beat %0d", name, b));
+        break;
+      end
+      case_capture[b] = case_capture_raw[b][127:0];
+    end
+    foreach (case_words_raw[i]) begin
+      if (case_words_raw[i][19:16] != 4'h0) fail($sformatf("%s_config.hex has no word %0d", name, i));
+      case_config[i] = case_words_raw[i][15:0];
+    end
+    case_count = pixel_count(case_config);
+    $readmemh({folder, name, "_pixels.hex"}, case_pixels);
+    for (int n = 0; n < case_count; n++) begin
+      if (case_pixels[n][31:24] != 8'h00) begin
+        fail($sformatf("%s_pixels.hex has no pixel %0d of %0d", name, n, case_count));
+        break;
+      end
+    end
+    if (case_pixels[case_count][31:24] != 8'hFF)
+      fail($sformatf("%s_pixels.hex has more than %0d pixels", name, case_count));
+    case_name = name;
+    note($sformatf("case %s: %s, %0d pixels, K %0d", name, config_text(case_config),
+                   case_count, samples_per_length(case_config)));
+  endtask
+
+  // K of each case from the case list, against the bench's own divider
+  task automatic check_case_list(string name);
+    int    handle;
+    string line;
+    string word;
+    int    nx;
+    int    nz;
+    int    scale;
+    bit    found;
+    found  = 0;
+    handle = $fopen("tests/cases/cases.txt", "r");
+    if (handle == 0) begin
+      fail("tests/cases/cases.txt cannot be read");
+      return;
+    end
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if ($sscanf(line, "%s %d %d %d", word, nx, nz, scale) == 4 && word == name) begin
+        found = 1;
+        if (nx != int'(case_config[CFG_NX][7:0]) || nz != int'(case_config[CFG_NZ][7:0]))
+          fail($sformatf("cases.txt gives NX %0d NZ %0d for %s", nx, nz, name));
+        if (scale != samples_per_length(case_config))
+          fail($sformatf("cases.txt gives K %0d for %s, the bench computes %0d", scale, name,
+                         samples_per_length(case_config)));
+      end
+    end
+    $fclose(handle);
+    if (!found) fail($sformatf("cases.txt does not list %s", name));
+  endtask
+
+  // ============================================================================
+  // Core domain monitor
+  // ============================================================================
+
+  typedef enum int {WP_RESET, WP_DISCARD, WP_CAPTURE, WP_IMAGING, WP_MBIST} path_state;
+
+  image_reference reference;
+
+  // Pins sampled at the falling edge, equal to their value at the next rising edge
+  logic        at_s_ready = 1'b0;
+  logic        at_p_valid = 1'b0;
+  logic        at_p_first = 1'b0;
+  logic [23:0] at_p_data  = '0;
+
+  always @(negedge clk) begin
+    at_s_ready = s_ready;
+    at_p_valid = p_valid;
+    at_p_first = p_first;
+    at_p_data  = p_data;
+  end
+
+  event    clk_tick;
+  realtime clk_edge_time = 0.0;
+  bit      beat_taken    = 0;
+
+  // Core reset
+  logic    core_pin_last      = 1'b1;
+  longint  core_assert_edge   = -100;
+  longint  core_release_edge  = -99;
+  int      core_port_delay    = PORT_DELAY;
+  int      core_release_delay = RELEASE_DELAY;
+  bit      core_defined       = 0;
+
+  function automatic bit core_in_reset(longint k);
+    return k >= core_assert_edge + core_port_delay &&
+           (core_release_edge < 0 || k <= core_release_edge + core_release_delay);
+  endfunction
+
+  // Write path
+  path_state wp_state        = WP_RESET;
+  int        wp_count        = 0;
+  bit        ready_seen      = 0;
+  longint    imaging_edge    = -1;
+  longint    ready_due       = -1;
+  longint    beats_accepted  = 0;
+  longint    beat_edge [4096];
+
+  // MBIST
+  bit        mbist_request   = 0;
+  longint    mbist_limit     = 0;
+  bit        mbist_low_seen  = 0;
+  longint    mbist_low_edge  = 0;
+  bit        mbist_from_idle = 0;
+  int        mbist_cycles    = -1;
+  int        mbist_runs      = 0;
+
+  // What the next frame must show, set by the tests
+  config_set core_config;
+  config_set core_config_alt;
+  bit        core_alt_valid  = 0;
+  bit        core_window     = 0;
+  bit        frame_from_case = 0;
+
+  // Frame under imaging
+  bit        frame_active    = 0;
+  longint    frame_e         = 0;
+  int        frame_total     = 0;
+  int        frame_next      = 0;
+  longint    frame_due       = 0;
+  bit        frame_window    = 0;
+  longint    frame_window_end = 0;
+  longint    frame_stop_edge = 0;
+  longint    frame_soft_from = 0;
+  config_set frame_config_a;
+  config_set frame_config_b;
+  bit        frame_has_b     = 0;
+  bit        frame_match_a   = 0;
+  bit        frame_match_b   = 0;
+  bit        frame_file      = 0;
+  bit        frame_reported  = 0;
+  logic [23:0] frame_file_pixels [65536];
+  longint    frame_first_edge = 0;
+  longint    frame_last_edge = 0;
+  int        frame_choice    = -1;
+  int        frames_started  = 0;
+  int        frames_finished = 0;
+  int        frames_abandoned = 0;
+  int        frames_since_reset = 0;
+  longint    spacing_sum     = 0;
+  longint    spacing_count   = 0;
+
+  function automatic void frame_start(longint k);
+    frame_active     = 1;
+    frame_e          = k;
+    frame_next       = 0;
+    frame_due        = k + OFFSET;
+    frame_window     = core_window;
+    frame_window_end = k + OFFSET + DIVIDER_CYCLES;
+    frame_stop_edge  = 64'h7FFF_FFFF_FFFF_FFFF;
+    frame_soft_from  = 64'h7FFF_FFFF_FFFF_FFFF;
+    frame_config_a   = core_config;
+    frame_config_b   = core_config_alt;
+    frame_has_b      = core_alt_valid;
+    frame_match_a    = 1;
+    frame_match_b    = core_alt_valid;
+    frame_total      = pixel_count(core_config);
+    frame_reported   = 0;
+    frame_choice     = -1;
+    frame_file       = 0;
+    frames_started   = frames_started + 1;
+    if (core_alt_valid && pixel_count(core_config_alt) != frame_total)
+      fail("bench: the two candidate sets differ in pixel count");
+    if (frame_from_case) begin
+      if (core_config != case_config)
+        fail($sformatf("bench: frame %0d is tagged with case %s but uses another set", frames_started, case_name));
+      for (int b = 0; b < BEATS; b++) begin
+        if (reference.store[b] != case_capture[b]) begin
+          fail($sformatf("stored beat %0d (accepted at edge %0d) is not beat %0d of case %s",
+                         b, beat_edge[b], b, case_name));
+          break;
+        end
+      end
+      for (int n = 0; n < frame_total; n++) frame_file_pixels[n] = case_pixels[n][23:0];
+      frame_file = 1;
+    end
+    wp_state     = WP_IMAGING;
+    imaging_edge = -1;
+    ready_due    = -1;
+  endfunction
+
+  function automatic void frame_finish(longint k);
+    frame_active       = 0;
+    imaging_edge       = k;
+    ready_due          = k + READY_RISE;
+    frames_finished    = frames_finished + 1;
+    frames_since_reset = frames_since_reset + 1;
+    if (frame_match_a && frame_match_b) frame_choice = 2;
+    else if (frame_match_a)             frame_choice = 0;
+    else if (frame_match_b)             frame_choice = 1;
+    else                                frame_choice = -1;
+  endfunction
+
+  function automatic void pixel_seen(longint k);
+    int          n;
+    logic [23:0] value_a;
+    logic [23:0] value_b;
+    logic [23:0] expected;
+    n = frame_next;
+
+    // Edge
+    if (n == 0 && frame_window) begin
+      if (k < frame_e + OFFSET || k > frame_window_end)
+        fail($sformatf("pixel 0 at E+%0d, allowed E+%0d to E+%0d", k - frame_e, OFFSET, OFFSET + DIVIDER_CYCLES));
+      if (k != frame_e + OFFSET) frame_match_a = 0;
+    end else if (k != frame_due) begin
+      fail($sformatf("pixel %0d at E+%0d, expected at E+%0d", n, k - frame_e, frame_due - frame_e));
+    end
+    if (n == 0) frame_first_edge = k;
+
+    // Marker
+    if (at_p_first !== (n == 0))
+      fail($sformatf("p_first is %b with pixel %0d", at_p_first, n));
+
+    // Value
+    value_a  = reference.pixel(frame_config_a, n);
+    expected = value_a;
+    if (frame_file) begin
+      expected = frame_file_pixels[n];
+      if (value_a != expected)
+        fail($sformatf("case %s pixel %0d: the case file gives %06h, the bench reference %06h",
+                       case_name, n, expected, value_a));
+    end
+    if (at_p_data !== expected) frame_match_a = 0;
+    if (frame_has_b) begin
+      value_b = reference.pixel(frame_config_b, n);
+      if (at_p_data !== value_b) frame_match_b = 0;
+    end
+    if (!frame_match_a && !frame_match_b && !frame_reported) begin
+      frame_reported = 1;
+      if (frame_has_b)
+        fail($sformatf("frame %0d pixel %0d: p_data %06h, expected %06h (%s) or %06h (%s)",
+                       frames_started, n, at_p_data, expected, config_text(frame_config_a),
+                       value_b, config_text(frame_config_b)));
+      else
+        fail($sformatf("frame %0d pixel %0d at edge %0d: p_data %06h, expected %06h",
+                       frames_started, n, k, at_p_data, expected));
+    end
+
+    // Spacing
+    if (n > 0) begin
+      spacing_sum   = spacing_sum + (k - frame_last_edge);
+      spacing_count = spacing_count + 1;
+    end
+    frame_last_edge = k;
+    frame_next      = n + 1;
+    frame_due       = k + SLOT;
+    if (frame_next == frame_total) frame_finish(k);
+  endfunction
+
+  function automatic void pixel_edge(longint k);
+    if (frame_active && k > frame_stop_edge) begin
+      frame_active     = 0;
+      frames_abandoned = frames_abandoned + 1;
+    end
+    if (at_p_valid === 1'b1) begin
+      if (!frame_active) fail("p_valid high with no frame in imaging");
+      else pixel_seen(k);
+    end else begin
+      if (core_defined && at_p_first !== 1'b0) fail("p_first high while p_valid is low");
+      if (core_defined && at_p_data !== 24'h0) fail($sformatf("p_data %06h while p_valid is low", at_p_data));
+      if (frame_active) begin
+        if (frame_window && frame_next == 0) begin
+          if (k > frame_window_end) begin
+            if (k < frame_soft_from) fail("no pixel 0 within the divider window");
+            frame_active = 0;
+          end
+        end else if (k >= frame_due) begin
+          if (k < frame_soft_from)
+            fail($sformatf("pixel %0d missing at E+%0d", frame_next, frame_due - frame_e));
+          frame_active = 0;
+          if (k >= frame_soft_from) frames_abandoned = frames_abandoned + 1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void mbist_edge(longint k);
+    if (mbist_request) begin
+      mbist_request = 0;
+      if (wp_state != WP_MBIST && !core_in_reset(k)) begin
+        wp_state        = WP_MBIST;
+        mbist_limit     = k + MBIST_START;
+        mbist_low_seen  = 0;
+        mbist_from_idle = at_s_ready;
+        mbist_cycles    = -1;
+        if (frame_active) begin
+          frame_stop_edge = mbist_limit;
+          frame_soft_from = k;
+        end
+      end
+    end
+    if (wp_state == WP_MBIST) begin
+      if (!mbist_low_seen) begin
+        if (at_s_ready === 1'b0) begin
+          mbist_low_seen = 1;
+          mbist_low_edge = k;
+        end else if (k >= mbist_limit) begin
+          fail($sformatf("s_ready still high %0d edges after MBIST_RUN became current", MBIST_START));
+          mbist_low_seen = 1;
+          mbist_low_edge = k;
+        end
+      end else if (at_s_ready === 1'b1) begin
+        mbist_cycles = int'(k - mbist_low_edge);
+        mbist_runs   = mbist_runs + 1;
+        wp_state     = WP_DISCARD;
+        ready_seen   = 1;
+      end
+    end
+  endfunction
+
+  function automatic void path_edge(longint k, bit taken);
+    // State changes that take effect at this edge
+    if (wp_state == WP_RESET && core_release_edge >= 0 && k > core_release_edge + core_release_delay) begin
+      wp_state   = WP_DISCARD;
+      ready_seen = 0;
+    end
+    if (wp_state == WP_IMAGING) begin
+      if (imaging_edge < 0) begin
+        if (at_s_ready !== 1'b0 && k > frame_e && (frame_active || frame_next > 0 || k > frame_e + 1))
+          fail($sformatf("s_ready high in imaging at E+%0d", k - frame_e));
+      end else if (at_s_ready === 1'b1) begin
+        if (k > ready_due)
+          fail($sformatf("s_ready rose %0d edges after the last pixel, limit %0d", k - imaging_edge, READY_RISE));
+        wp_state   = WP_CAPTURE;
+        wp_count   = 0;
+        ready_seen = 1;
+      end else if (k == ready_due + 1) begin
+        fail($sformatf("s_ready still low %0d edges after the last pixel", READY_RISE));
+      end
+    end
+    if (wp_state == WP_DISCARD || wp_state == WP_CAPTURE) begin
+      if (at_s_ready === 1'b1) ready_seen = 1;
+      else if (ready_seen && wp_state == WP_DISCARD) begin
+        fail("s_ready fell while discarding");
+        ready_seen = 0;
+      end
+    end
+
+    // Beat
+    if (!taken) return;
+    beats_accepted = beats_accepted + 1;
+    case (wp_state)
+      WP_RESET:   if (core_in_reset(k)) fail("beat accepted while the core is in reset");
+      WP_MBIST:   if (mbist_low_seen) fail("beat accepted during an MBIST run");
+      WP_IMAGING: fail($sformatf("beat accepted in imaging at E+%0d", k - frame_e));
+      default: begin
+        if (s_first) begin
+          wp_count = 0;
+          wp_state = WP_CAPTURE;
+        end
+        if (wp_state == WP_CAPTURE) begin
+          reference.store[wp_count] = s_data;
+          beat_edge[wp_count]       = k;
+          wp_count                  = wp_count + 1;
+          if (wp_count == BEATS) frame_start(k);
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void core_reset_edge(longint k);
+    if (rst_n !== 1'b1 && core_pin_last === 1'b1) begin
+      core_assert_edge  = k;
+      core_release_edge = -1;
+      wp_state          = WP_RESET;
+      mbist_request     = 0;
+      mbist_runs        = 0;
+      frames_since_reset = 0;
+      if (frame_active) begin
+        frame_stop_edge = k + core_port_delay - 1;
+        frame_soft_from = k + core_port_delay;
+      end
+    end
+    if (rst_n === 1'b1 && core_pin_last !== 1'b1) core_release_edge = k;
+    core_pin_last = rst_n;
+  endfunction
+
+  always @(posedge clk) begin
+    longint k;
+    bit     taken;
+    clk_edge      = clk_edge + 1;
+    clk_edge_time = $realtime;
+    k             = clk_edge;
+    taken         = (s_valid === 1'b1) && (at_s_ready === 1'b1);
+    beat_taken    = taken;
+
+    core_reset_edge(k);
+    if (core_in_reset(k)) core_defined = 1;
+    if (core_defined && $isunknown({at_s_ready, at_p_valid, at_p_first, at_p_data}))
+      fail($sformatf("unknown value on s_ready %b, p_valid %b, p_first %b or p_data %h",
+                     at_s_ready, at_p_valid, at_p_first, at_p_data));
+    if (core_in_reset(k)) begin
+      if (at_s_ready !== 1'b0) fail($sformatf("s_ready high %0d edges into a core reset", k - core_assert_edge));
+      if (at_p_valid !== 1'b0) fail($sformatf("p_valid high %0d edges into a core reset", k - core_assert_edge));
+    end
+
+    if (core_defined) pixel_edge(k);
+    mbist_edge(k);
+    path_edge(k, taken);
+    -> clk_tick;
+  end
+
+  // Ports of a domain change only at its own clock edge
+  realtime clk_rise_time = -1.0;
+  always @(posedge clk) clk_rise_time = $realtime;
+  always @(s_ready or p_valid or p_first or p_data)
+    if (core_defined && $realtime != clk_rise_time)
+      fail("a clk-domain output changed between clock edges");
+
+  // ============================================================================
+  // Stream driver
+  // ============================================================================
+
+  logic [127:0] source [4096];
+  bit     stream_active   = 0;
+  int     stream_position = 0;
+  int     stream_last     = 0;
+  int     stream_repeats  = 0;
+  int     stream_offered  = -1;
+  int     stream_stall    = 0;
+  bit     stream_junk     = 0;
+  longint stream_gate     = 0;
+
+  initial begin
+    forever begin
+      @(clk_tick);
+      if (stream_offered >= 0 && s_valid && beat_taken) begin
+        stream_position = stream_offered + 1;
+        stream_offered  = -1;
+        if (stream_position > stream_last && stream_repeats > 0) begin
+          stream_position = 0;
+          stream_repeats  = stream_repeats - 1;
+        end
+        if (stream_position > stream_last) stream_active = 0;
+      end
+      if (stream_offered < 0) begin
+        if (stream_active && clk_edge >= stream_gate && random_below(100) >= stream_stall) begin
+          s_valid        <= 1'b1;
+          s_first        <= (stream_position == 0);
+          s_data         <= source[stream_position];
+          stream_offered  = stream_position;
+        end else begin
+          s_valid <= 1'b0;
+          s_first <= stream_junk ? random_word() % 2 : 1'b0;
+          s_data  <= stream_junk ? random_beat() : '0;
+        end
+      end
+    end
+  end
+
+  // A new sequence replaces any beat still offered
+  task automatic stream_start(int first, int last, int repeats = 0, longint gate = 0);
+    stream_position = first;
+    stream_last     = last;
+    stream_repeats  = repeats;
+    stream_gate     = gate;
+    stream_offered  = -1;
+    stream_active   = 1;
+  endtask
+
+  task automatic stream_wait(longint limit = 200000);
+    longint start;
+    start = clk_edge;
+    while (stream_active) begin
+      @(clk_tick);
+      if (clk_edge - start > limit) begin
+        fail("stream stalled: beats not accepted");
+        stream_active = 0;
+      end
+    end
+  endtask
+
+  task automatic wait_frames(int count, longint limit = 400000);
+    longint start;
+    start = clk_edge;
+    while (frames_finished < count) begin
+      @(clk_tick);
+      if (clk_edge - start > limit) begin
+        fail($sformatf("frame %0d not finished after %0d edges", count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_clk(int count);
+    repeat (count) @(clk_tick);
+  endtask
+
+  // The case's capture and set, streamed as one frame and checked
+  task automatic run_case_frame(int stall = 0);
+    int target;
+    target = frames_finished + 1;
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config     = case_config;
+    frame_from_case = 1;
+    stream_stall    = stall;
+    stream_start(0, BEATS - 1);
+    wait_frames(target);
+    frame_from_case = 0;
+  endtask
+
+  // Any capture in source, checked by the bench reference
+  task automatic run_frame(int stall = 0);
+    int target;
+    target = frames_finished + 1;
+    frame_from_case = 0;
+    stream_stall    = stall;
+    stream_start(0, BEATS - 1);
+    wait_frames(target);
+  endtask
+
+  // ============================================================================
+  // Ring monitor and register model
+  // ============================================================================
+
+  typedef struct {
+    longint      due;
+    logic [31:0] flit;
+    logic [31:0] mask;
+    int          ticket;
+  } ring_expect_t;
+
+  typedef struct {
+    logic [31:0] flit;
+    int          ticket;
+    longint      at_edge;
+  } ring_send_t;
+
+  logic         at_ring_valid = 1'b0;
+  logic [31:0]  at_ring_data  = '0;
+
+  always @(negedge ring_clk) begin
+    at_ring_valid = ring_out_valid;
+    at_ring_data  = ring_out_data;
+  end
+
+  event         ring_tick;
+  realtime      ring_edge_time = 0.0;
+  logic         ring_pin_last  = 1'b1;
+  longint       ring_assert_edge  = -100;
+  longint       ring_release_edge = -99;
+  bit           ring_defined   = 0;
+
+  logic [15:0]  staging [9];
+  ring_expect_t ring_expect [$];
+  ring_send_t   ring_queue  [$];
+  int           ring_pin_ticket = 0;
+  int           ring_ticket_next = 1;
+  logic [31:0]  ring_reply [int];
+  int           ring_reply_state [int];
+  longint       commit_edge     = -1;
+  realtime      commit_time     = 0.0;
+  config_set    commit_snapshot;
+  int           ring_flits_out  = 0;
+
+  function automatic bit ring_in_reset(longint j);
+    return j >= ring_assert_edge + PORT_DELAY &&
+           (ring_release_edge < 0 || j <= ring_release_edge + RELEASE_DELAY);
+  endfunction
+
+  // A flit is passed whole if it leaves before the port is cleared, and is
+  // dropped from then until the node leaves reset.
+  function automatic bit ring_drops(longint j);
+    return j > ring_assert_edge + PORT_DELAY - 1 - RING_LATENCY &&
+           (ring_release_edge < 0 || j <= ring_release_edge + RELEASE_DELAY);
+  endfunction
+
+  function automatic void staging_defaults();
+    config_set values;
+    values = default_config();
+    for (int i = 0; i < 9; i++) staging[i] = values[i];
+  endfunction
+
+  function automatic logic [31:0] flit_of(bit response, bit write, int hops, logic [9:0] address, logic [15:0] value);
+    return {response, write, 4'(hops), address, value};
+  endfunction
+
+  // Request executed on the model, giving the expected flit and its mask
+  function automatic void ring_execute(logic [31:0] flit, longint j, output logic [31:0] expected,
+                                       output logic [31:0] mask);
+    logic [9:0]  address;
+    logic [15:0] value;
+    int          index;
+    mask     = '1;
+    expected = flit;
+    if (flit[31]) return;
+    if (flit[29:26] != 4'd0) begin
+      expected[29:26] = flit[29:26] - 4'd1;
+      return;
+    end
+    address = flit[25:16];
+    value   = 16'h0000;
+    index   = int'(address) - int'(ADDR_CONFIG);
+    if (address == ADDR_IDENT) begin
+      value = IDENT_VALUE;
+    end else if (address == ADDR_STATUS) begin
+      mask[15:0] = 16'h0000;
+    end else if (address == ADDR_COMMIT) begin
+      if (flit[30]) begin
+        commit_edge = j;
+        commit_time = ring_edge_time;
+        for (int i = 0; i < 9; i++) commit_snapshot[i] = staging[i];
+      end
+    end else if (index >= 0 && index < 9) begin
+      if (flit[30]) staging[index] = flit[15:0] & config_mask(index);
+      value = staging[index];
+    end
+    expected = {1'b1, flit[30], 4'd0, address, value};
+  endfunction
+
+  always @(posedge ring_clk) begin
+    longint       j;
+    ring_expect_t entry;
+    logic [31:0]  expected;
+    logic [31:0]  mask;
+    ring_edge      = ring_edge + 1;
+    ring_edge_time = $realtime;
+    j              = ring_edge;
+
+    // Port
+    if (ring_in_reset(j)) ring_defined = 1;
+    if (ring_defined && $isunknown({at_ring_valid, at_ring_data}))
+      fail($sformatf("unknown value on ring_out_valid %b or ring_out_data %h", at_ring_valid, at_ring_data));
+    if (ring_defined && at_ring_valid !== 1'b1 && at_ring_data !== 32'h0)
+      fail($sformatf("ring_out_data %h while ring_out_valid is low", at_ring_data));
+    if (ring_in_reset(j) && at_ring_valid !== 1'b0)
+      fail($sformatf("ring_out_valid high %0d edges into a ring reset", j - ring_assert_edge));
+
+    // Output flits
+    while (ring_expect.size() > 0 && ring_expect[0].due < j) begin
+      entry = ring_expect.pop_front();
+      fail($sformatf("no flit for ticket %0d at ring edge %0d", entry.ticket, entry.due));
+      ring_reply_state[entry.ticket] = 2;
+    end
+    if (ring_expect.size() > 0 && ring_expect[0].due == j) begin
+      entry = ring_expect.pop_front();
+      if (at_ring_valid !== 1'b1) begin
+        fail($sformatf("ring_out_valid low where flit %h (ticket %0d) was due", entry.flit, entry.ticket));
+        ring_reply_state[entry.ticket] = 2;
+      end else begin
+        if (((at_ring_data ^ entry.flit) & entry.mask) != 32'h0)
+          fail($sformatf("ring_out_data %h, expected %h under mask %h (ticket %0d)",
+                         at_ring_data, entry.flit, entry.mask, entry.ticket));
+        ring_reply[entry.ticket]       = at_ring_data;
+        ring_reply_state[entry.ticket] = 1;
+        ring_flits_out                 = ring_flits_out + 1;
+      end
+    end else if (ring_defined && at_ring_valid === 1'b1) begin
+      fail($sformatf("ring_out flit %h with none expected", at_ring_data));
+    end
+
+    // Input flit, with the registers cleared after the last whole one
+    if (j == ring_assert_edge + PORT_DELAY - RING_LATENCY) staging_defaults();
+    if (ring_in_valid === 1'b1) begin
+      if (ring_drops(j)) begin
+        ring_reply_state[ring_pin_ticket] = 3;
+      end else begin
+        ring_execute(ring_in_data, j, expected, mask);
+        entry.due    = j + RING_LATENCY;
+        entry.flit   = expected;
+        entry.mask   = mask;
+        entry.ticket = ring_pin_ticket;
+        ring_expect.push_back(entry);
+      end
+    end
+
+    // Reset pin
+    if (ring_rst_n !== 1'b1 && ring_pin_last === 1'b1) begin
+      ring_assert_edge  = j;
+      ring_release_edge = -1;
+    end
+    if (ring_rst_n === 1'b1 && ring_pin_last !== 1'b1) ring_release_edge = j;
+    ring_pin_last = ring_rst_n;
+    -> ring_tick;
+  end
+
+  realtime ring_rise_time = -1.0;
+  always @(posedge ring_clk) ring_rise_time = $realtime;
+  always @(ring_out_valid or ring_out_data)
+    if (ring_defined && $realtime != ring_rise_time)
+      fail("a ring output changed between ring_clk edges");
+
+  // ============================================================================
+  // Ring driver
+  // ============================================================================
+
+  // A flit booked for an edge goes ahead of the others
+  initial begin
+    ring_send_t entry;
+    int         chosen;
+    forever begin
+      @(ring_tick);
+      foreach (ring_queue[i]) begin
+        if (ring_queue[i].at_edge > 0 && ring_queue[i].at_edge <= ring_edge) begin
+          fail($sformatf("bench: flit for ring edge %0d could not be sent in time", ring_queue[i].at_edge));
+          ring_queue[i].at_edge = 0;
+        end
+      end
+      chosen = -1;
+      foreach (ring_queue[i]) if (chosen < 0 && ring_queue[i].at_edge == ring_edge + 1) chosen = i;
+      foreach (ring_queue[i]) if (chosen < 0 && ring_queue[i].at_edge == 0) chosen = i;
+      if (chosen >= 0) begin
+        entry = ring_queue[chosen];
+        ring_queue.delete(chosen);
+        ring_in_valid   <= 1'b1;
+        ring_in_data    <= entry.flit;
+        ring_pin_ticket <= entry.ticket;
+      end else begin
+        ring_in_valid   <= 1'b0;
+        ring_in_data    <= '0;
+        ring_pin_ticket <= 0;
+      end
+    end
+  end
+
+  function automatic int ring_post(logic [31:0] flit, longint at_edge = 0);
+    ring_send_t entry;
+    entry.flit    = flit;
+    entry.ticket  = ring_ticket_next;
+    entry.at_edge = at_edge;
+    ring_ticket_next = ring_ticket_next + 1;
+    ring_reply_state[entry.ticket] = 0;
+    ring_queue.push_back(entry);
+    return entry.ticket;
+  endfunction
+
+  // state 1 answered, 2 lost, 3 dropped by a ring reset
+  task automatic ring_wait(int ticket, output logic [31:0] reply, output int state);
+    longint start;
+    start = ring_edge;
+    while (ring_reply_state[ticket] == 0) begin
+      @(ring_tick);
+      if (ring_edge - start > 2000) begin
+        fail($sformatf("no answer to ring ticket %0d", ticket));
+        break;
+      end
+    end
+    state = ring_reply_state[ticket];
+    reply = ring_reply.exists(ticket) ? ring_reply[ticket] : 32'h0;
+    ring_reply_state.delete(ticket);
+    ring_reply.delete(ticket);
+  endtask
+
+  task automatic ring_read(logic [9:0] address, output logic [15:0] value);
+    int          ticket;
+    int          state;
+    logic [31:0] reply;
+    ticket = ring_post(flit_of(0, 0, 0, address, 16'h0));
+    ring_wait(ticket, reply, state);
+    if (state != 1) fail($sformatf("read of %03h not answered", address));
+    value = reply[15:0];
+  endtask
+
+  task automatic ring_write(logic [9:0] address, logic [15:0] value);
+    int          ticket;
+    int          state;
+    logic [31:0] reply;
+    ticket = ring_post(flit_of(0, 1, 0, address, value));
+    ring_wait(ticket, reply, state);
+    if (state != 1) fail($sformatf("write of %03h not answered", address));
+  endtask
+
+  task automatic ring_settle();
+    while (ring_queue.size() > 0 || ring_expect.size() > 0) @(ring_tick);
+    @(ring_tick);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(ring_tick);
+  endtask
+
+  // STATUS read, with its unused bits checked
+  task automatic read_status(output logic [15:0] value);
+    ring_read(ADDR_STATUS, value);
+    if (value[13:12] != 2'b00) fail($sformatf("STATUS %04h has bits 13:12 set", value));
+  endtask
+
+  task automatic write_config(config_set values, bit shuffle = 0);
+    int order [9];
+    int swap;
+    int other;
+    for (int i = 0; i < 9; i++) order[i] = i;
+    if (shuffle) begin
+      for (int i = 8; i > 0; i--) begin
+        other        = random_below(i + 1);
+        swap         = order[i];
+        order[i]     = order[other];
+        order[other] = swap;
+      end
+    end
+    for (int i = 0; i < 9; i++)
+      void'(ring_post(flit_of(0, 1, 0, ADDR_CONFIG + 10'(order[i]), values[order[i]])));
+    ring_settle();
+  endtask
+
+  task automatic read_config_back();
+    for (int i = 0; i < 9; i++) void'(ring_post(flit_of(0, 0, 0, ADDR_CONFIG + 10'(i), 16'h0)));
+    ring_settle();
+  endtask
+
+  // Polls STATUS until no transfer is pending and the generation is reached
+  task automatic wait_adopted(int generation, int limit = 400);
+    logic [15:0] value;
+    longint      start;
+    start = ring_edge;
+    forever begin
+      read_status(value);
+      if (!value[14] && int'(value[11:8]) == generation % 16) break;
+      if (ring_edge - start > limit) begin
+        fail($sformatf("STATUS %04h: generation %0d with nothing pending not reached", value, generation % 16));
+        break;
+      end
+    end
+  endtask
+
+  // The counts reach STATUS within three ring cycles
+  task automatic expect_status(bit refused, bit pending, int generation, int frames);
+    logic [15:0] value;
+    wait_ring(4);
+    read_status(value);
+    if (value[15] != refused || value[14] != pending || int'(value[11:8]) != generation % 16 ||
+        int'(value[7:0]) != frames % 256)
+      fail($sformatf("STATUS %04h, expected refused %0d pending %0d generation %0d frames %0d",
+                     value, refused, pending, generation % 16, frames % 256));
+  endtask
+
+  // Resend after a core reset, with any transfer that was pending
+  task automatic wait_resend(int highest = 2);
+    logic [15:0] value;
+    longint      start;
+    start = ring_edge;
+    forever begin
+      read_status(value);
+      if (!value[14] && value[11:8] != 4'd0) begin
+        wait_ring(40);
+        read_status(value);
+        if (!value[14]) break;
+      end
+      if (ring_edge - start > 600) begin
+        fail($sformatf("STATUS %04h: no adoption after a core reset", value));
+        break;
+      end
+    end
+    generation = int'(value[11:8]);
+    if (generation < 1 || generation > highest)
+      fail($sformatf("STATUS %04h: generation %0d after a core reset, expected 1 to %0d", value, generation, highest));
+  endtask
+
+  // Back-to-back reads, and writes of PITCH when asked, while set
+  bit ring_load        = 0;
+  bit ring_load_writes = 0;
+
+  initial begin
+    int choice;
+    forever begin
+      @(ring_tick);
+      if (ring_load && ring_queue.size() < 2) begin
+        choice = random_below(8);
+        if (choice < 3)
+          void'(ring_post(flit_of(0, 0, 0, ADDR_STATUS, 16'h0)));
+        else if (choice < 5)
+          void'(ring_post(flit_of(0, 0, 0, ADDR_CONFIG + 10'(random_below(9)), 16'h0)));
+        else if (choice < 6 && ring_load_writes)
+          void'(ring_post(flit_of(0, 1, 0, ADDR_CONFIG, 16'(random_word()))));
+        else if (choice < 7)
+          void'(ring_post(flit_of(0, random_word() % 2, 1 + random_below(15), 10'(random_word()), 16'(random_word()))));
+        else
+          void'(ring_post(flit_of(1, random_word() % 2, random_below(16), 10'(random_word()), 16'(random_word()))));
+      end
+    end
+  end
+
+  // ============================================================================
+  // TAP monitor and driver
+  // ============================================================================
+
+  typedef enum int {
+    TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPD_DR,
+    SEL_IR, CAP_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPD_IR
+  } tap_state_t;
+
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_SCAN         = 4'b0010;
+  localparam logic [3:0] IR_MBIST_RUN    = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+  localparam logic [31:0] IDCODE         = 32'h10F31001;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic select);
+    case (state)
+      TLR:      return select ? TLR      : RTI;
+      RTI:      return select ? SEL_DR   : RTI;
+      SEL_DR:   return select ? SEL_IR   : CAP_DR;
+      CAP_DR:   return select ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return select ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return select ? UPD_DR   : PAUSE_DR;
+      PAUSE_DR: return select ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return select ? UPD_DR   : SHIFT_DR;
+      UPD_DR:   return select ? SEL_DR   : RTI;
+      SEL_IR:   return select ? TLR      : CAP_IR;
+      CAP_IR:   return select ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return select ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return select ? UPD_IR   : PAUSE_IR;
+      PAUSE_IR: return select ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return select ? UPD_IR   : SHIFT_IR;
+      UPD_IR:   return select ? SEL_DR   : RTI;
+      default:  return TLR;
+    endcase
+  endfunction
+
+  event       tck_rise;
+  tap_state_t tap_state      = TLR;
+  logic [3:0] tap_ir         = IR_IDCODE;
+  bit         tap_defined    = 0;
+  bit         tap_grace      = 0;
+  realtime    tck_fall_time  = -1.0;
+  realtime    trst_fall_time = -1.0;
+  realtime    tap_update_time = 0.0;
+
+  always @(negedge tck) tck_fall_time = $realtime;
+
+  always @(negedge trst_n) begin
+    trst_fall_time = $realtime;
+    tap_state      = TLR;
+    tap_ir         = IR_IDCODE;
+    tap_grace      = 1;
+  end
+
+  always @(posedge tck) begin
+    tck_edge = tck_edge + 1;
+    if (trst_n !== 1'b1) begin
+      tap_state   = TLR;
+      tap_defined = 1;
+    end else begin
+      if (tap_defined && !tap_grace && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
+        fail($sformatf("tdo %b in TAP state %s", tdo, tap_state.name()));
+      if (tap_defined && $isunknown(tdo)) fail("tdo unknown");
+      tap_grace = 0;
+      tap_state = tap_next(tap_state, tms);
+    end
+    -> tck_rise;
+  end
+
+  always @(tdo)
+    if (tap_defined && $realtime != tck_fall_time && $realtime != trst_fall_time)
+      fail("tdo changed away from a falling edge of tck");
+
+  task automatic tap_clock(input logic select, input logic data, output logic out);
+    @(negedge tck);
+    tms <= select;
+    tdi <= data;
+    @(tck_rise);
+    out = tdo;
+  endtask
+
+  task automatic tap_move(input logic select);
+    logic unused;
+    tap_clock(select, 1'b0, unused);
+  endtask
+
+  // trst_n low for exactly its minimum, released with tms high
+  task automatic tap_reset();
+    @(negedge tck);
+    tms    <= 1'b1;
+    trst_n <= 1'b0;
+    repeat (RESET_TAP) @(negedge tck);
+    trst_n <= 1'b1;
+    @(tck_rise);
+  endtask
+
+  // Loads an instruction from Run-Test/Idle and returns there
+  task automatic tap_instruction(logic [3:0] code);
+    logic [3:0] captured;
+    logic       previous_run;
+    if (tap_state == TLR) tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) tap_clock(i == 3, code[i], captured[i]);
+    if (captured !== 4'b0001) fail($sformatf("IR captured %b, expected 0001", captured));
+    tap_move(1'b1);
+    if (tap_state != UPD_IR) fail($sformatf("bench: TAP in %s, not Update-IR", tap_state.name()));
+
+    // The instruction becomes current at this falling edge
+    @(negedge tck);
+    tap_update_time = $realtime;
+    tms <= 1'b0;
+    tdi <= 1'b0;
+    previous_run = (tap_ir == IR_MBIST_RUN);
+    tap_ir       = code;
+    if (code == IR_MBIST_RUN && !previous_run) mbist_request = 1;
+    @(tck_rise);
+  endtask
+
+  task automatic tap_data(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    data_out = '0;
+    if (tap_state == TLR) tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < length; i++) tap_clock(i == length - 1, data_in[i], data_out[i]);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic read_idcode_after_reset();
+    logic [63:0] value;
+    logic        unused;
+
+    // TMS 0, 1, 0, 0 from the first rising edge after release
+    @(negedge tck);
+    tms    <= 1'b1;
+    trst_n <= 1'b0;
+    repeat (RESET_TAP) @(negedge tck);
+    trst_n <= 1'b1;
+    #(TCK_PERIOD / 10.0);
+    tms <= 1'b0;
+    @(tck_rise);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    if (tap_state != SHIFT_DR) fail("bench: TAP not in Shift-DR after 0, 1, 0, 0");
+    value = '0;
+    for (int i = 0; i < 32; i++) tap_clock(i == 31, 1'b0, value[i]);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (value[31:0] !== IDCODE) fail($sformatf("IDCODE %08h after trst_n, expected %08h", value[31:0], IDCODE));
+  endtask
+
+  task automatic read_mbist_status(output logic [21:0] value);
+    logic [63:0] out;
+    if (tap_ir != IR_MBIST_STATUS) tap_instruction(IR_MBIST_STATUS);
+    tap_data(22, 64'h0, out);
+    value = out[21:0];
+  endtask
+
+  function automatic string mbist_text(logic [21:0] value);
+    return $sformatf("done %0d pass %0d mask %04h lowest %0d", value[0], value[1], value[17:2], value[21:18]);
+  endfunction
+
+  // ============================================================================
+  // Common sequences
+  // ============================================================================
+
+  // Both functional resets asserted together, as at power-up
+  task automatic power_up(int ring_delay = 0);
+    rst_n      <= 1'b0;
+    ring_rst_n <= 1'b0;
+    trst_n     <= 1'b0;
+    tms        <= 1'b1;
+    repeat (6) @(ring_tick);
+    @(clk_tick);
+    rst_n <= 1'b1;
+    repeat (ring_delay + 1) @(ring_tick);
+    ring_rst_n <= 1'b1;
+    @(negedge tck);
+    trst_n <= 1'b1;
+    @(tck_rise);
+    core_config = default_config();
+    generation  = 1;
+  endtask
+
+  // rst_n low at exactly the given number of edges, from edge at
+  task automatic core_reset_pulse(longint at, int cycles = RESET_CORE);
+    while (clk_edge < at - 1) @(clk_tick);
+    rst_n <= 1'b0;
+    while (clk_edge < at + cycles - 1) @(clk_tick);
+    rst_n <= 1'b1;
+    @(clk_tick);
+  endtask
+
+  // Returns when a flit posted next is the first after the node leaves reset
+  task automatic ring_reset_pulse(longint at, int cycles = RESET_RING);
+    while (ring_edge < at - 1) @(ring_tick);
+    ring_rst_n <= 1'b0;
+    while (ring_edge < at + cycles - 1) @(ring_tick);
+    ring_rst_n <= 1'b1;
+    repeat (RELEASE_DELAY + 1) @(ring_tick);
+  endtask
+
+  task automatic commit_and_adopt(config_set values);
+    write_config(values);
+    ring_write(ADDR_COMMIT, 16'h0);
+    generation = generation + 1;
+    wait_adopted(generation);
+  endtask
+
+  // The first clk edge at or after a ring edge yet to come
+  function automatic longint clk_edge_at(longint ring_at);
+    realtime when;
+    when = ring_edge_time + real'(ring_at - ring_edge) * RING_PERIOD;
+    return clk_edge + longint'($ceil((when - clk_edge_time) / clk_period));
+  endfunction
+
+  function automatic config_set with_word(config_set values, int index, int value);
+    values[index] = 16'(value) & config_mask(index);
+    return values;
+  endfunction
+
+  // ============================================================================
+  // Run 1, sustained workload
+  // ============================================================================
+
+  task automatic test_workload();
+    int   frames;
+    int   status_reads;
+    logic [15:0] value;
+    frames = 3;
+
+    power_up();
+    load_case("default");
+    check_case_list("default");
+    if (case_config != default_config()) fail("the default case does not use the register defaults");
+    wait_adopted(1);
+
+    // Frames back to back, STATUS polled as a host would
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config     = case_config;
+    frame_from_case = 1;
+    stream_start(0, BEATS - 1, frames - 1);
+    status_reads = 0;
+    while (frames_finished < frames) begin
+      wait_ring(200);
+      read_status(value);
+      status_reads = status_reads + 1;
+      if (value[15] || int'(value[11:8]) != 1 || int'(value[7:0]) > frames)
+        fail($sformatf("STATUS %04h during the workload", value));
+      if (clk_edge > 60000 * frames) begin
+        fail("workload frames not finished");
+        break;
+      end
+    end
+    frame_from_case = 0;
+    expect_status(0, 0, 1, frames);
+
+    if (spacing_count == 0) fail("no pixel spacing measured");
+    else if (spacing_sum % spacing_count == 0)
+      $display("FIGURE cycles_per_pixel %0d", spacing_sum / spacing_count);
+    else
+      $display("FIGURE cycles_per_pixel %0.3f", real'(spacing_sum) / real'(spacing_count));
+    note($sformatf("%0d frames, %0d pixels, %0d STATUS reads", frames_finished, frames * case_count, status_reads));
+  endtask
+
+  // ============================================================================
+  // Run 2, random sets against the reference
+  // ============================================================================
+
+  task automatic test_random();
+    string       names [3];
+    config_set   sets [3];
+    config_set   values;
+    logic [15:0] value;
+    int          target;
+    int          split;
+    names = '{"rand_a", "rand_b", "rand_c"};
+
+    power_up();
+    stream_junk = 1;
+    wait_adopted(1);
+
+    // Sets of the three cases
+    foreach (names[i]) begin
+      load_case(names[i]);
+      check_case_list(names[i]);
+      sets[i] = case_config;
+    end
+
+    // rand_a committed while idle
+    load_case(names[0]);
+    write_config(sets[0], 1);
+    read_config_back();
+    ring_write(ADDR_COMMIT, 16'h0);
+    generation = generation + 1;
+    wait_adopted(generation);
+
+    // rand_b committed during the imaging of rand_a, adopted at its end
+    target = frames_finished + 1;
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config     = case_config;
+    frame_from_case = 1;
+    stream_stall    = 20 + random_below(30);
+    stream_start(0, BEATS - 1);
+    write_config(sets[1], 1);
+    while (wp_state != WP_IMAGING) @(clk_tick);
+    ring_write(ADDR_COMMIT, 16'h0);
+    read_status(value);
+    if (frames_finished >= target)
+      fail("bench: the rand_a frame ended before its commit was checked");
+    else if (!value[14] || int'(value[11:8]) != generation % 16)
+      fail($sformatf("STATUS %04h in imaging: the commit is not held until the frame ends", value));
+    wait_frames(target);
+    frame_from_case = 0;
+    generation = generation + 1;
+    wait_adopted(generation);
+    // A partial capture of other beats, then s_first on a later beat restarts it
+    load_case(names[1]);
+    foreach (source[b]) source[b] = random_beat();
+    stream_stall = 0;
+    stream_start(0, 100 + random_below(3000));
+    stream_wait();
+    run_case_frame(10 + random_below(40));
+
+    // rand_c committed during its own capture, adopted for that frame
+    load_case(names[2]);
+    target = frames_finished + 1;
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config     = case_config;
+    frame_from_case = 1;
+    stream_stall    = 30 + random_below(30);
+    write_config(sets[2], 1);
+    split = 500 + random_below(2000);
+    stream_start(0, BEATS - 1);
+    while (wp_count < split && wp_state != WP_IMAGING) @(clk_tick);
+    ring_write(ADDR_COMMIT, 16'h0);
+    generation = generation + 1;
+    wait_adopted(generation);
+    if (wp_state == WP_IMAGING) fail("bench: the rand_c capture ended before its commit");
+    wait_frames(target);
+    frame_from_case = 0;
+    expect_status(0, 0, generation, 3);
+
+    // Further random sets on random captures, against the bench reference
+    for (int i = 0; i < 10; i++) begin
+      values = random_config();
+      note($sformatf("random set %0d: %s, K %0d", i, config_text(values), samples_per_length(values)));
+      foreach (source[b]) source[b] = random_beat();
+      commit_and_adopt(values);
+      core_config = values;
+      run_frame(random_below(60));
+    end
+    stream_junk = 0;
+    expect_status(0, 0, generation, 13);
+  endtask
+
+  // A probe and grid on which most pairs fall inside the window
+  function automatic config_set random_config();
+    config_set values;
+    int        scale;
+    int        reach;
+    values             = default_config();
+    values[CFG_PITCH]  = 16'(300 + random_below(901));
+    values[CFG_SPEED]  = 16'(1480 + random_below(4921));
+    values[CFG_RATE]   = 16'(5120 + random_below(20481));
+    scale              = samples_per_length(values);
+    reach              = 1020 * 131072 / scale;
+    values[CFG_NX]     = 16'(random_below(8));
+    values[CFG_NZ]     = 16'(random_below(8));
+    values[CFG_DX]     = 16'((random_below(2) ? -1 : 1) * (50 + random_below(reach / 8 > 1 ? reach / 8 : 1)));
+    values[CFG_DZ]     = 16'(50 + random_below(reach / 10 > 1 ? reach / 10 : 1));
+    values[CFG_X0]     = 16'(random_below(2 * (reach / 3) + 1) - reach / 3);
+    values[CFG_Z0]     = 16'(reach / 10 + random_below(reach / 2 - reach / 10 + 1));
+    return values;
+  endfunction
+
+  // ============================================================================
+  // Run 3, limits of the grid, legs and arithmetic
+  // ============================================================================
+
+  task automatic test_edges();
+    string names [8];
+    names = '{"grid_1x1", "grid_256x1", "grid_1x256", "edge_legs", "speed_a", "speed_b", "extreme", "saturate"};
+
+    power_up();
+    wait_adopted(1);
+    foreach (names[i]) begin
+      load_case(names[i]);
+      check_case_list(names[i]);
+      commit_and_adopt(case_config);
+      run_case_frame();
+    end
+    expect_status(0, 0, generation, 8);
+  endtask
+
+  // ============================================================================
+  // Run 4, ring node
+  // ============================================================================
+
+  task automatic test_ring();
+    logic [15:0] value;
+    logic [15:0] written;
+    logic [9:0]  address;
+    int          ticket;
+    int          state;
+    logic [31:0] reply;
+    int          unmapped [$];
+
+    power_up();
+    wait_adopted(1);
+
+    // Identity, status, commit and defaults
+    ring_read(ADDR_IDENT, value);
+    expect_status(0, 0, 1, 0);
+    ring_read(ADDR_COMMIT, value);
+    read_config_back();
+
+    // Every register written and read back
+    for (int i = 0; i < 9; i++) begin
+      written = 16'(random_word());
+      ring_write(ADDR_CONFIG + 10'(i), written);
+      ring_read(ADDR_CONFIG + 10'(i), value);
+      ring_write(ADDR_CONFIG + 10'(i), ~written);
+    end
+    read_config_back();
+    ring_write(ADDR_IDENT, 16'h1234);
+    ring_read(ADDR_IDENT, value);
+    ring_write(ADDR_STATUS, 16'hFFFF);
+    expect_status(0, 0, 1, 0);
+
+    // Unmapped addresses answer zero and change nothing
+    for (int a = 3; a < 16; a++) unmapped.push_back(a);
+    unmapped.push_back(10'h019);
+    unmapped.push_back(10'h01F);
+    unmapped.push_back(10'h020);
+    unmapped.push_back(10'h0FF);
+    unmapped.push_back(10'h100);
+    unmapped.push_back(10'h210);
+    unmapped.push_back(10'h3FF);
+    repeat (24) begin
+      address = 10'(random_word());
+      if (address > 10'h018) unmapped.push_back(int'(address));
+    end
+    foreach (unmapped[i]) begin
+      void'(ring_post(flit_of(0, 0, 0, 10'(unmapped[i]), 16'(random_word()))));
+      void'(ring_post(flit_of(0, 1, 0, 10'(unmapped[i]), 16'(random_word()))));
+    end
+    ring_settle();
+    read_config_back();
+
+    // Requests with hops 1 to 15 pass on and change nothing
+    for (int hops = 1; hops < 16; hops++) begin
+      void'(ring_post(flit_of(0, 1, hops, ADDR_CONFIG + 10'(random_below(9)), 16'(random_word()))));
+      void'(ring_post(flit_of(0, 0, hops, 10'(random_word()), 16'(random_word()))));
+      void'(ring_post(flit_of(0, 1, hops, ADDR_COMMIT, 16'h0)));
+    end
+    ring_settle();
+    read_config_back();
+    expect_status(0, 0, 1, 0);
+
+    // Responses pass unchanged, hops 0 among them
+    repeat (32) void'(ring_post(flit_of(1, random_word() % 2, random_below(16),
+                                         10'(random_word() % 32), 16'(random_word()))));
+    ring_settle();
+    read_config_back();
+
+    // Long burst, one flit per cycle
+    repeat (200) begin
+      case (random_below(6))
+        0: void'(ring_post(flit_of(0, 0, 0, ADDR_CONFIG + 10'(random_below(9)), 16'h0)));
+        1: void'(ring_post(flit_of(0, 1, 0, ADDR_CONFIG + 10'(random_below(9)), 16'(random_word()))));
+        2: void'(ring_post(flit_of(0, 0, 0, 10'(random_below(3)), 16'(random_word()))));
+        3: void'(ring_post(flit_of(0, random_word() % 2, 1 + random_below(15), 10'(random_word()), 16'(random_word()))));
+        4: void'(ring_post(flit_of(1, random_word() % 2, random_below(16), 10'(random_word()), 16'(random_word()))));
+        default: void'(ring_post(flit_of(0, random_word() % 2, 0, 10'(random_word()), 16'(random_word()))));
+      endcase
+    end
+    ring_settle();
+    read_config_back();
+    if (ring_flits_out < 400) fail($sformatf("only %0d ring flits seen", ring_flits_out));
+
+    // A commit write answers zero and is adopted
+    ticket = ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'hBEEF));
+    ring_wait(ticket, reply, state);
+    generation = generation + 1;
+    wait_adopted(generation);
+    expect_status(0, 0, generation, 0);
+    note($sformatf("%0d ring flits checked", ring_flits_out));
+  endtask
+
+  // ============================================================================
+  // Run 5, commit handshake
+  // ============================================================================
+
+  config_set set_a;
+  config_set set_b;
+  config_set held_set;
+
+  // Commit placed d clk edges before the last beat of a capture
+  task automatic sweep_frame_start(int d, output int choice);
+    config_set current;
+    config_set next;
+    longint    commit_at;
+    longint    reference_edge;
+    int        target;
+    current = core_config;
+    next    = (current == set_a) ? set_b : set_a;
+
+    // All but the last beat
+    stream_start(0, BEATS - 2);
+    stream_wait();
+    write_config(next);
+
+    // COMMIT sampled at ring edge commit_at, last beat at reference + d
+    commit_at      = ring_edge + 10;
+    reference_edge = clk_edge_at(commit_at);
+    void'(ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'h0), commit_at));
+    core_config_alt = next;
+    core_alt_valid  = 1;
+    core_window     = 1;
+    target          = frames_finished + 1;
+    stream_start(BEATS - 1, BEATS - 1, 0, reference_edge + d - 1);
+    wait_frames(target);
+    if (frame_e != reference_edge + d)
+      fail($sformatf("bench: last beat at edge %0d, planned %0d", frame_e, reference_edge + d));
+    choice          = frame_choice;
+    core_alt_valid  = 0;
+    core_window     = 0;
+    generation      = generation + 1;
+    wait_adopted(generation);
+    core_config = next;
+  endtask
+
+  task automatic test_commit();
+    config_set   set_c;
+    config_set   set_d;
+    config_set   set_e;
+    config_set   previous;
+    logic [15:0] value;
+    int          choice;
+    int          first_new;
+    bit          seen_old_after_new;
+    int          target;
+    int          start_generation;
+    longint      commit_at;
+    longint      reference_edge;
+    string       outcome;
+
+    power_up();
+    wait_adopted(1);
+    load_case("grid_1x1");
+    foreach (source[b]) source[b] = case_capture[b];
+    foreach (source[b]) reference.store[b] = source[b];
+
+    // Two single-pixel sets with different results and divider inputs
+    set_a = case_config;
+    set_b = with_word(with_word(set_a, CFG_X0, int'($signed(set_a[CFG_X0])) + 900), CFG_SPEED, 4100);
+    if (reference.pixel(set_a, 0) == reference.pixel(set_b, 0))
+      fail("bench: the two sweep sets give the same pixel");
+    commit_and_adopt(set_a);
+    core_config = set_a;
+
+    // Commit in every cycle around the last beat
+    first_new          = 99;
+    seen_old_after_new = 0;
+    for (int d = -6; d <= 14; d++) begin
+      sweep_frame_start(d, choice);
+      outcome = (choice == 1) ? "adopted for this frame" : (choice == 0) ? "adopted after it" : "no match";
+      note($sformatf("commit sweep: last beat %0d edges after the commit reached the core's clock, %s", d, outcome));
+      if (choice < 0 || choice > 1) fail($sformatf("commit sweep d %0d: frame matches %s", d, choice < 0 ? "neither set" : "both sets"));
+      if (choice == 1 && first_new == 99) first_new = d;
+      if (choice == 0 && first_new != 99) seen_old_after_new = 1;
+    end
+    if (first_new == 99 || first_new == -6) fail($sformatf("commit sweep has no boundary in range (first adoption at d %0d)", first_new));
+    if (seen_old_after_new) fail("commit sweep: adoption for the frame is not monotonic in the commit time");
+    expect_status(0, 0, generation, frames_since_reset);
+
+    // Two commits in one frame, and writes while one is pending
+    set_c = with_word(set_a, CFG_NX, 15);
+    set_d = with_word(set_c, CFG_X0, int'($signed(set_c[CFG_X0])) + 300);
+    set_e = with_word(set_c, CFG_X0, int'($signed(set_c[CFG_X0])) + 600);
+    commit_and_adopt(set_c);
+    core_config = set_c;
+    target = frames_finished + 1;
+    stream_start(0, BEATS - 1);
+    while (!(frame_active && frame_next > 0)) @(clk_tick);
+    write_config(set_d);
+    ring_write(ADDR_COMMIT, 16'h0);
+    expect_status(0, 1, generation, frames_since_reset);
+    write_config(set_e);
+    read_config_back();
+    ring_write(ADDR_COMMIT, 16'h0);
+    expect_status(1, 1, generation, frames_since_reset);
+    if (!frame_active) fail("bench: the frame ended before both commits");
+    wait_frames(target);
+    generation = generation + 1;
+    wait_adopted(generation);
+    expect_status(1, 0, generation, frames_since_reset);
+    core_config = set_d;
+    run_frame();
+    ring_write(ADDR_COMMIT, 16'h0);
+    generation = generation + 1;
+    wait_adopted(generation);
+    expect_status(0, 0, generation, frames_since_reset);
+    core_config = set_e;
+    commit_and_adopt(set_a);
+    core_config = set_a;
+
+    // ring_rst_n in each ring cycle of the handshake, at both parities
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int delay = -2; delay < 10; delay++) begin
+        previous         = core_config;
+        held_set         = (previous == set_a) ? set_b : set_a;
+        start_generation = generation;
+        write_config(held_set);
+        commit_at = ring_edge + 6;
+        void'(ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'h0), commit_at));
+        ring_reset_pulse(commit_at + delay);
+        wait_ring(40);
+        read_status(value);
+        if (value[15] || value[14])
+          fail($sformatf("STATUS %04h after a ring reset %0d cycles into a commit", value, delay));
+        if (int'(value[11:8]) == (start_generation + 1) % 16) begin
+          generation  = start_generation + 1;
+          core_config = held_set;
+        end else if (int'(value[11:8]) != start_generation % 16) begin
+          fail($sformatf("STATUS %04h after a ring reset %0d cycles into a commit, generation %0d before",
+                         value, delay, start_generation % 16));
+        end
+        outcome = (core_config == held_set) ? "adopted" : "not adopted";
+        note($sformatf("ring reset %0d ring edges after COMMIT: %s", delay, outcome));
+        read_config_back();
+        run_frame();
+      end
+
+      // One more transfer changes the parity
+      commit_and_adopt(core_config == set_a ? set_b : set_a);
+      core_config = (core_config == set_a) ? set_b : set_a;
+    end
+
+    // rst_n in each clk cycle of the handshake, at both parities
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int delay = -4; delay < 24; delay++) begin
+        previous = core_config;
+        held_set = (previous == set_a) ? set_b : set_a;
+        write_config(held_set);
+        commit_at      = ring_edge + 8;
+        reference_edge = clk_edge_at(commit_at);
+        void'(ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'h0), commit_at));
+        core_reset_pulse(reference_edge + delay);
+        wait_resend(2);
+        note($sformatf("core reset %0d edges after COMMIT: generation %0d", delay, generation));
+        expect_status(0, 0, generation, 0);
+        core_config = held_set;
+        run_frame();
+      end
+      commit_and_adopt(core_config == set_a ? set_b : set_a);
+      core_config = (core_config == set_a) ? set_b : set_a;
+    end
+
+    // trst_n has no part in the handshake
+    for (int delay = 0; delay < 6; delay++) begin
+      held_set  = (core_config == set_a) ? set_b : set_a;
+      write_config(held_set);
+      commit_at = ring_edge + 4;
+      void'(ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'h0), commit_at));
+      while (ring_edge < commit_at + delay) @(ring_tick);
+      tap_reset();
+      generation  = generation + 1;
+      wait_adopted(generation);
+      core_config = held_set;
+    end
+    run_frame();
+    expect_status(0, 0, generation, frames_since_reset);
+  endtask
+
+  // ============================================================================
+  // Run 6, resets
+  // ============================================================================
+
+  task automatic test_resets();
+    logic [15:0] value;
+    logic [63:0] out;
+    longint      at;
+    int          target;
+    int          split;
+    config_set   held;
+    string       outcome;
+
+    power_up();
+    wait_adopted(1);
+    load_case("default");
+    check_case_list("default");
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config = case_config;
+    ring_load   = 1;
+
+    // rst_n alone in mid-capture, then a restart from beat 0
+    split = 900 + random_below(300);
+    stream_start(0, BEATS - 1);
+    while (wp_count < split) @(clk_tick);
+    core_reset_pulse(clk_edge + 1);
+    stream_active = 0;
+    wait_clk(10 + random_below(20));
+    ring_load = 0;
+    ring_settle();
+    wait_adopted(1);
+    expect_status(0, 0, 1, 0);
+    ring_load = 1;
+    run_case_frame();
+
+    // rst_n alone in mid-imaging, and beat 0 in the first cycle after it
+    target = frames_finished + 1;
+    foreach (source[b]) source[b] = case_capture[b];
+    frame_from_case = 1;
+    stream_start(0, BEATS - 1);
+    while (!(frame_active && frame_next >= 7)) @(clk_tick);
+    wait_clk(random_below(SLOT));
+    at = clk_edge + 1;
+    core_reset_pulse(at);
+    if (frames_finished >= target) fail("bench: frame ended before its reset");
+    stream_start(0, BEATS - 1, 0, at + RESET_CORE + RELEASE_DELAY);
+    wait_frames(target);
+    if (beat_edge[0] != at + RESET_CORE + RELEASE_DELAY + 1)
+      fail($sformatf("beat 0 offered in the first cycle after reset taken at edge %0d, not %0d",
+                     beat_edge[0], at + RESET_CORE + RELEASE_DELAY + 1));
+    frame_from_case = 0;
+
+    // ring_rst_n alone during back-to-back flits
+    ring_load = 0;
+    ring_settle();
+    load_case("grid_1x1");
+    commit_and_adopt(case_config);
+    held = case_config;
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config      = case_config;
+    frame_from_case  = 1;
+    target           = frames_finished + 1;
+    ring_load        = 1;
+    ring_load_writes = 1;
+    stream_start(0, BEATS - 1);
+    while (wp_count < 1000) @(clk_tick);
+    ring_load        = 0;
+    ring_load_writes = 0;
+    ring_settle();
+    write_config(held);
+    void'(ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'h0)));
+    void'(ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'h0)));
+    ring_settle();
+    generation = generation + 1;
+    wait_adopted(generation);
+    read_status(value);
+    if (!value[15]) fail($sformatf("STATUS %04h after a COMMIT while one was pending", value));
+    ring_load        = 1;
+    ring_load_writes = 1;
+    while (wp_count < 1500) @(clk_tick);
+    @(ring_tick);
+    at = ring_edge + 2;
+    void'(ring_post(flit_of(0, 0, 0, ADDR_CONFIG + 10'd8, 16'h0), at + RESET_RING + RELEASE_DELAY + 1));
+    ring_reset_pulse(at);
+    ring_load        = 0;
+    ring_load_writes = 0;
+    ring_settle();
+    read_config_back();
+    expect_status(0, 0, generation, frames_since_reset);
+    wait_frames(target);
+    frame_from_case = 0;
+
+    // trst_n alone during a BYPASS shift, IDCODE read straight after
+    ring_load = 1;
+    target    = frames_finished + 1;
+    frame_from_case = 1;
+    stream_start(0, BEATS - 1);
+    tap_instruction(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    repeat (5) tap_move(1'b0);
+    read_idcode_after_reset();
+    wait_frames(target);
+    frame_from_case = 0;
+
+    // rst_n alone, then the held set adopted again
+    split = 100 + random_below(3000);
+    stream_start(0, BEATS - 1);
+    while (wp_count < split) @(clk_tick);
+    core_reset_pulse(clk_edge + 1);
+    ring_load = 0;
+    ring_settle();
+    generation = 1;
+    wait_adopted(1);
+    core_config = held;
+    ring_load   = 1;
+    run_case_frame();
+
+    // All three together, each at its minimum; the held set returns to defaults
+    ring_load = 0;
+    ring_settle();
+    load_case("default");
+    foreach (source[b]) source[b] = case_capture[b];
+    stream_start(0, BEATS - 1);
+    while (wp_count < 2000) @(clk_tick);
+    fork
+      core_reset_pulse(clk_edge + 1);
+      ring_reset_pulse(ring_edge + 1);
+      tap_reset();
+    join
+    stream_active = 0;
+    generation    = 1;
+    wait_adopted(1);
+    read_config_back();
+    core_config = default_config();
+    run_case_frame();
+
+    // Resets part-way through a cycle, while flits and pixels leave
+    ring_load = 1;
+    target    = frames_finished + 1;
+    foreach (source[b]) source[b] = case_capture[b];
+    stream_start(0, BEATS - 1);
+    while (!(frame_active && frame_next >= 3)) @(clk_tick);
+    @(ring_tick);
+    #13.0;
+    ring_rst_n = 1'b0;
+    #(RING_PERIOD * RESET_RING);
+    @(ring_tick);
+    ring_rst_n <= 1'b1;
+    while (!(frame_active && frame_next >= 9)) @(clk_tick);
+    #3.1;
+    rst_n = 1'b0;
+    #(clk_period * RESET_CORE);
+    @(clk_tick);
+    rst_n <= 1'b1;
+    wait_clk(10);
+    ring_load = 0;
+    ring_settle();
+    generation = 1;
+    wait_adopted(1);
+    run_case_frame();
+
+    // ring_rst_n in each ring cycle of the resend that follows a core reset
+    load_case("grid_1x1");
+    foreach (source[b]) source[b] = case_capture[b];
+    commit_and_adopt(case_config);
+    held = case_config;
+    for (int delay = 0; delay < 8; delay++) begin
+      core_reset_pulse(clk_edge + 2);
+      ring_reset_pulse(ring_edge + 1 + delay);
+      wait_ring(40);
+      read_status(value);
+      if (value[15] || value[14]) fail($sformatf("STATUS %04h after a ring reset in the resend", value));
+      if (value[11:8] == 4'd0) begin
+        core_config = default_config();
+        generation  = 0;
+      end else if (value[11:8] == 4'd1) begin
+        core_config = held;
+        generation  = 1;
+      end else begin
+        fail($sformatf("STATUS %04h: generation after a resend", value));
+      end
+      outcome = (generation == 0) ? "not adopted" : "adopted";
+      note($sformatf("ring reset %0d ring edges into the resend: %s", delay, outcome));
+      run_frame();
+    end
+  endtask
+
+  // ============================================================================
+  // Run 7, power-up defaults
+  // ============================================================================
+
+  task automatic test_powerup();
+    config_set   values;
+    logic [21:0] status;
+
+    // Ring released well after the core, so the resend waits for it
+    power_up(40);
+    load_case("default");
+    read_idcode_after_reset();
+    read_mbist_status(status);
+    if (status !== 22'h0) fail($sformatf("MBIST_STATUS %s before any run", mbist_text(status)));
+    wait_adopted(1);
+    expect_status(0, 0, 1, 0);
+
+    // Staging written but never committed
+    for (int i = 0; i < 9; i++) values[i] = 16'(random_word()) & config_mask(i);
+    write_config(values);
+    read_config_back();
+    run_case_frame();
+    expect_status(0, 0, 1, 1);
+
+    // A committed set, then both resets as at power-up
+    load_case("grid_1x1");
+    commit_and_adopt(case_config);
+    run_case_frame();
+    fork
+      core_reset_pulse(clk_edge + 1);
+      ring_reset_pulse(ring_edge + 1);
+    join
+    generation = 1;
+    wait_adopted(1);
+    read_config_back();
+    load_case("default");
+    run_case_frame();
+    expect_status(0, 0, 1, 1);
+  endtask
+
+  // ============================================================================
+  // Run 8, MBIST and TAP
+  // ============================================================================
+
+  task automatic wait_mbist_end(int runs);
+    longint start;
+    start = clk_edge;
+    while (mbist_runs < runs || wp_state == WP_MBIST) begin
+      @(clk_tick);
+      if (clk_edge - start > 3 * MBIST_CYCLES) begin
+        fail("MBIST run did not end");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_mbist_length();
+    $display("FIGURE mbist_cycles %0d", mbist_cycles);
+    if (mbist_cycles < MARCH_CYCLES || mbist_cycles > MBIST_CYCLES + 2)
+      fail($sformatf("s_ready low for %0d cycles in an MBIST run, expected %0d to %0d",
+                     mbist_cycles, MARCH_CYCLES, MBIST_CYCLES + 2));
+  endtask
+
+  // rst_n pulse with s_ready high, and the edge at which s_ready is first low
+  task automatic reset_reaction(output int seen);
+    longint at;
+    while (at_s_ready !== 1'b1) @(clk_tick);
+    wait_clk(4);
+    at   = clk_edge + 1;
+    seen = -1;
+    fork
+      core_reset_pulse(at);
+      begin
+        for (int i = 0; i < 6; i++) begin
+          @(clk_tick);
+          if (seen < 0 && at_s_ready === 1'b0) seen = int'(clk_edge - at);
+        end
+      end
+    join
+    generation = 1;
+    wait_adopted(1);
+  endtask
+
+  task automatic test_mbist();
+    logic [21:0] status;
+    logic [63:0] pattern;
+    logic [63:0] out;
+    int          seen;
+    logic [3:0]  codes [4];
+    int          target;
+
+    power_up();
+    read_idcode_after_reset();
+    tap_move(1'b0);
+    wait_adopted(1);
+    load_case("default");
+
+    // Instruction capture, BYPASS and unused codes
+    codes = '{IR_BYPASS, 4'b0000, 4'b0110, 4'b1010};
+    foreach (codes[i]) begin
+      tap_instruction(codes[i]);
+      pattern = {random_word(), random_word()};
+      tap_data(40, pattern, out);
+      if (out[0] !== 1'b0 || out[39:1] !== pattern[38:0])
+        fail($sformatf("instruction %b: shifted %h for %h, expected one cycle of delay", codes[i], out[39:0], pattern[39:0]));
+    end
+    tap_instruction(IR_IDCODE);
+    tap_data(32, 64'h0, out);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h", out[31:0]));
+    read_mbist_status(status);
+    if (status !== 22'h0) fail($sformatf("MBIST_STATUS %s before any run", mbist_text(status)));
+
+    // Run from reset, with MBIST_RUN reloaded during it
+    while (at_s_ready !== 1'b1) @(clk_tick);
+    tap_instruction(IR_MBIST_RUN);
+    read_mbist_status(status);
+    if (status !== 22'h0) fail($sformatf("MBIST_STATUS %s while running", mbist_text(status)));
+    tap_instruction(IR_MBIST_RUN);
+    wait_mbist_end(1);
+    check_mbist_length();
+    wait_clk(400);
+    if (wp_state != WP_DISCARD || mbist_runs != 1) fail("a second MBIST run followed the reloaded MBIST_RUN");
+    read_mbist_status(status);
+    if (status !== 22'h3) fail($sformatf("MBIST_STATUS %s, expected done and pass", mbist_text(status)));
+
+    // Run in mid-capture, then a restart from beat 0
+    tap_instruction(IR_IDCODE);
+    foreach (source[b]) source[b] = case_capture[b];
+    stream_start(0, BEATS - 1);
+    while (wp_count < 2000) @(clk_tick);
+    tap_instruction(IR_MBIST_RUN);
+    wait_mbist_end(1);
+    check_mbist_length();
+    stream_active = 0;
+    wait_clk(20);
+    run_case_frame();
+    read_mbist_status(status);
+    if (status !== 22'h3) fail($sformatf("MBIST_STATUS %s after the second run", mbist_text(status)));
+
+    // Run in mid-imaging
+    tap_instruction(IR_IDCODE);
+    target = frames_finished + 1;
+    foreach (source[b]) source[b] = case_capture[b];
+    frame_from_case = 1;
+    stream_start(0, BEATS - 1);
+    while (!(frame_active && frame_next >= 10)) @(clk_tick);
+    tap_instruction(IR_MBIST_RUN);
+    wait_mbist_end(1);
+    if (frames_finished >= target) fail("frame finished although MBIST started in its imaging");
+    frame_from_case = 0;
+    wait_clk(SLOT * 4);
+    run_case_frame();
+
+    // rst_n clears the results, and abandons a run
+    read_mbist_status(status);
+    if (status !== 22'h3) fail($sformatf("MBIST_STATUS %s before rst_n", mbist_text(status)));
+    core_reset_pulse(clk_edge + 1);
+    generation = 1;
+    wait_adopted(1);
+    read_mbist_status(status);
+    if (status !== 22'h0) fail($sformatf("MBIST_STATUS %s after rst_n", mbist_text(status)));
+    while (at_s_ready !== 1'b1) @(clk_tick);
+    tap_instruction(IR_MBIST_RUN);
+    wait_clk(2000);
+    core_reset_pulse(clk_edge + 1);
+    generation = 1;
+    wait_adopted(1);
+    wait_clk(MBIST_CYCLES);
+    read_mbist_status(status);
+    if (status !== 22'h0) fail($sformatf("MBIST_STATUS %s after rst_n in a run", mbist_text(status)));
+    run_case_frame();
+
+    // SCAN arms test mode only with test_mode high
+    tap_instruction(IR_SCAN);
+    reset_reaction(seen);
+    if (seen != PORT_DELAY) fail($sformatf("SCAN without test_mode: s_ready low %0d edges after rst_n, expected %0d", seen, PORT_DELAY));
+    tap_instruction(IR_IDCODE);
+    test_mode = 1'b1;
+    reset_reaction(seen);
+    if (seen != PORT_DELAY) fail($sformatf("test_mode without SCAN: s_ready low %0d edges after rst_n, expected %0d", seen, PORT_DELAY));
+    tap_instruction(IR_SCAN);
+    core_port_delay    = 1;
+    core_release_delay = 0;
+    reset_reaction(seen);
+    if (seen < 0 || seen > 1) fail($sformatf("SCAN with test_mode: s_ready low %0d edges after rst_n, expected 1", seen));
+    tap_reset();
+    core_port_delay    = PORT_DELAY;
+    core_release_delay = RELEASE_DELAY;
+    reset_reaction(seen);
+    if (seen != PORT_DELAY) fail($sformatf("after trst_n: s_ready low %0d edges after rst_n, expected %0d", seen, PORT_DELAY));
+    test_mode = 1'b0;
+    tap_move(1'b0);
+    read_idcode_after_reset();
+    tap_move(1'b0);
+    run_case_frame();
+  endtask
+
+  // ============================================================================
+  // Run 9, MBIST with faulty macros
+  // ============================================================================
+
+  task automatic test_mbist_fail();
+    logic [15:0] faulty;
+    logic [21:0] status;
+    int          lowest;
+
+    faulty = '0;
+    if (!$value$plusargs("sram_fail=%h", faulty) || faulty == 0) fail("mbist_fail needs +sram_fail=MASK");
+    lowest = 0;
+    for (int m = 15; m >= 0; m--) if (faulty[m]) lowest = m;
+
+    power_up();
+    tap_move(1'b0);
+    wait_adopted(1);
+    while (at_s_ready !== 1'b1) @(clk_tick);
+    tap_instruction(IR_MBIST_RUN);
+
+    // trst_n in the run, which goes on
+    wait_clk(1500);
+    tap_reset();
+    tap_move(1'b0);
+    wait_mbist_end(1);
+    check_mbist_length();
+    read_mbist_status(status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[17:2] !== faulty || int'(status[21:18]) != lowest)
+      fail($sformatf("MBIST_STATUS %s, expected done 1 pass 0 mask %04h lowest %0d",
+                     mbist_text(status), faulty, lowest));
+    else
+      note($sformatf("MBIST_STATUS %s", mbist_text(status)));
+  endtask
+
+  // ============================================================================
+  // Run selection
+  // ============================================================================
+
+  initial begin
+    int   seed;
+    real  limit_us;
+    reference = new();
+    staging_defaults();
+    core_config     = default_config();
+    core_config_alt = default_config();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545F491 ^ (32'h9E3779B9 * (seed + 1));
+    if (random_state == 0) random_state = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("errors=%d", error_limit));
+
+    case (test_name)
+      "workload":   limit_us = 500.0;
+      "random":     limit_us = 2500.0;
+      "edges":      limit_us = 1200.0;
+      "ring":       limit_us = 200.0;
+      "commit":     limit_us = 12000.0;
+      "resets":     limit_us = 3000.0;
+      "powerup":    limit_us = 600.0;
+      "mbist":      limit_us = 1200.0;
+      "mbist_fail": limit_us = 200.0;
+      default:      limit_us = 10.0;
+    endcase
+
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "edges":      test_edges();
+      "ring":       test_ring();
+      "commit":     test_commit();
+      "resets":     test_resets();
+      "powerup":    test_powerup();
+      "mbist":      test_mbist();
+      "mbist_fail": test_mbist_fail();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Let the monitors see the last flits and pixels
+    ring_settle();
+    wait_clk(40);
+    finish_run();
+  end
+
+endmodule
