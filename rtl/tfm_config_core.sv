@@ -59,10 +59,11 @@ module tfm_config_core
     end
   end
 
-  // Adopted set
+  // Adopted set, its gate open in reset for the same clear as the ring's
+  // staging registers
   tfm_clock_gate u_adopted_gate (
     .clk     (clk),
-    .enable  (adopt_now),
+    .enable  (adopt_now | ~rst_n),
     .scan_en (scan_en),
     .gclk    (adopted_clk)
   );

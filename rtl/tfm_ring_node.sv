@@ -93,12 +93,14 @@ module tfm_ring_node
   logic [STAGED-1:0] staging_load;
   logic [STAGED-1:0] staging_clk;
 
+  // The gates stay open in reset, so the clear to the defaults also meets
+  // a clock edge when the reset is low from power-up without a falling edge.
   for (genvar i = 0; i < STAGED; i++) begin : g_staging_gate
     assign staging_load[i] = write_hit & (in_addr == ADDR_PITCH + 10'(i));
 
     tfm_clock_gate u_gate (
       .clk     (ring_clk),
-      .enable  (staging_load[i]),
+      .enable  (staging_load[i] | ~rst_n),
       .scan_en (scan_en),
       .gclk    (staging_clk[i])
     );
