@@ -74,7 +74,8 @@ Address  Name      Access  Default  Format
 =======  ========  ======  =======  ===================================================
 
 Reads of PITCH to NZ return the staging registers, not the held or adopted
-sets. STATUS bit 14 is high from an accepted commit until the four-phase
+sets. Writes to IDENT and STATUS change nothing, and their response
+carries the register's contents. STATUS bit 14 is high from an accepted commit until the four-phase
 handshake has completed. The generation and frame counts are those of the
 core and restart from zero at a core reset.
 

@@ -1,0 +1,25 @@
+# ==============================================================================
+# flow.sdc                     Place-and-route constraints, test controls free
+# ==============================================================================
+
+source constraints/clocks_func.tcl
+source constraints/environment.tcl
+source constraints/ports_func.tcl
+source constraints/crossings.tcl
+
+# ------------------------------------------------------------------------------
+# Test controls and resets
+# ------------------------------------------------------------------------------
+
+# scan_en and test_mode are left free so that both the functional and the
+# shift paths are repaired. Each sign-off mode holds them constant, and they
+# change only between scan loads, so they are bounded by half the 40 ns
+# scan period rather than timed against clk
+set_max_delay 20.0 -from [get_ports {scan_en test_mode}]
+
+# With test_mode free, each reset also reaches every register of its domain
+# through the synchronizer bypass, which acts only at the 40 ns scan period.
+# The resets are bounded by half that period here and have no hold check;
+# the functional modes bound them to their own periods.
+set_max_delay 20.0 -from [get_ports {rst_n ring_rst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]

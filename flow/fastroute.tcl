@@ -1,0 +1,12 @@
+# ==============================================================================
+# fastroute.tcl                Global routing layers and capacity
+# ==============================================================================
+
+# Metal2 crowds first and slows the detailed router, so it keeps the most
+# capacity in reserve
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

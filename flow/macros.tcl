@@ -1,0 +1,103 @@
+# ==============================================================================
+# macros.tcl                   Pair stacks of the sixteen SRAM macros
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_w  [expr {double([$core dx]) / $dbu}]
+set core_h  [expr {double([$core dy]) / $dbu}]
+
+set row   [lindex [$block getRows] 0]
+set site  [$row getSite]
+set site_w [expr {double([$site getWidth]) / $dbu}]
+set row_h  [expr {double([$site getHeight]) / $dbu}]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+# ------------------------------------------------------------------------------
+# Macros by pair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] pairs.tcl]
+set pairs [macro_pairs]
+set first  [dict get $pairs 0 even]
+set macro_w [expr {double([[$first getMaster] getWidth]) / $dbu}]
+set macro_h [expr {double([[$first getMaster] getHeight]) / $dbu}]
+
+# ------------------------------------------------------------------------------
+# Columns
+# ------------------------------------------------------------------------------
+
+# Four columns with 50 um side margins while the three channels stay wide
+# enough for the north-south wiring; below that, two abutted pairs around
+# one central channel
+set margin_full   50.0
+set margin_least  20.0
+set channel_least 30.0
+set spare [expr {$core_w - 4 * $macro_w}]
+set channel [expr {($spare - 2 * $margin_full) / 3}]
+if {$channel >= $channel_least} {
+    set margin $margin_full
+    set columns [list $margin [expr {$margin + $macro_w + $channel}] \
+                     [expr {$margin + 2 * ($macro_w + $channel)}] [expr {$margin + 3 * ($macro_w + $channel)}]]
+    set layout [format "four columns, %.2f um channels" $channel]
+} else {
+    set gap $halo_x
+    set margin [expr {max($margin_least, min($margin_full, ($spare - 2 * $gap - 40.0) / 2))}]
+    set central [expr {$spare - 2 * $margin - 2 * $gap}]
+    if {$central < $channel_least} {
+        error "core of $core_w um leaves a central channel of $central um: lower the utilization"
+    }
+    set columns [list $margin [expr {$margin + $macro_w + $gap}] \
+                     [expr {$margin + 2 * $macro_w + $gap + $central}] [expr {$margin + 3 * $macro_w + 2 * $gap + $central}]]
+    set layout [format "two abutted pairs, %.2f um central channel" $central]
+}
+
+# ------------------------------------------------------------------------------
+# Rows
+# ------------------------------------------------------------------------------
+
+# From the north: band, row A (even, channel, odd), middle band, row B, band
+set band_north 90.0
+set band_south 90.0
+set channel_h  100.0
+set row_a_even [expr {$core_h - $band_north - $macro_h}]
+set row_a_odd  [expr {$row_a_even - $channel_h - $macro_h}]
+set row_b_odd  $band_south
+set row_b_even [expr {$row_b_odd + $macro_h + $channel_h}]
+set middle [expr {$row_a_odd - $row_b_even - $macro_h}]
+if {$middle < 2 * $channel_h} {
+    error "middle band of $middle um is too short"
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Even macros in R0 face their pins down, odd ones in MX face them up,
+# so both pin edges line the pair channel
+proc snap {value pitch} {
+    expr {round($value / $pitch) * $pitch}
+}
+
+puts [format "Macro placement: %s, %.2f um margins, middle band %.2f um" $layout $margin $middle]
+dict for {pair halves} $pairs {
+    set column [expr {$pair % 4}]
+    set x [expr {$core_x0 + [snap [lindex $columns $column] $site_w]}]
+    if {$pair < 4} {
+        set y_even $row_a_even
+        set y_odd  $row_a_odd
+    } else {
+        set y_even $row_b_even
+        set y_odd  $row_b_odd
+    }
+    foreach {half y orient} [list even $y_even R0 odd $y_odd MX] {
+        set inst [dict get $halves $half]
+        set y [expr {$core_y0 + [snap $y $row_h]}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        puts [format "  pair %d %-4s %-40s (%8.2f, %8.2f) %s" $pair $half [$inst getName] $x $y $orient]
+    }
+}

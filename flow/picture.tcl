@@ -1,0 +1,12 @@
+# ==============================================================================
+# picture.tcl                  Layout picture from the placed DEF
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(DEF_FILE)
+
+save_image -width 1600 $::env(IMAGE_FILE)

@@ -1,0 +1,9 @@
+# ==============================================================================
+# rows.tcl                     Rows cut around the macros and their halos
+# ==============================================================================
+
+# IHP has no tap or endcap cells, so the halo is the only keep-out. Row
+# pieces under 50 um (the column channels and side margins) are dropped to
+# keep those openings for north-south wiring
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 50
