@@ -476,3 +476,30 @@ period on test ports, each counted from the mean clock arrival at the port
 registers. ``tdo`` leaves on the falling edge of ``tck``, so its budget
 counts from that edge. Every crossing between clocks is bounded by the
 faster clock's period and has no hold check.
+
+12 Size
+=======
+
+The first synthesis at the slow corner, with every register kept, gives the
+cell counts by unit in the following table (run r03 of the flow record).
+
+=================  =========  =======  ======
+Unit               Instances  Cells    Flops
+=================  =========  =======  ======
+Pair channels      8          4,185    2,256
+Generator          1          3,876    460
+Lanes              8          3,425    656
+Sequencer          1          1,514    205
+Accumulator        1          1,003    97
+Ring node          1          770      321
+Sum tree           1          725      278
+Leg table          1          433      352
+Other units                   1,351    464
+Total                         17,282   5,089
+=================  =========  =======  ======
+
+LANES is 8. With 4 lanes the block synthesizes to about 14,800 cells, so 8
+comes nearer the 31,000 that the requirements estimate. The estimate is not
+reached with either, and no logic is added to reach it. The planned size of
+the block is therefore 17,300 standard cells before scan, clock trees and
+repair, and the floorplan of section 9 is derived from that figure.
