@@ -20,8 +20,11 @@ module tfm_lane #(
   output logic [PAIRS_PER_LANE-1:0]       read_en,
   output logic [8:0]                      read_addr_even,
   output logic [8:0]                      read_addr_odd,
-  input  logic [PAIRS_PER_LANE-1:0][63:0] read_even,
-  input  logic [PAIRS_PER_LANE-1:0][63:0] read_odd,
+  output logic [2:0]                      byte_even,
+  output logic [2:0]                      byte_odd,
+  output logic                            swap,
+  input  logic [PAIRS_PER_LANE-1:0][7:0]  sample_low,
+  input  logic [PAIRS_PER_LANE-1:0][7:0]  sample_high,
 
   output logic signed [11:0]              value,
   output logic                            positive,
@@ -91,9 +94,11 @@ module tfm_lane #(
   assign read_addr_odd  = {slot_position[3:0], slot_position[4], chunk_odd};
 
   // ===========================================================================
-  // Cycles 1 and 2: selects follow the macro access
+  // Cycles 1 to 3: selects follow the macro access
   // ===========================================================================
 
+  // The cycle 2 selects drive the byte choice in the pair channel, which
+  // returns the two samples registered at cycle 3.
   logic       valid_1;
   logic [2:0] byte_even_1;
   logic [2:0] byte_odd_1;
@@ -101,10 +106,10 @@ module tfm_lane #(
   logic [2:0] fraction_1;
 
   logic       valid_2;
-  logic [2:0] byte_even_2;
-  logic [2:0] byte_odd_2;
-  logic       swap_2;
   logic [2:0] fraction_2;
+
+  logic       valid_3;
+  logic [2:0] fraction_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,10 +119,12 @@ module tfm_lane #(
       swap_1      <= 1'b0;
       fraction_1  <= '0;
       valid_2     <= 1'b0;
-      byte_even_2 <= '0;
-      byte_odd_2  <= '0;
-      swap_2      <= 1'b0;
+      byte_even   <= '0;
+      byte_odd    <= '0;
+      swap        <= 1'b0;
       fraction_2  <= '0;
+      valid_3     <= 1'b0;
+      fraction_3  <= '0;
     end else begin
       valid_1     <= valid_0;
       byte_even_1 <= byte_even_0;
@@ -125,10 +132,12 @@ module tfm_lane #(
       swap_1      <= swap_0;
       fraction_1  <= fraction_0;
       valid_2     <= valid_1;
-      byte_even_2 <= byte_even_1;
-      byte_odd_2  <= byte_odd_1;
-      swap_2      <= swap_1;
+      byte_even   <= byte_even_1;
+      byte_odd    <= byte_odd_1;
+      swap        <= swap_1;
       fraction_2  <= fraction_1;
+      valid_3     <= valid_2;
+      fraction_3  <= fraction_2;
     end
   end
 
@@ -136,20 +145,21 @@ module tfm_lane #(
   // Pair choice
   // ===========================================================================
 
-  logic [63:0] word_even;
-  logic [63:0] word_odd;
+  logic signed [7:0] low;
+  logic signed [7:0] high;
 
   if (PAIRS_PER_LANE == 1) begin : g_one_pair
 
     assign read_en_next = pair_hit;
-    assign word_even    = read_even[0];
-    assign word_odd     = read_odd[0];
+    assign low          = sample_low[0];
+    assign high         = sample_high[0];
 
   end else begin : g_two_pairs
 
     logic upper_0;
     logic upper_1;
     logic upper_2;
+    logic upper_3;
 
     assign read_en_next = {pair_hit && pair_select, pair_hit && !pair_select};
 
@@ -158,62 +168,42 @@ module tfm_lane #(
         upper_0 <= 1'b0;
         upper_1 <= 1'b0;
         upper_2 <= 1'b0;
+        upper_3 <= 1'b0;
       end else begin
         upper_0 <= pair_select;
         upper_1 <= upper_0;
         upper_2 <= upper_1;
+        upper_3 <= upper_2;
       end
     end
 
-    assign word_even = upper_2 ? read_even[1] : read_even[0];
-    assign word_odd  = upper_2 ? read_odd[1] : read_odd[0];
+    assign low  = upper_3 ? sample_low[1] : sample_low[0];
+    assign high = upper_3 ? sample_high[1] : sample_high[0];
 
-  end
-
-  // ===========================================================================
-  // Cycle 3: byte select and difference
-  // ===========================================================================
-
-  logic signed [7:0] sample_even;
-  logic signed [7:0] sample_odd;
-  logic signed [7:0] sample_low;
-  logic signed [7:0] sample_high;
-
-  assign sample_even = word_even[8 * byte_even_2 +: 8];
-  assign sample_odd  = word_odd[8 * byte_odd_2 +: 8];
-  assign sample_low  = swap_2 ? sample_odd : sample_even;
-  assign sample_high = swap_2 ? sample_even : sample_odd;
-
-  logic              valid_3;
-  logic [2:0]        fraction_3;
-  logic signed [7:0] sample_3;
-  logic signed [8:0] slope_3;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_3    <= 1'b0;
-      fraction_3 <= '0;
-      sample_3   <= '0;
-      slope_3    <= '0;
-    end else begin
-      valid_3    <= valid_2;
-      fraction_3 <= fraction_2;
-      sample_3   <= sample_low;
-      slope_3    <= 9'(sample_high) - 9'(sample_low);
-    end
   end
 
   // ===========================================================================
   // Cycle 4: interpolated value
   // ===========================================================================
 
+  // The product is written as three partial products so that synthesis
+  // adds them and the low sample in one tree. As a multiply followed by an
+  // add, the path was five gate levels and a nanosecond longer.
+  logic signed [8:0]  slope;
+  logic signed [11:0] partial_1;
+  logic signed [11:0] partial_2;
+  logic signed [11:0] partial_4;
+
+  assign slope     = 9'(high) - 9'(low);
+  assign partial_1 = fraction_3[0] ? 12'(slope) : '0;
+  assign partial_2 = fraction_3[1] ? 12'(slope) <<< 1 : '0;
+  assign partial_4 = fraction_3[2] ? 12'(slope) <<< 2 : '0;
+
   // The result is a weighted mean of two samples, so it always fits in
   // 12 bits and the sum may wrap on the way.
-  logic signed [11:0] product;
   logic signed [11:0] interpolated;
 
-  assign product      = 12'(slope_3) * signed'({1'b0, fraction_3});
-  assign interpolated = (12'(sample_3) <<< 3) + product;
+  assign interpolated = (12'(low) <<< 3) + partial_1 + partial_2 + partial_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -19,8 +19,11 @@ module tfm_pair #(
   input  logic        read_en,
   input  logic [8:0]  read_addr_even,
   input  logic [8:0]  read_addr_odd,
-  output logic [63:0] read_even,
-  output logic [63:0] read_odd,
+  input  logic [2:0]  byte_even,
+  input  logic [2:0]  byte_odd,
+  input  logic        swap,
+  output logic [7:0]  sample_low,
+  output logic [7:0]  sample_high,
 
   input  logic        bist_en,
   input  logic        bist_men,
@@ -160,6 +163,9 @@ module tfm_pair #(
   // A_DOUT arrives late in the cycle, so it goes straight into these
   // registers with no enable or mux in front. The macro holds its output
   // between reads, which makes a load in every cycle harmless.
+  logic [63:0] read_even;
+  logic [63:0] read_odd;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_even <= '0;
@@ -167,6 +173,27 @@ module tfm_pair #(
     end else begin
       read_even <= dout_even;
       read_odd  <= dout_odd;
+    end
+  end
+
+  // ===========================================================================
+  // Sample registers
+  // ===========================================================================
+
+  // Only the two samples of the interpolation leave the channel
+  logic [7:0] sample_even;
+  logic [7:0] sample_odd;
+
+  assign sample_even = read_even[8 * byte_even +: 8];
+  assign sample_odd  = read_odd[8 * byte_odd +: 8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_low  <= '0;
+      sample_high <= '0;
+    end else begin
+      sample_low  <= swap ? sample_odd : sample_even;
+      sample_high <= swap ? sample_even : sample_odd;
     end
   end
 

@@ -54,19 +54,23 @@ module tfm_top #(
   // Resets
   // ===========================================================================
 
-  logic test_mode_active;
-  logic core_port_rst_n;
-  logic core_rst_n;
-  logic ring_port_rst_n;
-  logic ring_domain_rst_n;
-  logic tck_domain_rst_n;
+  logic             test_mode_active;
+  logic             core_port_rst_n;
+  logic             core_rst_n;
+  logic [PAIRS-1:0] channel_rst_n;
+  logic             ring_port_rst_n;
+  logic             ring_domain_rst_n;
+  logic             tck_domain_rst_n;
 
-  tfm_reset_sync u_core_reset (
+  // A last stage per region, so release needs no buffer chain across the die
+  tfm_reset_sync #(
+    .COPIES (PAIRS + 1)
+  ) u_core_reset (
     .clk        (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode_active),
     .port_rst_n (core_port_rst_n),
-    .rst_n      (core_rst_n)
+    .rst_n      ({core_rst_n, channel_rst_n})
   );
 
   tfm_reset_sync u_ring_reset (
@@ -350,14 +354,17 @@ module tfm_top #(
   // ===========================================================================
 
   // Lane address register (cycle 0) to p_valid (cycle 11) is 11 edges at
-  // either lane count: lanes 0 to 4, transport 5 and 6, sum 7, accumulator
-  // 8, coherence and magnitude 9 and 10, pixel port 11.
+  // either lane count: lanes and pair channels 0 to 4, transport 5 and 6,
+  // sum 7, accumulator 8, coherence and magnitude 9 and 10, pixel port 11.
 
   logic [LANES-1:0][PAIRS_PER_LANE-1:0] lane_read_en;
   logic [LANES-1:0][8:0]                lane_addr_even;
   logic [LANES-1:0][8:0]                lane_addr_odd;
-  logic [PAIRS-1:0][63:0]               pair_read_even;
-  logic [PAIRS-1:0][63:0]               pair_read_odd;
+  logic [LANES-1:0][2:0]                lane_byte_even;
+  logic [LANES-1:0][2:0]                lane_byte_odd;
+  logic [LANES-1:0]                     lane_swap;
+  logic [PAIRS-1:0][7:0]                pair_sample_low;
+  logic [PAIRS-1:0][7:0]                pair_sample_high;
 
   // Pair p is served by lane p mod LANES
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
@@ -365,7 +372,7 @@ module tfm_top #(
       .PAIR (p)
     ) u_pair (
       .clk              (clk),
-      .rst_n            (core_rst_n),
+      .rst_n            (channel_rst_n[p]),
       .test_mode_active (test_mode_active),
       .scan_en          (scan_en),
       .write_strobe     (write_strobe),
@@ -376,8 +383,11 @@ module tfm_top #(
       .read_en          (lane_read_en[p % LANES][p / LANES]),
       .read_addr_even   (lane_addr_even[p % LANES]),
       .read_addr_odd    (lane_addr_odd[p % LANES]),
-      .read_even        (pair_read_even[p]),
-      .read_odd         (pair_read_odd[p]),
+      .byte_even        (lane_byte_even[p % LANES]),
+      .byte_odd         (lane_byte_odd[p % LANES]),
+      .swap             (lane_swap[p % LANES]),
+      .sample_low       (pair_sample_low[p]),
+      .sample_high      (pair_sample_high[p]),
       .bist_en          (bist_en),
       .bist_men         (bist_men),
       .bist_wen         (bist_wen),
@@ -394,20 +404,21 @@ module tfm_top #(
   logic [LANES-1:0]       lane_positive;
   logic [LANES-1:0]       lane_negative;
 
+  // Lane l shares the reset of pair l, which it reads at either lane count
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [PAIRS_PER_LANE-1:0][63:0] read_even;
-    logic [PAIRS_PER_LANE-1:0][63:0] read_odd;
+    logic [PAIRS_PER_LANE-1:0][7:0] sample_low;
+    logic [PAIRS_PER_LANE-1:0][7:0] sample_high;
 
     for (genvar s = 0; s < PAIRS_PER_LANE; s++) begin : g_source
-      assign read_even[s] = pair_read_even[l + s * LANES];
-      assign read_odd[s]  = pair_read_odd[l + s * LANES];
+      assign sample_low[s]  = pair_sample_low[l + s * LANES];
+      assign sample_high[s] = pair_sample_high[l + s * LANES];
     end
 
     tfm_lane #(
       .LANES (LANES)
     ) u_lane (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (channel_rst_n[l]),
       .pair_valid     (pair_valid),
       .pair_delay     (pair_delay[l]),
       .pair_select    (pair_select),
@@ -415,8 +426,11 @@ module tfm_top #(
       .read_en        (lane_read_en[l]),
       .read_addr_even (lane_addr_even[l]),
       .read_addr_odd  (lane_addr_odd[l]),
-      .read_even      (read_even),
-      .read_odd       (read_odd),
+      .byte_even      (lane_byte_even[l]),
+      .byte_odd       (lane_byte_odd[l]),
+      .swap           (lane_swap[l]),
+      .sample_low     (sample_low),
+      .sample_high    (sample_high),
       .value          (lane_value[l]),
       .positive       (lane_positive[l]),
       .negative       (lane_negative[l])
