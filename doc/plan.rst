@@ -96,7 +96,10 @@ synchronizer's output falls, and the rest of the domain is cleared
 asynchronously one cycle later. A port therefore changes only at its own
 clock edge, goes idle before the logic behind it is cleared, and accepts no
 transfer while that logic is in reset. On release, the domain leaves reset
-one cycle after the synchronizer's output rises. The TAP controller and its
+one cycle after the synchronizer's output rises. The core domain's last
+reset register is copied, one copy for each pair channel and one for the
+middle band, so that each drives a local tree. The copies switch in the same
+cycle. The TAP controller and its
 instruction register are the exception: ``trst_n`` clears them directly and
 asynchronously, so that the controller follows ``tms`` from the first rising
 edge of ``tck`` after release, as IEEE 1149.1 requires.
