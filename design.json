@@ -79,7 +79,8 @@
       "+test=powerup +seed=2",
       "+test=mbist",
       "+test=mbist_fail +sram_fail=0200",
-      "+test=mbist_fail +sram_fail=2040"
+      "+test=mbist_fail +sram_fail=2040",
+      "+test=mbist_fail +sram_fail=FFFF"
     ]
   },
   "spec": "doc/plan.rst",

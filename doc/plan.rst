@@ -188,8 +188,9 @@ and starts the divider (section 6.2). A request seen in or before the cycle
 in which the last beat of a capture is accepted is adopted for the frame that
 this capture starts.
 
-After a core reset, the core raises a resend request. The ring side answers
-it, once no transfer is pending, with a transfer of the held set as if
+After a core reset, the core raises a resend request, which its next
+adoption withdraws, because every adoption takes the held set. The ring side
+answers the request, once no transfer is pending, with a transfer of the held set as if
 committed, without changing the staging registers or the refused flag. A
 ring reset withdraws a request that the core has not yet acknowledged. The
 held set keeps the committed values either way, and the generation count in

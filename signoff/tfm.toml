@@ -43,3 +43,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in placement order after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "tfm_sequencer"
+text   = ["default: begin"]
+reason = "the state register holds one of the five listed codes from reset on, so the default item of the state case is never selected"

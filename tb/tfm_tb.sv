@@ -166,6 +166,7 @@ module tfm_tb;
 
   // The verdict is printed first, since $error can end the run
   task automatic finish_run();
+    scan_verdict();
     $display("FIGURE cycles %0d", clk_edge);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -613,6 +614,42 @@ module tfm_tb;
   always @(s_ready or p_valid or p_first or p_data)
     if (core_defined && $realtime != clk_rise_time)
       fail("a clk-domain output changed between clock edges");
+
+  // ============================================================================
+  // Scan outputs
+  // ============================================================================
+
+  // The RTL drives scan_out low from time zero. A netlist with stitched
+  // chains drives it from flops, which start at random and then follow the
+  // function, so a scan_out that is not low at the first edge must change
+  // during the run, and the rule is then dropped. A value held from the
+  // first edge to the end of the run fails.
+  logic [15:0] scan_first   = '0;
+  bit          scan_decided = 0;
+  bit          scan_low     = 0;
+  bit          scan_chains  = 0;
+
+  always @(posedge clk) begin
+    if (!scan_decided) begin
+      scan_decided = 1;
+      scan_first   = scan_out;
+      scan_low     = (scan_out === 16'h0000);
+    end else if (scan_low && scan_out !== 16'h0000) begin
+      fail($sformatf("scan_out %h, expected low in RTL", scan_out));
+    end else if (!scan_low && !scan_chains && scan_out !== scan_first) begin
+      scan_chains = 1;
+      note($sformatf("scan_out %h at the first edge and %h now, taken as chain ends", scan_first, scan_out));
+    end
+  end
+
+  always @(scan_out)
+    if (scan_low && scan_out !== 16'h0000)
+      fail($sformatf("scan_out changed to %h between clock edges", scan_out));
+
+  function automatic void scan_verdict();
+    if (scan_decided && !scan_low && !scan_chains)
+      fail($sformatf("scan_out held at %h through the run, expected low in RTL", scan_first));
+  endfunction
 
   // ============================================================================
   // Stream driver
@@ -1175,21 +1212,42 @@ module tfm_tb;
     @(tck_rise);
   endtask
 
+  // Shifts bits first to last, with the last one leaving the shift state.
+  // With pause at 0 or more, the shift leaves after split bits, rests pause
+  // more cycles in the pause state and resumes through Exit2, or goes from
+  // Exit2 to Update when no bit is left.
+  task automatic tap_shift(int length, logic [63:0] data_in, int split, int pause,
+                           output logic [63:0] data_out);
+    data_out = '0;
+    if (pause < 0) split = length;
+    for (int i = 0; i < split; i++) tap_clock(i == split - 1, data_in[i], data_out[i]);
+    if (pause < 0) return;
+    tap_move(1'b0);
+    repeat (pause) tap_move(1'b0);
+    tap_move(1'b1);
+    if (split == length) return;
+    tap_move(1'b0);
+    for (int i = split; i < length; i++) tap_clock(i == length - 1, data_in[i], data_out[i]);
+  endtask
+
   // Loads an instruction from Run-Test/Idle and returns there
-  task automatic tap_instruction(logic [3:0] code);
-    logic [3:0] captured;
-    logic       previous_run;
+  task automatic tap_instruction(logic [3:0] code, int split = 4, int pause = -1);
+    logic [63:0] captured;
     if (tap_state == TLR) tap_move(1'b0);
     tap_move(1'b1);
     tap_move(1'b1);
     tap_move(1'b0);
     tap_move(1'b0);
-    for (int i = 0; i < 4; i++) tap_clock(i == 3, code[i], captured[i]);
-    if (captured !== 4'b0001) fail($sformatf("IR captured %b, expected 0001", captured));
+    tap_shift(4, 64'(code), split, pause, captured);
+    if (captured[3:0] !== 4'b0001) fail($sformatf("IR captured %b, expected 0001", captured[3:0]));
     tap_move(1'b1);
     if (tap_state != UPD_IR) fail($sformatf("bench: TAP in %s, not Update-IR", tap_state.name()));
+    tap_update(code);
+  endtask
 
-    // The instruction becomes current at this falling edge
+  // The instruction becomes current at the falling edge in Update-IR
+  task automatic tap_update(logic [3:0] code);
+    logic previous_run;
     @(negedge tck);
     tap_update_time = $realtime;
     tms <= 1'b0;
@@ -1200,14 +1258,38 @@ module tfm_tb;
     @(tck_rise);
   endtask
 
-  task automatic tap_data(int length, logic [63:0] data_in, output logic [63:0] data_out);
-    data_out = '0;
+  // Capture-IR to Exit1-IR, Pause-IR, Exit2-IR and Update-IR with no shift,
+  // which makes the captured 0001 current. A wrong turn into Shift-IR shows
+  // as tdo high.
+  task automatic tap_capture_instruction();
+    if (tap_state == TLR) tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    if (tap_state != UPD_IR) fail($sformatf("bench: TAP in %s, not Update-IR", tap_state.name()));
+    tap_update(IR_IDCODE);
+  endtask
+
+  task automatic tap_data(int length, logic [63:0] data_in, output logic [63:0] data_out,
+                          input int split = 0, input int pause = -1);
     if (tap_state == TLR) tap_move(1'b0);
     tap_move(1'b1);
     tap_move(1'b0);
-    tap_move(1'b0);
-    for (int i = 0; i < length; i++) tap_clock(i == length - 1, data_in[i], data_out[i]);
+    if (length == 0) begin
+      data_out = '0;
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b1);
+    end else begin
+      tap_move(1'b0);
+      tap_shift(length, data_in, split, pause, data_out);
+    end
     tap_move(1'b1);
+    if (tap_state != UPD_DR) fail($sformatf("bench: TAP in %s, not Update-DR", tap_state.name()));
     tap_move(1'b0);
   endtask
 
@@ -1465,7 +1547,8 @@ module tfm_tb;
   // ============================================================================
 
   task automatic test_edges();
-    string names [8];
+    string     names [8];
+    config_set values;
     names = '{"grid_1x1", "grid_256x1", "grid_1x256", "edge_legs", "speed_a", "speed_b", "extreme", "saturate"};
 
     power_up();
@@ -1477,6 +1560,22 @@ module tfm_tb;
       run_case_frame();
     end
     expect_status(0, 0, generation, 8);
+
+    // Pixels at the 32.767 mm clamp in depth and across, at a rate that
+    // keeps every leg below 2047, so that the upper root bits reach the image
+    values = default_config();
+    values[CFG_RATE] = 16'd4000;
+    values[CFG_X0]   = 16'd20000;
+    values[CFG_Z0]   = 16'd32767;
+    values[CFG_DX]   = 16'd800;
+    values[CFG_DZ]   = 16'd1;
+    values[CFG_NZ]   = 16'd3;
+    note($sformatf("clamp frame: %s, K %0d", config_text(values), samples_per_length(values)));
+    foreach (source[b]) source[b] = random_beat();
+    commit_and_adopt(values);
+    core_config = values;
+    run_frame();
+    expect_status(0, 0, generation, 9);
   endtask
 
   // ============================================================================
@@ -1583,7 +1682,7 @@ module tfm_tb;
   config_set held_set;
 
   // Commit placed d clk edges before the last beat of a capture
-  task automatic sweep_frame_start(int d, output int choice);
+  task automatic sweep_frame_start(int d, output int choice, output int divider_wait);
     config_set current;
     config_set next;
     longint    commit_at;
@@ -1610,6 +1709,7 @@ module tfm_tb;
     if (frame_e != reference_edge + d)
       fail($sformatf("bench: last beat at edge %0d, planned %0d", frame_e, reference_edge + d));
     choice          = frame_choice;
+    divider_wait    = int'(frame_first_edge - frame_e) - OFFSET;
     core_alt_valid  = 0;
     core_window     = 0;
     generation      = generation + 1;
@@ -1626,6 +1726,12 @@ module tfm_tb;
     int          choice;
     int          first_new;
     bit          seen_old_after_new;
+    int          divider_wait;
+    int          divider_edge [2];
+    int          which;
+    int          prompt_delay [40];
+    int          prompt_set [40];
+    int          prompt_count;
     int          target;
     int          start_generation;
     longint      commit_at;
@@ -1646,19 +1752,52 @@ module tfm_tb;
     commit_and_adopt(set_a);
     core_config = set_a;
 
-    // Commit in every cycle around the last beat
+    // Commit in every cycle around the last beat, until the last beat comes
+    // after the divider's result
     first_new          = 99;
     seen_old_after_new = 0;
-    for (int d = -6; d <= 14; d++) begin
-      sweep_frame_start(d, choice);
+    divider_edge       = '{-1, -1};
+    prompt_count       = 0;
+    for (int d = -6; d <= 26; d++) begin
+      sweep_frame_start(d, choice, divider_wait);
+      which   = (core_config == set_a) ? 0 : 1;
       outcome = (choice == 1) ? "adopted for this frame" : (choice == 0) ? "adopted after it" : "no match";
+      if (choice == 1 && divider_wait > 0) outcome = $sformatf("%s, pixel 0 %0d edges after E + %0d", outcome, divider_wait, OFFSET);
       note($sformatf("commit sweep: last beat %0d edges after the commit reached the core's clock, %s", d, outcome));
       if (choice < 0 || choice > 1) fail($sformatf("commit sweep d %0d: frame matches %s", d, choice < 0 ? "neither set" : "both sets"));
       if (choice == 1 && first_new == 99) first_new = d;
       if (choice == 0 && first_new != 99) seen_old_after_new = 1;
+
+      // The edge that registers K, where it comes after the last beat
+      if (choice == 1 && divider_wait > 0) begin
+        if (divider_edge[which] < 0) divider_edge[which] = d + divider_wait;
+        else if (d + divider_wait != divider_edge[which])
+          fail($sformatf("commit sweep d %0d: pixel 0 places K %0d edges after the commit, %0d before",
+                         d, d + divider_wait, divider_edge[which]));
+      end
+      if (choice == 1 && divider_wait == 0) begin
+        prompt_delay[prompt_count] = d;
+        prompt_set[prompt_count]   = which;
+        prompt_count               = prompt_count + 1;
+      end
     end
     if (first_new == 99 || first_new == -6) fail($sformatf("commit sweep has no boundary in range (first adoption at d %0d)", first_new));
     if (seen_old_after_new) fail("commit sweep: adoption for the frame is not monotonic in the commit time");
+
+    // The synchronizers take a fixed number of edges in simulation, so K of
+    // each set is registered a fixed distance after the commit. A frame whose
+    // last beat comes before that edge must wait for it.
+    if (divider_edge[0] < 0 || divider_edge[1] < 0 || prompt_count == 0)
+      fail("commit sweep: the last beat never falls on both sides of the divider's result for both sets");
+    note($sformatf("commit sweep: K registered %0d and %0d edges after the commit reached the core's clock",
+                   divider_edge[0], divider_edge[1]));
+    for (int s = 0; s < 2; s++)
+      if (divider_edge[s] > 4 + DIVIDER_CYCLES)
+        fail($sformatf("commit sweep: K registered %0d edges after the commit", divider_edge[s]));
+    for (int i = 0; i < prompt_count; i++)
+      if (prompt_delay[i] < divider_edge[prompt_set[i]])
+        fail($sformatf("commit sweep d %0d: pixel 0 at E + %0d, before K at %0d", prompt_delay[i], OFFSET,
+                       divider_edge[prompt_set[i]]));
     expect_status(0, 0, generation, frames_since_reset);
 
     // Two commits in one frame, and writes while one is pending
@@ -1724,7 +1863,35 @@ module tfm_tb;
       core_config = (core_config == set_a) ? set_b : set_a;
     end
 
-    // rst_n in each clk cycle of the handshake, at both parities
+    // ring_rst_n withdraws a commit that waits for the end of imaging. The
+    // held set keeps it, so the resend after a core reset adopts it.
+    commit_and_adopt(set_c);
+    core_config      = set_c;
+    start_generation = generation;
+    write_config(set_d);
+    target = frames_finished + 1;
+    stream_start(0, BEATS - 1);
+    while (!(frame_active && frame_next > 0)) @(clk_tick);
+    ring_write(ADDR_COMMIT, 16'h0);
+    expect_status(0, 1, start_generation, frames_since_reset);
+    ring_reset_pulse(ring_edge + 1);
+    expect_status(0, 0, start_generation, frames_since_reset);
+    if (!frame_active) fail("bench: the frame ended before the ring reset had acted");
+    wait_frames(target);
+    expect_status(0, 0, start_generation, frames_since_reset);
+    read_config_back();
+    run_frame();
+    expect_status(0, 0, start_generation, frames_since_reset);
+    core_reset_pulse(clk_edge + 1);
+    wait_resend(1);
+    core_config = set_d;
+    run_frame();
+    expect_status(0, 0, 1, 1);
+
+    // rst_n in each clk cycle of the handshake, at both parities. A commit
+    // still unacknowledged at the reset may be adopted once or, with the
+    // resend answered after it, twice. From 16 edges on the handshake has
+    // ended before the reset, and only the resend is adopted.
     for (int pass = 0; pass < 2; pass++) begin
       for (int delay = -4; delay < 24; delay++) begin
         previous = core_config;
@@ -1734,7 +1901,7 @@ module tfm_tb;
         reference_edge = clk_edge_at(commit_at);
         void'(ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'h0), commit_at));
         core_reset_pulse(reference_edge + delay);
-        wait_resend(2);
+        wait_resend(delay >= 16 ? 1 : 2);
         note($sformatf("core reset %0d edges after COMMIT: generation %0d", delay, generation));
         expect_status(0, 0, generation, 0);
         core_config = held_set;
@@ -2058,6 +2225,28 @@ module tfm_tb;
     tap_instruction(IR_IDCODE);
     tap_data(32, 64'h0, out);
     if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h", out[31:0]));
+
+    // Pause states, with the shift resumed from Exit2 or ended there. A lost
+    // IR bit would turn IDCODE into MBIST_RUN or BYPASS.
+    tap_instruction(IR_BYPASS);
+    tap_instruction(IR_IDCODE, 2, 3);
+    tap_data(32, 64'h0, out, 11, 5);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h with pauses after IR bit 1 and DR bit 10", out[31:0]));
+    tap_instruction(IR_BYPASS, 3, 1);
+    pattern = {random_word(), random_word()};
+    tap_data(40, pattern, out, 17, 2);
+    if (out[0] !== 1'b0 || out[39:1] !== pattern[38:0])
+      fail($sformatf("BYPASS with a pause: shifted %h for %h", out[39:0], pattern[39:0]));
+    tap_instruction(IR_IDCODE, 4, 0);
+    tap_data(32, 64'h0, out, 32, 1);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h with IR and DR ended from Exit2", out[31:0]));
+
+    // Capture-IR to Exit1-IR makes the captured 0001 current
+    tap_instruction(IR_BYPASS);
+    tap_capture_instruction();
+    tap_data(0, 64'h0, out);
+    tap_data(32, 64'h0, out);
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h after an empty IR shift", out[31:0]));
     read_mbist_status(status);
     if (status !== 22'h0) fail($sformatf("MBIST_STATUS %s before any run", mbist_text(status)));
 
@@ -2073,6 +2262,8 @@ module tfm_tb;
     if (wp_state != WP_DISCARD || mbist_runs != 1) fail("a second MBIST run followed the reloaded MBIST_RUN");
     read_mbist_status(status);
     if (status !== 22'h3) fail($sformatf("MBIST_STATUS %s, expected done and pass", mbist_text(status)));
+    tap_data(22, 64'h0, out, 7, 4);
+    if (out[21:0] !== 22'h3) fail($sformatf("MBIST_STATUS %s with a pause after bit 6", mbist_text(out[21:0])));
 
     // Run in mid-capture, then a restart from beat 0
     tap_instruction(IR_IDCODE);
