@@ -35,6 +35,17 @@ name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The all-write element of the memory test draws more than imaging, so the
+# drop is judged in its window; scripts/ir_peak.py takes the imaging peak.
+[power]
+workload = "test=mbist"
+from_ns  = "mbist_write_from_ns"
+to_ns    = "mbist_write_to_ns"
+
+# ------------------------------------------------------------------------------
 # Scan, inserted by the flow
 # ------------------------------------------------------------------------------
 

@@ -482,6 +482,13 @@ module tfm_tb;
     end
   endfunction
 
+  // Power window inside the first run's all-write element, which the
+  // specification puts in the 512 cycles after the first guard cycle
+  function automatic void print_write_window();
+    $display("FIGURE mbist_write_from_ns %0.1f", $realtime + 8.0 * clk_period);
+    $display("FIGURE mbist_write_to_ns %0.1f", $realtime + 504.0 * clk_period);
+  endfunction
+
   function automatic void mbist_edge(longint k);
     if (mbist_request) begin
       mbist_request = 0;
@@ -502,6 +509,8 @@ module tfm_tb;
         if (at_s_ready === 1'b0) begin
           mbist_low_seen = 1;
           mbist_low_edge = k;
+          if (mbist_runs == 0)
+            print_write_window();
         end else if (k >= mbist_limit) begin
           fail($sformatf("s_ready still high %0d edges after MBIST_RUN became current", MBIST_START));
           mbist_low_seen = 1;
