@@ -51,7 +51,8 @@ read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 
-synthesize -effort high
+# The inner stages guide the equivalence check of the placed netlist
+synthesize -effort high -stages $out_dir/stages
 
 # ------------------------------------------------------------------------------
 # Reports and netlist
