@@ -2,29 +2,42 @@
 # Makefile                     Build of the TFM imaging engine
 # ==============================================================================
 
-include tools/tools.mk
-
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 TOP        = tfm_top
 BUILD      = build/tfm
+FLOW_WORK  = build/flow
 STAMPS     = $(BUILD)/stamps
 SYNTH      = $(BUILD)/synth
 NETLIST    = $(SYNTH)/synth.v
-RESULTS    = $(BUILD)/orfs/results/ihp-sg13g2/tfm/base
+RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/tfm/base
+REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/tfm/base
+LOGS       = $(FLOW_WORK)/logs/ihp-sg13g2/tfm/base
+ECO        = $(FLOW_WORK)/results/ihp-sg13g2/tfm/eco
 PLACED     = $(BUILD)/place
 PLACED_DEF = $(PLACED)/placed.def
+CHAINS     = $(BUILD)/scan/chains.txt
+CI_BUILD   = build/ci
+
+include tools/tools.mk
 
 # Sources from design.json, else every file in rtl/ with the packages first
 RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
                  $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
-FLOW_FILES = flow/config.mk $(filter-out flow/report_place.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) \
-             $(wildcard constraints/*) tools/tools.mk
+# Inputs of every stage, then the scripts of each
+COMMON_FILES    = flow/config.mk $(wildcard constraints/*) tools/tools.mk
+FLOORPLAN_FILES = $(COMMON_FILES) $(addprefix flow/,floorplan.tcl scan_twins.tcl scan_swap.tcl pins.tcl \
+                  macros.tcl pairs.tcl rows.tcl pin_registers.tcl channels.tcl pdn.tcl supply_pins.tcl tracks.tcl fastroute.tcl)
+PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl
+CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl flow/clock_report.tcl \
+                  flow/timing_report.tcl flow/shift_hold.tcl
+ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: all synth floorplan place early picture check-floorplan check-floorplan-bad FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final gds eco early picture \
+        check-floorplan check-floorplan-bad ci-flow eqcheck FORCE
+all: gds
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -42,16 +55,31 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*))
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(FLOW_FILES))
+	$(call stamp,$(NETLIST) $(FLOORPLAN_FILES))
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(FLOW_FILES))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(PLACE_FILES))
 
 $(STAMPS)/report: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(RESULTS)/3_place.odb flow/report_place.tcl)
 
-$(STAMPS)/picture: $(PLACED_DEF) FORCE
-	$(call stamp,$(PLACED_DEF) flow/picture.tcl)
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(CTS_FILES))
+
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(ROUTE_FILES))
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(ROUTE_FILES))
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl $(COMMON_FILES))
+
+$(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
+	$(call stamp,$(RESULTS)/6_final.odb flow/eco.tcl $(COMMON_FILES))
+
+$(STAMPS)/picture: $(RESULTS)/6_final.def FORCE
+	$(call stamp,$(RESULTS)/6_final.def flow/picture.tcl)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -76,14 +104,65 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 place: $(PLACED_DEF)
 
+# The chain list leaves the flow's results for the scan shift simulation
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) do-place
+	@mkdir -p $(dir $(CHAINS))
+	cp $(RESULTS)/scan_chains.txt $(CHAINS)
 
 # Placed DEF and slow-corner timing
 $(PLACED_DEF): $(STAMPS)/report
 	@mkdir -p $(PLACED)
 	RESULTS_DIR=$(RESULTS) REPORT_DIR=$(PLACED) $(PNR) flow/report_place.tcl 2>&1 | tee $(PLACED)/report.log
 	@test -s $@
+
+# ------------------------------------------------------------------------------
+# Clock trees and routing
+# ------------------------------------------------------------------------------
+
+cts: $(RESULTS)/4_cts.odb
+
+# Hold in the shift mode is repaired in a session of its own after the tree
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold STAGE=4_cts
+	@grep -q '^Hold after' $(LOGS)/4_2_shift_hold.log
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------------------
+
+final: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def: $(STAMPS)/final
+	$(ORFS) do-finish
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# The ECO round works on the routed database and leaves a variant of its own
+eco: $(ECO)/6_final.gds
+
+$(ECO)/6_final.gds: $(STAMPS)/eco
+	rm -rf $(ECO) && mkdir -p $(ECO)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    SOURCE_DIR=$(CURDIR)/$(RESULTS)
+	@grep -q '^ECO: ' $(FLOW_WORK)/logs/ihp-sg13g2/tfm/eco/6_0_eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -94,7 +173,7 @@ early: $(PLACED_DEF)
 	signoff run signoff/tfm.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff_early
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(CHAINS)
 
 # The checker must fail on a known bad floorplan
 check-floorplan-bad:
@@ -105,6 +184,23 @@ check-floorplan-bad:
 	    echo "check_floorplan.py failed the bad floorplan, as it must"; \
 	fi
 
+# Synthesis through global placement with scan, in a build of its own. It
+# fails on unconstrained endpoints, unmatched constraints, illegal macros
+# and unconnected supplies
+ci-flow:
+	rm -rf $(CI_BUILD)
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/tfm FLOW_WORK=$(CI_BUILD)/flow $(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base/3_3_place_gp.odb
+	RESULTS_DIR=$(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base LOG_DIR=$(CI_BUILD)/flow/logs/ihp-sg13g2/tfm/base \
+	    SDC_PATH=constraints/flow.sdc $(PNR) flow/ci_check.tcl 2>&1 | tee $(CI_BUILD)/ci_check.log
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The netlist of the last CI flow against the RTL, scan held off
+eqcheck:
+	@test -s $(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
+	$(call equivalence,$(CI_BUILD),$(TOP),$(RTL_FILES))
+
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
@@ -112,7 +208,137 @@ check-floorplan-bad:
 picture: doc/layout.png
 
 doc/layout.png: $(STAMPS)/picture
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$@ \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
 
 FORCE:
+
+# ==============================================================================
+# Own checks
+# ==============================================================================
+
+# Checks of the routed results that sign-off does not make. Each reads what
+# the flow left and fails on a missing input, so that none passes by
+# default. CHECK_RESULTS may point at an ECO variant.
+CHECK_RESULTS ?= $(RESULTS)
+FINAL_NETLIST  = $(CHECK_RESULTS)/6_final.v
+FINAL_DEF      = $(CHECK_RESULTS)/6_final.def
+FINAL_ODB      = $(CHECK_RESULTS)/6_final.odb
+FINAL_SDC      = $(CHECK_RESULTS)/6_final.sdc
+FINAL_SPEF     = $(CHECK_RESULTS)/6_final.spef
+CHECKS         = build/checks
+BAD            = tests/cases/checks_bad
+
+# Lead of the macro clock pins on the register mean, as the clock tree is
+# built, and its tolerance where the flow states one
+MACRO_LEAD      = $(shell sed -n 's/^export TFM_MACRO_LEAD *= *//p' flow/config.mk)
+MACRO_TOLERANCE = $(shell sed -n 's/^export TFM_MACRO_LEAD_TOLERANCE *= *//p' flow/config.mk)
+MACRO_BOUNDS    = --lead $(MACRO_LEAD) $(if $(MACRO_TOLERANCE),--tolerance $(MACRO_TOLERANCE))
+
+.PHONY: checks checks-bad check-scan-shift check-mbist check-reset check-ir-peak check-clocks \
+        check-chains check-utilization check-macro-access \
+        check-scan-shift-bad check-mbist-bad check-reset-bad check-ir-peak-bad check-clocks-bad \
+        check-chains-bad check-utilization-bad check-macro-access-bad
+
+checks: check-chains check-scan-shift check-mbist check-reset check-macro-access check-utilization \
+        check-ir-peak check-clocks
+
+checks-bad: check-chains-bad check-scan-shift-bad check-mbist-bad check-reset-bad check-macro-access-bad \
+            check-utilization-bad check-ir-peak-bad check-clocks-bad
+
+# A bad case passes when its check fails and names the fault it was given
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@if $(1) > $(CHECKS)/$@.log 2>&1; then \
+	    cat $(CHECKS)/$@.log; echo "$@: the check passed a bad input"; exit 1; fi
+	@cat $(CHECKS)/$@.log
+	@grep -q -- "$(2)" $(CHECKS)/$@.log || { echo "$@: the check failed, but not on '$(2)'"; exit 1; }
+	@echo "$@: the check failed on its bad input, as it must"
+endef
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+check-chains:
+	python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(CHAINS)
+
+check-chains-bad:
+	@mkdir -p $(CHECKS)/bad
+	python3 scripts/scan_list.py --chains $(CHAINS) --edits $(BAD)/chain_list.txt --out $(CHECKS)/bad/chains.txt
+	$(call expect_failure,python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(CHECKS)/bad/chains.txt,without a lockup latch)
+
+check-scan-shift:
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) \
+	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/scan_shift
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS)/bad
+	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) \
+	    --edits $(BAD)/broken_chain.txt --out $(CHECKS)/bad/broken_chain.v
+	$(call expect_failure,python3 scripts/scan_shift.py --netlist $(CHECKS)/bad/broken_chain.v --chains $(CHAINS) \
+	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/scan_shift,FAULT .* chain 5:)
+
+# ------------------------------------------------------------------------------
+# MBIST, reset and macro access in simulation
+# ------------------------------------------------------------------------------
+
+# Every macro good, then a stuck cell in macro 9 that MBIST_STATUS must name
+check-mbist:
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/mbist
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/mbist \
+	    --faulty 0200
+
+check-mbist-bad:
+	$(call expect_failure,python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(CHECKS)/bad/mbist --faulty $(shell sed -n 's/^faulty //p' $(BAD)/mbist_faulty_macro.txt) \
+	    --expect 0000,macro 9 failed)
+
+check-reset:
+	python3 scripts/reset_sim.py --simulator '$(SIM_COMMAND)' --out $(CHECKS)/reset
+	python3 scripts/reset_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/reset
+
+check-reset-bad:
+	@mkdir -p $(CHECKS)/bad
+	patch -s -o - rtl/tfm_mbist.sv < $(BAD)/unreset_mbist_active.patch > $(CHECKS)/bad/tfm_mbist.sv
+	$(call expect_failure,python3 scripts/reset_sim.py --replace $(CHECKS)/bad/tfm_mbist.sv \
+	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/reset,s_ready unknown)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+check-utilization:
+	python3 scripts/utilization.py --def $(FINAL_DEF)
+
+check-utilization-bad:
+	$(call expect_failure,python3 scripts/utilization.py --def $(BAD)/over_full.def,utilization: FAIL)
+
+check-ir-peak:
+	python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/ir_peak
+
+check-ir-peak-bad:
+	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_peak --edit $(BAD)/ir_one_tap.tcl,ir peak: FAIL)
+
+check-clocks:
+	python3 scripts/clock_skew.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/clocks $(MACRO_BOUNDS)
+
+check-clocks-bad:
+	$(call expect_failure,python3 scripts/clock_skew.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/clocks $(MACRO_BOUNDS) --edit $(BAD)/macro_clock_on_leaf.tcl,clock skew: FAIL)
+
+# A word written and read back through each macro's functional port in
+# three capture cycles
+check-macro-access:
+	python3 scripts/macro_access.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) \
+	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/macro_access
+
+check-macro-access-bad:
+	@mkdir -p $(CHECKS)/bad
+	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/dead_macro_enable.txt \
+	    --out $(CHECKS)/bad/dead_macro_enable.v
+	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/dead_macro_enable.v \
+	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_access,macro  5  FAIL)

@@ -57,19 +57,60 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # ------------------------------------------------------------------------------
-# Placement
+# Placement and scan
 # ------------------------------------------------------------------------------
 
+# Timing-driven placement buffers the pair nets while the channel regions
+# keep every buffer out of the channels, so timing is left to the repairs
+# after the tree. The hook after global placement stitches the scan chains
+# and builds the reset trees
 export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 1
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 
 # ------------------------------------------------------------------------------
-# Clock tree, repair and routing (later stages)
+# Clock trees
 # ------------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# Leaves of 8 sinks at most, as the fanout limit asks, and cells up to
+# 600 um apart, which halves the depth of the clk tree against 100 um. No
+# level takes a non-default rule, because the doubled spacing of the upper
+# levels took the last tracks where the openings meet the pair channels
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 600 -apply_ndr none
+
+# The macro clock pins leave the tree before it is built and are hung on it
+# afterwards, TFM_MACRO_LEAD ahead of the registers. The branches are
+# trimmed to 0.05 ns of the lead on placement estimates, and routed and
+# extracted they move by up to TFM_MACRO_LEAD_TOLERANCE. Repair follows in
+# the same hook, once the port budgets follow the tree
+export PRE_CTS_TCL              = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL             = $(FLOW_DIR)/clock_macros.tcl
+export SKIP_CTS_REPAIR_TIMING   = 1
+export TFM_SDC                  = $(PROJECT_ROOT)/constraints/flow.sdc
+export TFM_MACRO_LEAD           = 0.5
+export TFM_MACRO_LEAD_TOLERANCE = 0.15
+
+# Hold into the SRAM inputs needs this much at the fast corner. A session
+# after the tree repairs hold in the shift mode too (TFM_SHIFT_SDC)
 export HOLD_SLACK_MARGIN = 0.1
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export TFM_SHIFT_SDC     = $(PROJECT_ROOT)/constraints/shift.sdc
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
+# Plain fill cells only, since the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ------------------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export ADDITIONAL_GDS        = $(PLATFORM_DIR)/gds/$(MACRO_NAME).gds

@@ -30,22 +30,21 @@ set macro_h [expr {double([[$first getMaster] getHeight]) / $dbu}]
 # Columns
 # ------------------------------------------------------------------------------
 
-# Four columns with 50 um side margins while the three channels stay wide
-# enough for the north-south wiring; below that, two abutted pairs around
-# one central channel
-set margin_full   50.0
-set margin_least  20.0
+# Four columns with 20 um side margins and three equal channels for the
+# north-south wiring, while those stay at least 30 um wide; below that, two
+# abutted pairs around one central channel. The wiring between the middle
+# band and the pair channels leaves the side margins half empty, so they
+# are kept narrow
+set margin        20.0
 set channel_least 30.0
 set spare [expr {$core_w - 4 * $macro_w}]
-set channel [expr {($spare - 2 * $margin_full) / 3}]
+set channel [expr {($spare - 2 * $margin) / 3}]
 if {$channel >= $channel_least} {
-    set margin $margin_full
     set columns [list $margin [expr {$margin + $macro_w + $channel}] \
                      [expr {$margin + 2 * ($macro_w + $channel)}] [expr {$margin + 3 * ($macro_w + $channel)}]]
     set layout [format "four columns, %.2f um channels" $channel]
 } else {
     set gap $halo_x
-    set margin [expr {max($margin_least, min($margin_full, ($spare - 2 * $gap - 40.0) / 2))}]
     set central [expr {$spare - 2 * $margin - 2 * $gap}]
     if {$central < $channel_least} {
         error "core of $core_w um leaves a central channel of $central um: lower the utilization"
@@ -62,7 +61,7 @@ if {$channel >= $channel_least} {
 # From the north: band, row A (even, channel, odd), middle band, row B, band
 set band_north 90.0
 set band_south 90.0
-set channel_h  100.0
+set channel_h  120.0
 set row_a_even [expr {$core_h - $band_north - $macro_h}]
 set row_a_odd  [expr {$row_a_even - $channel_h - $macro_h}]
 set row_b_odd  $band_south
@@ -77,7 +76,12 @@ if {$middle < 2 * $channel_h} {
 # ------------------------------------------------------------------------------
 
 # Even macros in R0 face their pins down, odd ones in MX face them up,
-# so both pin edges line the pair channel
+# so both pin edges line the pair channel. The west edge and the pin edge
+# of each macro lie on the 7.2 um grid of the global router's cells (15
+# Metal2 pitches from the die origin). A cell that a macro corner cuts
+# keeps only a sliver of its tracks, and the wires to the first pins of an
+# edge overflowed there
+set gcell 7.2
 proc snap {value pitch} {
     expr {round($value / $pitch) * $pitch}
 }
@@ -85,7 +89,7 @@ proc snap {value pitch} {
 puts [format "Macro placement: %s, %.2f um margins, middle band %.2f um" $layout $margin $middle]
 dict for {pair halves} $pairs {
     set column [expr {$pair % 4}]
-    set x [expr {$core_x0 + [snap [lindex $columns $column] $site_w]}]
+    set x [snap [expr {$core_x0 + [lindex $columns $column]}] $gcell]
     if {$pair < 4} {
         set y_even $row_a_even
         set y_odd  $row_a_odd
@@ -93,9 +97,10 @@ dict for {pair halves} $pairs {
         set y_even $row_b_even
         set y_odd  $row_b_odd
     }
+    set y_even [snap [expr {$core_y0 + $y_even}] $gcell]
+    set y_odd  [expr {[snap [expr {$core_y0 + $y_odd + $macro_h}] $gcell] - $macro_h}]
     foreach {half y orient} [list even $y_even R0 odd $y_odd MX] {
         set inst [dict get $halves $half]
-        set y [expr {$core_y0 + [snap $y $row_h]}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
         puts [format "  pair %d %-4s %-40s (%8.2f, %8.2f) %s" $pair $half [$inst getName] $x $y $orient]

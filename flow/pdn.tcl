@@ -7,6 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
 set die_w   [expr {double([$die dx]) / $dbu}]
 set row_h   [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 
@@ -31,29 +32,83 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# Metal5 straps, 4 um wide and 16 rows apart
-set strap_w     4.0
-set strap_pitch [expr {16 * $row_h}]
+# Metal5 straps centred between two rails, one per rail every twelve rows.
+# A strap that comes within 0.2 um of the Metal5 pads of a rail's stacks
+# leaves that rail without vias along its whole length
+set strap_w     2.4
+set strap_pitch [expr {12 * $row_h}]
 add_pdn_stripe -grid core -layer Metal5 -width $strap_w -pitch $strap_pitch \
-    -spacing [expr {7 * $row_h - $strap_w}] -offset [expr {$row_h - $strap_w / 2}] -starts_with POWER
+    -spacing [expr {6 * $row_h - $strap_w}] -offset [expr {1.5 * $row_h}] -starts_with POWER
 
-# The rails and the Metal5 straps both run east-west, which pdngen cannot
-# join, so thin Metal4 straps between the macros carry the rails up
-add_pdn_stripe -grid core -layer Metal4 -width 1.6 -pitch 100.8 -spacing 48.8 -offset 20.0
-
-# Five TopMetal1 trunks per rail, each two 19 um straps 2 um apart because
-# TopMetal1 wider than 30 um needs slits
-set trunk_strap 19.0
-set trunk_gap   2.0
-set trunk_pitch [expr {round($die_w / 5 / 0.01) * 0.01}]
-set trunk_first [expr {round(($die_w / 20 - $trunk_strap - $trunk_gap / 2 - $core_x0) / 0.01) * 0.01}]
-foreach offset [list $trunk_first [expr {$trunk_first + $trunk_strap + $trunk_gap}]] {
-    add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_strap -pitch $trunk_pitch \
-        -spacing [expr {$trunk_pitch / 2 - $trunk_strap}] -offset $offset -starts_with POWER -extend_to_boundary
+# Openings between the macro columns, which carry the north-south wiring.
+# Where a strap lies over an opening, its stacks down to the rails of the
+# pair channels take the Metal2 and Metal4 tracks at the opening's mouth
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+}
+set columns [lsort -unique -real -index 0 $columns]
+set openings {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    lappend openings [list [lindex $left 1] [lindex $right 0]]
 }
 
-add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 Metal5}
+# A strap of this half width moved clear of every opening, to the nearer side
+proc clear_of_openings {centre half openings} {
+    foreach opening $openings {
+        lassign $opening x1 x2
+        if {$centre + $half + 2.0 > $x1 && $centre - $half - 2.0 < $x2} {
+            set west [expr {$x1 - $half - 2.0}]
+            set east [expr {$x2 + $half + 2.0}]
+            set centre [expr {$centre - $west < $east - $centre ? $west : $east}]
+        }
+    }
+    return $centre
+}
+
+# Ten trunks, one per north tap, alternating VDD and VSS from the west. Each
+# is two 19 um straps 2 um apart, because TopMetal1 wider than 30 um needs
+# slits. Both straps of a trunk come from one call, since pdngen drops a
+# second call's strap that stands this close to the first. Offsets place a
+# strap's centre line
+set trunk_strap   19.0
+set trunk_gap     2.0
+set trunk_spacing [expr {$die_w / 10}]
+set trunk_half    [expr {$trunk_strap + $trunk_gap / 2}]
+for {set index 0} {$index < 10} {incr index} {
+    set centre [clear_of_openings [expr {($index + 0.5) * $trunk_spacing}] $trunk_half $openings]
+    set first [expr {$centre - ($trunk_strap + $trunk_gap) / 2}]
+    set net [expr {$index % 2 ? "VSS" : "VDD"}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_strap -pitch [expr {$core_x1 - $core_x0}] \
+        -spacing $trunk_gap -offset [expr {round(($first - $core_x0) / 0.01) * 0.01}] \
+        -nets [list $net $net] -number_of_straps 2 -extend_to_boundary
+}
+
+# Two straps between each pair of trunks, so that conductors of one rail
+# stand 2/3 of the trunk spacing apart across the core. That keeps the drop
+# along the Metal1 rails under 1 mV at the mean load of the logic
+set narrow_w 6.0
+set narrow_straps 0
+for {set index -1} {$index <= 10} {incr index} {
+    foreach third {1 2} {
+        set centre [expr {($index + 0.5 + $third / 3.0) * $trunk_spacing}]
+        set centre [clear_of_openings $centre [expr {$narrow_w / 2}] $openings]
+        if {$centre - $narrow_w < $core_x0 || $centre + $narrow_w > $core_x1} continue
+        set net [expr {($index + $third) % 2 ? "VSS" : "VDD"}]
+        add_pdn_stripe -grid core -layer TopMetal1 -width $narrow_w -pitch [expr {$core_x1 - $core_x0}] \
+            -offset [expr {round(($centre - $core_x0) / 0.01) * 0.01}] \
+            -nets $net -number_of_straps 1
+        incr narrow_straps
+    }
+}
+puts "Power grid: 10 trunks and $narrow_straps TopMetal1 straps of $narrow_w um, clear of [llength $openings] openings"
+
+# The rails meet TopMetal1 directly. Narrow stacks keep the tracks under the
+# trunks open for Metal2 and Metal4 signals
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 12
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------

@@ -83,3 +83,5 @@ dict for {pair halves} [macro_pairs] {
     }
 }
 puts "Read registers: $fixed fixed at the macro pins"
+
+source [file join [file dirname [info script]] channels.tcl]

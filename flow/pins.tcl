@@ -16,13 +16,17 @@ proc span {edge centre half} {
 }
 
 # ------------------------------------------------------------------------------
-# North: clock and reset in the middle, the ring beside them
+# North: clock and reset in the middle, the ring over the outer openings
 # ------------------------------------------------------------------------------
 
+# The ring wires cross both macro strips of row A to the ring node in the
+# middle band. Over the openings between the outer and inner macro columns
+# (a quarter of the way in from each end) they leave the central opening to
+# the clock tree and the pair wiring
 set_io_pin_constraint -pin_names {clk rst_n} -region [span top $mid_x 4]
-set_io_pin_constraint -group -region [span top [expr {$mid_x - 50}] 40] \
+set_io_pin_constraint -group -region [span top [expr {$die_w / 4}] 20] \
     -pin_names [get_ports {ring_clk ring_rst_n ring_in_valid ring_in_data*}]
-set_io_pin_constraint -group -region [span top [expr {$mid_x + 50}] 40] \
+set_io_pin_constraint -group -region [span top [expr {3 * $die_w / 4}] 20] \
     -pin_names [get_ports {ring_out_valid ring_out_data*}]
 
 # ------------------------------------------------------------------------------

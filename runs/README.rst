@@ -11,44 +11,63 @@ Tundra-TFM Flow Runs
 
 Every run of the flow that decided something is listed in the following
 table, newest last. Each record is named after the first run that it
-covers. Slacks are at the slow corner (1.08 V, 125 C) on placement
-parasitics with ideal clocks, so hold is not yet meaningful. Area is the standard-cell area of the placed
-design, without the macros. Runs r01 and r02 used a stand-in netlist of the
-right ports and macros, before the RTL existed.
+covers. Up to r09 the slacks are at the slow corner (1.08 V, 125 C) on
+placement parasitics with ideal clocks, so hold is not yet meaningful. From
+r10 on, WNS and TNS are the slow corner's setup and Hold is the fast corner's
+(1.32 V, -40 C), with propagated clocks, on the parasitics of the last stage
+reached: global-route estimates at global route, extraction once routed.
+Area is the standard-cell area without the macros and fill. Runs r01 and r02
+used a stand-in netlist of the right ports and macros, before the RTL
+existed.
 
-====  ==========  =========  ==========  =========  ==========  ========  ========  ===========
-Run   Date        Stage      WNS (ns)    TNS (ns)   Hold (ns)   Overflow  DRC       Area (um2)
-====  ==========  =========  ==========  =========  ==========  ========  ========  ===========
-r01   2026-12-23  placement  -1.445      -101.040   -0.442      not run   not run   438,325
-r02   2026-12-23  placement  +0.058      0.000      -0.503      not run   not run   436,733
-r03   2026-12-23  placement  +0.412      0.000      -0.693      not run   not run   507,568
-r04   2026-12-23  placement  -3.916      not kept   -0.693      not run   not run   542,159
-r05   2026-12-23  placement  -0.049      -0.049     -0.693      not run   not run   507,816
-r06   2026-12-23  placement  -1.009      -43.021    -0.680      not run   not run   509,870
-r07   2026-12-23  placement  -1.426      -53.032    -0.687      not run   not run   510,028
-r08   2026-12-23  placement  -1.427      -52.389    -0.687      not run   not run   508,888
-====  ==========  =========  ==========  =========  ==========  ========  ========  ===========
+====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
+Run   Date        Stage         WNS (ns)    TNS (ns)   Hold (ns)   Overflow  DRC       Area (um2)
+====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
+r01   2026-12-23  placement     -1.445      -101.040   -0.442      not run   not run   438,325
+r02   2026-12-23  placement     +0.058      0.000      -0.503      not run   not run   436,733
+r03   2026-12-23  placement     +0.412      0.000      -0.693      not run   not run   507,568
+r04   2026-12-23  placement     -3.916      not kept   -0.693      not run   not run   542,159
+r05   2026-12-23  placement     -0.049      -0.049     -0.693      not run   not run   507,816
+r06   2026-12-23  placement     -1.009      -43.021    -0.680      not run   not run   509,870
+r07   2026-12-23  placement     -1.426      -53.032    -0.687      not run   not run   510,028
+r08   2026-12-23  placement     -1.427      -52.389    -0.687      not run   not run   508,888
+r09   2026-12-23  placement     -1.095      -36.835    -0.706      not run   not run   513,731
+r10   2026-12-23  global route  not kept    not kept   not kept    25,880    not run   not kept
+r11   2026-12-23  global route  +0.421      0.000      -0.149      11,544    not run   not kept
+r12   2026-12-23  global route  +0.884      0.000      +0.065      0         not run   not kept
+r13   2026-12-23  GDS           +0.584      0.000      -0.448      0         0         not kept
+r14   2026-12-23  GDS           +0.888      0.000      +0.042      0         0         not kept
+r15   2026-12-23  GDS           +0.766      0.000      +0.048      0         0         534,647
+====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
-The worst setup slack of clk alone, which the placement target (no worse than
--0.43 ns) is about, is given in the following table for the same runs.
+Runs r13 to r15 give the sign-off command's slack over all modes and
+corners (r13's hold is that of the shift mode at the slow corner, its worst),
+and DRC counts the router's markers. The change
+that each run made and its record are given in the following table.
 
-====  ===========  ======  ==============================================
-Run   clk WNS      Record  Change
-====  ===========  ======  ==============================================
-r01   -0.552       r01     stand-in netlist, first placement
-r02   +0.058       r01     test controls bounded, placement growth counted
-r03   +0.412       r03     first RTL, four columns
-r04   -1.357       r04     fence regions for the channels and middle band
-r05   -0.049       r05     placement growth 15%, abutted column pairs
-r06   +0.446       r05     read registers fixed at the macro pins
-r07   +0.056       r05     resets bounded by the scan period in the flow
-r08   +0.124       r05     tie cells at the flow's default spacing
-====  ===========  ======  ==============================================
+====  ======  ====================================================================
+Run   Record  Change
+====  ======  ====================================================================
+r01   r01     stand-in netlist, first placement
+r02   r01     test controls bounded, placement growth counted
+r03   r03     first RTL, four columns
+r04   r04     fence regions for the channels and middle band
+r05   r05     placement growth 15%, abutted column pairs
+r06   r05     read registers fixed at the macro pins
+r07   r05     resets bounded by the scan period in the flow
+r08   r05     tie cells at the flow's default spacing
+r09   r09     grid from Metal1 to TopMetal1, scan chains stitched
+r10   r10     clock trees with the macro branches, first global route
+r11   r11     pair logic held in its channel during global placement
+r12   r11     four columns, lanes in the channels, gcell-aligned macros
+r13   r13     detailed route, fill and GDS, first sign-off timing
+r14   r13     hold repair in the shift mode
+r15   r13     scan outputs gated, reset trees
+====  ======  ====================================================================
 
 2 Not Yet Run
 =============
 
-No run has reached the clock tree, global routing or detailed routing, so
-overflow, DRC, propagated-clock slack and hold are not measured. The early
-sign-off (constraints and taps) passes on r07 and r08, and the floorplan check fails
-on column-channel track demand in every run (record r03).
+The full sign-off (DRC, LVS, equivalence of the final netlist, crossings and
+the bench on the final netlist) has not been run on r15. Sign-off timing,
+electrical rules, clocks, power and IR drop were run (record r13).

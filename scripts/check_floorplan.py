@@ -324,11 +324,98 @@ def check_channels(design, masters, macros, core, fastroute, report):
         report.item("channels", False, "no macro strips found")
 
 
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|and2)")
+OUTPUTS = ("Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK")
+
+
+def read_chains(path):
+    """Chain lists of flops and lockup latches, in order from scan_in."""
+    chains = collections.defaultdict(list)
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if words:
+            chains[int(words[0])].append((int(words[1]), words[2], words[3], "lockup" in words[4:]))
+    for chain in chains.values():
+        chain.sort(key=lambda element: (element[0], not element[3]))
+    return chains
+
+
+def check_chains(design, path, report):
+    """Each chain in the placed netlist, its balance, lockups and ends."""
+    chains = read_chains(path)
+    plain = lambda name: name.replace("\\", "")
+    masters = {plain(name): master for name, (master, *_) in design["components"].items()}
+    net_of, drivers = {}, {}
+    for net, (connections, _) in design["nets"].items():
+        ports = []
+        for component, pin in connections:
+            net_of[(plain(component), plain(pin))] = net
+            if component == "PIN":
+                ports.append(plain(pin))
+            elif pin in OUTPUTS:
+                drivers[net] = (plain(component), pin)
+        if net not in drivers and ports:
+            drivers[net] = ("PIN", ports[0])
+
+    def behind(net):
+        """The flop, latch or port that drives a net, through buffers and delay cells."""
+        for _ in range(100):
+            if net not in drivers:
+                return None
+            component, pin = drivers[net]
+            if component == "PIN":
+                return f"PIN {pin}"
+            if not PASS_THROUGH.match(masters.get(component, "")):
+                return component
+            net = net_of.get((component, "A"))
+        return None
+
+    faults = []
+    lengths = [sum(1 for element in chains.get(index, []) if not element[3]) for index in range(16)]
+    if sorted(chains) != list(range(16)):
+        faults.append(f"chains {sorted(chains)} in the list, not 0 to 15")
+    if max(lengths) - min(lengths) > 1:
+        faults.append(f"lengths {min(lengths)} to {max(lengths)}")
+    scan_flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
+    listed = [element[1] for chain in chains.values() for element in chain if not element[3]]
+    if set(listed) != scan_flops or len(listed) != len(scan_flops):
+        faults.append(f"{len(listed)} listed flops against {len(scan_flops)} scan flops in the layout")
+    lockups = 0
+    for index, chain in sorted(chains.items()):
+        previous, domain, latched = f"PIN scan_in[{index}]", None, False
+        for position, instance, clock, lockup in chain:
+            data = "D" if lockup else "SCD"
+            fed = behind(net_of.get((instance, data)))
+            if fed != previous:
+                faults.append(f"{instance}/{data} is fed by {fed}, not {previous}")
+            if lockup:
+                lockups += 1
+                latched = True
+                if masters.get(instance) != "sg13g2_dllrq_1" or clock != domain:
+                    faults.append(f"lockup {instance} is a {masters.get(instance)} of {clock} after {domain}")
+            else:
+                if domain is not None and clock != domain and not latched:
+                    faults.append(f"chain {index} changes from {domain} to {clock} without a lockup latch")
+                domain, latched = clock, False
+            previous = instance
+        fed = behind(net_of.get(("PIN", f"scan_out[{index}]")))
+        if fed != previous:
+            faults.append(f"scan_out[{index}] is fed by {fed}, not the last flop {previous}")
+    report.item("chains", not faults,
+                f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {lockups} lockup latches"
+                + (f": {faults[0]}" if faults else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--chains", help="scan chain list of the flow")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -340,7 +427,10 @@ def main():
 
     report = Report()
     try:
-        check(read_def(args.def_file), read_lef(args.lef or LEFS), settings, fastroute, report)
+        design = read_def(args.def_file)
+        check(design, read_lef(args.lef or LEFS), settings, fastroute, report)
+        if args.chains:
+            check_chains(design, args.chains, report)
     except (OSError, TypeError, ValueError, KeyError, ZeroDivisionError) as error:
         report.item("read", False, f"{type(error).__name__}: {error}")
     print(f"{'FLOORPLAN PASS' if not report.failures else f'FLOORPLAN FAIL ({report.failures})'}")

@@ -1,0 +1,208 @@
+# ==============================================================================
+# clock_macros.tcl             Macro clock branches and timing repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] pairs.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set lead  $::env(TFM_MACRO_LEAD)
+set leaf_master [$db findMaster sg13g2_buf_4]
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+source $::env(TFM_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Ungated tree of clk
+# ------------------------------------------------------------------------------
+
+# Nets reached from the clk port through buffers and inverters, with their
+# drivers and the count of inversions. Nets behind a clock gate are no place
+# for a macro clock
+proc buffer_tree {root} {
+    set tree [dict create $root [list port 0]]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set inversions [lindex [dict get $tree $net] 1]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} continue
+            set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+            set next [$output getNet]
+            if {$next ne "NULL" && ![dict exists $tree $next]} {
+                dict set tree $next [list $inst [expr {$inversions + ($kind eq "inv")}]]
+                lappend queue $next
+            }
+        }
+    }
+    return $tree
+}
+
+proc load_count {net} {
+    expr {[llength [$net getITerms]] - 1}
+}
+
+# ------------------------------------------------------------------------------
+# Branches, one per pair
+# ------------------------------------------------------------------------------
+
+set means [register_means {slow}]
+set target [expr {[dict get $means slow] - $lead}]
+puts [format "Macro clocks: register mean %.3f ns at the slow corner, macro target %.3f ns" [dict get $means slow] $target]
+
+set tree [buffer_tree [[$block findBTerm clk] getNet]]
+set candidates {}
+dict for {net branch} $tree {
+    lassign $branch driver inversions
+    if {$inversions % 2} continue
+    if {$driver eq "port"} {
+        set box [[$block findBTerm clk] getBBox]
+        set where [list [$box xCenter] [$box yCenter]]
+        set pin [get_ports clk]
+    } else {
+        set where [$driver getLocation]
+        set pin [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+    }
+    lappend candidates [list $net $where [rise_arrival $pin slow]]
+}
+
+# The leaf buffer sits amid the four clock pins of a pair, and its delay
+# is first taken as 0.2 ns and then as measured
+set leaf_delay {}
+set branches {}
+dict for {pair halves} [macro_pairs] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach half {even odd} {
+        set inst [dict get $halves $half]
+        foreach name {A_CLK A_BIST_CLK} {
+            set pin [$inst findITerm $name]
+            set box [$pin getBBox]
+            lappend pins $pin
+            incr sum_x [$box xCenter]
+            incr sum_y [$box yCenter]
+        }
+    }
+    set x [expr {$sum_x / 4}]
+    set y [expr {$sum_y / 4}]
+    set buffer [odb::dbInst_create $block $leaf_master "clk_macro_buffer_$pair"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clk_macro_$pair"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    dict set branches $pair [list $buffer $x $y]
+    dict set leaf_delay $pair 0.2
+}
+
+# Tree nets for a branch, best first: the arrival plus the leaf nearest the
+# goal, with 0.1 ns counted for every 200 um of way, since a long branch
+# wire moves most between the estimate and the routed design
+proc ranked_nets {candidates x y goal dbu} {
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate net where arrival
+        if {[load_count $net] >= 7} continue
+        set way [expr {(abs([lindex $where 0] - $x) + abs([lindex $where 1] - $y)) / double($dbu)}]
+        lappend ranked [list $net [expr {abs($arrival - $goal) + 0.1 * $way / 200.0}]]
+    }
+    lmap item [lsort -real -index 1 $ranked] {lindex $item 0}
+}
+
+proc macro_arrival {pair} {
+    set inst [dict get [macro_pairs] $pair even]
+    rise_arrival [get_pins "[$inst getName]/A_CLK"] slow
+}
+
+proc hang {buffer net size} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+}
+
+# Three rounds settle the leaf delay of each branch on its best net
+for {set round 0} {$round < 3} {incr round} {
+    dict for {pair branch} $branches {
+        lassign $branch buffer x y
+        set goal [expr {$target - [dict get $leaf_delay $pair]}]
+        hang $buffer [lindex [ranked_nets $candidates $x $y $goal $dbu] 0] sg13g2_buf_4
+    }
+    estimate_parasitics -placement
+    dict for {pair branch} $branches {
+        set buffer [lindex $branch 0]
+        set start [rise_arrival [get_pins "[$buffer getName]/A"] slow]
+        dict set leaf_delay $pair [expr {[macro_arrival $pair] - $start}]
+    }
+}
+
+# Then the five best nets and three leaf sizes are tried, all branches at
+# once, and each branch keeps the try that came nearest
+set choices {}
+dict for {pair branch} $branches {
+    lassign $branch buffer x y
+    set goal [expr {$target - [dict get $leaf_delay $pair]}]
+    dict set choices $pair [lrange [ranked_nets $candidates $x $y $goal $dbu] 0 4]
+}
+set best {}
+for {set rank 0} {$rank < 5} {incr rank} {
+    foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        dict for {pair branch} $branches {
+            set nets [dict get $choices $pair]
+            hang [lindex $branch 0] [lindex $nets [expr {min($rank, [llength $nets] - 1)}]] $size
+        }
+        estimate_parasitics -placement
+        dict for {pair branch} $branches {
+            set miss [expr {abs([macro_arrival $pair] - $target)}]
+            if {![dict exists $best $pair] || $miss < [lindex [dict get $best $pair] 0]} {
+                set nets [dict get $choices $pair]
+                dict set best $pair [list $miss [lindex $nets [expr {min($rank, [llength $nets] - 1)}]] $size]
+            }
+        }
+    }
+}
+# The leaves are kept from later repairs, which would resize them and move
+# the lead
+set error_max 0.0
+dict for {pair branch} $branches {
+    lassign [dict get $best $pair] miss net size
+    lassign $branch buffer x y
+    hang $buffer $net $size
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets "clk_macro_$pair"]
+    set driver [lindex [dict get $tree $net] 0]
+    lassign [expr {$driver eq "port" ? [list [[[$block findBTerm clk] getBBox] xCenter] [[[$block findBTerm clk] getBBox] yCenter]] : [$driver getLocation]}] dx dy
+    puts [format "Macro clocks: pair %d on %s, %.0f um away, %s, miss %.3f ns" $pair [$net getName] \
+        [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}] $size $miss]
+    set error_max [expr {max($error_max, $miss)}]
+}
+estimate_parasitics -placement
+puts [format "Macro clocks: branches miss the target by %.3f ns at most" $error_max]
+
+# ------------------------------------------------------------------------------
+# Timing repair on the built tree
+# ------------------------------------------------------------------------------
+
+report_macro_clocks $::env(REPORTS_DIR)/4_macro_clocks_tree.rpt "Macro clock lead after the tree"
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_macro_clocks $::env(REPORTS_DIR)/4_macro_clocks.rpt "Macro clock lead after repair"
+report_timing_summary $::env(REPORTS_DIR)/4_timing.rpt "Slack after the tree and repair"

@@ -1,0 +1,88 @@
+# ==============================================================================
+# eco.tcl                      Timing ECO on the routed database
+# ==============================================================================
+
+# A round on the routed and extracted block: every sign-off mode that the
+# flow does not time as such (shift) joins the flow's own, the misses of
+# setup and hold are repaired, and only the nets that the edits touched are
+# routed again. The result is the fill stage of the eco variant.
+source [file join [file dirname [info script]] timing_report.tcl]
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set source   $::env(SOURCE_DIR)
+set results  $::env(RESULTS_DIR)
+set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${macro}_slow_1p08V_125C.lib]
+set fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${macro}_fast_1p32V_m55C.lib]
+
+read_lef $platform/lef/sg13g2_tech.lef
+foreach file [concat $slow $fast] {
+    read_liberty $file
+}
+read_db $source/6_final.odb
+
+# ------------------------------------------------------------------------------
+# Modes, scenes and parasitics
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc -mode flow $source/6_final.sdc
+read_sdc -mode shift $::env(TFM_SHIFT_SDC)
+define_scene slow       -mode flow  -liberty $slow
+define_scene fast       -mode flow  -liberty $fast
+define_scene shift_slow -mode shift -liberty $slow
+define_scene shift_fast -mode shift -liberty $fast
+foreach mode {flow shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode flow
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# With several modes loaded, the scenes read the extracted parasitics right
+# only from a SPEF file; timed straight after extraction, hold read 0.3 ns
+# worse than sign-off
+define_process_corner -ext_model_index 0 X
+proc extract {file} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $file
+    read_spef $file
+}
+extract $results/6_0_eco_before.spef
+
+proc misses {} {
+    set total 0
+    set line {}
+    foreach scene {slow fast shift_slow shift_fast} {
+        foreach {delay check} {max setup min hold} {
+            lassign [slack_summary $scene $delay] worst tns count
+            incr total $count
+            lappend line [format "%s %s %.3f (%d)" $scene $check $worst $count]
+        }
+    }
+    puts "ECO: [join $line {, }]"
+    return $total
+}
+
+# ------------------------------------------------------------------------------
+# Repair and incremental routing
+# ------------------------------------------------------------------------------
+
+if {[misses] == 0} {
+    puts "ECO: nothing misses, the routed database stays as it is"
+} else {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup_margin 0.02 -hold_margin 0.05 -match_cell_footprint -verbose
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    extract $results/6_0_eco_after.spef
+    misses
+}
+
+write_db $results/6_1_fill.odb

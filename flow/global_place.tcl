@@ -1,0 +1,14 @@
+# ==============================================================================
+# global_place.tcl             Channel regions off, scan chains, reset trees
+# ==============================================================================
+
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] reset_trees.tcl]

@@ -1,0 +1,234 @@
+# ==============================================================================
+# scan_chains.tcl              Scan chains stitched in placement order
+# ==============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set chain_count 16
+
+# Domains in this order change only from ring_clk to clk and from clk to
+# tck, crossings that the constraints already bound in every mode
+set clocks {ring_clk clk tck}
+
+# Synchronizer stages, which may not end a chain because the scan output
+# would then sample a register that resolves an asynchronous input
+proc synchronizer_stage {name} {
+    set name [string map {\\ {}} $name]
+    regexp {(^|\.)u_[a-z]+_reset\.stage[0-9]|_sync\.stage1(\[|\$|$)} $name
+}
+
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops by clock domain
+# ------------------------------------------------------------------------------
+
+# A clock gate's output counts as its source clock, as the timer traces it
+set domain {}
+foreach clock $clocks {
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            dict set domain $inst $clock
+        }
+    }
+    foreach cell [all_registers -fall_clock $clock -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[dict exists $domain $inst]} {
+            error "scan flop [$inst getName] works on the falling edge of $clock"
+        }
+    }
+}
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        incr flops
+        if {![dict exists $domain $inst]} {
+            error "scan flop [$inst getName] has no clock"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Placement order
+# ------------------------------------------------------------------------------
+
+# Hilbert index on a 1024 grid over each square half of the die, west half
+# first. Both halves run from their south-west corner to their south-east
+# corner, so the path is continuous and each piece of it compact
+proc hilbert_index {x y side} {
+    set index 0
+    for {set span [expr {$side / 2}]} {$span > 0} {set span [expr {$span / 2}]} {
+        set right [expr {($x & $span) > 0}]
+        set up    [expr {($y & $span) > 0}]
+        incr index [expr {$span * $span * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+set side   1024
+set square [expr {double([$die dy])}]
+set keys {}
+dict for {inst clock} $domain {
+    lassign [$inst getLocation] x y
+    set half [expr {$x >= [$die xMin] + $square}]
+    set gx [expr {min($side - 1, int(($x - [$die xMin] - $half * $square) / $square * $side))}]
+    set gy [expr {min($side - 1, int(($y - [$die yMin]) / $square * $side))}]
+    lappend keys [list [lsearch $clocks $clock] [expr {$half * $side * $side + [hilbert_index $gx $gy $side]}] $inst]
+}
+set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keys]] {lindex $item 2}]
+
+# ------------------------------------------------------------------------------
+# Chains of equal length
+# ------------------------------------------------------------------------------
+
+# Every flop is a rising-edge flop and a lockup latch adds no shift cycle,
+# so lengths in flops are lengths in shift cycles
+set base  [expr {$flops / $chain_count}]
+set extra [expr {$flops % $chain_count}]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$base + ($chain < $extra)}]
+    set members [lrange $order $first [expr {$first + $length - 1}]]
+    incr first $length
+
+    # The nearest flop of the last domain that is no synchronizer stage moves to the end
+    set last [lindex $members end]
+    if {[synchronizer_stage [$last getName]]} {
+        set swap -1
+        for {set index [expr {$length - 2}]} {$index >= 0} {incr index -1} {
+            set candidate [lindex $members $index]
+            if {![synchronizer_stage [$candidate getName]] && [dict get $domain $candidate] eq [dict get $domain $last]} {
+                set swap $index
+                break
+            }
+        }
+        if {$swap < 0} {
+            error "chain $chain ends on synchronizer stage [$last getName]"
+        }
+        set members [concat [lreplace $members $swap $swap] [list [lindex $members $swap]]]
+    }
+    lappend chains $members
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+set buffer_master  [$db findMaster sg13g2_buf_2]
+set gate_master    [$db findMaster sg13g2_and2_1]
+set lockup_master  [$db findMaster sg13g2_dllrq_1]
+set tie_master     [$db findMaster sg13g2_tiehi]
+
+proc place_at {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc new_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+# Q of a flop, with a net of its own where Q is unused
+proc output_net {inst} {
+    set pin [$inst findITerm Q]
+    if {[$pin getNet] eq "NULL"} {
+        $pin connect [new_net "[plain_name $inst]_scan_q"]
+    }
+    $pin getNet
+}
+
+set list [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $list "# chain position instance domain"
+puts $list "# Position counts shift cycles from scan_in. A lockup line carries the position of the flop that it feeds."
+set lockups 0
+set chain 0
+foreach members $chains {
+    set port_in  [$block findBTerm "scan_in\[$chain\]"]
+    set port_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$port_in eq "NULL" || $port_out eq "NULL"} {
+        error "scan ports of chain $chain are missing"
+    }
+
+    # Input buffer at the port
+    set box [$port_in getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    place_at $buffer [$box xCenter] [expr {[$box yMax] + 2 * $dbu}]
+    [$buffer findITerm A] connect [$port_in getNet]
+    set feed [new_net "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $feed
+
+    set previous ""
+    set position 0
+    foreach inst $members {
+        set clock [dict get $domain $inst]
+        if {$previous ne "" && $clock ne [dict get $domain $previous]} {
+
+            # Lockup latch, open while the launching clock is low
+            set name "scan_lockup_${chain}_$position"
+            set latch [odb::dbInst_create $block $lockup_master $name]
+            set tie   [odb::dbInst_create $block $tie_master "${name}_tie"]
+            lassign [$previous getLocation] lx ly
+            place_at $latch $lx $ly
+            place_at $tie $lx $ly
+            [$latch findITerm D] connect $feed
+            [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            set high [new_net "${name}_high"]
+            [$tie findITerm L_HI] connect $high
+            [$latch findITerm RESET_B] connect $high
+            set feed [new_net "${name}_q"]
+            [$latch findITerm Q] connect $feed
+            puts $list [format "%d %d %s %s lockup" $chain $position $name [dict get $domain $previous]]
+            incr lockups
+        }
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $feed
+        puts $list [format "%d %d %s %s" $chain $position [plain_name $inst] $clock]
+        set feed [output_net $inst]
+        set previous $inst
+        incr position
+    }
+
+    # Output gate and buffer at the port, in place of the tie that held it
+    # low. scan_en keeps the port low in function, as the RTL drives it, so
+    # that no reset of the last flop reaches the pin between clock edges
+    set out_net [$port_out getNet]
+    foreach pin [$out_net getITerms] {
+        set driver [$pin getInst]
+        $pin disconnect
+        if {[[$driver getMaster] getName] eq "sg13g2_tielo"} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    set box [$port_out getBBox]
+    set gate   [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    place_at $gate [$box xCenter] [expr {[$box yMax] + 4 * $dbu}]
+    place_at $buffer [$box xCenter] [expr {[$box yMax] + 2 * $dbu}]
+    [$gate findITerm A] connect $feed
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set gated [new_net "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $out_net
+    incr chain
+}
+close $list
+
+# Supplies of the new buffers, latches and ties
+global_connect
+
+puts "Scan chains: $flops flops in $chain_count chains of $base to [expr {$base + ($extra > 0)}], $lockups lockup latches"
