@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# clock_skew.py                Skew, insertion and the macro clock advance
+# ==============================================================================
+
+import argparse
+import os
+import re
+import shlex
+import statistics
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
+CLOCKS = ("clk", "ring_clk", "tck")
+CORNERS = ("slow", "fast")
+MACROS = 16
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--db", required=True)
+parser.add_argument("--sdc", required=True)
+parser.add_argument("--spef", default="")
+parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the place-and-route tool")
+parser.add_argument("--out", required=True)
+parser.add_argument("--lead", type=float, help="designed advance of the macro clock pins at the slow corner, in ns")
+parser.add_argument("--tolerance", type=float, default=0.1, help="allowed miss of the lead at the slow corner, in ns")
+parser.add_argument("--edit", default="", help="Tcl sourced after the database is read, for the bad case")
+args = parser.parse_args()
+
+for path in (args.db, args.sdc) + ((args.spef,) if args.spef else ()):
+    if not Path(path).is_file():
+        sys.exit(f"FAIL: {path} is missing")
+if args.lead is None:
+    sys.exit("FAIL: no designed macro clock lead was given")
+
+# The tree is built to the lead at the slow corner, and routing and repair
+# may move it by the tolerance. At the fast corner every delay shrinks, and
+# any lead up to the slow bound still helps the macro's input hold.
+bounds = {"slow": (args.lead - args.tolerance, args.lead + args.tolerance),
+          "fast": (0.0, args.lead + args.tolerance)}
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+
+failed = False
+for corner in CORNERS:
+    environment = dict(os.environ, SKEW_CORNER=corner, SKEW_DB=str(Path(args.db).resolve()),
+                       SKEW_SDC=str(Path(args.sdc).resolve()),
+                       SKEW_SPEF=str(Path(args.spef).resolve()) if args.spef else "",
+                       SKEW_EDIT=str(Path(args.edit).resolve()) if args.edit else "")
+    command = f"{args.pnr} {shlex.quote(str(SCRIPT))}"
+    result = subprocess.run(command, shell=True, env=environment, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    (out / f"clock_skew_{corner}.log").write_text(result.stdout)
+    errors = [line for line in result.stdout.splitlines() if re.match(r"\[ERROR|Error:", line)]
+    if result.returncode != 0 or errors or "ARRIVALS DONE" not in result.stdout:
+        for line in errors[:10]:
+            print(f"  {line}")
+        sys.exit(f"FAIL: the {corner} run ended with {result.returncode}; see {out}/clock_skew_{corner}.log")
+
+    # --------------------------------------------------------------------------
+    # Arrivals
+    # --------------------------------------------------------------------------
+
+    arrivals = {clock: {"register": {}, "macro": {}} for clock in CLOCKS}
+    for line in result.stdout.splitlines():
+        if not line.startswith("ARRIVAL "):
+            continue
+        match = re.fullmatch(r"ARRIVAL (\S+) (register|macro) (-?\d+\.\d+) (\S+)", line)
+        if not match or match[1] not in CLOCKS:
+            sys.exit(f"FAIL: cannot read '{line}'")
+        arrivals[match[1]][match[2]][match[4]] = float(match[3])
+
+    # --------------------------------------------------------------------------
+    # Report
+    # --------------------------------------------------------------------------
+
+    print(f"{corner} corner{'':<4} {'sinks':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}  (ns)")
+    for clock in CLOCKS:
+        values = list(arrivals[clock]["register"].values())
+        if not values:
+            print(f"  {clock}: no register clock pins")
+            failed = True
+            continue
+        print(f"  {clock:<14} {len(values):6d} {min(values):7.3f} {statistics.mean(values):7.3f} "
+              f"{max(values):7.3f} {max(values) - min(values):7.3f}")
+
+    mean = statistics.mean(arrivals["clk"]["register"].values())
+    macros = arrivals["clk"]["macro"]
+    low, high = bounds[corner]
+    clock_pins = sum(pin.endswith("/A_CLK") for pin in macros)
+    if clock_pins != MACROS:
+        print(f"  {clock_pins} macro A_CLK pins, not {MACROS}")
+        failed = True
+    advances = {pin: mean - arrival for pin, arrival in macros.items()}
+    outside = {pin: value for pin, value in advances.items() if not low <= value <= high}
+    print(f"  macro clock pins {len(advances)}, advance on the register mean {min(advances.values()):.3f} to "
+          f"{max(advances.values()):.3f} ns, bounds {low:.3f} to {high:.3f} ns")
+    for pin, value in sorted(outside.items()):
+        print(f"    {pin} advance {value:.3f} ns")
+    failed |= bool(outside)
+
+    with open(out / f"macro_advance_{corner}.txt", "w") as handle:
+        for pin, value in sorted(advances.items()):
+            handle.write(f"{pin} {macros[pin]:.4f} {value:.4f}\n")
+
+if failed:
+    print("clock skew: FAIL")
+    sys.exit(1)
+print("clock skew: PASS")

@@ -1,0 +1,55 @@
+# ==============================================================================
+# clock_skew.tcl               Clock arrivals at one corner
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set corner   $::env(SKEW_CORNER)
+set cells    [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set macros   [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+# The constraints name the slow library for their drivers, so it is read
+# at either corner, and the corner's own library after it takes the cells
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {$corner ne "slow"} {
+    read_liberty $platform/lib/$cells.lib
+}
+read_liberty $platform/lib/${macro}_$macros.lib
+read_db $::env(SKEW_DB)
+read_sdc $::env(SKEW_SDC)
+if {$::env(SKEW_SPEF) ne ""} {
+    read_spef $::env(SKEW_SPEF)
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
+if {[info exists ::env(SKEW_EDIT)] && $::env(SKEW_EDIT) ne ""} {
+    source $::env(SKEW_EDIT)
+}
+
+# Arrivals with the constraints' derates, as the flow measures its lead
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# A register behind an inverted clock (the falling-edge tdo register) sees
+# its rising edge half a period late, so each pin takes the earlier of its
+# two late arrivals, which is the delay of the tree to it
+proc arrival {pin} {
+    expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
+# One line a sink: clock, kind, arrival in ns, pin
+foreach clock {clk ring_clk tck} {
+    foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+        set cell [get_cells -of_objects $pin]
+        set kind [expr {[get_property $cell ref_name] eq $macro ? "macro" : "register"}]
+        puts [format "ARRIVAL %s %s %.4f %s" $clock $kind [arrival $pin] [get_full_name $pin]]
+    }
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *] -filter "name == A_BIST_CLK"] {
+    puts [format "ARRIVAL clk macro %.4f %s" [arrival $pin] [get_full_name $pin]]
+}
+puts "ARRIVALS DONE"
