@@ -25,8 +25,23 @@ module tfm_reset_sync #(
     stage3 <= {COPIES{stage2}};
   end
 
-  // Scan bypass
-  assign port_rst_n = test_mode ? reset_in_n : stage2;
-  assign rst_n      = test_mode ? {COPIES{reset_in_n}} : stage3;
+  // Scan bypass. The selects are kit cells, so that synthesis cannot merge
+  // the pin into the logic behind them, where the test-mode case would no
+  // longer cut its path and the pin would clear the domain asynchronously.
+  sg13g2_mux2_1 u_port_bypass (
+    .A0 (stage2),
+    .A1 (reset_in_n),
+    .S  (test_mode),
+    .X  (port_rst_n)
+  );
+
+  for (genvar i = 0; i < COPIES; i++) begin : g_bypass
+    sg13g2_mux2_1 u_bypass (
+      .A0 (stage3[i]),
+      .A1 (reset_in_n),
+      .S  (test_mode),
+      .X  (rst_n[i])
+    );
+  end
 
 endmodule
