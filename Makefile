@@ -35,6 +35,7 @@ CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl f
                   flow/timing_report.tcl flow/shift_hold.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
+.PHONY: test model-test bench-check ci-early ci-floorplan handoff signoff
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
         check-floorplan check-floorplan-bad ci-flow eqcheck FORCE
 all: gds
@@ -342,3 +343,50 @@ check-macro-access-bad:
 	    --out $(CHECKS)/bad/dead_macro_enable.v
 	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/dead_macro_enable.v \
 	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_access,macro  5  FAIL)
+
+# ==============================================================================
+# Continuous integration, hand-off and sign-off
+# ==============================================================================
+
+CI_RESULTS = $(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base
+CI_DEF     = $(CI_BUILD)/placed.def
+HANDOFF    = build/handoff
+
+# What CI runs, in this order
+test: model-test bench-check ci-flow eqcheck ci-early ci-floorplan check-floorplan-bad \
+      check-reset-bad check-utilization-bad
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+bench-check:
+	signoff run signoff/tfm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# Detailed placement after the CI flow, so that the DEF is legal
+ci-early:
+	@test -s $(CI_RESULTS)/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/tfm FLOW_WORK=$(CI_BUILD)/flow $(CI_RESULTS)/3_place.odb
+	RESULTS_DIR=$(CI_RESULTS) DEF_OUT=$(CI_DEF) $(PNR) flow/write_def.tcl
+	signoff run signoff/tfm.toml -j $(THREADS) --early $(CI_DEF) --out build/signoff_ci_early
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --chains $(CI_RESULTS)/scan_chains.txt
+
+# Views for chip integration
+handoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	    RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PNR) flow/handoff.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/tfm_top.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/tfm_top.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/tfm_top.spef
+	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/
+
+# Every result from a clean checkout, the sign-off and the own checks. Both
+# run to the end, and the target fails if either failed
+signoff: gds eco handoff
+	status=0; \
+	signoff run signoff/tfm.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks checks-bad || status=1; \
+	exit $$status

@@ -507,7 +507,8 @@ def test_case_files_are_generated(tmp_path):
     subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_cases.py"),
                     "--out", str(tmp_path), "--quiet"], check=True)
     generated = sorted(os.listdir(tmp_path))
-    committed = sorted(name for name in os.listdir(CASES) if not name.startswith("."))
+    committed = sorted(name for name in os.listdir(CASES)
+                       if not name.startswith(".") and os.path.isfile(os.path.join(CASES, name)))
     assert generated == committed
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES, generated, shallow=False)
     assert mismatch == [] and errors == []
