@@ -87,17 +87,18 @@ for {set index 0} {$index < 10} {incr index} {
         -nets [list $net $net] -number_of_straps 2 -extend_to_boundary
 }
 
-# Two straps between each pair of trunks, so that conductors of one rail
-# stand 2/3 of the trunk spacing apart across the core. That keeps the drop
-# along the Metal1 rails under 1 mV at the mean load of the logic
-set narrow_w 6.0
+# Narrow straps between each pair of trunks, alternating VDD and VSS, so
+# that the Metal1 rails reach a stack to TopMetal1 within a short run. The
+# count per gap follows the drop budget (flow settings)
+set narrow_w      $::env(TFM_GRID_STRAP_WIDTH)
+set narrow_count  $::env(TFM_GRID_STRAPS)
 set narrow_straps 0
 for {set index -1} {$index <= 10} {incr index} {
-    foreach third {1 2} {
-        set centre [expr {($index + 0.5 + $third / 3.0) * $trunk_spacing}]
+    for {set step 1} {$step <= $narrow_count} {incr step} {
+        set centre [expr {($index + 0.5 + double($step) / ($narrow_count + 1)) * $trunk_spacing}]
         set centre [clear_of_openings $centre [expr {$narrow_w / 2}] $openings]
         if {$centre - $narrow_w < $core_x0 || $centre + $narrow_w > $core_x1} continue
-        set net [expr {($index + $third) % 2 ? "VSS" : "VDD"}]
+        set net [expr {($index + $step) % 2 ? "VSS" : "VDD"}]
         add_pdn_stripe -grid core -layer TopMetal1 -width $narrow_w -pitch [expr {$core_x1 - $core_x0}] \
             -offset [expr {round(($centre - $core_x0) / 0.01) * 0.01}] \
             -nets $net -number_of_straps 1
