@@ -44,6 +44,20 @@ def source(net):
     return driver
 
 
+def scan_out_source(net):
+    """Source of a scan output, through its gate with scan_en."""
+    driver = source(net)
+    if driver is None or driver[0] is None or not netlist.master(driver[0]).startswith("sg13g2_and2"):
+        return driver
+    inputs = {pin: netlist.pins[driver[0]][pin] for pin in ("A", "B")}
+    enables = [pin for pin, other in inputs.items() if source(other) == (None, "scan_en")]
+    if len(enables) != 1:
+        faults.append(f"scan output gate {driver[0]} does not take scan_en on exactly one input")
+        return driver
+    data = "B" if enables[0] == "A" else "A"
+    return source(inputs[data])
+
+
 def first_stage(instance):
     """A synchronizer's first flop, by name or by a D pin fed from another clock or a reset pin."""
     if FIRST_STAGE.search(instance) or RESET_STAGE.search(instance):
@@ -144,7 +158,7 @@ for index, chain in sorted(chains.items()):
         previous_domain = domain
         latch = None
     if previous is not None:
-        driver = source(netlist.resolve(f"scan_out[{index}]"))
+        driver = scan_out_source(netlist.resolve(f"scan_out[{index}]"))
         if driver is None or driver[0] != previous:
             faults.append(f"chain {index}: scan_out[{index}] is not driven by {previous}")
         if first_stage(previous):

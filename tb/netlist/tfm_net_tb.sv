@@ -447,7 +447,8 @@ module tfm_net_tb;
     end
     scan_en = 1'b1;
 
-    // The last flop shows first
+    // The last flop shows first, once the scan-out gate has seen scan_en
+    #(TEST_PERIOD / 4);
     for (int c = 0; c < CHAINS; c++) loaded[c] = "";
     for (int k = 0; k < longest; k++) begin
       for (int c = 0; c < CHAINS; c++)

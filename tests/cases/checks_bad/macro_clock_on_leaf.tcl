@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
     }
     foreach pin {A_CLK A_BIST_CLK} {
         set iterm [$inst findITerm $pin]
+        [$iterm getNet] setDoNotTouch 0
+        $leaf setDoNotTouch 0
         $iterm disconnect
         $iterm connect $leaf
     }
