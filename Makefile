@@ -315,13 +315,20 @@ check-utilization:
 check-utilization-bad:
 	$(call expect_failure,python3 scripts/utilization.py --def $(BAD)/over_full.def,utilization: FAIL)
 
+# Imaging with the activity of a window of the workload on the netlist. Each
+# target simulates into a folder of its own, so that they can run together.
 check-ir-peak:
+	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(CHECKS)/ir_peak/activity
 	python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
-	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/ir_peak
+	    --activity $(CHECKS)/ir_peak/activity/imaging.vcd --pnr '$(CHECK_PNR)' --out $(CHECKS)/ir_peak
 
 check-ir-peak-bad:
+	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(CHECKS)/bad/ir_peak/activity
 	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
-	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_peak --edit $(BAD)/ir_one_tap.tcl,ir peak: FAIL)
+	    --activity $(CHECKS)/bad/ir_peak/activity/imaging.vcd --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_peak \
+	    --edit $(BAD)/ir_one_tap.tcl,ir peak: FAIL)
 
 check-clocks:
 	python3 scripts/clock_skew.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# ir_peak.py                   Drop and current density in MBIST writes
+# ir_peak.py                   Drop and current density at a peak
 # ==============================================================================
 
 import argparse
 import collections
 import csv
+import json
 import os
 import re
 import shlex
@@ -22,9 +23,16 @@ SCALE = 1.25
 DROP_LIMIT = 0.02 * SUPPLY
 DENSITY_SHARE = 0.70
 
-# Sixteen macros each write 80.0 pJ per cycle at 115 MHz in the all-write
-# element of March C-. The energy is the kit's typical figure.
-MACRO_MW = 80.0e-12 * 115e6 * 1e3
+# Energy of each macro per cycle at 115 MHz, the kit's typical figures: a
+# read in every imaging cycle, a write in every cycle of the all-write
+# element of March C-
+MACRO_MW = {"imaging": 68.9e-12 * 115e6 * 1e3, "mbist": 80.0e-12 * 115e6 * 1e3}
+MACRO_TEXT = {"imaging": "68.9 pJ a read", "mbist": "80.0 pJ a write"}
+
+# Scope of the netlist in the activity dump, and the share of pins that it
+# must annotate
+SCOPE = "tfm_activity_tb/bench/dut"
+COVERAGE = 0.95
 
 GRID = 50.0
 
@@ -34,14 +42,20 @@ parser.add_argument("--sdc", required=True)
 parser.add_argument("--spef", default="")
 parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the place-and-route tool")
 parser.add_argument("--out", required=True)
+parser.add_argument("--workload", choices=sorted(MACRO_MW), default="imaging")
+parser.add_argument("--activity", default="", help="VCD of the imaging window")
+parser.add_argument("--scope", default=SCOPE)
 parser.add_argument("--edit", default="", help="Tcl sourced after the database is read, for the bad case")
 args = parser.parse_args()
 
-for path in (args.db, args.sdc) + ((args.spef,) if args.spef else ()):
+if args.workload == "imaging" and not args.activity:
+    sys.exit("FAIL: the imaging workload needs --activity")
+for path in (args.db, args.sdc) + ((args.spef,) if args.spef else ()) + ((args.activity,) if args.activity else ()):
     if not Path(path).is_file():
         sys.exit(f"FAIL: {path} is missing")
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
+(out / "power.json").unlink(missing_ok=True)
 
 # ------------------------------------------------------------------------------
 # Solve
@@ -49,7 +63,8 @@ out.mkdir(parents=True, exist_ok=True)
 
 environment = dict(os.environ, IR_DB=str(Path(args.db).resolve()), IR_SDC=str(Path(args.sdc).resolve()),
                    IR_SPEF=str(Path(args.spef).resolve()) if args.spef else "", IR_OUT=str(out.resolve()),
-                   IR_SCALE=str(SCALE), IR_MACRO_MW=str(MACRO_MW),
+                   IR_SCALE=str(SCALE), IR_MACRO_MW=str(MACRO_MW[args.workload]), IR_WORKLOAD=args.workload,
+                   IR_ACTIVITY=str(Path(args.activity).resolve()) if args.activity else "", IR_SCOPE=args.scope,
                    IR_EDIT=str(Path(args.edit).resolve()) if args.edit else "")
 command = f"{args.pnr} {shlex.quote(str(SCRIPT))}"
 print(command)
@@ -64,6 +79,46 @@ if result.returncode != 0 or errors or "IR DONE" not in result.stdout:
 workload = re.search(r"^WORKLOAD macros (\d+) (\S+) W cells (\S+) W scale (\S+) total (\S+) W$", result.stdout, re.M)
 if not workload or int(workload[1]) != 16:
     sys.exit("FAIL: the workload line is missing or counts other than 16 macros")
+macro_figures = re.search(r"^MACROS kit (\d+) own (\d+)$", result.stdout, re.M)
+if not macro_figures:
+    sys.exit("FAIL: the macro line is missing")
+
+# ------------------------------------------------------------------------------
+# Activity
+# ------------------------------------------------------------------------------
+
+# The reader stops at a line that it cannot parse. A warning of its own, or
+# a line of the annotation count that is not read here, fails the check too,
+# because the power would then rest on activity that no run measured.
+split = None
+if args.workload == "imaging":
+    block = re.search(r"^ACTIVITY .*?\n(.*?)^ANNOTATION BEGIN\n(.*?)^ANNOTATION END$", result.stdout, re.M | re.S)
+    if not block:
+        sys.exit("FAIL: the activity was not read")
+    warnings = [line for line in block[1].splitlines() if re.match(r"\[(WARNING|ERROR)", line)]
+    if warnings:
+        for line in warnings[:10]:
+            print(f"  {line}")
+        sys.exit("FAIL: the activity reader warned")
+    counts = {}
+    for line in block[2].splitlines():
+        words = line.split()
+        if len(words) != 2 or not words[1].isdigit():
+            sys.exit(f"FAIL: cannot read annotation line '{line}'")
+        counts[words[0]] = int(words[1])
+    pins = sum(counts.values())
+    annotated = pins - counts.get("unannotated", 0)
+    if not pins or set(counts) - {"vcd", "unannotated"}:
+        sys.exit(f"FAIL: annotation counts {counts} are not those of one dump")
+    print(f"activity: {args.activity}, scope {args.scope}")
+    print(f"  {annotated} of {pins} pins annotated ({100.0 * annotated / pins:.2f}%, at least {100 * COVERAGE:.0f}%)")
+    if annotated < COVERAGE * pins:
+        sys.exit(f"FAIL: the activity annotates fewer than {100 * COVERAGE:.0f}% of the pins")
+    try:
+        report = json.loads((out / "power.json").read_text())
+        split = {name: 1e3 * float(report[name]["total"]) for name in ("Sequential", "Clock", "Combinational")}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"FAIL: cannot read the power groups of {out / 'power.json'}: {error}")
 
 # ------------------------------------------------------------------------------
 # Limits of the technology LEF
@@ -123,8 +178,16 @@ def inside(box, x, y):
 
 failed = False
 worst_ratio = {}
-print(f"workload: {workload[1]} macros {float(workload[2]) * 1e3:.1f} mW, cells {float(workload[3]) * 1e3:.1f} mW, "
+macro_mw, cell_mw = float(workload[2]) * 1e3, float(workload[3]) * 1e3
+print(f"workload {args.workload}: {workload[1]} macros {macro_mw:.1f} mW, cells {cell_mw:.1f} mW, "
       f"x{float(workload[4]):.2f} = {float(workload[5]) * 1e3:.1f} mW")
+if split:
+    print(f"  macros: {macro_figures[1]} at {MACRO_TEXT[args.workload]} per cycle, {macro_figures[2]} at their own "
+          f"higher figure from the activity. Both rest on the kit's typical figures, so the macro power is an estimate.")
+    print("  cells from the activity: " + ", ".join(f"{name.lower()} {power:.1f} mW" for name, power in split.items()))
+else:
+    print(f"  macros: {macro_figures[1]} at {MACRO_TEXT[args.workload]} per cycle, the kit's typical figure, "
+          f"so the macro power is an estimate")
 print(f"{'rail':<5} {'worst drop':>11} {'limit':>8}  place")
 for rail in ("VDD", "VSS"):
     with open(out / f"{rail}.voltage.csv") as handle:

@@ -1,5 +1,5 @@
 # ==============================================================================
-# ir_peak.tcl                  Grid solve for the MBIST all-write window
+# ir_peak.tcl                  Grid solve at one peak workload
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -36,29 +36,52 @@ if {[info exists ::env(IR_EDIT)] && $::env(IR_EDIT) ne ""} {
 # Workload
 # ------------------------------------------------------------------------------
 
-# The datapath stands still in the MBIST window, so its cells take only the
-# power of their clocks. The MBIST engine and the pair channels switch, and
-# take the vectorless power at the constraint clocks. Each macro takes one
-# 80.0 pJ write per cycle at 115 MHz in place of its Liberty figure, which
-# knows no BIST write. Every power is then scaled to 1.25 times.
-set corner [sta::find_corner typ]
-set powers {}
-foreach inst [get_cells *] {
-    set name [get_full_name $inst]
-    if {[regexp {^(u_mbist|g_pair\[)} $name]} {
-        dict set powers $name [lindex [sta::instance_power $inst $corner] 3]
+# In imaging every pin takes its activity from the simulated window. No
+# global or input activity is set there, because such a setting also
+# overrode the dump on data pins. In the memory test the datapath stands
+# still, so the MBIST engine and the pair channels take the vectorless
+# power at the constraint clocks and the rest only the power of their
+# clocks.
+set corner   [sta::find_corner typ]
+set workload $::env(IR_WORKLOAD)
+set powers   {}
+if {$workload eq "imaging"} {
+    puts "ACTIVITY $::env(IR_ACTIVITY)"
+    read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
+    puts "ANNOTATION BEGIN"
+    report_activity_annotation
+    puts "ANNOTATION END"
+    report_power -corner typ -format json > $out/power.json
+    foreach inst [get_cells *] {
+        dict set powers [get_full_name $inst] [lindex [sta::instance_power $inst $corner] 3]
     }
+} else {
+    foreach inst [get_cells *] {
+        set name [get_full_name $inst]
+        if {[regexp {^(u_mbist|g_pair\[)} $name]} {
+            dict set powers $name [lindex [sta::instance_power $inst $corner] 3]
+        }
+    }
+    set_power_activity -global -activity 0.0
+    set_power_activity -input -activity 0.0
 }
-set_power_activity -global -activity 0.0
-set_power_activity -input -activity 0.0
 
+# Each macro takes one read or write per cycle at the kit's typical energy,
+# since its Liberty figure knows no BIST write. In imaging a macro whose own
+# figure from the activity is higher keeps that. Every power is then scaled
+# to 1.25 times.
 set cell_power  0.0
 set macro_power 0.0
 set macros      0
+set macros_own  0
 foreach inst [get_cells *] {
     set name [get_full_name $inst]
     if {[get_property $inst ref_name] eq $macro} {
         set power $macro_w
+        if {$workload eq "imaging" && [dict get $powers $name] > $macro_w} {
+            set power [dict get $powers $name]
+            incr macros_own
+        }
         set macro_power [expr {$macro_power + $power}]
         incr macros
     } else {
@@ -73,6 +96,7 @@ foreach inst [get_cells *] {
 }
 puts [format "WORKLOAD macros %d %.4f W cells %.4f W scale %.2f total %.4f W" \
           $macros $macro_power $cell_power $scale [expr {$scale * ($macro_power + $cell_power)}]]
+puts [format "MACROS kit %d own %d" [expr {$macros - $macros_own}] $macros_own]
 
 # ------------------------------------------------------------------------------
 # Sources and solve

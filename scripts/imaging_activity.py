@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# imaging_activity.py          Imaging workload activity on the netlist
+# ==============================================================================
+
+import argparse
+import json
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+import gate_netlist
+import sim_run
+
+HARNESS = sim_run.ROOT / "tb" / "netlist" / "tfm_activity_tb.sv"
+TOP = "tfm_activity_tb"
+
+# Sixteen pixel slots after pixel 120, in the middle of the default 16 x 16
+# frame and well clear of its start and end
+FIRST_PIXEL = 120
+SLOTS = 16
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--simulator", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# ------------------------------------------------------------------------------
+# File list
+# ------------------------------------------------------------------------------
+
+design = json.loads((sim_run.ROOT / "design.json").read_text())
+bench = [sim_run.ROOT / name for name in design["bench"]["files"]]
+files = [Path(args.netlist), sim_run.MACRO_MODEL, *gate_netlist.CELL_MODELS, *bench, HARNESS]
+for path in files:
+    if not path.is_file():
+        sys.exit(f"FAIL: {path} is missing")
+
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+dump = out / "imaging.vcd"
+dump.unlink(missing_ok=True)
+file_list = out / "imaging.f"
+file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+
+# The bench reads its case files from the project root
+plusargs = ["+test=workload", f"+vcd={dump.resolve()}", f"+window_pixel={FIRST_PIXEL}", f"+window_slots={SLOTS}"]
+command = args.simulator.format(files=shlex.quote(str(file_list)), top=TOP,
+                                plusargs=" ".join(shlex.quote(arg) for arg in plusargs))
+print(f"imaging: {command}")
+result = subprocess.run(command, shell=True, cwd=sim_run.ROOT, stdout=subprocess.PIPE,
+                        stderr=subprocess.STDOUT, text=True)
+(out / "imaging.log").write_text(f"{command}\n{result.stdout}")
+
+window = re.search(r"^WINDOW .*$", result.stdout, flags=re.M)
+if window:
+    print(f"  {window[0]}")
+if not sim_run.verdict(result.returncode, result.stdout, "ACTIVITY"):
+    dump.unlink(missing_ok=True)
+    sys.exit(f"imaging activity: FAIL; see {out / 'imaging.log'}")
+if not window or not dump.is_file() or dump.stat().st_size == 0:
+    dump.unlink(missing_ok=True)
+    sys.exit("imaging activity: FAIL, the run left no window or no dump")
+print(f"imaging activity: PASS, {dump}")
