@@ -410,36 +410,45 @@ derivation, and section 12 records the frozen figures.
 The macros stand in four columns and four rows, in R0 and MX only. Each pair
 is a vertical stack whose pin edges face a shared pair channel: the even
 macro above in R0, the odd macro below in MX. Row A holds pairs 0 to 3 and
-row B pairs 4 to 7, from west to east. The first cut is given in core
-coordinates from the south-west corner in the following table.
+row B pairs 4 to 7, from west to east. The regions of the layout are given
+in die coordinates from the south-west corner in the following table (run
+r16 of the flow record).
 
-=====================  ==============  =======================================================
-Region                 y (um)          Contents
-=====================  ==============  =======================================================
-North band             1600 to 1690    Clock and ring pin entry, supply taps
-Row A even macros      1409 to 1600    Pairs 0 to 3, R0
-Channel A              1309 to 1409    Read, write and BIST registers, comparators, lanes 0-3
-Row A odd macros       1117 to 1309    Pairs 0 to 3, MX
-Middle band            573 to 1117     Input registers (west), ring node and configuration,
-                                       generator, divider, sequencer, MBIST engine, sum tree,
-                                       accumulator, output (east)
-Row B                  90 to 573       Pairs 4 to 7 and channel B, as row A
-South band             0 to 90         TAP, scan ports
-=====================  ==============  =======================================================
+=====================  ================  =======================================================
+Region                 y (um)            Contents
+=====================  ================  =======================================================
+North band             1573.7 to 1674.5  Clock and ring pin entry, supply taps
+Row A even macros      1382.4 to 1573.7  Pairs 0 to 3, R0
+Channel A              1260.0 to 1382.4  Read, write and BIST registers, comparators, lanes 0-3
+Row A odd macros       1068.7 to 1260.0  Pairs 0 to 3, MX
+Middle band            601.7 to 1068.7   Input registers (west), ring node and configuration,
+                                         generator, divider, sequencer, MBIST engine, sum tree,
+                                         accumulator, output (east)
+Row B even macros      410.4 to 601.7    Pairs 4 to 7, R0
+Channel B              295.2 to 410.4    As channel A, lanes 4-7
+Row B odd macros       103.9 to 295.2    Pairs 4 to 7, MX
+South band             0 to 103.9        TAP, scan ports
+=====================  ================  =======================================================
 
-The 1,024 bits of read data are reduced to LANES lane results inside the
-channels, so about 110 bits travel to the sum tree. The ring node sits in
-the middle band, so only the 68 ring port wires cross a macro row. The
-column channels narrow first when the cell area is below plan, and the
-floorplan check holds their track demand in CI.
+The columns start at x = 28.8, 864.0, 1699.2 and 2534.4 um, which leaves
+three openings of about 50 um between them and margins of about 20 um at
+the core's edges. The openings carry all north-south wiring on Metal2 and
+Metal4. The first cut had 40 um openings and 100 um channels. Global routing
+overflowed at the openings' mouths until the pair logic was held in its
+channel during global placement, the lanes moved into the channels and the
+channels grew to about 120 um (runs r11 and r12). Each pair's read data is
+reduced to two samples inside its channel, so 16 bits per pair leave it.
+The ring node sits in the middle band, so only the ring port wires cross a
+macro row. The floorplan check holds the openings' track demand in CI.
 
 9.3 Pins
 --------
 
 The stream pins sit at mid-height on the west edge and the pixel pins at
 mid-height on the east edge. ``clk`` and ``rst_n`` enter at the middle of the
-north edge with the ring ports, and the TAP and scan ports sit on the south
-edge. Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+north edge. The ring ports sit over the two outer openings, a quarter of the
+way in from each end of the north edge, so that their wires reach the middle
+band through an opening. The TAP and scan ports sit on the south edge. Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
 TopMetal2 belongs to the chip.
 
 10 Power Grid

@@ -52,8 +52,8 @@ export POST_TAPCELL_TCL    = $(FLOW_DIR)/pin_registers.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # TopMetal1 straps of one rail between each pair of trunks, and their width
-export TFM_GRID_STRAPS      ?= 2
-export TFM_GRID_STRAP_WIDTH ?= 6.0
+export TFM_GRID_STRAPS      ?= 8
+export TFM_GRID_STRAP_WIDTH ?= 4.0
 export POST_PDN_TCL        = $(FLOW_DIR)/supply_pins.tcl
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl

@@ -6,10 +6,11 @@ include = "signoff/tfm.limits.toml"
 design  = "design.json"
 
 [vars]
+base    = "build/flow/results/ihp-sg13g2/tfm/base"
 results = "build/flow/results/ihp-sg13g2/tfm/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
