@@ -79,8 +79,8 @@ $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
 	$(call stamp,$(RESULTS)/6_final.odb flow/eco.tcl $(COMMON_FILES))
 
-$(STAMPS)/picture: $(RESULTS)/6_final.def FORCE
-	$(call stamp,$(RESULTS)/6_final.def flow/picture.tcl)
+$(STAMPS)/picture: $(ECO)/6_final.gds FORCE
+	$(call stamp,$(ECO)/6_final.def flow/picture.tcl)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -209,7 +209,7 @@ eqcheck:
 picture: doc/layout.png
 
 doc/layout.png: $(STAMPS)/picture
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO)/6_final.def IMAGE_FILE=$@ \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
 
 FORCE:
@@ -220,8 +220,8 @@ FORCE:
 
 # Checks of the routed results that sign-off does not make. Each reads what
 # the flow left and fails on a missing input, so that none passes by
-# default. CHECK_RESULTS may point at an ECO variant.
-CHECK_RESULTS ?= $(RESULTS)
+# default. They read the ECO variant, which is the final layout.
+CHECK_RESULTS ?= $(ECO)
 FINAL_NETLIST  = $(CHECK_RESULTS)/6_final.v
 FINAL_DEF      = $(CHECK_RESULTS)/6_final.def
 FINAL_ODB      = $(CHECK_RESULTS)/6_final.odb

@@ -9,4 +9,4 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(DEF_FILE)
 
-save_image -width 1600 $::env(IMAGE_FILE)
+save_image -width 1000 $::env(IMAGE_FILE)
