@@ -380,14 +380,14 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --chains $(CI_RESULTS)/scan_chains.txt
 
 # Views for chip integration
-handoff: $(RESULTS)/6_final.gds
+handoff: $(ECO)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-	    RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PNR) flow/handoff.tcl || exit 1; \
+	    RESULTS_DIR=$(ECO) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PNR) flow/handoff.tcl || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/tfm_top.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/tfm_top.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/tfm_top.spef
+	cp $(ECO)/6_final.gds $(HANDOFF)/tfm_top.gds
+	cp $(ECO)/6_final.v $(HANDOFF)/tfm_top.v
+	cp $(ECO)/6_final.spef $(HANDOFF)/tfm_top.spef
 	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/
 
 # Every result from a clean checkout, the sign-off and the own checks. Both

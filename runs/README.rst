@@ -38,6 +38,8 @@ r12   2026-12-23  global route  +0.884      0.000      +0.065      0         not
 r13   2026-12-23  GDS           +0.584      0.000      -0.448      0         0         not kept
 r14   2026-12-23  GDS           +0.888      0.000      +0.042      0         0         not kept
 r15   2026-12-23  GDS           +0.766      0.000      +0.048      0         0         534,647
+r16   2026-12-23  GDS, ECO      +1.057      0.000      +0.104      0         0         not kept
+r17   2026-12-23  GDS, ECO      +0.855      0.000      +0.051      0         0         SIGNOFF_AREA
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
 Runs r13 to r15 give the sign-off command's slack over all modes and
@@ -63,11 +65,23 @@ r12   r11     four columns, lanes in the channels, gcell-aligned macros
 r13   r13     detailed route, fill and GDS, first sign-off timing
 r14   r13     hold repair in the shift mode
 r15   r13     scan outputs gated, reset trees
+r16   r16     reset bypass as kept cells, ECO for shift-mode hold
+r17   r17     eight narrow TopMetal1 straps per rail between trunks
 ====  ======  ====================================================================
 
-2 Not Yet Run
-=============
+2 Sign-off Runs
+===============
 
-The full sign-off (DRC, LVS, equivalence of the final netlist, crossings and
-the bench on the final netlist) has not been run on r15. Sign-off timing,
-electrical rules, clocks, power and IR drop were run (record r13).
+Each whole sign-off run is recorded on its own, as the following table
+shows. r16 and r17 give the flow's own extracted slack, and the sign-off
+command's figures are in the records.
+
+====  ======  ======  ==========================================================
+Run   Layout  Record  Verdict
+====  ======  ======  ==========================================================
+s01   r15     s01     FAIL: structure, crossings and record, 27 groups passed
+s03   r17     s03     SIGNOFF_VERDICT
+====  ======  ======  ==========================================================
+
+A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
+its layout.
