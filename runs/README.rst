@@ -39,7 +39,7 @@ r13   2026-12-23  GDS           +0.584      0.000      -0.448      0         0  
 r14   2026-12-23  GDS           +0.888      0.000      +0.042      0         0         not kept
 r15   2026-12-23  GDS           +0.766      0.000      +0.048      0         0         534,647
 r16   2026-12-23  GDS, ECO      +1.057      0.000      +0.104      0         0         not kept
-r17   2026-12-23  GDS, ECO      +0.855      0.000      +0.051      0         0         SIGNOFF_AREA
+r17   2026-12-23  GDS, ECO      +0.855      0.000      +0.051      0         0         535,068
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
 Runs r13 to r15 give the sign-off command's slack over all modes and
@@ -80,7 +80,7 @@ command's figures are in the records.
 Run   Layout  Record  Verdict
 ====  ======  ======  ==========================================================
 s01   r15     s01     FAIL: structure, crossings and record, 27 groups passed
-s03   r17     s03     SIGNOFF_VERDICT
+s03   r17     s03     PASS, 29 groups passed; own clock check open
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
