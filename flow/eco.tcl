@@ -7,6 +7,7 @@
 # setup and hold are repaired, and only the nets that the edits touched are
 # routed again. The result is the fill stage of the eco variant.
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set source   $::env(SOURCE_DIR)
@@ -66,16 +67,77 @@ proc misses {} {
 }
 
 # ------------------------------------------------------------------------------
+# Macro clock branches
+# ------------------------------------------------------------------------------
+
+# The tree set each branch's lead on placement estimates, and routing moves a
+# branch by up to 0.15 ns. A branch more than 0.1 ns off the lead on the
+# extracted design gets the leaf size nearest the lead whose macro clock
+# pins keep a slew of 0.15 ns or less at the slow corner.
+set block [ord::get_db_block]
+set lead  $::env(TFM_MACRO_LEAD)
+set ::mean [dict get [register_means slow] slow]
+
+proc branch_lead {pair} {
+    set pin [get_pins "g_pair\\\[$pair\\\].u_pair.u_even.u_macro/A_CLK"]
+    expr {$::mean - [rise_arrival $pin slow]}
+}
+
+proc branch_slew {pair} {
+    set worst 0.0
+    foreach half {even odd} {
+        foreach name {A_CLK A_BIST_CLK} {
+            set pin [get_pins "g_pair\\\[$pair\\\].u_pair.u_$half.u_macro/$name"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+set trims {}
+for {set pair 0} {$pair < 8} {incr pair} {
+    set before [branch_lead $pair]
+    if {abs($before - $lead) <= 0.1} continue
+    set buffer [[[$block findNet clk_macro_$pair] getFirstOutput] getInst]
+    set original [[$buffer getMaster] getName]
+    $buffer setDoNotTouch 0
+    set best [list $original [expr {abs($before - $lead)}]]
+    foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        set miss [expr {abs([branch_lead $pair] - $lead)}]
+        if {[branch_slew $pair] <= 0.15 && $miss < [lindex $best 1]} {
+            set best [list $size $miss]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    $buffer setDoNotTouch 1
+    puts [format "ECO: pair %d macro clock lead %.3f ns, leaf %s to %s, %.3f ns" $pair $before \
+        $original [lindex $best 0] [branch_lead $pair]]
+    if {[lindex $best 0] ne $original} {
+        lappend trims $buffer
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Repair and incremental routing
 # ------------------------------------------------------------------------------
 
-if {[misses] == 0} {
+if {[misses] == 0 && [llength $trims] == 0} {
     puts "ECO: nothing misses, the routed database stays as it is"
 } else {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup_margin 0.02 -hold_margin 0.05 -match_cell_footprint -verbose
     detailed_placement
+    foreach buffer $trims {
+        foreach term [$buffer getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"
+                && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     check_placement -verbose
     global_route -end_incremental
     detailed_route -output_drc $results/eco_drc.rpt -verbose 1
