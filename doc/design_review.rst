@@ -138,9 +138,10 @@ it. Bench runs are named as in the testbench's run table.
        shifting writes the store at random.
      - High
      - A_BIST_EN is held low in test mode and A_MEN low while scan_en is
-       high. Capture patterns that write and read each macro through its
-       functional port are still to be built.
-     - Open: capture-mode macro patterns are not built yet.
+       high. A capture-mode test writes a word into each macro through its
+       functional port in one capture cycle and reads it back in the next.
+     - ``make check-macro-access`` on the final netlist, and its bad input
+       with one A_MEN tied low.
    * - DR-16
      - At power-up the held set is never initialized, and the core adopts
        random bits after its reset asks for a resend.

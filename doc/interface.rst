@@ -2,9 +2,9 @@
 .. interface.rst                Ports, registers and contention rules
 .. ==============================================================================
 
-================================
+==================================
 Tundra-TFM Interface Specification
-================================
+==================================
 
 1 Ports
 =======
@@ -12,9 +12,9 @@ Tundra-TFM Interface Specification
 Every stream and ring port is registered inside the block. The ports are
 listed by edge in the following table.
 
-=====  ================  ====  =====  ========  =============================================
+=====  ================  ====  =====  ========  ==================================================
 Edge   Port              Dir   Width  Clock     Function
-=====  ================  ====  =====  ========  =============================================
+=====  ================  ====  =====  ========  ==================================================
 West   s_valid           in    1      clk       Beat offered
 West   s_ready           out   1      clk       Beat accepted when high with s_valid
 West   s_first           in    1      clk       Beat 0 of a capture
@@ -22,25 +22,25 @@ West   s_data            in    128    clk       16 samples of one element, sampl
 East   p_valid           out   1      clk       Pixel strobe, no back-pressure
 East   p_first           out   1      clk       Pixel 0 of a frame, with p_valid
 East   p_data            out   24     clk       [23:8] magnitude, [7:0] coherence
-North  clk               in    1               Core clock
-North  rst_n             in    1               Core reset, active low
-North  ring_clk          in    1               Ring clock
-North  ring_rst_n        in    1               Ring reset, active low
+North  clk               in    1                Core clock
+North  rst_n             in    1                Core reset, active low
+North  ring_clk          in    1                Ring clock
+North  ring_rst_n        in    1                Ring reset, active low
 North  ring_in_valid     in    1      ring_clk  Flit in
 North  ring_in_data      in    32     ring_clk  Flit in
 North  ring_out_valid    out   1      ring_clk  Flit out
 North  ring_out_data     out   32     ring_clk  Flit out, zero when not valid
-South  tck               in    1               Test clock
+South  tck               in    1                Test clock
 South  tms               in    1      tck       Test mode select
 South  tdi               in    1      tck       Test data in
-South  trst_n            in    1               TAP reset, active low
+South  trst_n            in    1                TAP reset, active low
 South  tdo               out   1      tck       Test data out, on the falling edge
 South  scan_in           in    16     test      Scan chain inputs
 South  scan_out          out   16     test      Scan chain outputs
 South  scan_en           in    1      test      Shift enable
 South  test_mode         in    1      test      Test configuration
-North  VDD, VSS          pwr                   Five TopMetal1 taps per rail
-=====  ================  ====  =====  ========  =============================================
+North  VDD, VSS          pwr                    Five TopMetal1 taps per rail
+=====  ================  ====  =====  ========  ==================================================
 
 The stream and pixel timing, the beat order and the frame timing are given
 in the Tundra-TFM Block Specification, sections 4 and 7. ``tdo`` is valid at

@@ -40,6 +40,7 @@ r14   2026-12-23  GDS           +0.888      0.000      +0.042      0         0  
 r15   2026-12-23  GDS           +0.766      0.000      +0.048      0         0         534,647
 r16   2026-12-23  GDS, ECO      +1.057      0.000      +0.104      0         0         not kept
 r17   2026-12-23  GDS, ECO      +0.855      0.000      +0.051      0         0         535,068
+r18   2026-12-23  GDS, ECO      +0.855      0.000      +0.098      0         0         535,068
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
 Runs r13 to r15 give the sign-off command's slack over all modes and
@@ -67,6 +68,7 @@ r14   r13     hold repair in the shift mode
 r15   r13     scan outputs gated, reset trees
 r16   r16     reset bypass as kept cells, ECO for shift-mode hold
 r17   r17     eight narrow TopMetal1 straps per rail between trunks
+r18   r18     ECO trims the macro clock branch of pair 3
 ====  ======  ====================================================================
 
 2 Sign-off Runs
@@ -81,6 +83,8 @@ Run   Layout  Record  Verdict
 ====  ======  ======  ==========================================================
 s01   r15     s01     FAIL: structure, crossings and record, 27 groups passed
 s03   r17     s03     PASS, 29 groups passed; own clock check open
+s04   r18     s04     PASS, 29 groups passed; every own check passes
+s05   r18     s05     PASS from a clean checkout (make signoff), own checks pass
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

@@ -42,14 +42,14 @@ The miss was the path from the last TAP data register to ``scan_out[15]``.
 The figures before and after are given in the following table, from the
 flow's extracted report and the ECO's own timing.
 
-=======================  ===========  ===========
-Figure                   r15          r16 (ECO)
-=======================  ===========  ===========
-Slow setup (ns)          +1.031       +1.057
-Fast hold (ns)           +0.055       +0.104
-Shift hold, fast (ns)    met          +0.104
-Router violations        0            0
-Crossings (sign-off)     589 unlisted all listed, pass
-=======================  ===========  ===========
+=======================  ============  ================
+Figure                   r15           r16 (ECO)
+=======================  ============  ================
+Slow setup (ns)          +1.031        +1.057
+Fast hold (ns)           +0.055        +0.104
+Shift hold, fast (ns)    met           +0.104
+Router violations        0             0
+Crossings (sign-off)     589 unlisted  all listed, pass
+=======================  ============  ================
 
 The whole sign-off of this layout is record s02.

@@ -2,9 +2,9 @@
 .. s01.rst                      First whole sign-off run
 .. ==============================================================================
 
-============================
+=============================
 s01: First Whole Sign-off Run
-============================
+=============================
 
 1 Run
 =====

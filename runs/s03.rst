@@ -2,9 +2,9 @@
 .. s03.rst                      Whole sign-off run on r17
 .. ==============================================================================
 
-=============================
+==============================
 s03: Whole Sign-off Run on r17
-=============================
+==============================
 
 1 Run
 =====

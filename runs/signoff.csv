@@ -4,16 +4,16 @@ tfm,bench_cycles_per_pixel,32
 tfm,bench_mbist_cycles,5125
 tfm,bench_mbist_write_from_ns,451397
 tfm,bench_mbist_write_to_ns,455710
-tfm,cell_area_um2,535068
+tfm,cell_area_um2,536513
 tfm,core_area_um2,5.49395e+06
 tfm,die_area_um2,5.60817e+06
 tfm,excepted_endpoints,30904
 tfm,exceptions,22
-tfm,hold_slack_ns,0.070536
+tfm,hold_slack_ns,0.074032
 tfm,max_delays_ns,123.696
 tfm,period_ns,8.696
-tfm,power_mw,171.096
-tfm,setup_slack_ns,0.830439
+tfm,power_mw,171.092
+tfm,setup_slack_ns,0.831053
 tfm,synth_cells,17192
 tfm,timed_endpoints,70358
-tfm,wire_length_um,2.90797e+06
+tfm,wire_length_um,2.90942e+06
