@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000                     # ceiling, twice the planned 31,000
+cells = 23000                     # size bar at 1.5 times this, twice the planned 17,300
 
 [limits]
 ir_drop_pct = 1.6                 # 2% at 1.25 times the peak draw
@@ -85,3 +85,9 @@ load_ff    = 10
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max    = 32
+
+# Frozen outline, 3,349.08 by 1,674.54 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 5600000
+max    = 5610000
