@@ -37,7 +37,7 @@ ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl fl
 
 .PHONY: test model-test bench-check ci-early ci-floorplan handoff signoff
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
-        check-floorplan check-floorplan-bad ci-flow eqcheck FORCE
+        check-floorplan check-floorplan-bad ci-flow equivalence FORCE
 all: gds
 
 # ------------------------------------------------------------------------------
@@ -198,7 +198,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
 	$(ORFS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # The netlist of the last CI flow against the RTL, scan held off
-eqcheck:
+equivalence:
 	@test -s $(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
 	$(call equivalence,$(CI_BUILD),$(TOP),$(RTL_FILES))
 
@@ -360,7 +360,7 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff
 
 # What CI runs, in this order
-test: model-test bench-check ci-flow eqcheck ci-early ci-floorplan check-floorplan-bad \
+test: model-test bench-check ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
       check-reset-bad check-utilization-bad
 
 model-test:

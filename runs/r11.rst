@@ -21,7 +21,7 @@ moved the overflow by up to a factor of twenty.
 
 Each row of pairs got its channel as a placement region, with the cells of
 its four pairs as members, for the global placement only
-(``flow/channels.tcl``). laypnr treats a region as a fence for everything
+(``flow/channels.tcl``). The placer treats a region as a fence for everything
 outside it, so that repair's buffers on the A_DOUT nets landed in the middle
 band, and the regions are removed again before repair
 (``flow/global_place.tcl``). With timing-driven global placement, its own
