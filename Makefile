@@ -30,14 +30,14 @@ RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open(
 COMMON_FILES    = flow/config.mk $(wildcard constraints/*) tools/tools.mk
 FLOORPLAN_FILES = $(COMMON_FILES) $(addprefix flow/,floorplan.tcl scan_twins.tcl scan_swap.tcl pins.tcl \
                   macros.tcl pairs.tcl rows.tcl pin_registers.tcl channels.tcl pdn.tcl supply_pins.tcl tracks.tcl fastroute.tcl)
-PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl
+PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl flow/spares.tcl
 CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl flow/clock_report.tcl \
                   flow/timing_report.tcl flow/shift_hold.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
 .PHONY: test model-test bench-check ci-early ci-floorplan handoff signoff
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
-        check-floorplan check-floorplan-bad ci-flow equivalence FORCE
+        check-floorplan check-floorplan-bad check-outline-bad ci-flow equivalence FORCE
 all: gds
 
 # ------------------------------------------------------------------------------

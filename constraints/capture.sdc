@@ -4,9 +4,10 @@
 
 source constraints/clocks_test.tcl
 
-# Stuck-at capture: test configuration on, chains capturing
+# Stuck-at capture: test configuration on. scan_en stays free, so that its
+# tree, the macro enable hold-off and the shift paths are all timed here
+# against the test port budget
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source constraints/environment.tcl
 source constraints/ports_test.tcl

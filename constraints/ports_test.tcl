@@ -20,6 +20,13 @@ set_input_delay  {*}$core -min 0.0          $core_inputs
 set_output_delay {*}$core -max $test_budget $core_outputs
 set_output_delay {*}$core -min 0.0          $core_outputs
 
+# scan_en reaches the registers of all three clocks, and the tester drives
+# it on the timing of the scan clocks, so it takes the budget of each
+foreach clock [list $ring $tap] {
+    set_input_delay {*}$clock -max $test_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$clock -min 0.0          -add_delay [get_ports scan_en]
+}
+
 # ------------------------------------------------------------------------------
 # Register ring
 # ------------------------------------------------------------------------------

@@ -72,7 +72,8 @@ Scan needs ``test_mode`` high and the SCAN instruction loaded, with ``tms``
 held low so that the TAP rests in Run-Test/Idle while ``tck`` runs as a scan
 clock. The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` at
 25 MHz, with all three clocks in phase. The TAP controller, its instruction
-register and the ``tdo`` register are not on any chain.
+register and the ``tdo`` register are not on any chain. Each ``scan_out``
+pin is gated by ``test_mode``, so it stays low while ``test_mode`` is low.
 
 6 Power
 =======
@@ -82,3 +83,37 @@ must feed all ten. The block holds its own static drop, from the taps to
 the cells, to 1.6% of the supply at its peak draw, which is 2% at 1.25
 times the peak. The chip's drop up to the taps adds to that figure and must
 be budgeted at the chip level.
+
+7 Spare Cells
+=============
+
+The block holds 170 spare cells for metal-only changes after release, in 20
+sets spread along both pair channels and over the middle band. Every spare
+is named ``spare_<set>_<kind>`` and has its inputs tied low by its own
+``sg13g2_tielo`` cells, and the gates are dont_touch. The spare flops are
+``sg13g2_dfrbp_1`` with ``RESET_B`` tied high and ``CLK`` on the core clock
+tree, so a change that uses one needs no new clock wire. No spare is on a
+scan chain. The kinds of each set are given in the following table.
+
+==================  ==================  ====================================
+Kind                Cell                Count
+==================  ==================  ====================================
+NAND2               sg13g2_nand2_2      2 a set, 40
+NOR2                sg13g2_nor2_2       2 a set, 40
+Inverter            sg13g2_inv_2        1 a set, 20
+Inverter            sg13g2_inv_4        1 a set, 20
+Multiplexer         sg13g2_mux2_2       1 a set, 20
+Buffer              sg13g2_buf_4        1 a set, 20
+Reset flop          sg13g2_dfrbp_1      every other set, 10
+==================  ==================  ====================================
+
+The sets stand at even steps from west to east in the regions of the
+following table, whose bands are those of the specification, section 9.2.
+
+==================  ======  ====================================
+Region              Sets    Height
+==================  ======  ====================================
+Channel A           6       middle of the channel
+Channel B           6       middle of the channel
+Middle band         8       one and two thirds of its height
+==================  ======  ====================================

@@ -325,10 +325,18 @@ low. The completed-frame count increments with the last pixel, and
 
 Every flip-flop is a scan flip-flop except the TAP controller, its
 instruction register and decode, which arm test mode and must hold through
-scan, and the falling-edge ``tdo`` register. Sixteen chains run from
-``scan_in[i]`` to ``scan_out[i]``, of equal length within one flip-flop
-counted in shift cycles, stitched in placement order with a lockup latch at
-each change of clock domain. In RTL the scan outputs are driven low.
+scan, the falling-edge ``tdo`` register and the spare flops. Sixteen chains
+run from ``scan_in[i]`` to ``scan_out[i]``, of equal length within one
+flip-flop counted in shift cycles, stitched in placement order with a lockup
+latch at each change of clock domain. In RTL the scan outputs are driven low,
+and the layout gates each with ``test_mode``, so a port stays low in
+function.
+
+``scan_en`` is timed in the capture mode, where it is free, against half
+the test period from each of the three scan clocks. Its paths reach every
+scan enable pin and the macro enable hold-off. No path leads from
+``scan_en`` to a port, since a path from port to port could not meet both
+test port budgets.
 
 8.2 MBIST
 ---------
@@ -529,3 +537,8 @@ comes nearer the 31,000 that the requirements estimate. The estimate is not
 reached with either, and no logic is added to reach it. The planned size of
 the block is therefore 17,300 standard cells before scan, clock trees and
 repair, and the floorplan of section 9 is derived from that figure.
+
+After global placement the layout adds 170 spare cells, about 1% of the
+logic cells, with 50 tie cells for their inputs, so that a change after
+release can be made in the metal layers alone (run r19). They are spread over
+both pair channels and the middle band.

@@ -203,8 +203,10 @@ foreach members $chains {
     }
 
     # Output gate and buffer at the port, in place of the tie that held it
-    # low. scan_en keeps the port low in function, as the RTL drives it, so
-    # that no reset of the last flop reaches the pin between clock edges
+    # low. test_mode keeps the port low in function, as the RTL drives it,
+    # so that no reset of the last flop reaches the pin between clock edges.
+    # scan_en would serve as well, but its path to the port would then have
+    # to meet both test port budgets in the capture mode, which no gate can
     set out_net [$port_out getNet]
     foreach pin [$out_net getITerms] {
         set driver [$pin getInst]
@@ -219,7 +221,7 @@ foreach members $chains {
     place_at $gate [$box xCenter] [expr {[$box yMax] + 4 * $dbu}]
     place_at $buffer [$box xCenter] [expr {[$box yMax] + 2 * $dbu}]
     [$gate findITerm A] connect $feed
-    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
     set gated [new_net "scan_out_gated_$chain"]
     [$gate findITerm X] connect $gated
     [$buffer findITerm A] connect $gated

@@ -95,6 +95,16 @@ modes  = ["shift", "capture"]
 from   = ["u_tap.select_scan"]
 reason = "the SCAN instruction is loaded before test mode is used and held while the TAP rests in Run-Test/Idle"
 
+# In capture the chain ends reach the scan outputs through the test_mode
+# gate, and a chain that ends on a ring or TAP register then crosses into
+# the clk budget of its port
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_ring.*", "u_tap_data.*"]
+to     = ["scan_out"]
+reason = "the tester strobes the scan outputs only while shifting, when the three scan clocks share one waveform and the chain ends are timed as synchronous paths; capture cycles leave them unread"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config.commit_ack", "u_config.frames_gray", "u_config.generation_gray", "u_config.resend_req",

@@ -1,0 +1,137 @@
+# ==============================================================================
+# spares.tcl                   Spare cells for metal-only changes
+# ==============================================================================
+
+source [file join [file dirname [info script]] pairs.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Contents of one set
+# ------------------------------------------------------------------------------
+
+# Two gates of each common kind, one multiplexer and one buffer a set, and
+# a reset flop in every other set. Gate inputs are tied low, so that every
+# output rests at a known value
+set set_cells {
+    nand2 sg13g2_nand2_2 nand2 sg13g2_nand2_2
+    nor2  sg13g2_nor2_2  nor2  sg13g2_nor2_2
+    inv   sg13g2_inv_2   inv   sg13g2_inv_4
+    mux2  sg13g2_mux2_2  buf   sg13g2_buf_4
+}
+set flop_master [$db findMaster sg13g2_dfrbp_1]
+set low_master  [$db findMaster sg13g2_tielo]
+set high_master [$db findMaster sg13g2_tiehi]
+
+# ------------------------------------------------------------------------------
+# Places
+# ------------------------------------------------------------------------------
+
+# Six sets along each pair channel and eight in the middle band, in two
+# lines of four, spread evenly from west to east
+set pairs [macro_pairs]
+set a_odd  [dict get $pairs 0 odd]
+set b_even [dict get $pairs 4 even]
+set b_odd  [dict get $pairs 4 odd]
+set a_even [dict get $pairs 0 even]
+set channel_a [expr {([[$a_odd getBBox] yMax] + [[$a_even getBBox] yMin]) / 2}]
+set channel_b [expr {([[$b_odd getBBox] yMax] + [[$b_even getBBox] yMin]) / 2}]
+set band_low  [[$b_even getBBox] yMax]
+set band_high [[$a_odd getBBox] yMin]
+set band_1    [expr {$band_low + ($band_high - $band_low) / 3}]
+set band_2    [expr {$band_low + 2 * ($band_high - $band_low) / 3}]
+
+set core_w [expr {[$core xMax] - [$core xMin]}]
+set places {}
+foreach {region y count} [list channel_a $channel_a 6 channel_b $channel_b 6 \
+                               middle $band_1 4 middle $band_2 4] {
+    for {set i 0} {$i < $count} {incr i} {
+        set x [expr {[$core xMin] + round(($i + 0.5) * $core_w / $count)}]
+        lappend places [list $region $x $y]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+# Clock net of the core registers, found from the clock port
+set clock_net [[$block findBTerm clk] getNet]
+
+proc tie_inputs {inst master_low name x y} {
+    set block [ord::get_db_block]
+    set tie [odb::dbInst_create $block $master_low $name]
+    lappend ::spare_gates $tie
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$tie findITerm L_LO] connect $net
+    foreach iterm $inst {
+        $iterm connect $net
+    }
+    return $tie
+}
+
+set ::spare_gates {}
+set spares 0
+set ties   0
+set index  0
+foreach place $places {
+    lassign $place region x y
+    set inputs {}
+    set members {}
+    set slot 0
+    foreach {kind name} $set_cells {
+        set inst [odb::dbInst_create $block [$db findMaster $name] "spare_${index}_${kind}_$slot"]
+        $inst setLocation [expr {$x + $slot * round(6 * $dbu)}] $y
+        $inst setPlacementStatus PLACED
+        lappend ::spare_gates $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} {
+                lappend inputs $iterm
+            }
+        }
+        incr slot
+        incr spares
+    }
+
+    # Clocked on the core tree, because sign-off's constraint check wants
+    # every register clocked, and so that an ECO that takes the flop needs
+    # no new clock wire. The flop is left free of dont_touch, since the
+    # tree builder stops on a dont_touch sink
+    if {$index % 2 == 0} {
+        set flop [odb::dbInst_create $block $flop_master "spare_${index}_flop"]
+        $flop setLocation [expr {$x + $slot * round(6 * $dbu)}] [expr {$y + round(3.78 * $dbu)}]
+        $flop setPlacementStatus PLACED
+        [$flop findITerm CLK] connect $clock_net
+        lappend inputs [$flop findITerm D]
+        set high [odb::dbInst_create $block $high_master "spare_${index}_tie_high"]
+        $high setLocation [expr {$x - round(3 * $dbu)}] [expr {$y + round(3.78 * $dbu)}]
+        $high setPlacementStatus PLACED
+        set high_net [odb::dbNet_create $block "spare_${index}_tie_high_net"]
+        [$high findITerm L_HI] connect $high_net
+        [$flop findITerm RESET_B] connect $high_net
+        incr spares
+        incr ties
+    }
+
+    # One tie cell for every eight inputs, within the fanout limit
+    set group 0
+    for {set first 0} {$first < [llength $inputs]} {incr first 8} {
+        tie_inputs [lrange $inputs $first [expr {$first + 7}]] $low_master \
+            "spare_${index}_tie_low_$group" [expr {$x - round(3 * $dbu)}] [expr {$y - $group * round(3.78 * $dbu)}]
+        incr group
+        incr ties
+    }
+    incr index
+}
+
+# Kept from repair and removal once connected
+foreach inst $::spare_gates {
+    $inst setDoNotTouch 1
+}
+
+puts [format "Spare cells: %d in %d sets, with %d tie cells" $spares [llength $places] $ties]
