@@ -185,6 +185,17 @@ check-floorplan-bad:
 	    echo "check_floorplan.py failed the bad floorplan, as it must"; \
 	fi
 
+# The floorplan stage must stop on a frozen core that the netlist has
+# outgrown, in a flow folder of its own
+OUTLINE_NETLIST = $(if $(wildcard $(NETLIST)),$(NETLIST),$(CI_BUILD)/tfm/synth/synth.v)
+SHRUNK_CORE     = $(shell sed -n 's/^core //p' $(BAD)/shrunk_core.txt)
+
+check-outline-bad:
+	@test -s $(OUTLINE_NETLIST) || { echo "no synthesized netlist: run make synth or make ci-flow first"; exit 1; }
+	rm -rf build/outline_bad
+	$(call expect_failure,$(ORFS) WORK_HOME=$(CURDIR)/build/outline_bad SYNTH_NETLIST_FILES=$(CURDIR)/$(OUTLINE_NETLIST) \
+	    TFM_CORE_AREA="$(SHRUNK_CORE)" do-yosys do-1_synth do-floorplan,more than the placement growth allows)
+
 # Synthesis through global placement with scan, in a build of its own. It
 # fails on unconstrained endpoints, unmatched constraints, illegal macros
 # and unconnected supplies
@@ -361,7 +372,7 @@ HANDOFF    = build/handoff
 
 # What CI runs, in this order
 test: model-test bench-check ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
-      check-reset-bad check-utilization-bad
+      check-outline-bad check-reset-bad check-utilization-bad
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

@@ -409,12 +409,15 @@ synthesized cell area ``A_cells`` as
 ``H = W / 2``.
 
 At the planned 0.64 mm2 of cells this gives a core of about 3,390 by
-1,695 um. The flow derives the outline from each synthesis and prints the
-derivation.
+1,695 um.
 
 The outline is frozen with the RTL at the figures of the following table,
 from the synthesized area with the scan flops counted exactly and 15% for
-ties and placement buffers (run r17).
+ties and placement buffers (run r17). The frozen die and core are flow
+settings. The floorplan stage prints the derivation from the current
+netlist beside them and stops when the derived core differs from the frozen
+one by more than the core that the placement growth takes, which is
+124,300 um2 at 53% (run r19).
 
 ==================  ==============================
 Figure              Frozen value

@@ -40,6 +40,10 @@ export TFM_PLACE_GROWTH = 0.15
 export TFM_ASPECT       = 2.0
 export TFM_DIE_MARGIN   = 11.34
 
+# Frozen outline, in die coordinates (um)
+export TFM_DIE_AREA  = 0 0 3349.08 1674.54
+export TFM_CORE_AREA = 11.52 11.34 3337.44 1663.20
+
 # Keep-out of 14 sites beside and two rows above and below each macro
 export MACRO_PLACE_HALO = 6.72 7.56
 

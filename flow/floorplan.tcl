@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl                Die and core from the synthesized area
+# floorplan.tcl                Frozen outline and its derivation
 # ==============================================================================
 
 source [file join [file dirname [info script]] scan_twins.tcl]
@@ -66,8 +66,8 @@ set die_w  [expr {$aspect * $die_h}]
 set core_w [expr {floor(($die_w - 2 * $margin_x) / $site_w) * $site_w}]
 set core_x [expr {round(($die_w - $core_w) / 2 / $site_w) * $site_w}]
 
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_w $die_h]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $margin_y [expr {$core_x + $core_w}] [expr {$margin_y + $core_h}]]
+set derived_die  [format "0 0 %.3f %.3f" $die_w $die_h]
+set derived_core [format "%.3f %.3f %.3f %.3f" $core_x $margin_y [expr {$core_x + $core_w}] [expr {$margin_y + $core_h}]]
 
 puts "Floorplan derivation"
 puts [format "  standard cells       %12.1f um2" $cell_area]
@@ -78,3 +78,27 @@ puts [format "  placed area          %12.1f um2" $placed_area]
 puts [format "  core at %.0f%%         %12.1f um2" [expr {100 * $target}] $core_area]
 puts [format "  core                 %9.2f x %.2f um  (%.2f%% utilization)" $core_w $core_h [expr {100 * $placed_area / ($core_w * $core_h)}]]
 puts [format "  die                  %9.2f x %.2f um" $die_w $die_h]
+
+# ------------------------------------------------------------------------------
+# Frozen outline
+# ------------------------------------------------------------------------------
+
+# The outline was frozen with the RTL. A later netlist keeps it as long as
+# its derived core stays within the core that the placement growth takes,
+# since the growth is the margin left for ties and repair buffers
+lassign $::env(TFM_CORE_AREA) x0 y0 x1 y1
+set frozen_core [expr {($x1 - $x0) * ($y1 - $y0)}]
+set allowance   [expr {$place_growth / $target}]
+set difference  [expr {$core_w * $core_h - $frozen_core}]
+
+puts "Frozen outline"
+puts [format "  die                  %s  (derived %s)" $::env(TFM_DIE_AREA) $derived_die]
+puts [format "  core                 %s  (derived %s)" $::env(TFM_CORE_AREA) $derived_core]
+puts [format "  core difference      %12.1f um2  (allowed %.1f um2)" $difference $allowance]
+puts [format "  utilization          %12.2f%%  in the frozen core" [expr {100 * $placed_area / $frozen_core}]]
+if {abs($difference) > $allowance} {
+    error "floorplan: the derived core differs from the frozen core by more than the placement growth allows"
+}
+
+set ::env(DIE_AREA)  $::env(TFM_DIE_AREA)
+set ::env(CORE_AREA) $::env(TFM_CORE_AREA)
