@@ -45,14 +45,14 @@ def source(net):
 
 
 def scan_out_source(net):
-    """Source of a scan output, through its gate with scan_en."""
+    """Source of a scan output, through its gate with test_mode."""
     driver = source(net)
     if driver is None or driver[0] is None or not netlist.master(driver[0]).startswith("sg13g2_and2"):
         return driver
     inputs = {pin: netlist.pins[driver[0]][pin] for pin in ("A", "B")}
-    enables = [pin for pin, other in inputs.items() if source(other) == (None, "scan_en")]
+    enables = [pin for pin, other in inputs.items() if source(other) == (None, "test_mode")]
     if len(enables) != 1:
-        faults.append(f"scan output gate {driver[0]} does not take scan_en on exactly one input")
+        faults.append(f"scan output gate {driver[0]} does not take test_mode on exactly one input")
         return driver
     data = "B" if enables[0] == "A" else "A"
     return source(inputs[data])
