@@ -30,8 +30,9 @@ set high_master [$db findMaster sg13g2_tiehi]
 # Places
 # ------------------------------------------------------------------------------
 
-# Six sets along each pair channel and eight in the middle band, in two
-# lines of four, spread evenly from west to east
+# One set amid each column of macros in each pair channel, and three lines
+# of four in the middle band. The openings between the columns are kept
+# clear, since their mouths carry all north-south wiring of the channels
 set pairs [macro_pairs]
 set a_odd  [dict get $pairs 0 odd]
 set b_even [dict get $pairs 4 even]
@@ -41,16 +42,18 @@ set channel_a [expr {([[$a_odd getBBox] yMax] + [[$a_even getBBox] yMin]) / 2}]
 set channel_b [expr {([[$b_odd getBBox] yMax] + [[$b_even getBBox] yMin]) / 2}]
 set band_low  [[$b_even getBBox] yMax]
 set band_high [[$a_odd getBBox] yMin]
-set band_1    [expr {$band_low + ($band_high - $band_low) / 3}]
-set band_2    [expr {$band_low + 2 * ($band_high - $band_low) / 3}]
 
-set core_w [expr {[$core xMax] - [$core xMin]}]
+set columns {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set box [[dict get $pairs $pair even] getBBox]
+    lappend columns [expr {([$box xMin] + [$box xMax]) / 2 - round(30 * $dbu)}]
+}
+
 set places {}
-foreach {region y count} [list channel_a $channel_a 6 channel_b $channel_b 6 \
-                               middle $band_1 4 middle $band_2 4] {
-    for {set i 0} {$i < $count} {incr i} {
-        set x [expr {[$core xMin] + round(($i + 0.5) * $core_w / $count)}]
-        lappend places [list $region $x $y]
+foreach x $columns {
+    lappend places [list channel_a $x $channel_a] [list channel_b $x $channel_b]
+    foreach share {0.25 0.5 0.75} {
+        lappend places [list middle $x [expr {round($band_low + $share * ($band_high - $band_low))}]]
     }
 }
 
