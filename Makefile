@@ -349,18 +349,29 @@ check-clocks-bad:
 	$(call expect_failure,python3 scripts/clock_skew.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/clocks $(MACRO_BOUNDS) --edit $(BAD)/macro_clock_on_leaf.tcl,clock skew: FAIL)
 
-# A word written and read back through each macro's functional port in
-# three capture cycles
+# A word and its complement written to an address and its complement and
+# read back through each macro's functional port, two loads of three
+# capture cycles. Every functional pin must be seen at 0 and 1.
 check-macro-access:
 	python3 scripts/macro_access.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) \
 	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/macro_access
 
+# A_MEN of macro 5 tied low, A_DIN[5] of macro 5 stuck at 0 and A_ADDR[3]
+# of macro 11 stuck at 1, each in a netlist of its own
 check-macro-access-bad:
 	@mkdir -p $(CHECKS)/bad
 	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/dead_macro_enable.txt \
 	    --out $(CHECKS)/bad/dead_macro_enable.v
 	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/dead_macro_enable.v \
 	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_access,macro  5  FAIL)
+	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/stuck_macro_data.txt \
+	    --out $(CHECKS)/bad/stuck_macro_data.v
+	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/stuck_macro_data.v \
+	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_data,macro  5  FAIL.*A_DIN\[5\])
+	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/stuck_macro_address.txt \
+	    --out $(CHECKS)/bad/stuck_macro_address.v
+	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/stuck_macro_address.v \
+	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_address,macro 11  FAIL.*A_ADDR\[3\] at 1)
 
 # ==============================================================================
 # Continuous integration, hand-off and sign-off

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# macro_access.py              Functional macro ports in scan capture
+# macro_access.py              Functional macro pins at 0 and 1
 # ==============================================================================
 
 import argparse
@@ -15,7 +15,12 @@ import sim_run
 
 CHAINS = 16
 MACROS = 16
-ROUNDS = 24
+PAIRS = 8
+CAPTURES = 3
+WIDTH = 64
+DEPTH_BITS = 9
+WORD_MASK = (1 << WIDTH) - 1
+ADDRESS_MASK = (1 << DEPTH_BITS) - 1
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
@@ -41,47 +46,47 @@ place = {name: (index, position) for index, names in order.items() for position,
 # Registers at the macro pins
 # ------------------------------------------------------------------------------
 
+# Registers are found by their RTL names, which synthesis keeps ahead of a
+# '$' suffix, and not by tracing from the pins, so that a broken pin still
+# leaves a complete plan and shows up in the simulation
+registers = {}
+for name in place:
+    base = name.split("$")[0]
+    if base in registers:
+        sys.exit(f"FAIL: two scan flops for {base}")
+    registers[base] = name
+
+
+def register(name):
+    if name not in registers:
+        sys.exit(f"FAIL: no scan flop for {name}")
+    return registers[name]
+
+
+def polarity(found, flop):
+    """1 where the trace from a pin reaches the flop through an odd number of inverters."""
+    return found[1] if found[0] == flop else 0
+
 
 def driver_flop(net):
-    """The flop whose output reaches a net past repair cells, and whether it arrives inverted."""
     driver, inversions = gate_netlist.behind(netlist, net)
-    if driver is None or driver[0] is None or not gate_netlist.is_flop(netlist.master(driver[0])):
+    if driver is None or driver[0] is None:
         return None, 0
     return driver[0], inversions % 2
 
 
 def load_flop(net):
-    """The flop whose D pin a net reaches past repair cells, and whether it arrives inverted."""
     for cell, pin, inversions in gate_netlist.ahead(netlist, net):
-        if cell and pin == "D" and gate_netlist.is_flop(netlist.master(cell)):
+        if cell and pin == "D":
             return cell, inversions % 2
     return None, 0
 
 
-def cone_flops(net):
-    """Flops in the fan-in of a net, through any logic."""
-    found, seen, nets = set(), set(), [net]
-    while nets:
-        net = nets.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        driver = netlist.drivers.get(net)
-        if driver is None or driver[0] is None:
-            continue
-        cell = driver[0]
-        master = netlist.master(cell)
-        if gate_netlist.is_flop(master):
-            found.add(cell)
-        elif not gate_netlist.is_latch(master) and master != gate_netlist.MACRO:
-            nets += [value for pin, value in netlist.pins[cell].items() if pin != driver[1]]
-    return found
-
-
-def clock_gate(flop):
-    """The first cell other than a buffer or inverter behind a flop's clock pin."""
-    driver, _ = gate_netlist.behind(netlist, netlist.pins[flop]["CLK"])
-    return driver
+def tied(net):
+    driver = netlist.drivers.get(net)
+    if net in ("1'b0", "1'b1"):
+        return True
+    return driver is not None and driver[0] is not None and netlist.master(driver[0]).startswith("sg13g2_tie")
 
 
 macros = {}
@@ -93,22 +98,75 @@ for name, (master, _) in netlist.instances.items():
         sys.exit(f"FAIL: no pair and half in {name}")
     number = 2 * int(match[1]) + (match[2] == "odd")
     pins = netlist.pins[name]
-    data = [driver_flop(pins[f"A_DIN[{bit}]"]) for bit in range(64)]
-    read = [load_flop(pins[f"A_DOUT[{bit}]"]) for bit in range(64)]
-    enable = driver_flop(pins["A_WEN"])
-    gates = {clock_gate(flop) for flop, _ in data if flop}
-    address = []
-    for bit in range(9):
-        flops = [flop for flop in cone_flops(pins[f"A_ADDR[{bit}]"]) if clock_gate(flop) in gates]
-        address.append(flops[0] if len(flops) == 1 else None)
-    missing = [kind for kind, flops in (("A_DIN", [flop for flop, _ in data]), ("A_DOUT", [flop for flop, _ in read]),
-                                        ("A_WEN", [enable[0]]), ("A_ADDR", address))
-               if any(flop is None or flop not in place for flop in flops)]
-    if missing or len(gates) != 1:
-        sys.exit(f"FAIL: macro {number} ({name}): no scan register found for every bit of {', '.join(missing) or 'the write clock'}")
+    pair = f"g_pair[{match[1]}].u_pair"
+    data, read = [], []
+    for bit in range(WIDTH):
+        flop = register(f"{pair}.write_{match[2]}_q[{bit}]")
+        data.append((flop, polarity(driver_flop(pins[f"A_DIN[{bit}]"]), flop)))
+        flop = register(f"{pair}.read_{match[2]}[{bit}]")
+        read.append((flop, polarity(load_flop(pins[f"A_DOUT[{bit}]"]), flop)))
+    flop = register(f"{pair}.write_enable_q")
+    enable = (flop, polarity(driver_flop(pins["A_WEN"]), flop))
+    address = [register(f"{pair}.write_addr_q[{bit}]") for bit in range(DEPTH_BITS)]
+
+    # A mask bit driven by logic would need writes of its own in the plan
+    masks = [bit for bit in range(WIDTH) if not tied(pins[f"A_BM[{bit}]"])]
+    if masks:
+        sys.exit(f"FAIL: macro {number} ({name}): A_BM[{masks[0]}] is driven by logic, which the plan does not cover")
     macros[number] = {"name": name, "data": data, "read": read, "enable": enable, "address": address}
 if sorted(macros) != list(range(MACROS)):
     sys.exit(f"FAIL: found macros {sorted(macros)}")
+print(f"A_BM tied on all {MACROS} macros, so it is not counted")
+
+# ------------------------------------------------------------------------------
+# Loads
+# ------------------------------------------------------------------------------
+
+# Each load writes every macro at edge 1 from its pair's write registers
+# and reads the word back at edge 2 at the address that the sequencer
+# outputs set up in the lane registers at edge 1. The sequencer state is
+# CAPTURE (all zero), so every macro is idle at edge 3, when the read
+# registers take A_DOUT, and beat_valid is low, so no second write
+# follows. The second load holds the complement of every word and address.
+draw = random.Random(2)
+words = {number: draw.getrandbits(WIDTH) for number in range(MACROS)}
+addresses = {pair: draw.getrandbits(DEPTH_BITS) for pair in range(PAIRS)}
+
+
+def set_bits(state, flops, value, inverted=None):
+    for bit, flop in enumerate(flops):
+        state[flop] = str(((value >> bit) & 1) ^ (inverted[bit] if inverted else 0))
+
+
+def plan(flip):
+    state = {name: "0" for name in place}
+    state[register("u_sequencer.pair_valid")] = "1"
+    state[register("u_sequencer.pixel_start")] = "0"
+    expected = {}
+    for pair in range(PAIRS):
+        address = addresses[pair] ^ (ADDRESS_MASK if flip else 0)
+
+        # read_addr = {slot_position[3:0], slot_position[4], chunk}, and the
+        # slot counts up by one at edge 1
+        slot = (address >> 5) | (((address >> 4) & 1) << 4)
+        lane = f"g_lane[{pair}].u_lane"
+        set_bits(state, [register(f"{lane}.slot_position[{bit}]") for bit in range(5)], (slot - 1) % 32)
+        state[register(f"{lane}.read_en")] = "0"
+
+        # pair_delay[11:3] is the sample index, here {0, chunk, 0000}
+        set_bits(state, [register(f"u_sequencer.pair_delay[{12 * pair + bit}]") for bit in range(12)],
+                 (address & 15) << 7)
+
+        for number in (2 * pair, 2 * pair + 1):
+            macro = macros[number]
+            word = words[number] ^ (WORD_MASK if flip else 0)
+            flop, inverted = macro["enable"]
+            state[flop] = str(1 ^ inverted)
+            set_bits(state, macro["address"], address)
+            set_bits(state, [flop for flop, _ in macro["data"]], word, [inverted for _, inverted in macro["data"]])
+            expected[number] = (address, word)
+    return state, expected
+
 
 # ------------------------------------------------------------------------------
 # Probe of the macro pins
@@ -118,112 +176,146 @@ probe = out / "tfm_net_probe.sv"
 lines = ["module tfm_net_probe;", "  always @(tfm_net_tb.capture_ahead) begin"]
 for number, macro in sorted(macros.items()):
     path = f"tfm_net_tb.dut.\\{macro['name']} "
-    lines.append(f'    $display("PROBE %0d {number} %b %b %b %b %b", tfm_net_tb.capture_index, '
-                 f"{path}.A_MEN, {path}.A_WEN, {path}.A_REN, {path}.A_BIST_EN, {path}.A_ADDR);")
+    lines.append(f'    $display("PROBE %0d {number} %b %b %b %b %b %b %b", tfm_net_tb.capture_index, '
+                 f"{path}.A_MEN, {path}.A_WEN, {path}.A_REN, {path}.A_BIST_EN, {path}.A_ADDR, "
+                 f"{path}.A_DIN, {path}.A_DOUT);")
 lines += ["  end", "endmodule", ""]
 probe.write_text("\n".join(lines))
 
+PROBE = re.compile(r"PROBE (\d+) (\d+) (\S) (\S) (\S) (\S) (\S{%d}) (\S{%d}) (\S{%d})" % (DEPTH_BITS, WIDTH, WIDTH))
+
 
 def simulate(state, name):
-    """Load, three capture edges and unload; returns the pins at each edge and the unloaded state."""
+    """Load, capture edges and unload; returns the pins ahead of each edge and the unloaded state."""
     load = out / f"{name}.load"
     unload = out / f"{name}.unload"
     load.write_text("".join("".join(state[name] for name in order[index]) + "\n" for index in range(CHAINS)))
     code, text = sim_run.run(args.simulator, [args.netlist],
-                             ["+test=capture", "+capture=3", f"+load={load}", f"+unload={unload}"],
+                             ["+test=capture", f"+capture={CAPTURES}", f"+load={load}", f"+unload={unload}"],
                              out, name, probe=probe)
     if not sim_run.verdict(code, text, "CAPTURE"):
         sys.exit(f"FAIL: the capture run {name} did not finish")
     pins = {}
     for line in text.splitlines():
-        match = re.fullmatch(r"PROBE (\d+) (\d+) (\S) (\S) (\S) (\S) (\S+)", line.strip())
+        match = PROBE.fullmatch(line.strip())
         if match:
             pins[(int(match[1]), int(match[2]))] = match.groups()[2:]
         elif line.startswith("PROBE"):
             sys.exit(f"FAIL: cannot read '{line}'")
+    if len(pins) != CAPTURES * MACROS:
+        sys.exit(f"FAIL: {name} printed {len(pins)} probe lines, expected {CAPTURES * MACROS}")
     rows = unload.read_text().splitlines()
     after = {name: rows[index][position] for name, (index, position) in place.items()}
     return pins, after
 
 
-def read_at(pins, edge, number):
-    """The address that a macro reads at a capture edge, or None."""
-    men, wen, ren, bist, address = pins.get((edge, number), ("x",) * 5)
-    if (men, wen, ren, bist) == ("1", "0", "1", "0") and re.fullmatch("[01]{9}", address):
-        return int(address, 2)
-    return None
+# ------------------------------------------------------------------------------
+# Pins seen at each value
+# ------------------------------------------------------------------------------
+
+# A pin counts at a value only on an edge where it matters: A_MEN on any
+# edge with the BIST port off, A_WEN, A_REN and A_ADDR on an access, A_DIN
+# on a write, and A_DOUT at the last edge, whose value the read registers
+# unload
+BUSES = (("A_DIN", WIDTH), ("A_DOUT", WIDTH), ("A_ADDR", DEPTH_BITS))
+REQUIRED = [f"{bus}[{bit}]" for bus, width in BUSES for bit in range(width)] + ["A_WEN", "A_MEN", "A_REN"]
+seen = {number: {pin: set() for pin in REQUIRED} for number in range(MACROS)}
+
+
+def mark(number, bus, value):
+    for bit, level in enumerate(reversed(value)):
+        if level in "01":
+            seen[number][f"{bus}[{bit}]" if len(value) > 1 else bus].add(level)
+
+
+def tally(pins):
+    for (edge, number), (men, wen, ren, bist, address, data, read) in pins.items():
+        if bist != "0":
+            continue
+        mark(number, "A_MEN", men)
+        if men == "1":
+            mark(number, "A_WEN", wen)
+            mark(number, "A_REN", ren)
+            mark(number, "A_ADDR", address)
+            if wen == "1":
+                mark(number, "A_DIN", data)
+        if edge == CAPTURES:
+            mark(number, "A_DOUT", read)
+
+
+def short(pins):
+    """Pin list with runs of one bus folded into ranges."""
+    parts, run = [], []
+    for pin in pins + [None]:
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin or "")
+        if run and (not match or match[1] != run[0][0] or int(match[2]) != run[-1][1] + 1):
+            bus, low, high = run[0][0], run[0][1], run[-1][1]
+            parts.append(f"{bus}[{high}:{low}]" if high != low else f"{bus}[{low}]")
+            run = []
+        if match:
+            run.append((match[1], int(match[2])))
+        elif pin:
+            parts.append(pin)
+    return ", ".join(parts)
 
 
 # ------------------------------------------------------------------------------
-# Rounds
+# Runs
 # ------------------------------------------------------------------------------
 
-# A random state shows which macros read at the second capture edge and
-# where. The same state with a write to that address loaded into the pair's
-# write registers must then return the word at the third edge.
-passed, failed = {}, {}
-for round_number in range(ROUNDS):
-    if len(passed) + len(failed) == MACROS:
-        break
-    draw = random.Random(round_number)
-    state = {name: draw.choice("01") for name in place}
-    pins, _ = simulate(state, f"observe_{round_number}")
-    targets = {}
-    for number in range(MACROS):
-        address = read_at(pins, 2, number)
-        if address is not None and number not in passed and number not in failed:
-            targets[number] = address
+def shown(bits):
+    """Hexadecimal where every bit is known, else the bits."""
+    return f"{int(bits, 2):0{(len(bits) + 3) // 4}x}" if re.fullmatch("[01]+", bits) else bits
 
-    # The halves of a pair share the write address, so a half whose read
-    # address differs from its twin's gets a load of its own
-    plans = []
-    for number, address in sorted(targets.items()):
-        for plan in plans:
-            taken = plan.get(number // 2)
-            if taken is None or taken[0][1] == address:
-                plan.setdefault(number // 2, []).append((number, address))
-                break
-        else:
-            plans.append({number // 2: [(number, address)]})
 
-    for plan_number, plan in enumerate(plans):
-        trial = dict(state)
-        words = {}
-        for halves in plan.values():
-            for number, address in halves:
-                macro = macros[number]
-                word = draw.getrandbits(64)
-                words[number] = (address, word)
-                flop, inverted = macro["enable"]
-                trial[flop] = str(1 ^ inverted)
-                for bit, flop in enumerate(macro["address"]):
-                    trial[flop] = str((address >> bit) & 1)
-                for bit, (flop, inverted) in enumerate(macro["data"]):
-                    trial[flop] = str(((word >> bit) & 1) ^ inverted)
-
-        pins, after = simulate(trial, f"access_{round_number}_{plan_number}")
-        for number, (address, word) in words.items():
-            macro = macros[number]
-            men, wen, _, bist, written = pins.get((1, number), ("x",) * 5)
-            got = "".join(after[flop] if after[flop] not in "01" else str(int(after[flop]) ^ inverted)
-                          for flop, inverted in reversed(macro["read"]))
-            if (men, wen, bist) != ("1", "1", "0") or written != format(address, "09b"):
-                failed[number] = f"no write at edge 1 (MEN {men} WEN {wen} BIST_EN {bist} address {written})"
-            elif read_at(pins, 2, number) != address:
-                failed[number] = f"no read of word {address} at edge 2"
-            elif got != format(word, "064b"):
-                failed[number] = f"word {address}: wrote {word:016x}, read back {got}"
-            else:
-                passed[number] = f"word {address} written and read back as {word:016x}"
+problems = {number: [] for number in range(MACROS)}
+accessed = {number: [] for number in range(MACROS)}
+for flip, name in ((False, "word"), (True, "complement")):
+    state, expected = plan(flip)
+    pins, after = simulate(state, name)
+    tally(pins)
+    for number, (address, word) in expected.items():
+        macro = macros[number]
+        men, wen, _, bist, written, _, _ = pins[(1, number)]
+        read_men, read_wen, read_ren, read_bist, reading, _, _ = pins[(2, number)]
+        got = "".join(after[flop] if after[flop] not in "01" else str(int(after[flop]) ^ inverted)
+                      for flop, inverted in reversed(macro["read"]))
+        accessed[number].append(f"{address:03x}")
+        if (men, wen, bist) != ("1", "1", "0"):
+            problems[number].append(f"{name}: no write to {address:03x} at edge 1 (MEN {men} WEN {wen} BIST_EN {bist})")
+        elif written != format(address, "09b"):
+            problems[number].append(f"{name}: write at edge 1 to {shown(written)}, loaded {address:03x}")
+        elif (read_men, read_wen, read_ren, read_bist) != ("1", "0", "1", "0") or reading != written:
+            problems[number].append(f"{name}: no read of {address:03x} at edge 2 (MEN {read_men} WEN {read_wen} "
+                                    f"REN {read_ren} BIST_EN {read_bist} A_ADDR {shown(reading)})")
+        if got != format(word, "064b"):
+            problems[number].append(f"{name}: wrote {word:016x} to {address:03x}, read back {shown(got)}")
 
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
+passed = 0
 for number in range(MACROS):
-    result = passed.get(number) or failed.get(number) or "never read in capture, so untested"
-    print(f"  macro {number:2d}  {'pass' if number in passed else 'FAIL'}  {result}")
-if len(passed) != MACROS:
-    print(f"macro access: FAIL, {len(passed)} of {MACROS} macros written and read back")
+    both = [pin for pin in REQUIRED if seen[number][pin] == {"0", "1"}]
+    shortfall = []
+    for values, label in (({"0"}, "at 0 only"), ({"1"}, "at 1 only"), (set(), "never")):
+        group = [pin for pin in REQUIRED if seen[number][pin] == values]
+        if group:
+            shortfall.append(f"{short(group)} {label}")
+    good = not shortfall and not problems[number]
+    passed += good
+    text = f"{len(both)} of {len(REQUIRED)} pins at 0 and 1"
+    if shortfall:
+        text += ", not " + "; ".join(shortfall)
+    elif not problems[number]:
+        text += f", words read back from {' and '.join(accessed[number])}"
+    print(f"  macro {number:2d}  {'pass' if good else 'FAIL'}  {text}")
+    for problem in problems[number]:
+        print(f"                  {problem}")
+if passed != MACROS:
+    print(f"macro access: FAIL, {passed} of {MACROS} macros with every functional pin at 0 and 1 "
+          f"and both words read back")
     sys.exit(1)
-print(f"macro access: PASS, {MACROS} macros written and read back through their functional ports")
+print(f"macro access: PASS, {MACROS} macros with {len(REQUIRED)} of {len(REQUIRED)} functional pins at 0 and 1 "
+      f"and both words read back")
