@@ -89,7 +89,7 @@ be budgeted at the chip level.
 
 The block holds 170 spare cells for metal-only changes after release, in 20
 sets spread along both pair channels and over the middle band. Every spare
-is named ``spare_<set>_<kind>`` and has its inputs tied low by its own
+is named ``spare_<set>_<kind>_<slot>`` and has its inputs tied low by its own
 ``sg13g2_tielo`` cells, and the gates are dont_touch. The spare flops are
 ``sg13g2_dfrbp_1`` with ``RESET_B`` tied high and ``CLK`` on the core clock
 tree, so a change that uses one needs no new clock wire. No spare is on a
@@ -107,13 +107,15 @@ Buffer              sg13g2_buf_4        1 a set, 20
 Reset flop          sg13g2_dfrbp_1      every other set, 10
 ==================  ==================  ====================================
 
-The sets stand at even steps from west to east in the regions of the
-following table, whose bands are those of the specification, section 9.2.
+Each column of macros has one set in each pair channel and three in the
+middle band, 30 um west of the column's centre, so the openings between the
+columns stay clear. The regions are those of the specification, section 9.2,
+and are given in the following table.
 
-==================  ======  ====================================
+==================  ======  ============================================
 Region              Sets    Height
-==================  ======  ====================================
-Channel A           6       middle of the channel
-Channel B           6       middle of the channel
-Middle band         8       one and two thirds of its height
-==================  ======  ====================================
+==================  ======  ============================================
+Channel A           4       middle of the channel
+Channel B           4       middle of the channel
+Middle band         12      a quarter, a half and three quarters of it
+==================  ======  ============================================
