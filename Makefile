@@ -77,7 +77,7 @@ $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(RESULTS)/5_route.odb flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl $(COMMON_FILES))
 
 $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
-	$(call stamp,$(RESULTS)/6_final.odb flow/eco.tcl $(COMMON_FILES))
+	$(call stamp,$(RESULTS)/6_final.odb flow/eco.tcl flow/parasitics.tcl flow/timing_report.tcl flow/clock_report.tcl $(COMMON_FILES))
 
 $(STAMPS)/picture: $(ECO)/6_final.gds FORCE
 	$(call stamp,$(ECO)/6_final.def flow/picture.tcl)

@@ -104,6 +104,10 @@ export TFM_MACRO_LEAD_TOLERANCE = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 export TFM_SHIFT_SDC     = $(PROJECT_ROOT)/constraints/shift.sdc
 
+# The ECO on the routed database repairs setup up to this margin at the
+# slow corner, on sign-off's RC corners
+export TFM_ECO_SETUP_MARGIN = 0.5
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -43,14 +43,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # With several modes loaded, the scenes read the extracted parasitics right
 # only from a SPEF file; timed straight after extraction, hold read 0.3 ns
-# worse than sign-off
+# worse than sign-off. Sign-off times the slow corner with maximum and the
+# fast corner with minimum RC, and the LEF's via resistance. On r20 the
+# flow's nominal parasitics read a wire-bound path 0.67 ns better than it,
+# so each scene now reads its own corner's SPEF.
+source [file join [file dirname [info script]] parasitics.tcl]
+restore_via_resistance $platform/lef/sg13g2_tech.lef
 define_process_corner -ext_model_index 0 X
-proc extract {file} {
+proc extract {stem} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $file
-    read_spef $file
+    write_spef $stem.spef
+    set files [corner_spefs $stem.spef $stem]
+    foreach scene {slow fast shift_slow shift_fast} {
+        read_spef -corner $scene [dict get $files [lindex [split $scene _] end]]
+    }
 }
-extract $results/6_0_eco_before.spef
+extract $results/6_0_eco_before
 
 proc misses {} {
     set total 0
@@ -122,12 +130,20 @@ for {set pair 0} {$pair < 8} {incr pair} {
 # Repair and incremental routing
 # ------------------------------------------------------------------------------
 
-if {[misses] == 0 && [llength $trims] == 0} {
+# Setup is repaired up to a margin, which covers the difference between the
+# flow's extractor and sign-off's on one path and leaves room for a change
+# with the spare cells
+set setup_margin $::env(TFM_ECO_SETUP_MARGIN)
+set short [llength [find_timing_paths -scenes {slow shift_slow} -path_delay max -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $setup_margin]]
+puts [format "ECO: %d endpoints under the setup margin of %.2f ns" $short $setup_margin]
+
+if {[misses] == 0 && $short == 0 && [llength $trims] == 0} {
     puts "ECO: nothing misses, the routed database stays as it is"
 } else {
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup_margin 0.02 -hold_margin 0.05 -match_cell_footprint -verbose
+    repair_timing -setup_margin $setup_margin -hold_margin 0.05 -match_cell_footprint -verbose
     detailed_placement
     foreach buffer $trims {
         foreach term [$buffer getITerms] {
@@ -143,7 +159,7 @@ if {[misses] == 0 && [llength $trims] == 0} {
     detailed_route -output_drc $results/eco_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
-    extract $results/6_0_eco_after.spef
+    extract $results/6_0_eco_after
     misses
 }
 
