@@ -326,20 +326,33 @@ check-utilization:
 check-utilization-bad:
 	$(call expect_failure,python3 scripts/utilization.py --def $(BAD)/over_full.def,utilization: FAIL)
 
-# Imaging with the activity of a window of the workload on the netlist. Each
-# target simulates into a folder of its own, so that they can run together.
+# Imaging and the all-write element of MBIST, each with the activity of a
+# window of its run on the netlist. Each target simulates into a folder of
+# its own, so that they can run together. The MBIST window is raised to the
+# power that sign-off measured where that is higher, and SIGNOFF_REPORT names
+# the report of the whole sign-off run that `make signoff` makes.
+SIGNOFF_REPORT ?= build/signoff/tfm/report.json
+
 check-ir-peak:
 	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
 	    --out $(CHECKS)/ir_peak/activity
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(CHECKS)/ir_peak/activity --vcd $(CHECKS)/ir_peak/activity/mbist.vcd
 	python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
-	    --activity $(CHECKS)/ir_peak/activity/imaging.vcd --pnr '$(CHECK_PNR)' --out $(CHECKS)/ir_peak
+	    --activity imaging=$(CHECKS)/ir_peak/activity/imaging.vcd \
+	    --activity mbist=$(CHECKS)/ir_peak/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
+	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/ir_peak
 
 check-ir-peak-bad:
 	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
 	    --out $(CHECKS)/bad/ir_peak/activity
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(CHECKS)/bad/ir_peak/activity --vcd $(CHECKS)/bad/ir_peak/activity/mbist.vcd
 	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
-	    --activity $(CHECKS)/bad/ir_peak/activity/imaging.vcd --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_peak \
-	    --edit $(BAD)/ir_one_tap.tcl,ir peak: FAIL)
+	    --activity imaging=$(CHECKS)/bad/ir_peak/activity/imaging.vcd \
+	    --activity mbist=$(CHECKS)/bad/ir_peak/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
+	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_peak \
+	    --edit $(BAD)/ir_one_tap.tcl,ir peak: FAIL in imaging and mbist)
 
 check-clocks:
 	python3 scripts/clock_skew.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \

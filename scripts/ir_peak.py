@@ -22,6 +22,7 @@ SUPPLY = 1.20
 SCALE = 1.25
 DROP_LIMIT = 0.02 * SUPPLY
 DENSITY_SHARE = 0.70
+RAILS = ("VDD", "VSS")
 
 # Energy of each macro per cycle at 115 MHz, the kit's typical figures: a
 # read in every imaging cycle, a write in every cycle of the all-write
@@ -29,9 +30,9 @@ DENSITY_SHARE = 0.70
 MACRO_MW = {"imaging": 68.9e-12 * 115e6 * 1e3, "mbist": 80.0e-12 * 115e6 * 1e3}
 MACRO_TEXT = {"imaging": "68.9 pJ a read", "mbist": "80.0 pJ a write"}
 
-# Scope of the netlist in the activity dump, and the share of pins that it
-# must annotate
-SCOPE = "tfm_activity_tb/bench/dut"
+# Scope of the netlist in each workload's dump, and the share of pins that
+# the dump must annotate
+SCOPE = {"imaging": "tfm_activity_tb/bench/dut", "mbist": "tfm_net_tb/dut"}
 COVERAGE = 0.95
 
 GRID = 50.0
@@ -42,64 +43,133 @@ parser.add_argument("--sdc", required=True)
 parser.add_argument("--spef", default="")
 parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the place-and-route tool")
 parser.add_argument("--out", required=True)
-parser.add_argument("--workload", choices=sorted(MACRO_MW), default="imaging")
-parser.add_argument("--activity", default="", help="VCD of the imaging window")
-parser.add_argument("--scope", default=SCOPE)
+parser.add_argument("--activity", action="append", default=[], metavar="WORKLOAD=VCD",
+                    help="dump of a workload window, imaging or mbist; once for each workload")
+parser.add_argument("--signoff-report", default="", help="sign-off's report.json, whose power figure is the MBIST floor")
 parser.add_argument("--edit", default="", help="Tcl sourced after the database is read, for the bad case")
 args = parser.parse_args()
 
-if args.workload == "imaging" and not args.activity:
-    sys.exit("FAIL: the imaging workload needs --activity")
-for path in (args.db, args.sdc) + ((args.spef,) if args.spef else ()) + ((args.activity,) if args.activity else ()):
+activities = {}
+for item in args.activity:
+    workload, _, path = item.partition("=")
+    if workload not in MACRO_MW or not path or workload in activities:
+        sys.exit(f"FAIL: --activity {item} is not one dump of {' or '.join(MACRO_MW)}")
+    activities[workload] = path
+if not activities:
+    sys.exit("FAIL: no workload given")
+for path in [args.db, args.sdc, TECH_LEF, *([args.spef] if args.spef else []), *activities.values()]:
     if not Path(path).is_file():
         sys.exit(f"FAIL: {path} is missing")
 out = Path(args.out)
-out.mkdir(parents=True, exist_ok=True)
-(out / "power.json").unlink(missing_ok=True)
+
+# ------------------------------------------------------------------------------
+# Peak that sign-off measured
+# ------------------------------------------------------------------------------
+
+# Sign-off's power check runs the MBIST test, so its figure is a floor for
+# the MBIST window alone
+floors = dict.fromkeys(activities, 0.0)
+if args.signoff_report:
+    try:
+        signoff = json.loads(Path(args.signoff_report).read_text())
+        signoff_mw = float(signoff["figures"]["power_mw"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"FAIL: no power figure in {args.signoff_report}: {error!r}")
+    if not signoff_mw > 0.0:
+        sys.exit(f"FAIL: the power figure of {args.signoff_report} is {signoff_mw}")
+    try:
+        text = next(item["text"] for item in signoff["checks"]["power"]["items"] if item.get("name") == "total")
+    except (KeyError, TypeError, AttributeError, StopIteration):
+        text = ""
+    print(f"sign-off power: {signoff_mw:.1f} mW, {args.signoff_report}" + (f" ({text})" if text else ""))
+    if "mbist" in floors:
+        floors["mbist"] = signoff_mw
+else:
+    print("sign-off power: not given, so each window is taken at its own power")
+
+# ------------------------------------------------------------------------------
+# Limits and resistances of the technology LEF
+# ------------------------------------------------------------------------------
+
+# Routing layers give mA per um of width and ohm per square, cut layers mA
+# per um2 of cut and ohm per cut. The VIA definitions after the layers
+# carry a RESISTANCE too, so a layer's block ends at its END.
+limits, kinds, resistances, layer = {}, {}, {}, None
+for line in TECH_LEF.read_text().splitlines():
+    words = line.split("#")[0].split()
+    if words[:1] == ["LAYER"] and len(words) == 2:
+        layer = words[1]
+    elif layer and words == ["END", layer]:
+        layer = None
+    elif layer and words[:1] == ["TYPE"]:
+        kinds[layer] = words[1]
+    elif layer and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+        limits[layer] = float(words[2])
+    elif layer and words[:1] == ["RESISTANCE"] and kinds.get(layer) in ("ROUTING", "CUT"):
+        resistances[layer] = float(words[2] if words[1] == "RPERSQ" else words[1])
+order = list(kinds)
+UNITS = {"ROUTING": "ohm/sq", "CUT": "ohm/cut"}
+
+
+def inside(box, x, y):
+    return box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3
+
+
+def buckets(items):
+    index = collections.defaultdict(list)
+    for item in items:
+        box = item[0] if isinstance(item[0], tuple) else item
+        for gx in range(int(box[0] // GRID), int(box[2] // GRID) + 1):
+            for gy in range(int(box[1] // GRID), int(box[3] // GRID) + 1):
+                index[(gx, gy)].append(item)
+    return index
+
 
 # ------------------------------------------------------------------------------
 # Solve
 # ------------------------------------------------------------------------------
 
-environment = dict(os.environ, IR_DB=str(Path(args.db).resolve()), IR_SDC=str(Path(args.sdc).resolve()),
-                   IR_SPEF=str(Path(args.spef).resolve()) if args.spef else "", IR_OUT=str(out.resolve()),
-                   IR_SCALE=str(SCALE), IR_MACRO_MW=str(MACRO_MW[args.workload]), IR_WORKLOAD=args.workload,
-                   IR_ACTIVITY=str(Path(args.activity).resolve()) if args.activity else "", IR_SCOPE=args.scope,
-                   IR_EDIT=str(Path(args.edit).resolve()) if args.edit else "")
-command = f"{args.pnr} {shlex.quote(str(SCRIPT))}"
-print(command)
-result = subprocess.run(command, shell=True, env=environment, stdout=subprocess.PIPE,
-                        stderr=subprocess.STDOUT, text=True)
-(out / "ir_peak.log").write_text(result.stdout)
-errors = [line for line in result.stdout.splitlines() if re.match(r"\[ERROR|Error:", line)]
-if result.returncode != 0 or errors or "IR DONE" not in result.stdout:
-    for line in errors[:10]:
-        print(f"  {line}")
-    sys.exit(f"FAIL: the grid solve ended with {result.returncode}; see {out / 'ir_peak.log'}")
-workload = re.search(r"^WORKLOAD macros (\d+) (\S+) W cells (\S+) W scale (\S+) total (\S+) W$", result.stdout, re.M)
-if not workload or int(workload[1]) != 16:
-    sys.exit("FAIL: the workload line is missing or counts other than 16 macros")
-macro_figures = re.search(r"^MACROS kit (\d+) own (\d+)$", result.stdout, re.M)
-if not macro_figures:
-    sys.exit("FAIL: the macro line is missing")
+def solve(workload, activity, folder):
+    """Runs the grid solve of one workload; returns the tool's log."""
+    folder.mkdir(parents=True, exist_ok=True)
+    stale = ["power.json", "shapes.txt"] + [f"{rail}.{kind}" for rail in RAILS for kind in ("voltage.csv", "em.csv")]
+    for name in stale:
+        (folder / name).unlink(missing_ok=True)
+    environment = dict(os.environ, IR_DB=str(Path(args.db).resolve()), IR_SDC=str(Path(args.sdc).resolve()),
+                       IR_SPEF=str(Path(args.spef).resolve()) if args.spef else "", IR_OUT=str(folder.resolve()),
+                       IR_SCALE=str(SCALE), IR_MACRO_MW=str(MACRO_MW[workload]), IR_FLOOR_MW=str(floors[workload]),
+                       IR_RESISTANCE=" ".join(f"{name} {ohms!r}" for name, ohms in resistances.items()),
+                       IR_ACTIVITY=str(Path(activity).resolve()), IR_SCOPE=SCOPE[workload],
+                       IR_EDIT=str(Path(args.edit).resolve()) if args.edit else "")
+    command = f"{args.pnr} {shlex.quote(str(SCRIPT))}"
+    print(f"{workload}: {command}")
+    result = subprocess.run(command, shell=True, env=environment, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    (folder / "ir_peak.log").write_text(result.stdout)
+    errors = [line for line in result.stdout.splitlines() if re.match(r"\[ERROR|Error:", line)]
+    if result.returncode != 0 or errors or "IR DONE" not in result.stdout:
+        for line in errors[:10]:
+            print(f"  {line}")
+        sys.exit(f"FAIL: the {workload} grid solve ended with {result.returncode}; see {folder / 'ir_peak.log'}")
+    return result.stdout
+
 
 # ------------------------------------------------------------------------------
-# Activity
+# Power
 # ------------------------------------------------------------------------------
 
 # The reader stops at a line that it cannot parse. A warning of its own, or
 # a line of the annotation count that is not read here, fails the check too,
 # because the power would then rest on activity that no run measured.
-split = None
-if args.workload == "imaging":
-    block = re.search(r"^ACTIVITY .*?\n(.*?)^ANNOTATION BEGIN\n(.*?)^ANNOTATION END$", result.stdout, re.M | re.S)
+def power(workload, activity, folder, log):
+    block = re.search(r"^ACTIVITY .*?\n(.*?)^ANNOTATION BEGIN\n(.*?)^ANNOTATION END$", log, re.M | re.S)
     if not block:
-        sys.exit("FAIL: the activity was not read")
+        sys.exit(f"FAIL: the {workload} activity was not read")
     warnings = [line for line in block[1].splitlines() if re.match(r"\[(WARNING|ERROR)", line)]
     if warnings:
         for line in warnings[:10]:
             print(f"  {line}")
-        sys.exit("FAIL: the activity reader warned")
+        sys.exit(f"FAIL: the activity reader warned on the {workload} dump")
     counts = {}
     for line in block[2].splitlines():
         words = line.split()
@@ -110,98 +180,100 @@ if args.workload == "imaging":
     annotated = pins - counts.get("unannotated", 0)
     if not pins or set(counts) - {"vcd", "unannotated"}:
         sys.exit(f"FAIL: annotation counts {counts} are not those of one dump")
-    print(f"activity: {args.activity}, scope {args.scope}")
-    print(f"  {annotated} of {pins} pins annotated ({100.0 * annotated / pins:.2f}%, at least {100 * COVERAGE:.0f}%)")
-    if annotated < COVERAGE * pins:
-        sys.exit(f"FAIL: the activity annotates fewer than {100 * COVERAGE:.0f}% of the pins")
+
+    total = re.search(r"^WORKLOAD macros (\d+) (\S+) W cells (\S+) W floor (\S+) W factor (\S+) scale (\S+) "
+                      r"total (\S+) W$", log, re.M)
+    macros = re.search(r"^MACROS kit (\d+) own (\d+)$", log, re.M)
+    if not total or int(total[1]) != 16 or not macros:
+        sys.exit(f"FAIL: the {workload} workload lines are missing or count other than 16 macros")
     try:
-        report = json.loads((out / "power.json").read_text())
+        report = json.loads((folder / "power.json").read_text())
         split = {name: 1e3 * float(report[name]["total"]) for name in ("Sequential", "Clock", "Combinational")}
     except (OSError, ValueError, KeyError, TypeError) as error:
-        sys.exit(f"FAIL: cannot read the power groups of {out / 'power.json'}: {error}")
+        sys.exit(f"FAIL: cannot read the power groups of {folder / 'power.json'}: {error}")
 
-# ------------------------------------------------------------------------------
-# Limits of the technology LEF
-# ------------------------------------------------------------------------------
-
-# Routing layers give mA per um of width, cut layers mA per um2 of cut
-limits, kinds, layer = {}, {}, None
-for line in TECH_LEF.read_text().splitlines():
-    words = line.split()
-    if words[:1] == ["LAYER"] and len(words) == 2:
-        layer = words[1]
-    elif layer and words[:1] == ["TYPE"]:
-        kinds[layer] = words[1]
-    elif layer and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
-        limits[layer] = float(words[2])
-
-# ------------------------------------------------------------------------------
-# Supply shapes
-# ------------------------------------------------------------------------------
-
-wires = collections.defaultdict(list)
-vias = collections.defaultdict(list)
-for line in (out / "shapes.txt").read_text().splitlines():
-    words = line.split()
-    if words[0] == "wire" and len(words) == 7:
-        box = tuple(map(float, words[3:7]))
-        wires[(words[1], words[2])].append(box)
-    elif words[0] == "via" and len(words) == 10:
-        box = tuple(map(float, words[6:10]))
-        metals = frozenset(words[5].split(","))
-        vias[(words[1], metals)].append((box, words[2], int(words[3]), float(words[4])))
+    macro_mw, cell_mw, floor_mw, factor, scale, scaled_mw = (float(value) for value in total.group(2, 3, 4, 5, 6, 7))
+    macro_mw, cell_mw, floor_mw, scaled_mw = 1e3 * macro_mw, 1e3 * cell_mw, 1e3 * floor_mw, 1e3 * scaled_mw
+    own_mw = macro_mw + cell_mw
+    peak_mw = max(own_mw, floors[workload])
+    if (abs(floor_mw - floors[workload]) > 1e-3 or abs(factor * own_mw - peak_mw) > 1e-3 * peak_mw
+            or abs(scaled_mw - SCALE * peak_mw) > 1e-3 * peak_mw or scale != SCALE):
+        sys.exit(f"FAIL: the {workload} solve took {scaled_mw:.1f} mW for {SCALE} x {peak_mw:.1f} mW")
+    print(f"  activity {activity}, scope {SCOPE[workload]}")
+    print(f"  {annotated} of {pins} pins annotated ({100.0 * annotated / pins:.2f}%, at least {100 * COVERAGE:.0f}%)")
+    if annotated < COVERAGE * pins:
+        sys.exit(f"FAIL: the {workload} dump annotates fewer than {100 * COVERAGE:.0f}% of the pins")
+    print(f"  macros {macro_mw:.1f} mW, cells {cell_mw:.1f} mW, own {own_mw:.1f} mW")
+    if factor > 1.0:
+        print(f"  own power below sign-off's {floor_mw:.1f} mW: every instance's power times {factor:.4f}, "
+              f"then x{SCALE:.2f} = {scaled_mw:.1f} mW")
+    elif floors[workload]:
+        print(f"  own power at or above sign-off's {floor_mw:.1f} mW: x{SCALE:.2f} = {scaled_mw:.1f} mW")
     else:
-        sys.exit(f"FAIL: cannot read shape line '{line}'")
+        print(f"  x{SCALE:.2f} = {scaled_mw:.1f} mW")
+    print(f"  macros: {macros[1]} at {MACRO_TEXT[workload]} per cycle, {macros[2]} at their own higher figure "
+          f"from the activity. Both rest on the kit's typical figures, so the power is an estimate.")
+    print("  cells: " + ", ".join(f"{name.lower()} {value:.1f} mW" for name, value in split.items()))
+    return own_mw, peak_mw, "sign-off" if factor > 1.0 else "own", scaled_mw
 
 
-def buckets(boxes):
-    index = collections.defaultdict(list)
-    for item in boxes:
-        box = item[0] if isinstance(item[0], tuple) else item
-        for gx in range(int(box[0] // GRID), int(box[2] // GRID) + 1):
-            for gy in range(int(box[1] // GRID), int(box[3] // GRID) + 1):
-                index[(gx, gy)].append(item)
-    return index
+# ------------------------------------------------------------------------------
+# Resistance
+# ------------------------------------------------------------------------------
 
-
-wire_index = {key: buckets(boxes) for key, boxes in wires.items()}
-via_index = {key: buckets(items) for key, items in vias.items()}
-
-
-def inside(box, x, y):
-    return box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3
+def resistance(workload, log, show):
+    """Checks that the solve took every layer at the LEF's resistance."""
+    used = {}
+    for line in re.findall(r"^RESISTANCE .*$", log, re.M):
+        words = line.split()
+        if len(words) != 5:
+            sys.exit(f"FAIL: cannot read resistance line '{line}'")
+        used[words[1]] = (words[2], float(words[3]), float(words[4]))
+    wrong = [name for name, ohms in resistances.items()
+             if name not in used or abs(used[name][2] - ohms) > 1e-6 * ohms]
+    if wrong or not used:
+        sys.exit(f"FAIL: the {workload} solve did not take the LEF's resistance on {', '.join(wrong) or 'any layer'}")
+    if show:
+        print(f"resistance from {TECH_LEF}, in place of the database's")
+        print(f"  {'layer':<10} {'database':>16} {'LEF, used':>16}")
+        for name, (kind, fit, ohms) in used.items():
+            print(f"  {name:<10} {fit:8.4g} {UNITS[kind]:<7} {ohms:8.4g} {UNITS[kind]}")
 
 
 # ------------------------------------------------------------------------------
 # Drop and density per rail
 # ------------------------------------------------------------------------------
 
-failed = False
-worst_ratio = {}
-macro_mw, cell_mw = float(workload[2]) * 1e3, float(workload[3]) * 1e3
-print(f"workload {args.workload}: {workload[1]} macros {macro_mw:.1f} mW, cells {cell_mw:.1f} mW, "
-      f"x{float(workload[4]):.2f} = {float(workload[5]) * 1e3:.1f} mW")
-if split:
-    print(f"  macros: {macro_figures[1]} at {MACRO_TEXT[args.workload]} per cycle, {macro_figures[2]} at their own "
-          f"higher figure from the activity. Both rest on the kit's typical figures, so the macro power is an estimate.")
-    print("  cells from the activity: " + ", ".join(f"{name.lower()} {power:.1f} mW" for name, power in split.items()))
-else:
-    print(f"  macros: {macro_figures[1]} at {MACRO_TEXT[args.workload]} per cycle, the kit's typical figure, "
-          f"so the macro power is an estimate")
-print(f"{'rail':<5} {'worst drop':>11} {'limit':>8}  place")
-for rail in ("VDD", "VSS"):
-    with open(out / f"{rail}.voltage.csv") as handle:
+def read_shapes(folder):
+    wires = collections.defaultdict(list)
+    vias = collections.defaultdict(list)
+    for line in (folder / "shapes.txt").read_text().splitlines():
+        words = line.split()
+        if words[0] == "wire" and len(words) == 7:
+            wires[(words[1], words[2])].append(tuple(map(float, words[3:7])))
+        elif words[0] == "via" and len(words) == 10:
+            box = tuple(map(float, words[6:10]))
+            vias[(words[1], frozenset(words[5].split(",")))].append((box, words[2], int(words[3]), float(words[4])))
+        else:
+            sys.exit(f"FAIL: cannot read shape line '{line}'")
+    layers = {layer for _, layer in wires} | {item[1] for items in vias.values() for item in items}
+    return ({key: buckets(boxes) for key, boxes in wires.items()},
+            {key: buckets(items) for key, items in vias.items()}, layers)
+
+
+def drop(folder, rail):
+    with open(folder / f"{rail}.voltage.csv") as handle:
         rows = list(csv.DictReader(handle))
     if not rows:
-        sys.exit(f"FAIL: no voltages for {rail}")
+        sys.exit(f"FAIL: no voltages for {rail} in {folder}")
     drops = [(SUPPLY - float(row["Voltage"]) if rail == "VDD" else float(row["Voltage"]), row) for row in rows]
-    drop, row = max(drops, key=lambda item: item[0])
-    print(f"{rail:<5} {1e3 * drop:8.2f} mV {1e3 * DROP_LIMIT:5.1f} mV  {row['Instance']} "
-          f"({float(row['X location']):.1f}, {float(row['Y location']):.1f})")
-    failed |= drop > DROP_LIMIT
+    return max(drops, key=lambda item: item[0])
 
-    unmatched = 0
-    with open(out / f"{rail}.em.csv") as handle:
+
+def densities(folder, rail, wire_index, via_index):
+    """Worst use of the 70% bar on each layer of a rail, and the pieces that match no shape."""
+    worst, unmatched = {}, 0
+    with open(folder / f"{rail}.em.csv") as handle:
         for row in csv.DictReader(handle):
             layer_a, layer_b = row["Node0 Layer"], row["Node1 Layer"]
             xa, ya = float(row["Node0 X location"]), float(row["Node0 Y location"])
@@ -225,29 +297,97 @@ for rail in ("VDD", "VSS"):
                     continue
                 _, key, cuts, area = max(candidates, key=lambda item: item[2])
                 density = current / cuts / area
-            ratio = density / (DENSITY_SHARE * limits[key])
-            if ratio > worst_ratio.get(key, (0.0,))[0]:
-                worst_ratio[key] = (ratio, density, rail, xa, ya, area)
-    if unmatched:
-        print(f"{rail}: {unmatched} pieces of the solve match no supply shape, so their density is unknown")
-        failed = True
+            if key not in limits:
+                sys.exit(f"FAIL: the technology LEF gives {key} no current density limit")
+            use = density / (DENSITY_SHARE * limits[key])
+            if use > worst.get(key, (-1.0,))[0]:
+                worst[key] = (use, density, xa, ya, area)
+    return worst, unmatched
+
+
+# ------------------------------------------------------------------------------
+# Workloads
+# ------------------------------------------------------------------------------
+
+summary = []
+for workload, activity in activities.items():
+    folder = out / workload
+    log = solve(workload, activity, folder)
+    resistance(workload, log, not summary)
+    print(f"workload {workload}")
+    own_mw, peak_mw, basis, scaled_mw = power(workload, activity, folder, log)
+    try:
+        wire_index, via_index, grid_layers = read_shapes(folder)
+        bare = sorted(grid_layers - set(resistances))
+        if bare:
+            sys.exit(f"FAIL: {', '.join(bare)} carries supply shapes and has no resistance in the technology LEF")
+        per_rail = {}
+        for rail in RAILS:
+            worst_drop, row = drop(folder, rail)
+            worst, unmatched = densities(folder, rail, wire_index, via_index)
+            per_rail[rail] = (worst_drop, row, worst, unmatched)
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"FAIL: cannot read the {workload} solve in {folder}: {error}")
+
+    print(f"  {'rail':<5} {'worst drop':>11} {'limit':>8}  place")
+    for rail, (worst_drop, row, _, _) in per_rail.items():
+        print(f"  {rail:<5} {1e3 * worst_drop:8.2f} mV {1e3 * DROP_LIMIT:5.1f} mV  {row['Instance']} "
+              f"({float(row['X location']):.1f}, {float(row['Y location']):.1f})")
+
+    # A cut's figure also shows as current per cut, since kits differ in how
+    # they state the limit of a cut layer
+    print(f"  {'layer':<10} {'70% of LEF':>14}  " + "  ".join(f"{rail + ' worst':>16} {'use':>5} {'per cut':>9}"
+                                                           for rail in RAILS))
+    for key in sorted({key for _, _, worst, _ in per_rail.values() for key in worst}, key=order.index):
+        unit = "mA/um" if kinds[key] == "ROUTING" else "mA/um2"
+        cells = []
+        for rail in RAILS:
+            use, density, _, _, area = per_rail[rail][2].get(key, (0.0, 0.0, 0.0, 0.0, 0.0))
+            per_cut = f"{density * area:6.4f} mA" if area else ""
+            cells.append(f"{density:9.4f} {unit:<6} {100 * use:4.0f}% {per_cut:>9}")
+        print(f"  {key:<10} {DENSITY_SHARE * limits[key]:7.3f} {unit:<6}  " + "  ".join(cells))
+
+    for rail, (worst_drop, _, worst, unmatched) in per_rail.items():
+        failures = []
+        if unmatched:
+            failures.append(f"{unmatched} pieces of the solve match no supply shape")
+        layers = {kind: max(((use, key) for key, (use, *_) in worst.items() if kinds[key] == kind), default=None)
+                  for kind in ("ROUTING", "CUT")}
+        if None in layers.values():
+            failures.append("no routing or no cut layer carries current")
+        summary.append((workload, rail, own_mw, peak_mw, basis, scaled_mw, worst_drop, layers, failures))
 
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
-# A cut's figure also shows as current per cut, since kits differ in how
-# they state the limit of a cut layer
-print(f"{'layer':<10} {'worst density':>16} {'70% of LEF':>14} {'ratio':>7} {'per cut':>10}  place")
-for key in sorted(worst_ratio, key=lambda name: list(limits).index(name)):
-    ratio, density, rail, x, y, area = worst_ratio[key]
-    unit = "mA/um" if kinds[key] == "ROUTING" else "mA/um2"
-    per_cut = f"{density * area:7.4f} mA" if area else ""
-    print(f"{key:<10} {density:9.4f} {unit:<6} {DENSITY_SHARE * limits[key]:7.3f} {unit:<6} {ratio:7.3f} {per_cut:>10}  "
-          f"{rail} ({x:.1f}, {y:.1f})")
-    failed |= ratio > 1.0
+print(f"At {SCALE:.2f} times each window's peak, its own power or sign-off's where that is higher, the drop must "
+      f"stay within {1e3 * DROP_LIMIT:.1f} mV ({100 * DROP_LIMIT / SUPPLY:.0f}%) and the current density within "
+      f"{100 * DENSITY_SHARE:.0f}% of the LEF limit, on the LEF's layer resistances.")
+print("The macro power rests on the kit's typical energies, so every figure is an estimate.")
+print(f"{'workload':<9} {'rail':<5} {'own':>9} {'peak':>9} {'from':<8} {'x' + str(SCALE):>9} {'drop':>9} {'':>6}  "
+      f"{'worst layer':<16} {'worst via':<16} verdict")
+failed = []
+for workload, rail, own_mw, peak_mw, basis, scaled_mw, worst_drop, layers, failures in summary:
+    if worst_drop > DROP_LIMIT:
+        failures.append("drop over the limit")
+    columns = []
+    for kind in ("ROUTING", "CUT"):
+        if layers[kind] is None:
+            columns.append(f"{'-':<16}")
+            continue
+        use, key = layers[kind]
+        columns.append(f"{key:<10} {100 * use:4.0f}%")
+        if use > 1.0:
+            failures.append(f"{key} over {100 * DENSITY_SHARE:.0f}% of its limit")
+    verdict = "FAIL, " + ", ".join(failures) if failures else "PASS"
+    print(f"{workload:<9} {rail:<5} {own_mw:6.1f} mW {peak_mw:6.1f} mW {basis:<8} {scaled_mw:6.1f} mW "
+          f"{1e3 * worst_drop:6.2f} mV "
+          f"{100 * worst_drop / SUPPLY:5.2f}%  {columns[0]} {columns[1]} {verdict}")
+    if failures and workload not in failed:
+        failed.append(workload)
 
 if failed:
-    print("ir peak: FAIL")
+    print(f"ir peak: FAIL in {' and '.join(failed)}")
     sys.exit(1)
 print("ir peak: PASS")

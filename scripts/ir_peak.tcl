@@ -36,67 +36,71 @@ if {[info exists ::env(IR_EDIT)] && $::env(IR_EDIT) ne ""} {
 # Workload
 # ------------------------------------------------------------------------------
 
-# In imaging every pin takes its activity from the simulated window. No
-# global or input activity is set there, because such a setting also
-# overrode the dump on data pins. In the memory test the datapath stands
-# still, so the MBIST engine and the pair channels take the vectorless
-# power at the constraint clocks and the rest only the power of their
-# clocks.
-set corner   [sta::find_corner typ]
-set workload $::env(IR_WORKLOAD)
-set powers   {}
-if {$workload eq "imaging"} {
-    puts "ACTIVITY $::env(IR_ACTIVITY)"
-    read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
-    puts "ANNOTATION BEGIN"
-    report_activity_annotation
-    puts "ANNOTATION END"
-    report_power -corner typ -format json > $out/power.json
-    foreach inst [get_cells *] {
-        dict set powers [get_full_name $inst] [lindex [sta::instance_power $inst $corner] 3]
-    }
-} else {
-    foreach inst [get_cells *] {
-        set name [get_full_name $inst]
-        if {[regexp {^(u_mbist|g_pair\[)} $name]} {
-            dict set powers $name [lindex [sta::instance_power $inst $corner] 3]
-        }
-    }
-    set_power_activity -global -activity 0.0
-    set_power_activity -input -activity 0.0
-}
+# Every pin takes its activity from the simulated window of the workload.
+# No global or input activity is set, because such a setting also overrode
+# the dump on data pins.
+set corner [sta::find_corner typ]
+puts "ACTIVITY $::env(IR_ACTIVITY)"
+read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
+puts "ANNOTATION BEGIN"
+report_activity_annotation
+puts "ANNOTATION END"
+report_power -corner typ -format json > $out/power.json
 
 # Each macro takes one read or write per cycle at the kit's typical energy,
-# since its Liberty figure knows no BIST write. In imaging a macro whose own
-# figure from the activity is higher keeps that. Every power is then scaled
-# to 1.25 times.
+# since its Liberty figure knows no BIST write. A macro whose own figure
+# from the activity is higher keeps that.
 set cell_power  0.0
 set macro_power 0.0
 set macros      0
 set macros_own  0
+set powers      {}
 foreach inst [get_cells *] {
-    set name [get_full_name $inst]
+    set power [lindex [sta::instance_power $inst $corner] 3]
     if {[get_property $inst ref_name] eq $macro} {
-        set power $macro_w
-        if {$workload eq "imaging" && [dict get $powers $name] > $macro_w} {
-            set power [dict get $powers $name]
+        if {$power > $macro_w} {
             incr macros_own
+        } else {
+            set power $macro_w
         }
         set macro_power [expr {$macro_power + $power}]
         incr macros
     } else {
-        if {[dict exists $powers $name]} {
-            set power [dict get $powers $name]
-        } else {
-            set power [lindex [sta::instance_power $inst $corner] 3]
-        }
         set cell_power [expr {$cell_power + $power}]
     }
-    set_pdnsim_inst_power -inst $name -power [expr {$scale * $power}] -corner typ
+    lappend powers [get_full_name $inst] $power
 }
-puts [format "WORKLOAD macros %d %.4f W cells %.4f W scale %.2f total %.4f W" \
-          $macros $macro_power $cell_power $scale [expr {$scale * ($macro_power + $cell_power)}]]
+
+# A total below the floor (the peak that sign-off measured) is raised to it
+# by one factor on every instance, and every power is then scaled to 1.25
+# times
+set own    [expr {$macro_power + $cell_power}]
+set floor  [expr {$::env(IR_FLOOR_MW) * 1e-3}]
+set factor [expr {$floor > $own ? $floor / $own : 1.0}]
+foreach {name power} $powers {
+    set_pdnsim_inst_power -inst $name -power [expr {$scale * $factor * $power}] -corner typ
+}
+puts [format "WORKLOAD macros %d %.6f W cells %.6f W floor %.6f W factor %.6f scale %.2f total %.6f W" \
+          $macros $macro_power $cell_power $floor $factor $scale [expr {$scale * $factor * $own}]]
 puts [format "MACROS kit %d own %d" [expr {$macros - $macros_own}] $macros_own]
+
+# ------------------------------------------------------------------------------
+# Grid resistance
+# ------------------------------------------------------------------------------
+
+# The database holds the platform's fit for signal wires (Metal1 at ten
+# times the LEF's sheet resistance, the vias at a tenth), and the solve
+# reads the database. Every layer is set to the technology LEF's value.
+set tech [ord::get_db_tech]
+foreach {name ohms} $::env(IR_RESISTANCE) {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+        error "$name of the technology LEF is not in the database"
+    }
+    set fit [$layer getResistance]
+    $layer setResistance $ohms
+    puts [format "RESISTANCE %s %s %.6g %.6g" $name [$layer getType] $fit [$layer getResistance]]
+}
 
 # ------------------------------------------------------------------------------
 # Sources and solve
