@@ -414,16 +414,50 @@ ci-early:
 ci-floorplan:
 	python3 scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --chains $(CI_RESULTS)/scan_chains.txt
 
-# Views for chip integration
+# Views for chip integration from the final layout. One extraction by
+# OpenROAD, whose extractor sign-off uses, gives the SPEF of both corners,
+# and each corner's Liberty view is written from its own SPEF in a session
+# of its own. Each mode's SDC is written without
+# sources or variables and must give every endpoint at both corners the
+# slack that the project's SDC gives. The comparison must also fail on a
+# copy whose port budgets lost their reference pins. func is then read back
+# one corner a session against the figures of SIGNOFF_REPORT, which must
+# exist, and a difference over 10 ps is reported, not failed.
+OPEN_ROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+handoff: HANDOFF_WORK = build/handoff_work
 handoff: $(ECO)/6_final.gds
-	@mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	RESULTS_DIR=$(ECO) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) $(OPEN_ROAD) flow/handoff_extract.tcl
 	for corner in slow fast; do \
 	    RESULTS_DIR=$(ECO) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PNR) flow/handoff.tcl || exit 1; \
 	done
 	cp $(ECO)/6_final.gds $(HANDOFF)/tfm_top.gds
-	cp $(ECO)/6_final.v $(HANDOFF)/tfm_top.v
-	cp $(ECO)/6_final.spef $(HANDOFF)/tfm_top.spef
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF)/
+	for mode in func shift capture mbist; do \
+	    RESULTS_DIR=$(ECO) HANDOFF_DIR=$(HANDOFF) MODE=$$mode $(PNR) flow/handoff_sdc.tcl || exit 1; \
+	    for sdc in constraints/$$mode.sdc $(HANDOFF)/tfm_top_$$mode.sdc; do \
+	        HANDOFF_DIR=$(HANDOFF) CORNERS="slow fast" SDC=$$sdc SLACKS=$(HANDOFF_WORK)/$$(basename $$sdc .sdc).tsv \
+	            $(PNR) flow/handoff_timing.tcl || exit 1; \
+	    done; \
+	    python3 scripts/sdc_readback.py --mode $$mode --project $(HANDOFF_WORK)/$$mode.tsv \
+	        --handoff $(HANDOFF_WORK)/tfm_top_$$mode.tsv | tee $(HANDOFF_WORK)/readback_$$mode.txt || exit 1; \
+	done
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF)/tfm_top_func.sdc > $(HANDOFF_WORK)/unreferenced.sdc
+	HANDOFF_DIR=$(HANDOFF) CORNERS="slow fast" SDC=$(HANDOFF_WORK)/unreferenced.sdc \
+	    SLACKS=$(HANDOFF_WORK)/unreferenced.tsv $(PNR) flow/handoff_timing.tcl
+	@if python3 scripts/sdc_readback.py --mode func --project $(HANDOFF_WORK)/func.tsv \
+	        --handoff $(HANDOFF_WORK)/unreferenced.tsv > $(HANDOFF_WORK)/unreferenced.txt 2>&1; then \
+	    echo "handoff: the read-back passed an SDC without reference pins"; exit 1; fi
+	@grep -q 'sdc read-back: FAIL in func' $(HANDOFF_WORK)/unreferenced.txt || { \
+	    cat $(HANDOFF_WORK)/unreferenced.txt; echo "handoff: the read-back failed, but not on the slacks"; exit 1; }
+	@echo "handoff: the read-back failed an SDC without reference pins, as it must"
+	for corner in slow fast; do \
+	    HANDOFF_DIR=$(HANDOFF) CORNERS=$$corner SDC=$(HANDOFF)/tfm_top_func.sdc \
+	        SLACKS=$(HANDOFF_WORK)/signoff_$$corner.tsv $(PNR) flow/handoff_timing.tcl || exit 1; \
+	done
+	python3 scripts/signoff_compare.py --report '$(SIGNOFF_REPORT)' --mode func \
+	    --slacks slow=$(HANDOFF_WORK)/signoff_slow.tsv --slacks fast=$(HANDOFF_WORK)/signoff_fast.tsv \
+	    | tee $(HANDOFF_WORK)/signoff_compare.txt
 
 # Every result from a clean checkout, the sign-off and the own checks. Both
 # run to the end, and the target fails if either failed

@@ -17,7 +17,7 @@ foreach file [dict get $libs $corner] {
     read_liberty $platform/lib/$file
 }
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $out/tfm_top_$corner.spef
 
 # Clocks and the functional case, without the driving cells, which the view
 # would otherwise count into every arc
