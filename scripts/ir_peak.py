@@ -22,6 +22,7 @@ SUPPLY = 1.20
 SCALE = 1.25
 DROP_LIMIT = 0.02 * SUPPLY
 DENSITY_SHARE = 0.70
+TAP_TOLERANCE = 0.01
 RAILS = ("VDD", "VSS")
 
 # Energy of each macro per cycle at 115 MHz, the kit's typical figures: a
@@ -306,6 +307,55 @@ def densities(folder, rail, wire_index, via_index):
 
 
 # ------------------------------------------------------------------------------
+# Current per tap
+# ------------------------------------------------------------------------------
+
+# The solve writes every resistor's current as a magnitude, so the sum over
+# the resistors that leave a source square is that source's current only
+# while no current flows back into a source. The total of the taps is held
+# against P/V for that reason.
+def tap_currents(folder, rail, log):
+    """Current in A and x span of each tap of a rail, and the squares that feed nothing."""
+    count = re.search(rf"^SOURCES {rail} (\d+)$", log, re.M)
+    squares = []
+    for line in (folder / f"{rail}.src").read_text().splitlines():
+        x, y, size, _ = (float(value) for value in line.split(","))
+        squares.append((x, y, size))
+    if not count or not squares or len(squares) != 2 * int(count[1]):
+        sys.exit(f"FAIL: {folder / (rail + '.src')} holds {len(squares)} sources for "
+                 f"{count[1] if count else 'an unknown number of'} taps, not two for each")
+
+    with open(folder / f"{rail}.em.csv") as handle:
+        rows = list(csv.DictReader(handle))
+    top = max({row[f"Node{end} Layer"] for row in rows for end in "01"}, key=order.index)
+
+    def source(row, end):
+        if row[f"Node{end} Layer"] != top:
+            return None
+        x, y = float(row[f"Node{end} X location"]), float(row[f"Node{end} Y location"])
+        return next((index for index, (sx, sy, size) in enumerate(squares)
+                     if abs(x - sx) <= size / 2 + 1e-3 and abs(y - sy) <= size / 2 + 1e-3), None)
+
+    currents, leaving = [0.0] * len(squares), [0] * len(squares)
+    for row in rows:
+        ends = [source(row, end) for end in "01"]
+        if (ends[0] is None) == (ends[1] is None):
+            continue
+        index = ends[0] if ends[1] is None else ends[1]
+        currents[index] += abs(float(row["Current"]))
+        leaving[index] += 1
+
+    # The straps of one tap follow each other in the source file
+    split = []
+    for first in range(0, len(squares), 2):
+        pair = squares[first:first + 2]
+        split.append((min(x - size / 2 for x, _, size in pair), max(x + size / 2 for x, _, size in pair),
+                      currents[first] + currents[first + 1]))
+    idle = [f"({x:.1f}, {y:.1f})" for (x, y, _), edges in zip(squares, leaving) if not edges]
+    return split, idle
+
+
+# ------------------------------------------------------------------------------
 # Workloads
 # ------------------------------------------------------------------------------
 
@@ -321,11 +371,12 @@ for workload, activity in activities.items():
         bare = sorted(grid_layers - set(resistances))
         if bare:
             sys.exit(f"FAIL: {', '.join(bare)} carries supply shapes and has no resistance in the technology LEF")
-        per_rail = {}
+        per_rail, per_tap = {}, {}
         for rail in RAILS:
             worst_drop, row = drop(folder, rail)
             worst, unmatched = densities(folder, rail, wire_index, via_index)
             per_rail[rail] = (worst_drop, row, worst, unmatched)
+            per_tap[rail] = tap_currents(folder, rail, log)
     except (OSError, KeyError, ValueError) as error:
         sys.exit(f"FAIL: cannot read the {workload} solve in {folder}: {error}")
 
@@ -333,6 +384,19 @@ for workload, activity in activities.items():
     for rail, (worst_drop, row, _, _) in per_rail.items():
         print(f"  {rail:<5} {1e3 * worst_drop:8.2f} mV {1e3 * DROP_LIMIT:5.1f} mV  {row['Instance']} "
               f"({float(row['X location']):.1f}, {float(row['Y location']):.1f})")
+
+    ratio = own_mw / scaled_mw
+    expected = scaled_mw / SUPPLY
+    print(f"  {'rail':<5} {'tap':<4} {'x span, um':>18}  {f'at {scaled_mw:.1f} mW':>12} {f'at {own_mw:.1f} mW':>12} "
+          f"{'share':>6}")
+    for rail, (split, _) in per_tap.items():
+        total = sum(current for *_, current in split)
+        for number, (left, right, current) in enumerate(split, 1):
+            share = f"{100 * current / total:5.1f}%" if total else "-"
+            print(f"  {rail:<5} {number:<4} {left:7.2f} to {right:7.2f}  {1e3 * current:9.2f} mA "
+                  f"{1e3 * ratio * current:9.2f} mA {share:>6}")
+        print(f"  {rail:<5} {'all':<4} {'':>18}  {1e3 * total:9.2f} mA {1e3 * ratio * total:9.2f} mA "
+              f"{'':>6}  P/V {expected:.2f} mA, {100 * abs(1e3 * total / expected - 1):.2f}% apart")
 
     # A cut's figure also shows as current per cut, since kits differ in how
     # they state the limit of a cut layer
@@ -355,6 +419,12 @@ for workload, activity in activities.items():
                   for kind in ("ROUTING", "CUT")}
         if None in layers.values():
             failures.append("no routing or no cut layer carries current")
+        split, idle = per_tap[rail]
+        total = 1e3 * sum(current for *_, current in split)
+        if abs(total - scaled_mw / SUPPLY) > TAP_TOLERANCE * scaled_mw / SUPPLY:
+            failures.append(f"taps carry {total:.2f} mA, not P/V {scaled_mw / SUPPLY:.2f} mA")
+        if idle:
+            failures.append(f"sources at {', '.join(idle)} feed no resistor")
         summary.append((workload, rail, own_mw, peak_mw, basis, scaled_mw, worst_drop, layers, failures))
 
 # ------------------------------------------------------------------------------
@@ -364,6 +434,8 @@ for workload, activity in activities.items():
 print(f"At {SCALE:.2f} times each window's peak, its own power or sign-off's where that is higher, the drop must "
       f"stay within {1e3 * DROP_LIMIT:.1f} mV ({100 * DROP_LIMIT / SUPPLY:.0f}%) and the current density within "
       f"{100 * DENSITY_SHARE:.0f}% of the LEF limit, on the LEF's layer resistances.")
+print(f"The current out of the taps must agree with the solved power over {SUPPLY:.2f} V within "
+      f"{100 * TAP_TOLERANCE:.0f}%.")
 print("The macro power rests on the kit's typical energies, so every figure is an estimate.")
 print(f"{'workload':<9} {'rail':<5} {'own':>9} {'peak':>9} {'from':<8} {'x' + str(SCALE):>9} {'drop':>9} {'':>6}  "
       f"{'worst layer':<16} {'worst via':<16} verdict")
