@@ -256,7 +256,7 @@ checks: check-chains check-scan-shift check-mbist check-reset check-macro-access
         check-ir-peak check-clocks
 
 checks-bad: check-chains-bad check-scan-shift-bad check-mbist-bad check-reset-bad check-macro-access-bad \
-            check-utilization-bad check-ir-peak-bad check-clocks-bad
+            check-utilization-bad check-ir-peak-bad check-clocks-bad check-drop-map-bad check-outline-bad
 
 # A bad case passes when its check fails and names the fault it was given
 define expect_failure
@@ -459,10 +459,44 @@ handoff: $(ECO)/6_final.gds
 	    --slacks slow=$(HANDOFF_WORK)/signoff_slow.tsv --slacks fast=$(HANDOFF_WORK)/signoff_fast.tsv \
 	    | tee $(HANDOFF_WORK)/signoff_compare.txt
 
-# Every result from a clean checkout, the sign-off and the own checks. Both
-# run to the end, and the target fails if either failed
-signoff: gds eco handoff
+# Every result from a clean checkout: the sign-off, the own checks and the
+# hand-off, which reads the sign-off's report and the checks' results. All
+# run to the end, and the target fails if any failed. SIGNOFF_ARGS takes
+# --release for the release bars.
+SIGNOFF_ARGS ?=
+
+signoff: gds eco
 	status=0; \
-	signoff run signoff/tfm.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tfm.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-results || status=1; \
 	exit $$status
+
+# ==============================================================================
+# Results for the hand-off
+# ==============================================================================
+
+# Drop, current density and netlist simulations beside the views of `make
+# handoff`, which empties build/handoff, so this runs after it. Every input
+# must exist and pass, the checks must be newer than the final layout and
+# the views must hold its GDS, or no results are left. IR_SUMMARY is the
+# report of check-ir-peak, cut at its verdict, and its drops must be those
+# of the solve in the check's folder.
+IR_SUMMARY ?= $(CHECKS)/ir_peak/report.txt
+
+handoff-results:
+	python3 scripts/handoff_results.py --handoff $(HANDOFF) --layout $(CHECK_RESULTS) --eco $(ECO) \
+	    --checks $(CHECKS) --summary $(IR_SUMMARY) --signoff-report $(SIGNOFF_REPORT) --top $(TOP)
+
+# A voltage file cut off in a row, as a solve leaves it when it is stopped
+check-drop-map-bad:
+	@mkdir -p $(CHECKS)/bad
+	@if python3 scripts/drop_map.py --out $(CHECKS)/bad/drop_map.png $(BAD)/drop_map_truncated.voltage.csv \
+	        > $(CHECKS)/bad/drop_map.log 2>&1; then \
+	    cat $(CHECKS)/bad/drop_map.log; echo "$@: the drop map passed a bad input"; exit 1; fi
+	@cat $(CHECKS)/bad/drop_map.log
+	@grep -q 'line 10 .* has 4 fields' $(CHECKS)/bad/drop_map.log || { echo "$@: the drop map failed, but not on the cut row"; exit 1; }
+	@test ! -e $(CHECKS)/bad/drop_map.png || { echo "$@: the drop map left a picture of its bad input"; exit 1; }
+	@echo "$@: the drop map failed on its bad input, as it must"
+
+.PHONY: handoff-results check-drop-map-bad

@@ -50,6 +50,28 @@ parser.add_argument("--signoff-report", default="", help="sign-off's report.json
 parser.add_argument("--edit", default="", help="Tcl sourced after the database is read, for the bad case")
 args = parser.parse_args()
 
+# Printout into the report file as well, line by line, so that a run that
+# stops early leaves a report without a verdict
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+report_file = open(out / "report.txt", "w", buffering=1)
+
+
+class Tee:
+    def __init__(self, stream):
+        self.stream = stream
+
+    def write(self, text):
+        report_file.write(text)
+        return self.stream.write(text)
+
+    def flush(self):
+        report_file.flush()
+        self.stream.flush()
+
+
+sys.stdout, sys.stderr = Tee(sys.stdout), Tee(sys.stderr)
+
 activities = {}
 for item in args.activity:
     workload, _, path = item.partition("=")
@@ -61,7 +83,6 @@ if not activities:
 for path in [args.db, args.sdc, TECH_LEF, *([args.spef] if args.spef else []), *activities.values()]:
     if not Path(path).is_file():
         sys.exit(f"FAIL: {path} is missing")
-out = Path(args.out)
 
 # ------------------------------------------------------------------------------
 # Peak that sign-off measured
