@@ -138,10 +138,14 @@ it. Bench runs are named as in the testbench's run table.
        shifting writes the store at random.
      - High
      - A_BIST_EN is held low in test mode and A_MEN low while scan_en is
-       high. A capture-mode test writes a word into each macro through its
-       functional port in one capture cycle and reads it back in the next.
-     - ``make check-macro-access`` on the final netlist, and its bad input
-       with one A_MEN tied low.
+       high. Capture-mode tests write a word and its complement into each
+       macro through its functional port, at an address and its
+       complement, and read both back, so every functional pin is driven
+       or observed at 0 and at 1.
+     - ``make check-macro-access`` on the final netlist: 140 of 140 pins
+       of every macro at both values. Its bad inputs (A_MEN of macro 5
+       tied low, A_DIN[5] of macro 5 stuck at 0, A_ADDR[3] of macro 11
+       stuck at 1) each fail naming the macro.
    * - DR-16
      - At power-up the held set is never initialized, and the core adopts
        random bits after its reset asks for a resend.
@@ -165,3 +169,112 @@ it. Bench runs are named as in the testbench's run table.
      - A registered ``p_first`` output marks pixel 0 of every frame.
      - Bench ``workload`` and ``mbist``: p_first with pixel 0 only, and after
        an abort.
+
+2 Closure Review
+================
+
+The signed-off block was reviewed again as a production block for hand-off.
+Its findings are given in the following table, in the same form. R-4, R-5,
+R-6, R-9 and R-10 concern the hand-off views and notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R-1
+     - Every sign-off mode held ``scan_en`` by case analysis, so its tree
+       to about 5,100 enable pins, the ``A_MEN`` hold-off and the scan
+       output gates were timed only by the flow's 20 ns bound, against the
+       50% test port budget.
+     - Medium
+     - The capture mode leaves ``scan_en`` free with the budget from each
+       scan clock. The scan outputs are gated by ``test_mode``, since a
+       path from port to port could not meet two budgets; chain ends in
+       the ring and TAP domains are listed crossings of the capture mode.
+     - Sign-off timing of the capture mode at both corners, worst
+       ``scan_en`` path +9.154 ns slow and +15.28 ns fast (run
+       s07).
+   * - R-2
+     - The macro access check wrote one random word per macro, so each
+       data and address pin was tried at one value and the case of DR-15
+       was caught with a chance of one half.
+     - Medium
+     - Two loads write a word and its complement at an address and its
+       complement, and a probe counts every functional pin at 0 and 1.
+     - ``make check-macro-access``: 140 of 140 pins on all 16 macros;
+       bad inputs ``A_DIN[5]`` of macro 5 stuck at 0 and ``A_ADDR[3]`` of
+       macro 11 stuck at 1 each named.
+   * - R-3
+     - The own imaging drop and sign-off's MBIST drop came from different
+       models without a comparison, and current density was measured only
+       at 1.25 times the lower, imaging draw.
+     - Medium
+     - The own check also solves the MBIST all-write window, at 1.25 times
+       the higher of its own power and sign-off's, on the technology LEF's
+       resistances, with current density per layer and via and the
+       current of each tap.
+     - ``make check-ir-peak`` and sign-off's drop, compared in record s07.
+   * - R-4
+     - The hand-off constraints source the sign-off helper by its absolute
+       path and each other by project paths, so an integrator's timer
+       cannot read them.
+     - High
+     - open, hand-off
+     - open, hand-off
+   * - R-5
+     - The hand-off holds one SPEF of the flow's nominal extraction, while
+       sign-off times each corner on its own RC corner.
+     - Medium
+     - open, hand-off
+     - open, hand-off
+   * - R-6
+     - Both Liberty views come from that one SPEF and are functional only,
+       with nothing said on how the chip times the test modes.
+     - Medium
+     - open, hand-off
+     - open, hand-off
+   * - R-7
+     - The two surviving mutants are not named anywhere.
+     - Low
+     - The testbench README names both, with module, mutation and why no
+       port shows them.
+     - Mutants check: 29 of 30 and 19 of 20 (run s07).
+   * - R-8
+     - The make target ``eqcheck`` and record r11 named tools outside the
+       tool layer.
+     - Low
+     - Target renamed ``equivalence``, record reworded.
+     - CI runs ``make test`` with the new target.
+   * - R-9
+     - The hand-off lacks the IR results and the netlist MBIST and scan
+       simulations that the requirements list.
+     - Medium
+     - open, hand-off
+     - open, hand-off
+   * - R-10
+     - The integration notes give no pin positions, taps, currents, clock
+       latencies, power by mode or exceptions for the chip.
+     - Medium
+     - open, hand-off
+     - open, hand-off
+   * - R-11
+     - The block has no spare cells, so a metal-only change after release
+       has nothing to connect.
+     - Medium
+     - 170 spare cells in 20 sets along both pair channels and the middle
+       band, inputs tied, off the chains (``flow/spares.tcl``).
+     - Flow log of r22 and sign-off structure check (run s07); integration
+       notes, section on spare cells.
+   * - R-12
+     - The floorplan derived the die from each synthesis, so a later
+       netlist would move the frozen outline.
+     - Medium
+     - Frozen die and core are flow settings; the floorplan stage prints
+       the derivation beside them and stops beyond the placement growth.
+     - ``make check-outline-bad``, and the goal on the die area (run
+       s07).

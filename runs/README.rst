@@ -41,10 +41,15 @@ r15   2026-12-23  GDS           +0.766      0.000      +0.048      0         0  
 r16   2026-12-23  GDS, ECO      +1.057      0.000      +0.104      0         0         not kept
 r17   2026-12-23  GDS, ECO      +0.855      0.000      +0.051      0         0         535,068
 r18   2026-12-23  GDS, ECO      +0.855      0.000      +0.098      0         0         535,068
+r19   2026-12-23  GDS, ECO      +0.879      0.000      +0.043      6         0         540,847
+r20   2026-12-23  GDS, ECO      +0.332      0.000      +0.059      0         0         538,485
+r21   2026-12-23  GDS, ECO      +0.664      0.000      +0.073      0         0         not kept
+r22   2026-12-23  GDS, ECO      +0.774      0.000      +0.093      0         0         539,140
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
-Runs r13 to r15 give the sign-off command's slack over all modes and
-corners (r13's hold is that of the shift mode at the slow corner, its worst),
+Runs r13 to r15, r20 and r22 give the sign-off command's slack over all
+modes and corners (r20 from s06, r22 from s07), r19 and r21 the flow's own
+after the ECO stage (r13's hold is that of the shift mode at the slow corner, its worst),
 and DRC counts the router's markers. The change
 that each run made and its record are given in the following table.
 
@@ -69,6 +74,10 @@ r15   r13     scan outputs gated, reset trees
 r16   r16     reset bypass as kept cells, ECO for shift-mode hold
 r17   r17     eight narrow TopMetal1 straps per rail between trunks
 r18   r18     ECO trims the macro clock branch of pair 3
+r19   r19     scan_en timed in capture, test_mode scan-out gates, spares, frozen outline
+r20   r19     spare sets amid the macro columns
+r21   r19     own scan enable tree, not kept
+r22   s06     ECO on sign-off's RC corners, setup repaired to 0.5 ns
 ====  ======  ====================================================================
 
 2 Sign-off Runs
@@ -85,6 +94,9 @@ s01   r15     s01     FAIL: structure, crossings and record, 27 groups passed
 s03   r17     s03     PASS, 29 groups passed; own clock check open
 s04   r18     s04     PASS, 29 groups passed; every own check passes
 s05   r18     s05     PASS from a clean checkout (make signoff), own checks pass
+s06   r20     s06     FAIL: record, 29 groups passed; setup margin lost
+s07   r22     s07     FAIL: record only, from the capture mode's new paths;
+                      timing figures then recorded
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

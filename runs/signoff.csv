@@ -7,13 +7,13 @@ tfm,bench_mbist_write_to_ns,455710
 tfm,cell_area_um2,536513
 tfm,core_area_um2,5.49395e+06
 tfm,die_area_um2,5.60817e+06
-tfm,excepted_endpoints,30904
-tfm,exceptions,22
-tfm,hold_slack_ns,0.074032
+tfm,excepted_endpoints,50680
+tfm,exceptions,21
+tfm,hold_slack_ns,0.093217
 tfm,max_delays_ns,123.696
 tfm,period_ns,8.696
 tfm,power_mw,171.092
-tfm,setup_slack_ns,0.831053
+tfm,setup_slack_ns,0.773698
 tfm,synth_cells,17192
-tfm,timed_endpoints,70358
+tfm,timed_endpoints,75487
 tfm,wire_length_um,2.90942e+06
