@@ -175,7 +175,8 @@ it. Bench runs are named as in the testbench's run table.
 
 The signed-off block was reviewed again as a production block for hand-off.
 Its findings are given in the following table, in the same form. R-4, R-5,
-R-6, R-9 and R-10 concern the hand-off views and notes.
+R-6, R-9 and R-10 concern the hand-off views and notes, and were closed with
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -224,20 +225,29 @@ R-6, R-9 and R-10 concern the hand-off views and notes.
        path and each other by project paths, so an integrator's timer
        cannot read them.
      - High
-     - open, hand-off
-     - open, hand-off
+     - ``make handoff`` writes one SDC per mode with the port budgets on
+       reference pins of the netlist, no sources or variables, and every
+       exception with its reason.
+     - ``make handoff``: every endpoint slack of the four modes at both
+       corners equal to that of the project's SDC, and a copy without
+       reference pins refused.
    * - R-5
      - The hand-off holds one SPEF of the flow's nominal extraction, while
        sign-off times each corner on its own RC corner.
      - Medium
-     - open, hand-off
-     - open, hand-off
+     - One extraction by the extractor that sign-off uses, with the LEF's
+       via resistance, scaled to a slow and a fast SPEF as sign-off scales
+       them.
+     - ``make handoff``: func read back one corner a session within 1.3 ps
+       of sign-off run s07 (integration notes, section 10).
    * - R-6
      - Both Liberty views come from that one SPEF and are functional only,
        with nothing said on how the chip times the test modes.
      - Medium
-     - open, hand-off
-     - open, hand-off
+     - Each corner's Liberty view is written from its own SPEF in a session
+       of its own. The integration notes state that the chip times the
+       test modes flat with the netlist, SPEF and the mode's SDC.
+     - ``make handoff``; integration notes, sections 5 and 10.
    * - R-7
      - The two surviving mutants are not named anywhere.
      - Low
@@ -254,14 +264,19 @@ R-6, R-9 and R-10 concern the hand-off views and notes.
      - The hand-off lacks the IR results and the netlist MBIST and scan
        simulations that the requirements list.
      - Medium
-     - open, hand-off
-     - open, hand-off
+     - ``make handoff-results`` adds sign-off's drop, the own drop and
+       current-density reports of both workloads with a drop map, the scan
+       shift log and both netlist MBIST logs, with a manifest.
+     - ``make signoff`` of the release (record s08); ``make
+       check-drop-map-bad``.
    * - R-10
      - The integration notes give no pin positions, taps, currents, clock
        latencies, power by mode or exceptions for the chip.
      - Medium
-     - open, hand-off
-     - open, hand-off
+     - The notes give pins by edge, taps, peak current per tap, clock
+       latencies and macro lead, exceptions, drop budget, power by mode,
+       spare cells and the hand-off manifest in tables.
+     - Integration notes, figures from r22, s07 and the own checks.
    * - R-11
      - The block has no spare cells, so a metal-only change after release
        has nothing to connect.
