@@ -137,4 +137,7 @@ foreach inst $::spare_gates {
     $inst setDoNotTouch 1
 }
 
+# Supplies of the new cells
+global_connect
+
 puts [format "Spare cells: %d in %d sets, with %d tie cells" $spares [llength $places] $ties]
