@@ -16,7 +16,8 @@ TopMetal1 for its grid, so the chip can route over it on TopMetal2 only.
 ``make handoff`` builds the views of section 11 from the final layout, and
 ``make handoff-results`` adds the drop results and the netlist simulation
 logs. The figures in these notes come from layout r22 and its whole sign-off
-run s07 unless a figure names another run.
+run s07 unless a figure names another run. The release run s08 rebuilt the
+same layout from a clean clone and gave the same figures.
 
 2 Pins
 ======

@@ -97,6 +97,8 @@ s05   r18     s05     PASS from a clean checkout (make signoff), own checks pass
 s06   r20     s06     FAIL: record, 29 groups passed; setup margin lost
 s07   r22     s07     FAIL: record only, from the capture mode's new paths;
                       timing figures then recorded
+s08   r22     s08     PASS with the release bars from a clean clone (make
+                      signoff), own checks and hand-off pass; release 1.0
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
