@@ -255,8 +255,8 @@ release 1.0.
        port shows them.
      - Mutants check: 29 of 30 and 19 of 20 (run s07).
    * - R-8
-     - The make target ``eqcheck`` and record r11 named tools outside the
-       tool layer.
+     - The make target of the equivalence check and record r11 named
+       tools outside the tool layer.
      - Low
      - Target renamed ``equivalence``, record reworded.
      - CI runs ``make test`` with the new target.
