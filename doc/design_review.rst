@@ -239,7 +239,7 @@ release 1.0.
        via resistance, scaled to a slow and a fast SPEF as sign-off scales
        them.
      - ``make handoff``: func read back one corner a session within 1.3 ps
-       of sign-off run s07 (integration notes, section 10).
+       of sign-off run s07 (integration notes, section 11).
    * - R-6
      - Both Liberty views come from that one SPEF and are functional only,
        with nothing said on how the chip times the test modes.
@@ -247,7 +247,7 @@ release 1.0.
      - Each corner's Liberty view is written from its own SPEF in a session
        of its own. The integration notes state that the chip times the
        test modes flat with the netlist, SPEF and the mode's SDC.
-     - ``make handoff``; integration notes, sections 5 and 10.
+     - ``make handoff``; integration notes, sections 5 and 11.
    * - R-7
      - The two surviving mutants are not named anywhere.
      - Low

@@ -124,5 +124,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Final database and GDS
 # ------------------------------------------------------------------------------
 
+# The final extraction takes the LEF's via resistance, as the ECO does
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_vias.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export ADDITIONAL_GDS        = $(PLATFORM_DIR)/gds/$(MACRO_NAME).gds

@@ -45,10 +45,11 @@ r19   2026-12-23  GDS, ECO      +0.879      0.000      +0.043      6         0  
 r20   2026-12-23  GDS, ECO      +0.332      0.000      +0.059      0         0         538,485
 r21   2026-12-23  GDS, ECO      +0.664      0.000      +0.073      0         0         not kept
 r22   2026-12-23  GDS, ECO      +0.774      0.000      +0.093      0         0         539,140
+r23   2026-12-23  GDS, ECO      +0.840      0.000      +0.108      0         0         539,140
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
 Runs r13 to r15, r20 and r22 give the sign-off command's slack over all
-modes and corners (r20 from s06, r22 from s07), r19 and r21 the flow's own
+modes and corners (r20 from s06, r22 from s07), r19, r21 and r23 the flow's own
 after the ECO stage (r13's hold is that of the shift mode at the slow corner, its worst),
 and DRC counts the router's markers. The change
 that each run made and its record are given in the following table.
@@ -78,6 +79,7 @@ r19   r19     scan_en timed in capture, test_mode scan-out gates, spares, frozen
 r20   r19     spare sets amid the macro columns
 r21   r19     own scan enable tree, not kept
 r22   s06     ECO on sign-off's RC corners, setup repaired to 0.5 ns
+r23   r23     final extraction on the LEF's vias (DEF of r22), power by mode
 ====  ======  ====================================================================
 
 2 Sign-off Runs

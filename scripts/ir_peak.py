@@ -38,6 +38,8 @@ COVERAGE = 0.95
 
 GRID = 50.0
 
+GROUPS = ("Sequential", "Clock", "Combinational", "Macro")
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
 parser.add_argument("--sdc", required=True)
@@ -89,8 +91,12 @@ for path in [args.db, args.sdc, TECH_LEF, *([args.spef] if args.spef else []), *
 # ------------------------------------------------------------------------------
 
 # Sign-off's power check runs the MBIST test, so its figure is a floor for
-# the MBIST window alone
+# the MBIST window. This engine books a flop's clock-pin energy at half, so the
+# other windows are multiplied by the ratio of the two engines on that window,
+# and the MBIST window is solved first to give it.
 floors = dict.fromkeys(activities, 0.0)
+ratios = dict.fromkeys(activities, 1.0)
+signoff_groups = {}
 if args.signoff_report:
     try:
         signoff = json.loads(Path(args.signoff_report).read_text())
@@ -104,10 +110,16 @@ if args.signoff_report:
     except (KeyError, TypeError, AttributeError, StopIteration):
         text = ""
     print(f"sign-off power: {signoff_mw:.1f} mW, {args.signoff_report}" + (f" ({text})" if text else ""))
-    if "mbist" in floors:
-        floors["mbist"] = signoff_mw
+    if "mbist" not in floors:
+        sys.exit("FAIL: the engine ratio is taken on the MBIST window, and no MBIST dump is given")
+    floors["mbist"] = signoff_mw
+    for group in GROUPS:
+        value = signoff["figures"].get(f"{group.lower()}_power_mw")
+        if isinstance(value, (int, float)):
+            signoff_groups[group] = float(value)
 else:
     print("sign-off power: not given, so each window is taken at its own power")
+solve_order = sorted(activities, key=lambda workload: workload != "mbist")
 
 # ------------------------------------------------------------------------------
 # Limits and resistances of the technology LEF
@@ -160,6 +172,7 @@ def solve(workload, activity, folder):
     environment = dict(os.environ, IR_DB=str(Path(args.db).resolve()), IR_SDC=str(Path(args.sdc).resolve()),
                        IR_SPEF=str(Path(args.spef).resolve()) if args.spef else "", IR_OUT=str(folder.resolve()),
                        IR_SCALE=str(SCALE), IR_MACRO_MW=str(MACRO_MW[workload]), IR_FLOOR_MW=str(floors[workload]),
+                       IR_RATIO=repr(ratios[workload]),
                        IR_RESISTANCE=" ".join(f"{name} {ohms!r}" for name, ohms in resistances.items()),
                        IR_ACTIVITY=str(Path(activity).resolve()), IR_SCOPE=SCOPE[workload],
                        IR_EDIT=str(Path(args.edit).resolve()) if args.edit else "")
@@ -203,22 +216,24 @@ def power(workload, activity, folder, log):
     if not pins or set(counts) - {"vcd", "unannotated"}:
         sys.exit(f"FAIL: annotation counts {counts} are not those of one dump")
 
-    total = re.search(r"^WORKLOAD macros (\d+) (\S+) W cells (\S+) W floor (\S+) W factor (\S+) scale (\S+) "
-                      r"total (\S+) W$", log, re.M)
+    total = re.search(r"^WORKLOAD macros (\d+) (\S+) W cells (\S+) W floor (\S+) W ratio (\S+) factor (\S+) "
+                      r"scale (\S+) total (\S+) W$", log, re.M)
     macros = re.search(r"^MACROS kit (\d+) own (\d+)$", log, re.M)
     if not total or int(total[1]) != 16 or not macros:
         sys.exit(f"FAIL: the {workload} workload lines are missing or count other than 16 macros")
     try:
         report = json.loads((folder / "power.json").read_text())
-        split = {name: 1e3 * float(report[name]["total"]) for name in ("Sequential", "Clock", "Combinational")}
+        split = {name: 1e3 * float(report[name]["total"]) for name in GROUPS}
     except (OSError, ValueError, KeyError, TypeError) as error:
         sys.exit(f"FAIL: cannot read the power groups of {folder / 'power.json'}: {error}")
 
-    macro_mw, cell_mw, floor_mw, factor, scale, scaled_mw = (float(value) for value in total.group(2, 3, 4, 5, 6, 7))
+    values = (float(value) for value in total.group(2, 3, 4, 5, 6, 7, 8))
+    macro_mw, cell_mw, floor_mw, ratio, factor, scale, scaled_mw = values
     macro_mw, cell_mw, floor_mw, scaled_mw = 1e3 * macro_mw, 1e3 * cell_mw, 1e3 * floor_mw, 1e3 * scaled_mw
     own_mw = macro_mw + cell_mw
-    peak_mw = max(own_mw, floors[workload])
-    if (abs(floor_mw - floors[workload]) > 1e-3 or abs(factor * own_mw - peak_mw) > 1e-3 * peak_mw
+    peak_mw = max(ratios[workload] * own_mw, floors[workload])
+    if (abs(floor_mw - floors[workload]) > 1e-3 or abs(ratio - ratios[workload]) > 1e-6
+            or abs(factor * own_mw - peak_mw) > 1e-3 * peak_mw
             or abs(scaled_mw - SCALE * peak_mw) > 1e-3 * peak_mw or scale != SCALE):
         sys.exit(f"FAIL: the {workload} solve took {scaled_mw:.1f} mW for {SCALE} x {peak_mw:.1f} mW")
     print(f"  activity {activity}, scope {SCOPE[workload]}")
@@ -226,17 +241,21 @@ def power(workload, activity, folder, log):
     if annotated < COVERAGE * pins:
         sys.exit(f"FAIL: the {workload} dump annotates fewer than {100 * COVERAGE:.0f}% of the pins")
     print(f"  macros {macro_mw:.1f} mW, cells {cell_mw:.1f} mW, own {own_mw:.1f} mW")
-    if factor > 1.0:
+    if floor_mw and factor > 1.0:
         print(f"  own power below sign-off's {floor_mw:.1f} mW: every instance's power times {factor:.4f}, "
               f"then x{SCALE:.2f} = {scaled_mw:.1f} mW")
+    elif factor > 1.0:
+        print(f"  engine ratio of the MBIST window: every instance's power times {factor:.4f}, "
+              f"{peak_mw:.1f} mW, then x{SCALE:.2f} = {scaled_mw:.1f} mW")
     elif floors[workload]:
         print(f"  own power at or above sign-off's {floor_mw:.1f} mW: x{SCALE:.2f} = {scaled_mw:.1f} mW")
     else:
         print(f"  x{SCALE:.2f} = {scaled_mw:.1f} mW")
     print(f"  macros: {macros[1]} at {MACRO_TEXT[workload]} per cycle, {macros[2]} at their own higher figure "
           f"from the activity. Both rest on the kit's typical figures, so the power is an estimate.")
-    print("  cells: " + ", ".join(f"{name.lower()} {value:.1f} mW" for name, value in split.items()))
-    return own_mw, peak_mw, "sign-off" if factor > 1.0 else "own", scaled_mw
+    print("  cells: " + ", ".join(f"{name.lower()} {split[name]:.1f} mW" for name in GROUPS if name != "Macro"))
+    basis = "own" if factor == 1.0 else "sign-off" if floor_mw else "ratio"
+    return own_mw, peak_mw, basis, scaled_mw, split
 
 
 # ------------------------------------------------------------------------------
@@ -381,12 +400,29 @@ def tap_currents(folder, rail, log):
 # ------------------------------------------------------------------------------
 
 summary = []
-for workload, activity in activities.items():
+for workload in solve_order:
+    activity = activities[workload]
     folder = out / workload
     log = solve(workload, activity, folder)
     resistance(workload, log, not summary)
     print(f"workload {workload}")
-    own_mw, peak_mw, basis, scaled_mw = power(workload, activity, folder, log)
+    own_mw, peak_mw, basis, scaled_mw, split = power(workload, activity, folder, log)
+
+    # The gap between the engines shows by group on the MBIST window
+    if workload == "mbist" and args.signoff_report:
+        ratio = max(1.0, signoff_mw / own_mw)
+        for other in activities:
+            if other != "mbist":
+                ratios[other] = ratio
+        print(f"  engine ratio {ratio:.4f}: sign-off's {signoff_mw:.1f} mW over this engine's {own_mw:.1f} mW, "
+              f"for the other windows")
+        print(f"  {'group':<14} {'this engine':>12} {'sign-off':>12} {'ratio':>7}")
+        for group in GROUPS:
+            if group in signoff_groups and split[group] > 0.0:
+                print(f"  {group:<14} {split[group]:9.2f} mW {signoff_groups[group]:9.2f} mW "
+                      f"{signoff_groups[group] / split[group]:7.3f}")
+            else:
+                print(f"  {group:<14} {split[group]:9.2f} mW {'not given':>12}")
     try:
         wire_index, via_index, grid_layers = read_shapes(folder)
         bare = sorted(grid_layers - set(resistances))
@@ -452,7 +488,8 @@ for workload, activity in activities.items():
 # Report
 # ------------------------------------------------------------------------------
 
-print(f"At {SCALE:.2f} times each window's peak, its own power or sign-off's where that is higher, the drop must "
+print(f"At {SCALE:.2f} times each window's peak (sign-off's power on the MBIST window, and the others' own power "
+      f"times the engine ratio), the drop must "
       f"stay within {1e3 * DROP_LIMIT:.1f} mV ({100 * DROP_LIMIT / SUPPLY:.0f}%) and the current density within "
       f"{100 * DENSITY_SHARE:.0f}% of the LEF limit, on the LEF's layer resistances.")
 print(f"The current out of the taps must agree with the solved power over {SUPPLY:.2f} V within "
@@ -461,6 +498,7 @@ print("The macro power rests on the kit's typical energies, so every figure is a
 print(f"{'workload':<9} {'rail':<5} {'own':>9} {'peak':>9} {'from':<8} {'x' + str(SCALE):>9} {'drop':>9} {'':>6}  "
       f"{'worst layer':<16} {'worst via':<16} verdict")
 failed = []
+summary.sort(key=lambda row: list(activities).index(row[0]))
 for workload, rail, own_mw, peak_mw, basis, scaled_mw, worst_drop, layers, failures in summary:
     if worst_drop > DROP_LIMIT:
         failures.append("drop over the limit")

@@ -71,17 +71,19 @@ foreach inst [get_cells *] {
     lappend powers [get_full_name $inst] $power
 }
 
-# A total below the floor (the peak that sign-off measured) is raised to it
-# by one factor on every instance, and every power is then scaled to 1.25
-# times
+# Every instance's power is multiplied by one factor. That is the engine ratio
+# (sign-off's MBIST power over this engine's), or the factor that lifts the
+# total to the floor (the peak that sign-off measured) where that is larger.
+# Every power is then scaled to 1.25 times.
 set own    [expr {$macro_power + $cell_power}]
+set ratio  $::env(IR_RATIO)
 set floor  [expr {$::env(IR_FLOOR_MW) * 1e-3}]
-set factor [expr {$floor > $own ? $floor / $own : 1.0}]
+set factor [expr {max($ratio, $floor / $own)}]
 foreach {name power} $powers {
     set_pdnsim_inst_power -inst $name -power [expr {$scale * $factor * $power}] -corner typ
 }
-puts [format "WORKLOAD macros %d %.6f W cells %.6f W floor %.6f W factor %.6f scale %.2f total %.6f W" \
-          $macros $macro_power $cell_power $floor $factor $scale [expr {$scale * $factor * $own}]]
+puts [format "WORKLOAD macros %d %.6f W cells %.6f W floor %.6f W ratio %.6f factor %.6f scale %.2f total %.6f W" \
+          $macros $macro_power $cell_power $floor $ratio $factor $scale [expr {$scale * $factor * $own}]]
 puts [format "MACROS kit %d own %d" [expr {$macros - $macros_own}] $macros_own]
 
 # ------------------------------------------------------------------------------
