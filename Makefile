@@ -74,7 +74,7 @@ $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$(RESULTS)/5_1_grt.odb $(ROUTE_FILES))
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(RESULTS)/5_route.odb flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl $(COMMON_FILES))
+	$(call stamp,$(RESULTS)/5_route.odb flow/final.tcl flow/final_vias.tcl flow/timing_report.tcl flow/clock_report.tcl $(COMMON_FILES))
 
 $(STAMPS)/eco: $(RESULTS)/6_final.odb FORCE
 	$(call stamp,$(RESULTS)/6_final.odb flow/eco.tcl flow/parasitics.tcl flow/timing_report.tcl flow/clock_report.tcl $(COMMON_FILES))
@@ -231,14 +231,27 @@ FORCE:
 
 # Checks of the routed results that sign-off does not make. Each reads what
 # the flow left and fails on a missing input, so that none passes by
-# default. They read the ECO variant, which is the final layout.
-CHECK_RESULTS ?= $(ECO)
+# default. They read the final layout of a release: 1.1, the metal-only
+# ECO, unless RELEASE=1.0 names the layout of release 1.0. Each release
+# keeps its checks, sign-off report and hand-off in folders of its own.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_RESULTS = $(ECO)
+RELEASE_SIGNOFF = tfm
+else ifeq ($(RELEASE),1.1)
+RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tfm/eco1
+RELEASE_SIGNOFF = tfm-eco1
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+
+CHECK_RESULTS ?= $(RELEASE_RESULTS)
 FINAL_NETLIST  = $(CHECK_RESULTS)/6_final.v
 FINAL_DEF      = $(CHECK_RESULTS)/6_final.def
 FINAL_ODB      = $(CHECK_RESULTS)/6_final.odb
 FINAL_SDC      = $(CHECK_RESULTS)/6_final.sdc
 FINAL_SPEF     = $(CHECK_RESULTS)/6_final.spef
-CHECKS         = build/checks
+CHECKS         = build/checks/$(RELEASE)
 BAD            = tests/cases/checks_bad
 
 # Lead of the macro clock pins on the register mean, as the clock tree is
@@ -250,13 +263,18 @@ MACRO_BOUNDS    = --lead $(MACRO_LEAD) $(if $(MACRO_TOLERANCE),--tolerance $(MAC
 .PHONY: checks checks-bad check-scan-shift check-mbist check-reset check-ir-peak check-clocks \
         check-chains check-utilization check-macro-access \
         check-scan-shift-bad check-mbist-bad check-reset-bad check-ir-peak-bad check-clocks-bad \
-        check-chains-bad check-utilization-bad check-macro-access-bad
+        check-chains-bad check-utilization-bad check-macro-access-bad \
+        check-macro-enable-bad check-macro-data-bad check-macro-address-bad check-ir-taps-bad \
+        check-signoff-compare-slacks-bad check-signoff-compare-figures-bad \
+        exception-table check-exception-table-bad
 
 checks: check-chains check-scan-shift check-mbist check-reset check-macro-access check-utilization \
-        check-ir-peak check-clocks
+        check-ir-peak check-clocks check-mode-power exception-table
 
 checks-bad: check-chains-bad check-scan-shift-bad check-mbist-bad check-reset-bad check-macro-access-bad \
-            check-utilization-bad check-ir-peak-bad check-clocks-bad check-drop-map-bad check-outline-bad
+            check-utilization-bad check-ir-peak-bad check-ir-taps-bad check-clocks-bad check-drop-map-bad \
+            check-outline-bad check-mode-power-bad check-exception-table-bad \
+            check-signoff-compare-slacks-bad check-signoff-compare-figures-bad
 
 # A bad case passes when its check fails and names the fault it was given
 define expect_failure
@@ -331,7 +349,7 @@ check-utilization-bad:
 # its own, so that they can run together. The MBIST window is raised to the
 # power that sign-off measured where that is higher, and SIGNOFF_REPORT names
 # the report of the whole sign-off run that `make signoff` makes.
-SIGNOFF_REPORT ?= build/signoff/tfm/report.json
+SIGNOFF_REPORT ?= build/signoff/$(RELEASE_SIGNOFF)/report.json
 
 check-ir-peak:
 	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
@@ -362,6 +380,33 @@ check-clocks-bad:
 	$(call expect_failure,python3 scripts/clock_skew.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/clocks $(MACRO_BOUNDS) --edit $(BAD)/macro_clock_on_leaf.tcl,clock skew: FAIL)
 
+# Scan shift and idle power on the netlist's own windows, with the MBIST
+# all-write window as a reference that must give sign-off's power. OpenROAD's
+# power engine runs them, because the place-and-route tool's engine books a
+# flop's clock-pin energy at half.
+MODE_POWER     = $(CHECKS)/mode_power
+MODE_OPEN_ROAD = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: check-mode-power check-mode-power-bad
+
+check-mode-power:
+	python3 scripts/mode_activity.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --simulator '$(SIM_COMMAND)' \
+	    --out $(MODE_POWER)/activity
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(MODE_POWER)/activity --vcd $(MODE_POWER)/activity/mbist.vcd
+	python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --spef $(FINAL_SPEF) \
+	    --activity shift=$(MODE_POWER)/activity/shift.vcd --activity idle=$(MODE_POWER)/activity/idle.vcd \
+	    --activity mbist=$(MODE_POWER)/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
+	    --openroad '$(MODE_OPEN_ROAD)' --out $(MODE_POWER)
+
+# The idle window's dump is missing
+check-mode-power-bad:
+	@mkdir -p $(CHECKS)/bad/mode_power && rm -f $(CHECKS)/bad/mode_power/idle.vcd
+	$(call expect_failure,python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --spef $(FINAL_SPEF) \
+	    --activity idle=$(CHECKS)/bad/mode_power/idle.vcd --activity shift=$(MODE_POWER)/activity/shift.vcd \
+	    --activity mbist=$(MODE_POWER)/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
+	    --openroad '$(MODE_OPEN_ROAD)' --out $(CHECKS)/bad/mode_power,bad/mode_power/idle.vcd is missing)
+
 # A word and its complement written to an address and its complement and
 # read back through each macro's functional port, two loads of three
 # capture cycles. Every functional pin must be seen at 0 and 1.
@@ -370,21 +415,79 @@ check-macro-access:
 	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/macro_access
 
 # A_MEN of macro 5 tied low, A_DIN[5] of macro 5 stuck at 0 and A_ADDR[3]
-# of macro 11 stuck at 1, each in a netlist of its own
-check-macro-access-bad:
+# of macro 11 stuck at 1, each in a netlist and a log of its own
+check-macro-access-bad: check-macro-enable-bad check-macro-data-bad check-macro-address-bad
+
+check-macro-enable-bad:
 	@mkdir -p $(CHECKS)/bad
 	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/dead_macro_enable.txt \
 	    --out $(CHECKS)/bad/dead_macro_enable.v
 	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/dead_macro_enable.v \
 	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_access,macro  5  FAIL)
+
+check-macro-data-bad:
+	@mkdir -p $(CHECKS)/bad
 	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/stuck_macro_data.txt \
 	    --out $(CHECKS)/bad/stuck_macro_data.v
 	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/stuck_macro_data.v \
 	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_data,macro  5  FAIL.*A_DIN\[5\])
+
+check-macro-address-bad:
+	@mkdir -p $(CHECKS)/bad
 	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/stuck_macro_address.txt \
 	    --out $(CHECKS)/bad/stuck_macro_address.v
 	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/stuck_macro_address.v \
 	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_address,macro 11  FAIL.*A_ADDR\[3\] at 1)
+
+# The imaging window alone, solved at nine tenths of the power that the
+# check states, so that only the rule that the taps carry P/V within 1% fails
+check-ir-taps-bad:
+	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(CHECKS)/bad/ir_taps/activity
+	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --activity imaging=$(CHECKS)/bad/ir_taps/activity/imaging.vcd --pnr '$(CHECK_PNR)' \
+	    --out $(CHECKS)/bad/ir_taps --edit $(BAD)/ir_power_short.tcl,taps carry [0-9.]* mA. not P/V)
+
+# ------------------------------------------------------------------------------
+# Sign-off comparison
+# ------------------------------------------------------------------------------
+
+# A report with the func figures and a slacks file that is not there, then
+# a report without the func figures and a slacks file that is good
+check-signoff-compare-slacks-bad:
+	@test ! -e $(BAD)/signoff_slacks_absent.tsv || { echo "$(BAD)/signoff_slacks_absent.tsv must not exist"; exit 1; }
+	$(call expect_failure,python3 scripts/signoff_compare.py --report $(BAD)/signoff_report_func.json --mode func \
+	    --slacks slow=$(BAD)/signoff_slacks_absent.tsv,signoff_slacks_absent.tsv is missing)
+
+check-signoff-compare-figures-bad:
+	$(call expect_failure,python3 scripts/signoff_compare.py --report $(BAD)/signoff_report_no_func.json --mode func \
+	    --slacks slow=$(BAD)/signoff_slacks_slow.tsv,has 0 figures for setup in func)
+
+# ------------------------------------------------------------------------------
+# Timing exceptions
+# ------------------------------------------------------------------------------
+
+# Endpoints, clocks and reason of every exception of the four modes, on the
+# final layout. Endpoints that an exception takes away inside one clock need
+# a cover from scripts/exception_covers.tsv, which may name the flow's
+# constraints. The totals are compared with SIGNOFF_REPORT.
+EXCEPTIONS       = $(CHECKS)/exceptions
+EXCEPTION_LAYOUT ?= r22
+EXCEPTION_ARGS   = --db $(FINAL_ODB) --spef $(FINAL_SPEF) --pnr '$(CHECK_PNR)' --covers scripts/exception_covers.tsv \
+                   --bench tb/tfm_tb.sv --layout $(EXCEPTION_LAYOUT)
+
+exception-table:
+	@mkdir -p $(EXCEPTIONS)
+	python3 scripts/exception_table.py $(EXCEPTION_ARGS) $(foreach mode,func shift capture mbist,--mode $(mode)=constraints/$(mode).sdc) \
+	    --reference flow=constraints/flow.sdc --signoff-report $(SIGNOFF_REPORT) --out $(EXCEPTIONS) \
+	    | tee $(EXCEPTIONS)/report.txt
+
+# func with a false path that matches nothing and a multicycle path without
+# a reason, beside the other modes as they are
+check-exception-table-bad:
+	$(call expect_failure,python3 scripts/exception_table.py $(EXCEPTION_ARGS) --mode func=$(BAD)/exceptions_bad.sdc \
+	    $(foreach mode,shift capture mbist,--mode $(mode)=constraints/$(mode).sdc) --reference flow=constraints/flow.sdc \
+	    --out $(CHECKS)/bad/exceptions,1 matching nothing. 1 without a reason)
 
 # ==============================================================================
 # Continuous integration, hand-off and sign-off
@@ -392,7 +495,7 @@ check-macro-access-bad:
 
 CI_RESULTS = $(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base
 CI_DEF     = $(CI_BUILD)/placed.def
-HANDOFF    = build/handoff
+HANDOFF    = build/handoff/$(RELEASE)
 
 # What CI runs, in this order
 test: model-test bench-check ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
@@ -425,16 +528,16 @@ ci-floorplan:
 # exist, and a difference over 10 ps is reported, not failed.
 OPEN_ROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-handoff: HANDOFF_WORK = build/handoff_work
-handoff: $(ECO)/6_final.gds
+handoff: HANDOFF_WORK = build/handoff_work/$(RELEASE)
+handoff: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	RESULTS_DIR=$(ECO) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) $(OPEN_ROAD) flow/handoff_extract.tcl
+	RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) $(OPEN_ROAD) flow/handoff_extract.tcl
 	for corner in slow fast; do \
-	    RESULTS_DIR=$(ECO) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PNR) flow/handoff.tcl || exit 1; \
+	    RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PNR) flow/handoff.tcl || exit 1; \
 	done
-	cp $(ECO)/6_final.gds $(HANDOFF)/tfm_top.gds
+	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF)/tfm_top.gds
 	for mode in func shift capture mbist; do \
-	    RESULTS_DIR=$(ECO) HANDOFF_DIR=$(HANDOFF) MODE=$$mode $(PNR) flow/handoff_sdc.tcl || exit 1; \
+	    RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) MODE=$$mode $(PNR) flow/handoff_sdc.tcl || exit 1; \
 	    for sdc in constraints/$$mode.sdc $(HANDOFF)/tfm_top_$$mode.sdc; do \
 	        HANDOFF_DIR=$(HANDOFF) CORNERS="slow fast" SDC=$$sdc SLACKS=$(HANDOFF_WORK)/$$(basename $$sdc .sdc).tsv \
 	            $(PNR) flow/handoff_timing.tcl || exit 1; \
@@ -459,17 +562,21 @@ handoff: $(ECO)/6_final.gds
 	    --slacks slow=$(HANDOFF_WORK)/signoff_slow.tsv --slacks fast=$(HANDOFF_WORK)/signoff_fast.tsv \
 	    | tee $(HANDOFF_WORK)/signoff_compare.txt
 
-# Every result from a clean checkout: the sign-off, the own checks and the
-# hand-off, which reads the sign-off's report and the checks' results. All
-# run to the end, and the target fails if any failed. SIGNOFF_ARGS takes
-# --release for the release bars.
+# Every result from a clean checkout, for release 1.0 and then for the ECO
+# of release 1.1: the sign-off, the own checks and the hand-off, which reads
+# the sign-off's report and the checks' results. All run to the end, and
+# the target fails if any failed. SIGNOFF_ARGS takes --release for the
+# release bars.
 SIGNOFF_ARGS ?=
 
-signoff: gds eco
+signoff: gds eco eco1
 	status=0; \
 	signoff run signoff/tfm.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks checks-bad || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-results || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.0 checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.0 handoff handoff-results || status=1; \
+	signoff run signoff/tfm_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.1 checks checks-bad eco1-checks || status=1; \
+	$(MAKE) --no-print-directory RELEASE=1.1 handoff handoff-results || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -485,7 +592,7 @@ signoff: gds eco
 IR_SUMMARY ?= $(CHECKS)/ir_peak/report.txt
 
 handoff-results:
-	python3 scripts/handoff_results.py --handoff $(HANDOFF) --layout $(CHECK_RESULTS) --eco $(ECO) \
+	python3 scripts/handoff_results.py --handoff $(HANDOFF) --layout $(CHECK_RESULTS) --eco $(RELEASE_RESULTS) \
 	    --checks $(CHECKS) --summary $(IR_SUMMARY) --signoff-report $(SIGNOFF_REPORT) --top $(TOP)
 
 # A voltage file cut off in a row, as a solve leaves it when it is stopped
@@ -500,3 +607,163 @@ check-drop-map-bad:
 	@echo "$@: the drop map failed on its bad input, as it must"
 
 .PHONY: handoff-results check-drop-map-bad
+
+# ==============================================================================
+# Metal-only ECO 1, release 1.1
+# ==============================================================================
+
+# Release 1.0's sources stay as they are. The change request's patches in
+# eco/eco1 apply to a copy, whose design description names the copy
+ECO1         = build/eco1
+ECO1_SRC     = $(ECO1)/src
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_INPUTS  = $(RTL_FILES) design.json $(ECO1_PATCHES) $(shell find tb model tests/cases constraints -type f | sort)
+
+.PHONY: eco1-source
+
+$(ECO1)/stamps/source: FORCE
+	$(call stamp,$(ECO1_INPUTS))
+
+eco1-source: $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: $(ECO1)/stamps/source
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests constraints design.json $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb|model|tests)/#"$(ECO1_SRC)/\1/#g' $@
+
+# The patched RTL's netlist, which the equivalence check of the ECO layout
+# takes as its reference. Its constraints carry the corrected bound on the
+# TAP's SCAN select, which release 1.0's synthesis drops
+ECO1_SYNTH = $(ECO1)/synth
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_SYNTH)/synth.v
+
+# Synthesis runs in the copy, so that the constraints source the copy's files
+$(ECO1_SYNTH)/synth.v: SYNTH_SCRIPT = $(CURDIR)/tools/synth.tcl
+$(ECO1_SYNTH)/synth.v: $(ECO1_SRC)/design.json tools/synth.tcl tools/tools.mk
+	@mkdir -p $(ECO1_SYNTH)
+	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	    $< $(CURDIR) > $(ECO1_SYNTH)/files.f
+	cd $(ECO1_SRC) && $(call synthesize,$(TOP),$(CURDIR)/$(ECO1_SYNTH)/files.f,constraints/flow.sdc,$(CURDIR)/$(ECO1_SYNTH)) \
+	    2>&1 | tee $(CURDIR)/$(ECO1_SYNTH)/synth.log
+	@test -s $@
+
+# The ECO starts from release 1.0's final layout, whose DEF must be the one
+# that sign-off passed for release 1.0 (eco/eco1/start.sha256). The edits
+# take spare sets and existing gates, the touched nets are routed with every
+# other net held, their wiring is taken into the edited DEF, and the result
+# is the fill stage of the eco1 variant, finished as the flow finishes any.
+ECO1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tfm/eco1
+ECO1_SCRIPTS = flow/eco1_edit.tcl flow/eco1_route.tcl flow/eco1_final.tcl flow/fastroute.tcl \
+               flow/timing_report.tcl flow/parasitics.tcl scripts/def_splice.py
+
+.PHONY: eco1
+
+$(ECO1)/stamps/layout: $(ECO)/6_final.def FORCE
+	$(call stamp,$(ECO)/6_final.def eco/eco1/start.sha256 $(ECO1_SCRIPTS) $(COMMON_FILES))
+
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1)/stamps/layout
+	cd $(ECO) && sha256sum --check --quiet $(CURDIR)/eco/eco1/start.sha256 || \
+	    { echo "eco1: the start layout is not release 1.0's signed-off DEF"; exit 1; }
+	rm -rf $(ECO1_RESULTS) && mkdir -p $(ECO1_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1_edit.tcl RUN_LOG_NAME_STEM=6_0_eco1_edit \
+	    SOURCE_DIR=$(CURDIR)/$(ECO)
+	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
+	python3 scripts/def_splice.py --edited $(ECO1_RESULTS)/6_0_eco1_edit.def --routed $(ECO1_RESULTS)/6_0_eco1_routed.def \
+	    --nets $(ECO1_RESULTS)/eco1_nets.txt --out $(ECO1_RESULTS)/6_0_eco1_spliced.def
+	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1_final.tcl RUN_LOG_NAME_STEM=6_0_eco1_final \
+	    SOURCE_DIR=$(CURDIR)/$(ECO)
+	cp $(ECO)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+
+# Spare cells used and left by kind and region, and a picture of the nets
+# that the ECO routed
+.PHONY: eco1-report
+
+eco1-report: $(ECO1_RESULTS)/6_final.gds
+	python3 scripts/spare_report.py --def $(ECO1_RESULTS)/6_final.def --out $(ECO1)/spares.txt
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO1_RESULTS)/6_final.def NETS_FILE=$(ECO1_RESULTS)/eco1_nets.txt \
+	    IMAGE_FILE=doc/eco1_nets.png openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco1_picture.tcl
+
+# The grid shares Metal1 to Metal5 with signal wiring, so beside sign-off's
+# frozen TopMetal1 its special wiring on every layer must equal release
+# 1.0's. The bad case widens the Metal5 straps in a copy.
+.PHONY: eco1-grid eco1-grid-bad
+
+eco1-grid: $(ECO1_RESULTS)/6_final.gds
+	python3 scripts/special_wiring.py --start $(ECO)/6_final.def --final $(ECO1_RESULTS)/6_final.def
+
+eco1-grid-bad:
+	@mkdir -p $(CHECKS)/bad
+	sed -E '/^SPECIALNETS/,/^END SPECIALNETS/ s/(ROUTED Metal5 )([0-9]+)/\1\20/' $(ECO1_RESULTS)/6_final.def \
+	    > $(CHECKS)/bad/wide_straps.def
+	$(call expect_failure,python3 scripts/special_wiring.py --start $(ECO)/6_final.def \
+	    --final $(CHECKS)/bad/wide_straps.def,the grid differs from the start layout)
+
+# ==============================================================================
+# ECO 1 bench on both releases
+# ==============================================================================
+
+# The copy's bench runs in the simulator from the project root, where it
+# finds the copy's cases
+ECO1_BENCH = $(ECO1)/bench
+ECO1_CELLS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+ECO1_TB    = $(ECO1_SRC)/tb/sram_model.sv $(ECO1_CELLS)/sg13g2_stdcell.v $(ECO1_CELLS)/sg13g2_udp.v \
+             $(ECO1_SRC)/tb/tfm_tb_pkg.sv $(ECO1_SRC)/tb/tfm_tb.sv
+
+eco1_run = $(subst {plusargs},$(2),$(subst {top},tfm_tb,$(subst {files},$(ECO1_BENCH)/$(1).f,$(SIM_COMMAND))))
+
+# A run passes when it exits 0 with the bench's pass line
+define eco1_pass
+	@$(call eco1_run,release_1.1,$(1)) > $(ECO1_BENCH)/run.log 2>&1 || { \
+	    cat $(ECO1_BENCH)/run.log; echo "$@: $(1) failed on the patched RTL"; exit 1; }
+	@grep -qx 'BENCH PASS' $(ECO1_BENCH)/run.log && ! grep -q '^BENCH FAIL' $(ECO1_BENCH)/run.log || { \
+	    cat $(ECO1_BENCH)/run.log; echo "$@: $(1) ended without BENCH PASS"; exit 1; }
+	@grep '^FIGURE \(ident\|idcode\|dead_zone_pairs\) ' $(ECO1_BENCH)/run.log || true
+	@echo "$@: $(1) passed on the patched RTL"
+endef
+
+.PHONY: eco1-bench eco1-bench-bad
+
+$(ECO1_BENCH)/release_1.0.f: $(ECO1_SRC)/design.json
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) $(ECO1_TB) > $@
+
+$(ECO1_BENCH)/release_1.1.f: $(ECO1_SRC)/design.json
+	@mkdir -p $(@D)
+	printf '%s\n' $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
+	    $(ECO1_TB) > $@
+
+# Every run that revision 1.1 alters passes on the patched RTL
+eco1-bench: $(ECO1_BENCH)/release_1.1.f
+	$(call eco1_pass,+test=window)
+	$(call eco1_pass,+test=edges)
+	$(call eco1_pass,+test=random +seed=7)
+	$(call eco1_pass,+test=ring +seed=3)
+	$(call eco1_pass,+test=mbist)
+	$(call eco1_pass,+test=resets +seed=5)
+	$(call eco1_pass,+test=powerup +seed=2)
+
+# On release 1.0's RTL each of them fails, on the fault that the change explains
+eco1-bench-bad: $(ECO1_BENCH)/release_1.0.f
+	$(call expect_failure,$(call eco1_run,release_1.0,+test=window),(case near_edge) pixel)
+	$(call expect_failure,$(call eco1_run,release_1.0,+test=edges),(case extreme) pixel 3)
+	$(call expect_failure,$(call eco1_run,release_1.0,+test=random +seed=7),(surface set [0-9]) pixel)
+	$(call expect_failure,$(call eco1_run,release_1.0,+test=ring +seed=3),IDENT 7f31)
+	$(call expect_failure,$(call eco1_run,release_1.0,+test=mbist),IDCODE 10f31001 after trst_n)
+	$(call expect_failure,$(call eco1_run,release_1.0,+test=resets +seed=5),IDCODE 10f31001 after trst_n)
+	$(call expect_failure,$(call eco1_run,release_1.0,+test=powerup +seed=2),IDCODE 10f31001 after trst_n)
+
+# ==============================================================================
+# Checks of ECO 1
+# ==============================================================================
+
+.PHONY: eco1-checks
+
+eco1-checks: eco1-grid eco1-grid-bad eco1-bench eco1-bench-bad eco1-report
