@@ -46,10 +46,11 @@ r20   2026-12-23  GDS, ECO      +0.332      0.000      +0.059      0         0  
 r21   2026-12-23  GDS, ECO      +0.664      0.000      +0.073      0         0         not kept
 r22   2026-12-23  GDS, ECO      +0.774      0.000      +0.093      0         0         539,140
 r23   2026-12-23  GDS, ECO      +0.840      0.000      +0.108      0         0         539,140
+e01   2026-12-23  metal ECO     +0.765      0.000      +0.093      0         0         539,140
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
-Runs r13 to r15, r20 and r22 give the sign-off command's slack over all
-modes and corners (r20 from s06, r22 from s07), r19, r21 and r23 the flow's own
+Runs r13 to r15, r20, r22 and e01 give the sign-off command's slack over all
+modes and corners (r20 from s06, r22 from s07, e01 from s09), r19, r21 and r23 the flow's own
 after the ECO stage (r13's hold is that of the shift mode at the slow corner, its worst),
 and DRC counts the router's markers. The change
 that each run made and its record are given in the following table.
@@ -80,6 +81,7 @@ r20   r19     spare sets amid the macro columns
 r21   r19     own scan enable tree, not kept
 r22   s06     ECO on sign-off's RC corners, setup repaired to 0.5 ns
 r23   r23     final extraction on the LEF's vias (DEF of r22), power by mode
+e01   e01     metal-only ECO 1 of revision 1.1 on r22, spare cells and held routing
 ====  ======  ====================================================================
 
 2 Sign-off Runs
@@ -101,6 +103,9 @@ s07   r22     s07     FAIL: record only, from the capture mode's new paths;
                       timing figures then recorded
 s08   r22     s08     PASS with the release bars from a clean clone (make
                       signoff), own checks and hand-off pass; release 1.0
+s09   e01     s09     ECO configuration tfm-eco1 whole, with its record
+s10   r22,    s10     release 1.1 from a clean clone (make signoff), both
+      e01             configurations, own checks and hand-offs
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
