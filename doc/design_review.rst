@@ -293,3 +293,91 @@ release 1.0.
        the derivation beside them and stops beyond the placement growth.
      - ``make check-outline-bad``, and the goal on the die area (run
        s07).
+
+3 Release 1.1 Review
+====================
+
+The loose ends of release 1.0 and the checks of the change request of
+revision 1.1 are given in the following table. None of the fixes changes
+release 1.0's routed database: its DEF keeps the hash that
+``eco/eco1/start.sha256`` records, which the ECO stage checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R-13
+     - Synthesis drops the bound on ``u_tap.select_scan*`` (SDC-002),
+       since the kept hierarchy names the register ``u_tap/select_scan``.
+     - Low
+     - The ECO's copy of ``constraints/flow.sdc`` finds the register by
+       its leaf name in both netlists. Release 1.0 keeps its constraint,
+       since the fix would change its synthesis: a known limit of 1.0.
+     - ``make eco1-synth``: no SDC-002.
+   * - R-14
+     - The reset constraints said that ``rst_n`` is asserted
+       asynchronously, where the RTL synchronizes assertion too.
+     - Low
+     - Comments in ``constraints/resets.tcl`` and the integration notes
+       corrected.
+     - Reading; DEF hash unchanged.
+   * - R-15
+     - No record said which exception covers which endpoints after
+       ``scan_en`` was freed in capture.
+     - Medium
+     - A table per mode of each exception, its endpoints and reason, with
+       a cover for every endpoint inside one clock.
+     - ``make exception-table``: 50,680 endpoints, equal to sign-off's;
+       integration notes, section 6.
+   * - R-16
+     - The tap-sum rule and the sign-off comparison's missing inputs had
+       failed only by hand, and the macro-access cases shared one log.
+     - Low
+     - A bad input and a target of its own for each.
+     - ``make checks-bad``.
+   * - R-17
+     - Shift and idle power came from one scratch analysis.
+     - Low
+     - ``make check-mode-power`` simulates both windows on the final
+       netlist and checks its engine against sign-off's MBIST power.
+     - Run r23: 20.2 mW shift, 24.3 mW idle.
+   * - R-18
+     - The flow's final extraction kept the platform's via resistance.
+     - Low
+     - A hook before the final report restores the LEF's values.
+     - Run r23: clk insertion 2.243 ns mean, skew 0.266 ns (slow).
+   * - R-19
+     - The imaging power read about 5 mW low.
+     - Low
+     - The imaging window is scaled by sign-off's MBIST power over the
+       own engine's (1.0478).
+     - Run r23: 164.8 mW, drop 1.22% at 1.25 times.
+   * - CR-1
+     - Revision 1.1 excludes samples 0 to 7 from the window.
+     - High
+     - ``valid_1`` of each lane is cleared from the registered index bits
+       7 to 3, mapped on one spare set a lane.
+     - Bench ``window`` (D = 63, 64, 2039, 2040 in every lane) and the
+       surface sets of ``random``, each seen to fail on release 1.0's RTL
+       (``make eco1-bench-bad``); equivalence of the ECO netlist with the
+       patched RTL (sign-off s09).
+   * - CR-2
+     - IDENT 0x7F32 and IDCODE 0x20F31001.
+     - Medium
+     - IDENT bit 0 by a re-tie and bit 1 by one spare set, IDCODE bits 28
+       and 29 by two gates that trade registers.
+     - Benches ``ring`` and ``mbist`` (figures ``bench_ident`` and
+       ``bench_idcode``), each seen to fail on release 1.0's RTL.
+   * - CR-3
+     - A metal-only change must add, remove, move or resize no cell, and
+       must leave the grid as it is.
+     - High
+     - Spare cells and existing gates only, every unchanged net held
+       while the changed ones are routed.
+     - Sign-off ``frozen`` and its goals (s09); ``make eco1-grid``, whose
+       bad input widens the Metal5 straps.

@@ -13,11 +13,13 @@ Tundra-TFM is a flat hard block of 3,349.08 by 1,674.54 um with its signal
 pins on Metal2 and Metal3 at the die edges and its supply on TopMetal1 taps
 along the north edge. It uses Metal1 to Metal5 for signals and Metal5 and
 TopMetal1 for its grid, so the chip can route over it on TopMetal2 only.
-``make handoff`` builds the views of section 11 from the final layout, and
+``make handoff`` builds the views of section 12 from the final layout, and
 ``make handoff-results`` adds the drop results and the netlist simulation
-logs. The figures in these notes come from layout r22 and its whole sign-off
-run s07 unless a figure names another run. The release run s08 rebuilt the
-same layout from a clean clone and gave the same figures.
+logs. The figures in these notes come from layout r22 of release 1.0 and its
+whole sign-off run s07 unless a figure names another run. The release run
+s08 rebuilt the same layout from a clean clone and gave the same figures.
+Release 1.1 is a metal-only change of that layout (layout e01), and section
+13 gives what it changes.
 
 2 Pins
 ======
@@ -78,23 +80,25 @@ configuration loads its defaults. The resets may then be released in any
 order.
 
 Each clock's insertion delay from its pin to the register clock pins, and
-the skew between those registers, are given in the following table, in ns,
-from the own clock check on r22 (``make check-clocks``).
+the skew between those registers, are given in the following table, in ns.
+They come from the own clock check (``make check-clocks``) on layout r22 as
+rebuilt in run r23, whose final extraction takes the technology LEF's via
+resistance as the hand-off SPEFs do.
 
 ==========  =====  ========================  ========================
 Clock       Sinks  Slow: min, mean, max      Fast: min, mean, max
                    (skew)                    (skew)
 ==========  =====  ========================  ========================
-clk         4,725  2.032, 2.186, 2.315       0.873, 0.937, 0.980
-                   (0.283)                   (0.107)
-ring_clk    324    1.327, 1.386, 1.411       0.573, 0.590, 0.599
-                   (0.084)                   (0.026)
-tck         50     0.849, 0.853, 0.925       0.359, 0.362, 0.390
-                   (0.076)                   (0.030)
+clk         4,725  2.086, 2.243, 2.353       0.938, 1.007, 1.075
+                   (0.266)                   (0.137)
+ring_clk    324    1.367, 1.414, 1.435       0.603, 0.624, 0.649
+                   (0.068)                   (0.046)
+tck         50     0.858, 0.864, 0.935       0.369, 0.374, 0.400
+                   (0.076)                   (0.031)
 ==========  =====  ========================  ========================
 
 The 32 macro clock pins are clocked ahead of the register mean by design,
-0.457 to 0.573 ns at the slow corner and 0.199 to 0.232 ns at the fast
+0.481 to 0.576 ns at the slow corner and 0.188 to 0.242 ns at the fast
 corner, so that the read data has the time that the macro's clock-to-output
 takes. The Liberty views hold these latencies, and the port budgets count
 from a register near each clock's mean arrival.
@@ -141,12 +145,12 @@ Crossings in capture            40 ns max delay,  As above, at the scan period
                                 no hold
 ``tdo`` output                  50% of tck from   IEEE 1149.1 launches ``tdo`` on the
                                 the falling edge  falling edge
-``rst_n``                       8.696 ns max      Asserted asynchronously, released
-                                delay, no hold    through a two-stage synchronizer
+``rst_n``                       8.696 ns max      Sampled by two-stage synchronizers,
+                                delay, no hold    so asserted and released at clk edges
 ``ring_rst_n``                  25 ns max delay,  As ``rst_n``, in the ring domain
                                 no hold
-``trst_n``                      50 ns max delay,  Clears the TAP directly, released with
-                                no hold           tms high
+``trst_n``                      50 ns max delay,  Clears the TAP controller directly,
+                                no hold           released with tms high
 Resets in shift and capture     40 ns max delay,  The test-mode bypass drives every reset
                                 no hold           pin at the scan period
 ==============================  ================  ==========================================
@@ -159,7 +163,357 @@ The Liberty views are functional, with ``test_mode`` and ``scan_en`` held at
 0, so the chip times the shift, capture and MBIST modes flat, on the
 block's netlist with the corner's SPEF and the mode's SDC.
 
-6 Supply and Drop
+6 Timing Exceptions by Mode
+===========================
+
+Every exception of the four sign-off modes is listed below with the
+endpoints that it covers on the final layout and the reason written above it
+in the constraints. An endpoint is covered where a path that the exception's
+``-from``, ``-through`` and ``-to`` select ends, early or late, which is how
+sign-off counts it. A case analysis covers the endpoints of the paths
+through the arcs that its constant disables, counted with the constant
+lifted. The paths that start at the held port itself (own) are counted
+apart from those that the constant blocks for every other start (blocked).
+The tables were written by ``make exception-table`` on layout r22, from the
+final database, each mode's SDC and the SPEF, and are copied here from
+``build/checks/1.0/exceptions/exceptions.rst`` (``make RELEASE=1.0 exception-table``). The check fails on an exception
+that matches nothing or has no reason, and on endpoints inside one clock
+that no cover accounts for.
+
+The path exceptions cover 400 endpoints in func, 10,176 in shift, 39,704 in
+capture and 400 in mbist, 50,680 in all, from 21 distinct exceptions with the
+seven case analyses. Both totals agree exactly with the figures
+``excepted_endpoints`` and ``exceptions`` of sign-off's report (run s08).
+Sign-off adds up each exception's endpoints over the modes, so an endpoint
+that a bound and its hold false path both cover counts twice, and case
+analysis is not in its endpoint count.
+
+The figure rose from 30,904 to 50,680 when ``scan_en`` was freed in capture,
+because its input delays against ring_clk and tck bring its paths into the
+crossing bounds. On r22 the capture mode as it stood before covers 19,932
+endpoints and the present one 39,704. ring_clk to clk grew from 131 to 4,888
+endpoints and tck to clk from 4,708 to 9,465, mostly the scan enables of the
+clk registers (4,741). clk to ring_clk grew from 16 to 350 and clk to tck
+from 23 to 61. Each bound and its hold false path count once each, which
+gives the rise of 19,772. The scan enables keep their full check against
+the delay of ``scan_en`` that counts from their own clock. With the other
+modes as now, the run that recorded 30,904 had 19,928 in capture, 4 fewer
+than the earlier capture mode gives on r22. That run's layout was not timed
+again here.
+
+The ``-hold`` false paths on the reset pins match late paths only, since the
+reset pins have no input delay. They cut no hold check in these modes and
+are kept because sign-off asks for them beside each bound.
+
+6.1 func
+--------
+
+The exceptions of the func mode are given in the following table.
+
+====  ========================================  =========  ======================  ============================================
+No.   Constraint                                Endpoints  Clocks                  Reason
+====  ========================================  =========  ======================  ============================================
+1     constraints/func.sdc:8 set_case_analysis      5,104  (port) to (port),       Functional mode: scan and test configuration
+      0 [get_ports test_mode]                              (port) to clk, clk to   off
+                                                           clk and 4 more
+2     constraints/func.sdc:9 set_case_analysis      5,114  (port) to (port)        Functional mode: scan and test configuration
+      0 [get_ports scan_en]                                                        off
+3     constraints/crossings.tcl:15                     16  clk to ring_clk         The configuration handshake and status
+      set_max_delay -ignore_clock_latency                                          counters cross through two-stage
+      $core_ring_bound -from [get_clocks clk]                                      synchronizers, and the held set stays still
+      -to [get_clocks ring_clk]                                                    while the core adopts it, so one period of
+                                                                                   the faster clock bounds every path
+4     constraints/crossings.tcl:16                    130  ring_clk to clk         The configuration handshake and status
+      set_max_delay -ignore_clock_latency                                          counters cross through two-stage
+      $core_ring_bound -from [get_clocks                                           synchronizers, and the held set stays still
+      ring_clk] -to [get_clocks clk]                                               while the core adopts it, so one period of
+                                                                                   the faster clock bounds every path
+5     constraints/crossings.tcl:18                     16  clk to ring_clk         Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and ring clocks
+      clk] -to [get_clocks ring_clk]
+6     constraints/crossings.tcl:19                    130  ring_clk to clk         Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and ring clocks
+      ring_clk] -to [get_clocks clk]
+7     constraints/crossings.tcl:27                     23  clk to tck              MBIST start and the qualified MBIST result
+      set_max_delay -ignore_clock_latency                                          cross through synchronizers, so the bound is
+      $core_tap_bound -from [get_clocks clk]                                       one period of the faster clock
+      -to [get_clocks tck]
+8     constraints/crossings.tcl:28                      1  tck to clk              MBIST start and the qualified MBIST result
+      set_max_delay -ignore_clock_latency                                          cross through synchronizers, so the bound is
+      $core_tap_bound -from [get_clocks tck]                                       one period of the faster clock
+      -to [get_clocks clk]
+9     constraints/crossings.tcl:30                     23  clk to tck              Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and TAP clocks
+      clk] -to [get_clocks tck]
+10    constraints/crossings.tcl:31                      1  tck to clk              Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and TAP clocks
+      tck] -to [get_clocks clk]
+11    constraints/resets.tcl:9 set_max_delay           12  (port) to (port),       rst_n is sampled as data by two-stage
+      -ignore_clock_latency $clk_period -from              (port) to clk, (port)   synchronizers, so it is asserted and
+      [get_ports rst_n]                                    to ring_clk             released at clock edges only. The pin is
+                                                                                   asynchronous to clk, so its paths to the
+                                                                                   first stages are bounded to one clk period
+                                                                                   without hold. In test mode the bypass takes
+                                                                                   it to the whole domain at the scan period.
+12    constraints/resets.tcl:10 set_false_path         12  (port) to (port),       rst_n is sampled as data by two-stage
+      -hold -from [get_ports rst_n]                        (port) to clk, (port)   synchronizers, so it is asserted and
+                                                           to ring_clk             released at clock edges only. The pin is
+                                                                                   asynchronous to clk, so its paths to the
+                                                                                   first stages are bounded to one clk period
+                                                                                   without hold. In test mode the bypass takes
+                                                                                   it to the whole domain at the scan period.
+13    constraints/resets.tcl:13 set_max_delay           3  (port) to (port),       ring_rst_n is synchronized in the same way,
+      -ignore_clock_latency $ring_clk_period               (port) to ring_clk      bounded to one ring_clk period
+      -from [get_ports ring_rst_n]
+14    constraints/resets.tcl:14 set_false_path          3  (port) to (port),       ring_rst_n is synchronized in the same way,
+      -hold -from [get_ports ring_rst_n]                   (port) to ring_clk      bounded to one ring_clk period
+15    constraints/resets.tcl:20 set_max_delay          15  (port) to (port),       trst_n clears the TAP controller and
+      -ignore_clock_latency $tck_period -from              (port) to tck           instruction register directly, as IEEE
+      [get_ports trst_n]                                                           1149.1 requires, and reaches the TAP data
+                                                                                   registers through a synchronizer. It is
+                                                                                   released with tms high, so one tck period
+                                                                                   bounds it and hold is not checked.
+16    constraints/resets.tcl:21 set_false_path         15  (port) to (port),       trst_n clears the TAP controller and
+      -hold -from [get_ports trst_n]                       (port) to tck           instruction register directly, as IEEE
+                                                                                   1149.1 requires, and reaches the TAP data
+                                                                                   registers through a synchronizer. It is
+                                                                                   released with tms high, so one tck period
+                                                                                   bounds it and hold is not checked.
+====  ========================================  =========  ======================  ============================================
+
+6.2 shift
+---------
+
+The exceptions of the shift mode are given in the following table. The crossings file is not read in shift, since the three scan clocks share one waveform.
+
+====  ========================================  =========  ======================  ============================================
+No.   Constraint                                Endpoints  Clocks                  Reason
+====  ========================================  =========  ======================  ============================================
+1     constraints/shift.sdc:8                       5,103  clk to clk, clk to      Scan shift: test configuration on, chains
+      set_case_analysis 1 [get_ports                       ring_clk, clk to tck    shifting
+      test_mode]
+2     constraints/shift.sdc:9                       5,129  clk to clk, clk to      Scan shift: test configuration on, chains
+      set_case_analysis 1 [get_ports scan_en]              ring_clk, clk to tck    shifting
+                                                           and 3 more
+3     constraints/resets.tcl:9 set_max_delay        4,708  (port) to clk, (port)   rst_n is sampled as data by two-stage
+      -ignore_clock_latency $clk_period -from              to ring_clk             synchronizers, so it is asserted and
+      [get_ports rst_n]                                                            released at clock edges only. The pin is
+                                                                                   asynchronous to clk, so its paths to the
+                                                                                   first stages are bounded to one clk period
+                                                                                   without hold. In test mode the bypass takes
+                                                                                   it to the whole domain at the scan period.
+4     constraints/resets.tcl:10 set_false_path      4,708  (port) to clk, (port)   rst_n is sampled as data by two-stage
+      -hold -from [get_ports rst_n]                        to ring_clk             synchronizers, so it is asserted and
+                                                                                   released at clock edges only. The pin is
+                                                                                   asynchronous to clk, so its paths to the
+                                                                                   first stages are bounded to one clk period
+                                                                                   without hold. In test mode the bypass takes
+                                                                                   it to the whole domain at the scan period.
+5     constraints/resets.tcl:13 set_max_delay         332  (port) to ring_clk      ring_rst_n is synchronized in the same way,
+      -ignore_clock_latency $ring_clk_period                                       bounded to one ring_clk period
+      -from [get_ports ring_rst_n]
+6     constraints/resets.tcl:14 set_false_path        332  (port) to ring_clk      ring_rst_n is synchronized in the same way,
+      -hold -from [get_ports ring_rst_n]                                           bounded to one ring_clk period
+7     constraints/resets.tcl:20 set_max_delay          48  (port) to tck           trst_n clears the TAP controller and
+      -ignore_clock_latency $tck_period -from                                      instruction register directly, as IEEE
+      [get_ports trst_n]                                                           1149.1 requires, and reaches the TAP data
+                                                                                   registers through a synchronizer. It is
+                                                                                   released with tms high, so one tck period
+                                                                                   bounds it and hold is not checked.
+8     constraints/resets.tcl:21 set_false_path         48  (port) to tck           trst_n clears the TAP controller and
+      -hold -from [get_ports trst_n]                                               instruction register directly, as IEEE
+                                                                                   1149.1 requires, and reaches the TAP data
+                                                                                   registers through a synchronizer. It is
+                                                                                   released with tms high, so one tck period
+                                                                                   bounds it and hold is not checked.
+====  ========================================  =========  ======================  ============================================
+
+6.3 capture
+-----------
+
+The exceptions of the capture mode are given in the following table.
+
+====  ========================================  =========  ======================  ============================================
+No.   Constraint                                Endpoints  Clocks                  Reason
+====  ========================================  =========  ======================  ============================================
+1     constraints/capture.sdc:10                    5,103  clk to clk, clk to      Stuck-at capture: test configuration on.
+      set_case_analysis 1 [get_ports                       ring_clk, clk to tck    scan_en stays free, so that its tree, the
+      test_mode]                                                                   macro enable hold-off and the shift paths
+                                                                                   are all timed here against the test port
+                                                                                   budget
+2     constraints/crossings.tcl:15                    350  clk to ring_clk         The configuration handshake and status
+      set_max_delay -ignore_clock_latency                                          counters cross through two-stage
+      $core_ring_bound -from [get_clocks clk]                                      synchronizers, and the held set stays still
+      -to [get_clocks ring_clk]                                                    while the core adopts it, so one period of
+                                                                                   the faster clock bounds every path
+3     constraints/crossings.tcl:16                  4,888  ring_clk to clk         The configuration handshake and status
+      set_max_delay -ignore_clock_latency                                          counters cross through two-stage
+      $core_ring_bound -from [get_clocks                                           synchronizers, and the held set stays still
+      ring_clk] -to [get_clocks clk]                                               while the core adopts it, so one period of
+                                                                                   the faster clock bounds every path
+4     constraints/crossings.tcl:18                    350  clk to ring_clk         Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and ring clocks
+      clk] -to [get_clocks ring_clk]
+5     constraints/crossings.tcl:19                  4,888  ring_clk to clk         Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and ring clocks
+      ring_clk] -to [get_clocks clk]
+6     constraints/crossings.tcl:27                     61  clk to tck              MBIST start and the qualified MBIST result
+      set_max_delay -ignore_clock_latency                                          cross through synchronizers, so the bound is
+      $core_tap_bound -from [get_clocks clk]                                       one period of the faster clock
+      -to [get_clocks tck]
+7     constraints/crossings.tcl:28                  9,465  tck to clk              MBIST start and the qualified MBIST result
+      set_max_delay -ignore_clock_latency                                          cross through synchronizers, so the bound is
+      $core_tap_bound -from [get_clocks tck]                                       one period of the faster clock
+      -to [get_clocks clk]
+8     constraints/crossings.tcl:30                     61  clk to tck              Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and TAP clocks
+      clk] -to [get_clocks tck]
+9     constraints/crossings.tcl:31                  9,465  tck to clk              Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and TAP clocks
+      tck] -to [get_clocks clk]
+10    constraints/resets.tcl:9 set_max_delay        4,708  (port) to clk, (port)   rst_n is sampled as data by two-stage
+      -ignore_clock_latency $clk_period -from              to ring_clk             synchronizers, so it is asserted and
+      [get_ports rst_n]                                                            released at clock edges only. The pin is
+                                                                                   asynchronous to clk, so its paths to the
+                                                                                   first stages are bounded to one clk period
+                                                                                   without hold. In test mode the bypass takes
+                                                                                   it to the whole domain at the scan period.
+11    constraints/resets.tcl:10 set_false_path      4,708  (port) to clk, (port)   rst_n is sampled as data by two-stage
+      -hold -from [get_ports rst_n]                        to ring_clk             synchronizers, so it is asserted and
+                                                                                   released at clock edges only. The pin is
+                                                                                   asynchronous to clk, so its paths to the
+                                                                                   first stages are bounded to one clk period
+                                                                                   without hold. In test mode the bypass takes
+                                                                                   it to the whole domain at the scan period.
+12    constraints/resets.tcl:13 set_max_delay         332  (port) to ring_clk      ring_rst_n is synchronized in the same way,
+      -ignore_clock_latency $ring_clk_period                                       bounded to one ring_clk period
+      -from [get_ports ring_rst_n]
+13    constraints/resets.tcl:14 set_false_path        332  (port) to ring_clk      ring_rst_n is synchronized in the same way,
+      -hold -from [get_ports ring_rst_n]                                           bounded to one ring_clk period
+14    constraints/resets.tcl:20 set_max_delay          48  (port) to tck           trst_n clears the TAP controller and
+      -ignore_clock_latency $tck_period -from                                      instruction register directly, as IEEE
+      [get_ports trst_n]                                                           1149.1 requires, and reaches the TAP data
+                                                                                   registers through a synchronizer. It is
+                                                                                   released with tms high, so one tck period
+                                                                                   bounds it and hold is not checked.
+15    constraints/resets.tcl:21 set_false_path         48  (port) to tck           trst_n clears the TAP controller and
+      -hold -from [get_ports trst_n]                                               instruction register directly, as IEEE
+                                                                                   1149.1 requires, and reaches the TAP data
+                                                                                   registers through a synchronizer. It is
+                                                                                   released with tms high, so one tck period
+                                                                                   bounds it and hold is not checked.
+====  ========================================  =========  ======================  ============================================
+
+6.4 mbist
+---------
+
+The exceptions of the mbist mode are given in the following table. They are those of func, read from mbist.sdc.
+
+====  ========================================  =========  ======================  ============================================
+No.   Constraint                                Endpoints  Clocks                  Reason
+====  ========================================  =========  ======================  ============================================
+1     constraints/mbist.sdc:8                       5,104  (port) to (port),       MBIST runs in functional configuration,
+      set_case_analysis 0 [get_ports                       (port) to clk, clk to   started from the TAP
+      test_mode]                                           clk and 4 more
+2     constraints/mbist.sdc:9                       5,114  (port) to (port)        MBIST runs in functional configuration,
+      set_case_analysis 0 [get_ports scan_en]                                      started from the TAP
+3     constraints/crossings.tcl:15                     16  clk to ring_clk         The configuration handshake and status
+      set_max_delay -ignore_clock_latency                                          counters cross through two-stage
+      $core_ring_bound -from [get_clocks clk]                                      synchronizers, and the held set stays still
+      -to [get_clocks ring_clk]                                                    while the core adopts it, so one period of
+                                                                                   the faster clock bounds every path
+4     constraints/crossings.tcl:16                    130  ring_clk to clk         The configuration handshake and status
+      set_max_delay -ignore_clock_latency                                          counters cross through two-stage
+      $core_ring_bound -from [get_clocks                                           synchronizers, and the held set stays still
+      ring_clk] -to [get_clocks clk]                                               while the core adopts it, so one period of
+                                                                                   the faster clock bounds every path
+5     constraints/crossings.tcl:18                     16  clk to ring_clk         Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and ring clocks
+      clk] -to [get_clocks ring_clk]
+6     constraints/crossings.tcl:19                    130  ring_clk to clk         Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and ring clocks
+      ring_clk] -to [get_clocks clk]
+7     constraints/crossings.tcl:27                     23  clk to tck              MBIST start and the qualified MBIST result
+      set_max_delay -ignore_clock_latency                                          cross through synchronizers, so the bound is
+      $core_tap_bound -from [get_clocks clk]                                       one period of the faster clock
+      -to [get_clocks tck]
+8     constraints/crossings.tcl:28                      1  tck to clk              MBIST start and the qualified MBIST result
+      set_max_delay -ignore_clock_latency                                          cross through synchronizers, so the bound is
+      $core_tap_bound -from [get_clocks tck]                                       one period of the faster clock
+      -to [get_clocks clk]
+9     constraints/crossings.tcl:30                     23  clk to tck              Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and TAP clocks
+      clk] -to [get_clocks tck]
+10    constraints/crossings.tcl:31                      1  tck to clk              Hold has no meaning between the asynchronous
+      set_false_path -hold -from [get_clocks                                       core and TAP clocks
+      tck] -to [get_clocks clk]
+11    constraints/resets.tcl:9 set_max_delay           12  (port) to (port),       rst_n is sampled as data by two-stage
+      -ignore_clock_latency $clk_period -from              (port) to clk, (port)   synchronizers, so it is asserted and
+      [get_ports rst_n]                                    to ring_clk             released at clock edges only. The pin is
+                                                                                   asynchronous to clk, so its paths to the
+                                                                                   first stages are bounded to one clk period
+                                                                                   without hold. In test mode the bypass takes
+                                                                                   it to the whole domain at the scan period.
+12    constraints/resets.tcl:10 set_false_path         12  (port) to (port),       rst_n is sampled as data by two-stage
+      -hold -from [get_ports rst_n]                        (port) to clk, (port)   synchronizers, so it is asserted and
+                                                           to ring_clk             released at clock edges only. The pin is
+                                                                                   asynchronous to clk, so its paths to the
+                                                                                   first stages are bounded to one clk period
+                                                                                   without hold. In test mode the bypass takes
+                                                                                   it to the whole domain at the scan period.
+13    constraints/resets.tcl:13 set_max_delay           3  (port) to (port),       ring_rst_n is synchronized in the same way,
+      -ignore_clock_latency $ring_clk_period               (port) to ring_clk      bounded to one ring_clk period
+      -from [get_ports ring_rst_n]
+14    constraints/resets.tcl:14 set_false_path          3  (port) to (port),       ring_rst_n is synchronized in the same way,
+      -hold -from [get_ports ring_rst_n]                   (port) to ring_clk      bounded to one ring_clk period
+15    constraints/resets.tcl:20 set_max_delay          15  (port) to (port),       trst_n clears the TAP controller and
+      -ignore_clock_latency $tck_period -from              (port) to tck           instruction register directly, as IEEE
+      [get_ports trst_n]                                                           1149.1 requires, and reaches the TAP data
+                                                                                   registers through a synchronizer. It is
+                                                                                   released with tms high, so one tck period
+                                                                                   bounds it and hold is not checked.
+16    constraints/resets.tcl:21 set_false_path         15  (port) to (port),       trst_n clears the TAP controller and
+      -hold -from [get_ports trst_n]                       (port) to tck           instruction register directly, as IEEE
+                                                                                   1149.1 requires, and reaches the TAP data
+                                                                                   registers through a synchronizer. It is
+                                                                                   released with tms high, so one tck period
+                                                                                   bounds it and hold is not checked.
+====  ========================================  =========  ======================  ============================================
+
+6.5 Exceptions inside One Clock
+-------------------------------
+
+Only case analyses take away paths inside one clock, and each is covered as
+the following table shows. A cover names the constraint sets that time every
+endpoint concerned, and the check confirms it on the same layout. For own
+paths it takes the endpoints timed from the held port itself. No path
+exception excepts a path inside one clock, so none needs a proof or a bench
+check.
+
+========  ====  ========================================  ========  =========  ====================================
+Mode      No.   Constraint                                Paths     Endpoints  Cover
+========  ====  ========================================  ========  =========  ====================================
+func      1     constraints/func.sdc:8 set_case_analysis  blocked          48  timed in shift and capture, 48 of 48
+                0 [get_ports test_mode]
+shift     1     constraints/shift.sdc:8                   own           4,738  timed in flow, 4,738 of 4,738
+                set_case_analysis 1 [get_ports
+                test_mode]
+shift     2     constraints/shift.sdc:9                   own           4,795  timed in capture, 4,795 of 4,795
+                set_case_analysis 1 [get_ports scan_en]
+capture   1     constraints/capture.sdc:10                own           4,738  timed in flow, 4,738 of 4,738
+                set_case_analysis 1 [get_ports
+                test_mode]
+mbist     1     constraints/mbist.sdc:8                   blocked          48  timed in shift and capture, 48 of 48
+                set_case_analysis 0 [get_ports
+                test_mode]
+========  ====  ========================================  ========  =========  ====================================
+
+``test_mode`` is held in all four sign-off modes, so its own paths are timed
+only against the flow's constraints, which bound them to 20 ns and which the
+layout was repaired against. These paths matter only where ``test_mode``
+changes, between scan sessions.
+
+7 Supply and Drop
 =================
 
 Each rail has five TopMetal1 taps on the north edge, at y = 1,664.54 to
@@ -178,16 +532,19 @@ VDD    5       2,826.72 to 2,866.72    VSS    5       3,161.63 to 3,201.63
 =====  ======  ======================  =====  ======  ======================
 
 The peak current of each rail and its share per tap are given in the
-following table, at each workload's peak, from the own drop check on r22.
-The memory test's peak is sign-off's power (run s07), which is above the
-check's own 163.6 mW. The figures rest on the kit's typical macro energies,
-so they are estimates.
+following table, at each workload's peak, from the own drop check
+(``make check-ir-peak``) on r22 as rebuilt in r23. The memory test's peak is
+sign-off's power (run s07). The check's own power engine books a flop's
+clock-pin energy at half and reads 163.5 mW on the same window, so the
+imaging power of that engine (157.2 mW) is multiplied by the ratio of the
+two, 1.0478. The figures rest on the kit's typical macro energies, so they
+are estimates.
 
 =========  ====  ==========  ============  =====  =====  =====  =====  =====
 Workload   Rail  Power (mW)  Current (mA)  Tap 1  Tap 2  Tap 3  Tap 4  Tap 5
 =========  ====  ==========  ============  =====  =====  =====  =====  =====
-Imaging    VDD   157.2       131.0         14.1%  17.8%  22.7%  22.5%  22.9%
-Imaging    VSS   157.2       131.0         22.4%  22.0%  23.1%  18.0%  14.4%
+Imaging    VDD   164.7       137.3         14.1%  17.8%  22.7%  22.5%  22.9%
+Imaging    VSS   164.7       137.3         22.4%  22.0%  23.1%  18.0%  14.4%
 MBIST      VDD   171.4       142.8         14.7%  18.2%  21.9%  21.9%  23.4%
 MBIST      VSS   171.4       142.8         23.3%  21.8%  22.0%  18.1%  14.8%
 =========  ====  ==========  ============  =====  =====  =====  =====  =====
@@ -205,8 +562,8 @@ use about half of the block's share, are given in the following table.
 Workload              Run         Power            VDD drop         VSS drop
 ====================  ==========  ===============  ===============  ===============
 Memory test, peak     s07         171.4 mW         9.56 mV, 0.80%   9.49 mV, 0.79%
-Memory test, 1.25 x   own, r22    214.2 mW         15.36 mV, 1.28%  15.12 mV, 1.26%
-Imaging, 1.25 x       own, r22    196.5 mW         13.97 mV, 1.16%  13.32 mV, 1.11%
+Memory test, 1.25 x   own, r23    214.2 mW         15.36 mV, 1.28%  15.12 mV, 1.26%
+Imaging, 1.25 x       own, r23    205.9 mW         14.64 mV, 1.22%  13.96 mV, 1.16%
 ====================  ==========  ===============  ===============  ===============
 
 The limits are 1.6% at the peak and 2% (24 mV) at 1.25 times the peak. The
@@ -216,9 +573,10 @@ so its figures are the more pessimistic ones.
 
 Supply current density at 1.25 times each peak is at most 61% of the bar of
 70% of the LEF limit, on Via1 of VSS in the memory test, and at most 55% on
-any metal layer (Metal1), from the own check on r22.
+any metal layer (Metal1), from the own check on r23. Imaging reaches 56% on
+Via1 and 51% on Metal1.
 
-7 Power by Mode
+8 Power by Mode
 ===============
 
 The power of each mode is given in the following table at the typical
@@ -228,19 +586,33 @@ estimates.
 =========================  ===========  ==============================================
 Mode                       Power (mW)   Source
 =========================  ===========  ==============================================
-Imaging (func)             157.2        Own drop check, imaging window, r22
-Memory test, all-write     171.4        Sign-off power, s07 (own check 163.6)
-Scan shift at 25 MHz       18.9         Power analysis of a netlist shift of random
-                                        chain data, r19, once; 31.0 as an upper bound
-Idle, clocks running       16.4         The same analysis after reset, r19, once
+Imaging (func)             164.7        Own drop check, imaging window, r23, times
+                                        the engine ratio of section 7
+Memory test, all-write     171.4        Sign-off power, s07 (own mode power check
+                                        171.7)
+Scan shift at 25 MHz       20.2         Own mode power check, netlist shift of
+                                        pattern data through every chain, r23;
+                                        34.5 as an upper bound
+Idle, clocks running       24.3         Own mode power check, 64 clk periods
+                                        starting 16 after the power-up reset, r23
 =========================  ===========  ==============================================
 
-In shift the macros' BIST control pins carry scan data while ``A_BIST_EN``
-is low, and the macro view books clock energy on them regardless, so the
-shift figure is given with those pins at rest and, as an upper bound, as the
-view reads them.
+The mode power check (``make check-mode-power``) simulates each window on
+the final netlist and analyses it with the SPEF in the mode that the window
+runs in. Its engine must also give sign-off's memory-test power within 2%,
+and it read 171.7 mW against 171.4 mW. Most of the idle power is the clock
+tree (7.8 mW) and the registers (16.2 mW), which switch almost only at their
+clock pins. The earlier analysis of r19 gave 16.4 mW. Its engine is not
+recorded, and that figure is what an engine that books the clock-pin energy
+at half would read.
 
-8 Test
+In shift the macros' BIST control pins carry scan data while ``A_BIST_EN``
+is low, and the macro view books a write on every ``A_BIST_CLK`` edge that
+finds ``A_BIST_MEN`` and ``A_BIST_WEN`` high. The shift figure is therefore
+given with those pins held low and, as an upper bound, as the view reads
+them.
+
+9 Test
 ======
 
 The memory test runs from the TAP: load MBIST_RUN, run at least 5,130 cycles
@@ -254,8 +626,8 @@ clock. The sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` at
 register and the ``tdo`` register are not on any chain. Each ``scan_out``
 pin is gated by ``test_mode``, so it stays low while ``test_mode`` is low.
 
-9 Spare Cells
-=============
+10 Spare Cells
+==============
 
 The block holds 170 spare cells for metal-only changes after release, in 20
 sets spread along both pair channels and over the middle band. Every spare
@@ -290,7 +662,7 @@ Channel B           4       middle of the channel
 Middle band         12      a quarter, a half and three quarters of it
 ==================  ======  ============================================
 
-10 Hand-off Timing
+11 Hand-off Timing
 ==================
 
 The hand-off SPEFs come from one extraction of the final layout with the
@@ -310,7 +682,7 @@ Fast        Setup    +2.8875         +2.8862         1.3 ps
 Fast        Hold     +0.0933         +0.0932         0.1 ps
 ==========  =======  ==============  ==============  ==============
 
-11 Hand-off Contents
+12 Hand-off Contents
 ====================
 
 The files of the hand-off and the make target that builds each are given in
@@ -339,3 +711,75 @@ capture and mbist SDC
 ``results/mbist_0200.log``             Netlist MBIST, macro 9 corrupted and named  ``make check-mbist``
 ``results/MANIFEST.txt``               File list with run, commit and sha256       ``make handoff-results``
 =====================================  ==========================================  ======================
+
+13 Revision 1.1
+===============
+
+Release 1.1 implements revision 1.1 of the Tundra-TFM Block Specification
+as a metal-only change of release 1.0's layout. Pins, outline, cells and
+their places, fill cells and the grid are those of release 1.0, so the LEF
+and the floorplan of the chip do not change. The behaviour changes as the
+following table gives.
+
+=================  ======================  ======================
+Item               Release 1.0             Release 1.1
+=================  ======================  ======================
+Window             samples 0 to 254        samples 8 to 254
+IDENT              0x7F31                  0x7F32
+IDCODE             0x10F31001              0x20F31001
+=================  ======================  ======================
+
+A pair below sample 8 still reads its macros, which the specification
+allows, and its samples are not used. The change takes 59 of the 170 spare
+cells, 133 nets are routed again, and no cell is added, removed, moved or
+resized (sign-off run s09, ``frozen``). The spare cells used and left by
+kind are given in the following table, from ``make eco1-report``.
+
+===============  ====  ====
+Kind             Used  Left
+===============  ====  ====
+sg13g2_nand2_2   16    24
+sg13g2_nor2_2    17    23
+sg13g2_inv_2     9     11
+sg13g2_inv_4     8     12
+sg13g2_mux2_2    9     11
+sg13g2_buf_4     0     20
+sg13g2_dfrbp_1   0     10
+All              59    111
+===============  ====  ====
+
+Each lane took one set of column 1 or 2, and the IDENT change three cells of
+the centre set of column 1. The spares left by region are given in the
+following table. Every set keeps its buffer, and the even sets their flop.
+
+==============================  ==========  ==========
+Region                          Sets        Left
+==============================  ==========  ==========
+Columns 0 and 3, every place    0 to 4,     all 85
+                                15 to 19
+Column 1, channel A and B       5, 6        1 and 2
+Column 1, middle band           7, 8, 9     1, 6, 1
+Column 2, channel A and B       10, 11      2 and 1
+Column 2, middle band           12, 13, 14  2, 8, 2
+==============================  ==========  ==========
+
+The slack of each mode in sign-off run s09 is given in the following table,
+in ns. The worst setup path of func is that of release 1.0, which the
+change does not touch.
+
+=======  ============  ============  ============  ============
+Mode     Setup, slow   Setup, fast   Hold, slow    Hold, fast
+=======  ============  ============  ============  ============
+func     +0.765        +2.884        +0.273        +0.093
+mbist    +0.765        +2.884        +0.273        +0.093
+shift    +10.010       +15.745       +0.273        +0.093
+capture  +9.112        +15.266       +0.273        +0.093
+=======  ============  ============  ============  ============
+
+The sign-off drop in the all-write window is unchanged at 9.56 mV (0.797%)
+at 171.4 mW. ``make handoff`` builds the views of release 1.1 in
+``build/handoff/1.1`` and ``make RELEASE=1.0 handoff`` those of release 1.0
+in ``build/handoff/1.0``. The chip takes every view of release 1.1. The
+pins, outline and grid of the LEF are those of release 1.0, and each mode's
+SDC holds the same constraints, with reference pins chosen again from the
+new extraction.

@@ -58,7 +58,7 @@ table.
 =======  ========  ======  =======  ===================================================
 Address  Name      Access  Default  Format
 =======  ========  ======  =======  ===================================================
-0x000    IDENT     R       0x7F31   Block identity
+0x000    IDENT     R       0x7F32   Block identity, revision in bits 3 to 0 (2)
 0x001    STATUS    R       0x0000   [15] refused, [14] pending, [11:8] generation,
                                     [7:0] completed frames
 0x002    COMMIT    W       0x0000   Any write commits the staging set; reads 0
@@ -111,3 +111,11 @@ s_valid without s_first while discarding            Accepted and dropped
 Ring request with hops above 0                      Passed on with hops decremented, nothing executed
 Ring response                                       Passed on unchanged
 ==================================================  ============================================================
+
+4 Revisions
+===========
+
+Revision 1.1 changes IDENT from 0x7F31 to 0x7F32 and the IDCODE from
+0x10F31001 to 0x20F31001. The ports and the other registers are those of
+revision 1.0. The Tundra-TFM Block Specification, section 13, lists the
+change to the imaging window.

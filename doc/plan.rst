@@ -248,8 +248,11 @@ generator computes the 16 legs of a pixel, and the pair delay is
 -----------------
 
 From ``D``, the sample index is ``i = D div 8`` and the fraction
-``f = D mod 8``. A pair with ``i`` above 254 is outside the window and
-contributes nothing. Otherwise the pair's value is
+``f = D mod 8``. The window holds samples 8 to 254. A pair with ``i`` below
+8 or above 254 is outside the window and contributes nothing, and its
+macros need not be read. The first eight samples hold the transmit
+ring-down and the wear-face echo of the contact probe, which would put a
+bright band across the top of every image. Otherwise the pair's value is
 
 ``v = 8 s[i] + f (s[i+1] - s[i])``,
 
@@ -370,14 +373,14 @@ is driven low outside Shift-IR and Shift-DR.
 ========  ============  =====  ==============================================
 Code      Instruction   DR     Data register
 ========  ============  =====  ==============================================
-0001      IDCODE        32     0x10F31001 (default after reset)
+0001      IDCODE        32     0x20F31001 (default after reset)
 0010      SCAN          1      Bypass; arms test mode
 0100      MBIST_RUN     1      Bypass; starts a run
 0101      MBIST_STATUS  22     Run result, captured in Capture-DR
 1111      BYPASS        1      Bypass
 ========  ============  =====  ==============================================
 
-The IDCODE holds version 1 in bits 31 to 28, part number 0x0F31 in bits 27
+The IDCODE holds version 2 in bits 31 to 28, part number 0x0F31 in bits 27
 to 12 and a zero manufacturer field. MBIST_STATUS shifts out least
 significant bit first, with the fields in the following table.
 
@@ -545,3 +548,20 @@ After global placement the layout adds 170 spare cells, about 1% of the
 logic cells, with 50 tie cells for their inputs, so that a change after
 release can be made in the metal layers alone (run r19). They are spread over
 both pair channels and the middle band.
+
+13 Revisions
+============
+
+The revisions of this specification and of the Tundra-TFM Interface
+Specification are given in the following table. Revision 1.1 is built as a
+metal-only change of the release 1.0 layout.
+
+========  ============================================================
+Revision  Change
+========  ============================================================
+1.0       First release. IDENT 0x7F31, IDCODE 0x10F31001, window of
+          samples 0 to 254.
+1.1       Window of samples 8 to 254 (section 6.4). IDENT 0x7F32, whose
+          bits 3 to 0 give the revision, and IDCODE 0x20F31001, version 2
+          (section 8).
+========  ============================================================
