@@ -35,7 +35,7 @@ CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl f
                   flow/timing_report.tcl flow/shift_hold.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: test model-test bench-check ci-early ci-floorplan handoff signoff
+.PHONY: test model-test bench-check bench-check-eco1 ci-early ci-floorplan handoff signoff
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
         check-floorplan check-floorplan-bad check-outline-bad ci-flow equivalence FORCE
 all: gds
@@ -238,9 +238,13 @@ RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0)
 RELEASE_RESULTS = $(ECO)
 RELEASE_SIGNOFF = tfm
+RELEASE_LAYOUT  = r22
+RELEASE_BENCH   = tb/tfm_tb.sv
 else ifeq ($(RELEASE),1.1)
 RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tfm/eco1
 RELEASE_SIGNOFF = tfm-eco1
+RELEASE_LAYOUT  = e01
+RELEASE_BENCH   = build/eco1/src/tb/tfm_tb.sv
 else
 $(error RELEASE must be 1.0 or 1.1)
 endif
@@ -472,9 +476,9 @@ check-signoff-compare-figures-bad:
 # a cover from scripts/exception_covers.tsv, which may name the flow's
 # constraints. The totals are compared with SIGNOFF_REPORT.
 EXCEPTIONS       = $(CHECKS)/exceptions
-EXCEPTION_LAYOUT ?= r22
+EXCEPTION_LAYOUT ?= $(RELEASE_LAYOUT)
 EXCEPTION_ARGS   = --db $(FINAL_ODB) --spef $(FINAL_SPEF) --pnr '$(CHECK_PNR)' --covers scripts/exception_covers.tsv \
-                   --bench tb/tfm_tb.sv --layout $(EXCEPTION_LAYOUT)
+                   --bench $(RELEASE_BENCH) --layout $(EXCEPTION_LAYOUT)
 
 exception-table:
 	@mkdir -p $(EXCEPTIONS)
@@ -498,7 +502,7 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)
 
 # What CI runs, in this order
-test: model-test bench-check ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
+test: model-test bench-check bench-check-eco1 ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
       check-outline-bad check-reset-bad check-utilization-bad
 
 model-test:
@@ -506,6 +510,10 @@ model-test:
 
 bench-check:
 	signoff run signoff/tfm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# The patched copy of release 1.1, with its own bench, coverage and mutants
+bench-check-eco1: $(ECO1_SRC)/design.json
+	signoff run signoff/tfm_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
 
 # Detailed placement after the CI flow, so that the DEF is legal
 ci-early:
@@ -569,7 +577,7 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 # release bars.
 SIGNOFF_ARGS ?=
 
-signoff: gds eco eco1
+signoff: gds eco eco1-synth eco1
 	status=0; \
 	signoff run signoff/tfm.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory RELEASE=1.0 checks checks-bad || status=1; \
