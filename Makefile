@@ -511,10 +511,6 @@ model-test:
 bench-check:
 	signoff run signoff/tfm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-# The patched copy of release 1.1, with its own bench, coverage and mutants
-bench-check-eco1: $(ECO1_SRC)/design.json
-	signoff run signoff/tfm_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
-
 # Detailed placement after the CI flow, so that the DEF is legal
 ci-early:
 	@test -s $(CI_RESULTS)/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
@@ -773,5 +769,11 @@ eco1-bench-bad: $(ECO1_BENCH)/release_1.0.f
 # ==============================================================================
 
 .PHONY: eco1-checks
+
+# The patched copy of release 1.1, with its own bench, coverage and mutants,
+# for CI. The rule stands after the copy's variables, which its
+# prerequisite needs when the Makefile is read.
+bench-check-eco1: $(ECO1_SRC)/design.json
+	signoff run signoff/tfm_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
 
 eco1-checks: eco1-grid eco1-grid-bad eco1-bench eco1-bench-bad eco1-report
