@@ -104,8 +104,9 @@ s07   r22     s07     FAIL: record only, from the capture mode's new paths;
 s08   r22     s08     PASS with the release bars from a clean clone (make
                       signoff), own checks and hand-off pass; release 1.0
 s09   e01     s09     ECO configuration tfm-eco1 whole, with its record
-s10   r22,    s10     release 1.1 from a clean clone (make signoff), both
-      e01             configurations, own checks and hand-offs
+s10   r22,    s10     PASS for both configurations with the release bars from
+      e01             a clean clone (make signoff), own checks and hand-offs
+                      pass; release 1.1
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
