@@ -80,7 +80,8 @@
       "+test=mbist",
       "+test=mbist_fail +sram_fail=0200",
       "+test=mbist_fail +sram_fail=2040",
-      "+test=mbist_fail +sram_fail=FFFF"
+      "+test=mbist_fail +sram_fail=FFFF",
+      "+test=window"
     ]
   },
   "spec": "doc/plan.rst",

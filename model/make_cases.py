@@ -53,13 +53,40 @@ def reflector_capture(seed, values, x, z):
 
 def extreme_capture():
     # Pixels 3 and 5 of the extreme grid sit on elements 8 and 7, so pairs
-    # (8, 8) and (7, 7) alone reach the window. Pixel 5 lies at x = -32769,
-    # which a 16-bit coordinate would turn into pixel 3.
+    # (8, 8) and (7, 7) alone come near the window. Pixel 5 lies at
+    # x = -32769, which a 16-bit coordinate would turn into pixel 3. Both
+    # pairs fall in the dead zone, so these samples no longer reach a pixel.
     samples = model.capture_samples(random_capture(9))
     samples[7][7][0] = -128
     samples[7][7][1] = -128
     samples[8][8][0] = 127
     return model.samples_capture(samples)
+
+
+def edge_capture(seed, ranges):
+    # Samples are zero but for the listed indices, each drawn from its own
+    # range for every pair, so only pairs near one window edge reach a pixel.
+    rng = random.Random(seed)
+    samples = [[[0] * model.SAMPLES for _ in range(model.ELEMENTS)] for _ in range(model.ELEMENTS)]
+    for plane in samples:
+        for row in plane:
+            for indices, low, high in ranges:
+                for index in indices:
+                    row[index] = rng.randrange(low, high + 1)
+    return model.samples_capture(samples)
+
+
+def near_capture():
+    # Every pair below sample 8 comes out positive, even at D = 63 where the
+    # negative sample 8 has weight 7, and every pair from sample 8 to 12
+    # negative. The coherence then counts each side of the edge.
+    return edge_capture(10, ((range(0, 8), 40, 100), (range(8, 9), -4, -1), (range(9, 13), -60, -1)))
+
+
+def far_capture():
+    # Pairs from sample 250 to 254 come out positive, and a pair at 255
+    # would come out negative.
+    return edge_capture(11, ((range(250, 254), 1, 60), (range(254, 255), 40, 100), (range(255, 256), -4, -1)))
 
 
 # ------------------------------------------------------------------------------
@@ -81,7 +108,7 @@ def inside_fraction(values):
         legs = model.pixel_legs(x, z, adopted["PITCH"], k)
         for transmit in range(model.ELEMENTS):
             for receive in range(model.ELEMENTS):
-                inside += model.pair_delay(legs, transmit, receive) >> 3 <= model.WINDOW_LAST
+                inside += model.in_window(model.pair_delay(legs, transmit, receive))
     return inside / (model.pixel_count(values) * model.ELEMENTS ** 2)
 
 
@@ -141,12 +168,33 @@ def cases():
          "SPEED 0, PITCH 65535, signed extremes"),
         ("saturate", split_capture(), config(X0=-1500, DX=1000, Z0=3000, DZ=3000, NX=3, NZ=3),
          "largest sum and coherence"),
+        ("near_edge", near_capture(), config(X0=-4700, DX=200, Z0=340, DZ=20, NX=47, NZ=1),
+         "two rows under the wear face, near window edge"),
+        ("far_edge", far_capture(), config(X0=-2250, DX=300, Z0=14840, NX=15, NZ=0),
+         "one row at 14.84 mm, far window edge"),
     ]
 
 
 # ------------------------------------------------------------------------------
 # Coverage notes
 # ------------------------------------------------------------------------------
+
+def lane_delays(values, delays):
+    # Pairs at each of the given delays, per lane of eight. Lane L handles
+    # receive elements 2 L and 2 L + 1.
+    adopted = model.adopt(values)
+    k = model.samples_per_length(adopted["RATE"], adopted["SPEED"])
+    counts = {(lane, delay): 0 for lane in range(8) for delay in delays}
+    for n in range(model.pixel_count(values)):
+        x, z = model.pixel_position(values, n)
+        legs = model.pixel_legs(x, z, adopted["PITCH"], k)
+        for transmit in range(model.ELEMENTS):
+            for receive in range(model.ELEMENTS):
+                delay = model.pair_delay(legs, transmit, receive)
+                if delay in delays:
+                    counts[(receive // 2, delay)] += 1
+    return counts
+
 
 def coverage(capture, values):
     adopted = model.adopt(values)
@@ -170,6 +218,8 @@ def coverage(capture, values):
         "leg_2046": 2046 in raw_legs,
         "leg_2047": model.LEG_MAX in raw_legs,
         "leg_beyond": max(raw_legs) > model.LEG_MAX,
+        "index_7": 7 in indices,
+        "index_8": 8 in indices,
         "index_254": 254 in indices,
         "index_255": 255 in indices,
         "inside": inside_fraction(values),
@@ -185,6 +235,10 @@ def description(text, notes):
         hits.append("leg 2047")
     if notes["leg_beyond"]:
         hits.append("leg beyond 2047")
+    if notes["index_7"]:
+        hits.append("i 7")
+    if notes["index_8"]:
+        hits.append("i 8")
     if notes["index_254"]:
         hits.append("i 254")
     if notes["index_255"]:

@@ -15,6 +15,7 @@ MACRO_WORDS = 512
 MACRO_BYTES = 8
 
 LEG_MAX = 2047
+WINDOW_FIRST = 8
 WINDOW_LAST = 254
 AXIS_CLAMP = 65535
 K_MAX = 65535
@@ -27,7 +28,7 @@ COHERENCE_MAX = 255
 Register = namedtuple("Register", "address name access default mask signed")
 
 REGISTERS = (
-    Register(0x000, "IDENT",  "R",  0x7F31, 0xFFFF, False),
+    Register(0x000, "IDENT",  "R",  0x7F33, 0xFFFF, False),
     Register(0x001, "STATUS", "R",  0x0000, 0xCFFF, False),
     Register(0x002, "COMMIT", "W",  0x0000, 0x0000, False),
     Register(0x010, "PITCH",  "RW", 600,    0xFFFF, False),
@@ -190,11 +191,16 @@ def pair_delay(legs, transmit, receive):
 # Interpolation and pixel
 # ------------------------------------------------------------------------------
 
+def in_window(delay):
+    # Samples 0 to 7 hold the transmit ring-down and the wear-face echo.
+    return WINDOW_FIRST <= delay >> 3 <= WINDOW_LAST
+
+
 def interpolate(delay, samples):
     # Returns None for a pair outside the window.
     index = delay >> 3
     fraction = delay & 7
-    if index > WINDOW_LAST:
+    if not in_window(delay):
         return None
     return 8 * samples[index] + fraction * (samples[index + 1] - samples[index])
 
@@ -344,7 +350,7 @@ def pixel_edge(n, lanes=8):
 # TAP and MBIST
 # ------------------------------------------------------------------------------
 
-IDCODE = 0x10F31001
+IDCODE = 0x30F31001
 IR_CAPTURE = 0b0001
 
 INSTRUCTIONS = {

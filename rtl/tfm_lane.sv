@@ -51,8 +51,12 @@ module tfm_lane #(
   logic       pair_hit;
   logic [6:0] even_half;
 
+  // The window holds samples 8 to 254. Samples 0 to 7 hold the transmit
+  // ring-down and the wear-face echo (the near-field dead zone), and sample
+  // 255 has no successor to interpolate with. A pair outside the window
+  // reads neither macro and adds nothing to the pixel.
   assign index     = pair_delay[11:3];
-  assign in_window = !index[8] && (index[7:0] != 8'd255);
+  assign in_window = !index[8] && (index[7:3] != 5'd0) && (index[7:0] != 8'd255);
   assign pair_hit  = pair_valid && in_window;
   assign even_half = index[7:1] + 7'(index[0]);
 

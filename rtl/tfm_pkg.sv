@@ -43,8 +43,8 @@ package tfm_pkg;
   localparam logic [9:0] ADDR_NX     = 10'h017;
   localparam logic [9:0] ADDR_NZ     = 10'h018;
 
-  localparam logic [15:0] IDENT_VALUE = 16'h7F31;
-  localparam logic [31:0] IDCODE      = 32'h10F31001;
+  localparam logic [15:0] IDENT_VALUE = 16'h7F33;
+  localparam logic [31:0] IDCODE      = 32'h30F31001;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE       = 4'b0001;

@@ -37,6 +37,9 @@ module tfm_tb;
   // the clk edges from the Update-IR falling edge to a stopped port.
   localparam int  MBIST_START    = 12;
 
+  // Random sets imaged at the wear face in the random run
+  localparam int  SURFACE_SETS   = 4;
+
   localparam int  RESET_CORE     = 12;
   localparam int  RESET_RING     = 4;
   localparam int  RESET_TAP      = 2;
@@ -191,9 +194,13 @@ module tfm_tb;
   int           case_count = 0;
   string        case_name  = "";
 
+  // Sign-off runs the bench of the ECO copy from the project root, so the
+  // copy's own cases are read from inside it
+  string cases_folder = "tests/cases/";
+
   task automatic load_case(string name);
     string folder;
-    folder = "tests/cases/";
+    folder = cases_folder;
     foreach (case_capture_raw[b]) case_capture_raw[b] = '1;
     foreach (case_words_raw[i])   case_words_raw[i]   = '1;
     foreach (case_pixels[n])      case_pixels[n]      = '1;
@@ -235,9 +242,9 @@ module tfm_tb;
     int    scale;
     bit    found;
     found  = 0;
-    handle = $fopen("tests/cases/cases.txt", "r");
+    handle = $fopen({cases_folder, "cases.txt"}, "r");
     if (handle == 0) begin
-      fail("tests/cases/cases.txt cannot be read");
+      fail({cases_folder, "cases.txt cannot be read"});
       return;
     end
     while (!$feof(handle)) begin
@@ -336,6 +343,8 @@ module tfm_tb;
   bit        frame_match_b   = 0;
   bit        frame_file      = 0;
   bit        frame_reported  = 0;
+  string     frame_label     = "";
+  string     next_label      = "";
   logic [23:0] frame_file_pixels [65536];
   longint    frame_first_edge = 0;
   longint    frame_last_edge = 0;
@@ -365,6 +374,7 @@ module tfm_tb;
     frame_reported   = 0;
     frame_choice     = -1;
     frame_file       = 0;
+    frame_label      = frame_from_case ? {"case ", case_name} : next_label;
     frames_started   = frames_started + 1;
     if (core_alt_valid && pixel_count(core_config_alt) != frame_total)
       fail("bench: the two candidate sets differ in pixel count");
@@ -396,6 +406,10 @@ module tfm_tb;
     else if (frame_match_a)             frame_choice = 0;
     else if (frame_match_b)             frame_choice = 1;
     else                                frame_choice = -1;
+  endfunction
+
+  function automatic string label_text();
+    return (frame_label == "") ? "" : {" (", frame_label, ")"};
   endfunction
 
   function automatic void pixel_seen(longint k);
@@ -436,12 +450,12 @@ module tfm_tb;
     if (!frame_match_a && !frame_match_b && !frame_reported) begin
       frame_reported = 1;
       if (frame_has_b)
-        fail($sformatf("frame %0d pixel %0d: p_data %06h, expected %06h (%s) or %06h (%s)",
-                       frames_started, n, at_p_data, expected, config_text(frame_config_a),
+        fail($sformatf("frame %0d%s pixel %0d: p_data %06h, expected %06h (%s) or %06h (%s)",
+                       frames_started, label_text(), n, at_p_data, expected, config_text(frame_config_a),
                        value_b, config_text(frame_config_b)));
       else
-        fail($sformatf("frame %0d pixel %0d at edge %0d: p_data %06h, expected %06h",
-                       frames_started, n, k, at_p_data, expected));
+        fail($sformatf("frame %0d%s pixel %0d at edge %0d: p_data %06h, expected %06h",
+                       frames_started, label_text(), n, k, at_p_data, expected));
     end
 
     // Spacing
@@ -1137,7 +1151,7 @@ module tfm_tb;
   localparam logic [3:0] IR_MBIST_RUN    = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h10F31001;
+  localparam logic [31:0] IDCODE         = 32'h30F31001;
 
   function automatic tap_state_t tap_next(tap_state_t state, logic select);
     case (state)
@@ -1527,8 +1541,29 @@ module tfm_tb;
       core_config = values;
       run_frame(random_below(60));
     end
+
+    // Grids at the wear face across the whole aperture
+    reference.clear_tally();
+    reference.tally = 1;
+    for (int i = 0; i < SURFACE_SETS; i++) begin
+      values = surface_config();
+      note($sformatf("surface set %0d: %s, K %0d", i, config_text(values), samples_per_length(values)));
+      foreach (source[b]) source[b] = random_beat();
+      commit_and_adopt(values);
+      core_config = values;
+      next_label  = $sformatf("surface set %0d", i);
+      run_frame(random_below(60));
+    end
+    reference.tally = 0;
+    next_label      = "";
+    for (int l = 0; l < LANES; l++) begin
+      note($sformatf("surface sets, lane %0d: %0d pairs below sample %0d, %0d inside the window",
+                     l, reference.lane_dead[l], WINDOW_FIRST, reference.lane_inside[l]));
+      if (reference.lane_dead[l] == 0 || reference.lane_inside[l] == 0)
+        fail($sformatf("bench: lane %0d has no pair on one side of sample %0d in the surface sets", l, WINDOW_FIRST));
+    end
     stream_junk = 0;
-    expect_status(0, 0, generation, 13);
+    expect_status(0, 0, generation, 13 + SURFACE_SETS);
   endtask
 
   // A probe and grid on which most pairs fall inside the window
@@ -1548,6 +1583,40 @@ module tfm_tb;
     values[CFG_DZ]     = 16'(50 + random_below(reach / 10 > 1 ? reach / 10 : 1));
     values[CFG_X0]     = 16'(random_below(2 * (reach / 3) + 1) - reach / 3);
     values[CFG_Z0]     = 16'(reach / 10 + random_below(reach / 2 - reach / 10 + 1));
+    return values;
+  endfunction
+
+  // A probe and grid at the wear face. RATE is capped so that a leg of 30
+  // reaches at least a sixth of the pitch. Columns are at most that reach
+  // apart and span the aperture, and the first row lies within half of it
+  // from the surface, so the own pair of every element falls in the dead
+  // zone at some pixel.
+  function automatic config_set surface_config();
+    config_set values;
+    int        pitch;
+    int        limit;
+    int        scale;
+    int        near;
+    int        step;
+    int        columns;
+    values             = default_config();
+    pitch              = 300 + random_below(901);
+    values[CFG_PITCH]  = 16'(pitch);
+    values[CFG_SPEED]  = 16'(1480 + random_below(4921));
+    limit              = (6 * 30 * 131072 / pitch) * int'(values[CFG_SPEED]) / 4096;
+    if (limit > 25600) limit = 25600;
+    values[CFG_RATE]   = 16'(5120 + random_below(limit - 5120 + 1));
+    scale              = samples_per_length(values);
+    near               = 30 * 131072 / scale;
+    step               = near / 2 + random_below(near / 2 + 1);
+    columns            = 16 * pitch / step + 2;
+    if (columns > 256) columns = 256;
+    values[CFG_DX]     = 16'(step);
+    values[CFG_NX]     = 16'(columns - 1);
+    values[CFG_NZ]     = 16'((columns <= 128) ? random_below(2) : 0);
+    values[CFG_X0]     = 16'(-(columns - 1) * step / 2 + random_below(step + 1) - step / 2);
+    values[CFG_Z0]     = 16'(random_below(near + 1) - near / 2);
+    values[CFG_DZ]     = 16'(10 + random_below(near / 2 + 1));
     return values;
   endfunction
 
@@ -1605,6 +1674,8 @@ module tfm_tb;
 
     // Identity, status, commit and defaults
     ring_read(ADDR_IDENT, value);
+    if (value !== IDENT_VALUE) fail($sformatf("IDENT %04h, expected %04h", value, IDENT_VALUE));
+    $display("FIGURE ident %0d", value);
     expect_status(0, 0, 1, 0);
     ring_read(ADDR_COMMIT, value);
     read_config_back();
@@ -1619,6 +1690,7 @@ module tfm_tb;
     read_config_back();
     ring_write(ADDR_IDENT, 16'h1234);
     ring_read(ADDR_IDENT, value);
+    if (value !== IDENT_VALUE) fail($sformatf("IDENT %04h after a write, expected %04h", value, IDENT_VALUE));
     ring_write(ADDR_STATUS, 16'hFFFF);
     expect_status(0, 0, 1, 0);
 
@@ -2233,7 +2305,8 @@ module tfm_tb;
     end
     tap_instruction(IR_IDCODE);
     tap_data(32, 64'h0, out);
-    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h", out[31:0]));
+    if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h, expected %08h", out[31:0], IDCODE));
+    $display("FIGURE idcode %0d", out[31:0]);
 
     // Pause states, with the shift resumed from Exit2 or ended there. A lost
     // IR bit would turn IDCODE into MBIST_RUN or BYPASS.
@@ -2381,6 +2454,39 @@ module tfm_tb;
   endtask
 
   // ============================================================================
+  // Run 10, window edges
+  // ============================================================================
+
+  task automatic test_window();
+    string names [2];
+    names = '{"near_edge", "far_edge"};
+
+    power_up();
+    wait_adopted(1);
+    reference.clear_tally();
+    reference.tally = 1;
+    foreach (names[i]) begin
+      load_case(names[i]);
+      check_case_list(names[i]);
+      commit_and_adopt(case_config);
+      run_case_frame();
+    end
+    reference.tally = 0;
+    expect_status(0, 0, generation, 2);
+
+    // Both sides of each edge in every lane
+    for (int l = 0; l < LANES; l++) begin
+      note($sformatf("lane %0d: %0d, %0d, %0d and %0d pairs at D %0d, %0d, %0d and %0d", l,
+                     reference.lane_edge[l][0], reference.lane_edge[l][1], reference.lane_edge[l][2],
+                     reference.lane_edge[l][3], EDGE_DELAY[0], EDGE_DELAY[1], EDGE_DELAY[2], EDGE_DELAY[3]));
+      for (int e = 0; e < 4; e++)
+        if (reference.lane_edge[l][e] == 0)
+          fail($sformatf("bench: lane %0d has no pair at D %0d", l, EDGE_DELAY[e]));
+    end
+    $display("FIGURE dead_zone_pairs %0d", reference.dead_pairs);
+  endtask
+
+  // ============================================================================
   // Run selection
   // ============================================================================
 
@@ -2408,6 +2514,7 @@ module tfm_tb;
       "powerup":    limit_us = 600.0;
       "mbist":      limit_us = 1200.0;
       "mbist_fail": limit_us = 200.0;
+      "window":     limit_us = 400.0;
       default:      limit_us = 10.0;
     endcase
 
@@ -2429,6 +2536,7 @@ module tfm_tb;
       "powerup":    test_powerup();
       "mbist":      test_mbist();
       "mbist_fail": test_mbist_fail();
+      "window":     test_window();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -26,7 +26,13 @@ package tfm_tb_pkg;
   localparam logic [9:0] ADDR_COMMIT = 10'h002;
   localparam logic [9:0] ADDR_CONFIG = 10'h010;
 
-  localparam logic [15:0] IDENT_VALUE = 16'h7F31;
+  localparam logic [15:0] IDENT_VALUE = 16'h7F33;
+
+  // Sample indices inside the window, and the pair delays either side of
+  // its two edges
+  localparam int WINDOW_FIRST  = 8;
+  localparam int WINDOW_LAST   = 254;
+  localparam int EDGE_DELAY [4] = '{63, 64, 2039, 2040};
 
   function automatic config_set default_config();
     config_set values;
@@ -114,8 +120,40 @@ package tfm_tb_pkg;
 
     logic [127:0] store [4096];
 
+    // Pairs of the pixels computed while tally is set. Lane L of eight
+    // handles receive elements 2 L and 2 L + 1.
+    bit tally;
+    int dead_pairs;
+    int lane_dead   [8];
+    int lane_inside [8];
+    int lane_edge   [8][4];
+
     function new();
       foreach (store[b]) store[b] = '0;
+      tally = 0;
+      clear_tally();
+    endfunction
+
+    function automatic void clear_tally();
+      dead_pairs = 0;
+      for (int l = 0; l < 8; l++) begin
+        lane_dead[l]   = 0;
+        lane_inside[l] = 0;
+        for (int e = 0; e < 4; e++) lane_edge[l][e] = 0;
+      end
+    endfunction
+
+    function automatic void count_pair(int receive, int delay);
+      int lane;
+      lane = receive / 2;
+      if (delay / 8 < WINDOW_FIRST) begin
+        dead_pairs      = dead_pairs + 1;
+        lane_dead[lane] = lane_dead[lane] + 1;
+      end else if (delay / 8 <= WINDOW_LAST) begin
+        lane_inside[lane] = lane_inside[lane] + 1;
+      end
+      for (int e = 0; e < 4; e++)
+        if (delay == EDGE_DELAY[e]) lane_edge[lane][e] = lane_edge[lane][e] + 1;
     endfunction
 
     function automatic int sample(int transmit, int receive, int index);
@@ -158,7 +196,8 @@ package tfm_tb_pkg;
           delay    = legs[t] + legs[r];
           index    = delay / 8;
           fraction = delay % 8;
-          if (index <= 254) begin
+          if (tally) count_pair(r, delay);
+          if (index >= WINDOW_FIRST && index <= WINDOW_LAST) begin
             low   = sample(t, r, index);
             high  = sample(t, r, index + 1);
             value = 8 * low + fraction * (high - low);

@@ -59,7 +59,7 @@ def all_case_pixels():
 def test_register_defaults():
     defaults = {register.name: register.default for register in model.REGISTERS}
     assert defaults == {
-        "IDENT": 0x7F31, "STATUS": 0, "COMMIT": 0, "PITCH": 600, "SPEED": 5900,
+        "IDENT": 0x7F33, "STATUS": 0, "COMMIT": 0, "PITCH": 600, "SPEED": 5900,
         "RATE": 12800, "X0": -2400, "Z0": 2000, "DX": 300, "DZ": 300, "NX": 15, "NZ": 15,
     }
     assert model.REGISTER_BY_NAME["PITCH"].address == 0x010
@@ -105,7 +105,7 @@ def test_flit_execution():
     assert reply.value == 600
 
     reply = model.decode_flit(model.execute_flit(model.encode_flit(0, 1, 0, 0x000, 1), staging))
-    assert reply.value == 0x7F31
+    assert reply.value == 0x7F33
     reply = model.decode_flit(model.execute_flit(model.encode_flit(0, 1, 0, 0x002, 5), staging))
     assert reply.value == 0
 
@@ -225,6 +225,10 @@ def test_saturated_leg_never_wraps():
 
 def test_delay_window():
     samples = list(range(-128, 128))
+    assert model.interpolate(0, samples) is None
+    assert model.interpolate(63, samples) is None
+    assert model.interpolate(64, samples) == 8 * samples[8]
+    assert model.interpolate(71, samples) == 8 * samples[8] + 7 * (samples[9] - samples[8])
     assert model.interpolate(254 * 8, samples) == 8 * samples[254]
     assert model.interpolate(2039, samples) == 8 * samples[254] + 7 * (samples[255] - samples[254])
     assert model.interpolate(2040, samples) is None
@@ -232,7 +236,7 @@ def test_delay_window():
     assert model.interpolate(2 * 2047, samples) is None
     assert 2 * model.LEG_MAX < 4096
     for delay in range(4096):
-        assert (model.interpolate(delay, samples) is None) == (delay >= 2040)
+        assert (model.interpolate(delay, samples) is None) == (delay < 64 or delay >= 2040)
 
 
 def test_edge_legs_case():
@@ -279,9 +283,9 @@ def test_interpolated_value_range():
     low = high = 0
     for first in range(-128, 128):
         for second in range(-128, 128):
-            samples = [first, second]
+            samples = [0] * 8 + [first, second]
             for fraction in range(8):
-                value = model.interpolate(fraction, samples)
+                value = model.interpolate(64 + fraction, samples)
                 low = min(low, value)
                 high = max(high, value)
     assert (low, high) == (-1024, 1016)
@@ -319,12 +323,79 @@ def test_saturate_case_reaches_bound():
 
 
 def test_extreme_case_pixels():
+    # Pairs (8, 8) of pixel 3 and (7, 7) of pixel 5 were the only ones inside
+    # release 1.0's window. Both lie in the dead zone, so every pixel is zero.
     _, values, pixels = read_case("extreme")
     assert values["SPEED"] == 0 and values["PITCH"] == 65535
     assert model.divider_result(values) == 65535
     assert {model.adopt(values)[name] for name in ("X0", "Z0", "DX", "DZ")} == {-32768, 32767}
     assert model.pixel_position(values, 5) == (-32769, -1)
-    assert pixels == [0, 0, 0, 0x000001, 0, 0x000101, 0, 0, 0]
+    for n, element in ((3, 8), (5, 7)):
+        x, z = model.pixel_position(values, n)
+        assert 2 * model.leg(x, z, element, 65535, 65535) < 8 * model.WINDOW_FIRST
+    assert pixels == [0] * 9
+
+
+# ------------------------------------------------------------------------------
+# Window edges
+# ------------------------------------------------------------------------------
+
+@pytest.mark.parametrize("name, delays", [("near_edge", (63, 64)), ("far_edge", (2039, 2040))])
+def test_edge_case_reaches_every_lane(name, delays):
+    cases = read_case_list()
+    _, values, _ = read_case(name)
+    counts = make_cases.lane_delays(values, delays)
+    assert min(counts.values()) >= 4, counts
+    for index in (delays[0] >> 3, delays[1] >> 3):
+        assert "i %d" % index in cases[name][3]
+
+
+def edge_values(name):
+    capture, values, _ = read_case(name)
+    adopted = model.adopt(values)
+    k = model.divider_result(values)
+    samples = model.capture_samples(capture)
+    for n in range(model.pixel_count(values)):
+        x, z = model.pixel_position(values, n)
+        legs = model.pixel_legs(x, z, adopted["PITCH"], k)
+        for transmit in range(16):
+            for receive in range(16):
+                delay = model.pair_delay(legs, transmit, receive)
+                index = delay >> 3
+                if index <= model.WINDOW_LAST:
+                    row = samples[transmit][receive]
+                    yield index, 8 * row[index] + (delay & 7) * (row[index + 1] - row[index])
+
+
+def test_near_edge_signs():
+    # Pairs in the dead zone would all add to P, pairs at samples 8 to 12 to Q
+    seen = set()
+    for index, value in edge_values("near_edge"):
+        if index < model.WINDOW_FIRST:
+            assert value > 0
+        elif index <= 12:
+            assert value < 0
+        else:
+            assert value == 0
+        seen.add(index)
+    assert {7, 8} <= seen
+
+
+def test_far_edge_signs():
+    seen = set()
+    for index, value in edge_values("far_edge"):
+        assert value >= 0
+        assert value > 0 or index < 250
+        seen.add(index)
+    assert 254 in seen
+
+
+def test_near_edge_shows_dead_zone(monkeypatch):
+    capture, values, pixels = read_case("near_edge")
+    monkeypatch.setattr(model, "WINDOW_FIRST", 0)
+    older = model.frame(capture, values)
+    changed = sum(old != new for old, new in zip(older, pixels))
+    assert changed >= len(pixels) // 2
 
 
 # ------------------------------------------------------------------------------
@@ -451,7 +522,7 @@ def test_pixel_offset_lead_in():
 # ------------------------------------------------------------------------------
 
 def test_idcode():
-    assert model.IDCODE >> 28 == 1
+    assert model.IDCODE >> 28 == 3
     assert (model.IDCODE >> 12) & 0xFFFF == 0x0F31
     assert (model.IDCODE >> 1) & 0x7FF == 0
     assert model.IDCODE & 1 == 1
@@ -516,7 +587,7 @@ def test_case_files_are_generated(tmp_path):
 
 def test_case_file_formats():
     cases = read_case_list()
-    assert len(cases) == 12
+    assert len(cases) == 14
     for name, (nx, nz, k, _) in cases.items():
         capture_lines = read_hex(os.path.join(CASES, name + "_capture.hex"))
         config_lines = read_hex(os.path.join(CASES, name + "_config.hex"))
