@@ -62,4 +62,7 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/units.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
+
+# The bound on the TAP's SCAN select, which must reach the synthesized timing
+report_checks -from [get_cells -hierarchical {*select_scan*}] -path_count 5 > $out_dir/select_scan.txt
 write_netlist -flat -paths $out_dir/synth.v

@@ -12,6 +12,12 @@ SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
 synthesize    = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
 
+# A constraint that synthesis cannot apply is only a warning in its log, so
+# the log must hold none, and the bound on the TAP's SCAN select must show
+# in the timing that the script reports for it. $(1) is the output folder.
+synth_check = { { ! grep -H 'SDC-0' $(1)/synth.log || { echo "synthesis: constraints left unapplied"; false; }; } && \
+              { grep -q 'required' $(1)/select_scan.txt || { echo "synthesis: no bound from the SCAN select"; false; }; }; }
+
 # ------------------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------------------
