@@ -21,6 +21,7 @@ CHAINS     = $(BUILD)/scan/chains.txt
 CI_BUILD   = build/ci
 
 include tools/tools.mk
+include tb/bench.mk
 
 # Sources from design.json, else every file in rtl/ with the packages first
 RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
@@ -30,12 +31,13 @@ RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open(
 COMMON_FILES    = flow/config.mk $(wildcard constraints/*) tools/tools.mk
 FLOORPLAN_FILES = $(COMMON_FILES) $(addprefix flow/,floorplan.tcl scan_twins.tcl scan_swap.tcl pins.tcl \
                   macros.tcl pairs.tcl rows.tcl pin_registers.tcl channels.tcl pdn.tcl supply_pins.tcl tracks.tcl fastroute.tcl)
-PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl flow/spares.tcl
+PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl \
+                  flow/scan_enable.tcl flow/spares.tcl
 CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl flow/clock_report.tcl \
                   flow/timing_report.tcl flow/shift_hold.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: test model-test bench-check bench-check-eco1 ci-early ci-floorplan handoff signoff
+.PHONY: test model-test bench-check ci-early ci-floorplan handoff signoff
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
         check-floorplan check-floorplan-bad check-outline-bad ci-flow equivalence FORCE
 all: gds
@@ -93,6 +95,11 @@ $(NETLIST): $(STAMPS)/synth
 	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.f
 	$(call synthesize,$(TOP),$(SYNTH)/files.f,constraints/flow.sdc,$(SYNTH)) 2>&1 | tee $(SYNTH)/synth.log
 	@test -s $@
+	@$(call synth_check,$(SYNTH))
+
+# The release 1.0 synthesis log, which dropped the bound on the SCAN select
+check-synth-bad:
+	$(call expect_failure,$(call synth_check,tools/checks_bad),constraints left unapplied)
 
 # ------------------------------------------------------------------------------
 # Floorplan and placement
@@ -231,23 +238,13 @@ FORCE:
 
 # Checks of the routed results that sign-off does not make. Each reads what
 # the flow left and fails on a missing input, so that none passes by
-# default. They read the final layout of a release: 1.1, the metal-only
-# ECO, unless RELEASE=1.0 names the layout of release 1.0. Each release
-# keeps its checks, sign-off report and hand-off in folders of its own.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# default. They read the final layout of the head, release 2.0, and keep
+# their results in folders named after it.
+RELEASE         = 2.0
 RELEASE_RESULTS = $(ECO)
 RELEASE_SIGNOFF = tfm
-RELEASE_LAYOUT  = r22
+RELEASE_LAYOUT  = r24
 RELEASE_BENCH   = tb/tfm_tb.sv
-else ifeq ($(RELEASE),1.1)
-RELEASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tfm/eco1
-RELEASE_SIGNOFF = tfm-eco1
-RELEASE_LAYOUT  = e01
-RELEASE_BENCH   = build/eco1/src/tb/tfm_tb.sv
-else
-$(error RELEASE must be 1.0 or 1.1)
-endif
 
 CHECK_RESULTS ?= $(RELEASE_RESULTS)
 FINAL_NETLIST  = $(CHECK_RESULTS)/6_final.v
@@ -277,7 +274,7 @@ checks: check-chains check-scan-shift check-mbist check-reset check-macro-access
 
 checks-bad: check-chains-bad check-scan-shift-bad check-mbist-bad check-reset-bad check-macro-access-bad \
             check-utilization-bad check-ir-peak-bad check-ir-taps-bad check-clocks-bad check-drop-map-bad \
-            check-outline-bad check-mode-power-bad check-exception-table-bad \
+            check-outline-bad check-synth-bad check-mode-power-bad check-exception-table-bad \
             check-signoff-compare-slacks-bad check-signoff-compare-figures-bad
 
 # A bad case passes when its check fails and names the fault it was given
@@ -502,7 +499,7 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)
 
 # What CI runs, in this order
-test: model-test bench-check bench-check-eco1 ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
+test: model-test bench-check bench-wrap-bad ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
       check-outline-bad check-reset-bad check-utilization-bad
 
 model-test:
@@ -566,21 +563,17 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 	    --slacks slow=$(HANDOFF_WORK)/signoff_slow.tsv --slacks fast=$(HANDOFF_WORK)/signoff_fast.tsv \
 	    | tee $(HANDOFF_WORK)/signoff_compare.txt
 
-# Every result from a clean checkout, for release 1.0 and then for the ECO
-# of release 1.1: the sign-off, the own checks and the hand-off, which reads
-# the sign-off's report and the checks' results. All run to the end, and
-# the target fails if any failed. SIGNOFF_ARGS takes --release for the
-# release bars.
+# Every result from a clean checkout: the sign-off, the own checks and bad
+# inputs, the bad benches and the hand-off, which reads the sign-off's
+# report and the checks' results. All run to the end, and the target fails
+# if any failed. SIGNOFF_ARGS takes --release for the release bars.
 SIGNOFF_ARGS ?=
 
-signoff: gds eco eco1-synth eco1
+signoff: gds eco
 	status=0; \
 	signoff run signoff/tfm.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory RELEASE=1.0 checks checks-bad || status=1; \
-	$(MAKE) --no-print-directory RELEASE=1.0 handoff handoff-results || status=1; \
-	signoff run signoff/tfm_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory RELEASE=1.1 checks checks-bad eco1-checks || status=1; \
-	$(MAKE) --no-print-directory RELEASE=1.1 handoff handoff-results || status=1; \
+	$(MAKE) --no-print-directory checks checks-bad bench-bad || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-results || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -613,167 +606,23 @@ check-drop-map-bad:
 .PHONY: handoff-results check-drop-map-bad
 
 # ==============================================================================
-# Metal-only ECO 1, release 1.1
+# Released layouts
 # ==============================================================================
 
-# Release 1.0's sources stay as they are. The change request's patches in
-# eco/eco1 apply to a copy, whose design description names the copy
-ECO1         = build/eco1
-ECO1_SRC     = $(ECO1)/src
-ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
-ECO1_INPUTS  = $(RTL_FILES) design.json $(ECO1_PATCHES) $(shell find tb model tests/cases constraints -type f | sort)
+# Each released layout is rebuilt from its own commit in a folder of its
+# own, by that commit's `make signoff`: release 1.0 builds its layout,
+# release 1.1 builds release 1.0 and then its metal-only ECO. The head's
+# rtl/ and tb/ are those of release 2.0.
+RELEASE_COMMIT_1.0 = d2208ada003454c6f489972e378783a134d87dc1
+RELEASE_COMMIT_1.1 = 086222d2bf84cec4ee2f4634d8221b92c322c7db
+RELEASES           = build/release
 
-.PHONY: eco1-source
+.PHONY: release-1.0 release-1.1
 
-$(ECO1)/stamps/source: FORCE
-	$(call stamp,$(ECO1_INPUTS))
-
-eco1-source: $(ECO1_SRC)/design.json
-
-$(ECO1_SRC)/design.json: $(ECO1)/stamps/source
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model tests constraints design.json $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SRC) -p1 < $$patch || exit 1; done
-	sed -i -E 's#"(rtl|tb|model|tests)/#"$(ECO1_SRC)/\1/#g' $@
-
-# The patched RTL's netlist, which the equivalence check of the ECO layout
-# takes as its reference. Its constraints carry the corrected bound on the
-# TAP's SCAN select, which release 1.0's synthesis drops
-ECO1_SYNTH = $(ECO1)/synth
-
-.PHONY: eco1-synth
-
-eco1-synth: $(ECO1_SYNTH)/synth.v
-
-# Synthesis runs in the copy, so that the constraints source the copy's files
-$(ECO1_SYNTH)/synth.v: SYNTH_SCRIPT = $(CURDIR)/tools/synth.tcl
-$(ECO1_SYNTH)/synth.v: $(ECO1_SRC)/design.json tools/synth.tcl tools/tools.mk
-	@mkdir -p $(ECO1_SYNTH)
-	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-	    $< $(CURDIR) > $(ECO1_SYNTH)/files.f
-	cd $(ECO1_SRC) && $(call synthesize,$(TOP),$(CURDIR)/$(ECO1_SYNTH)/files.f,constraints/flow.sdc,$(CURDIR)/$(ECO1_SYNTH)) \
-	    2>&1 | tee $(CURDIR)/$(ECO1_SYNTH)/synth.log
-	@test -s $@
-
-# The ECO starts from release 1.0's final layout, whose DEF must be the one
-# that sign-off passed for release 1.0 (eco/eco1/start.sha256). The edits
-# take spare sets and existing gates, the touched nets are routed with every
-# other net held, their wiring is taken into the edited DEF, and the result
-# is the fill stage of the eco1 variant, finished as the flow finishes any.
-ECO1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tfm/eco1
-ECO1_SCRIPTS = flow/eco1_edit.tcl flow/eco1_route.tcl flow/eco1_final.tcl flow/fastroute.tcl \
-               flow/timing_report.tcl flow/parasitics.tcl scripts/def_splice.py
-
-.PHONY: eco1
-
-$(ECO1)/stamps/layout: $(ECO)/6_final.def FORCE
-	$(call stamp,$(ECO)/6_final.def eco/eco1/start.sha256 $(ECO1_SCRIPTS) $(COMMON_FILES))
-
-eco1: $(ECO1_RESULTS)/6_final.gds
-
-$(ECO1_RESULTS)/6_final.gds: $(ECO1)/stamps/layout
-	cd $(ECO) && sha256sum --check --quiet $(CURDIR)/eco/eco1/start.sha256 || \
-	    { echo "eco1: the start layout is not release 1.0's signed-off DEF"; exit 1; }
-	rm -rf $(ECO1_RESULTS) && mkdir -p $(ECO1_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1_edit.tcl RUN_LOG_NAME_STEM=6_0_eco1_edit \
-	    SOURCE_DIR=$(CURDIR)/$(ECO)
-	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=6_0_eco1_route
-	python3 scripts/def_splice.py --edited $(ECO1_RESULTS)/6_0_eco1_edit.def --routed $(ECO1_RESULTS)/6_0_eco1_routed.def \
-	    --nets $(ECO1_RESULTS)/eco1_nets.txt --out $(ECO1_RESULTS)/6_0_eco1_spliced.def
-	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1_final.tcl RUN_LOG_NAME_STEM=6_0_eco1_final \
-	    SOURCE_DIR=$(CURDIR)/$(ECO)
-	cp $(ECO)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(ECO)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
-
-# Spare cells used and left by kind and region, and a picture of the nets
-# that the ECO routed
-.PHONY: eco1-report
-
-eco1-report: $(ECO1_RESULTS)/6_final.gds
-	python3 scripts/spare_report.py --def $(ECO1_RESULTS)/6_final.def --out $(ECO1)/spares.txt
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO1_RESULTS)/6_final.def NETS_FILE=$(ECO1_RESULTS)/eco1_nets.txt \
-	    IMAGE_FILE=doc/eco1_nets.png openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco1_picture.tcl
-
-# The grid shares Metal1 to Metal5 with signal wiring, so beside sign-off's
-# frozen TopMetal1 its special wiring on every layer must equal release
-# 1.0's. The bad case widens the Metal5 straps in a copy.
-.PHONY: eco1-grid eco1-grid-bad
-
-eco1-grid: $(ECO1_RESULTS)/6_final.gds
-	python3 scripts/special_wiring.py --start $(ECO)/6_final.def --final $(ECO1_RESULTS)/6_final.def
-
-eco1-grid-bad:
-	@mkdir -p $(CHECKS)/bad
-	sed -E '/^SPECIALNETS/,/^END SPECIALNETS/ s/(ROUTED Metal5 )([0-9]+)/\1\20/' $(ECO1_RESULTS)/6_final.def \
-	    > $(CHECKS)/bad/wide_straps.def
-	$(call expect_failure,python3 scripts/special_wiring.py --start $(ECO)/6_final.def \
-	    --final $(CHECKS)/bad/wide_straps.def,the grid differs from the start layout)
-
-# ==============================================================================
-# ECO 1 bench on both releases
-# ==============================================================================
-
-# The copy's bench runs in the simulator from the project root, where it
-# finds the copy's cases
-ECO1_BENCH = $(ECO1)/bench
-ECO1_CELLS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-ECO1_TB    = $(ECO1_SRC)/tb/sram_model.sv $(ECO1_CELLS)/sg13g2_stdcell.v $(ECO1_CELLS)/sg13g2_udp.v \
-             $(ECO1_SRC)/tb/tfm_tb_pkg.sv $(ECO1_SRC)/tb/tfm_tb.sv
-
-eco1_run = $(subst {plusargs},$(2),$(subst {top},tfm_tb,$(subst {files},$(ECO1_BENCH)/$(1).f,$(SIM_COMMAND))))
-
-# A run passes when it exits 0 with the bench's pass line
-define eco1_pass
-	@$(call eco1_run,release_1.1,$(1)) > $(ECO1_BENCH)/run.log 2>&1 || { \
-	    cat $(ECO1_BENCH)/run.log; echo "$@: $(1) failed on the patched RTL"; exit 1; }
-	@grep -qx 'BENCH PASS' $(ECO1_BENCH)/run.log && ! grep -q '^BENCH FAIL' $(ECO1_BENCH)/run.log || { \
-	    cat $(ECO1_BENCH)/run.log; echo "$@: $(1) ended without BENCH PASS"; exit 1; }
-	@grep '^FIGURE \(ident\|idcode\|dead_zone_pairs\) ' $(ECO1_BENCH)/run.log || true
-	@echo "$@: $(1) passed on the patched RTL"
-endef
-
-.PHONY: eco1-bench eco1-bench-bad
-
-$(ECO1_BENCH)/release_1.0.f: $(ECO1_SRC)/design.json
-	@mkdir -p $(@D)
-	printf '%s\n' $(RTL_FILES) $(ECO1_TB) > $@
-
-$(ECO1_BENCH)/release_1.1.f: $(ECO1_SRC)/design.json
-	@mkdir -p $(@D)
-	printf '%s\n' $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
-	    $(ECO1_TB) > $@
-
-# Every run that revision 1.1 alters passes on the patched RTL
-eco1-bench: $(ECO1_BENCH)/release_1.1.f
-	$(call eco1_pass,+test=window)
-	$(call eco1_pass,+test=edges)
-	$(call eco1_pass,+test=random +seed=7)
-	$(call eco1_pass,+test=ring +seed=3)
-	$(call eco1_pass,+test=mbist)
-	$(call eco1_pass,+test=resets +seed=5)
-	$(call eco1_pass,+test=powerup +seed=2)
-
-# On release 1.0's RTL each of them fails, on the fault that the change explains
-eco1-bench-bad: $(ECO1_BENCH)/release_1.0.f
-	$(call expect_failure,$(call eco1_run,release_1.0,+test=window),(case near_edge) pixel)
-	$(call expect_failure,$(call eco1_run,release_1.0,+test=edges),(case extreme) pixel 3)
-	$(call expect_failure,$(call eco1_run,release_1.0,+test=random +seed=7),(surface set [0-9]) pixel)
-	$(call expect_failure,$(call eco1_run,release_1.0,+test=ring +seed=3),IDENT 7f31)
-	$(call expect_failure,$(call eco1_run,release_1.0,+test=mbist),IDCODE 10f31001 after trst_n)
-	$(call expect_failure,$(call eco1_run,release_1.0,+test=resets +seed=5),IDCODE 10f31001 after trst_n)
-	$(call expect_failure,$(call eco1_run,release_1.0,+test=powerup +seed=2),IDCODE 10f31001 after trst_n)
-
-# ==============================================================================
-# Checks of ECO 1
-# ==============================================================================
-
-.PHONY: eco1-checks
-
-# The patched copy of release 1.1, with its own bench, coverage and mutants,
-# for CI. The rule stands after the copy's variables, which its
-# prerequisite needs when the Makefile is read.
-bench-check-eco1: $(ECO1_SRC)/design.json
-	signoff run signoff/tfm_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
-
-eco1-checks: eco1-grid eco1-grid-bad eco1-bench eco1-bench-bad eco1-report
+release-1.0 release-1.1: release-%:
+	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || \
+	    { echo "$@: commit $(RELEASE_COMMIT_$*) is not in this clone's history"; exit 1; }
+	rm -rf $(RELEASES)/$* && mkdir -p $(RELEASES)/$*/src
+	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASES)/$*/src
+	$(MAKE) --no-print-directory -C $(RELEASES)/$*/src signoff THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	    2>&1 | tee $(RELEASES)/$*/signoff.log

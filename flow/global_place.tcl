@@ -1,5 +1,5 @@
 # ==============================================================================
-# global_place.tcl             Regions off, scan chains, reset trees, spares
+# global_place.tcl             Regions off, scan chains, buffer trees, spares
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -12,4 +12,5 @@ foreach region [$block getRegions] {
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] reset_trees.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
 source [file join [file dirname [info script]] spares.tcl]

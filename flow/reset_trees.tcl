@@ -11,6 +11,7 @@ set db    [ord::get_db]
 set ::leaf_master  [$db findMaster sg13g2_buf_4]
 set ::trunk_master [$db findMaster sg13g2_buf_8]
 set ::reset_buffers 0
+set ::trunk_buffers {}
 
 proc pin_point {pin} {
     set box [$pin getBBox]
@@ -28,56 +29,56 @@ proc centre {pins} {
     list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
 
-# Halves of a set of pins, cut across its longer side
-proc halves {pins} {
+# Groups of at most size pins, cut across the longer side at a multiple of
+# size, so that every group but one is full
+proc clusters {pins size} {
+    if {[llength $pins] <= $size} {
+        return [list $pins]
+    }
     set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
     set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
     set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
     set keyed [lmap pin $pins {list [lindex [pin_point $pin] $axis] $pin}]
     set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-    set middle [expr {[llength $sorted] / 2}]
-    list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+    set cut [expr {$size * int(ceil([llength $sorted] / (2.0 * $size)))}]
+    concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $size] [clusters [lrange $sorted $cut end] $size]
 }
 
-# Up to count groups, the largest cut in half each time
-proc groups {pins count} {
-    set parts [list $pins]
-    while {[llength $parts] < $count} {
-        set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
-        set largest [lindex $parts 0]
-        if {[llength $largest] < 2} break
-        set parts [concat [lrange $parts 1 end] [halves $largest]]
-    }
-    return $parts
-}
-
-# A buffer amid the pins that drives them, behind a tree of buffers where
-# they are more than eight; returns the input of that buffer
-proc drive {pins} {
-    if {[llength $pins] > 8} {
-        set count [expr {min(8, ([llength $pins] + 7) / 8)}]
-        set inputs [lmap part [groups $pins $count] {drive $part}]
-        set master $::trunk_master
-    } else {
-        set inputs $pins
-        set master $::leaf_master
-    }
+# A buffer amid the pins that drives them; returns its input
+proc buffer_group {pins master prefix} {
     set block [ord::get_db_block]
-    set name "reset_tree_[incr ::reset_buffers]"
+    set name "${prefix}_[incr ::reset_buffers]"
     set buffer [odb::dbInst_create $block $master $name]
-    lassign [centre $inputs] x y
+    lassign [centre $pins] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm X] connect $net
-    foreach pin $inputs {
+    foreach pin $pins {
         if {[$pin getNet] ne "NULL"} {
             $pin disconnect
         }
         $pin connect $net
     }
+    if {$master eq $::trunk_master} {
+        lappend ::trunk_buffers $buffer
+    }
     $buffer findITerm A
+}
+
+# Leaves of eight pins, then levels of eight buffers up to one root, whose
+# input is returned
+proc drive {pins {prefix reset_tree}} {
+    set master $::leaf_master
+    while {1} {
+        set inputs [lmap group [clusters $pins 8] {buffer_group $group $master $prefix}]
+        if {[llength $inputs] == 1} {
+            return [lindex $inputs 0]
+        }
+        set pins $inputs
+        set master $::trunk_master
+    }
 }
 
 set trees 0

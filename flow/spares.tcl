@@ -30,29 +30,57 @@ set high_master [$db findMaster sg13g2_tiehi]
 # Places
 # ------------------------------------------------------------------------------
 
-# One set amid each column of macros in each pair channel, and three lines
-# of four in the middle band. The openings between the columns are kept
-# clear, since their mouths carry all north-south wiring of the channels
-set pairs [macro_pairs]
-set a_odd  [dict get $pairs 0 odd]
-set b_even [dict get $pairs 4 even]
-set b_odd  [dict get $pairs 4 odd]
-set a_even [dict get $pairs 0 even]
-set channel_a [expr {([[$a_odd getBBox] yMax] + [[$a_even getBBox] yMin]) / 2}]
-set channel_b [expr {([[$b_odd getBBox] yMax] + [[$b_even getBBox] yMin]) / 2}]
-set band_low  [[$b_even getBBox] yMax]
-set band_high [[$a_odd getBBox] yMin]
+# A metal-only change is most likely to touch the registers that gate a
+# pair, close a pixel or hold a revision mark, and a spare set far from them
+# needs long branches that the next registers cannot drive. Each group of
+# such registers therefore gets a set at its centre, as globally placed.
+# The rest lie in two lines of four in the middle band, away from the
+# openings between the columns, which carry the channels' north-south wiring
+set groups {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    lappend groups lane_$lane "^g_lane\\\[$lane\\\]\\.u_lane\\.(valid_\\d|read_en)\\$"
+}
+lappend groups accumulator {^u_accumulator\.(first|last|closed|valid)_\d+\$|^u_accumulator\.pixel_(first|last|valid)\$}
+lappend groups ring_read   {^u_ring\.ring_out_(data\[\d+\]|valid)\$}
+lappend groups tap_data    {^u_tap_data\.dr\[\d+\]\$}
 
-set columns {}
-for {set pair 0} {$pair < 4} {incr pair} {
-    set box [[dict get $pairs $pair even] getBBox]
-    lappend columns [expr {([$box xMin] + [$box xMax]) / 2 - round(30 * $dbu)}]
+set members {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {group pattern} $groups {
+        if {[regexp $pattern $name]} {
+            dict lappend members $group $inst
+        }
+    }
 }
 
 set places {}
-foreach x $columns {
-    lappend places [list channel_a $x $channel_a] [list channel_b $x $channel_b]
-    foreach share {0.25 0.5 0.75} {
+foreach {group pattern} $groups {
+    if {![dict exists $members $group]} {
+        error "spare group $group matches no register"
+    }
+    set sum_x 0
+    set sum_y 0
+    set insts [dict get $members $group]
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $insts]}]
+    set y [expr {$sum_y / [llength $insts]}]
+    lappend places [list $group $x $y]
+    puts [format "Spare set %2d for %-11s at (%.1f, %.1f) um, %d registers" [expr {[llength $places] - 1}] \
+        $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $insts]]
+}
+
+set pairs [macro_pairs]
+set band_low  [[[dict get $pairs 4 even] getBBox] yMax]
+set band_high [[[dict get $pairs 0 odd] getBBox] yMin]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set box [[dict get $pairs $pair even] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - round(30 * $dbu)}]
+    foreach share {0.33 0.67} {
         lappend places [list middle $x [expr {round($band_low + $share * ($band_high - $band_low))}]]
     }
 }
