@@ -194,6 +194,124 @@ estimate_parasitics -placement
 puts [format "Macro clocks: branches miss the target by %.3f ns at most" $error_max]
 
 # ------------------------------------------------------------------------------
+# Roots of the test clocks
+# ------------------------------------------------------------------------------
+
+# In the scan modes the tester drives clk, ring_clk and tck as one clock.
+# The trees of ring_clk and tck are small, so their registers were clocked
+# up to 0.9 ns before those of clk, and every path from them into clk took a
+# hold chain, the 128 adopted configuration bits among them. A chain of
+# buffers at the root of each brings its register mean to that of clk. In
+# the functional modes the three clocks are asynchronous and the port
+# budgets follow the tree, so the later edge costs nothing there.
+set ::delay_master [$db findMaster sg13g2_buf_2]
+
+proc root_chain {clock count} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match "${clock}_root_delay_*" [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match "${clock}_root_delay_*" [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set port_net [[$block findBTerm $clock] getNet]
+    set root_net [$block findNet "${clock}_root"]
+    if {$root_net eq "NULL"} {
+        set root_net [odb::dbNet_create $block "${clock}_root"]
+        $root_net setSigType CLOCK
+        foreach pin [$port_net getITerms] {
+            $pin disconnect
+            $pin connect $root_net
+        }
+    }
+    lassign [[[lindex [$root_net getITerms] 0] getInst] getLocation] x y
+    set input_net $port_net
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $::delay_master "${clock}_root_delay_$index"]
+        $buffer setLocation [expr {$x + $index * 2400}] $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input_net
+        if {$index == $count - 1} {
+            set output_net $root_net
+        } else {
+            set output_net [odb::dbNet_create $block "${clock}_root_delay_$index"]
+            $output_net setSigType CLOCK
+        }
+        [$buffer findITerm X] connect $output_net
+        set input_net $output_net
+    }
+    if {$count == 0} {
+        foreach pin [$root_net getITerms] {
+            $pin disconnect
+            $pin connect $port_net
+        }
+        odb::dbNet_destroy $root_net
+    }
+    estimate_parasitics -placement
+}
+
+# The goal of each clock is the mean of the clk registers that its own
+# registers feed in the scan modes, at both corners: the adopted
+# configuration for ring_clk, all of clk for tck. A goal at the slow corner
+# alone left ring_clk 0.07 ns early at the fast corner, and 126 hold chains
+# on the adopted configuration (r32).
+proc pin_mean {pins scene} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival $pin $scene]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+set clk_pins [register_clock_pins]
+set adopted_pins [lmap pin $clk_pins {
+    expr {[string match "u_config.adopted_config*" [get_full_name $pin]] ? $pin : [continue]}
+}]
+set goal_pins [dict create ring_clk $adopted_pins tck $clk_pins]
+foreach clock {ring_clk tck} {
+    set pins [dict get $goal_pins $clock]
+    if {[llength $pins] == 0} {
+        error "no clk registers to balance $clock against"
+    }
+    set goal  [dict create slow [pin_mean $pins slow] fast [pin_mean $pins fast]]
+    set start [register_means {slow fast} $clock]
+    set count 1
+    root_chain $clock $count
+    set means [register_means {slow fast} $clock]
+
+    # The first buffer also takes the port's wire, so the step of each
+    # corner is measured again on the chain of each round, and the chain
+    # grows until neither corner is early
+    for {set round 0} {$round < 4} {incr round} {
+        set more 0
+        foreach scene {slow fast} {
+            set step [expr {([dict get $means $scene] - [dict get $start $scene]) / $count}]
+            if {$step <= 0} {
+                error "a buffer at the root of $clock does not delay it at the $scene corner"
+            }
+            set more [expr {max($more, round(([dict get $goal $scene] - [dict get $means $scene]) / $step))}]
+        }
+        if {$more == 0} break
+        set count [expr {max(0, $count + $more)}]
+        root_chain $clock $count
+        set means [register_means {slow fast} $clock]
+        if {$count == 0} break
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "${clock}_root_delay_*" [$inst getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+    puts [format "Test clocks: %s register mean %.3f and %.3f ns, %d buffers at the root give %.3f and %.3f ns against %.3f and %.3f ns" \
+        $clock [dict get $start slow] [dict get $start fast] $count [dict get $means slow] [dict get $means fast] \
+        [dict get $goal slow] [dict get $goal fast]]
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair on the built tree
 # ------------------------------------------------------------------------------
 

@@ -4,20 +4,20 @@
 
 # Late arrival of the edge that the rise of clk makes at a pin, in ns,
 # whichever way the pin then turns
-proc rise_arrival {pin scene} {
+proc rise_arrival {pin scene {clock clk}} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
     set number {-?[0-9]+\.[0-9]+}
-    if {![regexp "\\(clk \\^\\) r $number:($number)" $text -> late] &&
-        ![regexp "\\(clk \\^\\) r ---:--- f $number:($number)" $text -> late]} {
-        error "no clk arrival at [get_full_name $pin]"
+    if {![regexp "\\($clock \\^\\) r $number:($number)" $text -> late] &&
+        ![regexp "\\($clock \\^\\) r ---:--- f $number:($number)" $text -> late]} {
+        error "no $clock arrival at [get_full_name $pin]"
     }
     return $late
 }
 
-# Clock pins of the flops of clk, gates and latches left out
-proc register_clock_pins {} {
+# Clock pins of the flops of a clock, gates and latches left out
+proc register_clock_pins {{clock clk}} {
     set pins {}
-    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
         if {[regexp {^sg13g2_s?df} $cell]} {
             lappend pins $pin
@@ -26,14 +26,14 @@ proc register_clock_pins {} {
     return $pins
 }
 
-# Mean arrival at the registers of clk, in ns, for each scene
-proc register_means {scenes} {
-    set pins [register_clock_pins]
+# Mean arrival at the registers of a clock, in ns, for each scene
+proc register_means {scenes {clock clk}} {
+    set pins [register_clock_pins $clock]
     set means {}
     foreach scene $scenes {
         set sum 0.0
         foreach pin $pins {
-            set sum [expr {$sum + [rise_arrival $pin $scene]}]
+            set sum [expr {$sum + [rise_arrival $pin $scene $clock]}]
         }
         dict set means $scene [expr {$sum / [llength $pins]}]
     }

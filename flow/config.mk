@@ -100,9 +100,13 @@ export TFM_MACRO_LEAD           = 0.5
 export TFM_MACRO_LEAD_TOLERANCE = 0.15
 
 # Hold into the SRAM inputs needs this much at the fast corner. A session
-# after the tree repairs hold in the shift mode too (TFM_SHIFT_SDC)
-export HOLD_SLACK_MARGIN = 0.1
-export TFM_SHIFT_SDC     = $(PROJECT_ROOT)/constraints/shift.sdc
+# after the tree repairs hold in the shift mode too (TFM_SHIFT_SDC), where
+# the SRAM inputs are already padded, with the smaller margin that the ECO
+# round keeps on the extracted design. At 0.1 ns that session padded 97
+# paths from ring_clk into the adopted configuration (r30)
+export HOLD_SLACK_MARGIN     = 0.1
+export TFM_SHIFT_SDC         = $(PROJECT_ROOT)/constraints/shift.sdc
+export TFM_SHIFT_HOLD_MARGIN = 0.05
 
 # The ECO on the routed database repairs setup up to this margin at the
 # slow corner, on sign-off's RC corners

@@ -118,6 +118,39 @@ for {set pair 0} {$pair < 8} {incr pair} {
         }
     }
     $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+
+    # A lead that no leaf size brings within 0.1 ns of the target gets a
+    # buffer ahead of the leaf, each size of both tried
+    if {[lindex $best 1] > 0.1 && [branch_lead $pair] > $lead} {
+        set input [$buffer findITerm A]
+        set tree_net [$input getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "clk_macro_delay_$pair"]
+        lassign [$buffer getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set delay_net [odb::dbNet_create $block "clk_macro_delay_$pair"]
+        $delay_net setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $tree_net
+        [$delay findITerm X] connect $delay_net
+        $input connect $delay_net
+        set best [list [lindex $best 0] sg13g2_buf_1 [expr {abs([branch_lead $pair] - $lead)}]]
+        foreach delay_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+            $delay swapMaster [[ord::get_db] findMaster $delay_size]
+            foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                set miss [expr {abs([branch_lead $pair] - $lead)}]
+                if {[branch_slew $pair] <= 0.15 && $miss < [lindex $best 2]} {
+                    set best [list $size $delay_size $miss]
+                }
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        $delay setDoNotTouch 1
+        lappend trims $delay
+        puts [format "ECO: pair %d macro clock branch takes a %s ahead of the leaf" $pair [lindex $best 1]]
+    }
     $buffer setDoNotTouch 1
     puts [format "ECO: pair %d macro clock lead %.3f ns, leaf %s to %s, %.3f ns" $pair $before \
         $original [lindex $best 0] [branch_lead $pair]]
@@ -138,29 +171,30 @@ set short [llength [find_timing_paths -scenes {slow shift_slow} -path_delay max 
                         -endpoint_path_count 1 -slack_max $setup_margin]]
 puts [format "ECO: %d endpoints under the setup margin of %.2f ns" $short $setup_margin]
 
-if {[misses] == 0 && $short == 0 && [llength $trims] == 0} {
-    puts "ECO: nothing misses, the routed database stays as it is"
-} else {
-    remove_fillers
-    global_route -start_incremental
-    repair_timing -setup_margin $setup_margin -hold_margin 0.05 -match_cell_footprint -verbose
-    detailed_placement
-    foreach buffer $trims {
-        foreach term [$buffer getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"
-                && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+# Slew and capacitance are repaired on the extracted wires too, with a
+# margin: a two-pin net in a pair channel stretched in routing to a slew of
+# 2.61 ns against the slow library's 2.507 ns (r28)
+misses
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup_margin $setup_margin -hold_margin 0.05 -match_cell_footprint -verbose
+detailed_placement
+foreach buffer $trims {
+    foreach term [$buffer getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"
+            && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    check_placement -verbose
-    global_route -end_incremental
-    detailed_route -output_drc $results/eco_drc.rpt -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    extract $results/6_0_eco_after
-    misses
 }
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+extract $results/6_0_eco_after
+misses
 
 write_db $results/6_1_fill.odb

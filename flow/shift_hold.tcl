@@ -55,7 +55,7 @@ proc hold_line {} {
 }
 
 puts "Hold before: [hold_line]"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(TFM_SHIFT_HOLD_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

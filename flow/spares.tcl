@@ -46,6 +46,7 @@ lappend groups tap_data    {^u_tap_data\.dr\[\d+\]\$}
 
 set members {}
 foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
     set name [string map {\\ {}} [$inst getName]]
     foreach {group pattern} $groups {
         if {[regexp $pattern $name]} {
