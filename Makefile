@@ -22,6 +22,8 @@ CI_BUILD   = build/ci
 
 include tools/tools.mk
 include tb/bench.mk
+include flow/study.mk
+include flow/reports.mk
 
 # Sources from design.json, else every file in rtl/ with the packages first
 RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
@@ -609,8 +611,8 @@ check-drop-map-bad:
 # Released layouts
 # ==============================================================================
 
-# Each released layout is rebuilt from its own commit in a folder of its
-# own, by that commit's `make signoff`: release 1.0 builds its layout,
+# Each released layout is rebuilt from its own commit, checked out in a
+# folder of its own, by that commit's `make signoff`: release 1.0 builds its layout,
 # release 1.1 builds release 1.0 and then its metal-only ECO. The head's
 # rtl/ and tb/ are those of release 2.0.
 RELEASE_COMMIT_1.0 = d2208ada003454c6f489972e378783a134d87dc1
@@ -622,7 +624,8 @@ RELEASES           = build/release
 release-1.0 release-1.1: release-%:
 	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || \
 	    { echo "$@: commit $(RELEASE_COMMIT_$*) is not in this clone's history"; exit 1; }
-	rm -rf $(RELEASES)/$* && mkdir -p $(RELEASES)/$*/src
-	git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASES)/$*/src
+	rm -rf $(RELEASES)/$* && mkdir -p $(RELEASES)/$*
+	git clone -q --shared --no-checkout . $(RELEASES)/$*/src
+	git -C $(RELEASES)/$*/src checkout -q --detach $(RELEASE_COMMIT_$*)
 	$(MAKE) --no-print-directory -C $(RELEASES)/$*/src signoff THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
 	    2>&1 | tee $(RELEASES)/$*/signoff.log

@@ -1,0 +1,102 @@
+# ==============================================================================
+# reports.mk                   Spare, scan enable and hold cell reports
+# ==============================================================================
+
+# Each report reads one final layout, by default the head's ECO variant, and
+# writes to build/reports/NAME/TAG. TAG names the release and variant of a
+# released layout (1.0-eco) and head-VARIANT otherwise. For a released
+# layout, the margin comes from that release's own flow settings.
+LAYOUT        ?= $(ECO)
+REPORT_TAG    ?= $(if $(filter build/release/%,$(LAYOUT)),$(word 3,$(subst /, ,$(LAYOUT))),head)-$(notdir $(LAYOUT))
+REPORT_CONFIG  = $(if $(filter build/release/%,$(LAYOUT)),$(RELEASES)/$(word 3,$(subst /, ,$(LAYOUT)))/src/flow/config.mk,flow/config.mk)
+REPORTS        = build/reports
+REPORT_WORK    = build/reports_work/$(REPORT_TAG)
+REPORT_BAD     = build/reports_work/bad
+REPORT_MODES   = func mbist shift capture
+
+SPARE_COMPARE       ?= $(RELEASES)/1.0/src/$(ECO)/6_final.def
+SPARE_COMPARE_LABEL ?= 1.0-eco
+HOLD_MARGIN          = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(REPORT_CONFIG))
+REPORT_SPEFS         = --spef slow=$(REPORT_WORK)/tfm_top_slow.spef --spef fast=$(REPORT_WORK)/tfm_top_fast.spef
+
+.PHONY: reports reports-bad report-parasitics report-spares report-scan-enable report-hold-buffers \
+        report-spares-bad report-scan-enable-bad report-hold-buffers-bad
+
+reports: report-spares report-scan-enable report-hold-buffers
+
+reports-bad: report-spares-bad report-scan-enable-bad report-hold-buffers-bad
+
+# A bad case passes when its report fails and names the fault it was given
+define report_failure
+	@mkdir -p $(REPORT_BAD)
+	@if $(1) > $(REPORT_BAD)/$@.log 2>&1; then \
+	    cat $(REPORT_BAD)/$@.log; echo "$@: the report passed a bad input"; exit 1; fi
+	@cat $(REPORT_BAD)/$@.log
+	@grep -q -- "$(2)" $(REPORT_BAD)/$@.log || { echo "$@: the report failed, but not on '$(2)'"; exit 1; }
+	@echo "$@: the report failed on its bad input, as it must"
+endef
+
+# ------------------------------------------------------------------------------
+# Corner parasitics
+# ------------------------------------------------------------------------------
+
+# The layout's DEF is extracted with sign-off's extractor, as for the
+# hand-off views, each time a report needs it
+report-parasitics:
+	@test -s $(LAYOUT)/6_final.def || { echo "$(LAYOUT)/6_final.def is missing"; exit 1; }
+	@mkdir -p $(REPORT_WORK)
+	REPORT_LAYOUT=$(LAYOUT) REPORT_WORK=$(REPORT_WORK) $(MODE_OPEN_ROAD) scripts/corner_parasitics.tcl \
+	    > $(REPORT_WORK)/parasitics.log 2>&1 || { tail -20 $(REPORT_WORK)/parasitics.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+report-spares:
+	python3 scripts/spare_distance.py --def $(LAYOUT)/6_final.def --label $(REPORT_TAG) \
+	    $(if $(SPARE_COMPARE),--compare $(SPARE_COMPARE) --compare-label $(SPARE_COMPARE_LABEL)) \
+	    --out $(REPORTS)/spares/$(REPORT_TAG)
+
+# The DEF cut off before the end of its components
+report-spares-bad:
+	@mkdir -p $(REPORT_BAD)
+	sed '/^END COMPONENTS/,$$d' $(LAYOUT)/6_final.def > $(REPORT_BAD)/unclosed.def
+	$(call report_failure,python3 scripts/spare_distance.py --def $(REPORT_BAD)/unclosed.def \
+	    --out $(REPORT_BAD)/spares,has no complete COMPONENTS section)
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+report-scan-enable: report-parasitics
+	python3 scripts/scan_enable.py --db $(LAYOUT)/6_final.odb $(REPORT_SPEFS) \
+	    --sdc shift=constraints/shift.sdc --sdc capture=constraints/capture.sdc \
+	    --pnr '$(CHECK_PNR)' --out $(REPORTS)/scan_enable/$(REPORT_TAG)
+
+# Capture without its port budgets, which leaves scan_en untimed
+report-scan-enable-bad: report-parasitics
+	@mkdir -p $(REPORT_BAD)
+	sed '/ports_test.tcl/d' constraints/capture.sdc > $(REPORT_BAD)/capture_unbudgeted.sdc
+	$(call report_failure,python3 scripts/scan_enable.py --db $(LAYOUT)/6_final.odb $(REPORT_SPEFS) \
+	    --sdc capture=$(REPORT_BAD)/capture_unbudgeted.sdc --pnr '$(CHECK_PNR)' \
+	    --out $(REPORT_BAD)/scan_enable,scan_en starts no timed setup path in capture)
+
+# ------------------------------------------------------------------------------
+# Hold cells
+# ------------------------------------------------------------------------------
+
+report-hold-buffers: report-parasitics
+	@test -n "$(HOLD_MARGIN)" || { echo "$(REPORT_CONFIG) gives no HOLD_SLACK_MARGIN"; exit 1; }
+	python3 scripts/hold_buffers.py --db $(LAYOUT)/6_final.odb $(REPORT_SPEFS) \
+	    $(foreach mode,$(REPORT_MODES),--sdc $(mode)=constraints/$(mode).sdc) --margin $(HOLD_MARGIN) \
+	    --pnr '$(CHECK_PNR)' --out $(REPORTS)/hold_buffers/$(REPORT_TAG)
+
+# The fast corner's parasitics cut off halfway
+report-hold-buffers-bad: report-parasitics
+	@mkdir -p $(REPORT_BAD)
+	head -c $$(($$(stat -c %s $(REPORT_WORK)/tfm_top_fast.spef) / 2)) $(REPORT_WORK)/tfm_top_fast.spef \
+	    > $(REPORT_BAD)/cut_fast.spef
+	$(call report_failure,python3 scripts/hold_buffers.py --db $(LAYOUT)/6_final.odb \
+	    --spef slow=$(REPORT_WORK)/tfm_top_slow.spef --spef fast=$(REPORT_BAD)/cut_fast.spef \
+	    --sdc func=constraints/func.sdc --margin $(HOLD_MARGIN) --pnr '$(CHECK_PNR)' \
+	    --out $(REPORT_BAD)/hold_buffers,the func session at the fast corner stopped)
