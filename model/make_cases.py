@@ -52,14 +52,15 @@ def reflector_capture(seed, values, x, z):
 
 
 def extreme_capture():
-    # Pixels 3 and 5 of the extreme grid sit on elements 8 and 7, so pairs
-    # (8, 8) and (7, 7) alone come near the window. Pixel 5 lies at
-    # x = -32769, which a 16-bit coordinate would turn into pixel 3. Both
-    # pairs fall in the dead zone, so these samples no longer reach a pixel.
+    # PITCH 65535 leaves one element near each pixel of the first row, so
+    # pair (8, 8) alone reaches pixel 0 and pair (7, 7) alone pixel 2, both
+    # at D = 500. Pixel 2 lies at x = -32769 and pixel 8 at z = -66036,
+    # which a 16-bit coordinate would turn into pixels 0 and 2. The two
+    # pairs are given different samples, so either wrap changes a pixel.
     samples = model.capture_samples(random_capture(9))
-    samples[7][7][0] = -128
-    samples[7][7][1] = -128
-    samples[8][8][0] = 127
+    for index in (62, 63):
+        samples[7][7][index] = -128
+        samples[8][8][index] = 127
     return model.samples_capture(samples)
 
 
@@ -164,8 +165,8 @@ def cases():
         ("speed_b", speed_capture, config(SPEED=3230, **speed_grid),
          "3230 m/s, same capture and grid as speed_a"),
         ("extreme", extreme_capture(),
-         config(SPEED=0, PITCH=65535, X0=32767, DX=-32768, Z0=-32768, DZ=32767, NX=2, NZ=2),
-         "SPEED 0, PITCH 65535, signed extremes"),
+         config(SPEED=0, PITCH=65535, X0=32767, DX=-32768, Z0=-500, DZ=-32768, NX=2, NZ=2),
+         "SPEED 0, PITCH 65535, x and z beyond 16 bits"),
         ("saturate", split_capture(), config(X0=-1500, DX=1000, Z0=3000, DZ=3000, NX=3, NZ=3),
          "largest sum and coherence"),
         ("near_edge", near_capture(), config(X0=-4700, DX=200, Z0=340, DZ=20, NX=47, NZ=1),

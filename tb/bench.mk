@@ -24,16 +24,15 @@ endef
 
 bench_sim = $(subst {plusargs},$(2),$(subst {top},tfm_tb,$(subst {files},$(1),$(SIM_COMMAND))))
 
-# A run on bad RTL passes here only when the bench ends on the expected
-# fault: $(1) the file list, $(2) the plusargs, $(3) the log, $(4) the fault.
-# A simulator that does not run, or a bench that stops on another fault,
-# leaves no such line.
+# A run on bad RTL passes here only when the bench fails and reports the
+# expected fault: $(1) the file list, $(2) the plusargs, $(3) the log, $(4)
+# the fault. A simulator that does not run leaves neither line.
 define bench_expect_fault
 	@$(call bench_sim,$(1),$(2)) > $(3) 2>&1; status=$$?; \
-	if grep -q '^BENCH PASS' $(3); then \
-	    cat $(3); echo "$@: $(2) passed on bad RTL"; exit 1; fi; \
-	grep '^BENCH FAIL .*$(4)' $(3) || { \
-	    tail -n 30 $(3); echo "$@: $(2) did not end on the fault '$(4)' (exit $$status)"; exit 1; }; \
+	if ! grep -q '^BENCH FAIL' $(3); then \
+	    tail -n 30 $(3); echo "$@: $(2) did not fail on bad RTL (exit $$status)"; exit 1; fi; \
+	grep -m 1 '^ERROR .*: $(4)' $(3) || { \
+	    grep -m 5 '^ERROR' $(3); echo "$@: $(2) failed, but not on '$(4)'"; exit 1; }; \
 	echo "$@: $(2) failed on its fault, as it must"
 endef
 
@@ -48,7 +47,7 @@ bench-bad: bench-wrap-bad bench-marks-bad
 BENCH_WRAP       = $(BENCH_BAD)/wrap
 BENCH_WRAP_FROM  = <= pixel_x + 24'(adopted_config\.dx);
 BENCH_WRAP_TO    = <= 24'(\$$signed(16'(pixel_x + 24'(adopted_config.dx))));
-BENCH_WRAP_FAULT = (case extreme) pixel 2 at edge [0-9]*: p_data 000001, expected 000101
+BENCH_WRAP_FAULT = frame [0-9]* (case extreme) pixel 2 at edge [0-9]*: p_data 000001, expected 000101
 
 bench-wrap-bad:
 	rm -rf $(BENCH_WRAP) && mkdir -p $(BENCH_WRAP)
@@ -63,8 +62,8 @@ bench-wrap-bad:
 # Revision marks
 # ------------------------------------------------------------------------------
 
-# Revision 1.1 is the RTL of its release commit with the change request's
-# patch. Its imaging equals revision 2.0's, so only the marks may fail.
+# Revision 1.1's RTL is that of commit 086222d with the change request's
+# patch applied. It images as revision 2.0 does, so only the marks may fail.
 BENCH_MARKS        = $(BENCH_BAD)/marks
 BENCH_R11          = 086222d
 BENCH_IDENT_FAULT  = IDENT 7f32, expected 7f33
@@ -97,6 +96,7 @@ mutants-seeds:
 	@status=0; \
 	for draw in default $(addprefix seed,$(MUTANT_SEEDS)); do \
 	    seed=$${draw#seed}; option=$$([ $$draw = default ] || echo "--seed $$seed"); \
+	    rm -rf $(MUTANT_OUT)/$$draw; \
 	    signoff run signoff/tfm.toml -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants $$option \
 	        --out $(MUTANT_OUT)/$$draw; \
 	    python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["mutants"]; \

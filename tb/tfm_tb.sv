@@ -194,8 +194,7 @@ module tfm_tb;
   int           case_count = 0;
   string        case_name  = "";
 
-  // Sign-off runs the bench of the ECO copy from the project root, so the
-  // copy's own cases are read from inside it
+  // Runs start from the project root
   string cases_folder = "tests/cases/";
 
   task automatic load_case(string name);
@@ -2287,6 +2286,7 @@ module tfm_tb;
     int          seen;
     logic [3:0]  codes [4];
     int          target;
+    longint      at;
 
     power_up();
     read_idcode_after_reset();
@@ -2407,6 +2407,28 @@ module tfm_tb;
     core_release_delay = 0;
     reset_reaction(seen);
     if (seen < 0 || seen > 1) fail($sformatf("SCAN with test_mode: s_ready low %0d edges after rst_n, expected 1", seen));
+
+    // A capture offered through a test-mode reset is taken from the first
+    // edge after release. Its first beats go to pair 0, whose macros still
+    // hold the default capture, and near_edge reads them inside the window,
+    // so a pair region that leaves reset late shows in the pixels.
+    load_case("near_edge");
+    commit_and_adopt(case_config);
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config     = case_config;
+    frame_from_case = 1;
+    target          = frames_finished + 1;
+    at              = clk_edge + 2;
+    stream_start(0, BEATS - 1, 0, at + 4);
+    core_reset_pulse(at);
+    generation = 1;
+    wait_adopted(1);
+    wait_frames(target);
+    frame_from_case = 0;
+    if (beat_edge[0] != core_release_edge + 1)
+      fail($sformatf("beat 0 taken %0d edges after a test-mode reset, expected 1", beat_edge[0] - core_release_edge));
+    load_case("default");
+    commit_and_adopt(case_config);
     tap_reset();
     core_port_delay    = PORT_DELAY;
     core_release_delay = RELEASE_DELAY;

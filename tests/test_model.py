@@ -323,17 +323,41 @@ def test_saturate_case_reaches_bound():
 
 
 def test_extreme_case_pixels():
-    # Pairs (8, 8) of pixel 3 and (7, 7) of pixel 5 were the only ones inside
-    # release 1.0's window. Both lie in the dead zone, so every pixel is zero.
+    # Pair (8, 8) of pixel 0 and pair (7, 7) of pixel 2 are the only pairs
+    # inside the window, each at D = 500
     _, values, pixels = read_case("extreme")
+    adopted = model.adopt(values)
     assert values["SPEED"] == 0 and values["PITCH"] == 65535
     assert model.divider_result(values) == 65535
-    assert {model.adopt(values)[name] for name in ("X0", "Z0", "DX", "DZ")} == {-32768, 32767}
-    assert model.pixel_position(values, 5) == (-32769, -1)
-    for n, element in ((3, 8), (5, 7)):
+    assert (adopted["X0"], adopted["DX"], adopted["DZ"]) == (32767, -32768, -32768)
+    assert model.pixel_position(values, 2) == (-32769, -500)
+    assert model.pixel_position(values, 8) == (-32769, -66036)
+    for n, element in ((0, 8), (2, 7)):
         x, z = model.pixel_position(values, n)
-        assert 2 * model.leg(x, z, element, 65535, 65535) < 8 * model.WINDOW_FIRST
-    assert pixels == [0] * 9
+        legs = model.pixel_legs(x, z, 65535, 65535)
+        assert legs[element] == 250
+        assert all(leg == model.LEG_MAX for e, leg in enumerate(legs) if e != element)
+    assert pixels == [0x000001, 0, 0x000101] + [0] * 6
+
+
+def wrapped_frame(monkeypatch, capture, values, wrap_x, wrap_z):
+    # The frame with pixel coordinates held to 16 bits, as a narrow grid
+    # accumulator would leave them
+    position = model.pixel_position
+
+    def narrow(values, n):
+        x, z = position(values, n)
+        return (model.to_signed(x) if wrap_x else x, model.to_signed(z) if wrap_z else z)
+
+    monkeypatch.setattr(model, "pixel_position", narrow)
+    return model.frame(capture, values)
+
+
+@pytest.mark.parametrize("wrap_x, wrap_z, changed", [(True, False, [2]), (False, True, [6, 8])])
+def test_extreme_case_shows_wrap(monkeypatch, wrap_x, wrap_z, changed):
+    capture, values, pixels = read_case("extreme")
+    wrapped = wrapped_frame(monkeypatch, capture, values, wrap_x, wrap_z)
+    assert [n for n in range(9) if wrapped[n] != pixels[n]] == changed
 
 
 # ------------------------------------------------------------------------------
