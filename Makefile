@@ -245,7 +245,7 @@ FORCE:
 RELEASE         = 2.0
 RELEASE_RESULTS = $(ECO)
 RELEASE_SIGNOFF = tfm
-RELEASE_LAYOUT  = r24
+RELEASE_LAYOUT  = r33
 RELEASE_BENCH   = tb/tfm_tb.sv
 
 CHECK_RESULTS ?= $(RELEASE_RESULTS)
@@ -566,8 +566,8 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 	    | tee $(HANDOFF_WORK)/signoff_compare.txt
 
 # Every result from a clean checkout: the sign-off, the own checks and bad
-# inputs, the bad benches and the hand-off, which reads the sign-off's
-# report and the checks' results. All run to the end, and the target fails
+# inputs, the bad benches, the layout reports and the speed study, and the
+# hand-off, which reads the sign-off's report and the checks' results. All run to the end, and the target fails
 # if any failed. SIGNOFF_ARGS takes --release for the release bars.
 SIGNOFF_ARGS ?=
 
@@ -575,6 +575,7 @@ signoff: gds eco
 	status=0; \
 	signoff run signoff/tfm.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks checks-bad bench-bad || status=1; \
+	$(MAKE) --no-print-directory reports reports-bad speed-study speed-study-bad || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-results || status=1; \
 	exit $$status
 

@@ -14,7 +14,9 @@ REPORT_WORK    = build/reports_work/$(REPORT_TAG)
 REPORT_BAD     = build/reports_work/bad
 REPORT_MODES   = func mbist shift capture
 
-SPARE_COMPARE       ?= $(RELEASES)/1.0/src/$(ECO)/6_final.def
+# Release 1.0's layout stands beside the head's where make release-1.0 has
+# built it
+SPARE_COMPARE       ?= $(wildcard $(RELEASES)/1.0/src/$(ECO)/6_final.def)
 SPARE_COMPARE_LABEL ?= 1.0-eco
 HOLD_MARGIN          = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(REPORT_CONFIG))
 REPORT_SPEFS         = --spef slow=$(REPORT_WORK)/tfm_top_slow.spef --spef fast=$(REPORT_WORK)/tfm_top_fast.spef

@@ -6,7 +6,7 @@ STUDY_RESULTS ?= $(ECO)
 
 # The slow-corner SPEF of this sign-off run is read when the run exported
 # the layout's own DEF, else the DEF is extracted as sign-off extracts it
-STUDY_SIGNOFF ?= build/signoff_$(RELEASE_LAYOUT)
+STUDY_SIGNOFF ?= build/signoff/$(RELEASE_SIGNOFF)
 STUDY_OUT      = build/study/speed
 STUDY_WORK     = build/study_work/speed
 STUDY_BAD      = build/study_work/bad

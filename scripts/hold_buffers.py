@@ -181,7 +181,7 @@ def reading(key, members):
     if need == "not needed":
         return "slack stays above the margin without the chain on the final parasitics and trees"
     if finish == "macro input" and skew is not None and skew < -0.1:
-        return f"macro clock pin {-skew:.2f} ns ahead of the launching registers, by design"
+        return f"macro's own hold time, which its clock's {-skew:.2f} ns lead on the registers offsets in part"
     if finish == "macro input":
         return "macro's own hold time against a short path"
     if launch != capture:
