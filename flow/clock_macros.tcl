@@ -238,7 +238,7 @@ proc root_chain {clock count} {
         if {$index == $count - 1} {
             set output_net $root_net
         } else {
-            set output_net [odb::dbNet_create $block "${clock}_root_delay_$index"]
+            set output_net [odb::dbNet_create $block "${clock}_root_delay_net_$index"]
             $output_net setSigType CLOCK
         }
         [$buffer findITerm X] connect $output_net

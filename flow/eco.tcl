@@ -128,7 +128,7 @@ for {set pair 0} {$pair < 8} {incr pair} {
         lassign [$buffer getLocation] x y
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
-        set delay_net [odb::dbNet_create $block "clk_macro_delay_$pair"]
+        set delay_net [odb::dbNet_create $block "clk_macro_delay_net_$pair"]
         $delay_net setSigType CLOCK
         $input disconnect
         [$delay findITerm A] connect $tree_net
