@@ -645,7 +645,9 @@ module tfm_tb;
   // chains drives it from flops, which start at random and then follow the
   // function, so a scan_out that is not low at the first edge must change
   // during the run, and the rule is then dropped. A value held from the
-  // first edge to the end of the run fails.
+  // first edge to the end of the run fails. With test_mode high a netlist's
+  // scan_out carries the chain ends, which the RTL does not model, so the
+  // rule rests while test_mode is high.
   logic [15:0] scan_first   = '0;
   bit          scan_decided = 0;
   bit          scan_low     = 0;
@@ -656,7 +658,7 @@ module tfm_tb;
       scan_decided = 1;
       scan_first   = scan_out;
       scan_low     = (scan_out === 16'h0000);
-    end else if (scan_low && scan_out !== 16'h0000) begin
+    end else if (scan_low && !test_mode && scan_out !== 16'h0000) begin
       fail($sformatf("scan_out %h, expected low in RTL", scan_out));
     end else if (!scan_low && !scan_chains && scan_out !== scan_first) begin
       scan_chains = 1;
@@ -665,7 +667,7 @@ module tfm_tb;
   end
 
   always @(scan_out)
-    if (scan_low && scan_out !== 16'h0000)
+    if (scan_low && !test_mode && scan_out !== 16'h0000)
       fail($sformatf("scan_out changed to %h between clock edges", scan_out));
 
   function automatic void scan_verdict();
