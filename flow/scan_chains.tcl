@@ -13,10 +13,31 @@ set chain_count 16
 set clocks {ring_clk clk tck}
 
 # Synchronizer stages, which may not end a chain because the scan output
-# would then sample a register that resolves an asynchronous input
-proc synchronizer_stage {name} {
-    set name [string map {\\ {}} $name]
-    regexp {(^|\.)u_[a-z]+_reset\.stage[0-9]|_sync\.stage1(\[|\$|$)} $name
+# would then sample a register that resolves an asynchronous input. Beside
+# the stages named so, a flop whose D comes straight from a flop of another
+# clock is one, such as the adopted configuration behind the ring's held
+# set, on which a chain of r35 ended
+proc synchronizer_stage {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {(^|\.)u_[a-z]+_reset\.stage[0-9]|_sync\.stage1(\[|\$|$)} $name]} {
+        return 1
+    }
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[dict exists $::domain $source]} {
+            return [expr {[dict get $::domain $source] ne [dict get $::domain $inst]}]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
 }
 
 proc plain_name {inst} {
@@ -43,6 +64,7 @@ foreach clock $clocks {
         }
     }
 }
+set ::domain $domain
 set flops 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -106,11 +128,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # The nearest flop of the last domain that is no synchronizer stage moves to the end
     set last [lindex $members end]
-    if {[synchronizer_stage [$last getName]]} {
+    if {[synchronizer_stage $last]} {
         set swap -1
         for {set index [expr {$length - 2}]} {$index >= 0} {incr index -1} {
             set candidate [lindex $members $index]
-            if {![synchronizer_stage [$candidate getName]] && [dict get $domain $candidate] eq [dict get $domain $last]} {
+            if {![synchronizer_stage $candidate] && [dict get $domain $candidate] eq [dict get $domain $last]} {
                 set swap $index
                 break
             }
