@@ -177,6 +177,57 @@ puts [format "ECO: %d endpoints under the setup margin of %.2f ns" $short $setup
 misses
 remove_fillers
 global_route -start_incremental
+
+# A register that repair moved far from its leaf after the tree was built
+# keeps a long leaf wire: in r36 one sat 230 um from its leaf buffer, and
+# the router took the net 1.6 mm round on Metal5, so its clock pin reached
+# 195 ps of slew against sign-off's 150 ps. Such a sink moves to the
+# nearest leaf of the same tree that has room, and both nets are routed
+# again.
+set moved_nets {}
+set leaves {}
+foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
+        dict lappend leaves $tree $net
+    }
+}
+proc pin_distance {a b} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    expr {(abs([$box_a xCenter] - [$box_b xCenter]) + abs([$box_a yCenter] - [$box_b yCenter]))
+          / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+dict for {tree nets} $leaves {
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        foreach sink [$net getITerms] {
+            if {[$sink isOutputSignal] || ![regexp {^sg13g2_s?df} [[[$sink getInst] getMaster] getName]]} continue
+            if {[pin_distance $driver $sink] <= 120} continue
+            set best {}
+            foreach other $nets {
+                if {$other eq $net || [llength [$other getITerms]] > 8
+                    || ![string match clkbuf_leaf_* [[[$other getFirstOutput] getInst] getName]]} continue
+                set distance [pin_distance [$other getFirstOutput] $sink]
+                if {$best eq {} || $distance < [lindex $best 1]} {
+                    set best [list $other $distance]
+                }
+            }
+            if {$best eq {} || [lindex $best 1] > [pin_distance $driver $sink] / 2} continue
+            set name [[$sink getInst] getName]
+            puts [format "ECO: clock pin of %s from %s, %.0f um away, to %s, %.0f um away" $name [$net getName] \
+                [pin_distance $driver $sink] [[lindex $best 0] getName] [lindex $best 1]]
+            $sink disconnect
+            $sink connect [lindex $best 0]
+            lappend moved_nets $net [lindex $best 0]
+        }
+    }
+}
+foreach net [lsort -unique $moved_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $setup_margin -hold_margin 0.05 -match_cell_footprint -verbose
 detailed_placement
