@@ -153,9 +153,11 @@ def plan(flip):
         set_bits(state, [register(f"{lane}.slot_position[{bit}]") for bit in range(5)], (slot - 1) % 32)
         state[register(f"{lane}.read_en")] = "0"
 
-        # pair_delay[11:3] is the sample index, here {0, chunk, 0000}
+        # pair_delay[11:3] is the sample index, here {0, chunk, 1000}. Bit 3
+        # keeps the index at 8 or more, since a pair below sample 8 reads no
+        # macro, and it changes neither chunk.
         set_bits(state, [register(f"u_sequencer.pair_delay[{12 * pair + bit}]") for bit in range(12)],
-                 (address & 15) << 7)
+                 ((address & 15) << 7) | (1 << 6))
 
         for number in (2 * pair, 2 * pair + 1):
             macro = macros[number]
