@@ -222,7 +222,22 @@ dict for {tree nets} $leaves {
         }
     }
 }
+
+# A leaf whose every pin moved away goes, with its buffer, and the net that
+# fed the buffer is routed again
+set routed_nets {}
 foreach net [lsort -unique $moved_nets] {
+    if {[llength [$net getITerms]] > 1} {
+        lappend routed_nets $net
+        continue
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    lappend routed_nets [[$buffer findITerm A] getNet]
+    puts "ECO: [$buffer getName] drives nothing once its pins moved, and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+foreach net [lsort -unique $routed_nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
