@@ -300,7 +300,9 @@ release 1.0.
 The loose ends of release 1.0 and the checks of the change request of
 revision 1.1 are given in the following table. None of the fixes changes
 release 1.0's routed database: its DEF keeps the hash that
-``eco/eco1/start.sha256`` records, which the ECO stage checks.
+``eco/eco1/start.sha256`` records, which the ECO stage checks. The ECO's
+files and the ``eco1`` targets named here are in release 1.1's commit
+(086222d), which ``make release-1.1`` rebuilds, and not at the head.
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +314,14 @@ release 1.0's routed database: its DEF keeps the hash that
      - Fix
      - Cover
    * - R-13
-     - Synthesis drops the bound on ``u_tap.select_scan*`` (SDC-002),
+     - Synthesis drops the bound on ``u_tap.select_scan*`` with a warning,
        since the kept hierarchy names the register ``u_tap/select_scan``.
      - Low
      - The ECO's copy of ``constraints/flow.sdc`` finds the register by
        its leaf name in both netlists. Release 1.0 keeps its constraint,
        since the fix would change its synthesis: a known limit of 1.0.
-     - ``make eco1-synth``: no SDC-002.
+       Closed at the head by R-23.
+     - ``make eco1-synth`` in release 1.1's commit: no such warning.
    * - R-14
      - The reset constraints said that ``rst_n`` is asserted
        asynchronously, where the RTL synchronizes assertion too.
@@ -381,3 +384,209 @@ release 1.0's routed database: its DEF keeps the hash that
        while the changed ones are routed.
      - Sign-off ``frozen`` and its goals (s09); ``make eco1-grid``, whose
        bad input widens the Metal5 straps.
+
+4 Release 2.0 Review
+====================
+
+The findings behind revision 2.0 and the checks of its change are given in
+the following table. Release 2.0 is a new layout, so the head no longer
+keeps release 1.0's routed database, and both released layouts are rebuilt
+from their own commits (R-31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R-20
+     - Since the dead zone, both pairs of the extreme case that came near
+       the window lay below sample 8, so every pixel of the case was zero,
+       and a grid coordinate held to 16 bits changed no pixel.
+     - Medium
+     - The extreme case keeps SPEED 0 and PITCH 65535 and moves its grid
+       (X0 32767, DX -32768, Z0 -500, DZ -32768), so that pair (8, 8)
+       reaches pixel 0 and pair (7, 7) pixel 2 at D = 500, inside the
+       window, with different samples. Pixel 2 lies at x = -32769 and
+       pixel 8 at z = -66036.
+     - Bench ``edges``; ``make bench-wrap-bad``: the run fails on an RTL
+       whose x step wraps at 16 bits, pixel 2 reading 000001 for 000101.
+       Model tests: a wrap of x or z changes a pixel.
+   * - R-21
+     - Revision 1.1 lived as patches applied to a copy, so the head's RTL,
+       bench, model and cases were those of release 1.0, and the dead zone
+       was cut after the macro read by spare gates on ``valid_1``, where a
+       designer would not put it.
+     - Medium
+     - The lane's window compare excludes sample indices below 8 as it
+       excludes those above 254, so a pair in the dead zone reads neither
+       macro. Revision 1.1's bench, model and cases are ordinary sources,
+       and the bench reads ``tests/cases``.
+     - Bench ``window`` (D = 63, 64, 2039 and 2040 in every lane) and the
+       surface sets of ``random``; sign-off goal on
+       ``bench_dead_zone_pairs``, which read 156; model tests.
+   * - R-22
+     - Revision 2.0 images as revision 1.1 does, so only its marks tell the
+       two kinds of silicon apart.
+     - Medium
+     - IDENT 0x7F33 and IDCODE 0x30F31001, revision 3 in IDENT bits 3 to 0
+       and in the IDCODE's version field.
+     - Benches ``ring`` and ``mbist``, sign-off goals on ``bench_ident`` and
+       ``bench_idcode``; ``make bench-marks-bad``: the ring, MBIST, resets
+       and power-up runs fail on revision 1.1's RTL (commit 086222d), on
+       the marks alone.
+   * - R-23
+     - Synthesis reports a constraint that it cannot apply as a warning
+       only, which is how R-13 passed unseen in release 1.0.
+     - Low
+     - The bound finds the SCAN select by its leaf name, as the ECO of
+       R-13 did. The synthesis script reports the timing from that
+       register, and the build fails on any unapplied constraint in the
+       synthesis log or a report without a required time. R-13 is closed
+       at the head.
+     - Every ``make synth``; ``make check-synth-bad`` fails on two lines of
+       release 1.0's synthesis log (``tools/checks_bad``).
+   * - R-24
+     - The mutants check was run on one draw, so survivors of other draws
+       were not known.
+     - Low
+     - ``make mutants-seeds`` runs the default draw and seeds 1 and 2. Seed
+       1 left mutant 16 (the bypass select of pair 0's reset stuck low),
+       which the near_edge frame of the MBIST run now catches. The other
+       survivors are named with their reasons in the Tundra-TFM Testbench,
+       section 7 (Mutants).
+     - ``make mutants-seeds``: 29 of 30 and 19 of 20 (default), 28 of 30
+       and 19 of 20 (seed 1), 27 of 30 and 18 of 20 (seed 2), every draw
+       passing.
+   * - R-25
+     - The new term of the window compare and the runs taken over from the
+       patched bench had to reach every line and branch of revision 2.0's
+       RTL.
+     - Low
+     - ``+test=window`` is a run of ``design.json``, and the MBIST run
+       streams near_edge through a test-mode reset.
+     - Sign-off coverage: 100% of 676 lines and 321 branches, with the
+       sequencer's default state item excluded (Tundra-TFM Testbench,
+       section 8).
+   * - R-26
+     - Release 1.0's spares stood on a fixed grid, away from the registers
+       that a metal-only change touches, so ECO 1 drew each lane's gates
+       from a set of column 1 or 2 and ran branches to the lane.
+     - Medium
+     - 162 spares in 19 sets: one at the placed centre of each lane's
+       ``valid_0`` to ``valid_3`` and ``read_en``, of the accumulator's
+       control, of the ring's read data and of the TAP's data register, and
+       eight in two lines of four in the middle band.
+     - ``make report-spares``: distance from each group to its nearest set,
+       against release 1.0's layout (integration notes, section 14.2);
+       flow log of 162 spares in 19 sets with 48 tie cells.
+   * - R-27
+     - Left to repair, ``scan_en`` became chains of up to twenty buffers,
+       and its deepest pin switched 10 ns after the port (run r19).
+     - Medium
+     - A buffer tree of clusters of eight built in placement, trunk buffers
+       kept as built and leaves sized by repair. The reset trees use the
+       same builder, cut into full clusters (1,090 buffers down to 703).
+     - ``make report-scan-enable``: insertion delay and slew for each
+       corner and mode (integration notes, section 14.3); sign-off timing
+       of the capture mode.
+   * - R-28
+     - In the scan modes the small trees of ``ring_clk`` and ``tck``
+       clocked their registers well before those of ``clk``, so paths from
+       them into ``clk`` took hold chains, and the shift-mode session
+       padded to the 0.1 ns that only the SRAM inputs need.
+     - Low
+     - A chain of ``buf_2`` at the roots of ``ring_clk`` and ``tck`` brings
+       their register mean, at both corners, to that of the ``clk``
+       registers they feed: the adopted configuration for ``ring_clk`` and
+       all of ``clk`` for ``tck``. The shift-mode session keeps
+       0.05 ns (``TFM_SHIFT_HOLD_MARGIN``), and the SRAM inputs keep 0.1 ns
+       (``HOLD_SLACK_MARGIN``).
+     - ``make report-hold-buffers``: hold chains by class in every mode at
+       both corners (integration notes, section 14.5); sign-off hold in all
+       four modes.
+   * - R-29
+     - The ECO round ran no slew repair on the routed wires, so a two-pin
+       net in a pair channel, stretched in routing, reached 2.61 ns against
+       the slow library's 2.507 ns. A macro clock branch whose lead no leaf
+       size brought within 0.1 ns of the target stayed off it.
+     - Medium
+     - The round always repairs slew and capacitance with a margin of 10%.
+       Such a branch gets a buffer ahead of its leaf, with every size of
+       both tried.
+     - ``make signoff``: sign-off's slew and capacitance checks, and the
+       macro lead window of ``make check-clocks``.
+   * - R-30
+     - No record said how far the clock period of the routed layout could
+       shrink or which paths stop it, and the specification expects the
+       macro read path to bind.
+     - Low
+     - A study on the routed database times func and mbist over a grid of
+       periods, with every constraint that follows the period, and bisects
+       to zero slack.
+     - ``make speed-study``, record x01: zero slack at 7.755 ns in
+       func and mbist on r38. The square-root steps, the scaling product
+       and the accumulator's magnitude are limited by logic depth, the
+       MBIST compare (``mismatch``) by wire across the macro strips, and
+       every family meets 10% more speed. ``make
+       speed-study-bad``.
+   * - R-31
+     - Once the head carried revision 2.0, neither released layout could
+       be rebuilt from it, since release 1.1's ECO files and targets left
+       the head.
+     - Medium
+     - ``make release-1.0`` and ``make release-1.1`` check out the release
+       commit into ``build/release/<n>/src`` and run that commit's own
+       ``make signoff``. Release 1.1's rebuilds release 1.0, then its ECO.
+     - Records s13 (release 1.0) and s14 (release 1.1).
+   * - R-32
+     - The nets of the root chains and of a branch's delay buffer took the
+       name of the buffer that drives them, and sign-off's parasitics check
+       found 19 loaded nets without parasitics on r33 (s11).
+     - Medium
+     - Each such net is named apart from its buffer (``*_root_delay_net_*``,
+       ``clk_macro_delay_net_*``). Every figure of the flow stayed as it
+       was.
+     - Sign-off parasitics on r35 (s12).
+   * - R-33
+     - The MBIST run now streams a case through a core reset in test mode,
+       where a netlist's ``scan_out`` carries the chain ends. The bench's
+       rule that ``scan_out`` stays low, which only the RTL's tie-off
+       meets, failed sign-off's gate-level run, power and drop on r35
+       (s12).
+     - Medium
+     - The rule rests while ``test_mode`` is high. The scan shift check
+       covers the chains.
+     - Sign-off gatesim, power and drop on r35 and later.
+   * - R-34
+     - Chain stitching knew synchronizer stages by name only, and chain 3
+       of r35 ended on the adopted configuration, whose D comes straight
+       from the ring's held set. The own chain check failed.
+     - Medium
+     - A flop fed straight from a flop of another clock counts as a
+       synchronizer stage when the chain ends are chosen.
+     - ``make check-chains`` on r36 and later, and its bad input.
+   * - R-35
+     - Repair moved a register 230 um from its leaf after the tree was
+       built, and its clock pin reached 195 ps of slew at the typical
+       corner against sign-off's 150 ps (r36).
+     - Medium
+     - The ECO round moves a register clock pin more than 120 um from its
+       leaf to the nearest leaf of the same tree with room, when that is
+       at most half as far, and removes a leaf buffer left without load
+       (35 pins and one buffer on r38). The nearest leaf may differ in
+       latency: one read register of pair 5 is now clocked 0.67 ns before
+       the mean of clk, with its setup and hold met.
+     - Sign-off clocks on r37 and r38; the speed study, which fails on an
+       unloaded driver.
+   * - R-36
+     - The own macro access check read each pair at the sample index
+       ``{0, chunk, 0000}``, which lies in the dead zone when the chunk is
+       0, so pair 3's complement word was never read on r37.
+     - Low
+     - The planned index has bit 3 set, which keeps it inside the window
+       and changes neither chunk.
+     - ``make check-macro-access``: 16 of 16 macros; its three bad inputs.

@@ -13,13 +13,17 @@ Tundra-TFM is a flat hard block of 3,349.08 by 1,674.54 um with its signal
 pins on Metal2 and Metal3 at the die edges and its supply on TopMetal1 taps
 along the north edge. It uses Metal1 to Metal5 for signals and Metal5 and
 TopMetal1 for its grid, so the chip can route over it on TopMetal2 only.
-``make handoff`` builds the views of section 12 from the final layout, and
-``make handoff-results`` adds the drop results and the netlist simulation
-logs. The figures in these notes come from layout r22 of release 1.0 and its
-whole sign-off run s07 unless a figure names another run. The release run
-s08 rebuilt the same layout from a clean clone and gave the same figures.
-Release 1.1 is a metal-only change of that layout (layout e01), and section
-13 gives what it changes.
+
+These are the notes of release 2.0. ``make handoff`` builds the views of
+section 12 from its final layout in ``build/handoff/2.0``, and ``make
+handoff-results`` adds the drop results and the netlist simulation logs.
+Release 2.0 is a new layout within the floorplan of release 1.0. Unless a
+figure names another run, the figures of sections 2 to 9 and 11 come from
+layout r22 of release 1.0 and its whole sign-off run s07, and the release
+run s08 rebuilt that layout from a clean clone with the same figures.
+Section 14 gives what release 2.0 changes and the figures of its own layout,
+which replace them. Section 13 records release 1.1, a metal-only change of
+release 1.0's layout.
 
 2 Pins
 ======
@@ -101,7 +105,9 @@ The 32 macro clock pins are clocked ahead of the register mean by design,
 0.481 to 0.576 ns at the slow corner and 0.188 to 0.242 ns at the fast
 corner, so that the read data has the time that the macro's clock-to-output
 takes. The Liberty views hold these latencies, and the port budgets count
-from a register near each clock's mean arrival.
+from a register near each clock's mean arrival. In release 2.0 a chain of
+buffers at the roots of ``ring_clk`` and ``tck`` brings their register mean
+to that of ``clk`` (section 14.4).
 
 4 Streams and Configuration
 ===========================
@@ -175,10 +181,12 @@ through the arcs that its constant disables, counted with the constant
 lifted. The paths that start at the held port itself (own) are counted
 apart from those that the constant blocks for every other start (blocked).
 The tables were written by ``make exception-table`` on layout r22, from the
-final database, each mode's SDC and the SPEF, and are copied here from
-``build/checks/1.0/exceptions/exceptions.rst`` (``make RELEASE=1.0 exception-table``). The check fails on an exception
-that matches nothing or has no reason, and on endpoints inside one clock
-that no cover accounts for.
+final database, each mode's SDC and the SPEF. ``make release-1.1`` writes
+them again with that target of release 1.1's commit, to
+``build/checks/1.0/exceptions`` of its folder. On the head the target writes
+those of release 2.0 to ``build/checks/2.0/exceptions``. The check fails on
+an exception that matches nothing or has no reason, and on endpoints inside
+one clock that no cover accounts for.
 
 The path exceptions cover 400 endpoints in func, 10,176 in shift, 39,704 in
 capture and 400 in mbist, 50,680 in all, from 21 distinct exceptions with the
@@ -629,9 +637,9 @@ pin is gated by ``test_mode``, so it stays low while ``test_mode`` is low.
 10 Spare Cells
 ==============
 
-The block holds 170 spare cells for metal-only changes after release, in 20
-sets spread along both pair channels and over the middle band. Every spare
-is named ``spare_<set>_<kind>_<slot>`` and has its inputs tied low by its own
+The block holds 162 spare cells for metal-only changes after release, in 19
+sets, with 48 tie cells for their inputs. Every spare is named
+``spare_<set>_<kind>_<slot>`` and has its inputs tied low by its own
 ``sg13g2_tielo`` cells, and the gates are dont_touch. The spare flops are
 ``sg13g2_dfrbp_1`` with ``RESET_B`` tied high and ``CLK`` on the core clock
 tree, so a change that uses one needs no new clock wire. No spare is on a
@@ -640,27 +648,21 @@ scan chain. The kinds of each set are given in the following table.
 ==================  ==================  ====================================
 Kind                Cell                Count
 ==================  ==================  ====================================
-NAND2               sg13g2_nand2_2      2 a set, 40
-NOR2                sg13g2_nor2_2       2 a set, 40
-Inverter            sg13g2_inv_2        1 a set, 20
-Inverter            sg13g2_inv_4        1 a set, 20
-Multiplexer         sg13g2_mux2_2       1 a set, 20
-Buffer              sg13g2_buf_4        1 a set, 20
-Reset flop          sg13g2_dfrbp_1      every other set, 10
+NAND2               sg13g2_nand2_2      2 a set, 38
+NOR2                sg13g2_nor2_2       2 a set, 38
+Inverter            sg13g2_inv_2        1 a set, 19
+Inverter            sg13g2_inv_4        1 a set, 19
+Multiplexer         sg13g2_mux2_2       1 a set, 19
+Buffer              sg13g2_buf_4        1 a set, 19
+Reset flop          sg13g2_dfrbp_1      every even set, 10
 ==================  ==================  ====================================
 
-Each column of macros has one set in each pair channel and three in the
-middle band, 30 um west of the column's centre, so the openings between the
-columns stay clear. The regions are those of the specification, section 9.2,
-and are given in the following table.
-
-==================  ======  ============================================
-Region              Sets    Height
-==================  ======  ============================================
-Channel A           4       middle of the channel
-Channel B           4       middle of the channel
-Middle band         12      a quarter, a half and three quarters of it
-==================  ======  ============================================
+Eleven sets stand at the centre of a group of registers that a metal-only
+change is most likely to touch, as global placement left those registers.
+The other eight form two lines of four across the middle band, at a third
+and two thirds of its height and 30 um west of each column's centre, so the
+openings between the columns stay clear. The sets and the distance from
+each group to its nearest set are given in section 14.2.
 
 11 Hand-off Timing
 ==================
@@ -715,11 +717,11 @@ capture and mbist SDC
 13 Revision 1.1
 ===============
 
-Release 1.1 implements revision 1.1 of the Tundra-TFM Block Specification
-as a metal-only change of release 1.0's layout. Pins, outline, cells and
-their places, fill cells and the grid are those of release 1.0, so the LEF
-and the floorplan of the chip do not change. The behaviour changes as the
-following table gives.
+Release 1.1 implemented revision 1.1 of the Tundra-TFM Block Specification
+as a metal-only change of release 1.0's layout (layout e01, sign-off runs s09
+and s10). Pins, outline, cells and their places, fill cells and the grid
+were those of release 1.0, so the LEF and the floorplan of the chip did not
+change. The behaviour changed as the following table gives.
 
 =================  ======================  ======================
 Item               Release 1.0             Release 1.1
@@ -729,57 +731,262 @@ IDENT              0x7F31                  0x7F32
 IDCODE             0x10F31001              0x20F31001
 =================  ======================  ======================
 
-A pair below sample 8 still reads its macros, which the specification
-allows, and its samples are not used. The change takes 59 of the 170 spare
-cells, 133 nets are routed again, and no cell is added, removed, moved or
-resized (sign-off run s09, ``frozen``). The spare cells used and left by
-kind are given in the following table, from ``make eco1-report``.
+A pair below sample 8 still read its macros, and its samples were not used.
+The change took 59 of the 170 spare cells (16 NAND2, 17 NOR2, 17
+inverters and 9 multiplexers, no buffer or flop), routed 133 nets again, and
+added, removed, moved or resized no cell (sign-off check ``frozen``, run
+s09). Its worst slacks were those of release 1.0, +0.765 ns setup at the
+slow corner and +0.093 ns hold at the fast corner, and the sign-off drop in
+the all-write window stayed at 9.56 mV (0.797%).
 
-===============  ====  ====
-Kind             Used  Left
-===============  ====  ====
-sg13g2_nand2_2   16    24
-sg13g2_nor2_2    17    23
-sg13g2_inv_2     9     11
-sg13g2_inv_4     8     12
-sg13g2_mux2_2    9     11
-sg13g2_buf_4     0     20
-sg13g2_dfrbp_1   0     10
-All              59    111
-===============  ====  ====
+The ECO's patches, scripts, sign-off configuration and spare report are in
+release 1.1's commit (086222d, tag ``v1.1``) and not at the head. ``make
+release-1.1`` checks that commit out into ``build/release/1.1/src`` and runs
+its own ``make signoff``, which rebuilds release 1.0, then the ECO, and
+leaves the views of both in ``build/handoff/1.0`` and ``build/handoff/1.1``
+of that folder. ``make release-1.0`` does the same for release 1.0 alone
+(commit d2208ad, tag ``v1.0``).
 
-Each lane took one set of column 1 or 2, and the IDENT change three cells of
-the centre set of column 1. The spares left by region are given in the
-following table. Every set keeps its buffer, and the even sets their flop.
+14 Revision 2.0
+===============
 
-==============================  ==========  ==========
-Region                          Sets        Left
-==============================  ==========  ==========
-Columns 0 and 3, every place    0 to 4,     all 85
-                                15 to 19
-Column 1, channel A and B       5, 6        1 and 2
-Column 1, middle band           7, 8, 9     1, 6, 1
-Column 2, channel A and B       10, 11      2 and 1
-Column 2, middle band           12, 13, 14  2, 8, 2
-==============================  ==========  ==========
+Release 2.0 implements revision 2.0 of the Tundra-TFM Block Specification
+in a new layout, built from synthesis on within the frozen floorplan of
+release 1.0. The outline, the supply grid and the taps are those of release
+1.0. The pins keep their edges, layers and spans, but the pin placer sets
+each bit within its span again, so the chip must take the pins from release
+2.0's LEF. ``make handoff`` builds the views of release 2.0 in
+``build/handoff/2.0``.
 
-The slack of each mode in sign-off run s09 is given in the following table,
-in ns. The worst setup path of func is that of release 1.0, which the
-change does not touch.
+The layout changes from release 1.0 in the following points.
 
-=======  ============  ============  ============  ============
-Mode     Setup, slow   Setup, fast   Hold, slow    Hold, fast
-=======  ============  ============  ============  ============
-func     +0.765        +2.884        +0.273        +0.093
-mbist    +0.765        +2.884        +0.273        +0.093
-shift    +10.010       +15.745       +0.273        +0.093
-capture  +9.112        +15.266       +0.273        +0.093
-=======  ============  ============  ============  ============
+- Spare sets stand by the registers that a metal-only change is most likely
+  to touch (section 14.2).
+- ``scan_en`` drives its 5,113 pins through a buffer tree built in placement
+  (section 14.3). The reset trees are cut into full clusters of eight, which
+  takes 703 buffers where release 1.0 had 1,090.
+- Chains of buffers at the roots of ``ring_clk`` and ``tck`` align their
+  registers with those of ``clk`` in the scan modes (section 14.4).
+- The hold repair of the shift mode keeps a margin of 0.05 ns in place of
+  0.1 ns (section 14.5).
+- The ECO round on the routed database always repairs slew and capacitance
+  with a margin of 10%, since a two-pin net in a pair channel reached a
+  slew of 2.61 ns in routing against the slow library's 2.507 ns. A macro
+  clock branch whose lead no leaf size brings within 0.1 ns of the target
+  gets a buffer ahead of its leaf.
+- Synthesis applies the bound on the TAP's SCAN select, which release 1.0's
+  synthesis dropped (Tundra-TFM Design Review Record, R-13).
 
-The sign-off drop in the all-write window is unchanged at 9.56 mV (0.797%)
-at 171.4 mW. ``make handoff`` builds the views of release 1.1 in
-``build/handoff/1.1`` and ``make RELEASE=1.0 handoff`` those of release 1.0
-in ``build/handoff/1.0``. The chip takes every view of release 1.1. The
-pins, outline and grid of the LEF are those of release 1.0, and each mode's
-SDC holds the same constraints, with reference pins chosen again from the
-new extraction.
+14.1 Ports and Registers
+------------------------
+
+The ports are those of release 1.1. What the chip and its software see
+changes as the following table gives.
+
+==================================  ======================  ======================
+Item                                Release 1.1             Release 2.0
+==================================  ======================  ======================
+Window                              samples 8 to 254        samples 8 to 254
+Pair below sample 8 (dead zone)     reads both macros,      reads neither macro
+                                    samples not used
+IDENT                               0x7F32                  0x7F33
+IDCODE                              0x20F31001              0x30F31001
+==================================  ======================  ======================
+
+The pixels of every frame are those of release 1.1. The dead zone is now
+part of each lane's window compare, which excludes sample indices below 8
+as it excludes those above 254, so a pair in the dead zone reads neither
+macro. Software tells release 2.0 from release 1.1 by IDENT bits 3 to 0 or
+by the IDCODE's version field, which read 3 against 2. The other registers
+are unchanged.
+
+14.2 Spare Cells
+----------------
+
+The 19 spare sets of release 2.0 are given in the following table. The even
+sets also hold the reset flop.
+
+========  ======================  ==================================================
+Sets      Group                   Registers at whose centre the set stands
+========  ======================  ==================================================
+0 to 3    Lanes 0 to 3            ``valid_0`` to ``valid_3`` and ``read_en`` of
+                                  each lane, in channel A
+4 to 7    Lanes 4 to 7            As for lanes 0 to 3, in channel B
+8         Accumulator             The stage flags ``first``, ``last``, ``closed``
+                                  and ``valid``, and ``pixel_first``,
+                                  ``pixel_last`` and ``pixel_valid``
+9         Ring read data          ``ring_out_data`` and ``ring_out_valid``
+10        TAP data register       ``dr``
+11 to 18  Middle band             None. Two lines of four, at a third and two
+                                  thirds of the band's height, 30 um west of each
+                                  column's centre
+========  ======================  ==================================================
+
+Release 1.0 had 170 spare cells in 20 sets on a fixed grid: one amid each
+column in each pair channel, and three a column in the middle band. The
+distance from the centre of each group to its nearest spare set in release
+2.0 and in release 1.0 is given in the following table, in um, from ``make
+report-spares``, which reads release 1.0's layout as ``make release-1.0``
+leaves it.
+
+=============  =========  ==================  ==================
+Group          Registers  Release 2.0, set    Release 1.0, set
+                          and distance (um)   and distance (um)
+=============  =========  ==================  ==================
+Lane 0         5          0, 19.3             5, 199.7
+Lane 1         5          1, 20.4             5, 348.3
+Lane 2         5          2, 16.2             10, 284.3
+Lane 3         5          3, 18.7             10, 66.5
+Lane 4         5          4, 10.5             6, 225.3
+Lane 5         5          5, 11.6             6, 308.4
+Lane 6         5          6, 18.7             11, 354.3
+Lane 7         5          7, 13.5             11, 66.3
+Accumulator    9          8, 18.6             14, 222.0
+Ring read      33         9, 33.6             10, 620.1
+TAP data       32         10, 22.1            12, 369.9
+=============  =========  ==================  ==================
+
+The farthest register of a group lies within 110 um of a set in every lane,
+78 um in the TAP's data register, 303 um in the ring's read data and
+378 um in the accumulator, whose control registers lie far apart. In release
+1.0 the farthest lay 82 to 385 um away in the lanes and up to 752 um in the
+ring's read data. The 162 spare cells are 0.99% of the 16,419 logic cells
+(release 1.0: 170, 1.04%), from run s12.
+
+14.3 Scan Enable
+----------------
+
+The 5,113 scan enable pins are driven through a buffer tree that placement
+builds in clusters of eight, with the builder of the reset trees. Its trunk
+buffers are kept as built (dont_touch), and repair only sizes the leaf
+buffers. Release 1.0 left ``scan_en`` to repair, which built chains of up to
+twenty buffers and reached the deepest pin 10 ns after the port (run r19).
+The insertion delay from the port to the scan enable pins and the slew at
+those pins are given in the following table for each corner and scan mode,
+in ns, from ``make report-scan-enable``.
+
+========  ======  ===========  ===========  =====  ==========  ===========
+Release   Corner  Insertion,   Insertion,   Slew   Capture     Capture
+                  first pin    last pin            setup       hold
+========  ======  ===========  ===========  =====  ==========  ===========
+2.0       slow    0.851        6.434        1.489  +10.187     +1.567
+2.0       fast    0.288        2.309        0.532  +15.897     +0.544
+1.0       slow    0.838        9.006        0.847  +9.152      +0.857
+1.0       fast    0.328        3.285        0.310  +15.280     +0.258
+========  ======  ===========  ===========  =====  ==========  ===========
+
+Insertion delay and slew are the same in shift and capture, since both
+modes see the same tree. Shift holds ``scan_en`` at 1 by case analysis, so
+its tree was timed with the case released. The tree of release 2.0 has 939
+buffers and inverters in 12 levels (release 1.0: 1,277 in 42 levels), with
+the mean pin reached 3.38 ns after the port at the slow corner (4.10 ns).
+Its insertion is set by the trunk wires, which span up to half the core: a
+run that kept every leaf buffer at ``sg13g2_buf_4`` as well reached the last
+pin only 0.16 ns earlier (run r24 record, r34).
+
+14.4 Test Clock Roots
+---------------------
+
+In shift and capture the tester drives ``clk``, ``ring_clk`` and ``tck`` as
+one clock (section 9). The trees of ``ring_clk`` and ``tck`` are small, so
+in release 1.0 their register means came 0.83 and 1.38 ns before that of
+``clk`` at the slow corner (section 3), and paths from them into ``clk``
+needed hold buffers for that skew alone. A chain of ``sg13g2_buf_2`` cells at the root of each now brings the
+mean clock arrival at its registers, at both corners, to that of the
+``clk`` registers it feeds: the adopted configuration for ``ring_clk`` (8
+buffers) and every ``clk`` register for ``tck`` (13 buffers), so the paths between
+the domains in the scan modes need no hold padding from tree skew. In the
+functional modes the three clocks are asynchronous and the port budgets
+count from each clock's own register mean, so the later arrival costs
+nothing there. The insertion delays of ``ring_clk`` and ``tck`` are
+therefore longer than section 3 gives for release 1.0.
+
+14.5 Hold Buffers
+-----------------
+
+The flow's hold repair keeps a margin of 0.1 ns at the fast corner, which
+the SRAM inputs need. The session that repairs hold in the shift mode after
+the clock trees now keeps 0.05 ns, the margin that the ECO round keeps on
+the extracted design, since the SRAM inputs are already padded by then. The
+hold buffers of the final layout, grouped by class of launching register,
+capturing pin and clocks, are given in the following table, from ``make
+report-hold-buffers``.
+
+=================================  ===================================  ============  ============
+Class                              Cause                                Release 1.0   Release 2.0
+=================================  ===================================  ============  ============
+Register to SRAM input             The macro's own hold time (1.05 ns   837 / 1,150   796 / 912
+                                   slow, 0.41 ns fast) over a clock-to-
+                                   output of 0.3 and 0.15 ns, which the
+                                   macro clock's lead offsets in part
+Scan path to the next scan input   The capturing flop's clock up to     128 / 140     34 / 43
+                                   0.31 ns later than the launching
+                                   one's, where a chain crosses leaf
+                                   clusters of the tree
+Input port to register             Minimum input delay of 0 against a   74 / 168      50 / 53
+                                   capture latency above the mean
+ring_clk or tck into clk, scan     Tree skew between the domains,       131 / 264     0 / 0
+modes                              0.94 ns on ring_clk in release 1.0
+clk into ring_clk or tck, scan     The later roots of ring_clk and      0 / 0         11 / 17
+modes                              tck
+Register to register, clk          Capture clock later than launch      80 / 86       12 / 15
+Register to output port            Minimum output delay of 0            2 / 3         0 / 0
+Not needed on the final design     Padding to the margin on estimated   222 / 224     90 / 92
+                                   parasitics
+All hold cells                                                          1,949         1,094
+=================================  ===================================  ============  ============
+
+Each entry gives the chain ends and the hold cells of the class. A cell
+whose chain ends in two classes counts in each, so the classes add up to
+more than the total. The SRAM inputs come from the kit's views and stay.
+The crossings between the clock domains in the scan modes came from the
+design, and the balanced roots removed them. The scan-path class comes from
+the stitching order, which follows placement and not the clock tree. It
+fell from 140 to 43 cells with the smaller skew of release 2.0's tree, but
+its cause remains. The count of hold cells moves by hundreds between
+layouts that differ little (run r24 record), so the figures are those of
+the release layout, r38. The report's own table,
+``build/reports/hold_buffers/head-eco``, splits each class by the mode and
+corner that needs it.
+
+14.6 Figures
+------------
+
+The figures of release 2.0's layout and of its sign-off run are given in the
+following table, beside those of release 1.0 that sections 3, 6, 7, 8 and 11
+give.
+
+==================================  ==================  ==================
+Figure                              Release 1.0 (s13)   Release 2.0 (s15)
+==================================  ==================  ==================
+Setup, func and mbist, slow         +0.774 ns           +0.914 ns
+Setup, capture, slow                +9.154 ns           +10.185 ns
+Setup, shift, slow                  +11.169 ns          +10.896 ns
+Hold, every mode, fast              +0.093 ns           +0.092 ns
+Clock latency, sign-off             2.210 ns            1.960 ns
+Clock skew, sign-off                0.277 ns            0.831 ns
+Port register skew, sign-off        0.153 ns            0.670 ns
+Macro clock lead, slow              0.481 to 0.576 ns   0.519 to 0.574 ns
+Static drop, all-write window       9.56 mV (0.797%)    9.63 mV (0.802%)
+Power, all-write window             171.4 mW            171.5 mW
+Shift and idle power                20.3 and 24.4 mW    20.2 and 24.5 mW
+Own drop at 1.25 x, worst           15.36 mV (1.28%)    15.36 mV (1.28%)
+Current density at 1.25 x, worst    61% of the bar      61% of the bar
+Cells synthesized, placed           17,192, 27,227      17,186, 26,193
+Logic cells, utilization            16,411, 53.5%       16,407, 53.3%
+Wire length                         2.907 m             2.893 m
+Global-route overflow, tracks       1                   260
+Hold cells                          1,949               1,094
+Endpoints under exceptions          50,680              50,680
+==================================  ==================  ==================
+
+Sign-off's clock latency is the largest mean arrival of a clock at its
+registers, which in release 2.0 is that of tck behind its root chain. Its
+clock skew and port register skew are larger in release 2.0, because the
+ECO round moves stray clock pins to the nearest leaf with room, whatever
+its latency: ``g_pair[5].u_pair.read_even[0]`` is now clocked 0.67 ns
+before the mean of clk. The setup and hold of those registers are met, and
+both figures lie within sign-off's bars. Global routing of release 2.0
+left 260 tracks of overflow, which the detailed router resolved with no
+violation. The figures of release 2.0 come from run s15, the release run
+of layout r38 from a clean clone.

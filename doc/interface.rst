@@ -58,7 +58,7 @@ table.
 =======  ========  ======  =======  ===================================================
 Address  Name      Access  Default  Format
 =======  ========  ======  =======  ===================================================
-0x000    IDENT     R       0x7F32   Block identity, revision in bits 3 to 0 (2)
+0x000    IDENT     R       0x7F33   Block identity, revision in bits 3 to 0 (3)
 0x001    STATUS    R       0x0000   [15] refused, [14] pending, [11:8] generation,
                                     [7:0] completed frames
 0x002    COMMIT    W       0x0000   Any write commits the staging set; reads 0
@@ -119,3 +119,9 @@ Revision 1.1 changes IDENT from 0x7F31 to 0x7F32 and the IDCODE from
 0x10F31001 to 0x20F31001. The ports and the other registers are those of
 revision 1.0. The Tundra-TFM Block Specification, section 13, lists the
 change to the imaging window.
+
+Revision 2.0 changes IDENT from 0x7F32 to 0x7F33 and the IDCODE from
+0x20F31001 to 0x30F31001. The ports and the other registers are those of
+revision 1.1, and so are the pixels of every frame. Software tells revision
+2.0 from revision 1.1 by IDENT bits 3 to 0 over the ring or by the IDCODE's
+version field through the TAP, which read 3 against 2.

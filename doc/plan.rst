@@ -249,8 +249,8 @@ generator computes the 16 legs of a pixel, and the pair delay is
 
 From ``D``, the sample index is ``i = D div 8`` and the fraction
 ``f = D mod 8``. The window holds samples 8 to 254. A pair with ``i`` below
-8 or above 254 is outside the window and contributes nothing, and its
-macros need not be read. The first eight samples hold the transmit
+8 or above 254 is outside the window, contributes nothing, and reads
+neither of its macros. The first eight samples hold the transmit
 ring-down and the wear-face echo of the contact probe, which would put a
 bright band across the top of every image. Otherwise the pair's value is
 
@@ -373,14 +373,14 @@ is driven low outside Shift-IR and Shift-DR.
 ========  ============  =====  ==============================================
 Code      Instruction   DR     Data register
 ========  ============  =====  ==============================================
-0001      IDCODE        32     0x20F31001 (default after reset)
+0001      IDCODE        32     0x30F31001 (default after reset)
 0010      SCAN          1      Bypass; arms test mode
 0100      MBIST_RUN     1      Bypass; starts a run
 0101      MBIST_STATUS  22     Run result, captured in Capture-DR
 1111      BYPASS        1      Bypass
 ========  ============  =====  ==============================================
 
-The IDCODE holds version 2 in bits 31 to 28, part number 0x0F31 in bits 27
+The IDCODE holds version 3 in bits 31 to 28, part number 0x0F31 in bits 27
 to 12 and a zero manufacturer field. MBIST_STATUS shifts out least
 significant bit first, with the fields in the following table.
 
@@ -544,17 +544,23 @@ reached with either, and no logic is added to reach it. The planned size of
 the block is therefore 17,300 standard cells before scan, clock trees and
 repair, and the floorplan of section 9 is derived from that figure.
 
-After global placement the layout adds 170 spare cells, about 1% of the
-logic cells, with 50 tie cells for their inputs, so that a change after
-release can be made in the metal layers alone (run r19). They are spread over
-both pair channels and the middle band.
+After global placement the layout adds 162 spare cells in 19 sets, about
+1% of the logic cells, with 48 tie cells for their inputs, so that a change
+after release can be made in the metal layers alone. A spare set far from
+the registers that a change touches needs long branches, so eleven sets
+stand at the placed centre of the register groups that such a change is
+most likely to touch: the valid and read enable registers of each lane, the
+accumulator's control registers, the ring's read data registers and the
+TAP's data register. The other eight stand in two lines of four in the
+middle band, clear of the openings between the columns.
 
 13 Revisions
 ============
 
 The revisions of this specification and of the Tundra-TFM Interface
-Specification are given in the following table. Revision 1.1 is built as a
-metal-only change of the release 1.0 layout.
+Specification are given in the following table. Revision 1.1 was built as
+a metal-only change of release 1.0's layout. Revision 2.0 is a new layout,
+built from synthesis on within the frozen floorplan of section 9.
 
 ========  ============================================================
 Revision  Change
@@ -564,4 +570,9 @@ Revision  Change
 1.1       Window of samples 8 to 254 (section 6.4). IDENT 0x7F32, whose
           bits 3 to 0 give the revision, and IDCODE 0x20F31001, version 2
           (section 8).
+2.0       The lane's window compare excludes samples 0 to 7, so a pair in
+          the dead zone reads neither macro (section 6.4). IDENT 0x7F33
+          and IDCODE 0x30F31001, version 3 (section 8.3). Spare cells
+          placed by the registers that a metal-only change is most likely
+          to touch (section 12).
 ========  ============================================================

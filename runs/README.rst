@@ -47,12 +47,28 @@ r21   2026-12-23  GDS, ECO      +0.664      0.000      +0.073      0         0  
 r22   2026-12-23  GDS, ECO      +0.774      0.000      +0.093      0         0         539,140
 r23   2026-12-23  GDS, ECO      +0.840      0.000      +0.108      0         0         539,140
 e01   2026-12-23  metal ECO     +0.765      0.000      +0.093      0         0         539,140
+r24   2026-12-23  GDS, ECO      +0.525      0.000      +0.099      not kept  not kept  not kept
+r25   2026-12-23  GDS, ECO      +0.538      0.000      +0.095      not kept  not kept  not kept
+r26   2026-12-23  GDS, ECO      +0.544      0.000      +0.097      not kept  not kept  not kept
+r27   2026-12-23  GDS, ECO      +0.576      0.000      +0.095      not kept  not kept  not kept
+r28   2026-12-23  GDS, ECO      +0.617      0.000      +0.100      not kept  not kept  not kept
+r29   2026-12-23  GDS, ECO      +0.615      0.000      +0.100      not kept  not kept  not kept
+r30   2026-12-23  GDS, ECO      +0.615      0.000      +0.100      not kept  not kept  not kept
+r31   2026-12-23  GDS, ECO      +0.774      0.000      +0.096      not kept  not kept  not kept
+r32   2026-12-23  GDS, ECO      +0.652      0.000      +0.099      not kept  not kept  not kept
+r33   2026-12-23  GDS, ECO      +0.635      0.000      +0.084      not kept  not kept  not kept
+r34   2026-12-23  GDS, ECO      +0.743      0.000      +0.084      not kept  not kept  not kept
+r35   2026-12-23  GDS, ECO      +0.635      0.000      +0.084      not kept  not kept  not kept
+r36   2026-12-23  GDS, ECO      +0.822      0.000      +0.094      not kept  not kept  not kept
+r37   2026-12-23  GDS, ECO      +0.914      0.000      +0.092      not kept  0         527,383
+r38   2026-12-24  GDS, ECO      +0.914      0.000      +0.092      260       0         527,308
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
-Runs r13 to r15, r20, r22 and e01 give the sign-off command's slack over all
-modes and corners (r20 from s06, r22 from s07, e01 from s09), r19, r21 and r23 the flow's own
-after the ECO stage (r13's hold is that of the shift mode at the slow corner, its worst),
-and DRC counts the router's markers. The change
+Runs r13 to r15, r20, r22, e01, r37 and r38 give the sign-off command's slack over all
+modes and corners (r20 from s06, r22 from s07, e01 from s09, r37 from s12, r38 from s15), r19,
+r21, r23 and r24 to r36 the flow's own after the ECO stage (r13's hold is that of the shift mode
+at the slow corner, its worst), and DRC counts the router's markers. Runs r24 to r38 build
+release 2.0 from synthesis. The change
 that each run made and its record are given in the following table.
 
 ====  ======  ====================================================================
@@ -82,6 +98,22 @@ r21   r19     own scan enable tree, not kept
 r22   s06     ECO on sign-off's RC corners, setup repaired to 0.5 ns
 r23   r23     final extraction on the LEF's vias (DEF of r22), power by mode
 e01   e01     metal-only ECO 1 of revision 1.1 on r22, spare cells and held routing
+r24   r24     revision 2.0 RTL through release 1.0's flow
+r25   r24     spare sets by the ECO-prone registers, scan_en tree cut top-down
+r26   r24     scan_en and reset trees of full clusters of eight
+r27   r24     buffer chains at the roots of ring_clk and tck
+r28   r24     root chains sized on their measured step
+r29   r24     ECO round repairs slew and capacitance with margin
+r30   r24     r29 in the main build at eight threads, own clock check fails
+r31   r24     shift-mode hold at 0.05 ns, delay buffer ahead of a branch's leaf
+r32   r24     spare groups of registers only
+r33   r24     root chains aimed at the captured registers at both corners
+r34   r24     every scan_en tree buffer kept, not kept
+r35   r24     chain nets named apart from their buffers
+r36   r24     chain ends kept off flops fed straight from another clock
+r37   r24     ECO round moves stray register clock pins to a nearer leaf
+r38   r24     ECO round removes a leaf buffer left without load; release 2.0
+x01   x01     speed study of the routed layout, not sign-off
 ====  ======  ====================================================================
 
 2 Sign-off Runs
@@ -107,6 +139,16 @@ s09   e01     s09     ECO configuration tfm-eco1 whole, with its record
 s10   r22,    s10     PASS for both configurations with the release bars from
       e01             a clean clone (make signoff), own checks and hand-offs
                       pass; release 1.1
+s11   r33     r24     stopped before DRC: parasitics failed on 19 chain nets
+s12   r35,    s12     FAIL on r35: gatesim, power and drop on a bench rule;
+      r37             partial runs on r37 pass every group they ran and
+                      record its figures
+s13   r22     s13     PASS from release 1.0's commit (make release-1.0)
+s14   r22,    s13     PASS for both configurations from release 1.1's
+      e01             commit (make release-1.1)
+s15   r38     s15     PASS with the release bars from a clean clone (make
+                      signoff), own checks, bad inputs and hand-off pass;
+                      release 2.0
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
