@@ -916,9 +916,10 @@ report-hold-buffers``.
 Class                              Cause                                Release 1.0   Release 2.0
 =================================  ===================================  ============  ============
 Register to SRAM input             The macro's own hold time (1.05 ns   837 / 1,150   796 / 912
-                                   slow, 0.41 ns fast) over a clock-to-
-                                   output of 0.3 and 0.15 ns, which the
-                                   macro clock's lead offsets in part
+                                   slow, 0.41 ns fast) over a clock to
+                                   output of 0.3 and 0.15 ns, which
+                                   the macro clock's lead offsets in
+                                   part
 Scan path to the next scan input   The capturing flop's clock up to     128 / 140     34 / 43
                                    0.31 ns later than the launching
                                    one's, where a chain crosses leaf

@@ -2,9 +2,9 @@
 .. s13.rst                      Releases 1.0 and 1.1 rebuilt from their commits
 .. ==============================================================================
 
-==================================================
+====================================================
 s13 and s14: Releases 1.0 and 1.1 from Their Commits
-==================================================
+====================================================
 
 1 Runs
 ======
