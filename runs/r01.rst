@@ -19,10 +19,8 @@ and placed exactly as the block is, at full size.
 
 The power grid stopped at the first attempt. pdngen cannot join the Metal1
 rails to Metal5 straps that run the same way, and it reported every row as an
-unconnected channel::
-
-    [WARNING PDN-0178] Remaining channel (11.5200, 11.1200) - (3254.4000, 19.1200) on Metal1 for nets: VSS
-    [ERROR PDN-0179] Unable to repair all channels.
+unconnected channel on Metal1, the first from (11.52, 11.12) to
+(3254.40, 19.12) um for VSS, and stopped because it could not repair them.
 
 Thin Metal4 straps (1.6 um, 100.8 um apart) between the macros now carry the
 rails to the Metal5 straps, and pdngen inserts the grid cleanly.

@@ -18,9 +18,8 @@ band.
 ==========
 
 Regions of the channel's width only (one per pair) stopped global placement,
-since their rows run on past them::
-
-    [ERROR GPL-0303] Region pair0 has no free row area for its instances.
+since their rows run on past them: the placer found no free row area in
+region pair0 for its instances.
 
 Regions of whole rows placed, but acted as fences. The cells outside every
 region, among them all buffers that placement and repair add, were pushed

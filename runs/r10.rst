@@ -46,11 +46,9 @@ placement parasitics, and the leaves are kept from later repairs.
 
 Global routing failed. The pair logic had been drawn into the middle band
 beside the lanes, so that all 128 read bits of most pairs crossed a macro
-strip, and 1,943 nets had to pass openings of 1,108 tracks::
-
-    [WARNING GRT-1285] 1943 nets must cross the edge of the area from (0.0, 396.0) to
-      (3349.1, 1094.4) um, but at these settings the router counts 1108 tracks across it
-    [ERROR GRT-0116] Global routing finished with congestion.
+strip, and 1,943 nets had to cross the edge of the area from (0.0, 396.0)
+to (3349.1, 1094.4) um, where the router counted 1,108 tracks. Global
+routing ended with congestion.
 
 Traced back through the buffers of repair, the nets that crossed the odd
 strip of row A came from 160 write registers, 259 read registers and 96 bits

@@ -46,10 +46,9 @@ the floorplan stage checks against the derivation.
 
 r19 spread six sets evenly along each channel and eight over the middle
 band. One set of channel A fell at the mouth of the first opening, and the
-final global route overflowed there by 6 tracks::
-
-    Metal5   1345875   133343   9.91%   1 / 0 / 6
-    [INFO GRT-9011] Tightest area (849.6, 1267.2) (878.4, 1296.0) um
+final global route overflowed there by 6 tracks on Metal5, whose usage
+was 9.91%, the tightest area lying from (849.6, 1267.2) to
+(878.4, 1296.0) um.
 
 r20 puts one set amid each column in each channel and three in the middle
 band, 30 um west of the column's centre, and global routing has no

@@ -56,9 +56,10 @@ run r22, whose ECO log reads::
 
     ECO: 1 endpoints under the setup margin of 0.50 ns
     ECO: slow setup 0.282 (0), slow hold 0.192 (0), fast setup 2.777 (0), fast hold 0.023 (0), ...
-    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
-    [INFO RSZ-0032] Inserted 285 hold buffers.
     ECO: slow setup 0.687 (0), slow hold 0.290 (0), fast setup 2.777 (0), fast hold 0.097 (0), ...
+
+Between the two lines, repair resized one cell and inserted 285 hold
+buffers.
 
 The same scaled parasitics show fast-corner hold at +0.023 ns where the
 nominal ones had read +0.102 ns, so the ECO also lifts hold to its 0.05 ns
