@@ -149,6 +149,8 @@ s14   r22,    s13     PASS for both configurations from release 1.1's
 s15   r38     s15     PASS with the release bars from a clean clone (make
                       signoff), own checks, bad inputs and hand-off pass;
                       release 2.0
+s16   r38     s15     PASS whole with --record in the main build (29 passed,
+                      record written, 47 minutes); runs/signoff.csv of r38
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

@@ -66,7 +66,15 @@ Hold cells                          1,094
 Speed study                         zero slack at 7.755 ns, func and mbist
 ==================================  ==========================================
 
-3 Not Checked
+3 Record
+========
+
+The record check of s15 compared with the figures that the partial runs
+of r37 had written. A whole run of r38 with ``--record`` in the main build
+(s16, 47 minutes at eight threads) then passed 29 groups and wrote the
+figures of r38 to ``runs/signoff.csv``, each within 0.1% of r37's.
+
+4 Not Checked
 =============
 
 The spare report of this run has no column for release 1.0, since the
