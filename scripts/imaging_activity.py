@@ -26,6 +26,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--period", type=float, required=True, help="clk period in ns, the grade's")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -51,7 +52,8 @@ file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
 # ------------------------------------------------------------------------------
 
 # The bench reads its case files from the project root
-plusargs = ["+test=workload", f"+vcd={dump.resolve()}", f"+window_pixel={FIRST_PIXEL}", f"+window_slots={SLOTS}"]
+plusargs = ["+test=workload", f"+period_ns={args.period}", f"+vcd={dump.resolve()}",
+            f"+window_pixel={FIRST_PIXEL}", f"+window_slots={SLOTS}"]
 command = args.simulator.format(files=shlex.quote(str(file_list)), top=TOP,
                                 plusargs=" ".join(shlex.quote(arg) for arg in plusargs))
 print(f"imaging: {command}")

@@ -25,11 +25,14 @@ DENSITY_SHARE = 0.70
 TAP_TOLERANCE = 0.01
 RAILS = ("VDD", "VSS")
 
-# Energy of each macro per cycle at 115 MHz, the kit's typical figures: a
-# read in every imaging cycle, a write in every cycle of the all-write
-# element of March C-
-MACRO_MW = {"imaging": 68.9e-12 * 115e6 * 1e3, "mbist": 80.0e-12 * 115e6 * 1e3}
+# Energy of each macro per cycle, the kit's typical figures: a read in
+# every imaging cycle, a write in every cycle of the all-write element of
+# March C-. Over the clk period in ns it gives mW.
+MACRO_PJ = {"imaging": 68.9, "mbist": 80.0}
 MACRO_TEXT = {"imaging": "68.9 pJ a read", "mbist": "80.0 pJ a write"}
+
+# Every window must run clk at the configuration's period
+PERIOD_TOLERANCE = 0.001
 
 # Scope of the netlist in each workload's dump, and the share of pins that
 # the dump must annotate
@@ -46,6 +49,7 @@ parser.add_argument("--sdc", required=True)
 parser.add_argument("--spef", default="")
 parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the place-and-route tool")
 parser.add_argument("--out", required=True)
+parser.add_argument("--period", type=float, required=True, help="clk period in ns of the configuration")
 parser.add_argument("--activity", action="append", default=[], metavar="WORKLOAD=VCD",
                     help="dump of a workload window, imaging or mbist; once for each workload")
 parser.add_argument("--signoff-report", default="", help="sign-off's report.json, whose power figure is the MBIST floor")
@@ -77,14 +81,73 @@ sys.stdout, sys.stderr = Tee(sys.stdout), Tee(sys.stderr)
 activities = {}
 for item in args.activity:
     workload, _, path = item.partition("=")
-    if workload not in MACRO_MW or not path or workload in activities:
-        sys.exit(f"FAIL: --activity {item} is not one dump of {' or '.join(MACRO_MW)}")
+    if workload not in MACRO_PJ or not path or workload in activities:
+        sys.exit(f"FAIL: --activity {item} is not one dump of {' or '.join(MACRO_PJ)}")
     activities[workload] = path
 if not activities:
     sys.exit("FAIL: no workload given")
 for path in [args.db, args.sdc, TECH_LEF, *([args.spef] if args.spef else []), *activities.values()]:
     if not Path(path).is_file():
         sys.exit(f"FAIL: {path} is missing")
+if not args.period > 0.0:
+    sys.exit(f"FAIL: --period {args.period} is no clk period")
+
+# ------------------------------------------------------------------------------
+# Clock period of each window
+# ------------------------------------------------------------------------------
+
+# The period is measured on the rising edges of clk in the dump itself,
+# since a window's power goes with its clock rate
+def window_period(workload, path):
+    """Mean, shortest and longest clk period in ns and the number of periods, or a reason."""
+    scope, stack, header, clock = SCOPE[workload].split("/"), [], [], None
+    with open(path) as dump:
+        for line in dump:
+            words = line.split()
+            if words[:1] == ["$enddefinitions"]:
+                break
+            header.append(line)
+            if words[:1] == ["$scope"] and len(words) > 2:
+                stack.append(words[2])
+            elif words[:1] == ["$upscope"] and stack:
+                stack.pop()
+            elif words[:1] == ["$var"] and len(words) > 4 and words[4] == "clk" and stack == scope:
+                clock = words[3]
+        timescale = re.search(r"\$timescale\s+(\d+)\s*(fs|ps|ns)\s+\$end", "".join(header))
+        if clock is None or not timescale:
+            return None, f"the dump holds no clk in {SCOPE[workload]} or no timescale"
+        rises, time, level = [], 0, None
+        for line in dump:
+            if line.startswith("#"):
+                time = int(line[1:])
+            elif line[:1] in ("0", "1", "x", "z", "X", "Z") and line[1:].strip() == clock:
+                if line[0] == "1" and level == "0":
+                    rises.append(time)
+                level = line[0]
+    if len(rises) < 3:
+        return None, f"clk rises {len(rises)} times in the dump"
+    unit = int(timescale[1]) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}[timescale[2]]
+    steps = [unit * (later - earlier) for earlier, later in zip(rises, rises[1:])]
+    return (sum(steps) / len(steps), min(steps), max(steps), len(steps)), ""
+
+
+periods_off = []
+for workload, path in activities.items():
+    measured, reason = window_period(workload, path)
+    if not measured:
+        print(f"window {workload}: no clk period, {reason}")
+        periods_off.append(workload)
+        continue
+    mean, shortest, longest, count = measured
+    off = max(abs(value / args.period - 1.0) for value in (mean, shortest, longest))
+    print(f"window {workload}: clk period {mean:.3f} ns over {count} periods ({shortest:.3f} to {longest:.3f} ns), "
+          f"{100 * off:.2f}% from the configuration's {args.period:.3f} ns")
+    if off > PERIOD_TOLERANCE:
+        periods_off.append(workload)
+if periods_off:
+    print(f"ir peak: FAIL, window period of {' and '.join(periods_off)} not within {100 * PERIOD_TOLERANCE:.1f}% "
+          f"of the configuration's {args.period:.3f} ns")
+    sys.exit(1)
 
 # ------------------------------------------------------------------------------
 # Peak that sign-off measured
@@ -105,11 +168,16 @@ if args.signoff_report:
         sys.exit(f"FAIL: no power figure in {args.signoff_report}: {error!r}")
     if not signoff_mw > 0.0:
         sys.exit(f"FAIL: the power figure of {args.signoff_report} is {signoff_mw}")
+    signoff_period = signoff["figures"].get("period_clk_ns")
+    if not isinstance(signoff_period, (int, float)) or abs(signoff_period / args.period - 1.0) > PERIOD_TOLERANCE:
+        sys.exit(f"FAIL: {args.signoff_report} signs clk off at {signoff_period} ns, not at the configuration's "
+                 f"{args.period:.3f} ns")
     try:
         text = next(item["text"] for item in signoff["checks"]["power"]["items"] if item.get("name") == "total")
     except (KeyError, TypeError, AttributeError, StopIteration):
         text = ""
-    print(f"sign-off power: {signoff_mw:.1f} mW, {args.signoff_report}" + (f" ({text})" if text else ""))
+    print(f"sign-off power: {signoff_mw:.1f} mW at clk {signoff_period:.3f} ns, {args.signoff_report}"
+          + (f" ({text})" if text else ""))
     if "mbist" not in floors:
         sys.exit("FAIL: the engine ratio is taken on the MBIST window, and no MBIST dump is given")
     floors["mbist"] = signoff_mw
@@ -171,8 +239,8 @@ def solve(workload, activity, folder):
         (folder / name).unlink(missing_ok=True)
     environment = dict(os.environ, IR_DB=str(Path(args.db).resolve()), IR_SDC=str(Path(args.sdc).resolve()),
                        IR_SPEF=str(Path(args.spef).resolve()) if args.spef else "", IR_OUT=str(folder.resolve()),
-                       IR_SCALE=str(SCALE), IR_MACRO_MW=str(MACRO_MW[workload]), IR_FLOOR_MW=str(floors[workload]),
-                       IR_RATIO=repr(ratios[workload]),
+                       IR_SCALE=str(SCALE), IR_MACRO_MW=repr(MACRO_PJ[workload] / args.period),
+                       IR_FLOOR_MW=str(floors[workload]), IR_RATIO=repr(ratios[workload]),
                        IR_RESISTANCE=" ".join(f"{name} {ohms!r}" for name, ohms in resistances.items()),
                        IR_ACTIVITY=str(Path(activity).resolve()), IR_SCOPE=SCOPE[workload],
                        IR_EDIT=str(Path(args.edit).resolve()) if args.edit else "")
@@ -494,6 +562,8 @@ print(f"At {SCALE:.2f} times each window's peak (sign-off's power on the MBIST w
       f"{100 * DENSITY_SHARE:.0f}% of the LEF limit, on the LEF's layer resistances.")
 print(f"The current out of the taps must agree with the solved power over {SUPPLY:.2f} V within "
       f"{100 * TAP_TOLERANCE:.0f}%.")
+print(f"Every window runs clk at the configuration's {args.period:.3f} ns within {100 * PERIOD_TOLERANCE:.1f}%, "
+      f"as measured in its dump.")
 print("The macro power rests on the kit's typical energies, so every figure is an estimate.")
 print(f"{'workload':<9} {'rail':<5} {'own':>9} {'peak':>9} {'from':<8} {'x' + str(SCALE):>9} {'drop':>9} {'':>6}  "
       f"{'worst layer':<16} {'worst via':<16} verdict")

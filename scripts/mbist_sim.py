@@ -17,6 +17,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--period", type=float, required=True, help="clk period in ns, the grade's")
 parser.add_argument("--faulty", default="0000", help="macros given a stuck cell, hexadecimal mask")
 parser.add_argument("--expect", default=None, help="failing macros that MBIST_STATUS must name")
 parser.add_argument("--vcd", default="", help="dump of the all-write element of the run")
@@ -26,7 +27,7 @@ if not Path(args.netlist).is_file():
     sys.exit(f"FAIL: {args.netlist} is missing")
 expect = args.faulty if args.expect is None else args.expect
 
-plusargs = ["+test=mbist", f"+expect_fail={expect}"]
+plusargs = ["+test=mbist", f"+period_ns={args.period}", f"+expect_fail={expect}"]
 if int(args.faulty, 16):
     plusargs.append(f"+sram_fail={args.faulty}")
 name = f"mbist_{args.faulty}"

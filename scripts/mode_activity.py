@@ -25,6 +25,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--period", type=float, required=True, help="clk period in ns, the grade's")
 args = parser.parse_args()
 
 for path in (args.netlist, args.chains):
@@ -69,7 +70,8 @@ WINDOWS = {
                   plusargs=[f"+chain{index}={length}" for index, length in enumerate(lengths)],
                   start=f"wait (tfm_net_tb.scan_en === 1'b1);\n"
                         f"    repeat ({max(lengths) + 2}) @(negedge tfm_net_tb.test_clock);"),
-    "idle": dict(test="reset", verdict="RESET", clock="clk_free", periods=IDLE_PERIODS, plusargs=[],
+    "idle": dict(test="reset", verdict="RESET", clock="clk_free", periods=IDLE_PERIODS,
+                 plusargs=[f"+period_ns={args.period}"],
                  start=f"wait (tfm_net_tb.rst_n === 1'b1);\n"
                        f"    repeat ({IDLE_SKIP}) @(negedge tfm_net_tb.clk_free);"),
 }

@@ -14,6 +14,7 @@ parser.add_argument("--netlist", help="gate-level netlist; the RTL of design.jso
 parser.add_argument("--replace", nargs="*", default=[], help="RTL files that stand in for those of the same name")
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--period", type=float, required=True, help="clk period in ns, the grade's")
 args = parser.parse_args()
 
 if args.netlist:
@@ -27,7 +28,7 @@ else:
         sys.exit(f"FAIL: no RTL file is named {', '.join(replacements)}")
     name = "reset_rtl"
 
-code, text = sim_run.run(args.simulator, design, ["+test=reset"], args.out, name)
+code, text = sim_run.run(args.simulator, design, ["+test=reset", f"+period_ns={args.period}"], args.out, name)
 if not sim_run.verdict(code, text, "RESET"):
     print(f"{name}: FAIL")
     sys.exit(1)

@@ -16,6 +16,7 @@ module tfm_activity_tb;
   // ============================================================================
 
   string   dump_file;
+  real     period;
   int      first;
   int      slots;
   int      pixel  = -1;
@@ -24,11 +25,14 @@ module tfm_activity_tb;
   realtime to_ns;
 
   // The dump opens and closes at falling edges of clk, so that it holds
-  // whole periods and every rising edge inside it
+  // whole periods and every rising edge inside it. The bench takes its
+  // period from +period_ns and falls back to 115 MHz without it, so the
+  // window run insists on the plusarg.
   initial begin
     if (!$value$plusargs("vcd=%s", dump_file) || !$value$plusargs("window_pixel=%d", first) ||
-        !$value$plusargs("window_slots=%d", slots))
-      $fatal(1, "+vcd, +window_pixel and +window_slots are needed");
+        !$value$plusargs("window_slots=%d", slots) || !$value$plusargs("period_ns=%f", period) ||
+        !(period > 0.0))
+      $fatal(1, "+vcd, +window_pixel, +window_slots and +period_ns are needed");
 
     while (pixel != first) begin
       @(posedge bench.clk);

@@ -7,7 +7,6 @@
 module tfm_net_tb;
 
   localparam int  CHAINS      = 16;
-  localparam real CLK_PERIOD  = 8.696;
   localparam real RING_PERIOD = 25.0;
   localparam real TCK_PERIOD  = 50.0;
   localparam real TEST_PERIOD = 40.0;
@@ -84,8 +83,14 @@ module tfm_net_tb;
   logic tck_free   = 1'b0;
   logic test_clock = 1'b0;
   bit   joint      = 1'b0;
+  real  clk_period = 0.0;
 
-  always #(CLK_PERIOD / 2)  clk_free   = ~clk_free;
+  // The core clock has no default period, so that a run on clk_free at the
+  // wrong grade cannot pass. It stays still until +period_ns is read.
+  always begin
+    wait (clk_period > 0.0);
+    #(clk_period / 2) clk_free = ~clk_free;
+  end
   always #(RING_PERIOD / 2) ring_free  = ~ring_free;
   always #(TCK_PERIOD / 2)  tck_free   = ~tck_free;
   always #(TEST_PERIOD / 2) test_clock = ~test_clock;
@@ -469,8 +474,12 @@ module tfm_net_tb;
 
   string test;
 
+  // Shift and capture clock every pin from test_clock and need no period
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "";
+    void'($value$plusargs("period_ns=%f", clk_period));
+    if ((test == "mbist" || test == "reset") && !(clk_period > 0.0))
+      $fatal(1, "+period_ns is needed for the %s run", test);
     case (test)
       "shift":   run_shift();
       "mbist":   run_mbist();
