@@ -39,7 +39,7 @@ CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl f
                   flow/timing_report.tcl flow/shift_hold.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: test model-test bench-check ci-early ci-floorplan handoff signoff
+.PHONY: test model-test bench-check bench-check-135 ci-early ci-floorplan handoff signoff
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
         check-floorplan check-floorplan-bad check-outline-bad ci-flow equivalence FORCE
 all: gds
@@ -244,11 +244,18 @@ FORCE:
 # their results in folders named after it.
 RELEASE         = 2.0
 RELEASE_RESULTS = $(ECO)
-RELEASE_SIGNOFF = tfm
+RELEASE_SIGNOFF = tfm135
 RELEASE_LAYOUT  = r38
 RELEASE_BENCH   = tb/tfm_tb.sv
 
 CHECK_RESULTS ?= $(RELEASE_RESULTS)
+
+# The own checks judge the layout at the 135 MHz grade, whose clock draws
+# the most power and leaves the least slack. Its func and mbist modes have
+# files of their own; shift and capture are shared by both grades
+CHECK_GRADE  = 135
+CHECK_PERIOD = $(shell sed -n 's/^set clk_period *//p' constraints/grade_$(CHECK_GRADE).tcl)
+mode_sdc     = constraints/$(1)$(if $(filter func mbist,$(1)),$(CHECK_GRADE)).sdc
 FINAL_NETLIST  = $(CHECK_RESULTS)/6_final.v
 FINAL_DEF      = $(CHECK_RESULTS)/6_final.def
 FINAL_ODB      = $(CHECK_RESULTS)/6_final.odb
@@ -275,7 +282,7 @@ checks: check-chains check-scan-shift check-mbist check-reset check-macro-access
         check-ir-peak check-clocks check-mode-power exception-table
 
 checks-bad: check-chains-bad check-scan-shift-bad check-mbist-bad check-reset-bad check-macro-access-bad \
-            check-utilization-bad check-ir-peak-bad check-ir-taps-bad check-clocks-bad check-drop-map-bad \
+            check-utilization-bad check-ir-peak-bad check-ir-taps-bad check-ir-period-bad check-clocks-bad check-drop-map-bad \
             check-outline-bad check-synth-bad check-mode-power-bad check-exception-table-bad \
             check-signoff-compare-slacks-bad check-signoff-compare-figures-bad
 
@@ -318,24 +325,26 @@ check-scan-shift-bad:
 
 # Every macro good, then a stuck cell in macro 9 that MBIST_STATUS must name
 check-mbist:
-	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/mbist
 	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/mbist \
-	    --faulty 0200
+	    --period $(CHECK_PERIOD)
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/mbist \
+	    --period $(CHECK_PERIOD) --faulty 0200
 
 check-mbist-bad:
 	$(call expect_failure,python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
-	    --out $(CHECKS)/bad/mbist --faulty $(shell sed -n 's/^faulty //p' $(BAD)/mbist_faulty_macro.txt) \
+	    --out $(CHECKS)/bad/mbist --period $(CHECK_PERIOD) --faulty $(shell sed -n 's/^faulty //p' $(BAD)/mbist_faulty_macro.txt) \
 	    --expect 0000,macro 9 failed)
 
 check-reset:
-	python3 scripts/reset_sim.py --simulator '$(SIM_COMMAND)' --out $(CHECKS)/reset
-	python3 scripts/reset_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/reset
+	python3 scripts/reset_sim.py --simulator '$(SIM_COMMAND)' --out $(CHECKS)/reset --period $(CHECK_PERIOD)
+	python3 scripts/reset_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/reset \
+	    --period $(CHECK_PERIOD)
 
 check-reset-bad:
 	@mkdir -p $(CHECKS)/bad
 	patch -s -o - rtl/tfm_mbist.sv < $(BAD)/unreset_mbist_active.patch > $(CHECKS)/bad/tfm_mbist.sv
 	$(call expect_failure,python3 scripts/reset_sim.py --replace $(CHECKS)/bad/tfm_mbist.sv \
-	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/reset,s_ready unknown)
+	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/reset --period $(CHECK_PERIOD),s_ready unknown)
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -356,20 +365,20 @@ SIGNOFF_REPORT ?= build/signoff/$(RELEASE_SIGNOFF)/report.json
 
 check-ir-peak:
 	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
-	    --out $(CHECKS)/ir_peak/activity
+	    --out $(CHECKS)/ir_peak/activity --period $(CHECK_PERIOD)
 	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
-	    --out $(CHECKS)/ir_peak/activity --vcd $(CHECKS)/ir_peak/activity/mbist.vcd
-	python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --out $(CHECKS)/ir_peak/activity --vcd $(CHECKS)/ir_peak/activity/mbist.vcd --period $(CHECK_PERIOD)
+	python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/ir_peak/activity/imaging.vcd \
 	    --activity mbist=$(CHECKS)/ir_peak/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/ir_peak
 
 check-ir-peak-bad:
 	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
-	    --out $(CHECKS)/bad/ir_peak/activity
+	    --out $(CHECKS)/bad/ir_peak/activity --period $(CHECK_PERIOD)
 	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
-	    --out $(CHECKS)/bad/ir_peak/activity --vcd $(CHECKS)/bad/ir_peak/activity/mbist.vcd
-	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --out $(CHECKS)/bad/ir_peak/activity --vcd $(CHECKS)/bad/ir_peak/activity/mbist.vcd --period $(CHECK_PERIOD)
+	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/bad/ir_peak/activity/imaging.vcd \
 	    --activity mbist=$(CHECKS)/bad/ir_peak/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_peak \
@@ -394,10 +403,10 @@ MODE_OPEN_ROAD = openroad -no_init -no_splash -threads 4 -exit
 
 check-mode-power:
 	python3 scripts/mode_activity.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --simulator '$(SIM_COMMAND)' \
-	    --out $(MODE_POWER)/activity
+	    --out $(MODE_POWER)/activity --period $(CHECK_PERIOD)
 	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
-	    --out $(MODE_POWER)/activity --vcd $(MODE_POWER)/activity/mbist.vcd
-	python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --spef $(FINAL_SPEF) \
+	    --out $(MODE_POWER)/activity --vcd $(MODE_POWER)/activity/mbist.vcd --period $(CHECK_PERIOD)
+	python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --grade $(CHECK_GRADE) --spef $(FINAL_SPEF) \
 	    --activity shift=$(MODE_POWER)/activity/shift.vcd --activity idle=$(MODE_POWER)/activity/idle.vcd \
 	    --activity mbist=$(MODE_POWER)/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
 	    --openroad '$(MODE_OPEN_ROAD)' --out $(MODE_POWER)
@@ -405,7 +414,7 @@ check-mode-power:
 # The idle window's dump is missing
 check-mode-power-bad:
 	@mkdir -p $(CHECKS)/bad/mode_power && rm -f $(CHECKS)/bad/mode_power/idle.vcd
-	$(call expect_failure,python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --spef $(FINAL_SPEF) \
+	$(call expect_failure,python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --grade $(CHECK_GRADE) --spef $(FINAL_SPEF) \
 	    --activity idle=$(CHECKS)/bad/mode_power/idle.vcd --activity shift=$(MODE_POWER)/activity/shift.vcd \
 	    --activity mbist=$(MODE_POWER)/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
 	    --openroad '$(MODE_OPEN_ROAD)' --out $(CHECKS)/bad/mode_power,bad/mode_power/idle.vcd is missing)
@@ -446,10 +455,28 @@ check-macro-address-bad:
 # check states, so that only the rule that the taps carry P/V within 1% fails
 check-ir-taps-bad:
 	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
-	    --out $(CHECKS)/bad/ir_taps/activity
-	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --out $(CHECKS)/bad/ir_taps/activity --period $(CHECK_PERIOD)
+	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/bad/ir_taps/activity/imaging.vcd --pnr '$(CHECK_PNR)' \
 	    --out $(CHECKS)/bad/ir_taps --edit $(BAD)/ir_power_short.tcl,taps carry [0-9.]* mA. not P/V)
+
+# Both windows simulated at the 115 MHz grade's period while the check is
+# given the 135 MHz grade's, so that only the window period fails
+IR_PERIOD_BAD = $(BAD)/ir_window_period.txt
+
+check-ir-period-bad:
+	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(CHECKS)/bad/ir_period/activity --period $(shell sed -n 's/^window //p' $(IR_PERIOD_BAD))
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(CHECKS)/bad/ir_period/activity --vcd $(CHECKS)/bad/ir_period/activity/mbist.vcd \
+	    --period $(shell sed -n 's/^window //p' $(IR_PERIOD_BAD))
+	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	    --period $(shell sed -n 's/^check //p' $(IR_PERIOD_BAD)) \
+	    --activity imaging=$(CHECKS)/bad/ir_period/activity/imaging.vcd \
+	    --activity mbist=$(CHECKS)/bad/ir_period/activity/mbist.vcd \
+	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_period,ir peak: FAIL. window period of imaging and mbist)
+
+.PHONY: check-ir-period-bad
 
 # ------------------------------------------------------------------------------
 # Sign-off comparison
@@ -481,7 +508,7 @@ EXCEPTION_ARGS   = --db $(FINAL_ODB) --spef $(FINAL_SPEF) --pnr '$(CHECK_PNR)' -
 
 exception-table:
 	@mkdir -p $(EXCEPTIONS)
-	python3 scripts/exception_table.py $(EXCEPTION_ARGS) $(foreach mode,func shift capture mbist,--mode $(mode)=constraints/$(mode).sdc) \
+	python3 scripts/exception_table.py $(EXCEPTION_ARGS) $(foreach mode,func shift capture mbist,--mode $(mode)=$(call mode_sdc,$(mode))) \
 	    --reference flow=constraints/flow.sdc --signoff-report $(SIGNOFF_REPORT) --out $(EXCEPTIONS) \
 	    | tee $(EXCEPTIONS)/report.txt
 
@@ -489,7 +516,7 @@ exception-table:
 # a reason, beside the other modes as they are
 check-exception-table-bad:
 	$(call expect_failure,python3 scripts/exception_table.py $(EXCEPTION_ARGS) --mode func=$(BAD)/exceptions_bad.sdc \
-	    $(foreach mode,shift capture mbist,--mode $(mode)=constraints/$(mode).sdc) --reference flow=constraints/flow.sdc \
+	    $(foreach mode,shift capture mbist,--mode $(mode)=$(call mode_sdc,$(mode))) --reference flow=constraints/flow.sdc \
 	    --out $(CHECKS)/bad/exceptions,1 matching nothing. 1 without a reason)
 
 # ==============================================================================
@@ -501,14 +528,18 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)
 
 # What CI runs, in this order
-test: model-test bench-check bench-wrap-bad ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
+test: model-test bench-check bench-check-135 bench-wrap-bad ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
       check-outline-bad check-reset-bad check-utilization-bad
 
 model-test:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_grades.py
 
 bench-check:
 	signoff run signoff/tfm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# The locked bench at the 135 MHz grade's clock
+bench-check-135:
+	signoff run signoff/tfm135.toml -j $(THREADS) --only design,bench --out build/signoff_ci_135
 
 # Detailed placement after the CI flow, so that the DEF is legal
 ci-early:
@@ -523,23 +554,26 @@ ci-floorplan:
 # Views for chip integration from the final layout. One extraction by
 # OpenROAD, whose extractor sign-off uses, gives the SPEF of both corners,
 # and each corner's Liberty view is written from its own SPEF in a session
-# of its own. Each mode's SDC is written without
-# sources or variables and must give every endpoint at both corners the
-# slack that the project's SDC gives. The comparison must also fail on a
-# copy whose port budgets lost their reference pins. func is then read back
-# one corner a session against the figures of SIGNOFF_REPORT, which must
-# exist, and a difference over 10 ps is reported, not failed.
-OPEN_ROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+# of its own, with the clocks of the 135 MHz grade. Each mode's SDC of both
+# grades is written without sources or variables and must give every
+# endpoint at both corners the slack that the project's SDC gives. The
+# comparison must also fail on a copy whose port budgets lost their
+# reference pins. func of each grade is then read back one corner a session
+# against the figures of that grade's sign-off report, which must exist,
+# and a difference over 10 ps is reported, not failed.
+OPEN_ROAD     = openroad -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_MODES = func shift capture mbist func135 mbist135
+HANDOFF_FUNC  = tfm:func tfm135:func135
 
 handoff: HANDOFF_WORK = build/handoff_work/$(RELEASE)
 handoff: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) $(OPEN_ROAD) flow/handoff_extract.tcl
 	for corner in slow fast; do \
-	    RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(PNR) flow/handoff.tcl || exit 1; \
+	    RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner GRADE=$(CHECK_GRADE) $(PNR) flow/handoff.tcl || exit 1; \
 	done
 	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF)/tfm_top.gds
-	for mode in func shift capture mbist; do \
+	for mode in $(HANDOFF_MODES); do \
 	    RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) MODE=$$mode $(PNR) flow/handoff_sdc.tcl || exit 1; \
 	    for sdc in constraints/$$mode.sdc $(HANDOFF)/tfm_top_$$mode.sdc; do \
 	        HANDOFF_DIR=$(HANDOFF) CORNERS="slow fast" SDC=$$sdc SLACKS=$(HANDOFF_WORK)/$$(basename $$sdc .sdc).tsv \
@@ -557,15 +591,18 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 	@grep -q 'sdc read-back: FAIL in func' $(HANDOFF_WORK)/unreferenced.txt || { \
 	    cat $(HANDOFF_WORK)/unreferenced.txt; echo "handoff: the read-back failed, but not on the slacks"; exit 1; }
 	@echo "handoff: the read-back failed an SDC without reference pins, as it must"
-	for corner in slow fast; do \
-	    HANDOFF_DIR=$(HANDOFF) CORNERS=$$corner SDC=$(HANDOFF)/tfm_top_func.sdc \
-	        SLACKS=$(HANDOFF_WORK)/signoff_$$corner.tsv $(PNR) flow/handoff_timing.tcl || exit 1; \
+	for pair in $(HANDOFF_FUNC); do \
+	    level=$${pair%%:*}; mode=$${pair##*:}; \
+	    for corner in slow fast; do \
+	        HANDOFF_DIR=$(HANDOFF) CORNERS=$$corner SDC=$(HANDOFF)/tfm_top_$$mode.sdc \
+	            SLACKS=$(HANDOFF_WORK)/signoff_$${level}_$$corner.tsv $(PNR) flow/handoff_timing.tcl || exit 1; \
+	    done; \
+	    python3 scripts/signoff_compare.py --report build/signoff/$$level/report.json --mode func \
+	        --slacks slow=$(HANDOFF_WORK)/signoff_$${level}_slow.tsv --slacks fast=$(HANDOFF_WORK)/signoff_$${level}_fast.tsv \
+	        | tee $(HANDOFF_WORK)/signoff_compare_$$level.txt || exit 1; \
 	done
-	python3 scripts/signoff_compare.py --report '$(SIGNOFF_REPORT)' --mode func \
-	    --slacks slow=$(HANDOFF_WORK)/signoff_slow.tsv --slacks fast=$(HANDOFF_WORK)/signoff_fast.tsv \
-	    | tee $(HANDOFF_WORK)/signoff_compare.txt
 
-# Every result from a clean checkout: the sign-off, the own checks and bad
+# Every result from a clean checkout: the sign-off of both grades, the own checks and bad
 # inputs, the bad benches, the layout reports and the speed study, and the
 # hand-off, which reads the sign-off's report and the checks' results. All run to the end, and the target fails
 # if any failed. SIGNOFF_ARGS takes --release for the release bars.
@@ -574,6 +611,7 @@ SIGNOFF_ARGS ?=
 signoff: gds eco
 	status=0; \
 	signoff run signoff/tfm.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tfm135.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks checks-bad bench-bad || status=1; \
 	$(MAKE) --no-print-directory reports reports-bad speed-study speed-study-bad || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-results || status=1; \
@@ -618,11 +656,12 @@ check-drop-map-bad:
 # rtl/ and tb/ are those of release 2.0.
 RELEASE_COMMIT_1.0 = d2208ada003454c6f489972e378783a134d87dc1
 RELEASE_COMMIT_1.1 = 086222d2bf84cec4ee2f4634d8221b92c322c7db
+RELEASE_COMMIT_2.0 = 516abf171c8a884f92ab2917c13a0e2a201b6e79
 RELEASES           = build/release
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-2.0
 
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-2.0: release-%:
 	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || \
 	    { echo "$@: commit $(RELEASE_COMMIT_$*) is not in this clone's history"; exit 1; }
 	rm -rf $(RELEASES)/$* && mkdir -p $(RELEASES)/$*

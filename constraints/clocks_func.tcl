@@ -2,7 +2,9 @@
 # clocks_func.tcl              Clocks of the func and mbist modes
 # ==============================================================================
 
-set clk_period      8.696
+# The core clock's period is the grade's, set by the mode file that sources
+# this one from constraints/grade_115.tcl or constraints/grade_135.tcl
+if {![info exists clk_period]} { error "clocks_func.tcl: no grade has set clk_period" }
 set ring_clk_period 25.0
 set tck_period      50.0
 

@@ -1,15 +1,7 @@
 # ==============================================================================
-# func.sdc                     Functional mode constraints
+# func.sdc                     Functional mode constraints of the 115 MHz grade
 # ==============================================================================
 
-source constraints/clocks_func.tcl
-
-# Functional mode: scan and test configuration off
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-
-source constraints/environment.tcl
-source constraints/ports_func.tcl
-
-source constraints/crossings.tcl
-source constraints/resets.tcl
+# Level tfm
+source constraints/grade_115.tcl
+source constraints/core_modes.tcl

@@ -1,15 +1,7 @@
 # ==============================================================================
-# mbist.sdc                    MBIST mode constraints
+# mbist.sdc                    MBIST mode constraints of the 115 MHz grade
 # ==============================================================================
 
-source constraints/clocks_func.tcl
-
-# MBIST runs in functional configuration, started from the TAP
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-
-source constraints/environment.tcl
-source constraints/ports_func.tcl
-
-source constraints/crossings.tcl
-source constraints/resets.tcl
+# Level tfm
+source constraints/grade_115.tcl
+source constraints/core_modes.tcl

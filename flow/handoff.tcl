@@ -19,8 +19,9 @@ foreach file [dict get $libs $corner] {
 read_db $results/6_final.odb
 read_spef $out/tfm_top_$corner.spef
 
-# Clocks and the functional case, without the driving cells, which the view
-# would otherwise count into every arc
+# Clocks of the grade and the functional case, without the driving cells,
+# which the view would otherwise count into every arc
+source constraints/grade_$::env(GRADE).tcl
 source constraints/clocks_func.tcl
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

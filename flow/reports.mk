@@ -90,7 +90,7 @@ report-scan-enable-bad: report-parasitics
 report-hold-buffers: report-parasitics
 	@test -n "$(HOLD_MARGIN)" || { echo "$(REPORT_CONFIG) gives no HOLD_SLACK_MARGIN"; exit 1; }
 	python3 scripts/hold_buffers.py --db $(LAYOUT)/6_final.odb $(REPORT_SPEFS) \
-	    $(foreach mode,$(REPORT_MODES),--sdc $(mode)=constraints/$(mode).sdc) --margin $(HOLD_MARGIN) \
+	    $(foreach mode,$(REPORT_MODES),--sdc $(mode)=$(call mode_sdc,$(mode))) --margin $(HOLD_MARGIN) \
 	    --pnr '$(CHECK_PNR)' --out $(REPORTS)/hold_buffers/$(REPORT_TAG)
 
 # The fast corner's parasitics cut off halfway
@@ -100,5 +100,5 @@ report-hold-buffers-bad: report-parasitics
 	    > $(REPORT_BAD)/cut_fast.spef
 	$(call report_failure,python3 scripts/hold_buffers.py --db $(LAYOUT)/6_final.odb \
 	    --spef slow=$(REPORT_WORK)/tfm_top_slow.spef --spef fast=$(REPORT_BAD)/cut_fast.spef \
-	    --sdc func=constraints/func.sdc --margin $(HOLD_MARGIN) --pnr '$(CHECK_PNR)' \
+	    --sdc func=$(call mode_sdc,func) --margin $(HOLD_MARGIN) --pnr '$(CHECK_PNR)' \
 	    --out $(REPORT_BAD)/hold_buffers,the func session at the fast corner stopped)

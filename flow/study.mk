@@ -16,7 +16,7 @@ STUDY_ARGS     = --results $(STUDY_RESULTS) --pnr '$(CHECK_PNR)' --openroad '$(M
 
 speed-study:
 	python3 scripts/speed_study.py $(STUDY_ARGS) --signoff $(STUDY_SIGNOFF) \
-	    --mode func=constraints/func.sdc --mode mbist=constraints/mbist.sdc \
+	    --mode func=$(call mode_sdc,func) --mode mbist=$(call mode_sdc,mbist) \
 	    --work $(STUDY_WORK) --out $(STUDY_OUT)
 
 # A bad case passes when the study fails with the message it was given
@@ -34,6 +34,6 @@ endef
 speed-study-bad:
 	@rm -f $(STUDY_BAD)/absent.spef
 	$(call study_failure,python3 scripts/speed_study.py $(STUDY_ARGS) --spef $(STUDY_BAD)/absent.spef \
-	    --mode func=constraints/func.sdc --work $(STUDY_BAD)/work --out $(STUDY_BAD)/out,absent_spef,absent.spef is missing)
+	    --mode func=$(call mode_sdc,func) --work $(STUDY_BAD)/work --out $(STUDY_BAD)/out,absent_spef,absent.spef is missing)
 	$(call study_failure,python3 scripts/speed_study.py $(STUDY_ARGS) --signoff $(STUDY_SIGNOFF) --periods 9.0:9.5:0.25 \
-	    --mode func=constraints/func.sdc --work $(STUDY_BAD)/work --out $(STUDY_BAD)/out,no_bracket,do not bracket zero)
+	    --mode func=$(call mode_sdc,func) --work $(STUDY_BAD)/work --out $(STUDY_BAD)/out,no_bracket,do not bracket zero)

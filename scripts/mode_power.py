@@ -30,6 +30,8 @@ AGREEMENT = 0.02
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--constraints", required=True, help="folder of the mode SDC files")
+parser.add_argument("--grade", required=True, choices=["115", "135"],
+                    help="grade whose func SDC times the idle and MBIST windows")
 parser.add_argument("--spef", required=True)
 parser.add_argument("--openroad", required=True, help="command that runs a Tcl script in OpenROAD")
 parser.add_argument("--out", required=True)
@@ -47,7 +49,8 @@ for item in args.activity:
 missing = [window for window in WINDOWS if window not in activities]
 if missing:
     sys.exit(f"FAIL: no dump of the {' and '.join(missing)} window")
-sdc = {window: Path(args.constraints) / f"{mode}.sdc" for window, mode in MODES.items()}
+suffix = {"115": "", "135": "135"}[args.grade]
+sdc = {window: Path(args.constraints) / f"{mode}{suffix if mode == 'func' else ''}.sdc" for window, mode in MODES.items()}
 for path in [args.def_file, *sdc.values(), args.spef, args.signoff_report, *activities.values()]:
     if not Path(path).is_file():
         sys.exit(f"FAIL: {path} is missing")

@@ -52,7 +52,7 @@ set ::clock_tree_built 1
 # Constraints at a period
 # ------------------------------------------------------------------------------
 
-# The clock file is read with its clk period replaced, so that every value
+# The grade file is read with its clk period replaced, so that every value
 # the constraints derive from clk_period (uncertainty, scan budgets, the
 # crossing and reset bounds) follows it. Exactly one such line must be met.
 rename ::source ::study_source
@@ -60,7 +60,7 @@ set ::nominal ""
 
 proc ::source {args} {
     set file [lindex $args end]
-    if {[llength $args] != 1 || [file tail $file] ne "clocks_func.tcl"} {
+    if {[llength $args] != 1 || ![string match "grade_*.tcl" [file tail $file]]} {
         return [uplevel 1 [list ::study_source {*}$args]]
     }
     set handle [open $file]
@@ -78,7 +78,7 @@ proc constrain {period} {
     set ::period $period
     set ::replaced 0
     uplevel #0 [list source $::sdc]
-    if {$::replaced != 1} { error "$::sdc read the clock file $::replaced times" }
+    if {$::replaced != 1} { error "$::sdc read a grade file $::replaced times" }
     set_propagated_clock [all_clocks]
     set found [get_property [get_clocks clk] period]
     if {abs($found - $period) > 1e-6} { error "clk has a period of $found ns after the constraints, not $period" }

@@ -7,24 +7,25 @@ name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram_model.sv"]
 
 # ------------------------------------------------------------------------------
-# Modes
+# Goals of revision 2.0, which both grades carry
 # ------------------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
+# Revision marks and the near-field dead zone, as the bench reads them:
+# IDENT 0x7F33 over the ring, IDCODE 0x30F31001 through the TAP, and pairs
+# below sample 8 checked in the window run
+[[goal]]
+figure = "bench_ident"
+min    = 32563
+max    = 32563
 
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
+[[goal]]
+figure = "bench_idcode"
+min    = 821235713
+max    = 821235713
 
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
+[[goal]]
+figure = "bench_dead_zone_pairs"
+min    = 1
 
 # ------------------------------------------------------------------------------
 # Power

@@ -1,5 +1,5 @@
 # ==============================================================================
-# tfm.toml                     Sign-off configuration of the TFM engine
+# tfm.toml                     Sign-off configuration of the 115 MHz grade
 # ==============================================================================
 
 include = ["signoff/tfm.limits.toml", "signoff/tfm.common.toml"]
@@ -15,22 +15,21 @@ def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Goals of revision 2.0
+# Modes, with clk at 8.696 ns in func and mbist
 # ------------------------------------------------------------------------------
 
-# Revision marks and the near-field dead zone, as the bench reads them:
-# IDENT 0x7F33 over the ring, IDCODE 0x30F31001 through the TAP, and pairs
-# below sample 8 checked in the window run
-[[goal]]
-figure = "bench_ident"
-min    = 32563
-max    = 32563
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
 
-[[goal]]
-figure = "bench_idcode"
-min    = 821235713
-max    = 821235713
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
 
-[[goal]]
-figure = "bench_dead_zone_pairs"
-min    = 1
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]

@@ -1,0 +1,7 @@
+# ==============================================================================
+# mbist135.sdc                 MBIST mode constraints of the 135 MHz grade
+# ==============================================================================
+
+# Level tfm135
+source constraints/grade_135.tcl
+source constraints/core_modes.tcl
