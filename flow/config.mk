@@ -84,8 +84,14 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 # Leaves of 8 sinks at most, as the fanout limit asks, and cells up to
 # 600 um apart, which halves the depth of the clk tree against 100 um. No
 # level takes a non-default rule, because the doubled spacing of the upper
-# levels took the last tracks where the openings meet the pair channels
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 600 -apply_ndr none
+# levels took the last tracks where the openings meet the pair channels.
+# A leaf spans 100 um at most, so that no leaf reaches across a macro strip
+# (206 um with its keep-outs), and the tree is built from the placement
+# alone, of buffers, without looking at the data paths or spending skew on
+# them. Left to read the timing, it built 860 to 1,441 buffers in near-equal
+# runs and left registers up to 340 um from their leaves (r38, r39)
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 600 \
+                  -apply_ndr none -max_skew 0.15 -may_skew 0 -useful_skew 0 -no_timing -no_inverters
 
 # The macro clock pins leave the tree before it is built and are hung on it
 # afterwards, TFM_MACRO_LEAD ahead of the registers. The branches are
@@ -96,7 +102,7 @@ export PRE_CTS_TCL              = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL             = $(FLOW_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
 export TFM_SDC                  = $(PROJECT_ROOT)/constraints/flow.sdc
-export TFM_MACRO_LEAD           = 0.5
+export TFM_MACRO_LEAD           = 1.0
 export TFM_MACRO_LEAD_TOLERANCE = 0.15
 
 # Hold into the SRAM inputs needs this much at the fast corner. A session

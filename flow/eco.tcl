@@ -120,7 +120,9 @@ for {set pair 0} {$pair < 8} {incr pair} {
     $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 
     # A lead that no leaf size brings within 0.1 ns of the target gets a
-    # buffer ahead of the leaf, each size of both tried
+    # buffer or a delay cell ahead of the leaf, each size of both tried. At
+    # a lead of 1.0 ns a buffer was not enough: pair 2 stayed 0.22 ns
+    # early (r44)
     if {[lindex $best 1] > 0.1 && [branch_lead $pair] > $lead} {
         set input [$buffer findITerm A]
         set tree_net [$input getNet]
@@ -135,7 +137,7 @@ for {set pair 0} {$pair < 8} {incr pair} {
         [$delay findITerm X] connect $delay_net
         $input connect $delay_net
         set best [list [lindex $best 0] sg13g2_buf_1 [expr {abs([branch_lead $pair] - $lead)}]]
-        foreach delay_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+        foreach delay_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
             $delay swapMaster [[ord::get_db] findMaster $delay_size]
             foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
                 $buffer swapMaster [[ord::get_db] findMaster $size]
@@ -157,6 +159,46 @@ for {set pair 0} {$pair < 8} {incr pair} {
     if {[lindex $best 0] ne $original} {
         lappend trims $buffer
     }
+}
+
+# ------------------------------------------------------------------------------
+# Hold endpoints left short
+# ------------------------------------------------------------------------------
+
+# Hold repair can leave a few endpoints short, and routing can move a few
+# more: in r44 the first link of scan chain 0, from scan_in[0] at the south
+# edge to a ring register at the north, stood at -0.030 ns in the shift mode
+# on the routed design, while repair had put 589 cells elsewhere. Each such
+# load pin gets a cell of its own ahead of it, a delay cell where its setup
+# slack in every scene leaves 0.6 ns, else a small buffer where it leaves
+# 0.2 ns. The same link is timed against the scan input's budget in func,
+# where a delay cell broke setup by 0.145 ns (r45). Returns the count
+proc hold_delays {margin} {
+    set block [ord::get_db_block]
+    set short_pins {}
+    foreach path [find_timing_paths -scenes {fast shift_fast slow shift_slow} -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        lappend short_pins [get_full_name [get_property $path endpoint]]
+    }
+    set count 0
+    foreach name [lsort -unique $short_pins] {
+        set pin [get_pins $name]
+        set setup [find_timing_paths -to $pin -scenes {slow shift_slow} -path_delay max]
+        set room [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] : "none"}]
+        if {$room eq "none" || $room < 0.2} {
+            puts "ECO: hold at $name left short, setup slack $room"
+            continue
+        }
+        set cell [expr {$room >= 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+        puts "ECO: hold at $name takes a $cell, setup slack $room"
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_delay -net_name eco_hold_delay_net
+        incr count
+    }
+    return $count
 }
 
 # ------------------------------------------------------------------------------
@@ -245,6 +287,7 @@ foreach net [lsort -unique $routed_nets] {
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $setup_margin -hold_margin 0.05 -match_cell_footprint -verbose
+
 detailed_placement
 foreach buffer $trims {
     foreach term [$buffer getITerms] {
@@ -262,5 +305,27 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 extract $results/6_0_eco_after
 misses
+
+# Delay cells where the extracted design still misses hold, then routing
+# and extraction again, up to three rounds
+for {set round 1} {$round <= 3} {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    set count [hold_delays 0.01]
+    puts "ECO: hold round $round, $count load pins take a delay cell"
+    if {!$count} {
+        global_route -end_incremental
+        filler_placement $::env(FILL_CELLS)
+        break
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    extract $results/6_0_eco_after
+    misses
+}
 
 write_db $results/6_1_fill.odb

@@ -8,6 +8,7 @@ set core  [$block getCoreArea]
 set die   [$block getDieArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_h  [expr {double([$core dy]) / $dbu}]
 set die_w   [expr {double([$die dx]) / $dbu}]
 set row_h   [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 
@@ -106,6 +107,26 @@ for {set index -1} {$index <= 10} {incr index} {
     }
 }
 puts "Power grid: 10 trunks and $narrow_straps TopMetal1 straps of $narrow_w um, clear of [llength $openings] openings"
+
+# Only the trunks meet the north taps, so along the top rows the current
+# for the narrow straps spread from the trunks through the Metal1 rails,
+# and at 135 MHz the Via1 cuts of the trunk stacks there reached 71% of the
+# limit (r38's layout, both workloads at 7.407 ns). Metal5 straps of both
+# rails fill every gap between the rails of the top sixteen rows, so that
+# the narrow straps draw on the trunks through Metal5 there. Wide buses
+# would cover rails and cut their stacks, and more cuts in the trunk stacks
+# took the Metal2 and Metal4 tracks under the trunks, which overflowed
+# global routing (r40, r43)
+set rows [expr {int(round($core_h / $row_h))}]
+set top_straps 0
+for {set gap [expr {$rows - 16}]} {$gap < $rows - 1} {incr gap} {
+    if {$gap % 12 == 1 || $gap % 12 == 7} continue
+    set net [expr {($gap - $rows) % 2 ? "VDD" : "VSS"}]
+    add_pdn_stripe -grid core -layer Metal5 -width $strap_w -pitch $core_h \
+        -offset [expr {($gap + 0.5) * $row_h}] -nets $net -number_of_straps 1
+    incr top_straps
+}
+puts "Power grid: $top_straps Metal5 straps over the top rows"
 
 # The rails meet TopMetal1 directly. Narrow stacks keep the tracks under the
 # trunks open for Metal2 and Metal4 signals

@@ -126,6 +126,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $order $first [expr {$first + $length - 1}]]
     incr first $length
 
+    # A chain of one domain starts at the end of its piece that is nearer its
+    # scan input. Chain 0 holds only ring registers along the north edge, and
+    # its first link ran 1.6 mm from scan_in[0] at the south edge: at 135 MHz
+    # that link met neither the scan input's budget in func with a hold cell
+    # nor shift-mode hold without one (r44, r45). The output link is gated by
+    # test_mode in func and has the 40 ns test period in the scan modes
+    set domains [lsort -unique [lmap inst $members {dict get $domain $inst}]]
+    if {[llength $domains] == 1} {
+        set port [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+        set reach {}
+        foreach inst [list [lindex $members 0] [lindex $members end]] {
+            lassign [$inst getLocation] x y
+            lappend reach [expr {abs($x - [$port xCenter]) + abs($y - [$port yCenter])}]
+        }
+        if {[lindex $reach 1] < [lindex $reach 0]} {
+            set members [lreverse $members]
+            puts "Scan chains: chain $chain reversed, so that it starts nearer scan_in\[$chain\]"
+        }
+    }
+
     # The nearest flop of the last domain that is no synchronizer stage moves to the end
     set last [lindex $members end]
     if {[synchronizer_stage $last]} {
