@@ -390,13 +390,23 @@ def densities(folder, rail, wire_index, via_index):
             current = abs(float(row["Current"])) * 1e3
             cell = (int(xa // GRID), int(ya // GRID))
             if layer_a == layer_b:
-                candidates = [box for box in wire_index.get((rail, layer_a), {}).get(cell, [])
-                              if inside(box, xa, ya) and inside(box, xb, yb)]
+                boxes = wire_index.get((rail, layer_a), {})
+                horizontal = abs(ya - yb) < abs(xa - xb)
+                candidates = [box for box in boxes.get(cell, []) if inside(box, xa, ya) and inside(box, xb, yb)]
+                if not candidates:
+                    # Rails of rows cut at the channel column borders abut end
+                    # to end, and a piece of the solve can run across the joint
+                    ends = [[box for box in boxes.get((int(x // GRID), int(y // GRID)), []) if inside(box, x, y)]
+                            for x, y in ((xa, ya), (xb, yb))]
+                    candidates = [box for box in ends[0] for other in ends[1]
+                                  if (box[1], box[3]) == (other[1], other[3]) if horizontal]
+                    candidates += [box for box in ends[0] for other in ends[1]
+                                   if (box[0], box[2]) == (other[0], other[2]) if not horizontal]
                 if not candidates:
                     unmatched += 1
                     continue
                 box = max(candidates, key=lambda box: min(box[2] - box[0], box[3] - box[1]))
-                width = box[3] - box[1] if abs(ya - yb) < abs(xa - xb) else box[2] - box[0]
+                width = box[3] - box[1] if horizontal else box[2] - box[0]
                 key, density, area = layer_a, current / width, 0.0
             else:
                 candidates = [item for item in via_index.get((rail, frozenset((layer_a, layer_b))), {}).get(cell, [])
