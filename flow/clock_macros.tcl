@@ -58,7 +58,8 @@ set means [register_means {slow}]
 set target [expr {[dict get $means slow] - $lead}]
 puts [format "Macro clocks: register mean %.3f ns at the slow corner, macro target %.3f ns" [dict get $means slow] $target]
 
-set tree [buffer_tree [[$block findBTerm clk] getNet]]
+set ::tree [buffer_tree [[$block findBTerm clk] getNet]]
+set tree $::tree
 set candidates {}
 dict for {net branch} $tree {
     lassign $branch driver inversions
@@ -74,8 +75,8 @@ dict for {net branch} $tree {
     lappend candidates [list $net $where [rise_arrival $pin slow]]
 }
 
-# The leaf buffer sits amid the four clock pins of a pair, and its delay
-# is first taken as 0.2 ns and then as measured
+# The leaf buffer sits amid the four clock pins of a pair, and the delay of
+# its tap, branch wire and leaf is first taken as 0.4 ns and then as measured
 set leaf_delay {}
 set branches {}
 dict for {pair halves} [macro_pairs] {
@@ -103,20 +104,40 @@ dict for {pair halves} [macro_pairs] {
     foreach pin $pins {
         $pin connect $net
     }
-    dict set branches $pair [list $buffer $x $y]
-    dict set leaf_delay $pair 0.2
+
+    # A tap buffer beside the tree net's driver drives the branch wire, so
+    # that a branch hung far away loads its tree net with one pin only. The
+    # leaf of pair 0 of r48 hung 1.7 mm from its tree net without one
+    set tap [odb::dbInst_create $block $leaf_master "clk_macro_tap_$pair"]
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block "clk_macro_tap_net_$pair"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
+    dict set branches $pair [list $buffer $x $y $tap]
+    dict set leaf_delay $pair 0.4
+}
+
+# A branch that comes late can't be mended later, while one that comes early
+# takes a buffer or delay cell ahead of its leaf in the ECO round, so
+# lateness counts four times. At a lead of 1.0 ns, nearest-either-way left
+# pairs 0 and 5 on nets 0.23 and 0.37 ns too late (r47)
+proc miss_cost {arrival goal} {
+    expr {$arrival > $goal ? 4.0 * ($arrival - $goal) : $goal - $arrival}
 }
 
 # Tree nets for a branch, best first: the arrival plus the leaf nearest the
 # goal, with 0.1 ns counted for every 200 um of way, since a long branch
-# wire moves most between the estimate and the routed design
+# wire moves most between the estimate and the routed design. A net with
+# seven loads can take the leaf as its eighth
 proc ranked_nets {candidates x y goal dbu} {
     set ranked {}
     foreach candidate $candidates {
         lassign $candidate net where arrival
-        if {[load_count $net] >= 7} continue
+        if {[load_count $net] >= 8} continue
         set way [expr {(abs([lindex $where 0] - $x) + abs([lindex $where 1] - $y)) / double($dbu)}]
-        lappend ranked [list $net [expr {abs($arrival - $goal) + 0.1 * $way / 200.0}]]
+        lappend ranked [list $net [expr {[miss_cost $arrival $goal] + 0.1 * $way / 200.0}]]
     }
     lmap item [lsort -real -index 1 $ranked] {lindex $item 0}
 }
@@ -126,12 +147,18 @@ proc macro_arrival {pair} {
     rise_arrival [get_pins "[$inst getName]/A_CLK"] slow
 }
 
-proc hang {buffer net size} {
-    set input [$buffer findITerm A]
+proc hang {branch net size} {
+    lassign $branch buffer x y tap
+    set input [$tap findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
     $input connect $net
+    set driver [lindex [dict get $::tree $net] 0]
+    if {$driver ne "port"} {
+        lassign [$driver getLocation] dx dy
+        $tap setLocation $dx $dy
+    }
     $buffer swapMaster [[ord::get_db] findMaster $size]
 }
 
@@ -140,12 +167,12 @@ for {set round 0} {$round < 3} {incr round} {
     dict for {pair branch} $branches {
         lassign $branch buffer x y
         set goal [expr {$target - [dict get $leaf_delay $pair]}]
-        hang $buffer [lindex [ranked_nets $candidates $x $y $goal $dbu] 0] sg13g2_buf_4
+        hang $branch [lindex [ranked_nets $candidates $x $y $goal $dbu] 0] sg13g2_buf_4
     }
     estimate_parasitics -placement
     dict for {pair branch} $branches {
-        set buffer [lindex $branch 0]
-        set start [rise_arrival [get_pins "[$buffer getName]/A"] slow]
+        set tap [lindex $branch 3]
+        set start [rise_arrival [get_pins "[$tap getName]/A"] slow]
         dict set leaf_delay $pair [expr {[macro_arrival $pair] - $start}]
     }
 }
@@ -163,11 +190,11 @@ for {set rank 0} {$rank < 5} {incr rank} {
     foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
         dict for {pair branch} $branches {
             set nets [dict get $choices $pair]
-            hang [lindex $branch 0] [lindex $nets [expr {min($rank, [llength $nets] - 1)}]] $size
+            hang $branch [lindex $nets [expr {min($rank, [llength $nets] - 1)}]] $size
         }
         estimate_parasitics -placement
         dict for {pair branch} $branches {
-            set miss [expr {abs([macro_arrival $pair] - $target)}]
+            set miss [miss_cost [macro_arrival $pair] $target]
             if {![dict exists $best $pair] || $miss < [lindex [dict get $best $pair] 0]} {
                 set nets [dict get $choices $pair]
                 dict set best $pair [list $miss [lindex $nets [expr {min($rank, [llength $nets] - 1)}]] $size]
@@ -180,18 +207,19 @@ for {set rank 0} {$rank < 5} {incr rank} {
 set error_max 0.0
 dict for {pair branch} $branches {
     lassign [dict get $best $pair] miss net size
-    lassign $branch buffer x y
-    hang $buffer $net $size
+    lassign $branch buffer x y tap
+    hang $branch $net $size
     set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_cells [$tap getName]]
     set_dont_touch [get_nets "clk_macro_$pair"]
     set driver [lindex [dict get $tree $net] 0]
     lassign [expr {$driver eq "port" ? [list [[[$block findBTerm clk] getBBox] xCenter] [[[$block findBTerm clk] getBBox] yCenter]] : [$driver getLocation]}] dx dy
-    puts [format "Macro clocks: pair %d on %s, %.0f um away, %s, miss %.3f ns" $pair [$net getName] \
+    puts [format "Macro clocks: pair %d on %s, %.0f um away, %s, weighted miss %.3f ns" $pair [$net getName] \
         [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}] $size $miss]
     set error_max [expr {max($error_max, $miss)}]
 }
 estimate_parasitics -placement
-puts [format "Macro clocks: branches miss the target by %.3f ns at most" $error_max]
+puts [format "Macro clocks: weighted miss %.3f ns at most, a late branch counted four times" $error_max]
 
 # ------------------------------------------------------------------------------
 # Roots of the test clocks

@@ -125,6 +125,18 @@ export TFM_ECO_SETUP_MARGIN = 0.5
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Global routing goes by congestion alone, since setup is met with margin
+# there, and takes up to 100 rounds: timing-driven, 30 rounds ended at one
+# track over in the middle opening or under a trunk, a different edge in
+# each run (r45, r48)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -critical_nets_percentage 0 -congestion_report_iter_step 5 -verbose
+
+# Global routing ends with no overflow, and the repairs after it met no
+# setup miss but buffered 54 hold ends on route estimates, which put two
+# edges of the middle opening over their capacity again (r46). Hold is
+# repaired on the extracted routes by the ECO round instead
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 
 # Plain fill cells only, since the decap cells break rule M1.b

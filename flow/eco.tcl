@@ -220,18 +220,29 @@ misses
 remove_fillers
 global_route -start_incremental
 
-# A register that repair moved far from its leaf after the tree was built
-# keeps a long leaf wire: in r36 one sat 230 um from its leaf buffer, and
-# the router took the net 1.6 mm round on Metal5, so its clock pin reached
-# 195 ps of slew against sign-off's 150 ps. Such a sink moves to the
-# nearest leaf of the same tree that has room, and both nets are routed
-# again.
+# A register far from its leaf keeps a long leaf wire: in r36 one sat
+# 230 um from its leaf buffer, and the router took the net 1.6 mm round on
+# Metal5, so its clock pin reached 195 ps of slew against sign-off's 150 ps.
+# Such a sink moves to the nearest leaf of the same tree that has room and
+# whose driver's arrival is within 0.05 ns of its own leaf's, and both nets
+# are routed again. Without that bound one read register of pair 5 of r38
+# went to a leaf 0.67 ns early. The tree's leaves now span 100 um at most,
+# so few registers are this far.
 set moved_nets {}
 set leaves {}
 foreach net [$block getNets] {
     if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} {
         dict lappend leaves $tree $net
     }
+}
+proc leaf_arrival {net} {
+    set pin [get_pins "[[[$net getFirstOutput] getInst] getName]/X"]
+    foreach clock {clk ring_clk tck} {
+        if {![catch {rise_arrival $pin slow $clock} arrival]} {
+            return $arrival
+        }
+    }
+    error "no clock arrival at [get_full_name $pin]"
 }
 proc pin_distance {a b} {
     set box_a [$a getBBox]
@@ -246,9 +257,11 @@ dict for {tree nets} $leaves {
             if {[$sink isOutputSignal] || ![regexp {^sg13g2_s?df} [[[$sink getInst] getMaster] getName]]} continue
             if {[pin_distance $driver $sink] <= 120} continue
             set best {}
+            set latency [leaf_arrival $net]
             foreach other $nets {
                 if {$other eq $net || [llength [$other getITerms]] > 8
-                    || ![string match clkbuf_leaf_* [[[$other getFirstOutput] getInst] getName]]} continue
+                    || ![string match clkbuf_leaf_* [[[$other getFirstOutput] getInst] getName]]
+                    || abs([leaf_arrival $other] - $latency) > 0.05} continue
                 set distance [pin_distance [$other getFirstOutput] $sink]
                 if {$best eq {} || $distance < [lindex $best 1]} {
                     set best [list $other $distance]
