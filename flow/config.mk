@@ -97,7 +97,13 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -dis
 # afterwards, TFM_MACRO_LEAD ahead of the registers. The branches are
 # trimmed to 0.05 ns of the lead on placement estimates, and routed and
 # extracted they move by up to TFM_MACRO_LEAD_TOLERANCE. Repair follows in
-# the same hook, once the port budgets follow the tree
+# the same hook, once the port budgets follow the tree. The lead comes from
+# the macro's window at the slow corner: it covers the macro's hold of 0.85
+# to 1.05 ns, and the inputs keep 7.407 - 1.0 - 0.97 - 0.223 = 5.2 ns to
+# arrive. At the fast corner the tree shrinks it to 0.42 to 0.46 ns, just
+# above the macro's 0.41 ns hold, so the inputs are still padded for the
+# margin below (r49). A lead of 1.2 ns left three branches too early for
+# the ECO round to trim and two scan links short of hold (r50)
 export PRE_CTS_TCL              = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL             = $(FLOW_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
