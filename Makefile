@@ -240,12 +240,12 @@ FORCE:
 
 # Checks of the routed results that sign-off does not make. Each reads what
 # the flow left and fails on a missing input, so that none passes by
-# default. They read the final layout of the head, release 2.0, and keep
+# default. They read the final layout of the head, release 2.1, and keep
 # their results in folders named after it.
-RELEASE         = 2.0
+RELEASE         = 2.1
 RELEASE_RESULTS = $(ECO)
 RELEASE_SIGNOFF = tfm135
-RELEASE_LAYOUT  = r38
+RELEASE_LAYOUT  = r49
 RELEASE_BENCH   = tb/tfm_tb.sv
 
 CHECK_RESULTS ?= $(RELEASE_RESULTS)
@@ -652,8 +652,9 @@ check-drop-map-bad:
 
 # Each released layout is rebuilt from its own commit, checked out in a
 # folder of its own, by that commit's `make signoff`: release 1.0 builds its layout,
-# release 1.1 builds release 1.0 and then its metal-only ECO. The head's
-# rtl/ and tb/ are those of release 2.0.
+# release 1.1 builds release 1.0 and then its metal-only ECO, and release
+# 2.0 builds its own layout. The head's rtl/ and tb/ are those of release
+# 2.0, and its layout is release 2.1's.
 RELEASE_COMMIT_1.0 = d2208ada003454c6f489972e378783a134d87dc1
 RELEASE_COMMIT_1.1 = 086222d2bf84cec4ee2f4634d8221b92c322c7db
 RELEASE_COMMIT_2.0 = 516abf171c8a884f92ab2917c13a0e2a201b6e79
