@@ -32,7 +32,7 @@ RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open(
 # Inputs of every stage, then the scripts of each
 COMMON_FILES    = flow/config.mk $(wildcard constraints/*) tools/tools.mk
 FLOORPLAN_FILES = $(COMMON_FILES) $(addprefix flow/,floorplan.tcl scan_twins.tcl scan_swap.tcl pins.tcl \
-                  macros.tcl pairs.tcl rows.tcl pin_registers.tcl channels.tcl pdn.tcl supply_pins.tcl tracks.tcl fastroute.tcl)
+                  macros.tcl pairs.tcl rows.tcl pin_registers.tcl channels.tcl ring_region.tcl pdn.tcl supply_pins.tcl tracks.tcl fastroute.tcl)
 PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl \
                   flow/scan_enable.tcl flow/spares.tcl
 CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl flow/clock_report.tcl \

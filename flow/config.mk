@@ -53,6 +53,9 @@ export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
 export POST_TAPCELL_TCL    = $(FLOW_DIR)/pin_registers.tcl
+
+# Units that global placement keeps in the north strip, by the ring pins
+export TFM_NORTH_UNITS    ?= u_ring u_config
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # TopMetal1 straps of one rail between each pair of trunks, and their width

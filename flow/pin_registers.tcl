@@ -85,3 +85,4 @@ dict for {pair halves} [macro_pairs] {
 puts "Read registers: $fixed fixed at the macro pins"
 
 source [file join [file dirname [info script]] channels.tcl]
+source [file join [file dirname [info script]] ring_region.tcl]
