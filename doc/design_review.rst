@@ -590,3 +590,99 @@ from their own commits (R-31).
      - The planned index has bit 3 set, which keeps it inside the window
        and changes neither chunk.
      - ``make check-macro-access``: 16 of 16 macros; its three bad inputs.
+
+5 Release 2.1 Review
+====================
+
+Release 2.1 is revision 2.0 at a 135 MHz grade, one layout signed off at
+both grades. The findings of release 2.0 that its layout mends, and the
+checks of the grade, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R-37
+     - Sign-off clock skew was 0.831 ns, because the ECO round moved a far
+       register's clock pin to the nearest leaf whatever its latency, and
+       one read register of pair 5 was clocked 0.67 ns early. The register
+       had not moved after the tree: the tree builder clustered it with a
+       leaf across a macro strip.
+     - Medium
+     - Leaves span 100 um at most and the tree is built from the placement
+       alone. The ECO round moves a far clock pin only to a leaf whose
+       driver's arrival is within 0.05 ns of its own leaf's.
+     - ``make check-clocks``, which reports the skew of each tree at both
+       corners; sign-off clocks of both grades (run r39 of the flow
+       record, section 4).
+   * - R-38
+     - Global routing of release 2.0 left 260 tracks of overflow, and 597
+       at 7.407 ns, in the middle opening. Soft blockages that the macro
+       placement step leaves in the outer columns' channels kept four
+       lanes and a third of four pairs in the inner columns, so their
+       wiring crossed the macro rows at the middle.
+     - Medium
+     - The blockages in the channels go, and each pair and its lane take
+       the part of the channel under their own column. The ring node and
+       the configuration stay in the north strip by the ring pins. Metal4
+       and Metal5 keep a smaller routing reserve, global routing goes by
+       congestion alone, and the repairs after it are left to the ECO
+       round.
+     - Global routing of r54 ends with no overflow, and CI's floorplan
+       check counts 57 crossing nets on 66 tracks in its busiest opening
+       (flow record, r39).
+   * - R-39
+     - The clk tree's size swung by hundreds of buffers between near-equal
+       runs, because the tree builder clustered by slack.
+     - Low
+     - The tree is built without reading the data paths, of buffers only,
+       with no skew spent on purpose.
+     - r45 and r46, which differ in one routing setting, build 1,039 and
+       1,073 clk buffers, with 806 and 813 leaves (flow record, r39).
+   * - R-40
+     - 912 hold cells padded the SRAM inputs, with the macro clock 0.5 ns
+       ahead of the registers by plan rather than by the macro's window.
+     - Medium
+     - The lead is 1.0 ns against the mean of the clk registers, from the
+       macro's window at the slow corner. The registers that launch into
+       the macros are clocked before that mean, so the macro inputs see
+       about 0.68 ns at the slow corner and 0.35 ns at the fast one, and
+       take 1,413 hold cells on r54. A lead of 1.2 ns could not be trimmed
+       (r50, r51). Open: the lead should be set against each macro's
+       launching registers.
+     - ``make report-hold-buffers``; ``make check-clocks`` bounds the lead
+       (0.867 to 1.018 ns at the slow corner on r54).
+   * - R-41
+     - The netlist harness fixed the core clock at 8.696 ns, so the own drop
+       and current density of the grade would have been solved on 115 MHz
+       windows.
+     - Medium
+     - The harness takes ``+period_ns``, with no default for the clk
+       windows, and the drop check measures each window's clk period in its
+       dump and holds it to the configuration's clock and to the sign-off
+       report's.
+     - ``make check-ir-peak`` at 7.407 ns; ``make check-ir-period-bad``
+       fails on windows simulated at 8.696 ns.
+   * - R-42
+     - A shared design description would hold the grade's power check to
+       115 MHz.
+     - Medium
+     - Level ``tfm135`` has its own description with ``clk`` at 7.407 ns
+       and the same sources, and func and mbist mode files of its own.
+     - Sign-off power and drop of ``tfm135``; ``tests/test_grades.py``
+       holds both descriptions to one source list and each clock to its
+       limits, and fails on a description with a file missing.
+   * - R-43
+     - New pipeline registers with a reset would give mutants that the
+       locked bench cannot kill.
+     - Low
+     - The grade met its clock with revision 2.0's RTL, so no register was
+       added. The draws were run on it and leave revision 2.0's survivors,
+       each listed as a miss in the project's pending list.
+     - ``make mutants-seeds``: 29 of 30 and 19 of 20 (default), 28 of 30
+       and 19 of 20 (seed 1), 27 of 30 and 18 of 20 (seed 2).

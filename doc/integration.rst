@@ -14,16 +14,17 @@ pins on Metal2 and Metal3 at the die edges and its supply on TopMetal1 taps
 along the north edge. It uses Metal1 to Metal5 for signals and Metal5 and
 TopMetal1 for its grid, so the chip can route over it on TopMetal2 only.
 
-These are the notes of release 2.0. ``make handoff`` builds the views of
-section 12 from its final layout in ``build/handoff/2.0``, and ``make
+These are the notes of release 2.1. ``make handoff`` builds the views of
+section 12 from its final layout in ``build/handoff/2.1``, and ``make
 handoff-results`` adds the drop results and the netlist simulation logs.
 Release 2.0 is a new layout within the floorplan of release 1.0. Unless a
 figure names another run, the figures of sections 2 to 9 and 11 come from
 layout r22 of release 1.0 and its whole sign-off run s07, and the release
 run s08 rebuilt that layout from a clean clone with the same figures.
 Section 14 gives what release 2.0 changes and the figures of its own layout,
-which replace them. Section 13 records release 1.1, a metal-only change of
-release 1.0's layout.
+which replace them, and section 15 the 135 MHz grade of release 2.1 and its
+layout. Section 13 records release 1.1, a metal-only change of release
+1.0's layout.
 
 2 Pins
 ======
@@ -212,6 +213,14 @@ again here.
 The ``-hold`` false paths on the reset pins match late paths only, since the
 reset pins have no input delay. They cut no hold check in these modes and
 are kept because sign-off asks for them beside each bound.
+
+From release 2.1 the func and mbist modes of both grades share one file,
+``constraints/core_modes.tcl``, whose lines 11 and 12 hold the two case
+analyses that the tables below give as lines 8 and 9 of ``func.sdc`` and
+``mbist.sdc``. Sign-off therefore counts 19 distinct exceptions where it
+counted 21, over the same 50,680 endpoints. ``make exception-table``
+writes the tables of release 2.1 to ``build/checks/2.1/exceptions``, with
+the 135 MHz grade's func and mbist files.
 
 6.1 func
 --------
@@ -699,8 +708,10 @@ File                                   Contents                                 
 ``tfm_top.v``                          Netlist of the final layout                 ``make handoff``
 ``tfm_top_slow.lib``, ``_fast.lib``    Timing views of the slow and fast corners   ``make handoff``
 ``tfm_top_slow.spef``, ``_fast.spef``  Parasitics of the slow and fast corners     ``make handoff``
-``tfm_top_func.sdc`` and the shift,    Constraints of each mode                    ``make handoff``
-capture and mbist SDC
+``tfm_top_func.sdc`` and the shift,    Constraints of each mode, func and mbist    ``make handoff``
+capture and mbist SDC                  at 115 MHz
+``tfm_top_func135.sdc``,               Constraints of func and mbist at 135 MHz    ``make handoff``
+``tfm_top_mbist135.sdc``               (release 2.1)
 ``results/signoff_drop.txt``           Sign-off drop per rail and power            ``make handoff-results``
 ``results/ir_peak.log``                Own drop, current density and tap           ``make check-ir-peak``
                                        currents at both workloads
@@ -991,3 +1002,124 @@ both figures lie within sign-off's bars. Global routing of release 2.0
 left 260 tracks of overflow, which the detailed router resolved with no
 violation. The figures of release 2.0 come from run s15, the release run
 of layout r38 from a clean clone.
+
+15 Release 2.1, the 135 MHz Grade
+=================================
+
+Release 2.1 is revision 2.0's part with a second speed grade. One layout,
+r54, is signed off as level ``tfm`` with ``clk`` at 8.696 ns and as level
+``tfm135`` with ``clk`` at 7.407 ns. Its pins, registers, marks and cycle
+timing are those of release 2.0, so the grade is told apart by its part
+number and data sheet only. ``make handoff`` builds its views in
+``build/handoff/2.1``.
+
+15.1 Clocks and Constraints
+---------------------------
+
+The periods of both grades are given in the following table. The port
+budgets keep their values in ns, and the ring and test ports their shares
+of their own periods.
+
+=========  =====================  =====================  ===================
+Clock      115 MHz grade          135 MHz grade          shift and capture
+=========  =====================  =====================  ===================
+clk        8.696 ns, 0.261 ns     7.407 ns, 0.223 ns     40 ns
+           setup uncertainty      setup uncertainty
+ring_clk   25 ns                  25 ns                  40 ns
+tck        50 ns                  50 ns                  40 ns
+=========  =====================  =====================  ===================
+
+The hand-off holds the SDC of func and mbist for each grade
+(``tfm_top_func.sdc`` and ``tfm_top_mbist.sdc`` at 115 MHz,
+``tfm_top_func135.sdc`` and ``tfm_top_mbist135.sdc`` at 135 MHz) and one
+SDC of shift and of capture, which both grades share. The Liberty views
+are written with the 135 MHz clocks. The 115 MHz grade's SDC reads back
+within 10 ps of its own sign-off run, and the 135 MHz grade's of its own.
+
+15.2 Layout
+-----------
+
+The layout is built from synthesis at 7.407 ns within release 2.0's
+outline, macro placement, pins and floorplan, and changes from release 2.0
+in the following points.
+
+- Each pair and its lane stand in the part of their row's channel under
+  their own column, and the ring node and configuration stand in the north
+  strip by the ring pins. Release 2.0 kept four lanes in the inner columns
+  and split the configuration between the north strip and the middle band,
+  so their wiring crowded the middle opening, and global routing left 260
+  tracks of overflow there (597 at 7.407 ns). Release 2.1's global routing
+  ends with none.
+- The clock tree is built from the placement alone, with leaves of 100 um
+  at most, so no register is clocked from across a macro strip, and the ECO
+  round moves a far clock pin only to a leaf of like latency. Sign-off's
+  clock skew is 0.312 ns against release 2.0's 0.831 ns.
+- The macro clock branches lead the mean of the clk registers by 1.0 ns at
+  the slow corner, where release 2.0 used 0.5 ns. Each branch hangs on its
+  tree net through a tap buffer.
+- Metal5 straps of both rails fill the gaps between the rails of the top
+  sixteen rows, so that the narrow TopMetal1 straps draw on the trunks near
+  the north taps through Metal5. The taps and trunks are unchanged.
+
+15.3 Hold Buffers
+-----------------
+
+The hold buffers of release 2.1 are given by class in the following table,
+as in section 14.5, from ``make report-hold-buffers`` on r54.
+
+=================================  ============  ============
+Class                              Release 2.0   Release 2.1
+=================================  ============  ============
+Register to SRAM input             796 / 912     750 / 1,413
+Scan path to the next scan input   34 / 43       88 / 120
+Input port to register             50 / 53       134 / 351
+clk into ring_clk or tck, scan     11 / 17       12 / 31
+modes
+Register to register, clk          12 / 15       11 / 15
+Register to output port            0 / 0         10 / 22
+Not needed on the final design     90 / 92       159 / 182
+All hold cells                     1,094         2,127
+=================================  ============  ============
+
+The lead did not remove the SRAM input cells; they rose. It is set against
+the mean of all clk registers. On the extracted layout, the hold report
+times the launching registers of the padded macro inputs at a median of
+2.11 ns and the macro clock pins at 1.43 ns at the slow corner, a lead of
+0.68 ns under the macro's hold of 0.85 to 1.05 ns, and at 0.87 and 0.51 ns
+at the fast corner, a lead of 0.35 ns against its 0.41 ns. The chains of the slow corner, which release
+2.0 did not need, make the difference. Setting the lead against the
+registers that launch into each macro is the next step. A lead of 1.2 ns
+left branches too early for the ECO round to trim (flow record, r39). The
+input port class follows the later capture clock of release 2.1's tree.
+The count of hold cells stays an open point of the layout.
+
+15.4 Figures
+------------
+
+The figures of release 2.1's layout at both grades are given in the
+following table, beside release 2.0's (run s15). Those of release 2.1 come
+from its release run s23, which signed off r54 at both levels from a clean
+clone and ran the own checks there, and the tree's size from the flow run
+r54.
+
+==================================  ===================  ===================  ===================
+Figure                              Release 2.0, 115     Release 2.1, 115     Release 2.1, 135
+==================================  ===================  ===================  ===================
+Setup, func and mbist, slow         +0.914 ns            +1.053 ns            +0.409 ns
+Setup, capture, slow                +10.185 ns           +9.506 ns            +9.506 ns
+Setup, shift, slow                  +10.896 ns           +9.506 ns            +9.506 ns
+Hold, every mode, fast              +0.092 ns            +0.011 ns            +0.011 ns
+Clock skew, sign-off                0.831 ns             0.312 ns             0.312 ns
+Port register skew, sign-off        0.670 ns             0.126 ns             0.126 ns
+Macro clock lead, slow              0.519 to 0.574 ns    0.867 to 1.018 ns    0.867 to 1.018 ns
+Macro clock lead, fast              not reported         0.416 to 0.459 ns    0.416 to 0.459 ns
+Static drop, all-write window       9.63 mV (0.802%)     9.17 mV (0.765%)     10.76 mV (0.897%)
+Power, all-write window             171.5 mW             173.0 mW             202.9 mW
+Own drop at 1.25 x, worst           15.36 mV (1.28%)     not run              16.68 mV (1.39%)
+Current density at 1.25 x, worst    61% of the bar       not run              57% of the bar
+Cells synthesized, placed           17,186, 26,193       17,802, 28,498       17,802, 28,498
+Utilization                         53.3%                53.6%                53.6%
+Global-route overflow, tracks       260                  0                    0
+Hold cells                          1,094                2,127                2,127
+clk tree buffers, tree builder      1,260                1,273                1,273
+==================================  ===================  ===================  ===================

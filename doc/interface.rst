@@ -125,3 +125,8 @@ Revision 2.0 changes IDENT from 0x7F32 to 0x7F33 and the IDCODE from
 revision 1.1, and so are the pixels of every frame. Software tells revision
 2.0 from revision 1.1 by IDENT bits 3 to 0 over the ring or by the IDCODE's
 version field through the TAP, which read 3 against 2.
+
+Revision 2.1 adds a speed grade with ``clk`` at 135 MHz. Its ports,
+registers, marks and cycle timing are those of revision 2.0, so software
+can't tell the grades apart. The part number and data sheet do, and the
+Tundra-TFM Block Specification, section 14, gives the grade's clocks.

@@ -15,8 +15,9 @@ capture of 16 transmit by 16 receive elements, each 256 signed 8-bit samples,
 in sixteen single-port 512x64 SRAM macros (RM_IHPSG13_1P_512x64_c2_bm_bist),
 and forms every pixel of an image from all 256 transmit-receive pairs. Eight
 lanes each interpolate one pair per cycle, so one pixel leaves every 32 cycles
-of the 115 MHz core clock. The block is implemented flat in IHP SG13G2. The
-top module is ``tfm_top`` and the sign-off level is ``tfm``.
+of the 115 MHz core clock, or of 135 MHz in the faster grade (section 14).
+The block is implemented flat in IHP SG13G2. The top module is ``tfm_top``,
+and the sign-off levels are ``tfm`` and ``tfm135``.
 
 The block alternates between two phases. In capture, the write path accepts
 4,096 beats from the west stream and writes each beat into both macros of one
@@ -35,7 +36,9 @@ and the physical plan. The reference model (``model/``) implements sections
 ==================
 
 The three clocks are mutually asynchronous in function. Their periods by
-mode are given in the following table.
+mode are given in the following table. The 135 MHz grade runs ``clk`` at
+7.407 ns in func and mbist, and every other period is the same in both
+grades (section 14).
 
 =========  ==================  ==================  ==============================
 Clock      func and mbist      shift and capture   Logic
@@ -444,13 +447,14 @@ r16 of the flow record).
 =====================  ================  =======================================================
 Region                 y (um)            Contents
 =====================  ================  =======================================================
-North band             1573.7 to 1674.5  Clock and ring pin entry, supply taps
+North band             1573.7 to 1674.5  Clock and ring pin entry, supply taps, ring node and
+                                         configuration (from release 2.1)
 Row A even macros      1382.4 to 1573.7  Pairs 0 to 3, R0
 Channel A              1260.0 to 1382.4  Read, write and BIST registers, comparators, lanes 0-3
 Row A odd macros       1068.7 to 1260.0  Pairs 0 to 3, MX
-Middle band            601.7 to 1068.7   Input registers (west), ring node and configuration,
-                                         generator, divider, sequencer, MBIST engine, sum tree,
-                                         accumulator, output (east)
+Middle band            601.7 to 1068.7   Input registers (west), generator, divider,
+                                         sequencer, MBIST engine, sum tree, accumulator,
+                                         output (east)
 Row B even macros      410.4 to 601.7    Pairs 4 to 7, R0
 Channel B              295.2 to 410.4    As channel A, lanes 4-7
 Row B odd macros       103.9 to 295.2    Pairs 4 to 7, MX
@@ -465,8 +469,13 @@ overflowed at the openings' mouths until the pair logic was held in its
 channel during global placement, the lanes moved into the channels and the
 channels grew to about 120 um (runs r11 and r12). Each pair's read data is
 reduced to two samples inside its channel, so 16 bits per pair leave it.
-The ring node sits in the middle band, so only the ring port wires cross a
-macro row. The floorplan check holds the openings' track demand in CI.
+From release 2.1 each pair and its lane stand in the part of the channel
+under their own column, and the ring node and the configuration stand in
+the north band by the ring pins, so that the configuration bits cross row
+A spread over the openings. Earlier releases placed the ring node in the
+middle band, where the placer split it with the configuration and crowded
+the middle opening (flow record, r39). The floorplan check holds the
+openings' track demand in CI.
 
 9.3 Pins
 --------
@@ -497,18 +506,32 @@ currents are estimates. Sign-off's power and drop checks take one workload,
 and the project's own script measures the other. Current density at 1.25
 times the peak is held to 70% of the technology LEF's limits.
 
+Only the trunks reach the north taps, so the narrow straps draw their
+current from the trunks along the top rows. Metal5 straps of both rails
+therefore fill every gap between the rails of the top sixteen rows, which
+keeps the Via1 cuts of the trunk stacks there within the density limit at
+135 MHz. At 135 MHz the all-write element draws about 201 mW.
+
 11 Timing Budgets
 =================
 
-The setup uncertainty is 3% of each period (0.261 ns on ``clk``), the hold
-uncertainty 50 ps, and cells and nets carry 5% derates early and late.
+The setup uncertainty is 3% of each period (0.261 ns on ``clk``, 0.223 ns
+at the 135 MHz grade), the hold uncertainty 50 ps, and cells and nets carry
+5% derates early and late.
 
 The macro read path binds. A_CLK to A_DOUT is 6.56 ns at the slow corner,
 6.89 ns with the derate, which leaves 8.696 - 6.89 - 0.261 = 1.55 ns for the
-read register's setup, wire and clock skew. The read registers therefore
-stand at the macro pins, and the macro clock pins are clocked about 0.5 ns
-ahead of the registers. The same offset eases the macro's input hold of
-1.05 ns, and delay cells close the rest.
+read register's setup, wire and clock skew, and 7.407 - 6.89 - 0.223 =
+0.29 ns at the 135 MHz grade. The read registers therefore stand at the
+macro pins, and the macro clock pins are clocked ahead of the registers by
+a lead that the macro's window sets. Address and data need -0.74 to -0.59
+ns of setup at the slow corner, ``A_MEN`` and ``A_WEN`` up to 0.97 ns, and
+every input 0.85 to 1.05 ns of hold. A lead of 1.0 ns at the slow corner
+covers that hold, leaves the inputs 7.407 - 1.0 - 0.97 - 0.223 = 5.2 ns to
+arrive, and gives the read path 1.29 ns at the grade. The tree shrinks the
+lead to about 0.45 ns at the fast corner, just above the macro's 0.41 ns
+hold there, so delay cells still give the inputs the repair margin.
+Release 2.0 and earlier used a lead of 0.5 ns.
 
 The port budgets are 3.5 ns on the west inputs, 4.3 ns on the east outputs
 and on ``s_ready``, 45% of the period on ring ports and 50% of the test
@@ -575,4 +598,28 @@ Revision  Change
           and IDCODE 0x30F31001, version 3 (section 8.3). Spare cells
           placed by the registers that a metal-only change is most likely
           to touch (section 12).
+2.1       A speed grade of 135 MHz (section 14). The design, its marks
+          and its behaviour at the pins are those of revision 2.0. The
+          macro clock lead is 1.0 ns (section 11), and Metal5 straps fill
+          the top rows of the grid (section 10).
 ========  ============================================================
+
+14 Speed Grade of 135 MHz
+=========================
+
+The 135 MHz grade is revision 2.0's part with ``clk`` at 7.407 ns in func
+and mbist, so imaging and the memory test run 16.5% faster. Every event at
+the pins keeps its count of cycles: the first pixel leaves at frame start
+plus 80 cycles and one pixel follows every 32 cycles, and the ring, TAP,
+MBIST and reset timings are unchanged in cycles. The scan clocks stay at
+25 MHz, ``ring_clk`` at 40 MHz and ``tck`` at 20 MHz. The port budgets keep
+their values in ns: 3.5 ns into the west inputs and 4.3 ns out of the east
+outputs and ``s_ready``, 45% of ``ring_clk`` on the ring ports and 50% of
+the test period on the test ports. The setup uncertainty of ``clk`` is
+0.223 ns.
+
+One layout serves both grades, and it is signed off as level ``tfm`` at
+8.696 ns and as level ``tfm135`` at 7.407 ns. The marks are revision 2.0's
+(IDENT 0x7F33, IDCODE 0x30F31001), so the grade is told apart by its part
+number and data sheet. The grade met its clock with revision 2.0's RTL and
+no added stage.

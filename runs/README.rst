@@ -62,13 +62,32 @@ r35   2026-12-23  GDS, ECO      +0.635      0.000      +0.084      not kept  not
 r36   2026-12-23  GDS, ECO      +0.822      0.000      +0.094      not kept  not kept  not kept
 r37   2026-12-23  GDS, ECO      +0.914      0.000      +0.092      not kept  0         527,383
 r38   2026-12-24  GDS, ECO      +0.914      0.000      +0.092      260       0         527,308
+r39   2026-12-24  GDS, ECO      +0.416      0.000      +0.092      466       not kept  not kept
+r40   2026-12-24  GDS, ECO      +0.334      0.000      +0.094      62        not kept  not kept
+r41   2026-12-24  global route  -0.268      not kept   not kept    2,424     not run   not kept
+r42   2026-12-24  GDS, ECO      +0.501      0.000      +0.093      18        not kept  not kept
+r43   2026-12-24  GDS, ECO      +0.177      0.000      +0.018      23        not kept  not kept
+r44   2026-12-24  GDS, ECO      +0.055      0.000      -0.030      0         not kept  not kept
+r45   2026-12-24  GDS, ECO      +0.268      0.000      +0.019      1         not kept  not kept
+r46   2026-12-24  GDS, ECO      +0.303      0.000      +0.034      0         not kept  not kept
+r47   2026-12-24  GDS, ECO      +0.296      0.000      +0.053      0         not kept  not kept
+r48   2026-12-24  GDS, ECO      +0.225      0.000      +0.020      1         not kept  not kept
+r49   2026-12-24  GDS, ECO      +0.274      0.000      +0.045      0         0         535,669
+r50   2026-12-24  GDS, ECO      +0.053      0.000      -0.057      0         not kept  not kept
+r51   2026-12-24  GDS, ECO      +0.053      0.000      -0.057      0         not kept  not kept
+r52   2026-12-24  placement     not run     not run    not run     not run   not run   not kept
+r53   2026-12-24  GDS, ECO      +0.152      0.000      +0.026      0         not kept  not kept
+r54   2026-12-24  GDS, ECO      +0.409      0.000      +0.011      0         0         545,405
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
-Runs r13 to r15, r20, r22, e01, r37 and r38 give the sign-off command's slack over all
-modes and corners (r20 from s06, r22 from s07, e01 from s09, r37 from s12, r38 from s15), r19,
-r21, r23 and r24 to r36 the flow's own after the ECO stage (r13's hold is that of the shift mode
-at the slow corner, its worst), and DRC counts the router's markers. Runs r24 to r38 build
-release 2.0 from synthesis. The change
+Runs r13 to r15, r20, r22, e01, r37, r38, r49 and r54 give the sign-off command's slack over
+all modes and corners (r20 from s06, r22 from s07, e01 from s09, r37 from s12, r38 from s15,
+r49 from s18 and r54 from s23, both at the 135 MHz grade), r19, r21, r23, r24 to r36, r39 to
+r48 and r50 to r53 the flow's own after the ECO stage (r13's hold is that of the shift mode at
+the slow corner, its worst; from r39 on the worse of the func and shift modes at the fast
+corner), and DRC counts the router's markers. Runs r24 to r38 build release 2.0 from
+synthesis, and r39 to r54 release 2.1 at the 135 MHz grade's clock (7.407 ns). From r39 on,
+overflow is the total of the router's final congestion report after global routing. The change
 that each run made and its record are given in the following table.
 
 ====  ======  ====================================================================
@@ -114,6 +133,23 @@ r36   r24     chain ends kept off flops fed straight from another clock
 r37   r24     ECO round moves stray register clock pins to a nearer leaf
 r38   r24     ECO round removes a leaf buffer left without load; release 2.0
 x01   x01     speed study of the routed layout, not sign-off
+r39   r39     release 2.0's flow at 7.407 ns
+r40   r39     pair logic by column, channel blockages gone, bounded leaves, lead 1.0 ns
+r41   r39     configuration registers fenced in the middle band, not kept
+r42   r39     trunk stacks of 16 cuts, opening capacity regions (dropped)
+r43   r39     tree built from the placement alone
+r44   r39     Metal5 straps over the top rows, trunk stacks of 12 cuts
+r45   r39     chains of one domain start nearer their scan input
+r46   r39     smaller routing reserve on Metal4 and Metal5
+r47   r39     no repair after global routing
+r48   r39     a late macro branch counts four times
+r49   r39     tap buffers on the macro branches, routing by congestion
+r50   r39     macro lead 1.2 ns, not kept
+r51   r39     r50 with a larger delay cell in the ECO round, not kept
+r52   r39     configuration fenced in the middle band, not kept
+r53   r39     ring node fenced in the north strip
+r54   r39     ring node and configuration fenced in the north strip; release 2.1
+x02   s18     speed study of release 2.1's layout, not sign-off
 ====  ======  ====================================================================
 
 2 Sign-off Runs
@@ -151,6 +187,17 @@ s15   r38     s15     PASS with the release bars from a clean clone (make
                       release 2.0
 s16   r38     s15     PASS whole with --record in the main build (29 passed,
                       record written, 47 minutes); runs/signoff.csv of r38
+s17   r38     s18     PASS from release 2.0's commit (make release-2.0), 29
+                      passed, DEF equal to r38's
+s18   r49     s18     PASS whole with --record at 135 MHz (tfm135), 29 passed
+s19   r49     s18     PASS whole with --record at 115 MHz (tfm), 29 passed
+s20   r54     s18     both levels with --record over the checks that record
+                      figures (bench, size, placement, slack, exceptions,
+                      power, routing, drop); every group passed
+s21   r54     s18     @S21@
+s22   r54     s18     @S22@
+s23   r54     s18     PASS for both levels with the release bars from a clean
+                      clone (make signoff), 30 passed each; @S23@
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
