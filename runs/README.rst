@@ -194,10 +194,11 @@ s19   r49     s18     PASS whole with --record at 115 MHz (tfm), 29 passed
 s20   r54     s18     both levels with --record over the checks that record
                       figures (bench, size, placement, slack, exceptions,
                       power, routing, drop); every group passed
-s21   r54     s18     @S21@
-s22   r54     s18     @S22@
+s21   r54     s18     PASS whole with --record at 135 MHz (tfm135), 29 passed
+s22   r54     s18     PASS whole with --record at 115 MHz (tfm), 29 passed
 s23   r54     s18     PASS for both levels with the release bars from a clean
-                      clone (make signoff), 30 passed each; @S23@
+                      clone (make signoff), 30 passed each; own checks, bad
+                      inputs, study and hand-off pass; release 2.1
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

@@ -22,8 +22,8 @@ s18   r49     ``signoff run signoff/tfm135.toml --record``, main build      PASS
 s19   r49     ``signoff run signoff/tfm.toml --record``, main build         PASS, 29
 s20   r54     both levels with ``--record --only bench,size,placement,      every group
               slack,exceptions,constrained,power,routing,ir``               passed
-s21   r54     ``signoff run signoff/tfm135.toml --record``, main build      @S21@
-s22   r54     ``signoff run signoff/tfm.toml --record``, main build         @S22@
+s21   r54     ``signoff run signoff/tfm135.toml --record``, main build      PASS, 29
+s22   r54     ``signoff run signoff/tfm.toml --record``, main build         PASS, 29
 s23   r54     ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a      PASS, 30 each
               clean clone of commit 63d092b beside the lock
 ====  ======  ============================================================  ==============
@@ -49,6 +49,12 @@ SDC of all six modes read back with every endpoint slack equal, and the
 func views of each grade read back against that grade's report with none
 of the four figures more than 10 ps off. Its layout's DEF has the sha256 of
 the main build's r54.
+
+s21 and s22 then passed whole in the main build, 29 checks each (the record
+check does not apply to a run that writes the record), and rewrote the
+record with figures equal to s20's. ``make checks checks-bad`` on r54 in
+the main build passed every check, and 19 bad inputs failed with their
+faults.
 
 2 Figures
 =========
