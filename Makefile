@@ -392,32 +392,43 @@ check-clocks-bad:
 	$(call expect_failure,python3 scripts/clock_skew.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/clocks $(MACRO_BOUNDS) --edit $(BAD)/macro_clock_on_leaf.tcl,clock skew: FAIL)
 
-# Scan shift and idle power on the netlist's own windows, with the MBIST
-# all-write window as a reference that must give sign-off's power. OpenROAD's
-# power engine runs them, because the place-and-route tool's engine books a
-# flop's clock-pin energy at half.
+# Power of the final netlist with its SPEF in five windows: imaging,
+# acquisition, the MBIST all-write element, scan shift and idle. The MBIST
+# window is a reference that must give the power that sign-off measured at
+# the grade. OpenROAD's power engine runs them, because the place-and-route
+# tool's engine books a flop's clock-pin energy at half.
 MODE_POWER     = $(CHECKS)/mode_power
+MODE_ACTIVITY  = $(MODE_POWER)/activity
+MODE_SIGNOFF   = build/signoff/$(if $(filter 115,$(CHECK_GRADE)),tfm,tfm135)/report.json
 MODE_OPEN_ROAD = openroad -no_init -no_splash -threads 4 -exit
+MODE_CHECK     = python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --grade $(CHECK_GRADE) \
+                 --period $(CHECK_PERIOD) --spef $(FINAL_SPEF) --signoff-report $(MODE_SIGNOFF) \
+                 --openroad '$(MODE_OPEN_ROAD)'
+mode_dumps     = $(foreach window,imaging acquisition mbist shift idle,--activity $(window)=$(1)/$(window).vcd)
 
-.PHONY: check-mode-power check-mode-power-bad
+.PHONY: check-mode-power check-mode-power-bad check-mode-power-idle-bad check-mode-power-acquisition-bad
 
 check-mode-power:
+	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(MODE_ACTIVITY) --period $(CHECK_PERIOD)
+	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	    --out $(MODE_ACTIVITY) --period $(CHECK_PERIOD) --window acquisition
 	python3 scripts/mode_activity.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --simulator '$(SIM_COMMAND)' \
-	    --out $(MODE_POWER)/activity --period $(CHECK_PERIOD)
+	    --out $(MODE_ACTIVITY) --period $(CHECK_PERIOD)
 	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
-	    --out $(MODE_POWER)/activity --vcd $(MODE_POWER)/activity/mbist.vcd --period $(CHECK_PERIOD)
-	python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --grade $(CHECK_GRADE) --spef $(FINAL_SPEF) \
-	    --activity shift=$(MODE_POWER)/activity/shift.vcd --activity idle=$(MODE_POWER)/activity/idle.vcd \
-	    --activity mbist=$(MODE_POWER)/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
-	    --openroad '$(MODE_OPEN_ROAD)' --out $(MODE_POWER)
+	    --out $(MODE_ACTIVITY) --vcd $(MODE_ACTIVITY)/mbist.vcd --period $(CHECK_PERIOD)
+	$(MODE_CHECK) $(call mode_dumps,$(MODE_ACTIVITY)) --out $(MODE_POWER)
 
-# The idle window's dump is missing
-check-mode-power-bad:
-	@mkdir -p $(CHECKS)/bad/mode_power && rm -f $(CHECKS)/bad/mode_power/idle.vcd
-	$(call expect_failure,python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --grade $(CHECK_GRADE) --spef $(FINAL_SPEF) \
-	    --activity idle=$(CHECKS)/bad/mode_power/idle.vcd --activity shift=$(MODE_POWER)/activity/shift.vcd \
-	    --activity mbist=$(MODE_POWER)/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
-	    --openroad '$(MODE_OPEN_ROAD)' --out $(CHECKS)/bad/mode_power,bad/mode_power/idle.vcd is missing)
+# The idle window's dump is missing, and then the acquisition window's, each
+# from a folder that holds the other four
+check-mode-power-bad: check-mode-power-idle-bad check-mode-power-acquisition-bad
+
+check-mode-power-idle-bad check-mode-power-acquisition-bad: check-mode-power-%-bad:
+	@rm -rf $(CHECKS)/bad/mode_power_$* && mkdir -p $(CHECKS)/bad/mode_power_$*
+	@for window in imaging acquisition mbist shift idle; do [ $$window = $* ] || \
+	    ln -sf $(abspath $(MODE_ACTIVITY))/$$window.vcd $(CHECKS)/bad/mode_power_$*/$$window.vcd; done
+	$(call expect_failure,$(MODE_CHECK) $(call mode_dumps,$(CHECKS)/bad/mode_power_$*) \
+	    --out $(CHECKS)/bad/mode_power_$*,bad/mode_power_$*/$*.vcd is missing)
 
 # A word and its complement written to an address and its complement and
 # read back through each macro's functional port, two loads of three

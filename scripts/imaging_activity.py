@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# imaging_activity.py          Imaging workload activity on the netlist
+# imaging_activity.py          Workload activity windows on the netlist
 # ==============================================================================
 
 import argparse
@@ -18,15 +18,18 @@ HARNESS = sim_run.ROOT / "tb" / "netlist" / "tfm_activity_tb.sv"
 TOP = "tfm_activity_tb"
 
 # Sixteen pixel slots after pixel 120, in the middle of the default 16 x 16
-# frame and well clear of its start and end
-FIRST_PIXEL = 120
-SLOTS = 16
+# frame and well clear of its start and end. The acquisition window takes
+# 512 beats in the middle of the first frame's 4,096, each taken in its
+# own cycle.
+WINDOWS = {"imaging": ["+window_pixel=120", "+window_slots=16"],
+           "acquisition": ["+window_beat=1792", "+window_beats=512"]}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--period", type=float, required=True, help="clk period in ns, the grade's")
+parser.add_argument("--window", choices=sorted(WINDOWS), default="imaging")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -42,9 +45,10 @@ for path in files:
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-dump = out / "imaging.vcd"
+name = args.window
+dump = out / f"{name}.vcd"
 dump.unlink(missing_ok=True)
-file_list = out / "imaging.f"
+file_list = out / f"{name}.f"
 file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
 
 # ------------------------------------------------------------------------------
@@ -52,22 +56,22 @@ file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
 # ------------------------------------------------------------------------------
 
 # The bench reads its case files from the project root
-plusargs = ["+test=workload", f"+period_ns={args.period}", f"+vcd={dump.resolve()}",
-            f"+window_pixel={FIRST_PIXEL}", f"+window_slots={SLOTS}"]
+plusargs = ["+test=workload", f"+period_ns={args.period}", f"+vcd={dump.resolve()}", f"+window={name}",
+            *WINDOWS[name]]
 command = args.simulator.format(files=shlex.quote(str(file_list)), top=TOP,
                                 plusargs=" ".join(shlex.quote(arg) for arg in plusargs))
-print(f"imaging: {command}")
+print(f"{name}: {command}")
 result = subprocess.run(command, shell=True, cwd=sim_run.ROOT, stdout=subprocess.PIPE,
                         stderr=subprocess.STDOUT, text=True)
-(out / "imaging.log").write_text(f"{command}\n{result.stdout}")
+(out / f"{name}.log").write_text(f"{command}\n{result.stdout}")
 
 window = re.search(r"^WINDOW .*$", result.stdout, flags=re.M)
 if window:
     print(f"  {window[0]}")
 if not sim_run.verdict(result.returncode, result.stdout, "ACTIVITY"):
     dump.unlink(missing_ok=True)
-    sys.exit(f"imaging activity: FAIL; see {out / 'imaging.log'}")
+    sys.exit(f"{name} activity: FAIL; see {out / (name + '.log')}")
 if not window or not dump.is_file() or dump.stat().st_size == 0:
     dump.unlink(missing_ok=True)
-    sys.exit("imaging activity: FAIL, the run left no window or no dump")
-print(f"imaging activity: PASS, {dump}")
+    sys.exit(f"{name} activity: FAIL, the run left no window or no dump")
+print(f"{name} activity: PASS, {dump}")

@@ -21,6 +21,7 @@ foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef $macro.lef] {
 read_def $::env(MODE_DEF)
 read_sdc $::env(MODE_SDC)
 read_spef $::env(MODE_SPEF)
+puts "CLOCK clk [get_property [get_clocks clk] period]"
 
 # ------------------------------------------------------------------------------
 # Activity

@@ -1,5 +1,5 @@
 // ==============================================================================
-// tfm_net_tb.sv                Scan, MBIST and reset runs on the netlist
+// tfm_net_tb.sv                Scan, MBIST, reset and idle runs on the netlist
 // ==============================================================================
 
 `timescale 1ns/1ps
@@ -393,6 +393,32 @@ module tfm_net_tb;
   endtask
 
   // ============================================================================
+  // Idle with clocks running
+  // ============================================================================
+
+  // Every reset together, then no beat, flit or TAP instruction. The core
+  // adopts the held set through the resend request after reset, so the idle
+  // probe opens its window only once the handshake has closed.
+  bit watch_idle = 0;
+
+  always @(posedge clk)
+    if (watch_idle && (p_valid !== 1'b0 || ring_out_valid !== 1'b0))
+      fail($sformatf("p_valid %b or ring_out_valid %b while idle", p_valid, ring_out_valid));
+
+  task automatic run_idle();
+    int cycles;
+
+    if (!$value$plusargs("idle_cycles=%d", cycles) || cycles < 1)
+      $fatal(1, "+idle_cycles is needed for the idle run");
+    reset_all();
+    wait_clk(4);
+    watch_idle = 1;
+    wait_clk(cycles);
+    if (s_ready !== 1'b1) fail($sformatf("s_ready %b after %0d idle cycles", s_ready, cycles));
+    finish_run("IDLE");
+  endtask
+
+  // ============================================================================
   // Macro access in capture
   // ============================================================================
 
@@ -478,12 +504,13 @@ module tfm_net_tb;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "";
     void'($value$plusargs("period_ns=%f", clk_period));
-    if ((test == "mbist" || test == "reset") && !(clk_period > 0.0))
+    if ((test == "mbist" || test == "reset" || test == "idle") && !(clk_period > 0.0))
       $fatal(1, "+period_ns is needed for the %s run", test);
     case (test)
       "shift":   run_shift();
       "mbist":   run_mbist();
       "reset":   run_reset();
+      "idle":    run_idle();
       "capture": run_capture();
       default:   $fatal(1, "unknown +test=%s", test);
     endcase
