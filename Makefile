@@ -34,7 +34,7 @@ COMMON_FILES    = flow/config.mk $(wildcard constraints/*) tools/tools.mk
 FLOORPLAN_FILES = $(COMMON_FILES) $(addprefix flow/,floorplan.tcl scan_twins.tcl scan_swap.tcl pins.tcl \
                   macros.tcl pairs.tcl rows.tcl pin_registers.tcl channels.tcl ring_region.tcl pdn.tcl supply_pins.tcl tracks.tcl fastroute.tcl)
 PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl \
-                  flow/scan_enable.tcl flow/spares.tcl
+                  flow/scan_enable.tcl flow/spares.tcl flow/ties.tcl
 CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl flow/clock_report.tcl \
                   flow/timing_report.tcl flow/shift_hold.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
@@ -264,11 +264,13 @@ FINAL_SPEF     = $(CHECK_RESULTS)/6_final.spef
 CHECKS         = build/checks/$(RELEASE)
 BAD            = tests/cases/checks_bad
 
-# Lead of the macro clock pins on the register mean, as the clock tree is
-# built, and its tolerance where the flow states one
+# Lead of the macro clock pins over each pair's launching registers at both
+# corners, as the clock tree is built, and its tolerance where the flow
+# states one
 MACRO_LEAD      = $(shell sed -n 's/^export TFM_MACRO_LEAD *= *//p' flow/config.mk)
+MACRO_LEAD_FAST = $(shell sed -n 's/^export TFM_MACRO_LEAD_FAST *= *//p' flow/config.mk)
 MACRO_TOLERANCE = $(shell sed -n 's/^export TFM_MACRO_LEAD_TOLERANCE *= *//p' flow/config.mk)
-MACRO_BOUNDS    = --lead $(MACRO_LEAD) $(if $(MACRO_TOLERANCE),--tolerance $(MACRO_TOLERANCE))
+MACRO_BOUNDS    = --lead $(MACRO_LEAD) --lead-fast $(MACRO_LEAD_FAST) $(if $(MACRO_TOLERANCE),--tolerance $(MACRO_TOLERANCE))
 
 .PHONY: checks checks-bad check-scan-shift check-mbist check-reset check-ir-peak check-clocks \
         check-chains check-utilization check-macro-access \
@@ -552,12 +554,15 @@ bench-check:
 bench-check-135:
 	signoff run signoff/tfm135.toml -j $(THREADS) --only design,bench --out build/signoff_ci_135
 
-# Detailed placement after the CI flow, so that the DEF is legal
+# Detailed placement after the CI flow, so that the DEF is legal, and the
+# early check of each level on it, so that both grades' constraints and
+# taps are judged before routing
 ci-early:
 	@test -s $(CI_RESULTS)/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/tfm FLOW_WORK=$(CI_BUILD)/flow $(CI_RESULTS)/3_place.odb
 	RESULTS_DIR=$(CI_RESULTS) DEF_OUT=$(CI_DEF) $(PNR) flow/write_def.tcl
 	signoff run signoff/tfm.toml -j $(THREADS) --early $(CI_DEF) --out build/signoff_ci_early
+	signoff run signoff/tfm135.toml -j $(THREADS) --early $(CI_DEF) --out build/signoff_ci_early_135
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --chains $(CI_RESULTS)/scan_chains.txt
@@ -664,16 +669,17 @@ check-drop-map-bad:
 # Each released layout is rebuilt from its own commit, checked out in a
 # folder of its own, by that commit's `make signoff`: release 1.0 builds its layout,
 # release 1.1 builds release 1.0 and then its metal-only ECO, and release
-# 2.0 builds its own layout. The head's rtl/ and tb/ are those of release
-# 2.0, and its layout is release 2.1's.
+# 2.0 and release 2.1 build their own layouts. The head's tb/ is release
+# 2.0's.
 RELEASE_COMMIT_1.0 = d2208ada003454c6f489972e378783a134d87dc1
 RELEASE_COMMIT_1.1 = 086222d2bf84cec4ee2f4634d8221b92c322c7db
 RELEASE_COMMIT_2.0 = 516abf171c8a884f92ab2917c13a0e2a201b6e79
+RELEASE_COMMIT_2.1 = 63d092b9efc564da1cac904545642e766f18a6d0
 RELEASES           = build/release
 
-.PHONY: release-1.0 release-1.1 release-2.0
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1
 
-release-1.0 release-1.1 release-2.0: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1: release-%:
 	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || \
 	    { echo "$@: commit $(RELEASE_COMMIT_$*) is not in this clone's history"; exit 1; }
 	rm -rf $(RELEASES)/$* && mkdir -p $(RELEASES)/$*

@@ -31,3 +31,9 @@ set_max_delay 20.0 -from [get_cells -hierarchical {*select_scan*}]
 # the functional modes bound them to their own periods.
 set_max_delay 20.0 -from [get_ports {rst_n ring_rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
+
+# The scan inputs reach ring_clk and tck registers only in shift, where the
+# tester drives the three clocks as one and the shift scenes time them. As
+# crossings here they would take clk's whole insertion into a bound of one
+# clk period, which the root delay of clk makes unmeetable
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks {ring_clk tck}]

@@ -80,38 +80,50 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 
+# Ties are shared after global placement and kept from repair, which gave
+# every macro bit-mask pin a tie of its own (2,048 of the 2,114 ties outside
+# the spares in r54). The bit-mask pins of a macro share ties in runs at its
+# pin edge, and every other tied pin lies within TFM_TIE_REACH um of its tie
+export PRE_RESIZE_TCL    = $(FLOW_DIR)/ties.tcl
+export TFM_TIE_EDGE_PINS = A_BM A_BIST_BM
+export TFM_TIE_FANOUT    = 8
+export TFM_TIE_REACH     = 100
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Leaves of 8 sinks at most, as the fanout limit asks, and cells up to
-# 600 um apart, which halves the depth of the clk tree against 100 um. No
-# level takes a non-default rule, because the doubled spacing of the upper
-# levels took the last tracks where the openings meet the pair channels.
-# A leaf spans 100 um at most, so that no leaf reaches across a macro strip
-# (206 um with its keep-outs), and the tree is built from the placement
-# alone, of buffers, without looking at the data paths or spending skew on
-# them. Left to read the timing, it built 860 to 1,441 buffers in near-equal
-# runs and left registers up to 340 um from their leaves (r38, r39)
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 600 \
+# Leaves of 8 sinks at most, as the fanout limit asks, spanning up to
+# 200 um so that they fill toward eight sinks: at 100 um release 2.1's
+# leaves held five on average (996 leaves), at 200 um 6.8 (697 leaves,
+# r59). Cells stand up to 1,000 um apart above them. No level takes a
+# non-default rule, because the doubled spacing of the upper levels took
+# the last tracks where the openings meet the pair channels. The tree is
+# built from the placement alone, of buffers, without looking at the data
+# paths or spending skew on them. Left to read the timing, it built 860 to
+# 1,441 buffers in near-equal runs (r38, r39). A skew bound of 0.08 ns
+# built the same tree as 0.15 ns (r61)
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 200 -distance_between_buffers 1000 \
                   -apply_ndr none -max_skew 0.15 -may_skew 0 -useful_skew 0 -no_timing -no_inverters
 
 # The macro clock pins leave the tree before it is built and are hung on it
-# afterwards, TFM_MACRO_LEAD ahead of the registers. The branches are
-# trimmed to 0.05 ns of the lead on placement estimates, and routed and
-# extracted they move by up to TFM_MACRO_LEAD_TOLERANCE. Repair follows in
-# the same hook, once the port budgets follow the tree. The lead comes from
-# the macro's window at the slow corner: it covers the macro's hold of 0.85
-# to 1.05 ns, and the inputs keep 7.407 - 1.0 - 0.97 - 0.223 = 5.2 ns to
-# arrive. At the fast corner the tree shrinks it to 0.42 to 0.46 ns, just
-# above the macro's 0.41 ns hold, so the inputs are still padded for the
-# margin below (r49). A lead of 1.2 ns left three branches too early for
-# the ECO round to trim and two scan links short of hold (r50)
+# afterwards, ahead of each pair's own launching registers by
+# TFM_MACRO_LEAD at the slow corner and TFM_MACRO_LEAD_FAST at the fast one:
+# the macro's hold of 1.05 and 0.41 ns, 0.05 ns of uncertainty and 0.1 ns
+# of repair margin. The inputs then keep about 7.407 - 1.2 - 0.97 - 0.223 =
+# 5.0 ns to arrive. A chain at the clk root delays the registers' tree until
+# every pair can reach both leads. The branches are trimmed to 0.05 ns on
+# placement estimates, and routed and extracted they move by up to
+# TFM_MACRO_LEAD_TOLERANCE. Repair follows in the same hook, once the port
+# budgets follow the tree. Against the mean of all clk registers, a lead of
+# 1.0 ns left 0.84 to 1.16 ns slow and 0.36 to 0.52 ns fast over the
+# launching registers (r54)
 export PRE_CTS_TCL              = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL             = $(FLOW_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
 export TFM_SDC                  = $(PROJECT_ROOT)/constraints/flow.sdc
-export TFM_MACRO_LEAD           = 1.0
+export TFM_MACRO_LEAD           = 1.2
+export TFM_MACRO_LEAD_FAST      = 0.56
 export TFM_MACRO_LEAD_TOLERANCE = 0.15
 
 # Hold into the SRAM inputs needs this much at the fast corner. A session
@@ -126,6 +138,11 @@ export TFM_SHIFT_HOLD_MARGIN = 0.05
 # The ECO on the routed database repairs setup up to this margin at the
 # slow corner, on sign-off's RC corners
 export TFM_ECO_SETUP_MARGIN = 0.5
+
+# and hold up to this one in every scene. Sign-off read hold 7 ps below the
+# flow's figure on r58, and the release's bar is 0.03 ns. At 0.05 ns the
+# ECO put 718 hold cells on ends whose slack was already positive (r59)
+export TFM_ECO_HOLD_MARGIN  = 0.04
 
 # ------------------------------------------------------------------------------
 # Routing

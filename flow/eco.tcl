@@ -79,16 +79,27 @@ proc misses {} {
 # ------------------------------------------------------------------------------
 
 # The tree set each branch's lead on placement estimates, and routing moves a
-# branch by up to 0.15 ns. A branch more than 0.1 ns off the lead on the
-# extracted design gets the leaf size nearest the lead whose macro clock
-# pins keep a slew of 0.15 ns or less at the slow corner.
+# branch by up to 0.15 ns. A branch whose leads over its launching
+# registers stand more than 0.1 ns off on the extracted design gets the leaf
+# size that comes nearest whose macro clock pins keep a slew of 0.15 ns or
+# less at the slow corner. The excess of a branch is the smaller of its
+# leads' margins at the two corners, and a short lead counts four times
 set block [ord::get_db_block]
-set lead  $::env(TFM_MACRO_LEAD)
-set ::mean [dict get [register_means slow] slow]
+set ::lead      $::env(TFM_MACRO_LEAD)
+set ::lead_fast $::env(TFM_MACRO_LEAD_FAST)
+set ::groups    [pair_registers]
 
-proc branch_lead {pair} {
+proc branch_excess {pair} {
     set pin [get_pins "g_pair\\\[$pair\\\].u_pair.u_even.u_macro/A_CLK"]
-    expr {$::mean - [rise_arrival $pin slow]}
+    set registers [dict get $::groups $pair launch]
+    set slow [expr {[registers_mean $registers slow] - [rise_arrival $pin slow]}]
+    set fast [expr {[registers_mean $registers fast] - [rise_arrival $pin fast]}]
+    expr {min($slow - $::lead, $fast - $::lead_fast)}
+}
+
+proc branch_miss {pair} {
+    set excess [branch_excess $pair]
+    expr {$excess >= 0 ? $excess : -4.0 * $excess}
 }
 
 proc branch_slew {pair} {
@@ -104,26 +115,25 @@ proc branch_slew {pair} {
 
 set trims {}
 for {set pair 0} {$pair < 8} {incr pair} {
-    set before [branch_lead $pair]
-    if {abs($before - $lead) <= 0.1} continue
+    set before [branch_excess $pair]
+    if {abs($before) <= 0.1} continue
     set buffer [[[$block findNet clk_macro_$pair] getFirstOutput] getInst]
     set original [[$buffer getMaster] getName]
     $buffer setDoNotTouch 0
-    set best [list $original [expr {abs($before - $lead)}]]
+    set best [list $original [branch_miss $pair]]
     foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
         $buffer swapMaster [[ord::get_db] findMaster $size]
-        set miss [expr {abs([branch_lead $pair] - $lead)}]
+        set miss [branch_miss $pair]
         if {[branch_slew $pair] <= 0.15 && $miss < [lindex $best 1]} {
             set best [list $size $miss]
         }
     }
     $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 
-    # A lead that no leaf size brings within 0.1 ns of the target gets a
-    # buffer or a delay cell ahead of the leaf, each size of both tried. At
-    # a lead of 1.0 ns a buffer was not enough: pair 2 stayed 0.22 ns
-    # early (r44)
-    if {[lindex $best 1] > 0.1 && [branch_lead $pair] > $lead} {
+    # A branch that no leaf size brings within 0.1 ns gets a buffer or a
+    # delay cell ahead of the leaf, each size of both tried. At a lead of
+    # 1.0 ns a buffer was not enough: pair 2 stayed 0.22 ns early (r44)
+    if {[lindex $best 1] > 0.1 && [branch_excess $pair] > 0} {
         set input [$buffer findITerm A]
         set tree_net [$input getNet]
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "clk_macro_delay_$pair"]
@@ -132,16 +142,19 @@ for {set pair 0} {$pair < 8} {incr pair} {
         $delay setPlacementStatus PLACED
         set delay_net [odb::dbNet_create $block "clk_macro_delay_net_$pair"]
         $delay_net setSigType CLOCK
+        set held [$tree_net isDoNotTouch]
+        $tree_net setDoNotTouch 0
         $input disconnect
         [$delay findITerm A] connect $tree_net
         [$delay findITerm X] connect $delay_net
         $input connect $delay_net
-        set best [list [lindex $best 0] sg13g2_buf_1 [expr {abs([branch_lead $pair] - $lead)}]]
+        $tree_net setDoNotTouch $held
+        set best [list [lindex $best 0] sg13g2_buf_1 [branch_miss $pair]]
         foreach delay_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
             $delay swapMaster [[ord::get_db] findMaster $delay_size]
             foreach size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
                 $buffer swapMaster [[ord::get_db] findMaster $size]
-                set miss [expr {abs([branch_lead $pair] - $lead)}]
+                set miss [branch_miss $pair]
                 if {[branch_slew $pair] <= 0.15 && $miss < [lindex $best 2]} {
                     set best [list $size $delay_size $miss]
                 }
@@ -154,8 +167,8 @@ for {set pair 0} {$pair < 8} {incr pair} {
         puts [format "ECO: pair %d macro clock branch takes a %s ahead of the leaf" $pair [lindex $best 1]]
     }
     $buffer setDoNotTouch 1
-    puts [format "ECO: pair %d macro clock lead %.3f ns, leaf %s to %s, %.3f ns" $pair $before \
-        $original [lindex $best 0] [branch_lead $pair]]
+    puts [format "ECO: pair %d macro clock lead excess %.3f ns, leaf %s to %s, %.3f ns" $pair $before \
+        $original [lindex $best 0] [branch_excess $pair]]
     if {[lindex $best 0] ne $original} {
         lappend trims $buffer
     }
@@ -202,6 +215,73 @@ proc hold_delays {margin} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold cells no longer needed
+# ------------------------------------------------------------------------------
+
+# Hold repair after the tree works on placement estimates, and on r57 290 of
+# its 751 cells left slack above the repair margin without them on the
+# extracted design, most of them between the ring's registers and the
+# adopted configuration. A hold cell goes where the worst early path
+# through it, in every scene, keeps 0.02 ns over the ECO's hold margin
+# without its delay. One cell goes at a time, so a chain loses only what
+# its own end can spare
+proc recover_hold_cells {margin} {
+    set removed 0
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^hold[0-9]+$} $name] || [$inst isDoNotTouch]} continue
+        set cell [get_cells -quiet $name]
+        if {![llength $cell]} continue
+        set input [get_pins $name/A]
+        set output [get_pins $name/X]
+        set worst ""
+        foreach path [find_timing_paths -through $output -scenes {fast shift_fast slow shift_slow} -path_delay min \
+                          -group_path_count 4 -endpoint_path_count 1] {
+            set input_arrival ""
+            set output_arrival ""
+            foreach point [get_property $path points] {
+                set pin [get_full_name [get_property $point pin]]
+                if {$pin eq "$name/A"} {
+                    set input_arrival [get_property $point arrival]
+                } elseif {$pin eq "$name/X"} {
+                    set output_arrival [get_property $point arrival]
+                }
+            }
+            if {$input_arrival eq "" || $output_arrival eq ""} {
+                set worst -1e9
+                break
+            }
+            set spare [expr {[get_property $path slack] - ($output_arrival - $input_arrival)}]
+            if {$worst eq "" || $spare < $worst} {
+                set worst $spare
+            }
+        }
+        if {$worst eq "" || $worst < $margin} {
+            incr kept
+            continue
+        }
+        set nets {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend nets [$net getName]
+            }
+        }
+        remove_buffers $name
+        foreach net_name $nets {
+            set net [[ord::get_db_block] findNet $net_name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        incr removed
+    }
+    puts "ECO: $removed hold cells removed, $kept kept"
+    return $removed
+}
+
+# ------------------------------------------------------------------------------
 # Repair and incremental routing
 # ------------------------------------------------------------------------------
 
@@ -219,6 +299,7 @@ puts [format "ECO: %d endpoints under the setup margin of %.2f ns" $short $setup
 misses
 remove_fillers
 global_route -start_incremental
+recover_hold_cells [expr {$::env(TFM_ECO_HOLD_MARGIN) + 0.02}]
 
 # A register far from its leaf keeps a long leaf wire: in r36 one sat
 # 230 um from its leaf buffer, and the router took the net 1.6 mm round on
@@ -299,7 +380,10 @@ foreach net [lsort -unique $routed_nets] {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin $setup_margin -hold_margin 0.05 -match_cell_footprint -verbose
+# Hold waits for the extracted wires: the nets that lost a hold cell have
+# none until then, and on them repair put back 440 cells where 30 ends
+# were short (r62)
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -verbose
 
 detailed_placement
 foreach buffer $trims {
@@ -319,12 +403,12 @@ global_connect
 extract $results/6_0_eco_after
 misses
 
-# Delay cells where the extracted design still misses hold, then routing
-# and extraction again, up to three rounds
+# Delay cells where the extracted design keeps less than the ECO's hold
+# margin, then routing and extraction again, up to three rounds
 for {set round 1} {$round <= 3} {incr round} {
     remove_fillers
     global_route -start_incremental
-    set count [hold_delays 0.01]
+    set count [hold_delays $::env(TFM_ECO_HOLD_MARGIN)]
     puts "ECO: hold round $round, $count load pins take a delay cell"
     if {!$count} {
         global_route -end_incremental

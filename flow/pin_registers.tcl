@@ -41,12 +41,17 @@ dict for {pair halves} [macro_pairs] {
         set box [$macro getBBox]
         set facing_down [expr {[$macro getOrient] eq "R0"}]
 
+        # Repair reads A_DOUT's capacitance limit of 6.4e-14 in the library's
+        # unit of pF and buffered every read net of r54, 1,011 buffers on
+        # nets of about 7 fF that sign-off reads against 64 fF. The nets are
+        # kept as they are
         set pins {}
         foreach iterm [$macro getITerms] {
             if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
             foreach sink [[$iterm getNet] getITerms] {
                 if {[[$sink getMTerm] getName] eq "D" && [$sink isInputSignal]} {
                     lappend pins [list [[$iterm getBBox] xCenter] [$sink getInst]]
+                    [$iterm getNet] setDoNotTouch 1
                 }
             }
         }

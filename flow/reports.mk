@@ -1,5 +1,5 @@
 # ==============================================================================
-# reports.mk                   Spare, scan enable and hold cell reports
+# reports.mk                   Spare, scan enable, hold and repair cell reports
 # ==============================================================================
 
 # Each report reads one final layout, by default the head's ECO variant, and
@@ -22,11 +22,12 @@ HOLD_MARGIN          = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(RE
 REPORT_SPEFS         = --spef slow=$(REPORT_WORK)/tfm_top_slow.spef --spef fast=$(REPORT_WORK)/tfm_top_fast.spef
 
 .PHONY: reports reports-bad report-parasitics report-spares report-scan-enable report-hold-buffers \
-        report-spares-bad report-scan-enable-bad report-hold-buffers-bad
+        report-repair-buffers report-spares-bad report-scan-enable-bad report-hold-buffers-bad \
+        report-repair-buffers-bad
 
-reports: report-spares report-scan-enable report-hold-buffers
+reports: report-spares report-scan-enable report-hold-buffers report-repair-buffers
 
-reports-bad: report-spares-bad report-scan-enable-bad report-hold-buffers-bad
+reports-bad: report-spares-bad report-scan-enable-bad report-hold-buffers-bad report-repair-buffers-bad
 
 # A bad case passes when its report fails and names the fault it was given
 define report_failure
@@ -102,3 +103,24 @@ report-hold-buffers-bad: report-parasitics
 	    --spef slow=$(REPORT_WORK)/tfm_top_slow.spef --spef fast=$(REPORT_BAD)/cut_fast.spef \
 	    --sdc func=$(call mode_sdc,func) --margin $(HOLD_MARGIN) --pnr '$(CHECK_PNR)' \
 	    --out $(REPORT_BAD)/hold_buffers,the func session at the fast corner stopped)
+
+# ------------------------------------------------------------------------------
+# Repair buffers
+# ------------------------------------------------------------------------------
+
+# Every placed cell by class and cause, from the names that the flow's steps
+# give, beside the counts that the steps log. The base variant holds the
+# synthesized netlist and the logs up to the final stage
+LAYOUT_BASE  = $(dir $(LAYOUT))base
+REPAIR_LOGS  = --logs $(subst /results/,/logs/,$(LAYOUT_BASE)) --logs $(subst /results/,/logs/,$(LAYOUT))
+
+report-repair-buffers:
+	python3 scripts/repair_buffers.py --def $(LAYOUT)/6_final.def --netlist $(LAYOUT_BASE)/1_2_yosys.v \
+	    $(REPAIR_LOGS) --label $(REPORT_TAG) --out $(REPORTS)/repair_buffers/$(REPORT_TAG)
+
+# One setup buffer renamed to a name that no step gives
+report-repair-buffers-bad:
+	@mkdir -p $(REPORT_BAD)
+	sed '0,/^ *- rebuffer\([0-9]*\) /s//    - stray_buffer\1 /' $(LAYOUT)/6_final.def > $(REPORT_BAD)/stray_buffer.def
+	$(call report_failure,python3 scripts/repair_buffers.py --def $(REPORT_BAD)/stray_buffer.def \
+	    --netlist $(LAYOUT_BASE)/1_2_yosys.v $(REPAIR_LOGS) --out $(REPORT_BAD)/repair_buffers,cells are unclassified)

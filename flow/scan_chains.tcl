@@ -99,17 +99,35 @@ proc hilbert_index {x y side} {
     return $index
 }
 
-set side   1024
-set square [expr {double([$die dy])}]
+# Within each segment of the curve, 32 grid steps square (about 80 um), the
+# flops go one clock gate group at a time, so that few shift links join two
+# groups. Neighbours under different gates share only the tree above the
+# gates, and every link between them costs hold margin at the fast corner
+set side    1024
+set segment [expr {32 * 32}]
+set square  [expr {double([$die dy])}]
 set keys {}
 dict for {inst clock} $domain {
     lassign [$inst getLocation] x y
     set half [expr {$x >= [$die xMin] + $square}]
     set gx [expr {min($side - 1, int(($x - [$die xMin] - $half * $square) / $square * $side))}]
     set gy [expr {min($side - 1, int(($y - [$die yMin]) / $square * $side))}]
-    lappend keys [list [lsearch $clocks $clock] [expr {$half * $side * $side + [hilbert_index $gx $gy $side]}] $inst]
+    set index [expr {$half * $side * $side + [hilbert_index $gx $gy $side]}]
+    set group [[[$inst findITerm CLK] getNet] getName]
+    lappend keys [list [lsearch $clocks $clock] [expr {$index / $segment}] $group $index $inst]
 }
-set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keys]] {lindex $item 2}]
+set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [lsort -integer -index 3 $keys]]]] {
+    lindex $item 4
+}]
+set links 0
+set changes 0
+foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+    incr links
+    if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+        incr changes
+    }
+}
+puts "Scan chains: $changes of $links links in the placement order join two clock nets"
 
 # ------------------------------------------------------------------------------
 # Chains of equal length
@@ -163,6 +181,53 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set members [concat [lreplace $members $swap $swap] [list [lindex $members $swap]]]
     }
     lappend chains $members
+}
+
+# Every chain starts on a clk register, whose budget the scan input has in
+# the functional modes. A chain that started on the ring's registers took
+# clk's whole insertion into the one-period bound of the clk to ring_clk
+# crossing there, and missed setup by 2.25 ns once the clk root was
+# delayed for the macro lead (r57). The nearest clk register to the scan
+# input moves to the front, from the next chain where a chain holds none,
+# which takes the chain's first register in its place
+proc port_distance {inst port} {
+    lassign [$inst getLocation] x y
+    expr {abs($x - [$port xCenter]) + abs($y - [$port yCenter])}
+}
+proc nearest_clk {members port} {
+    set best -1
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        set inst [lindex $members $index]
+        if {[dict get $::domain $inst] ne "clk"} continue
+        if {$best < 0 || [port_distance $inst $port] < [port_distance [lindex $members $best] $port]} {
+            set best $index
+        }
+    }
+    return $best
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    if {[dict get $domain [lindex $members 0]] eq "clk"} continue
+    set port [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set index [nearest_clk $members $port]
+    if {$index >= 0} {
+        set members [concat [list [lindex $members $index]] [lreplace $members $index $index]]
+    } else {
+        if {$chain == $chain_count - 1} {
+            error "chain $chain holds no clk register to start on"
+        }
+        set next [lindex $chains [expr {$chain + 1}]]
+        set index [nearest_clk $next $port]
+        if {$index < 0} {
+            error "chains $chain and [expr {$chain + 1}] hold no clk register to start on"
+        }
+        set borrowed [lindex $next $index]
+        set next [concat [list [lindex $members 0]] [lreplace $next $index $index]]
+        set members [concat [list $borrowed] [lrange $members 1 end]]
+        lset chains [expr {$chain + 1}] $next
+    }
+    lset chains $chain $members
+    puts "Scan chains: chain $chain starts on clk register [plain_name [lindex $members 0]]"
 }
 
 # ------------------------------------------------------------------------------

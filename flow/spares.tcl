@@ -141,6 +141,7 @@ foreach place $places {
         [$flop findITerm CLK] connect $clock_net
         lappend inputs [$flop findITerm D]
         set high [odb::dbInst_create $block $high_master "spare_${index}_tie_high"]
+        lappend ::spare_gates $high
         $high setLocation [expr {$x - round(3 * $dbu)}] [expr {$y + round(3.78 * $dbu)}]
         $high setPlacementStatus PLACED
         set high_net [odb::dbNet_create $block "spare_${index}_tie_high_net"]

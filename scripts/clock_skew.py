@@ -24,21 +24,25 @@ parser.add_argument("--spef", default="")
 parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the place-and-route tool")
 parser.add_argument("--out", required=True)
 parser.add_argument("--lead", type=float, help="designed advance of the macro clock pins at the slow corner, in ns")
-parser.add_argument("--tolerance", type=float, default=0.1, help="allowed miss of the lead at the slow corner, in ns")
+parser.add_argument("--lead-fast", type=float, help="designed advance of the macro clock pins at the fast corner, in ns")
+parser.add_argument("--tolerance", type=float, default=0.1, help="allowed shortfall of either lead, in ns")
 parser.add_argument("--edit", default="", help="Tcl sourced after the database is read, for the bad case")
 args = parser.parse_args()
 
 for path in (args.db, args.sdc) + ((args.spef,) if args.spef else ()):
     if not Path(path).is_file():
         sys.exit(f"FAIL: {path} is missing")
-if args.lead is None:
-    sys.exit("FAIL: no designed macro clock lead was given")
+if args.lead is None or args.lead_fast is None:
+    sys.exit("FAIL: no designed macro clock lead was given for both corners")
 
-# The tree is built to the lead at the slow corner, and routing and repair
-# may move it by the tolerance. At the fast corner every delay shrinks, and
-# any lead up to the slow bound still helps the macro's input hold.
-bounds = {"slow": (args.lead - args.tolerance, args.lead + args.tolerance),
-          "fast": (0.0, args.lead + args.tolerance)}
+# The lead counts from the mean of the registers that launch into a pair's
+# macros. Routing and repair may leave either lead short by the tolerance.
+# The larger of the two leads binds, so the other may run over: up to
+# 0.5 ns at the slow corner, which the inputs' setup affords at 135 MHz
+# (7.407 - 1.7 - 0.97 - 0.223 = 4.5 ns), and without bound at the fast one.
+EARLY_ALLOWANCE = 0.5
+bounds = {"slow": (args.lead - args.tolerance, args.lead + EARLY_ALLOWANCE),
+          "fast": (args.lead_fast - args.tolerance, float("inf"))}
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 
@@ -63,7 +67,16 @@ for corner in CORNERS:
     # --------------------------------------------------------------------------
 
     arrivals = {clock: {"register": {}, "macro": {}} for clock in CLOCKS}
+    launch = {}
+    pair_macros = {}
     for line in result.stdout.splitlines():
+        if line.startswith("LAUNCH ") or line.startswith("MACRO "):
+            match = re.fullmatch(r"(LAUNCH|MACRO) (\d+) (\S+)", line)
+            if not match:
+                sys.exit(f"FAIL: cannot read '{line}'")
+            target = launch if match[1] == "LAUNCH" else pair_macros
+            target.setdefault(int(match[2]), []).append(match[3])
+            continue
         if not line.startswith("ARRIVAL "):
             continue
         match = re.fullmatch(r"ARRIVAL (\S+) (register|macro) (-?\d+\.\d+) (\S+)", line)
@@ -85,24 +98,39 @@ for corner in CORNERS:
         print(f"  {clock:<14} {len(values):6d} {min(values):7.3f} {statistics.mean(values):7.3f} "
               f"{max(values):7.3f} {max(values) - min(values):7.3f}")
 
-    mean = statistics.mean(arrivals["clk"]["register"].values())
+    registers = {pin.rsplit("/", 1)[0].replace("\\", ""): arrival
+                 for pin, arrival in arrivals["clk"]["register"].items()}
     macros = arrivals["clk"]["macro"]
     low, high = bounds[corner]
     clock_pins = sum(pin.endswith("/A_CLK") for pin in macros)
-    if clock_pins != MACROS:
-        print(f"  {clock_pins} macro A_CLK pins, not {MACROS}")
+    if clock_pins != MACROS or sorted(pair_macros) != list(range(MACROS // 2)):
+        print(f"  {clock_pins} macro A_CLK pins in {len(pair_macros)} pairs, not {MACROS} in {MACROS // 2}")
         failed = True
-    advances = {pin: mean - arrival for pin, arrival in macros.items()}
-    outside = {pin: value for pin, value in advances.items() if not low <= value <= high}
-    print(f"  macro clock pins {len(advances)}, advance on the register mean {min(advances.values()):.3f} to "
-          f"{max(advances.values()):.3f} ns, bounds {low:.3f} to {high:.3f} ns")
+    advances = {}
+    for pair, names in sorted(pair_macros.items()):
+        launching = [registers[name] for name in launch.get(pair, []) if name in registers]
+        if not launching:
+            print(f"  pair {pair}: no launching registers of clk")
+            failed = True
+            continue
+        mean = statistics.mean(launching)
+        for pin, arrival in macros.items():
+            if pin.rsplit("/", 1)[0].replace("\\", "") in names:
+                advances[pin] = (pair, len(launching), mean - arrival)
+    if len(advances) != len(macros):
+        print(f"  {len(macros) - len(advances)} macro clock pins belong to no pair")
+        failed = True
+    values = [value for _, _, value in advances.values()]
+    outside = {pin: value for pin, (_, _, value) in advances.items() if not low <= value <= high}
+    print(f"  macro clock pins {len(advances)}, advance on the launching registers {min(values):.3f} to "
+          f"{max(values):.3f} ns, bounds {low:.3f} to {high:.3f} ns")
     for pin, value in sorted(outside.items()):
         print(f"    {pin} advance {value:.3f} ns")
     failed |= bool(outside)
 
     with open(out / f"macro_advance_{corner}.txt", "w") as handle:
-        for pin, value in sorted(advances.items()):
-            handle.write(f"{pin} {macros[pin]:.4f} {value:.4f}\n")
+        for pin, (pair, count, value) in sorted(advances.items()):
+            handle.write(f"{pin} pair {pair} launching {count} arrival {macros[pin]:.4f} advance {value:.4f}\n")
 
 if failed:
     print("clock skew: FAIL")

@@ -52,4 +52,15 @@ foreach clock {clk ring_clk tck} {
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *] -filter "name == A_BIST_CLK"] {
     puts [format "ARRIVAL clk macro %.4f %s" [arrival $pin] [get_full_name $pin]]
 }
+
+# Registers that launch into each pair's macros, which the lead counts from
+source [file join [file dirname [info script]] .. flow clock_report.tcl]
+dict for {pair halves} [macro_pairs] {
+    foreach inst [launch_registers [list [dict get $halves even] [dict get $halves odd]]] {
+        puts [format "LAUNCH %d %s" $pair [plain_name $inst]]
+    }
+    foreach half {even odd} {
+        puts [format "MACRO %d %s" $pair [plain_name [dict get $halves $half]]]
+    }
+}
 puts "ARRIVALS DONE"
