@@ -623,3 +623,127 @@ One layout serves both grades, and it is signed off as level ``tfm`` at
 (IDENT 0x7F33, IDCODE 0x30F31001), so the grade is told apart by its part
 number and data sheet. The grade met its clock with revision 2.0's RTL and
 no added stage.
+
+15 Clock gating (release 2.2)
+=============================
+
+Every ``clk`` register that holds through a phase is clocked through a
+latch-based gate (``tfm_clock_gate``), whose enable is listed with its
+registers in the following table. Every gate is also opened by ``scan_en``
+in scan shift.
+
+=================================  ========================  ==============  ====================
+Gate                               Registers (count)         Enable          Load cycles covered
+=================================  ========================  ==============  ====================
+u_tof.u_pipe_gate                  valid_pipe, element_pipe  datapath_open   clear before imaging
+                                   (60)                                      ends
+u_tof.u_depth_gate                 depth_clamped,            datapath_open   data, loaded from
+                                   depth_square (47)                         START on
+u_tof.u_lateral_gate               lateral (26)              datapath_open   data, loaded from
+                                                                             START on
+u_tof.u_clamp_gate                 lateral_clamped (16)      datapath_open   data, loaded from
+                                                                             START on
+u_tof.u_radicand_gate              radicand (33)             datapath_open   data, loaded from
+                                                                             START on
+u_tof.g_step[j].*.u_gate           root_in, remainder_in,    datapath_open   data, loaded from
+                                   rest_in (35 each, odd j                   START on
+                                   from 13 to 1)
+u_tof.u_root_gate                  root (17)                 datapath_open   data, loaded from
+                                                                             START on
+u_tof.u_scaled_gate                scaled (16)               datapath_open   data, loaded from
+                                                                             START on
+u_sequencer.u_slot_gate            slot_cycle, output        datapath_open   still from the
+                                   flags, issue and pair                     second edge after
+                                   strobes (18)                              running falls
+u_sequencer.u_offset_gate          element_offset (21)       issue_window    own load enable
+u_sequencer.u_delay_gate           pair_delay (96)           datapath_open   follows slot_cycle
+                                                                             and the front bank
+u_legs.g_back[e].u_gate            entry (11 each, 16        write_valid     own load enable
+                                   entries)                  for element e
+u_legs.u_front_gate                front (176)               swap            own load enable
+g_lane[l].u_lane.u_gate            every lane register (65   datapath_open   clear five edges
+                                   each)                                     after the last pair
+g_pair[p].u_pair.u_read_even_gate  read_even (64 each)       datapath_open   A_DOUT changes only
+                                                                             after a read
+g_pair[p].u_pair.u_read_odd_gate   read_odd (64 each)        datapath_open   A_DOUT changes only
+                                                                             after a read
+g_pair[p].u_pair.u_sample_gate     sample_low, sample_high   datapath_open   follows the read
+                                   (16 each)                                 registers and lane
+                                                                             selects
+g_pair[p].u_pair.u_bist_gate       bist_*_q, mismatch (16    mbist_active    engine outputs
+                                   each)                     or reset        change only while
+                                                                             active
+g_pair[p].u_pair.u_write_gate      write_addr_q,             write_select    own load enable
+                                   write_even_q,
+                                   write_odd_q (137 each)
+u_tree.u_marker_gate               markers (32)              datapath_open   clear before imaging
+                                                                             ends
+u_tree.u_near_gate                 value_5, positive_5,      datapath_open   zero after the last
+                                   negative_5 (112)                          pair
+u_tree.u_far_gate                  value_6, positive_6,      datapath_open   zero after the last
+                                   negative_6 (112)                          pair
+u_tree.u_sum_gate                  sum, positive_count,      datapath_open   zero after the last
+                                   negative_count (22)                       pair
+u_accumulator.u_total_gate         cycle 8 registers (40)    datapath_open   adds zero sums after
+                                                                             the last pixel
+u_accumulator.u_size_gate          cycle 9 registers (30)    datapath_open   follows cycle 8
+u_accumulator.u_magnitude_gate     cycle 10 registers (27)   datapath_open   follows cycle 9
+u_divider.u_gate                   remainder, quotient,      start or busy   own load enable
+                                   count, overflow, busy     or reset
+                                   (38)
+u_mbist.u_gate                     engine state, compare     start or        own load enable
+                                   pipes, done, fail_mask    active or
+                                   (39)                      reset
+u_write.u_beat_gate                beat_index, beat_data     keep            loads a kept beat,
+                                   (140)                                     read behind
+                                                                             beat_valid
+u_config.u_adopted_gate            adopted_config,           adopt_now or    own load enable
+                                   generation_gray (132)     reset
+u_config.u_frames_gate             frames_gray (8)           frame_done or   own load enable
+                                                             reset
+=================================  ========================  ==============  ====================
+
+``datapath_open`` is ``busy`` or the core reset, where ``busy`` is imaging
+or the memory test. After the last pair of a frame the valid registers
+behind it clear and the other registers hold before the last pixel leaves
+and imaging ends, except those listed below. An MBIST start keeps ``busy``
+high for the whole test, so an abandoned frame drains while the gates are
+open. A gate whose enable names the reset is
+open while the reset is asserted, so that a simulator which starts with the
+reset already low still clears its registers at a clock edge. An enable
+marked as its own load enable replaces the register's hold multiplexer, so
+a gate opened in a wrong cycle changes the register.
+
+The behaviour at the pins is that of revision 2.0 in every cycle. Outside
+imaging and the memory test a few registers keep values that release 2.1
+would have replaced, and each is read only after it loads again:
+
+- The generator's data registers no longer follow ``pixel_x``, ``pixel_z``
+  and ``k``. They load from the first edge of START, three edges before the
+  first issue, and ``valid_pipe`` keeps them from the leg table until then.
+- ``slot_position`` of each lane stops counting. ``pixel_start`` clears it
+  with the first pair of every pixel.
+- ``beat_index`` and ``beat_data`` load only with a kept beat.
+- ``bist_addr_q`` keeps the last address of the drain, because the
+  engine's address steps once more at the edge that ends the run. The BIST
+  port is off from that edge.
+- The read registers stay clear after a core reset, where release 2.1
+  reloads the macro's held output.
+
+The following ``clk`` registers stay on the free-running clock, 140 in all,
+and are the only ones clocked in the idle state.
+
+- The port registers ``s_ready``, ``p_valid``, ``p_first`` and ``p_data``
+  (27). Their reset clear needs clock edges after the other gates have
+  closed.
+- The handshake state of the write path: the discard flag, the beat counter
+  and ``beat_valid`` (14). It must react to a frame's end, a core reset and
+  an MBIST start in cycles that accept no beat. ``frame_done`` of the pixel
+  port (1) clears the cycle after its pulse.
+- The frame state and lead counter of the sequencer and its grid walk
+  (70). The walk loads the adopted origin on every edge on which
+  ``running`` is low, and after a reset or an adoption that load changes it.
+- The core's reset synchronizer (11), the request synchronizer,
+  acknowledge, resend request and ``adopt`` of the configuration (5), the
+  MBIST start synchronizer and ``run_before`` (3), the divider's ``done``
+  pulse (1) and each pair's ``write_enable_q`` (8).

@@ -5,6 +5,8 @@
 module tfm_accumulator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               datapath_open,
 
   input  logic               sum_start,
   input  logic               sum_end,
@@ -32,8 +34,18 @@ module tfm_accumulator (
   logic               closed_8;
   logic               first_8;
   logic               last_8;
+  logic               total_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each stage has a gate, open while the core is busy. After the last
+  // pixel only zero sums arrive, so every stage holds when imaging ends.
+  tfm_clock_gate u_total_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
       total          <= '0;
       positive_total <= '0;
@@ -72,8 +84,16 @@ module tfm_accumulator (
   logic        first_9;
   logic        last_9;
   logic [7:0]  coherence_9;
+  logic        size_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_size_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (size_clk)
+  );
+
+  always_ff @(posedge size_clk or negedge rst_n) begin
     if (!rst_n) begin
       total_size  <= '0;
       coherence_9 <= '0;
@@ -97,9 +117,18 @@ module tfm_accumulator (
   // magnitude below 65,281 without a clamp.
   logic [25:0] weighted;
 
+  logic        magnitude_clk;
+
   assign weighted = total_size * coherence_9;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_magnitude_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude   <= '0;
       coherence   <= '0;

@@ -97,16 +97,29 @@ module tfm_config_core
     return binary ^ (binary >> 1);
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The generation steps on the adopted set's gate, and the frame count on
+  // a gate of its own behind frame_done. Both are open in reset.
+  logic frames_clk;
+
+  tfm_clock_gate u_frames_gate (
+    .clk     (clk),
+    .enable  (frame_done | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (frames_clk)
+  );
+
+  always_ff @(posedge adopted_clk or negedge rst_n) begin
+    if (!rst_n)
       generation_gray <= 4'h0;
-      frames_gray     <= 8'h00;
-    end else begin
-      if (adopt_now)
-        generation_gray <= next_gray4(generation_gray);
-      if (frame_done)
-        frames_gray <= next_gray8(frames_gray);
-    end
+    else
+      generation_gray <= next_gray4(generation_gray);
+  end
+
+  always_ff @(posedge frames_clk or negedge rst_n) begin
+    if (!rst_n)
+      frames_gray <= 8'h00;
+    else
+      frames_gray <= next_gray8(frames_gray);
   end
 
 endmodule

@@ -8,6 +8,8 @@ module tfm_lane #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            datapath_open,
 
   input  logic                            pair_valid,
   input  logic [11:0]                     pair_delay,
@@ -30,6 +32,23 @@ module tfm_lane #(
   output logic                            positive,
   output logic                            negative
 );
+
+  // ===========================================================================
+  // Clock gate
+  // ===========================================================================
+
+  // Open while the core is busy. The pipeline is clear and holds when
+  // imaging ends, and an MBIST start keeps the gate open for the whole
+  // test. Outside that slot_position stops counting, which is harmless
+  // because pixel_start clears it with the first pair of every pixel.
+  logic lane_clk;
+
+  tfm_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (lane_clk)
+  );
 
   // ===========================================================================
   // Cycle 0: addresses and selects
@@ -70,7 +89,7 @@ module tfm_lane #(
   logic       swap_0;
   logic [2:0] fraction_0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_en       <= '0;
       slot_position <= '0;
@@ -115,7 +134,7 @@ module tfm_lane #(
   logic       valid_3;
   logic [2:0] fraction_3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1     <= 1'b0;
       byte_even_1 <= '0;
@@ -167,7 +186,7 @@ module tfm_lane #(
 
     assign read_en_next = {pair_hit && pair_select, pair_hit && !pair_select};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         upper_0 <= 1'b0;
         upper_1 <= 1'b0;
@@ -209,7 +228,7 @@ module tfm_lane #(
 
   assign interpolated = (12'(low) <<< 3) + partial_1 + partial_2 + partial_4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       value    <= '0;
       positive <= 1'b0;

@@ -5,6 +5,7 @@
 module tfm_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run_request,
   output logic        active,
   output logic        done,
@@ -48,6 +49,19 @@ module tfm_mbist (
 
   assign start = run_seen & ~run_before & ~active;
 
+  // The engine and its results load only at the start and while active, so
+  // a gate with that enable replaces their hold. It is also open in reset,
+  // as the datapath's gates are. The start detection above stays on the
+  // free clock.
+  logic engine_clk;
+
+  tfm_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (start | active | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (engine_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // March sequence
   // ---------------------------------------------------------------------------
@@ -81,7 +95,7 @@ module tfm_mbist (
   // guard cycle and the compare latency of the last read.
   assign finish = (step == DRAIN) & (bist_addr == 9'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       active    <= 1'b0;
       step      <= LEAD;
@@ -94,7 +108,7 @@ module tfm_mbist (
       element   <= 3'd0;
       second    <= 1'b0;
       bist_addr <= 9'd0;
-    end else if (active) begin
+    end else begin
       case (step)
         LEAD:
           step <= MARCH;
@@ -151,7 +165,8 @@ module tfm_mbist (
   logic [LATENCY-1:0] compare_enable_pipe;
   logic [LATENCY-1:0] compare_data_pipe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Both pipes are clear again before the edge that ends the run
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_enable_pipe <= '0;
       compare_data_pipe   <= '0;
@@ -168,7 +183,7 @@ module tfm_mbist (
   // Results
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       done      <= 1'b0;
       fail_mask <= 16'h0000;

@@ -9,6 +9,8 @@ module tfm_pair #(
   input  logic        rst_n,
   input  logic        test_mode_active,
   input  logic        scan_en,
+  input  logic        datapath_open,
+  input  logic        mbist_active,
 
   input  logic        write_strobe,
   input  logic [2:0]  write_pair,
@@ -80,6 +82,11 @@ module tfm_pair #(
   // BIST registers
   // ===========================================================================
 
+  // The BIST registers and the comparators are open while the test runs,
+  // and in reset like the datapath. The engine's controls are low from the
+  // edge that ends the run, and only its address steps once more, which
+  // bist_addr_q misses while the BIST port is off.
+  logic       bist_clk;
   logic       bist_en_q;
   logic       bist_men_q;
   logic       bist_wen_q;
@@ -87,7 +94,14 @@ module tfm_pair #(
   logic [8:0] bist_addr_q;
   logic       bist_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_bist_gate (
+    .clk     (clk),
+    .enable  (mbist_active | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q   <= 1'b0;
       bist_men_q  <= 1'b0;
@@ -162,17 +176,40 @@ module tfm_pair #(
 
   // A_DOUT arrives late in the cycle, so it goes straight into these
   // registers with no enable or mux in front. The macro holds its output
-  // between reads, which makes a load in every cycle harmless.
+  // between reads, which makes a load in every open cycle harmless. Each
+  // macro's row has its own gate, open while the lane or the test can read.
   logic [63:0] read_even;
   logic [63:0] read_odd;
+  logic        read_even_clk;
+  logic        read_odd_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_read_even_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (read_even_clk)
+  );
+
+  tfm_clock_gate u_read_odd_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (read_odd_clk)
+  );
+
+  always_ff @(posedge read_even_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_even <= '0;
-      read_odd  <= '0;
     end else begin
       read_even <= dout_even;
-      read_odd  <= dout_odd;
+    end
+  end
+
+  always_ff @(posedge read_odd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_odd <= '0;
+    end else begin
+      read_odd <= dout_odd;
     end
   end
 
@@ -183,11 +220,19 @@ module tfm_pair #(
   // Only the two samples of the interpolation leave the channel
   logic [7:0] sample_even;
   logic [7:0] sample_odd;
+  logic       sample_clk;
 
   assign sample_even = read_even[8 * byte_even +: 8];
   assign sample_odd  = read_odd[8 * byte_odd +: 8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_low  <= '0;
       sample_high <= '0;
@@ -201,7 +246,7 @@ module tfm_pair #(
   // BIST comparators
   // ===========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= '0;
     end else begin

@@ -9,6 +9,7 @@ module tfm_sequencer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Frame control
   input  logic                   capture_done,
@@ -22,6 +23,7 @@ module tfm_sequencer #(
   input  logic                   frame_done,
   output logic                   imaging,
   output logic                   busy,
+  output logic                   datapath_open,
 
   // Pair for the lane address registers
   output logic                   pair_valid,
@@ -138,11 +140,29 @@ module tfm_sequencer #(
   assign imaging = (state != CAPTURE);
   assign busy    = imaging || mbist_active;
 
+  // The datapath's gates are open while busy, and also in reset. A
+  // simulator that starts with the reset already low never sees it fall,
+  // so those registers are cleared only by a clock edge.
+  assign datapath_open = busy || !rst_n;
+
   // ============================================================================
   // Slot counter
   // ============================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The slot counter, the output flags and the pair outputs share a gate.
+  // They settle by the second edge after running falls, which comes either
+  // at a frame's end, well before the last pixel leaves and imaging ends,
+  // or at an MBIST start, which keeps busy high through the whole test.
+  logic slot_clk;
+
+  tfm_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_cycle <= '0;
     end else if (running) begin
@@ -159,7 +179,8 @@ module tfm_sequencer #(
   // ============================================================================
 
   // The issue pixel is the one whose legs are computed in this slot, and the
-  // output pixel is the one before it
+  // output pixel is the one before it. The walk loads the adopted origin on
+  // every edge that running is low, idle included, so it stays ungated.
   logic [7:0] issue_column;
   logic [7:0] issue_row;
   logic       issue_active;
@@ -196,7 +217,7 @@ module tfm_sequencer #(
   end
 
   // Output pixel flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_active <= 1'b0;
       out_first  <= 1'b0;
@@ -223,21 +244,33 @@ module tfm_sequencer #(
   assign issue_window = running && (slot_cycle < CYCLE_BITS'(16));
   assign first_offset = 21'(adopted_config.pitch) - 21'({adopted_config.pitch, 4'd0});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid    <= 1'b0;
-      issue_element  <= '0;
-      element_offset <= '0;
+      issue_valid   <= 1'b0;
+      issue_element <= '0;
     end else begin
       issue_valid   <= issue_window && issue_active;
       issue_element <= slot_cycle[3:0];
-      if (issue_window) begin
-        if (slot_cycle[3:0] == 4'd0) begin
-          element_offset <= first_offset;
-        end else begin
-          element_offset <= element_offset + 21'({adopted_config.pitch, 1'b0});
-        end
-      end
+    end
+  end
+
+  // The offset loads only in the issue window, which its gate takes over
+  logic offset_clk;
+
+  tfm_clock_gate u_offset_gate (
+    .clk     (clk),
+    .enable  (issue_window),
+    .scan_en (scan_en),
+    .gclk    (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element_offset <= '0;
+    end else if (slot_cycle[3:0] == 4'd0) begin
+      element_offset <= first_offset;
+    end else begin
+      element_offset <= element_offset + 21'({adopted_config.pitch, 1'b0});
     end
   end
 
@@ -245,17 +278,15 @@ module tfm_sequencer #(
   // Pair outputs
   // ============================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid  <= 1'b0;
-      pair_delay  <= '0;
       pixel_start <= 1'b0;
       pixel_end   <= 1'b0;
       frame_first <= 1'b0;
       frame_last  <= 1'b0;
     end else begin
       pair_valid  <= running && out_active;
-      pair_delay  <= lane_delay;
       pixel_start <= running && out_active && (slot_cycle == '0);
       pixel_end   <= slot_end && out_active;
       frame_first <= running && out_first;
@@ -263,9 +294,28 @@ module tfm_sequencer #(
     end
   end
 
+  // The pair delays change only at the edge after the slot counter or the
+  // leg table's front bank did
+  logic delay_clk;
+
+  tfm_clock_gate u_delay_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_delay <= '0;
+    end else begin
+      pair_delay <= lane_delay;
+    end
+  end
+
   // At four lanes each lane serves its second pair in the upper half slot
   if (LANES == 4) begin : g_select
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_select <= 1'b0;
       end else begin

@@ -7,6 +7,8 @@ module tfm_sum_tree #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            datapath_open,
 
   input  logic                            pixel_start,
   input  logic                            pixel_end,
@@ -35,9 +37,19 @@ module tfm_sum_tree #(
   // the sum of its own pairs.
   localparam int MARKER_STAGES = 8;
 
+  // Every group of the tree is open while the core is busy. It is clear
+  // before imaging ends, and an MBIST start keeps it open while it drains.
   logic [MARKER_STAGES-1:0][3:0] markers;
+  logic                          marker_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_marker_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
     if (!rst_n) begin
       markers <= '0;
     end else begin
@@ -61,18 +73,42 @@ module tfm_sum_tree #(
   logic [LANES-1:0]        positive_6;
   logic [LANES-1:0]        negative_6;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic                    near_clk;
+  logic                    far_clk;
+
+  // One gate for each transport stage
+  tfm_clock_gate u_near_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (near_clk)
+  );
+
+  tfm_clock_gate u_far_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (far_clk)
+  );
+
+  always_ff @(posedge near_clk or negedge rst_n) begin
     if (!rst_n) begin
       value_5    <= '0;
       positive_5 <= '0;
       negative_5 <= '0;
-      value_6    <= '0;
-      positive_6 <= '0;
-      negative_6 <= '0;
     end else begin
       value_5    <= lane_value;
       positive_5 <= lane_positive;
       negative_5 <= lane_negative;
+    end
+  end
+
+  always_ff @(posedge far_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_6    <= '0;
+      positive_6 <= '0;
+      negative_6 <= '0;
+    end else begin
       value_6    <= value_5;
       positive_6 <= positive_5;
       negative_6 <= negative_5;
@@ -98,7 +134,16 @@ module tfm_sum_tree #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sum_clk;
+
+  tfm_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum            <= '0;
       positive_count <= '0;

@@ -5,6 +5,8 @@
 module tfm_tof (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               datapath_open,
 
   // Issue, one element per cycle
   input  logic               issue_valid,
@@ -29,10 +31,23 @@ module tfm_tof (
   // the leg table loads it at the next edge.
   localparam int STAGES = 12;
 
+  // Every stage has a clock gate of its own, open while the core is busy.
+  // Outside that the data registers keep their last values instead of
+  // following pixel_x, pixel_z and k. They load again from the first edge
+  // of START, three edges before the first issue, and valid_pipe is clear
+  // until then, so no stale value reaches the leg table.
   logic [STAGES-1:0]      valid_pipe;
   logic [STAGES-1:0][3:0] element_pipe;
+  logic                   pipe_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_pipe_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe   <= '0;
       element_pipe <= '0;
@@ -50,9 +65,9 @@ module tfm_tof (
   // ============================================================================
 
   // Depth term, once per pixel
-  // These registers run freely behind pixel_z, which holds for a whole slot,
-  // and settle long before the first sum of the slot. Bit 1 of a square is
-  // always zero and is not stored.
+  // These registers follow pixel_z at every open edge. It holds for a whole
+  // slot, so they settle long before the first sum of the slot. Bit 1 of a
+  // square is always zero and is not stored.
   logic signed [24:0] depth;
   logic        [24:0] depth_magnitude;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -60,12 +75,20 @@ module tfm_tof (
   /* verilator lint_on UNUSEDSIGNAL */
   logic        [15:0] depth_clamped;
   logic        [30:0] depth_square;
+  logic               depth_clk;
 
   assign depth           = {pixel_z, 1'b0};
   assign depth_magnitude = depth[24] ? 25'(-depth) : 25'(depth);
   assign depth_product   = depth_clamped * depth_clamped;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_depth_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (depth_clk)
+  );
+
+  always_ff @(posedge depth_clk or negedge rst_n) begin
     if (!rst_n) begin
       depth_clamped <= '0;
       depth_square  <= '0;
@@ -77,8 +100,16 @@ module tfm_tof (
 
   // Lateral distance
   logic signed [25:0] lateral;
+  logic               lateral_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_lateral_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (lateral_clk)
+  );
+
+  always_ff @(posedge lateral_clk or negedge rst_n) begin
     if (!rst_n) begin
       lateral <= '0;
     end else begin
@@ -89,10 +120,18 @@ module tfm_tof (
   // Lateral clamp
   logic [25:0] lateral_magnitude;
   logic [15:0] lateral_clamped;
+  logic        clamp_clk;
 
   assign lateral_magnitude = lateral[25] ? 26'(-lateral) : 26'(lateral);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_clamp_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (clamp_clk)
+  );
+
+  always_ff @(posedge clamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       lateral_clamped <= '0;
     end else begin
@@ -102,8 +141,16 @@ module tfm_tof (
 
   // Sum of squares
   logic [32:0] radicand;
+  logic        radicand_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_radicand_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (radicand_clk)
+  );
+
+  always_ff @(posedge radicand_clk or negedge rst_n) begin
     if (!rst_n) begin
       radicand <= '0;
     end else begin
@@ -144,7 +191,16 @@ module tfm_tof (
       logic               fits;
 
       if (registered_after(j + 1)) begin : g_registered
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic step_clk;
+
+        tfm_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (datapath_open),
+          .scan_en (scan_en),
+          .gclk    (step_clk)
+        );
+
+        always_ff @(posedge step_clk or negedge rst_n) begin
           if (!rst_n) begin
             root_in      <= '0;
             remainder_in <= '0;
@@ -173,10 +229,18 @@ module tfm_tof (
   // Last step, only its result bit is kept
   logic [18:0] last_partial;
   logic [16:0] root;
+  logic        root_clk;
 
   assign last_partial = {g_step[1].remainder_out, g_step[1].rest_out};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_root_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (root_clk)
+  );
+
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       root <= '0;
     end else begin
@@ -191,8 +255,16 @@ module tfm_tof (
   // Product bits below 2^17 never reach the leg and are not kept
   logic [15:0] scaled;
   logic [15:0] rounded;
+  logic        scaled_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  tfm_clock_gate u_scaled_gate (
+    .clk     (clk),
+    .enable  (datapath_open),
+    .scan_en (scan_en),
+    .gclk    (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled <= '0;
     end else begin

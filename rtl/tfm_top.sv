@@ -154,6 +154,7 @@ module tfm_top #(
   tfm_mbist u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .run_request  (mbist_run),
     .active       (mbist_active),
     .done         (mbist_done),
@@ -230,18 +231,20 @@ module tfm_top #(
   logic [15:0] k;
 
   tfm_divider u_divider (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .start (adopt),
-    .rate  (adopted_config.rate),
-    .speed (adopted_config.speed),
-    .busy  (divider_busy),
-    .k     (k),
-    .done  (divider_done)
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .start   (adopt),
+    .rate    (adopted_config.rate),
+    .speed   (adopted_config.speed),
+    .busy    (divider_busy),
+    .k       (k),
+    .done    (divider_done)
   );
 
   logic                   capture_done;
   logic                   imaging;
+  logic                   datapath_open;
   logic                   pair_valid;
   logic [LANES-1:0][11:0] pair_delay;
   logic                   pair_select;
@@ -264,6 +267,7 @@ module tfm_top #(
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .capture_done   (capture_done),
     .divider_busy   (divider_busy),
     .divider_done   (divider_done),
@@ -272,6 +276,7 @@ module tfm_top #(
     .frame_done     (frame_done),
     .imaging        (imaging),
     .busy           (sequencer_busy),
+    .datapath_open  (datapath_open),
     .pair_valid     (pair_valid),
     .pair_delay     (pair_delay),
     .pair_select    (pair_select),
@@ -296,6 +301,8 @@ module tfm_top #(
   tfm_tof u_tof (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .datapath_open  (datapath_open),
     .issue_valid    (issue_valid),
     .issue_element  (issue_element),
     .pixel_x        (pixel_x),
@@ -335,6 +342,7 @@ module tfm_top #(
     .clk          (clk),
     .port_rst_n   (core_port_rst_n),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .s_valid      (s_valid),
     .s_first      (s_first),
     .s_data       (s_data),
@@ -375,6 +383,8 @@ module tfm_top #(
       .rst_n            (channel_rst_n[p]),
       .test_mode_active (test_mode_active),
       .scan_en          (scan_en),
+      .datapath_open    (datapath_open),
+      .mbist_active     (mbist_active),
       .write_strobe     (write_strobe),
       .write_pair       (write_pair),
       .write_addr       (write_addr),
@@ -419,6 +429,8 @@ module tfm_top #(
     ) u_lane (
       .clk            (clk),
       .rst_n          (channel_rst_n[l]),
+      .scan_en        (scan_en),
+      .datapath_open  (datapath_open),
       .pair_valid     (pair_valid),
       .pair_delay     (pair_delay[l]),
       .pair_select    (pair_select),
@@ -450,6 +462,8 @@ module tfm_top #(
   ) u_tree (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .datapath_open  (datapath_open),
     .pixel_start    (pixel_start),
     .pixel_end      (pixel_end),
     .frame_first    (frame_first),
@@ -475,6 +489,8 @@ module tfm_top #(
   tfm_accumulator u_accumulator (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .datapath_open  (datapath_open),
     .sum_start      (sum_start),
     .sum_end        (sum_end),
     .sum_first      (sum_first),

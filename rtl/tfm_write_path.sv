@@ -6,6 +6,7 @@ module tfm_write_path (
   input  logic         clk,
   input  logic         port_rst_n,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         s_valid,
   input  logic         s_first,
@@ -65,14 +66,31 @@ module tfm_write_path (
   logic         beat_valid;
   logic [11:0]  beat_index;
   logic [127:0] beat_data;
+  logic         beat_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= keep;
+    end
+  end
+
+  // Index and data load only at the edge that keeps a beat, and are read
+  // only behind beat_valid. The enable comes from the stream pins, as
+  // capture_done does, within the west input budget.
+  tfm_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (keep),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_index <= '0;
       beat_data  <= '0;
     end else begin
-      beat_valid <= keep;
       beat_index <= s_first ? '0 : beat_count;
       beat_data  <= s_data;
     end
