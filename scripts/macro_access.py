@@ -124,13 +124,23 @@ print(f"A_BM tied on all {MACROS} macros, so it is not counted")
 
 # Each load writes every macro at edge 1 from its pair's write registers
 # and reads the word back at edge 2 at the address that the sequencer
-# outputs set up in the lane registers at edge 1. The sequencer state is
-# CAPTURE (all zero), so every macro is idle at edge 3, when the read
-# registers take A_DOUT, and beat_valid is low, so no second write
-# follows. The second load holds the complement of every word and address.
+# outputs set up in the lane registers at edge 1. The second load holds the
+# complement of every word and address.
+#
+# The sequencer is loaded in DRAIN, because the lane and read registers sit
+# behind clock gates that are closed in CAPTURE. DRAIN keeps the gates open
+# and running low, and it holds through the three edges because frame_done
+# and mbist_active load as zero. pair_valid falls at edge 1, so every macro
+# is idle at edge 3, when the read registers take A_DOUT, and beat_valid is
+# low, so no second write follows.
 draw = random.Random(2)
 words = {number: draw.getrandbits(WIDTH) for number in range(MACROS)}
 addresses = {pair: draw.getrandbits(DEPTH_BITS) for pair in range(PAIRS)}
+
+
+STATE_BITS = 3
+DRAIN = 4
+SEQUENCER_STATE = [register(f"u_sequencer.state[{bit}]") for bit in range(STATE_BITS)]
 
 
 def set_bits(state, flops, value, inverted=None):
@@ -140,6 +150,7 @@ def set_bits(state, flops, value, inverted=None):
 
 def plan(flip):
     state = {name: "0" for name in place}
+    set_bits(state, SEQUENCER_STATE, DRAIN)
     state[register("u_sequencer.pair_valid")] = "1"
     state[register("u_sequencer.pixel_start")] = "0"
     expected = {}
@@ -275,6 +286,9 @@ accessed = {number: [] for number in range(MACROS)}
 for flip, name in ((False, "word"), (True, "complement")):
     state, expected = plan(flip)
     pins, after = simulate(state, name)
+    held = "".join(after[flop] for flop in reversed(SEQUENCER_STATE))
+    if held != format(DRAIN, f"0{STATE_BITS}b"):
+        sys.exit(f"FAIL: {name}: the sequencer state unloaded as {held}, not DRAIN, so the datapath gates may have closed")
     tally(pins)
     for number, (address, word) in expected.items():
         macro = macros[number]
