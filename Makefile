@@ -22,6 +22,7 @@ CI_BUILD   = build/ci
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/lockstep.mk
 include flow/study.mk
 include flow/reports.mk
 
@@ -240,12 +241,12 @@ FORCE:
 
 # Checks of the routed results that sign-off does not make. Each reads what
 # the flow left and fails on a missing input, so that none passes by
-# default. They read the final layout of the head, release 2.1, and keep
+# default. They read the final layout of the head, release 2.2, and keep
 # their results in folders named after it.
-RELEASE         = 2.1
+RELEASE         = 2.2
 RELEASE_RESULTS = $(ECO)
 RELEASE_SIGNOFF = tfm135
-RELEASE_LAYOUT  = r54
+RELEASE_LAYOUT  = r66
 RELEASE_BENCH   = tb/tfm_tb.sv
 
 CHECK_RESULTS ?= $(RELEASE_RESULTS)
@@ -541,7 +542,7 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)
 
 # What CI runs, in this order
-test: model-test bench-check bench-check-135 bench-wrap-bad ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
+test: model-test bench-check bench-check-135 bench-wrap-bad bench-lockstep bench-lockstep-bad ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
       check-outline-bad check-reset-bad check-utilization-bad
 
 model-test:

@@ -94,16 +94,17 @@ export TFM_TIE_REACH     = 100
 # ------------------------------------------------------------------------------
 
 # Leaves of 8 sinks at most, as the fanout limit asks, spanning up to
-# 200 um so that they fill toward eight sinks: at 100 um release 2.1's
-# leaves held five on average (996 leaves), at 200 um 6.8 (697 leaves,
-# r59). Cells stand up to 1,000 um apart above them. No level takes a
-# non-default rule, because the doubled spacing of the upper levels took
-# the last tracks where the openings meet the pair channels. The tree is
-# built from the placement alone, of buffers, without looking at the data
-# paths or spending skew on them. Left to read the timing, it built 860 to
-# 1,441 buffers in near-equal runs (r38, r39). A skew bound of 0.08 ns
-# built the same tree as 0.15 ns (r61)
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 200 -distance_between_buffers 1000 \
+# 300 um so that they fill toward eight sinks: at 100 um release 2.1's
+# leaves held five on average (996 leaves). With the clock gates of release
+# 2.2, spans of 200, 300 and 500 um built 1,262, 1,119 and 1,180 clk
+# buffers (r65 to r67). Cells stand up to 1,000 um apart above them. No
+# level takes a non-default rule, because the doubled spacing of the upper
+# levels took the last tracks where the openings meet the pair channels.
+# The tree is built from the placement alone, of buffers, without looking
+# at the data paths or spending skew on them. Left to read the timing, it
+# built 860 to 1,441 buffers in near-equal runs (r38, r39). A skew bound of
+# 0.08 ns built the same tree as 0.15 ns (r61)
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 300 -distance_between_buffers 1000 \
                   -apply_ndr none -max_skew 0.15 -may_skew 0 -useful_skew 0 -no_timing -no_inverters
 
 # The macro clock pins leave the tree before it is built and are hung on it

@@ -230,6 +230,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "Scan chains: chain $chain starts on clk register [plain_name [lindex $members 0]]"
 }
 
+# No synchronizer stage may feed the scan path into another clock either,
+# since sign-off's crossing check then sees the stage feed more than its
+# next stage. Release 2.2's order first put a domain change behind the
+# ring's count synchronizer (r65). The stage swaps with the nearest earlier
+# register of its own run that is none
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        set here [lindex $members $index]
+        if {[dict get $domain $here] eq [dict get $domain [lindex $members [expr {$index + 1}]]]
+            || ![synchronizer_stage $here]} continue
+        set swap -1
+        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+            set candidate [lindex $members $other]
+            if {[dict get $domain $candidate] ne [dict get $domain $here]} break
+            if {![synchronizer_stage $candidate]} {
+                set swap $other
+                break
+            }
+        }
+        if {$swap < 0} {
+            error "chain $chain changes domain after synchronizer stage [plain_name $here]"
+        }
+        lset members $index [lindex $members $swap]
+        lset members $swap $here
+        puts "Scan chains: chain $chain changes domain after [plain_name [lindex $members $index]], not a synchronizer stage"
+    }
+    lset chains $chain $members
+}
+
 # ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
