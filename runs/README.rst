@@ -78,15 +78,31 @@ r51   2026-12-24  GDS, ECO      +0.053      0.000      -0.057      0         not
 r52   2026-12-24  placement     not run     not run    not run     not run   not run   not kept
 r53   2026-12-24  GDS, ECO      +0.152      0.000      +0.026      0         not kept  not kept
 r54   2026-12-24  GDS, ECO      +0.409      0.000      +0.011      0         0         545,405
+r55   2026-12-24  GDS, ECO      -0.394      not kept   -0.053      not kept  not kept  not kept
+r56   2026-12-24  ECO, stopped  not run     not run    not run     not kept  not kept  not kept
+r57   2026-12-24  GDS, ECO      -1.006      not kept   -0.031      not kept  not kept  not kept
+r58   2026-12-24  GDS, ECO      +0.593      0.000      +0.091      not kept  0         not kept
+r59   2026-12-24  GDS, ECO      not kept    not kept   not kept    0         0         not kept
+r60   2026-12-24  GDS, ECO      not kept    not kept   not kept    0         0         not kept
+r61   2026-12-24  GDS, ECO      not kept    not kept   not kept    0         0         not kept
+r62   2026-12-24  GDS, ECO      +0.582      0.000      +0.093      not kept  0         not kept
+r63   2026-12-24  GDS, ECO      +0.584      0.000      +0.048      not kept  0         not kept
+r64   2026-12-24  GDS, ECO      +0.653      0.000      +0.040      0         0         not kept
+r65   2026-12-24  GDS, ECO      +0.596      0.000      +0.044      0         0         514,079
+r66   2026-12-24  GDS, ECO      +0.638      0.000      +0.049      0         0         not kept
+r67   2026-12-24  GDS, ECO      +0.585      0.000      +0.056      0         0         not kept
+r68   2026-12-24  GDS, ECO      +0.632      0.000      +0.042      0         0         516,396
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
-Runs r13 to r15, r20, r22, e01, r37, r38, r49 and r54 give the sign-off command's slack over
-all modes and corners (r20 from s06, r22 from s07, e01 from s09, r37 from s12, r38 from s15,
-r49 from s18 and r54 from s23, both at the 135 MHz grade), r19, r21, r23, r24 to r36, r39 to
-r48 and r50 to r53 the flow's own after the ECO stage (r13's hold is that of the shift mode at
+Runs r13 to r15, r20, r22, e01, r37, r38, r49, r54, r58, r64, r65 and r68 give the sign-off
+command's slack over all modes and corners (r20 from s06, r22 from s07, e01 from s09, r37 from
+s12, r38 from s15, r49 from s18, r54 from s23, r58 from s26, r64 from s27, r65 from s28 and
+r68 from s29, all from r49 on at the 135 MHz grade), r19, r21, r23, r24 to r36, r39 to r48,
+r50 to r53, r55, r57 and r62 to r67 the flow's own after the ECO stage (r13's hold is that of the shift mode at
 the slow corner, its worst; from r39 on the worse of the func and shift modes at the fast
 corner), and DRC counts the router's markers. Runs r24 to r38 build release 2.0 from
-synthesis, and r39 to r54 release 2.1 at the 135 MHz grade's clock (7.407 ns). From r39 on,
+synthesis, r39 to r54 release 2.1 at the 135 MHz grade's clock (7.407 ns), and r55 to r68
+release 2.2 at the same clock. From r39 on,
 overflow is the total of the router's final congestion report after global routing. The change
 that each run made and its record are given in the following table.
 
@@ -149,6 +165,20 @@ r51   r39     r50 with a larger delay cell in the ECO round, not kept
 r52   r39     configuration fenced in the middle band, not kept
 r53   r39     ring node fenced in the north strip
 r54   r39     ring node and configuration fenced in the north strip; release 2.1
+r55   r55     macro lead per pair at both corners, clk root chain, shared ties
+r56   r55     repeaters on the macro branches
+r57   r55     scan inputs into ring_clk and tck left to the shift scenes in the flow
+r58   r55     every chain starts on a clk register, chains by clock net
+r59   r55     clock leaves up to 200 um
+r60   r55     r59 with tree cells up to 1,000 um apart
+r61   r55     r59 with a skew bound of 0.08 ns, not kept
+r62   r55     ECO round recovers hold cells and repairs hold to 0.04 ns
+r63   r55     ECO round pads hold only after extraction
+r64   r55     read nets kept from repair
+r65   r55     release 2.2's gated RTL
+r66   r55     clock leaves up to 300 um
+r67   r55     clock leaves up to 500 um, not kept
+r68   r55     no domain change behind a synchronizer stage; release 2.2
 x02   s18     speed study of release 2.1's layout, not sign-off
 ====  ======  ====================================================================
 
