@@ -69,6 +69,7 @@ for corner in CORNERS:
     arrivals = {clock: {"register": {}, "macro": {}} for clock in CLOCKS}
     launch = {}
     pair_macros = {}
+    macro_slacks = {}
     for line in result.stdout.splitlines():
         if line.startswith("LAUNCH ") or line.startswith("MACRO "):
             match = re.fullmatch(r"(LAUNCH|MACRO) (\d+) (\S+)", line)
@@ -76,6 +77,12 @@ for corner in CORNERS:
                 sys.exit(f"FAIL: cannot read '{line}'")
             target = launch if match[1] == "LAUNCH" else pair_macros
             target.setdefault(int(match[2]), []).append(match[3])
+            continue
+        if line.startswith("MACRO_SLACK "):
+            match = re.fullmatch(r"MACRO_SLACK (\S+) input_setup (\S+) input_hold (\S+) read_setup (\S+)", line)
+            if not match or "none" in match.groups()[1:]:
+                sys.exit(f"FAIL: no slack in '{line}'")
+            macro_slacks[match[1]] = tuple(float(value) for value in match.groups()[1:])
             continue
         if not line.startswith("ARRIVAL "):
             continue
@@ -127,6 +134,16 @@ for corner in CORNERS:
     for pin, value in sorted(outside.items()):
         print(f"    {pin} advance {value:.3f} ns")
     failed |= bool(outside)
+
+    if len(macro_slacks) != MACROS:
+        print(f"  slacks of {len(macro_slacks)} macros, not {MACROS}")
+        failed = True
+    with open(out / f"macro_slacks_{corner}.txt", "w") as handle:
+        handle.write("macro input_setup input_hold read_setup (ns, the flow's constraints)\n")
+        for name, values in sorted(macro_slacks.items()):
+            handle.write(f"{name} {values[0]:.3f} {values[1]:.3f} {values[2]:.3f}\n")
+    worst = [min(values[index] for values in macro_slacks.values()) for index in range(3)] if macro_slacks else [0, 0, 0]
+    print(f"  macro slacks, worst: input setup {worst[0]:.3f}, input hold {worst[1]:.3f}, read {worst[2]:.3f} ns")
 
     with open(out / f"macro_advance_{corner}.txt", "w") as handle:
         for pin, (pair, count, value) in sorted(advances.items()):

@@ -60,7 +60,19 @@ dict for {pair halves} [macro_pairs] {
         puts [format "LAUNCH %d %s" $pair [plain_name $inst]]
     }
     foreach half {even odd} {
-        puts [format "MACRO %d %s" $pair [plain_name [dict get $halves $half]]]
+        set name [plain_name [dict get $halves $half]]
+        puts [format "MACRO %d %s" $pair $name]
+
+        # Worst input setup and hold, and worst read, of the macro
+        set inst [get_cells [[dict get $halves $half] getName]]
+        set inputs [get_pins -of_objects $inst -filter "direction == input"]
+        set outputs [get_pins -of_objects $inst -filter "direction == output"]
+        set slacks {}
+        foreach {label delay pins way} [list input_setup max $inputs -to input_hold min $inputs -to read_setup max $outputs -through] {
+            set paths [find_timing_paths $way $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            lappend slacks $label [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
+        }
+        puts "MACRO_SLACK $name $slacks"
     }
 }
 puts "ARRIVALS DONE"
