@@ -686,3 +686,78 @@ checks of the grade, are given in the following table.
        each listed as a miss in the project's pending list.
      - ``make mutants-seeds``: 29 of 30 and 19 of 20 (default), 28 of 30
        and 19 of 20 (seed 1), 27 of 30 and 18 of 20 (seed 2).
+
+6 Release 2.2 Review
+====================
+
+Release 2.2 adds clock gates by phase to release 2.1's part and recovers
+ties, hold cells and repair buffers in its layout. The findings of the
+plan's review (DR-22 to DR-26), the review of release 2.1 and release
+2.1's open R-40 are given in the following table with their covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R-40
+     - 1,413 hold cells padded the SRAM inputs of release 2.1, because the
+       lead was set against the mean of all clk registers.
+     - Medium
+     - The lead is set per pair against its launching registers at both
+       corners (1.2 ns slow, 0.56 ns fast), with a delay chain at the clk
+       root and repeaters on long branches.
+     - ``make check-clocks`` on r68: 1.189 to 1.366 ns slow, 0.565 to
+       0.666 ns fast; hold-cell report of r68: none at an SRAM input
+       (flow record, r55).
+   * - R-44
+     - CI ran the early check of level ``tfm`` only, so the 135 MHz
+       grade's constraints were judged first after routing.
+     - Low
+     - ``make ci-early`` runs the early check of both levels on the DEF
+       that CI placed.
+     - ``make test``.
+   * - R-45
+     - Gated port registers miss their reset clear (plan review DR-22).
+     - High
+     - ``s_ready``, ``p_valid``, ``p_first`` and ``p_data`` stay on the
+       free-running clock.
+     - Locked bench's reset cases on RTL and netlists in sign-off (s31,
+       s32); lockstep bench, 24 of 24 runs equal to release 2.1 at every
+       pin.
+   * - R-46
+     - A write-path gate opened only by an accepted beat blocks its own
+       handshake (DR-23).
+     - High
+     - The handshake state stays ungated, and only the beat staging is
+       gated, by the kept beat.
+     - Locked bench's frame, MBIST-start and reset cases; lockstep bench.
+   * - R-47
+     - Gates at the root of each unit's tree cost hold and setup margin
+       (DR-24).
+     - Medium
+     - 68 gates cloned per lane, pair channel, generator stage and tree
+       stage; scan chains go one clock net at a time within segments of
+       about 80 um.
+     - r68: 232 hold cells, sign-off hold +0.042 ns (shift and func at the
+       fast corner), setup +0.632 ns at 135 MHz (s31).
+   * - R-48
+     - Enable logic adds mutants that the locked bench cannot kill
+       (DR-25).
+     - Medium
+     - Enables are existing signals where one covers the cycles; the
+       shared enable adds the core reset as one term, which one survivor
+       of seed 1 shows. Every survivor is in the pending list.
+     - ``make mutants-seeds`` on the release's RTL: 28 of 30 and 19 of 20,
+       27 of 30 and 18 of 20, 30 of 30 and 16 of 20.
+   * - R-49
+     - A clk tree of at most 600 buffers breaks the fanout bar (DR-26).
+     - Medium
+     - The target is 900 tree cells with leaves filled toward eight sinks.
+       It is **not met**: 1,428 on r68, each gate driving one buffer.
+     - Sign-off clocks and electrical of r68; flow record, r55 (runs r65
+       to r67).
