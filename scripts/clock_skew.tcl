@@ -69,8 +69,14 @@ dict for {pair halves} [macro_pairs] {
         set outputs [get_pins -of_objects $inst -filter "direction == output"]
         set slacks {}
         foreach {label delay pins way} [list input_setup max $inputs -to input_hold min $inputs -to read_setup max $outputs -through] {
-            set paths [find_timing_paths $way $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-            lappend slacks $label [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
+            # One path a path group comes back, in no order of slack, so the
+            # worst is the least of them
+            set worst ""
+            foreach path [find_timing_paths $way $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            lappend slacks $label [expr {$worst ne "" ? [format %.4f $worst] : "none"}]
         }
         puts "MACRO_SLACK $name $slacks"
     }
