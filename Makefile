@@ -648,7 +648,7 @@ IR_SUMMARY ?= $(CHECKS)/ir_peak/report.txt
 
 handoff-results:
 	python3 scripts/handoff_results.py --handoff $(HANDOFF) --layout $(CHECK_RESULTS) --eco $(RELEASE_RESULTS) \
-	    --checks $(CHECKS) --summary $(IR_SUMMARY) --signoff-report $(SIGNOFF_REPORT) --top $(TOP)
+	    --checks $(CHECKS) --summary $(IR_SUMMARY) --signoff-report $(SIGNOFF_REPORT) --top $(TOP) --release $(RELEASE)
 
 # A voltage file cut off in a row, as a solve leaves it when it is stopped
 check-drop-map-bad:

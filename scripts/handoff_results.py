@@ -29,6 +29,8 @@ parser.add_argument("--checks", required=True, help="folder of the own checks")
 parser.add_argument("--summary", required=True, help="report of the drop check")
 parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run of this layout")
 parser.add_argument("--top", required=True)
+parser.add_argument("--release", required=True,
+                    help="release number, which tells apart releases that share their marks")
 args = parser.parse_args()
 
 handoff = Path(args.handoff)
@@ -197,7 +199,9 @@ def entry(name):
 commit = run(["git", "rev-parse", "HEAD"]).strip()
 changed = run(["git", "status", "--porcelain"]).splitlines()
 listed_on = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime())
-manifest = [f"Hand-off of {args.top}, listed on {listed_on} at commit {commit}"]
+manifest = [f"Hand-off of {args.top}, release {args.release}, listed on {listed_on} at commit {commit}",
+            "Releases 2.0 to 2.2 share the marks IDENT 0x7F33 and IDCODE 0x30F31001: the release number",
+            "above and the data sheet tell them apart."]
 if changed:
     manifest += ["The work tree differs from that commit in these files:"] + [f"    {line}" for line in changed]
 manifest += ["Written is the time of the file, or of the run that it was copied from. Commit then is the newest",
