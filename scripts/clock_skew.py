@@ -70,7 +70,14 @@ for corner in CORNERS:
     launch = {}
     pair_macros = {}
     macro_slacks = {}
+    trees = {}
     for line in result.stdout.splitlines():
+        if line.startswith("TREE "):
+            match = re.fullmatch(r"TREE (\S+) builder (\d+) own (\d+) gate (\d+)", line)
+            if not match or match[1] not in CLOCKS:
+                sys.exit(f"FAIL: cannot read '{line}'")
+            trees[match[1]] = tuple(int(value) for value in match.groups()[1:])
+            continue
         if line.startswith("LAUNCH ") or line.startswith("MACRO "):
             match = re.fullmatch(r"(LAUNCH|MACRO) (\d+) (\S+)", line)
             if not match:
@@ -104,6 +111,16 @@ for corner in CORNERS:
             continue
         print(f"  {clock:<14} {len(values):6d} {min(values):7.3f} {statistics.mean(values):7.3f} "
               f"{max(values):7.3f} {max(values) - min(values):7.3f}")
+
+    # Tree cells of each clock, which the clk target counts
+    for clock in CLOCKS:
+        if clock not in trees:
+            print(f"  {clock}: no tree cells reported")
+            failed = True
+            continue
+        builder, own, gates = trees[clock]
+        print(f"  {clock:<14} tree cells {builder + own + gates}: {builder} from the tree builder, "
+              f"{own} root chain and branch cells, gates {gates}")
 
     registers = {pin.rsplit("/", 1)[0].replace("\\", ""): arrival
                  for pin, arrival in arrivals["clk"]["register"].items()}

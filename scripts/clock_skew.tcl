@@ -53,6 +53,43 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *] -fi
     puts [format "ARRIVAL clk macro %.4f %s" [arrival $pin] [get_full_name $pin]]
 }
 
+# Cells of each clock's tree, walked from its port through buffers, delay
+# cells, inverters and clock gates: the tree builder's buffers by their
+# names, the flow's own chain and branch cells, and the gates. Every other
+# cell on a tree net is a sink and ends the walk.
+set block [ord::get_db_block]
+foreach clock {clk ring_clk tck} {
+    set counts [dict create builder 0 own 0 gate 0]
+    set seen [dict create]
+    set queue [list [[$block findBTerm $clock] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $seen [$inst getName]]} continue
+            if {[regexp {^sg13g2_(s?lgcp)_} $master]} {
+                set kind gate
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                set kind [expr {[string match clkbuf_* [$inst getName]] ? "builder" : "own"}]
+            } else {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            dict incr counts $kind
+            foreach out [$inst getITerms] {
+                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    puts [format "TREE %s builder %d own %d gate %d" $clock \
+              [dict get $counts builder] [dict get $counts own] [dict get $counts gate]]
+}
+
 # Registers that launch into each pair's macros, which the lead counts from
 source [file join [file dirname [info script]] .. flow clock_report.tcl]
 dict for {pair halves} [macro_pairs] {
