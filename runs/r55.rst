@@ -94,7 +94,7 @@ one delay cell a pin, which left 181 hold cells.
 
 **Tree.** At a leaf span of 100 um release 2.1's leaves held five sinks
 on average. With the gates of release 2.2, spans of 200, 300 and 500 um
-built 1,262, 1,119 and 1,180 clk buffers (r65 to r67), and r68 1,277. In
+built 1,262, 1,119 and 1,180 clk buffers (r65 to r67), and r68 1,173. In
 r66 every one of the 105 gates drives a single buffer, 173 leaves hold
 fewer than five sinks at the edges of gate groups, and 131 buffers above
 the leaves drive one load, which balance the gated branches against the
@@ -125,7 +125,7 @@ r64   +0.673      +0.047      183          946        s27: +0.653, +0.040
 r65   +0.594      +0.041      182          1,262      s28: crossings, lock
 r66   +0.638      +0.049      163          1,119
 r67   +0.585      +0.056      172          1,180
-r68   +0.632      +0.038      232          1,277      s29: +0.632, +0.042
+r68   +0.632      +0.038      232          1,173      s29: +0.632, +0.042
 ====  ==========  ==========  ===========  =========  =======================
 
 r68's 232 hold cells are 159 from repair and 73 delay cells of the ECO
@@ -133,6 +133,13 @@ round, none of them at the SRAM inputs. Its macro lead over the launching
 registers is 1.189 to 1.366 ns at the slow corner and 0.565 to 0.666 ns at
 the fast one (own clock check). Global routing ended with no overflow in
 the final congestion report, and the router with no marker.
+
+The column of clk buffers gives the tree builder's count for ``clk`` from
+its log. An earlier version of this record gave r68 1,277, which counted the
+builder's buffers of ``ring_clk`` (88) and ``tck`` (16) too. A walk of r68's
+final database from the ``clk`` port finds 1,173 builder buffers, 46 cells
+of the root chain and macro branches and 94 of the 105 gates, 1,313 clk
+tree cells in all; the other 11 gates are on ``ring_clk`` and ``tck``.
 
 What was not checked: r59 to r61 were judged by their trees only, and
 their slacks were not kept.
