@@ -758,6 +758,9 @@ plan's review (DR-22 to DR-26), the review of release 2.1 and release
      - A clk tree of at most 600 buffers breaks the fanout bar (DR-26).
      - Medium
      - The target is 900 tree cells with leaves filled toward eight sinks.
-       It is **not met**: 1,428 on r68, each gate driving one buffer.
-     - Sign-off clocks and electrical of r68; flow record, r55 (runs r65
-       to r67).
+       It is **not met**: 1,313 on r68 (1,173 tree-builder buffers, 46
+       root chain and branch cells, 94 gates), each gate driving one
+       buffer.
+     - Sign-off clocks and electrical of r68; ``make check-clocks``, which
+       counts each clock's tree cells; flow record, r55 (runs r65 to
+       r67).

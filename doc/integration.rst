@@ -596,9 +596,10 @@ Via1 and 51% on Metal1.
 8 Power by Mode
 ===============
 
-The power of each mode is given in the following table at the typical
-corner. The figures rest on the kit's typical macro energies, so they are
-estimates.
+The power of each mode of release 2.0 is given in the following table at
+the typical corner. The figures rest on the kit's typical macro energies,
+so they are estimates. Section 16.2 gives release 2.1's and release 2.2's
+power in five windows at both grades.
 
 =========================  ===========  ==============================================
 Mode                       Power (mW)   Source
@@ -698,7 +699,8 @@ Fast        Hold     +0.0933         +0.0932         0.1 ps
 
 The files of the hand-off and the make target that builds each are given in
 the following table. ``results/MANIFEST.txt`` lists each file with the run
-folder, time, commit and sha256 that made it.
+folder, time, commit and sha256 that made it, and from release 2.2 on its
+first line names the release.
 
 =====================================  ==========================================  ======================
 File                                   Contents                                    Made by
@@ -1123,3 +1125,212 @@ Global-route overflow, tracks       260                  0                    0
 Hold cells                          1,094                2,127                2,127
 clk tree buffers, tree builder      1,260                1,273                1,273
 ==================================  ===================  ===================  ===================
+
+16 Release 2.2, Power and Area Recovery
+=======================================
+
+Release 2.2 is release 2.1's part with less power and fewer cells. One
+layout, r68, built from new RTL with clock gates by phase, is signed off as
+level ``tfm`` with ``clk`` at 8.696 ns and as level ``tfm135`` with ``clk``
+at 7.407 ns. Its pins, registers, marks (IDENT 0x7F33, IDCODE 0x30F31001)
+and behaviour at the pins are those of release 2.1 in every cycle, so
+neither software nor the TAP can tell it from releases 2.0 and 2.1. The
+release number does: it stands in the first line of the hand-off's
+``results/MANIFEST.txt`` and belongs on the data sheet. ``make handoff``
+builds its views in ``build/handoff/2.2``, with the files of section 12.
+The pins keep their edges, layers and positions, the outline, macro
+placement and supply grid are release 2.1's, and the chip can keep its
+floorplan.
+
+16.1 Clock Gates
+----------------
+
+105 latch-based gates (``tfm_clock_gate``) clock the registers that hold
+through a phase: 94 on ``clk``, 10 on ``ring_clk`` and one on ``tck``. The
+Tundra-TFM Block Specification, section 15, lists each gate, its registers
+and its enable. The port registers, the write path's handshake and the
+other registers that the specification lists there stay on the
+free-running clock, 140 ``clk`` registers in all, and are the only ones
+clocked in the idle state. The chip sees the following.
+
+- Nothing changes at the pins in any cycle. The lockstep bench runs every
+  case of the testbench on release 2.1's RTL and on release 2.2's side by
+  side and compares every output in every cycle: 24 of 24 runs were equal
+  (``make bench-lockstep``).
+- Every gate is open while ``scan_en`` is high, so the 16 chains shift as
+  in release 2.1 and stay equal within one flop. In capture the gates
+  follow their enables, whose paths sign-off times in its capture mode.
+- The ``clk`` tree is deeper: a delay chain at its root sets the macro
+  clock lead (section 16.3). The mean insertion of ``clk`` at its
+  registers is 3.503 ns at the slow corner and 1.586 ns at the fast
+  corner, against 2.209 ns and 0.992 ns in release 2.1 (own clock check,
+  run s33). The Liberty views hold it in every arc, and the port budgets
+  of section 5 still count from the mean clock arrival at the port
+  registers, so the SDC is unchanged. A chip that balances its own tree
+  against the block's must take the new insertion from the views.
+
+16.2 Power by Mode and Grade
+----------------------------
+
+The power of each window is given in the following table at both grades,
+for release 2.1 (layout r54) and release 2.2 (layout r68), from the own
+mode power check on each final netlist with its SPEF at the typical
+corner. The macro figures rest on the kit's typical macro energies, so
+every figure is an estimate. Logic is the window's total less the macros.
+Scan shift runs at 25 MHz at both grades.
+
+=================================  ==========  ==========  ==========  ==========
+Window (mW)                        2.1, 115    2.2, 115    2.1, 135    2.2, 135
+=================================  ==========  ==========  ==========  ==========
+Imaging, total                     162.76      161.87      191.01      189.97
+Imaging, logic                     35.96       35.06       42.15       41.10
+Acquisition, a beat a cycle        41.51       21.40       48.66       25.06
+Acquisition, logic                 37.85       17.76       44.36       20.79
+Memory test, all-write             173.35      173.69      203.45      203.84
+Scan shift, BIST controls at rest  20.94       21.18       20.94       21.18
+Idle, clocks running               25.82       4.64        30.24       5.38
+=================================  ==========  ==========  ==========  ==========
+
+Idle power fell to 18% of release 2.1's at both grades, and the
+acquisition window's logic by 53%. Imaging logic fell by 2.5% only: in
+imaging every macro is read in every cycle and every datapath register
+loads, so its gates stay open, and the registers' share fell from 26.16 to
+23.97 mW at 135 MHz while the clock tree's rose from 11.23 to 12.34 mW
+with the gates and the root chain. The memory test's all-write window is
+unchanged within 0.4 mW, and sign-off gives 203.31 mW at 135 MHz and
+173.40 mW at 115 MHz for it.
+
+The acquisition window's macro figure is under-booked by the power engine:
+it gives 4.27 mW at 135 MHz where the two writes a cycle that the
+simulation counts come to 21.60 mW at the kit's write energy, so the
+window's total is better taken as 42.39 mW at 135 MHz.
+
+16.3 Layout
+-----------
+
+The layout is built from synthesis at 7.407 ns within release 2.1's
+outline, macro placement, pins and grid, and changes from release 2.1 in
+the following points.
+
+- The macro clock lead is set per pair against the registers that launch
+  into its macros, at both corners: at least 1.05 ns at the slow corner
+  and 0.41 ns at the fast one around targets of 1.2 and 0.56 ns. A chain
+  of eight buffers at the ``clk`` root delays the registers' tree, and the
+  macro branches take repeaters every 500 um. No hold cell stands at an
+  SRAM input (release 2.1: 1,413).
+- One tie cell holds up to eight neighbouring pins at the macro edges, and
+  other constant pins share ties by distance: 300 tie cells in all
+  (release 2.1: 2,114).
+- The nets from the macro outputs to the read registers are kept from
+  repair, which release 2.1 had buffered.
+- Clock leaves may span 300 um, and the scan chains start on ``clk``
+  registers, go one clock net at a time within segments of about 80 um,
+  and change domain nowhere behind a synchronizer stage.
+- The ECO round on the routed database removes hold cells that the
+  extracted design does not need and pads hold only after extraction, with
+  one delay cell a pin, to 0.04 ns.
+
+The lead and the worst slacks of each pair's two macros are given in the
+following table, from the own clock check under the flow's constraints at
+135 MHz (run s33; ns).
+
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+Pair  Slow corner                              Fast corner
+----  ---------------------------------------  ---------------------------------------
+\     Lead    Input setup  Input hold  Read    Lead    Input setup  Input hold  Read
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+0     1.324   3.700        0.446       1.210   0.587   5.699        0.218       5.063
+1     1.319   2.664        0.371       1.262   0.638   5.189        0.244       5.123
+2     1.343   3.739        0.407       1.173   0.666   5.539        0.266       5.119
+3     1.366   4.212        0.410       1.196   0.663   5.834        0.260       5.128
+4     1.216   4.025        0.211       0.952   0.565   5.793        0.132       4.997
+5     1.189   4.191        0.236       1.028   0.581   5.781        0.175       5.049
+6     1.258   4.091        0.289       0.991   0.579   5.773        0.165       5.004
+7     1.241   4.104        0.270       1.001   0.587   5.806        0.173       5.004
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+
+No pair has a hold cell at its macro inputs. The inputs keep 2.664 ns of
+setup slack or more at the slow corner, and the read path 0.952 ns or
+more.
+
+16.4 Hold Cells and Repair Buffers
+----------------------------------
+
+The 232 hold cells of r68 are 159 from hold repair and 73 delay cells of
+the ECO round. The repair cells are given by class in the following table,
+from ``make report-hold-buffers`` on r68. The hold report classes the
+chains of hold repair only, so the 73 delay cells are not in it. A cell
+whose chain has ends in two classes counts in each, so the classes add up
+to 161 cells.
+
+=========================================  ======  =====  ====================================
+Class                                      Ends    Cells  Cause
+=========================================  ======  =====  ====================================
+Input port to register, needed in func     104     104    the port's minimum input delay of 0
+fast                                                      against the capture latency
+Input port to register, margin only        35      32     as above, slack under 0.10 ns
+                                                          without the cell
+Register to ring_clk register, shift fast  12      12     clk to ring_clk crossing, timed for
+                                                          hold only in shift
+Scan path to the next scan input           8       8      capture clock 0.22 ns later
+Register to register, clk                  1       1      capture clock 0.14 ns later
+Not needed on the final design             4       4      slack stays above the margin
+                                                          without the cell
+All                                        164     159
+=========================================  ======  =====  ====================================
+
+The placed cells of both releases are given by class in the following
+table, from ``make report-repair-buffers`` on r54 and r68.
+
+=======================================  ===========  ===========  ===========
+Class                                    Release 2.1  Release 2.2  Saved
+=======================================  ===========  ===========  ===========
+Logic, synthesized                       16,714       16,720       -6
+Spare cells and their ties               209          210          -1
+Tie cells                                2,114        300          1,814
+Antenna diodes                           48           46           2
+Clock trees, all clocks                  1,477        1,378        99
+Hold cells                               2,128        232          1,896
+Port and scan port cells                 274          277          -3
+Lockup latches                           2            4            -2
+Scan enable tree                         594          598          -4
+Reset trees                              577          579          -2
+Design repair (slew, fanout, cap.)       1,891        1,980        -89
+Setup repair                             2,470        1,702        768
+All placed cells                         28,498       24,026       4,472
+=======================================  ===========  ===========  ===========
+
+Release 2.1's 2,128 hold cells are 2,127 of hold repair and one ECO delay
+cell. Setup repair saved most at the macro outputs, whose read nets are now kept
+from repair (release 2.1: 1,011 buffers there). Design repair rose by 89
+cells, on slew (1,232 to 1,375).
+
+16.5 Figures
+------------
+
+The figures of release 2.2's layout at both grades are given in the
+following table beside release 2.1's (run s23, and the own clock skew from
+s24, whose DEF equals r54's). Those of release 2.2 come
+from its release run s33, which signed off r68 at both levels from a clean
+clone with the release bars and ran the own checks there.
+
+==================================  ===================  ===================  ===================  ===================
+Figure                              Release 2.1, 115     Release 2.1, 135     Release 2.2, 115     Release 2.2, 135
+==================================  ===================  ===================  ===================  ===================
+Setup, func and mbist, slow         +1.053 ns            +0.409 ns            +1.883 ns            +0.632 ns
+Hold, every mode, fast              +0.011 ns            +0.011 ns            +0.042 ns            +0.042 ns
+Power, all-write window             173.0 mW             202.9 mW             173.40 mW            203.31 mW
+Cells synthesized, placed           17,802, 28,498       17,802, 28,498       18,207, 24,026       18,207, 24,026
+Utilization                         53.6%                53.6%                53.1%                53.1%
+Global-route overflow, tracks       0                    0                    0                    0
+Hold cells                          2,127                2,127                232                  232
+Tie cells                           2,114                2,114                300                  300
+clk tree cells, with gates          1,273 buffers        1,273 buffers        1,313                1,313
+Own clk skew, slow and fast         0.242, 0.173 ns      0.242, 0.173 ns      0.326, 0.178 ns      0.326, 0.178 ns
+Own drop at 1.25 x, worst           not run              16.68 mV (1.39%)     not run              16.46 mV (1.37%)
+==================================  ===================  ===================  ===================  ===================
+
+The clk tree target of 900 cells is not met: 1,173 buffers from the tree
+builder, 46 cells of the root chain and macro branches and 94 gates. Each
+gate drives a single buffer, and the leaves at the edges of the gate
+groups are part-filled.

@@ -130,3 +130,9 @@ Revision 2.1 adds a speed grade with ``clk`` at 135 MHz. Its ports,
 registers, marks and cycle timing are those of revision 2.0, so software
 can't tell the grades apart. The part number and data sheet do, and the
 Tundra-TFM Block Specification, section 14, gives the grade's clocks.
+
+Release 2.2 adds clock gates by phase inside the block (Tundra-TFM Block
+Specification, section 15). Its ports, registers, marks and behaviour at
+the pins are those of revision 2.0 in every cycle, so software can't tell
+it from releases 2.0 and 2.1. The release number in the hand-off manifest
+and the data sheet do.

@@ -533,6 +533,16 @@ lead to about 0.45 ns at the fast corner, just above the macro's 0.41 ns
 hold there, so delay cells still give the inputs the repair margin.
 Release 2.0 and earlier used a lead of 0.5 ns.
 
+From release 2.2 the lead is set and measured per pair of macros against
+the registers that launch into their inputs (address, data, mask, enables
+and BIST pins), at both corners, since those registers are clocked earlier
+than the mean of all ``clk`` registers. The targets are 1.2 ns at the slow
+corner and 0.56 ns at the fast one, which cover the macro's hold, 50 ps of
+uncertainty and 0.1 ns of repair margin, with a tolerance of 0.15 ns. A
+chain of buffers at the ``clk`` root delays the registers' tree, and the
+macro branches take repeaters on long runs. The inputs then keep about
+7.407 - 1.2 - 0.97 - 0.223 = 5.0 ns to arrive at the 135 MHz grade.
+
 The port budgets are 3.5 ns on the west inputs, 4.3 ns on the east outputs
 and on ``s_ready``, 45% of the period on ring ports and 50% of the test
 period on test ports, each counted from the mean clock arrival at the port
@@ -602,6 +612,11 @@ Revision  Change
           and its behaviour at the pins are those of revision 2.0. The
           macro clock lead is 1.0 ns (section 11), and Metal5 straps fill
           the top rows of the grid (section 10).
+2.2       Clock gates by phase (section 15). The pins, registers, marks
+          and behaviour at the pins are those of revision 2.0 in every
+          cycle. The macro clock lead is set per pair against its
+          launching registers, 1.2 ns at the slow corner and 0.56 ns at
+          the fast one (section 11).
 ========  ============================================================
 
 14 Speed Grade of 135 MHz
