@@ -141,5 +141,10 @@ final database from the ``clk`` port finds 1,173 builder buffers, 46 cells
 of the root chain and macro branches and 94 of the 105 gates, 1,313 clk
 tree cells in all; the other 11 gates are on ``ring_clk`` and ``tck``.
 
+Two runs that differ by one change outside the tree built trees within 5%
+of each other: r66 and r68 differ only in the chain rule and built 1,119
+and 1,173 clk buffers (4.8% apart), and r62 to r64, which changed the ECO
+round and the read nets' repair, built 946 each, as r60 did.
+
 What was not checked: r59 to r61 were judged by their trees only, and
 their slacks were not kept.
