@@ -195,7 +195,13 @@ proc hold_delays {margin} {
     }
     set count 0
     foreach name [lsort -unique $short_pins] {
-        set pin [get_pins $name]
+        # An output port ends a path too, and takes no delay cell here: it
+        # stays short and the misses below report it
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            puts "ECO: hold at port $name left short, a port takes no delay cell"
+            continue
+        }
         set setup [find_timing_paths -to $pin -scenes {slow shift_slow} -path_delay max]
         set room [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] : "none"}]
         if {$room eq "none" || $room < 0.2} {
