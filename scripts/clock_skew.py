@@ -73,7 +73,7 @@ for corner in CORNERS:
     trees = {}
     for line in result.stdout.splitlines():
         if line.startswith("TREE "):
-            match = re.fullmatch(r"TREE (\S+) builder (\d+) own (\d+) gate (\d+)", line)
+            match = re.fullmatch(r"TREE (\S+) builder (\d+) own (\d+) gate (\d+) leaves (\d+)", line)
             if not match or match[1] not in CLOCKS:
                 sys.exit(f"FAIL: cannot read '{line}'")
             trees[match[1]] = tuple(int(value) for value in match.groups()[1:])
@@ -118,9 +118,10 @@ for corner in CORNERS:
             print(f"  {clock}: no tree cells reported")
             failed = True
             continue
-        builder, own, gates = trees[clock]
+        builder, own, gates, leaves = trees[clock]
         print(f"  {clock:<14} tree cells {builder + own + gates}: {builder} from the tree builder, "
-              f"{own} root chain and branch cells, gates {gates}")
+              f"{own} root chain and branch cells, gates {gates}; at least {leaves} leaves of eight "
+              f"sinks under one gate each")
 
     registers = {pin.rsplit("/", 1)[0].replace("\\", ""): arrival
                  for pin, arrival in arrivals["clk"]["register"].items()}

@@ -56,38 +56,52 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *] -fi
 # Cells of each clock's tree, walked from its port through buffers, delay
 # cells, inverters and clock gates: the tree builder's buffers by their
 # names, the flow's own chain and branch cells, and the gates. Every other
-# cell on a tree net is a sink and ends the walk.
+# cell on a tree net is a sink and ends the walk. Each sink belongs to the
+# nearest gate above it, or to the root, and a gate is a sink of the group
+# above it, so the leaves that the tree needs at the least are those of
+# eight sinks of one group each.
 set block [ord::get_db_block]
 foreach clock {clk ring_clk tck} {
     set counts [dict create builder 0 own 0 gate 0]
+    set groups [dict create root 0]
     set seen [dict create]
-    set queue [list [[$block findBTerm $clock] getNet]]
+    set queue [list [list [[$block findBTerm $clock] getNet] root]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net group
         set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
+            set name [$inst getName]
             set master [[$inst getMaster] getName]
-            if {[dict exists $seen [$inst getName]]} continue
+            if {[dict exists $seen $name]} continue
+            set below $group
             if {[regexp {^sg13g2_(s?lgcp)_} $master]} {
                 set kind gate
+                dict incr groups $group
+                set below $name
+                dict set groups $name 0
             } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-                set kind [expr {[string match clkbuf_* [$inst getName]] ? "builder" : "own"}]
+                set kind [expr {[string match clkbuf_* $name] ? "builder" : "own"}]
             } else {
+                dict incr groups $group
                 continue
             }
-            dict set seen [$inst getName] 1
+            dict set seen $name 1
             dict incr counts $kind
             foreach out [$inst getITerms] {
                 if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-                    lappend queue [$out getNet]
+                    lappend queue [list [$out getNet] $below]
                 }
             }
         }
     }
-    puts [format "TREE %s builder %d own %d gate %d" $clock \
-              [dict get $counts builder] [dict get $counts own] [dict get $counts gate]]
+    set leaves 0
+    dict for {group sinks} $groups {
+        incr leaves [expr {($sinks + 7) / 8}]
+    }
+    puts [format "TREE %s builder %d own %d gate %d leaves %d" $clock \
+              [dict get $counts builder] [dict get $counts own] [dict get $counts gate] $leaves]
 }
 
 # Registers that launch into each pair's macros, which the lead counts from
