@@ -55,6 +55,8 @@ r66   Leaves up to 300 um
 r67   Leaves up to 500 um
 r68   No domain change in a chain behind a synchronizer stage; leaves up to
       300 um; release 2.2
+r69   r68 with the tree's leaves aiming at a slew of 160 ps (from 83.6 ps);
+      side folder
 ====  ==========================================================================
 
 3 Causes and Fixes
@@ -126,6 +128,7 @@ r65   +0.594      +0.041      182          1,262      s28: crossings, lock
 r66   +0.638      +0.049      163          1,119
 r67   +0.585      +0.056      172          1,180
 r68   +0.632      +0.038      232          1,173      s29: +0.632, +0.042
+r69   +0.502      +0.034      not kept     1,014      tree skew 182 ps
 ====  ==========  ==========  ===========  =========  =======================
 
 r68's 232 hold cells are 159 from repair and 73 delay cells of the ECO
@@ -145,6 +148,22 @@ Two runs that differ by one change outside the tree built trees within 5%
 of each other: r66 and r68 differ only in the chain rule and built 1,119
 and 1,173 clk buffers (4.8% apart), and r62 to r64, which changed the ECO
 round and the read nets' repair, built 946 each, as r60 did.
+
+**Leaf slew (r69).** The tree builder reports that its leaves aim at a
+slew of 83.6 ps at the registers, from the libraries, and r68's tree has
+15 levels. With an aim of 160 ps (typical sign-off allows 150 ps at the
+clock pins, and r68 read 56 ps there) r69 built 1,014 clk buffers in 8 to
+11 levels, 1,161 clk tree cells with the gates and the lead's cells, but
+the tree's own skew rose from 113 to 182 ps, the own clock check read
+0.359 ns of skew at the slow corner against the target of 0.35 ns, and
+setup fell to +0.502 ns. It is not kept. Even with every leaf full, the 94
+gate groups and 182 ungated sinks need 643 leaves, which with the gates
+and the 46 cells of the root chain and macro branches make 783 tree cells
+before any level above the leaves or any repeater across the 3.35 mm
+die, so the target of 900 leaves the tree almost no upper levels (walk
+of r68's final database). r69's ECO round also stopped once on an output
+port among its hold ends, which the ECO script now reports and leaves to
+the final timing report.
 
 What was not checked: r59 to r61 were judged by their trees only, and
 their slacks were not kept.
