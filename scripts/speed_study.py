@@ -238,12 +238,12 @@ for mode, study in studies.items():
 
 ROW_DRIVER = re.compile(rf"\s*(\d+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER}) ([v^]) (\S+) \((\S+)\)")
 ROW_LOAD = re.compile(rf"\s+({NUMBER})\s+({NUMBER})\s+({NUMBER}) ([v^]) (\S+) \((\S+)\)")
-ROW_STEP = re.compile(rf"\s+({NUMBER})\s+({NUMBER})\s+(clock \S+ \((?:rise|fall) edge\)|clock source latency|"
+ROW_STEP = re.compile(rf"\s+({NUMBER})\s+({NUMBER})\s+(?:[v^] )?(clock \S+ \((?:rise|fall) edge\)|clock source latency|"
                       r"clock uncertainty|clock reconvergence pessimism|library setup time|input external delay|"
                       r"output external delay|clock network delay \(propagated\))")
 ROW_TOTAL = re.compile(rf"\s+({NUMBER})\s+(data arrival time|data required time)")
 ROW_SLACK = re.compile(rf"\s+({NUMBER})\s+slack \((MET|VIOLATED)\)")
-ROW_HEADER = re.compile(r"(Startpoint|Endpoint|Path Group|Path Type): (\S+)|\s+\(.*\)|Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+"
+ROW_HEADER = re.compile(r"(Startpoint|Endpoint|Path Group|Path Type): (\S+)(?: \(.*\))?|\s+\(.*\)|Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+"
                         r"Description|-+|")
 
 
