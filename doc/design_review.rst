@@ -692,8 +692,9 @@ checks of the grade, are given in the following table.
 
 Release 2.2 adds clock gates by phase to release 2.1's part and recovers
 ties, hold cells and repair buffers in its layout. The findings of the
-plan's review (DR-22 to DR-26), the review of release 2.1 and release
-2.1's open R-40 are given in the following table with their covers.
+plan's review (DR-22 to DR-26), the review of release 2.1, release 2.1's
+open R-40 and the faults that release 2.2's own runs found (R-50 to R-53)
+are given in the following table with their covers.
 
 .. list-table::
    :header-rows: 1
@@ -764,3 +765,31 @@ plan's review (DR-22 to DR-26), the review of release 2.1 and release
      - Sign-off clocks and electrical of r68; ``make check-clocks``, which
        counts each clock's tree cells; flow record, r55 (runs r65 to
        r67).
+   * - R-50
+     - The own clock check's per-macro input and read slacks took the
+       first of the paths that came back one a path group, which is in no
+       order of slack: it read 12.2 ns of input setup at 135 MHz.
+     - Low
+     - The least slack over every path group is taken.
+     - ``make check-clocks`` on r68: worst input setup 2.664 ns slow,
+       5.189 ns fast; its bad input fails.
+   * - R-51
+     - clk tree cells were counted with the tree builder's buffers of
+       ``ring_clk`` and ``tck`` and all 105 gates (1,428 for r68).
+     - Low
+     - The own clock check walks each clock's tree from its port and
+       counts its cells by kind.
+     - ``make check-clocks`` on r68 (run s33): 1,313 clk tree cells.
+   * - R-52
+     - The speed study could not read a path that starts at an input
+       port, and stopped in the release run.
+     - Low
+     - The header and the input-delay row of such a path are read.
+     - Release run s33 (stopped); ``make speed-study`` on r68 in the main
+       build: zero slack at 6.755 ns; ``make speed-study-bad``.
+   * - R-53
+     - The ECO round stopped when an output port was among its hold ends
+       (r69).
+     - Low
+     - A port end is reported and left to the final timing report.
+     - r69 after the fix; r68 rebuilt with it has the same DEF.

@@ -1196,7 +1196,11 @@ acquisition window's logic by 53%. Imaging logic fell by 2.5% only: in
 imaging every macro is read in every cycle and every datapath register
 loads, so its gates stay open, and the registers' share fell from 26.16 to
 23.97 mW at 135 MHz while the clock tree's rose from 11.23 to 12.34 mW
-with the gates and the root chain. The memory test's all-write window is
+with the gates and the root chain. A tree whose leaves aim at a slew of
+160 ps in place of 83.6 ps (flow run r69, not kept) brought the imaging
+window's logic to 38.14 mW at 135 MHz, with 9.42 mW in the clock tree,
+but sign-off's clock skew rose to 0.352 ns, over the release's target of
+0.35 ns. The memory test's all-write window is
 unchanged within 0.4 mW, and sign-off gives 203.31 mW at 135 MHz and
 173.40 mW at 115 MHz for it.
 
@@ -1326,11 +1330,19 @@ Global-route overflow, tracks       0                    0                    0 
 Hold cells                          2,127                2,127                232                  232
 Tie cells                           2,114                2,114                300                  300
 clk tree cells, with gates          1,273 buffers        1,273 buffers        1,313                1,313
+Clock skew, sign-off                0.312 ns             0.312 ns             0.321 ns             0.321 ns
 Own clk skew, slow and fast         0.242, 0.173 ns      0.242, 0.173 ns      0.326, 0.178 ns      0.326, 0.178 ns
+Static drop, all-write window       9.17 mV (0.765%)     10.76 mV (0.897%)    9.12 mV (0.760%)     10.70 mV (0.891%)
 Own drop at 1.25 x, worst           not run              16.68 mV (1.39%)     not run              16.46 mV (1.37%)
+Current density at 1.25 x, worst    not run              57% of the bar       not run              49% of the bar
 ==================================  ===================  ===================  ===================  ===================
 
 The clk tree target of 900 cells is not met: 1,173 buffers from the tree
 builder, 46 cells of the root chain and macro branches and 94 gates. Each
 gate drives a single buffer, and the leaves at the edges of the gate
-groups are part-filled.
+groups are part-filled. The gate groups need at least 643 leaves of eight
+sinks, so the target leaves almost no room above the leaves.
+
+The path exceptions cover 51,348 endpoints over the four modes of the 135
+MHz grade on r68, from 19 distinct exceptions, equal to sign-off's count
+(``make exception-table``, run s33; release 2.1: 50,680).

@@ -231,6 +231,22 @@ s22   r54     s18     PASS whole with --record at 115 MHz (tfm), 29 passed
 s23   r54     s18     PASS for both levels with the release bars from a clean
                       clone (make signoff), 30 passed each; own checks, bad
                       inputs, study and hand-off pass; release 2.1
+s24   r54     s24     PASS from release 2.1's commit (make release-2.1), 29
+                      passed each, DEF equal to r54's
+s25   r57     s24     FAIL: slack only, func -2.247 at 135 MHz
+s26   r58     s24     PASS over slack, clocks and electrical at 135 MHz
+s27   r64     s24     PASS over slack, clocks and electrical at 135 MHz
+s28   r65     s24     FAIL: lock and crossings, whole at 135 MHz
+s29   r68     s24     whole at 135 MHz, 29 passed, record of r54 failed
+s30   r68     s24     whole at 115 MHz, 29 passed, record of r54 failed
+s31   r68     s24     PASS whole with --record at 135 MHz (tfm135), 29 passed
+s32   r68     s24     PASS whole with --record at 115 MHz (tfm), 29 passed
+s33   r68     s24     PASS for both levels with the release bars from a clean
+                      clone (make signoff), 30 passed each; own checks, bad
+                      inputs, reports and hand-off pass; the speed study
+                      stopped, so make signoff failed
+s34   r69     s24     PASS over slack, clocks and electrical at 135 MHz; clock
+                      skew 0.352 ns
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

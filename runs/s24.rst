@@ -20,6 +20,9 @@ s29   r68     whole at 135 MHz, main build                                   29 
 s30   r68     whole at 115 MHz, main build                                   29 passed, record
 s31   r68     whole at 135 MHz with ``--record``                             PASS, 29
 s32   r68     whole at 115 MHz with ``--record``                             PASS, 29
+s33   r68     ``make signoff`` with ``--release``, clean clone of 763bb81    PASS, 30 each;
+                                                                             study stopped
+s34   r69     ``--only slack,clocks,electrical`` at 135 MHz, side folder     PASS, +0.597
 ====  ======  =============================================================  ==================
 
 s24 rebuilt release 2.1 from its commit in ``build/release/2.1`` at four
@@ -43,4 +46,30 @@ tfm135   +0.632      +0.042      203.31    24,026
 tfm      +1.883      +0.042      173.40    24,026
 =======  ==========  ==========  ========  ===========
 
-Not run: the release run from a clean clone beside the lock.
+s33 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone
+of commit 763bb81 beside the lock, in 34 minutes. Both levels gave SIGNOFF
+PASS with the release bars, 30 passed each with the lock. The own checks,
+their bad inputs, the bad benches, the reports and their bad inputs, the
+hand-off and its results passed, and its DEF (ee30d87c4ae1) equals r68's.
+The speed study stopped on the first path that starts at an input port
+(``s_valid`` at 8 ns), whose header it could not read, so the run's ``make
+signoff`` failed. The study now reads such paths, and on r68 in the main
+build gives zero slack at 6.755 ns in func and mbist. Its slacks per mode
+and corner are given in the following table (ns, setup and hold; both
+levels agree except in func and mbist).
+
+=========  ==========  ===========  ===========  ===========  ===========  ===========
+Level      Mode        Setup slow   Setup typ.   Setup fast   Hold slow    Hold fast
+=========  ==========  ===========  ===========  ===========  ===========  ===========
+tfm135     func        +0.632       +1.941       +2.395       +0.164       +0.047
+tfm135     mbist       +0.632       +1.941       +2.395       +0.164       +0.047
+tfm        func        +1.883       +2.889       +3.337       +0.164       +0.047
+tfm        mbist       +1.883       +2.889       +3.337       +0.164       +0.047
+both       shift       +11.393      +14.516      +16.227      +0.164       +0.042
+both       capture     +9.836       +13.830      +16.054      +0.164       +0.047
+=========  ==========  ===========  ===========  ===========  ===========  ===========
+
+Hold at the typical corner is +0.101 ns in every mode. s34 signed off the
+slack, clock and electrical checks of r69, whose leaves aim at a slew of
+160 ps: setup +0.597 ns, hold +0.044 ns, and a clock skew of 0.352 ns
+over the target of 0.35 ns (flow record, r55).
