@@ -785,8 +785,8 @@ are given in the following table with their covers.
        port, and stopped in the release run.
      - Low
      - The header and the input-delay row of such a path are read.
-     - Release run s33 (stopped); ``make speed-study`` on r68 in the main
-       build: zero slack at 6.755 ns; ``make speed-study-bad``.
+     - Release run s33 (stopped); release run s35: zero slack at 6.755
+       ns; ``make speed-study-bad``.
    * - R-53
      - The ECO round stopped when an output port was among its hold ends
        (r69).

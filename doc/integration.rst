@@ -1314,9 +1314,10 @@ cells, on slew (1,232 to 1,375).
 
 The figures of release 2.2's layout at both grades are given in the
 following table beside release 2.1's (run s23, and the own clock skew from
-s24, whose DEF equals r54's). Those of release 2.2 come
-from its release run s33, which signed off r68 at both levels from a clean
-clone with the release bars and ran the own checks there.
+s24, whose DEF equals r54's). Those of release 2.2 come from run s33,
+which signed off r68 at both levels from a clean clone with the release
+bars and ran the own checks there. The release run s35 of release 2.2's
+commit gave the same figures and passed whole.
 
 ==================================  ===================  ===================  ===================  ===================
 Figure                              Release 2.1, 115     Release 2.1, 135     Release 2.2, 115     Release 2.2, 135

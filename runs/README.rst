@@ -247,6 +247,9 @@ s33   r68     s24     PASS for both levels with the release bars from a clean
                       stopped, so make signoff failed
 s34   r69     s24     PASS over slack, clocks and electrical at 135 MHz; clock
                       skew 0.352 ns
+s35   r68     s24     PASS for both levels with the release bars from a clean
+                      clone (make signoff), 30 passed each; own checks, bad
+                      inputs, reports, study and hand-off pass; release 2.2
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

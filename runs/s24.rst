@@ -23,6 +23,7 @@ s32   r68     whole at 115 MHz with ``--record``                             PAS
 s33   r68     ``make signoff`` with ``--release``, clean clone of 763bb81    PASS, 30 each;
                                                                              study stopped
 s34   r69     ``--only slack,clocks,electrical`` at 135 MHz, side folder     PASS, +0.597
+s35   r68     ``make signoff`` with ``--release``, clean clone of ab74ce0    PASS, 30 each
 ====  ======  =============================================================  ==================
 
 s24 rebuilt release 2.1 from its commit in ``build/release/2.1`` at four
@@ -73,3 +74,11 @@ Hold at the typical corner is +0.101 ns in every mode. s34 signed off the
 slack, clock and electrical checks of r69, whose leaves aim at a slew of
 160 ps: setup +0.597 ns, hold +0.044 ns, and a clock skew of 0.352 ns
 over the target of 0.35 ns (flow record, r55).
+
+s35 repeated the release run on commit ab74ce0, with the mended speed
+study, in a clean clone beside the lock: SIGNOFF PASS for both levels with
+the release bars, 30 passed each, every own check, bad input, bad bench,
+report, the speed study (zero slack at 6.755 ns in func and mbist) and the
+hand-off passed, and ``make signoff`` exited 0 in 28 minutes. Its DEF
+equals r68's, and its slacks, power, cells and own figures equal s33's.
+Release 2.2 is that commit.
