@@ -37,7 +37,7 @@ FLOORPLAN_FILES = $(COMMON_FILES) $(addprefix flow/,floorplan.tcl scan_twins.tcl
 PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl \
                   flow/scan_enable.tcl flow/spares.tcl flow/ties.tcl
 CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl flow/clock_report.tcl \
-                  flow/timing_report.tcl flow/shift_hold.tcl
+                  flow/timing_report.tcl flow/shift_hold.tcl flow/recover_buffers.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
 .PHONY: test model-test bench-check bench-check-135 ci-early ci-floorplan handoff signoff

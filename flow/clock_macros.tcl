@@ -487,6 +487,10 @@ foreach clock {ring_clk tck} {
 report_macro_clocks $::env(REPORTS_DIR)/4_macro_clocks_tree.rpt "Macro clock lead after the tree"
 
 repair_timing_helper
+if {$::env(TFM_RECOVER_BUFFERS)} {
+    source [file join [file dirname $::env(POST_CTS_TCL)] recover_buffers.tcl]
+    recover_repair_buffers $::env(TFM_ECO_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -119,6 +119,12 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 300 -dis
 # budgets follow the tree. Against the mean of all clk registers, a lead of
 # 1.0 ns left 0.84 to 1.16 ns slow and 0.36 to 0.52 ns fast over the
 # launching registers (r54)
+# Repair buffers that no bar or path needs after repair on the tree can
+# come out again, one trial at a time (flow/recover_buffers.tcl). It is off:
+# r70 took out 1,841 there, later repair put about 1,060 back, and the
+# layout had 778 fewer placed cells for 0.1 ns less setup slack and the
+# same imaging power (flow record, r55)
+export TFM_RECOVER_BUFFERS      ?= 0
 export PRE_CTS_TCL              = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL             = $(FLOW_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
