@@ -1307,7 +1307,11 @@ All placed cells                         28,498       24,026       4,472
 Release 2.1's 2,128 hold cells are 2,127 of hold repair and one ECO delay
 cell. Setup repair saved most at the macro outputs, whose read nets are now kept
 from repair (release 2.1: 1,011 buffers there). Design repair rose by 89
-cells, on slew (1,232 to 1,375).
+cells, on slew (1,232 to 1,375). A flow run that took out again, after
+repair on the tree, each repair buffer that no bar or path needed (r70)
+removed 1,841, of which later repair put about 1,060 back: 778 fewer
+placed cells for 0.1 ns less setup slack and the same power, so release
+2.2 keeps r68.
 
 16.5 Figures
 ------------

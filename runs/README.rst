@@ -93,16 +93,17 @@ r66   2026-12-24  GDS, ECO      +0.638      0.000      +0.049      0         0  
 r67   2026-12-24  GDS, ECO      +0.585      0.000      +0.056      0         0         not kept
 r68   2026-12-24  GDS, ECO      +0.632      0.000      +0.042      0         0         516,396
 r69   2026-12-24  GDS, ECO      +0.502      0.000      +0.034      0         0         not kept
+r70   2026-12-24  GDS, ECO      +0.528      0.000      +0.040      0         0         not kept
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
 Runs r13 to r15, r20, r22, e01, r37, r38, r49, r54, r58, r64, r65 and r68 give the sign-off
 command's slack over all modes and corners (r20 from s06, r22 from s07, e01 from s09, r37 from
 s12, r38 from s15, r49 from s18, r54 from s23, r58 from s26, r64 from s27, r65 from s28 and
 r68 from s29, all from r49 on at the 135 MHz grade), r19, r21, r23, r24 to r36, r39 to r48,
-r50 to r53, r55, r57, r62 to r67 and r69 the flow's own after the ECO stage (r13's hold is that of the shift mode at
+r50 to r53, r55, r57, r62 to r67, r69 and r70 the flow's own after the ECO stage (r13's hold is that of the shift mode at
 the slow corner, its worst; from r39 on the worse of the func and shift modes at the fast
 corner), and DRC counts the router's markers. Runs r24 to r38 build release 2.0 from
-synthesis, r39 to r54 release 2.1 at the 135 MHz grade's clock (7.407 ns), and r55 to r69
+synthesis, r39 to r54 release 2.1 at the 135 MHz grade's clock (7.407 ns), and r55 to r70
 release 2.2 at the same clock. From r39 on,
 overflow is the total of the router's final congestion report after global routing. The change
 that each run made and its record are given in the following table.
@@ -181,6 +182,8 @@ r66   r55     clock leaves up to 300 um
 r67   r55     clock leaves up to 500 um, not kept
 r68   r55     no domain change behind a synchronizer stage; release 2.2
 r69   r55     leaves aim at a slew of 160 ps, side folder, not kept
+r70   r55     repair buffers recovered after repair on the tree, side folder,
+              not kept
 x02   s18     speed study of release 2.1's layout, not sign-off
 ====  ======  ====================================================================
 

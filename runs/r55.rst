@@ -57,6 +57,8 @@ r68   No domain change in a chain behind a synchronizer stage; leaves up to
       300 um; release 2.2
 r69   r68 with the tree's leaves aiming at a slew of 160 ps (from 83.6 ps);
       side folder
+r70   r68 with the repair buffers that no bar or path needs taken out after
+      repair on the tree; side folder
 ====  ==========================================================================
 
 3 Causes and Fixes
@@ -129,6 +131,7 @@ r66   +0.638      +0.049      163          1,119
 r67   +0.585      +0.056      172          1,180
 r68   +0.632      +0.038      232          1,173      s29: +0.632, +0.042
 r69   +0.502      +0.034      not kept     1,014      tree skew 182 ps
+r70   +0.528      +0.040      235          1,173      23,248 placed cells
 ====  ==========  ==========  ===========  =========  =======================
 
 r68's 232 hold cells are 159 from repair and 73 delay cells of the ECO
@@ -164,6 +167,20 @@ die, so the target of 900 leaves the tree almost no upper levels (walk
 of r68's final database). r69's ECO round also stopped once on an output
 port among its hold ends, which the ECO script now reports and leaves to
 the final timing report.
+
+**Repair buffers (r70).** r68 keeps 1,980 buffers of design repair and
+1,248 of setup buffering, put in on the placements that each repair saw.
+r70 takes each out again after repair on the tree, one trial at a time,
+where the driver then keeps a fanout of 8 at most, no slew or capacitance
+limit breaks that held before, and the paths through the driver keep the
+setup margin of 0.5 ns and the hold margin (``flow/recover_buffers.tcl``).
+It took out 1,841 of 3,228, but repair after global routing and in the ECO
+round put about 1,060 back: r70 has 23,248 placed cells against r68's
+24,026, setup +0.528 ns against +0.632 ns in the flow, 235 hold cells and
+the same tree. The own mode power check gives 40.97 mW of imaging logic
+against 41.10 mW. It is not kept, and the option stays off
+(``TFM_RECOVER_BUFFERS``). r68 rebuilt from the floorplan with the option
+present and off has the same DEF (ee30d87c).
 
 What was not checked: r59 to r61 were judged by their trees only, and
 their slacks were not kept.
