@@ -2,9 +2,11 @@
 # synth.tcl                    Synthesis of the block with gatesyn
 # ==============================================================================
 
-lassign $argv top file_list sdc out_dir
+lassign $argv top file_list sdc out_dir macro
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro RM_IHPSG13_1P_512x64_c2_bm_bist
+if {$macro eq ""} {
+    error "synth.tcl: no memory macro given"
+}
 file mkdir $out_dir
 
 set_thread_count 8

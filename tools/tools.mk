@@ -10,7 +10,7 @@ THREADS ?= 8
 
 SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
-synthesize    = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
+synthesize    = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5)
 
 # A constraint that synthesis cannot apply is only a warning in its log, so
 # the log must hold none, and the bound on the TAP's SCAN select must show
@@ -31,6 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
        OPENROAD_EXE=$(PNR_EXE) \
        NUM_CORES=$(THREADS) \
+       TFM_LEVEL=$(LEVEL) \
        SKIP_REPORT_METRICS=1
 
 # ------------------------------------------------------------------------------
@@ -46,13 +47,13 @@ EQ_VERSION  = eqcheck --version
 # with its inputs one folder below. Only exit 0 passes.
 EQ_PLATFORM = $(realpath $(FLOW_HOME)/platforms/ihp-sg13g2)
 EQ_LIBS     = $(EQ_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(EQ_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+              $(EQ_PLATFORM)/lib/$(MACRO)_slow_1p08V_125C.lib
 define equivalence
 	rm -rf $(1)/eq && mkdir -p $(1)/eq/in
-	RESULTS_DIR=$(1)/flow/results/ihp-sg13g2/tfm/base NETLIST_OUT=$(1)/eq/in/net.v $(PNR) flow/eq_netlist.tcl
+	RESULTS_DIR=$(1)/flow/results/ihp-sg13g2/$(LEVEL)/base NETLIST_OUT=$(1)/eq/in/net.v $(PNR) flow/eq_netlist.tcl
 	gatesyn ref --top $(2) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(1)/eq/in/ref.v $(3)
-	cp -r $(1)/tfm/synth/stages $(1)/eq/in/stages
-	sed -e 's#@TOP@#$(2)#g' -e 's#@PLATFORM@#$(EQ_PLATFORM)#g' tools/eqcheck_job.yaml > $(1)/eq/job.yaml
+	cp -r $(1)/$(LEVEL)/synth/stages $(1)/eq/in/stages
+	sed -e 's#@TOP@#$(2)#g' -e 's#@PLATFORM@#$(EQ_PLATFORM)#g' -e 's#@MACRO@#$(MACRO)#g' tools/eqcheck_job.yaml > $(1)/eq/job.yaml
 	cd $$(realpath $(1)/eq) && eqcheck --config job.yaml
 endef
 
