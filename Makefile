@@ -5,20 +5,38 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-TOP        = tfm_top
-BUILD      = build/tfm
-FLOW_WORK  = build/flow
+# Levels with a layout of their own: tfm, which signs off as both grades
+# (tfm and tfm135), and the deep-capture derivative tfm_deep
+LEVEL ?= tfm
+
+TOP_tfm            = tfm_top
+TOP_tfm_deep       = tfm_deep_top
+DESIGN_tfm         = design.json
+DESIGN_tfm_deep    = design_deep.json
+FLOW_WORK_tfm      = build/flow
+FLOW_WORK_tfm_deep = build/flow_deep
+
+TOP        = $(TOP_$(LEVEL))
+MACRO      = $(shell sed -n 's/^export MACRO_NAME *= *//p' flow/level_$(LEVEL).mk)
+
+# Scripts that run outside the flow take the macro from here
+export MACRO_NAME = $(MACRO)
+DESIGN     = $(DESIGN_$(LEVEL))
+BUILD      = build/$(LEVEL)
+FLOW_WORK  = $(FLOW_WORK_$(LEVEL))
 STAMPS     = $(BUILD)/stamps
 SYNTH      = $(BUILD)/synth
 NETLIST    = $(SYNTH)/synth.v
-RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/tfm/base
-REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/tfm/base
-LOGS       = $(FLOW_WORK)/logs/ihp-sg13g2/tfm/base
-ECO        = $(FLOW_WORK)/results/ihp-sg13g2/tfm/eco
+RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/$(LEVEL)/base
+REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/$(LEVEL)/base
+LOGS       = $(FLOW_WORK)/logs/ihp-sg13g2/$(LEVEL)/base
+ECO        = $(FLOW_WORK)/results/ihp-sg13g2/$(LEVEL)/eco
 PLACED     = $(BUILD)/place
 PLACED_DEF = $(PLACED)/placed.def
 CHAINS     = $(BUILD)/scan/chains.txt
-CI_BUILD   = build/ci
+CI_BUILD_tfm      = build/ci
+CI_BUILD_tfm_deep = build/ci_deep
+CI_BUILD   = $(CI_BUILD_$(LEVEL))
 
 include tools/tools.mk
 include tb/bench.mk
@@ -26,12 +44,12 @@ include tb/lockstep.mk
 include flow/study.mk
 include flow/reports.mk
 
-# Sources from design.json, else every file in rtl/ with the packages first
-RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+# Sources from the level's design description, else every file in rtl/ with the packages first
+RTL_FILES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null), \
                  $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 # Inputs of every stage, then the scripts of each
-COMMON_FILES    = flow/config.mk $(wildcard constraints/*) tools/tools.mk
+COMMON_FILES    = flow/config.mk flow/level_$(LEVEL).mk flow/names.tcl flow/pairs.tcl $(wildcard constraints/*) tools/tools.mk
 FLOORPLAN_FILES = $(COMMON_FILES) $(addprefix flow/,floorplan.tcl scan_twins.tcl scan_swap.tcl pins.tcl \
                   macros.tcl pairs.tcl rows.tcl pin_registers.tcl channels.tcl ring_region.tcl pdn.tcl supply_pins.tcl tracks.tcl fastroute.tcl)
 PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl \
@@ -96,7 +114,7 @@ synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.f
-	$(call synthesize,$(TOP),$(SYNTH)/files.f,constraints/flow.sdc,$(SYNTH)) 2>&1 | tee $(SYNTH)/synth.log
+	$(call synthesize,$(TOP),$(SYNTH)/files.f,constraints/flow.sdc,$(SYNTH),$(MACRO)) 2>&1 | tee $(SYNTH)/synth.log
 	@test -s $@
 	@$(call synth_check,$(SYNTH))
 
@@ -170,7 +188,7 @@ $(ECO)/6_final.gds: $(STAMPS)/eco
 	rm -rf $(ECO) && mkdir -p $(ECO)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    SOURCE_DIR=$(CURDIR)/$(RESULTS)
-	@grep -q '^ECO: ' $(FLOW_WORK)/logs/ihp-sg13g2/tfm/eco/6_0_eco.log
+	@grep -q '^ECO: ' $(FLOW_WORK)/logs/ihp-sg13g2/$(LEVEL)/eco/6_0_eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -197,7 +215,7 @@ check-floorplan-bad:
 
 # The floorplan stage must stop on a frozen core that the netlist has
 # outgrown, in a flow folder of its own
-OUTLINE_NETLIST = $(if $(wildcard $(NETLIST)),$(NETLIST),$(CI_BUILD)/tfm/synth/synth.v)
+OUTLINE_NETLIST = $(if $(wildcard $(NETLIST)),$(NETLIST),$(CI_BUILD)/$(LEVEL)/synth/synth.v)
 SHRUNK_CORE     = $(shell sed -n 's/^core //p' $(BAD)/shrunk_core.txt)
 
 check-outline-bad:
@@ -211,8 +229,8 @@ check-outline-bad:
 # and unconnected supplies
 ci-flow:
 	rm -rf $(CI_BUILD)
-	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/tfm FLOW_WORK=$(CI_BUILD)/flow $(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base/3_3_place_gp.odb
-	RESULTS_DIR=$(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base LOG_DIR=$(CI_BUILD)/flow/logs/ihp-sg13g2/tfm/base \
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/$(LEVEL) FLOW_WORK=$(CI_BUILD)/flow $(CI_BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base/3_3_place_gp.odb
+	RESULTS_DIR=$(CI_BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base LOG_DIR=$(CI_BUILD)/flow/logs/ihp-sg13g2/$(LEVEL)/base \
 	    SDC_PATH=constraints/flow.sdc $(PNR) flow/ci_check.tcl 2>&1 | tee $(CI_BUILD)/ci_check.log
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
@@ -220,7 +238,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
 
 # The netlist of the last CI flow against the RTL, scan held off
 equivalence:
-	@test -s $(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
+	@test -s $(CI_BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
 	$(call equivalence,$(CI_BUILD),$(TOP),$(RTL_FILES))
 
 # ------------------------------------------------------------------------------
@@ -537,7 +555,7 @@ check-exception-table-bad:
 # Continuous integration, hand-off and sign-off
 # ==============================================================================
 
-CI_RESULTS = $(CI_BUILD)/flow/results/ihp-sg13g2/tfm/base
+CI_RESULTS = $(CI_BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base
 CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)
 
@@ -560,7 +578,7 @@ bench-check-135:
 # taps are judged before routing
 ci-early:
 	@test -s $(CI_RESULTS)/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
-	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/tfm FLOW_WORK=$(CI_BUILD)/flow $(CI_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/$(LEVEL) FLOW_WORK=$(CI_BUILD)/flow $(CI_RESULTS)/3_place.odb
 	RESULTS_DIR=$(CI_RESULTS) DEF_OUT=$(CI_DEF) $(PNR) flow/write_def.tcl
 	signoff run signoff/tfm.toml -j $(THREADS) --early $(CI_DEF) --out build/signoff_ci_early
 	signoff run signoff/tfm135.toml -j $(THREADS) --early $(CI_DEF) --out build/signoff_ci_early_135

@@ -102,7 +102,7 @@ foreach {row first last} {A 0 3 B 4 7} {
         set members 0
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock]} continue
-            if {[regexp {^g_(?:pair|lane)\\?\[(\d+)\\?\]} [$inst getName] -> index] && $index == $pair} {
+            if {[regexp {^g_(?:pair|lane)\[(\d+)\]} [core_name [$inst getName]] -> index] && $index == $pair} {
                 $group addInst $inst
                 incr members
             }

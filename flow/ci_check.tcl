@@ -5,7 +5,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results  $::env(RESULTS_DIR)
 set logs     $::env(LOG_DIR)
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 set failures 0
 
 proc verdict {name passed detail} {

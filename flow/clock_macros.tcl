@@ -438,7 +438,7 @@ proc pin_mean {pins scene} {
 
 set clk_pins [register_clock_pins]
 set adopted_pins [lmap pin $clk_pins {
-    expr {[string match "u_config.adopted_config*" [get_full_name $pin]] ? $pin : [continue]}
+    expr {[string match "u_config.adopted_config*" [core_name [get_full_name $pin]]] ? $pin : [continue]}
 }]
 set goal_pins [dict create ring_clk $adopted_pins tck $clk_pins]
 foreach clock {ring_clk tck} {

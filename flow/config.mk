@@ -5,18 +5,19 @@
 FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 
-export DESIGN_NAME     = tfm_top
-export DESIGN_NICKNAME = tfm
-export PLATFORM        = ihp-sg13g2
+export PLATFORM = ihp-sg13g2
 
-MACRO_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+# Top, memory macro and outline of each level
+export TFM_LEVEL ?= tfm
+include $(FLOW_DIR)/level_$(TFM_LEVEL).mk
+
 MACRO_LIBS = $(PLATFORM_DIR)/lib/$(MACRO_NAME)
 
 # ------------------------------------------------------------------------------
 # Netlist, constraints and corners
 # ------------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/tfm/synth/synth.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/$(TFM_LEVEL)/synth/synth.v
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/flow.sdc
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 
@@ -39,10 +40,6 @@ export TFM_UTILIZATION  = 0.53
 export TFM_PLACE_GROWTH = 0.15
 export TFM_ASPECT       = 2.0
 export TFM_DIE_MARGIN   = 11.34
-
-# Frozen outline, in die coordinates (um)
-export TFM_DIE_AREA  = 0 0 3349.08 1674.54
-export TFM_CORE_AREA = 11.52 11.34 3337.44 1663.20
 
 # Keep-out of 14 sites beside and two rows above and below each macro
 export MACRO_PLACE_HALO = 6.72 7.56

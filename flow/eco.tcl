@@ -8,11 +8,12 @@
 # routed again. The result is the fill stage of the eco variant.
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set source   $::env(SOURCE_DIR)
 set results  $::env(RESULTS_DIR)
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 set slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${macro}_slow_1p08V_125C.lib]
 set fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${macro}_fast_1p32V_m55C.lib]
 
@@ -90,7 +91,7 @@ set ::lead_fast $::env(TFM_MACRO_LEAD_FAST)
 set ::groups    [pair_registers]
 
 proc branch_excess {pair} {
-    set pin [get_pins "g_pair\\\[$pair\\\].u_pair.u_even.u_macro/A_CLK"]
+    set pin [get_pins "[core_prefix]g_pair\\\[$pair\\\].u_pair.u_even.u_macro/A_CLK"]
     set registers [dict get $::groups $pair launch]
     set slow [expr {[registers_mean $registers slow] - [rise_arrival $pin slow]}]
     set fast [expr {[registers_mean $registers fast] - [rise_arrival $pin fast]}]
@@ -106,7 +107,7 @@ proc branch_slew {pair} {
     set worst 0.0
     foreach half {even odd} {
         foreach name {A_CLK A_BIST_CLK} {
-            set pin [get_pins "g_pair\\\[$pair\\\].u_pair.u_$half.u_macro/$name"]
+            set pin [get_pins "[core_prefix]g_pair\\\[$pair\\\].u_pair.u_$half.u_macro/$name"]
             set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
     }

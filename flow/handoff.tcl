@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results  $::env(RESULTS_DIR)
 set out      $::env(HANDOFF_DIR)
 set corner   $::env(CORNER)
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 
 # One corner a session, because a view written with several corners loaded
 # takes the slow clock-to-output at the fast corner too

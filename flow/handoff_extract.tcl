@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 
 # OpenROAD reads the layout from its DEF and extracts it with the extractor
 # that sign-off uses, so that the hand-off SPEFs are those that sign-off times
-foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef] {
+foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef $::env(MACRO_NAME).lef] {
     read_lef $platform/lef/$lef
 }
 read_def $results/6_final.def

@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results  $::env(RESULTS_DIR)
 set out      $::env(HANDOFF_DIR)
 set mode     $::env(MODE)
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 
 # Both corners are loaded, so that each port budget counts from a register
 # near its clock's mean arrival at either corner

@@ -5,7 +5,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set handoff  $::env(HANDOFF_DIR)
 set corners  $::env(CORNERS)
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 
 set libs [dict create \
     slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${macro}_slow_1p08V_125C.lib] \

@@ -2,6 +2,8 @@
 # pairs.tcl                    Sample store macros by pair and half
 # ==============================================================================
 
+source [file join [file dirname [info script]] names.tcl]
+
 # Dictionary pair -> {even inst odd inst}, from master and instance name
 proc macro_pairs {} {
     set pairs {}

@@ -71,21 +71,22 @@ proc clear_of_openings {centre half openings} {
 }
 
 # Ten trunks, one per north tap, alternating VDD and VSS from the west. Each
-# is two 19 um straps 2 um apart, because TopMetal1 wider than 30 um needs
-# slits. Both straps of a trunk come from one call, since pdngen drops a
-# second call's strap that stands this close to the first. Offsets place a
-# strap's centre line
+# is TFM_TRUNK_STRAPS straps of 19 um, 2 um apart, because TopMetal1 wider
+# than 30 um needs slits. All straps of a trunk come from one call, since
+# pdngen drops a second call's strap that stands this close to the first.
+# Offsets place a strap's centre line
 set trunk_strap   19.0
 set trunk_gap     2.0
+set trunk_count   $::env(TFM_TRUNK_STRAPS)
 set trunk_spacing [expr {$die_w / 10}]
-set trunk_half    [expr {$trunk_strap + $trunk_gap / 2}]
+set trunk_half    [expr {($trunk_count * $trunk_strap + ($trunk_count - 1) * $trunk_gap) / 2}]
 for {set index 0} {$index < 10} {incr index} {
     set centre [clear_of_openings [expr {($index + 0.5) * $trunk_spacing}] $trunk_half $openings]
-    set first [expr {$centre - ($trunk_strap + $trunk_gap) / 2}]
+    set first [expr {$centre - $trunk_half + $trunk_strap / 2}]
     set net [expr {$index % 2 ? "VSS" : "VDD"}]
     add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_strap -pitch [expr {$core_x1 - $core_x0}] \
         -spacing $trunk_gap -offset [expr {round(($first - $core_x0) / 0.01) * 0.01}] \
-        -nets [list $net $net] -number_of_straps 2 -extend_to_boundary
+        -nets [lrepeat $trunk_count $net] -number_of_straps $trunk_count -extend_to_boundary
 }
 
 # Narrow straps between each pair of trunks, alternating VDD and VSS, so

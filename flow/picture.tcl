@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/$::env(MACRO_NAME).lef
 read_def $::env(DEF_FILE)
 
 save_image -width 1000 $::env(IMAGE_FILE)

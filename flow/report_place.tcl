@@ -5,7 +5,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results  $::env(RESULTS_DIR)
 set reports  $::env(REPORT_DIR)
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib

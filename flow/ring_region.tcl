@@ -26,7 +26,7 @@ if {[llength $units]} {
     set group [odb::dbGroup_create $region "north"]
     set members 0
     foreach inst [$block getInsts] {
-        if {[lindex [split [$inst getName] .] 0] in $units} {
+        if {[lindex [split [core_name [$inst getName]] .] 0] in $units} {
             $group addInst $inst
             incr members
         }

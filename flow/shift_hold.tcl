@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] timing_report.tcl]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results  $::env(RESULTS_DIR)
 set stage    $::env(STAGE)
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 set slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${macro}_slow_1p08V_125C.lib]
 set fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${macro}_fast_1p32V_m55C.lib]
 

@@ -47,7 +47,7 @@ lappend groups tap_data    {^u_tap_data\.dr\[\d+\]\$}
 set members {}
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
-    set name [string map {\\ {}} [$inst getName]]
+    set name [core_name [$inst getName]]
     foreach {group pattern} $groups {
         if {[regexp $pattern $name]} {
             dict lappend members $group $inst
