@@ -2,31 +2,6 @@
 # tfm.common.toml              Sign-off settings of every layout of the engine
 # ==============================================================================
 
-[[macro]]
-name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_model.sv"]
-
-# ------------------------------------------------------------------------------
-# Goals of revision 2.0, which both grades carry
-# ------------------------------------------------------------------------------
-
-# Revision marks and the near-field dead zone, as the bench reads them:
-# IDENT 0x7F33 over the ring, IDCODE 0x30F31001 through the TAP, and pairs
-# below sample 8 checked in the window run
-[[goal]]
-figure = "bench_ident"
-min    = 32563
-max    = 32563
-
-[[goal]]
-figure = "bench_idcode"
-min    = 821235713
-max    = 821235713
-
-[[goal]]
-figure = "bench_dead_zone_pairs"
-min    = 1
-
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
@@ -70,6 +45,8 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
+# Names start with * so that they match below the derivative's wrapper too
+
 # Test modes come first: the reset synchronizers are bypassed and the SCAN
 # instruction arms test mode, both static while the tester runs patterns
 [[crossing]]
@@ -81,7 +58,7 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives e
 [[crossing]]
 scheme = "static"
 modes  = ["shift", "capture"]
-from   = ["u_tap.select_scan"]
+from   = ["*u_tap.select_scan"]
 reason = "the SCAN instruction is loaded before test mode is used and held while the TAP rests in Run-Test/Idle"
 
 # In capture the chain ends reach the scan outputs through the test_mode
@@ -90,50 +67,50 @@ reason = "the SCAN instruction is loaded before test mode is used and held while
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
-from   = ["u_ring.*", "u_tap_data.*"]
+from   = ["*u_ring.*", "*u_tap_data.*"]
 to     = ["scan_out"]
 reason = "the tester strobes the scan outputs only while shifting, when the three scan clocks share one waveform and the chain ends are timed as synchronous paths; capture cycles leave them unread"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config.commit_ack", "u_config.frames_gray", "u_config.generation_gray", "u_config.resend_req",
-          "u_mbist.done", "u_ring.commit_req", "u_tap.mbist_run"]
+from   = ["*u_config.commit_ack", "*u_config.frames_gray", "*u_config.generation_gray", "*u_config.resend_req",
+          "*u_mbist.done", "*u_ring.commit_req", "*u_tap.mbist_run"]
 reason = "handshake levels and Gray-coded counts, each bit through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "mbist"]
 from   = ["rst_n"]
-to     = ["u_core_reset.stage1", "u_ring.u_core_reset_sync.stage1"]
+to     = ["*u_core_reset.stage1", "*u_ring.u_core_reset_sync.stage1"]
 reason = "the core reset pin, sampled by the core's reset synchronizer and, for the held set's defaults, by one in the ring domain"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "mbist"]
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset.stage1"]
+to     = ["*u_ring_reset.stage1"]
 reason = "the ring reset pin into the ring domain's reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "mbist"]
 from   = ["trst_n"]
-to     = ["u_tck_reset.stage1"]
+to     = ["*u_tck_reset.stage1"]
 reason = "the TAP reset pin into the TAP data registers' reset synchronizer"
 
 [[crossing]]
 scheme = "other"
 modes  = ["func", "mbist"]
 from   = ["trst_n"]
-to     = ["u_tap.*"]
+to     = ["*u_tap.*"]
 reason = "IEEE 1149.1 clears the controller and instruction register asynchronously; trst_n rises with tms high, so the controller stays in Test-Logic-Reset at whichever edge first sees the release"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.held_config"]
+from   = ["*u_ring.held_config"]
 reason = "the held set is frozen while the commit request is high and is loaded into the adopted set only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist.fail_mask"]
+from   = ["*u_mbist.fail_mask"]
 reason = "the fail mask, and the lowest failing macro decoded from it, are stable once done is high and are captured only while the synchronized done is high"

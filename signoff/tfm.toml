@@ -2,7 +2,7 @@
 # tfm.toml                     Sign-off configuration of the 115 MHz grade
 # ==============================================================================
 
-include = ["signoff/tfm.limits.toml", "signoff/tfm.common.toml"]
+include = ["signoff/tfm.limits.toml", "signoff/tfm.part.toml", "signoff/tfm.common.toml"]
 design  = "design.json"
 
 [vars]

@@ -2,7 +2,7 @@
 # tfm135.toml                  Sign-off configuration of the 135 MHz grade
 # ==============================================================================
 
-include = ["signoff/tfm135.limits.toml", "signoff/tfm.common.toml"]
+include = ["signoff/tfm135.limits.toml", "signoff/tfm.part.toml", "signoff/tfm.common.toml"]
 design  = "design135.json"
 
 [vars]
