@@ -4,8 +4,10 @@
 
 module tfm_legs #(
   parameter  int LANES      = 8,
+  parameter  int DEPTH      = 256,
   localparam int SLOT       = 256 / LANES,
-  localparam int CYCLE_BITS = $clog2(SLOT)
+  localparam int CYCLE_BITS = $clog2(SLOT),
+  localparam int LEG_W      = (DEPTH == 512) ? 12 : 11
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -14,12 +16,12 @@ module tfm_legs #(
   // Generator side, into the back bank
   input  logic                        write_valid,
   input  logic [3:0]                  write_element,
-  input  logic [10:0]                 write_leg,
+  input  logic [LEG_W-1:0]            write_leg,
 
   // Schedule side, from the front bank
   input  logic                        swap,
   input  logic [CYCLE_BITS-1:0]       slot_cycle,
-  output logic [LANES-1:0][11:0]      lane_delay
+  output logic [LANES-1:0][LEG_W:0]   lane_delay
 );
 
   // ============================================================================
@@ -27,11 +29,11 @@ module tfm_legs #(
   // ============================================================================
 
   // Each entry has its own clock gate, so a write needs no hold multiplexer
-  logic [15:0][10:0] back;
+  logic [15:0][LEG_W-1:0] back;
 
   for (genvar e = 0; e < 16; e++) begin : g_back
-    logic        gated_clk;
-    logic [10:0] entry;
+    logic             gated_clk;
+    logic [LEG_W-1:0] entry;
 
     tfm_clock_gate u_gate (
       .clk     (clk),
@@ -56,8 +58,8 @@ module tfm_legs #(
   // ============================================================================
 
   // The whole back bank moves to the front at the last cycle of a slot
-  logic [15:0][10:0] front;
-  logic              front_clk;
+  logic [15:0][LEG_W-1:0] front;
+  logic                   front_clk;
 
   tfm_clock_gate u_front_gate (
     .clk     (clk),
@@ -79,7 +81,7 @@ module tfm_legs #(
   // ============================================================================
 
   // Transmit leg, shared by every lane
-  logic [10:0] transmit_leg;
+  logic [LEG_W-1:0] transmit_leg;
 
   assign transmit_leg = front[slot_cycle[3:0]];
 
@@ -93,7 +95,7 @@ module tfm_legs #(
       assign receive = {slot_cycle[5], 2'(l), slot_cycle[4]};
     end
 
-    assign lane_delay[l] = 12'(transmit_leg) + 12'(front[receive]);
+    assign lane_delay[l] = (LEG_W+1)'(transmit_leg) + (LEG_W+1)'(front[receive]);
   end
 
 endmodule

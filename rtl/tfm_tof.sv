@@ -2,7 +2,10 @@
 // tfm_tof.sv                   Pipelined time-of-flight leg generator
 // ==============================================================================
 
-module tfm_tof (
+module tfm_tof #(
+  parameter  int DEPTH = 256,
+  localparam int LEG_W = (DEPTH == 512) ? 12 : 11
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -19,16 +22,26 @@ module tfm_tof (
   // Leg, 12 cycles after issue
   output logic               leg_valid,
   output logic [3:0]         leg_element,
-  output logic [10:0]        leg
+  output logic [LEG_W-1:0]   leg
 );
+
+  // ============================================================================
+  // Widths
+  // ============================================================================
+
+  // The deep part clamps each axis one bit later and adds a root step
+  localparam int AXIS_W   = (DEPTH == 512) ? 17 : 16;
+  localparam int ROOT_W   = AXIS_W + 1;
+  localparam int SCALED_W = ROOT_W - 1;
+  localparam int LEG_MAX  = (1 << LEG_W) - 1;
 
   // ============================================================================
   // Pipeline stages
   // ============================================================================
 
   // Distance, clamp, sum of squares, eight square-root stages and the
-  // product. The rounded leg leaves without a register of its own because
-  // the leg table loads it at the next edge.
+  // product, at either depth. The rounded leg leaves without a register of
+  // its own because the leg table loads it at the next edge.
   localparam int STAGES = 12;
 
   // Every stage has a clock gate of its own, open while the core is busy.
@@ -68,14 +81,14 @@ module tfm_tof (
   // These registers follow pixel_z at every open edge. It holds for a whole
   // slot, so they settle long before the first sum of the slot. Bit 1 of a
   // square is always zero and is not stored.
-  logic signed [24:0] depth;
-  logic        [24:0] depth_magnitude;
+  logic signed [24:0]         depth;
+  logic        [24:0]         depth_magnitude;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        [31:0] depth_product;
+  logic        [2*AXIS_W-1:0] depth_product;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        [15:0] depth_clamped;
-  logic        [30:0] depth_square;
-  logic               depth_clk;
+  logic        [AXIS_W-1:0]   depth_clamped;
+  logic        [2*AXIS_W-2:0] depth_square;
+  logic                       depth_clk;
 
   assign depth           = {pixel_z, 1'b0};
   assign depth_magnitude = depth[24] ? 25'(-depth) : 25'(depth);
@@ -93,8 +106,8 @@ module tfm_tof (
       depth_clamped <= '0;
       depth_square  <= '0;
     end else begin
-      depth_clamped <= (|depth_magnitude[24:16]) ? 16'hFFFF : depth_magnitude[15:0];
-      depth_square  <= {depth_product[31:2], depth_product[0]};
+      depth_clamped <= (|depth_magnitude[24:AXIS_W]) ? '1 : depth_magnitude[AXIS_W-1:0];
+      depth_square  <= {depth_product[2*AXIS_W-1:2], depth_product[0]};
     end
   end
 
@@ -118,9 +131,9 @@ module tfm_tof (
   end
 
   // Lateral clamp
-  logic [25:0] lateral_magnitude;
-  logic [15:0] lateral_clamped;
-  logic        clamp_clk;
+  logic [25:0]       lateral_magnitude;
+  logic [AXIS_W-1:0] lateral_clamped;
+  logic              clamp_clk;
 
   assign lateral_magnitude = lateral[25] ? 26'(-lateral) : 26'(lateral);
 
@@ -135,13 +148,13 @@ module tfm_tof (
     if (!rst_n) begin
       lateral_clamped <= '0;
     end else begin
-      lateral_clamped <= (|lateral_magnitude[25:16]) ? 16'hFFFF : lateral_magnitude[15:0];
+      lateral_clamped <= (|lateral_magnitude[25:AXIS_W]) ? '1 : lateral_magnitude[AXIS_W-1:0];
     end
   end
 
   // Sum of squares
-  logic [32:0] radicand;
-  logic        radicand_clk;
+  logic [2*AXIS_W:0] radicand;
+  logic              radicand_clk;
 
   tfm_clock_gate u_radicand_gate (
     .clk     (clk),
@@ -154,7 +167,8 @@ module tfm_tof (
     if (!rst_n) begin
       radicand <= '0;
     end else begin
-      radicand <= 33'(lateral_clamped * lateral_clamped) + 33'({depth_square[30:1], 1'b0, depth_square[0]});
+      radicand <= (2*AXIS_W+1)'(lateral_clamped * lateral_clamped)
+                + (2*AXIS_W+1)'({depth_square[2*AXIS_W-2:1], 1'b0, depth_square[0]});
     end
   end
 
@@ -162,26 +176,30 @@ module tfm_tof (
   // Square root
   // ============================================================================
 
-  // Restoring, one root bit per step from bit 16 down to bit 0. Before step
-  // j the root holds 16 - j bits, the remainder 17 - j bits, and 2 j
-  // radicand bits are still to come. The first stage takes the three narrow
-  // steps 16 to 14 and every later stage two. The radicand is below 2^33, so
-  // step 16 sees a single bit.
+  // Restoring, one root bit per step from bit FIRST_STEP down to bit 0.
+  // Before step j the root holds FIRST_STEP - j bits, the remainder
+  // FIRST_STEP + 1 - j bits, and 2 j radicand bits are still to come. The
+  // radicand is below 2^(2 FIRST_STEP + 1), so the first step sees a single
+  // bit. The first stage takes the narrow steps down to 14 and every later
+  // stage two. At depth 512 the added step 17 is one of the narrow ones,
+  // and the stage still has less logic than the last.
+  localparam int FIRST_STEP = AXIS_W;
+
   function automatic bit registered_after(input int step);
     return (step == 14) || (step < 14 && step % 2 == 0);
   endfunction
 
-  for (genvar j = 16; j >= 1; j--) begin : g_step
-    localparam int ROOT_IN = 16 - j;
+  for (genvar j = FIRST_STEP; j >= 1; j--) begin : g_step
+    localparam int ROOT_IN = FIRST_STEP - j;
 
     logic [ROOT_IN:0]   root_out;
     logic [ROOT_IN+1:0] remainder_out;
     logic [2*j-1:0]     rest_out;
 
-    if (j == 16) begin : g_top
-      assign root_out      = radicand[32];
+    if (j == FIRST_STEP) begin : g_top
+      assign root_out      = radicand[2*FIRST_STEP];
       assign remainder_out = '0;
-      assign rest_out      = radicand[31:0];
+      assign rest_out      = radicand[2*FIRST_STEP-1:0];
     end else begin : g_next
       logic [ROOT_IN-1:0] root_in;
       logic [ROOT_IN:0]   remainder_in;
@@ -227,9 +245,9 @@ module tfm_tof (
   end
 
   // Last step, only its result bit is kept
-  logic [18:0] last_partial;
-  logic [16:0] root;
-  logic        root_clk;
+  logic [FIRST_STEP+2:0] last_partial;
+  logic [ROOT_W-1:0]     root;
+  logic                  root_clk;
 
   assign last_partial = {g_step[1].remainder_out, g_step[1].rest_out};
 
@@ -253,9 +271,11 @@ module tfm_tof (
   // ============================================================================
 
   // Product bits below 2^17 never reach the leg and are not kept
-  logic [15:0] scaled;
-  logic [15:0] rounded;
-  logic        scaled_clk;
+  localparam int PRODUCT_W = ROOT_W + 16;
+
+  logic [SCALED_W-1:0] scaled;
+  logic [SCALED_W-1:0] rounded;
+  logic                scaled_clk;
 
   tfm_clock_gate u_scaled_gate (
     .clk     (clk),
@@ -268,12 +288,36 @@ module tfm_tof (
     if (!rst_n) begin
       scaled <= '0;
     end else begin
-      scaled <= 16'((33'(root) * 33'(k)) >> 17);
+      scaled <= SCALED_W'((PRODUCT_W'(root) * PRODUCT_W'(k)) >> 17);
     end
   end
 
   // Adding 2^17 before the shift by 18 is an increment by bit 17
-  assign rounded = 16'(scaled[15:1]) + 16'(scaled[0]);
-  assign leg     = (rounded > 16'd2047) ? 11'd2047 : rounded[10:0];
+  assign rounded = SCALED_W'(scaled[SCALED_W-1:1]) + SCALED_W'(scaled[0]);
+
+  // Saturate
+  if (DEPTH == 512) begin : g_deep
+    // An axis that still clamps would put the leg inside the deeper window,
+    // so the leg saturates instead. The flag runs beside the valid bits from
+    // the clamp stage on. The depth distance is even, so it has clamped
+    // exactly when depth_clamped is all ones.
+    logic [STAGES-1:1] clamped_pipe;
+    logic              axis_clamped;
+
+    assign axis_clamped = (|lateral_magnitude[25:AXIS_W]) || (&depth_clamped);
+
+    always_ff @(posedge pipe_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clamped_pipe <= '0;
+      end else begin
+        clamped_pipe <= {clamped_pipe[STAGES-2:1], axis_clamped};
+      end
+    end
+
+    assign leg = (clamped_pipe[STAGES-1] || rounded > SCALED_W'(LEG_MAX)) ? LEG_W'(LEG_MAX)
+                                                                         : rounded[LEG_W-1:0];
+  end else begin : g_base
+    assign leg = (rounded > SCALED_W'(LEG_MAX)) ? LEG_W'(LEG_MAX) : rounded[LEG_W-1:0];
+  end
 
 endmodule
