@@ -20,55 +20,63 @@ ECHO = ((-2, -40), (-1, 30), (0, 110), (1, 30), (2, -40))
 # Captures
 # ------------------------------------------------------------------------------
 
-def random_capture(seed):
+def random_capture(seed, depth=256):
     rng = random.Random(seed)
-    return [rng.getrandbits(128) for _ in range(model.BEATS)]
+    return [rng.getrandbits(128) for _ in range(16 * depth)]
 
 
-def split_capture():
-    # Samples below 128 are -128 and the rest +127, so near pixels reach the
-    # largest negative sum and far pixels the largest positive one.
-    samples = [[[-128 if index < 128 else 127 for index in range(model.SAMPLES)]
+def split_capture(depth=256):
+    # Samples in the first half are -128 and the rest +127, so near pixels
+    # reach the largest negative sum and far pixels the largest positive one.
+    samples = [[[-128 if index < depth // 2 else 127 for index in range(depth)]
                 for _ in range(model.ELEMENTS)] for _ in range(model.ELEMENTS)]
     return model.samples_capture(samples)
 
 
-def reflector_capture(seed, values, x, z):
-    # Low noise plus one echo per pair at the delay of a point reflector.
+def reflector_capture(seed, values, x, z, depth=256):
+    return reflectors_capture(seed, values, [(x, z, range(model.ELEMENTS))], depth)
+
+
+def reflectors_capture(seed, values, points, depth=256, echo_depth=None):
+    # Low noise plus one echo per pair at the delay of each point reflector,
+    # for the transmits listed with the point. The echoes lie at the legs
+    # of echo_depth's generator, so a capture for the 256-sample part can
+    # place them at the true distance instead of the clamped one.
     rng = random.Random(seed)
     adopted = model.adopt(values)
     k = model.samples_per_length(adopted["RATE"], adopted["SPEED"])
-    legs = model.pixel_legs(x, z, adopted["PITCH"], k)
-    samples = [[[rng.randrange(-6, 7) for _ in range(model.SAMPLES)]
+    samples = [[[rng.randrange(-6, 7) for _ in range(depth)]
                 for _ in range(model.ELEMENTS)] for _ in range(model.ELEMENTS)]
-    for transmit in range(model.ELEMENTS):
-        for receive in range(model.ELEMENTS):
-            centre = model.pair_delay(legs, transmit, receive) >> 3
-            for offset, amplitude in ECHO:
-                index = centre + offset
-                if 0 <= index < model.SAMPLES:
-                    samples[transmit][receive][index] = amplitude + rng.randrange(-6, 7)
+    for x, z, transmits in points:
+        legs = model.pixel_legs(x, z, adopted["PITCH"], k, echo_depth or depth)
+        for transmit in transmits:
+            for receive in range(model.ELEMENTS):
+                centre = model.pair_delay(legs, transmit, receive) >> 3
+                for offset, amplitude in ECHO:
+                    index = centre + offset
+                    if 0 <= index < depth:
+                        samples[transmit][receive][index] = amplitude + rng.randrange(-6, 7)
     return model.samples_capture(samples)
 
 
-def extreme_capture():
+def extreme_capture(depth=256):
     # PITCH 65535 leaves one element near each pixel of the first row, so
     # pair (8, 8) alone reaches pixel 0 and pair (7, 7) alone pixel 2, both
     # at D = 500. Pixel 2 lies at x = -32769 and pixel 8 at z = -66036,
     # which a 16-bit coordinate would turn into pixels 0 and 2. The two
     # pairs are given different samples, so either wrap changes a pixel.
-    samples = model.capture_samples(random_capture(9))
+    samples = model.capture_samples(random_capture(9, depth))
     for index in (62, 63):
         samples[7][7][index] = -128
         samples[8][8][index] = 127
     return model.samples_capture(samples)
 
 
-def edge_capture(seed, ranges):
+def edge_capture(seed, ranges, depth=256):
     # Samples are zero but for the listed indices, each drawn from its own
     # range for every pair, so only pairs near one window edge reach a pixel.
     rng = random.Random(seed)
-    samples = [[[0] * model.SAMPLES for _ in range(model.ELEMENTS)] for _ in range(model.ELEMENTS)]
+    samples = [[[0] * depth for _ in range(model.ELEMENTS)] for _ in range(model.ELEMENTS)]
     for plane in samples:
         for row in plane:
             for indices, low, high in ranges:
@@ -77,17 +85,20 @@ def edge_capture(seed, ranges):
     return model.samples_capture(samples)
 
 
-def near_capture():
+def near_capture(depth=256):
     # Every pair below sample 8 comes out positive, even at D = 63 where the
     # negative sample 8 has weight 7, and every pair from sample 8 to 12
     # negative. The coherence then counts each side of the edge.
-    return edge_capture(10, ((range(0, 8), 40, 100), (range(8, 9), -4, -1), (range(9, 13), -60, -1)))
+    return edge_capture(10, ((range(0, 8), 40, 100), (range(8, 9), -4, -1), (range(9, 13), -60, -1)),
+                        depth)
 
 
-def far_capture():
-    # Pairs from sample 250 to 254 come out positive, and a pair at 255
-    # would come out negative.
-    return edge_capture(11, ((range(250, 254), 1, 60), (range(254, 255), 40, 100), (range(255, 256), -4, -1)))
+def far_capture(depth=256):
+    # Pairs from sample depth - 6 to depth - 2 come out positive, and a pair
+    # at the last sample would come out negative.
+    last = depth - 1
+    return edge_capture(11, ((range(last - 5, last - 1), 1, 60), (range(last - 1, last), 40, 100),
+                             (range(last, last + 1), -4, -1)), depth)
 
 
 # ------------------------------------------------------------------------------
@@ -100,20 +111,20 @@ def config(**fields):
     return values
 
 
-def inside_fraction(values):
+def inside_fraction(values, depth=256):
     adopted = model.adopt(values)
     k = model.samples_per_length(adopted["RATE"], adopted["SPEED"])
     inside = 0
     for n in range(model.pixel_count(values)):
         x, z = model.pixel_position(values, n)
-        legs = model.pixel_legs(x, z, adopted["PITCH"], k)
+        legs = model.pixel_legs(x, z, adopted["PITCH"], k, depth)
         for transmit in range(model.ELEMENTS):
             for receive in range(model.ELEMENTS):
-                inside += model.in_window(model.pair_delay(legs, transmit, receive))
+                inside += model.in_window(model.pair_delay(legs, transmit, receive), depth)
     return inside / (model.pixel_count(values) * model.ELEMENTS ** 2)
 
 
-def random_config(seed):
+def random_config(seed, depth=256):
     # Draws probe and grid until most pairs fall in the window. The reach is
     # the one-way distance in um at which a leg is half the window.
     rng = random.Random(seed)
@@ -122,7 +133,7 @@ def random_config(seed):
         speed = rng.randrange(1480, 6401)
         rate = rng.randrange(20 * 256, 100 * 256 + 1)
         k = model.samples_per_length(rate, speed)
-        reach = 1020 * (1 << 17) // k
+        reach = 4 * (depth - 1) * (1 << 17) // k
         nx = rng.randrange(8)
         nz = rng.randrange(8)
         dx = rng.choice((-1, 1)) * rng.randrange(50, max(51, reach // 8))
@@ -132,7 +143,7 @@ def random_config(seed):
         values = config(PITCH=pitch, SPEED=speed, RATE=rate, X0=x0, Z0=z0,
                         DX=dx, DZ=dz, NX=nx, NZ=nz)
         if all(-32768 <= values[name] <= 32767 for name in ("X0", "Z0", "DX", "DZ")) \
-                and inside_fraction(values) >= RAND_MIN_INSIDE:
+                and inside_fraction(values, depth) >= RAND_MIN_INSIDE:
             return values
 
 
@@ -140,7 +151,9 @@ def random_config(seed):
 # Case list
 # ------------------------------------------------------------------------------
 
-def cases():
+def cases(depth=256):
+    if depth == 512:
+        return deep_cases()
     speed_grid = dict(X0=-2100, DX=600, Z0=2000, DZ=700, NX=7, NZ=7)
     speed_capture = reflector_capture(7, config(SPEED=5900, **speed_grid), -300, 4800)
     return [
@@ -176,11 +189,75 @@ def cases():
     ]
 
 
+def errata_cases():
+    # Release 2.2 at 25 MHz, pair of elements 0 and 15 of the pixel at
+    # x = 30,000 um, z = 2,000 um. Element 0 lies 34.5 mm off in x, so the
+    # released part reads sample 247 where the echo lies at sample 254.
+    # The pixel file holds the released part's result.
+    values = config(RATE=6400, X0=29000, DX=1000, Z0=1000, DZ=1000, NX=2, NZ=2)
+    capture = reflectors_capture(12, values, [(30000, 2000, range(model.ELEMENTS))], echo_depth=512)
+    return [
+        ("erratum_25", capture, values, "25 MHz, axis clamp of release 2.2, reflector at pixel 4"),
+    ]
+
+
+def deep_cases():
+    depth = 512
+    every = range(model.ELEMENTS)
+    speed_grid = dict(X0=-2100, DX=600, Z0=11200, DZ=1200, NX=7, NZ=7)
+    speed_capture = reflector_capture(7, config(SPEED=5900, **speed_grid), -300, 16000, depth)
+    deep_25 = config(RATE=6400, X0=30000, DX=-10000, Z0=2000, DZ=19000, NX=3, NZ=2)
+    deep_40 = config(RATE=10240, X0=-2000, DX=2000, Z0=32000, DZ=1500, NX=2, NZ=2)
+    deep_50 = config(X0=29000, DX=1000, Z0=1000, DZ=1000, NX=2, NZ=2)
+    halves = config(X0=-3000, DX=2000, Z0=10000, DZ=5000, NX=3, NZ=3)
+    return [
+        ("default", random_capture(1, depth), config(),
+         "register defaults"),
+        ("rand_a", random_capture(2, depth), random_config(102, depth),
+         "random probe and grid"),
+        ("rand_b", random_capture(3, depth), random_config(103, depth),
+         "random probe and grid"),
+        ("rand_c", random_capture(4, depth), random_config(104, depth),
+         "random probe and grid"),
+        ("grid_1x1", random_capture(5, depth), config(Z0=24000, NX=0, NZ=0),
+         "one pixel at 24 mm"),
+        ("grid_256x1", random_capture(5, depth), config(X0=-2550, DX=20, Z0=20000, NX=255, NZ=0),
+         "256 pixels in x, one row at 20 mm"),
+        ("grid_1x256", random_capture(5, depth), config(X0=-450, Z0=500, DZ=110, NX=0, NZ=255),
+         "256 pixels in z, one column to 28.55 mm"),
+        ("edge_legs", random_capture(6, depth),
+         config(RATE=16896, X0=-300, DX=200, Z0=22600, DZ=23005, NX=3, NZ=1),
+         "66 MHz, window and leg limits"),
+        ("speed_a", speed_capture, config(SPEED=5900, **speed_grid),
+         "5900 m/s, reflector at pixel 35"),
+        ("speed_b", speed_capture, config(SPEED=3230, **speed_grid),
+         "3230 m/s, same capture and grid as speed_a"),
+        ("extreme", extreme_capture(depth),
+         config(SPEED=0, PITCH=65535, X0=32767, DX=-32768, Z0=-500, DZ=-32768, NX=2, NZ=2),
+         "SPEED 0, PITCH 65535, x and z beyond 16 bits"),
+        ("saturate", split_capture(depth), config(X0=-1500, DX=1000, Z0=6000, DZ=6000, NX=3, NZ=3),
+         "largest sum and coherence"),
+        ("near_edge", near_capture(depth), config(X0=-4700, DX=200, Z0=340, DZ=20, NX=47, NZ=1),
+         "two rows under the wear face, near window edge"),
+        ("far_edge", far_capture(depth), config(X0=-2250, DX=300, Z0=30040, NX=15, NZ=0),
+         "one row at 30.04 mm, far window edge"),
+        ("deep_25", reflectors_capture(13, deep_25, [(30000, 2000, every), (0, 40000, every)], depth),
+         deep_25, "25 MHz, axes beyond 32.767 mm, reflectors at pixels 0 and 11"),
+        ("deep_40", reflectors_capture(14, deep_40, [(0, 35000, every)], depth),
+         deep_40, "40 MHz, axes beyond 32.767 mm, reflector at pixel 7"),
+        ("deep_50", reflectors_capture(15, deep_50, [(30000, 2000, every)], depth),
+         deep_50, "50 MHz, x beyond 32.767 mm, reflector at pixel 4"),
+        ("addr_bit9", reflectors_capture(16, halves, [(-1000, 15000, range(8)), (1000, 25000, range(8, 16))],
+                                         depth),
+         halves, "transmits 0 to 7 and 8 to 15 see different reflectors"),
+    ]
+
+
 # ------------------------------------------------------------------------------
 # Coverage notes
 # ------------------------------------------------------------------------------
 
-def lane_delays(values, delays):
+def lane_delays(values, delays, depth=256):
     # Pairs at each of the given delays, per lane of eight. Lane L handles
     # receive elements 2 L and 2 L + 1.
     adopted = model.adopt(values)
@@ -188,7 +265,7 @@ def lane_delays(values, delays):
     counts = {(lane, delay): 0 for lane in range(8) for delay in delays}
     for n in range(model.pixel_count(values)):
         x, z = model.pixel_position(values, n)
-        legs = model.pixel_legs(x, z, adopted["PITCH"], k)
+        legs = model.pixel_legs(x, z, adopted["PITCH"], k, depth)
         for transmit in range(model.ELEMENTS):
             for receive in range(model.ELEMENTS):
                 delay = model.pair_delay(legs, transmit, receive)
@@ -198,52 +275,66 @@ def lane_delays(values, delays):
 
 
 def coverage(capture, values):
+    # Raw legs are those of unclamped axes only, so a forced leg counts
+    # apart from a leg that saturates.
+    depth = model.capture_depth(capture)
+    spec = model.part(depth)
     adopted = model.adopt(values)
     k = model.samples_per_length(adopted["RATE"], adopted["SPEED"])
     raw_legs = []
+    forced = 0
     indices = set()
     for n in range(model.pixel_count(values)):
         x, z = model.pixel_position(values, n)
-        raw = model.pixel_raw_legs(x, z, adopted["PITCH"], k)
-        raw_legs.extend(raw)
-        legs = [min(model.LEG_MAX, value) for value in raw]
+        for element in range(model.ELEMENTS):
+            if spec.forced_leg and model.axis_clamps(x, z, element, adopted["PITCH"], depth):
+                forced += 1
+            else:
+                raw_legs.append(model.raw_leg(x, z, element, adopted["PITCH"], k, depth))
+        legs = model.pixel_legs(x, z, adopted["PITCH"], k, depth)
         for transmit in range(model.ELEMENTS):
             for receive in range(model.ELEMENTS):
                 indices.add(model.pair_delay(legs, transmit, receive) >> 3)
     magnitudes = [result.magnitude for result in model.frame_details(capture, values)]
+    raw_legs = raw_legs or [spec.leg_max]
     return {
+        "depth": depth,
         "k": k,
         "leg_min": min(raw_legs),
-        "leg_max": min(model.LEG_MAX, max(raw_legs)),
+        "leg_max": min(spec.leg_max, max(raw_legs)),
         "raw_max": max(raw_legs),
-        "leg_2046": 2046 in raw_legs,
-        "leg_2047": model.LEG_MAX in raw_legs,
-        "leg_beyond": max(raw_legs) > model.LEG_MAX,
+        "leg_below_max": spec.leg_max - 1 in raw_legs,
+        "leg_at_max": spec.leg_max in raw_legs,
+        "leg_beyond": max(raw_legs) > spec.leg_max,
+        "leg_forced": forced,
         "index_7": 7 in indices,
         "index_8": 8 in indices,
-        "index_254": 254 in indices,
-        "index_255": 255 in indices,
-        "inside": inside_fraction(values),
+        "index_last": spec.window_last in indices,
+        "index_beyond": spec.window_last + 1 in indices,
+        "inside": inside_fraction(values, depth),
         "magnitude_max": max(magnitudes),
     }
 
 
 def description(text, notes):
+    spec = model.part(notes["depth"])
     hits = []
-    if notes["leg_2046"]:
-        hits.append("leg 2046")
-    if notes["leg_2047"]:
-        hits.append("leg 2047")
+    if notes["leg_below_max"]:
+        hits.append("leg %d" % (spec.leg_max - 1))
+    if notes["leg_at_max"]:
+        hits.append("leg %d" % spec.leg_max)
     if notes["leg_beyond"]:
-        hits.append("leg beyond 2047")
+        hits.append("leg beyond %d" % spec.leg_max)
+    if notes["leg_forced"]:
+        hits.append("forced leg")
     if notes["index_7"]:
         hits.append("i 7")
     if notes["index_8"]:
         hits.append("i 8")
-    if notes["index_254"]:
-        hits.append("i 254")
-    if notes["index_255"]:
-        hits.append("i 255")
+    if notes["index_last"]:
+        hits.append("i %d" % spec.window_last)
+    if notes["index_beyond"]:
+        hits.append("i %d" % (spec.window_last + 1))
     if notes["magnitude_max"] == 65280:
         hits.append("M 65280")
     if hits:
@@ -271,27 +362,38 @@ def write_case(folder, name, capture, values):
                 ["%06x" % data for data in model.frame(capture, values)])
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the testbench cases.")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--quiet", action="store_true")
-    arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
-
+def write_list(folder, list_name, case_list, quiet):
     rows = []
-    for name, capture, values, text in cases():
+    for name, capture, values, text in case_list:
         assert model.pixel_count(values) <= 256
-        write_case(arguments.out, name, capture, values)
+        assert model.adopt(values) == values, name
+        write_case(folder, name, capture, values)
         notes = coverage(capture, values)
         adopted = model.adopt(values)
         rows.append("%-10s %3d %3d %5d  %s" % (name, adopted["NX"], adopted["NZ"],
                                               notes["k"], description(text, notes)))
-        if not arguments.quiet:
+        if not quiet:
             print("%-10s pixels %3d  K %5d  legs %4d to %4d (raw %5d)  inside %5.1f%%  M max %5d"
                   % (name, model.pixel_count(values), notes["k"], notes["leg_min"],
                      notes["leg_max"], notes["raw_max"], 100 * notes["inside"],
                      notes["magnitude_max"]))
-    write_lines(os.path.join(arguments.out, "cases.txt"), rows)
+    write_lines(os.path.join(folder, list_name), rows)
+
+
+def main():
+    # Depth 256 writes release 2.2's cases and the errata list, depth 512
+    # the derivative's cases in their own folder.
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--depth", type=int, choices=model.DEPTHS, default=256)
+    parser.add_argument("--out")
+    parser.add_argument("--quiet", action="store_true")
+    arguments = parser.parse_args()
+    folder = arguments.out or os.path.join(ROOT, "tests", "cases", *(["deep"] if arguments.depth == 512 else []))
+    os.makedirs(folder, exist_ok=True)
+
+    write_list(folder, "cases.txt", cases(arguments.depth), arguments.quiet)
+    if arguments.depth == 256:
+        write_list(folder, "errata.txt", errata_cases(), arguments.quiet)
 
 
 if __name__ == "__main__":

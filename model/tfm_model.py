@@ -2,6 +2,7 @@
 # tfm_model.py                 Bit-exact reference model of the engine
 # ==============================================================================
 
+import functools
 import math
 from collections import namedtuple
 
@@ -20,6 +21,55 @@ WINDOW_LAST = 254
 AXIS_CLAMP = 65535
 K_MAX = 65535
 COHERENCE_MAX = 255
+
+# ------------------------------------------------------------------------------
+# Parts by depth
+# ------------------------------------------------------------------------------
+
+Part = namedtuple("Part", "depth chunks beats macro_words address_bits axis_clamp forced_leg "
+                          "root_max leg_max delay_bits window_last march_cycles mbist_cycle_limit "
+                          "generator_stages ident idcode")
+
+DEPTHS = (256, 512)
+
+
+@functools.lru_cache(maxsize=None)
+def part(depth=256, release_clamp=False):
+    # release_clamp keeps release 2.2's 16-bit axis clamp, without the forced
+    # leg, at any depth. It models the derivative as it would read without
+    # the wider generator.
+    assert depth in DEPTHS
+    deep = depth == 512
+    axis_bits = 17 if deep and not release_clamp else 16
+    axis_clamp = (1 << axis_bits) - 1
+    words = 2 * depth
+    march_cycles = 10 * words + 2
+    return Part(
+        depth=depth,
+        chunks=depth // 16,
+        beats=16 * depth,
+        macro_words=words,
+        address_bits=words.bit_length() - 1,
+        axis_clamp=axis_clamp,
+        forced_leg=axis_bits == 17,
+        root_max=math.isqrt(2 * axis_clamp ** 2),
+        leg_max=4095 if deep else LEG_MAX,
+        delay_bits=13 if deep else 12,
+        window_last=depth - 2,
+        march_cycles=march_cycles,
+        # eight cycles of start and drain over the march, as in release 2.2
+        mbist_cycle_limit=march_cycles + 8,
+        generator_stages=13 if deep else 12,
+        ident=0x7F41 if deep else 0x7F33,
+        idcode=0x10F32001 if deep else 0x30F31001,
+    )
+
+
+def capture_depth(capture):
+    depth = len(capture) // 16
+    assert depth in DEPTHS and len(capture) == 16 * depth
+    return depth
+
 
 # ------------------------------------------------------------------------------
 # Registers
@@ -104,7 +154,7 @@ def pass_flit(word):
     return encode_flit(flit.resp, flit.write, flit.hops - 1, flit.addr, flit.value)
 
 
-def execute_flit(word, staging, status=0):
+def execute_flit(word, staging, status=0, depth=256):
     # Executes a request addressed to this node against the staging set and
     # returns the response. COMMIT reads zero and its side effect on the held
     # set is left to the caller.
@@ -118,7 +168,7 @@ def execute_flit(word, staging, status=0):
         staging[register.name] = flit.value & register.mask
 
     if register.name == "IDENT":
-        value = register.default
+        value = part(depth).ident
     elif register.name == "STATUS":
         value = status & register.mask
     elif register.name == "COMMIT":
@@ -159,28 +209,40 @@ def pixel_position(config, n):
     return adopted["X0"] + ix * adopted["DX"], adopted["Z0"] + iz * adopted["DZ"]
 
 
-def leg_radius(x, z, element, pitch):
-    dx = 2 * x - (2 * element - 15) * pitch
-    dz = 2 * z
-    ax = min(abs(dx), AXIS_CLAMP)
-    az = min(abs(dz), AXIS_CLAMP)
+def axis_distances(x, z, element, pitch):
+    # Half micrometres, before the clamp
+    return abs(2 * x - (2 * element - 15) * pitch), abs(2 * z)
+
+
+def axis_clamps(x, z, element, pitch, depth=256, release_clamp=False):
+    return max(axis_distances(x, z, element, pitch)) > part(depth, release_clamp).axis_clamp
+
+
+def leg_radius(x, z, element, pitch, depth=256, release_clamp=False):
+    clamp = part(depth, release_clamp).axis_clamp
+    ax, az = (min(distance, clamp) for distance in axis_distances(x, z, element, pitch))
     return math.isqrt(ax * ax + az * az)
 
 
-def raw_leg(x, z, element, pitch, k):
-    return (leg_radius(x, z, element, pitch) * k + (1 << 17)) >> 18
+def raw_leg(x, z, element, pitch, k, depth=256, release_clamp=False):
+    return (leg_radius(x, z, element, pitch, depth, release_clamp) * k + (1 << 17)) >> 18
 
 
-def leg(x, z, element, pitch, k):
-    return min(LEG_MAX, raw_leg(x, z, element, pitch, k))
+def leg(x, z, element, pitch, k, depth=256, release_clamp=False):
+    # A clamped axis gives a radius that is too short, so the deep part
+    # forces the leg out of the window instead.
+    spec = part(depth, release_clamp)
+    if spec.forced_leg and axis_clamps(x, z, element, pitch, depth, release_clamp):
+        return spec.leg_max
+    return min(spec.leg_max, raw_leg(x, z, element, pitch, k, depth, release_clamp))
 
 
-def pixel_legs(x, z, pitch, k):
-    return [leg(x, z, element, pitch, k) for element in range(ELEMENTS)]
+def pixel_legs(x, z, pitch, k, depth=256, release_clamp=False):
+    return [leg(x, z, element, pitch, k, depth, release_clamp) for element in range(ELEMENTS)]
 
 
-def pixel_raw_legs(x, z, pitch, k):
-    return [raw_leg(x, z, element, pitch, k) for element in range(ELEMENTS)]
+def pixel_raw_legs(x, z, pitch, k, depth=256, release_clamp=False):
+    return [raw_leg(x, z, element, pitch, k, depth, release_clamp) for element in range(ELEMENTS)]
 
 
 def pair_delay(legs, transmit, receive):
@@ -191,16 +253,16 @@ def pair_delay(legs, transmit, receive):
 # Interpolation and pixel
 # ------------------------------------------------------------------------------
 
-def in_window(delay):
+def in_window(delay, depth=256):
     # Samples 0 to 7 hold the transmit ring-down and the wear-face echo.
-    return WINDOW_FIRST <= delay >> 3 <= WINDOW_LAST
+    return WINDOW_FIRST <= delay >> 3 <= part(depth).window_last
 
 
-def interpolate(delay, samples):
+def interpolate(delay, samples, depth=256):
     # Returns None for a pair outside the window.
     index = delay >> 3
     fraction = delay & 7
-    if not in_window(delay):
+    if not in_window(delay, depth):
         return None
     return 8 * samples[index] + fraction * (samples[index + 1] - samples[index])
 
@@ -224,12 +286,12 @@ def combine(values):
                        (magnitude << 8) | coherence)
 
 
-def pixel(samples, legs):
+def pixel(samples, legs, depth=256):
     values = []
     for transmit in range(ELEMENTS):
         for receive in range(ELEMENTS):
             delay = pair_delay(legs, transmit, receive)
-            values.append(interpolate(delay, samples[transmit][receive]))
+            values.append(interpolate(delay, samples[transmit][receive], depth))
     return combine(values)
 
 
@@ -237,28 +299,32 @@ def pixel(samples, legs):
 # Capture and frame
 # ------------------------------------------------------------------------------
 
-def beat_fields(beat):
-    return beat >> 8, (beat >> 4) & 0xF, beat & 0xF
+def beat_fields(beat, depth=256):
+    chunks = part(depth).chunks
+    transmit, rest = divmod(beat, depth)
+    receive, chunk = divmod(rest, chunks)
+    return transmit, receive, chunk
 
 
-def beat_index(transmit, receive, chunk):
-    return 256 * transmit + 16 * receive + chunk
+def beat_index(transmit, receive, chunk, depth=256):
+    return depth * transmit + part(depth).chunks * receive + chunk
 
 
 def capture_samples(capture):
-    assert len(capture) == BEATS
-    samples = [[[0] * SAMPLES for _ in range(ELEMENTS)] for _ in range(ELEMENTS)]
+    depth = capture_depth(capture)
+    samples = [[[0] * depth for _ in range(ELEMENTS)] for _ in range(ELEMENTS)]
     for beat, data in enumerate(capture):
-        transmit, receive, chunk = beat_fields(beat)
+        transmit, receive, chunk = beat_fields(beat, depth)
         for j in range(16):
             samples[transmit][receive][16 * chunk + j] = to_signed((data >> (8 * j)) & 0xFF, 8)
     return samples
 
 
 def samples_capture(samples):
+    depth = len(samples[0][0])
     capture = []
-    for beat in range(BEATS):
-        transmit, receive, chunk = beat_fields(beat)
+    for beat in range(part(depth).beats):
+        transmit, receive, chunk = beat_fields(beat, depth)
         data = 0
         for j in range(16):
             data |= (samples[transmit][receive][16 * chunk + j] & 0xFF) << (8 * j)
@@ -266,57 +332,83 @@ def samples_capture(samples):
     return capture
 
 
-def frame_details(capture, config):
+def frame_details(capture, config, release_clamp=False, stuck_macros=()):
+    # stuck_macros lists macros whose functional top address bit is stuck
+    # at 0. The samples then come from the macro images as imaging reads them.
+    depth = capture_depth(capture)
     adopted = adopt(config)
     k = samples_per_length(adopted["RATE"], adopted["SPEED"])
-    samples = capture_samples(capture)
+    if stuck_macros:
+        samples = read_samples(macro_images(capture, stuck_macros), depth, stuck_macros)
+    else:
+        samples = capture_samples(capture)
     results = []
     for n in range(pixel_count(config)):
         x, z = pixel_position(config, n)
-        results.append(pixel(samples, pixel_legs(x, z, adopted["PITCH"], k)))
+        legs = pixel_legs(x, z, adopted["PITCH"], k, depth, release_clamp)
+        results.append(pixel(samples, legs, depth))
     return results
 
 
-def frame(capture, config):
-    return [result.data for result in frame_details(capture, config)]
+def frame(capture, config, release_clamp=False, stuck_macros=()):
+    return [result.data for result in frame_details(capture, config, release_clamp, stuck_macros)]
 
 
 # ------------------------------------------------------------------------------
 # Memory map
 # ------------------------------------------------------------------------------
 
-def sample_location(transmit, receive, index):
+def word_address(transmit, receive, chunk, depth=256):
+    return (depth // 8) * transmit + part(depth).chunks * (receive & 1) + chunk
+
+
+def sample_location(transmit, receive, index, depth=256):
     # Returns macro, word address and byte lane of one stored sample.
     chunk, offset = divmod(index, 16)
     macro = 2 * (receive // 2) + (offset & 1)
-    address = 32 * transmit + 16 * (receive & 1) + chunk
-    return macro, address, offset >> 1
+    return macro, word_address(transmit, receive, chunk, depth), offset >> 1
 
 
-def beat_words(beat, data):
+def beat_words(beat, data, depth=256):
     # Returns the pair, word address and the even and odd macro words that
     # one beat writes.
-    transmit, receive, chunk = beat_fields(beat)
+    transmit, receive, chunk = beat_fields(beat, depth)
     even = 0
     odd = 0
     for j in range(MACRO_BYTES):
         even |= ((data >> (16 * j)) & 0xFF) << (8 * j)
         odd |= ((data >> (16 * j + 8)) & 0xFF) << (8 * j)
-    return receive // 2, 32 * transmit + 16 * (receive & 1) + chunk, even, odd
+    return receive // 2, word_address(transmit, receive, chunk, depth), even, odd
 
 
-def macro_images(capture):
-    images = [[0] * MACRO_WORDS for _ in range(MACROS)]
+def functional_address(macro, address, depth=256, stuck_macros=()):
+    # The top address bit is transmit bit 3, so a stuck macro keeps
+    # transmits t and t + 8 in one word.
+    if macro in stuck_macros:
+        return address & ~(1 << (part(depth).address_bits - 1))
+    return address
+
+
+def macro_images(capture, stuck_macros=()):
+    depth = capture_depth(capture)
+    images = [[0] * part(depth).macro_words for _ in range(MACROS)]
     for beat, data in enumerate(capture):
-        pair, address, even, odd = beat_words(beat, data)
-        images[2 * pair][address] = even
-        images[2 * pair + 1][address] = odd
+        pair, address, even, odd = beat_words(beat, data, depth)
+        for macro, word in ((2 * pair, even), (2 * pair + 1, odd)):
+            images[macro][functional_address(macro, address, depth, stuck_macros)] = word
     return images
 
 
-def stored_sample(images, transmit, receive, index):
-    macro, address, byte = sample_location(transmit, receive, index)
+def stored_sample(images, transmit, receive, index, stuck_macros=()):
+    depth = len(images[0]) // 2
+    macro, address, byte = sample_location(transmit, receive, index, depth)
+    address = functional_address(macro, address, depth, stuck_macros)
     return to_signed((images[macro][address] >> (8 * byte)) & 0xFF, 8)
+
+
+def read_samples(images, depth, stuck_macros=()):
+    return [[[stored_sample(images, transmit, receive, index, stuck_macros) for index in range(depth)]
+             for receive in range(ELEMENTS)] for transmit in range(ELEMENTS)]
 
 
 # ------------------------------------------------------------------------------
@@ -342,7 +434,10 @@ def frame_start(last_beat_edge, divider_edge):
     return max(last_beat_edge, divider_edge)
 
 
-def pixel_edge(n, lanes=8):
+def pixel_edge(n, lanes=8, depth=256):
+    # The deep part's added generator stage still fills the leg table
+    # before the slot swap, so the offset does not depend on the depth.
+    assert depth in DEPTHS
     return PIXEL_OFFSET[lanes] + slot_cycles(lanes) * n
 
 
@@ -377,14 +472,40 @@ def instruction(code):
     return INSTRUCTIONS.get(code & 0xF, INSTRUCTIONS[0b1111])
 
 
-def march_operations():
+def march_operations(depth=256):
     # Yields address, operation and data background word in order.
+    words = part(depth).macro_words
     backgrounds = {"0": 0, "1": (1 << 64) - 1}
     for direction, operations in MARCH_C_MINUS:
-        addresses = range(MACRO_WORDS) if direction == "up" else range(MACRO_WORDS - 1, -1, -1)
+        addresses = range(words) if direction == "up" else range(words - 1, -1, -1)
         for address in addresses:
             for operation in operations:
                 yield address, operation[0], backgrounds[operation[1]]
+
+
+def march_failures(depth=256, stuck_cells=(), engine_stuck_bit=None):
+    # Runs March C- through the BIST port of every macro and returns the
+    # failing macros. stuck_cells holds (macro, word, bit, value) faults and
+    # engine_stuck_bit an address bit of the engine held at 0. A stuck
+    # functional address bit does not reach the BIST port and has no
+    # argument here.
+    words = part(depth).macro_words
+    failing = set()
+    for macro in range(MACROS):
+        cells = [(word, bit, value) for faulty, word, bit, value in stuck_cells if faulty == macro]
+        memory = [0] * words
+        for address, operation, background in march_operations(depth):
+            if engine_stuck_bit is not None:
+                address &= ~(1 << engine_stuck_bit)
+            if operation == "w":
+                memory[address] = background
+            for word, bit, value in cells:
+                if word == address:
+                    memory[word] = (memory[word] & ~(1 << bit)) | (value << bit)
+            if operation == "r" and memory[address] != background:
+                failing.add(macro)
+                break
+    return sorted(failing)
 
 
 MbistResult = namedtuple("MbistResult", "done passed fail_mask lowest status")

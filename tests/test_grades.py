@@ -76,3 +76,48 @@ def test_descriptions_alike_fails_on_other_sources():
     grade = read_json("design135.json")
     grade["files"] = grade["files"][:-1]
     assert differences(read_json("design.json"), grade) == ["files"]
+
+
+# ------------------------------------------------------------------------------
+# Deep-capture level
+# ------------------------------------------------------------------------------
+
+def deep_faults(base, deep):
+    """What in the deep level's description breaks the depth contract against
+    the 115 MHz one. The bench may run other tests at its own level."""
+    faults = []
+    if deep["top"] != "tfm_deep_top":
+        faults.append("top")
+    if deep["files"] != base["files"] + ["rtl/tfm_deep_top.sv"]:
+        faults.append("files")
+    if deep["macros"] != ["RM_IHPSG13_1P_1024x64_c2_bm_bist"]:
+        faults.append("macros")
+    if deep["bench"].get("defines") != ["TFM_DEEP"]:
+        faults.append("defines")
+    if (deep["bench"]["top"], deep["bench"]["files"]) != (base["bench"]["top"], base["bench"]["files"]):
+        faults.append("bench sources")
+    others = sorted(key for key in set(base) | set(deep)
+                    if key not in ("top", "files", "macros", "bench") and base.get(key) != deep.get(key))
+    return faults + others
+
+
+def test_deep_level_description():
+    deep = read_json("design_deep.json")
+    assert deep_faults(read_json("design.json"), deep) == []
+    period = limit_period("tfm_deep")
+    assert deep["clocks"][0]["period_ns"] == deep["clocks"][0]["target_ns"] == period
+    assert grade_period("constraints/grade_115.tcl") == period
+
+
+def test_deep_level_description_fails_on_base_bench():
+    deep = read_json("design_deep.json")
+    deep["bench"].pop("defines")
+    deep["files"] = deep["files"][:-1]
+    assert deep_faults(read_json("design.json"), deep) == ["files", "defines"]
+
+
+@pytest.mark.parametrize("design", ["design.json", "design135.json"])
+def test_base_levels_have_no_bench_define(design):
+    description = read_json(design)
+    assert description["top"] == "tfm_top"
+    assert description["bench"].get("defines", []) == []

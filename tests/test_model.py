@@ -14,6 +14,7 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+DEEP_CASES = os.path.join(CASES, "deep")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import make_cases
@@ -27,18 +28,18 @@ def read_hex(path):
     return lines[1:]
 
 
-def read_case_list():
+def read_case_list(folder=CASES, list_name="cases.txt"):
     cases = {}
-    for line in read_hex(os.path.join(CASES, "cases.txt")):
+    for line in read_hex(os.path.join(folder, list_name)):
         name, nx, nz, k, text = line.split(None, 4)
         cases[name] = (int(nx), int(nz), int(k), text)
     return cases
 
 
-def read_case(name):
-    capture = [int(line, 16) for line in read_hex(os.path.join(CASES, name + "_capture.hex"))]
-    words = [int(line, 16) for line in read_hex(os.path.join(CASES, name + "_config.hex"))]
-    pixels = [int(line, 16) for line in read_hex(os.path.join(CASES, name + "_pixels.hex"))]
+def read_case(name, folder=CASES):
+    capture = [int(line, 16) for line in read_hex(os.path.join(folder, name + "_capture.hex"))]
+    words = [int(line, 16) for line in read_hex(os.path.join(folder, name + "_config.hex"))]
+    pixels = [int(line, 16) for line in read_hex(os.path.join(folder, name + "_pixels.hex"))]
     return capture, dict(zip(model.CONFIG_FIELDS, words)), pixels
 
 
@@ -243,8 +244,8 @@ def test_edge_legs_case():
     cases = read_case_list()
     _, values, _ = read_case("edge_legs")
     notes = make_cases.coverage(read_case("edge_legs")[0], values)
-    assert notes["leg_2046"] and notes["leg_2047"] and notes["leg_beyond"]
-    assert notes["index_254"] and notes["index_255"]
+    assert notes["leg_below_max"] and notes["leg_at_max"] and notes["leg_beyond"]
+    assert notes["index_last"] and notes["index_beyond"] and not notes["leg_forced"]
     text = cases["edge_legs"][3]
     for claim in ("leg 2046", "leg 2047", "leg beyond 2047", "i 254", "i 255"):
         assert claim in text
@@ -598,14 +599,15 @@ def test_mbist_several_failures():
 # Generated cases
 # ------------------------------------------------------------------------------
 
-def test_case_files_are_generated(tmp_path):
+@pytest.mark.parametrize("depth, folder", [(256, CASES), (512, DEEP_CASES)])
+def test_case_files_are_generated(tmp_path, depth, folder):
     subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_cases.py"),
-                    "--out", str(tmp_path), "--quiet"], check=True)
+                    "--depth", str(depth), "--out", str(tmp_path), "--quiet"], check=True)
     generated = sorted(os.listdir(tmp_path))
-    committed = sorted(name for name in os.listdir(CASES)
-                       if not name.startswith(".") and os.path.isfile(os.path.join(CASES, name)))
+    committed = sorted(name for name in os.listdir(folder)
+                       if not name.startswith(".") and os.path.isfile(os.path.join(folder, name)))
     assert generated == committed
-    match, mismatch, errors = filecmp.cmpfiles(tmp_path, CASES, generated, shallow=False)
+    match, mismatch, errors = filecmp.cmpfiles(tmp_path, folder, generated, shallow=False)
     assert mismatch == [] and errors == []
 
 
@@ -628,3 +630,407 @@ def test_case_file_formats():
 def test_case_pixels_match_model(name):
     capture, values, pixels = read_case(name)
     assert model.frame(capture, values) == pixels
+
+
+def test_errata_case_list():
+    errata = read_case_list(CASES, "errata.txt")
+    assert sorted(errata) == ["erratum_25"]
+    assert not set(errata) & set(read_case_list())
+    for name, (nx, nz, k, _) in errata.items():
+        capture, values, pixels = read_case(name)
+        assert len(capture) == 4096 and len(pixels) == (nx + 1) * (nz + 1)
+        assert model.divider_result(values) == k
+        assert model.frame(capture, values) == pixels
+
+
+# ------------------------------------------------------------------------------
+# Deep-capture part
+# ------------------------------------------------------------------------------
+
+DEEP = model.part(512)
+BASE = model.part(256)
+
+
+def geometric_delay(x, z, transmit, receive, pitch, rate, speed):
+    # Eighths of a sample, from the distances alone
+    fs = rate / 256 * 1e6
+    total = sum(math.hypot(x - (element - 7.5) * pitch, z) * 1e-6 for element in (transmit, receive))
+    return 8 * fs * total / speed
+
+
+def test_parts():
+    assert (BASE.beats, BASE.macro_words, BASE.address_bits) == (4096, 512, 9)
+    assert (DEEP.beats, DEEP.macro_words, DEEP.address_bits) == (8192, 1024, 10)
+    assert (BASE.axis_clamp, BASE.root_max, BASE.leg_max, BASE.window_last) == (65535, 92680, 2047, 254)
+    assert (DEEP.axis_clamp, DEEP.root_max, DEEP.leg_max, DEEP.window_last) == (131071, 185362, 4095, 510)
+    assert (BASE.delay_bits, DEEP.delay_bits) == (12, 13)
+    assert 2 * DEEP.leg_max < 1 << DEEP.delay_bits and 2 * BASE.leg_max < 1 << BASE.delay_bits
+    assert (BASE.march_cycles, DEEP.march_cycles) == (5122, 10242)
+    assert BASE.mbist_cycle_limit == model.MBIST_CYCLE_LIMIT
+    assert BASE.ident == model.REGISTER_BY_NAME["IDENT"].default and BASE.idcode == model.IDCODE
+    assert not BASE.forced_leg and DEEP.forced_leg
+    assert model.part(256, release_clamp=True) == BASE
+
+
+def test_deep_marks():
+    assert DEEP.ident == 0x7F41 and DEEP.ident & 0xF == 1
+    assert DEEP.idcode == 0x10F32001
+    assert DEEP.idcode >> 28 == 1
+    assert (DEEP.idcode >> 12) & 0xFFFF == 0x0F32
+    assert (DEEP.idcode >> 1) & 0x7FF == 0 and DEEP.idcode & 1 == 1
+    staging = model.default_config()
+    for depth, ident in ((256, 0x7F33), (512, 0x7F41)):
+        reply = model.execute_flit(model.encode_flit(0, 0, 0, 0x000, 0), staging, depth=depth)
+        assert model.decode_flit(reply).value == ident
+
+
+def test_deep_registers_keep_release_values():
+    staging = model.default_config()
+    for address in (0x001, 0x010, 0x012, 0x017):
+        request = model.encode_flit(0, 0, 0, address, 0)
+        assert model.execute_flit(request, staging, 5, depth=512) == model.execute_flit(request, staging, 5)
+
+
+# ------------------------------------------------------------------------------
+# Deep part: generator arithmetic
+# ------------------------------------------------------------------------------
+
+def test_rates_of_the_review_cases():
+    assert model.samples_per_length(40 * 256, 5900) == 7108
+    assert model.samples_per_length(50 * 256, 5900) == 8886
+    assert model.samples_per_length(25 * 256, 5900) == 4443
+
+
+@pytest.mark.parametrize("rate, x, z, transmit, receive, deep, released", [
+    (40 * 256, 0, 35000, 7, 8, 3796, 3554),
+    (50 * 256, 30000, 2000, 0, 15, 4077, 3960),
+    (25 * 256, 30000, 2000, 0, 15, 2038, 1980),
+])
+def test_axis_clamp_cases(rate, x, z, transmit, receive, deep, released):
+    k = model.samples_per_length(rate, 5900)
+    legs = model.pixel_legs(x, z, 600, k, 512)
+    assert model.pair_delay(legs, transmit, receive) == deep
+    assert abs(deep - geometric_delay(x, z, transmit, receive, 600, rate, 5900)) < 2
+    legs = model.pixel_legs(x, z, 600, k, 512, release_clamp=True)
+    assert model.pair_delay(legs, transmit, receive) == released
+
+
+def test_forty_mhz_pixel():
+    k = 7108
+    legs = model.pixel_legs(0, 35000, 600, k, 512)
+    delay = model.pair_delay(legs, 7, 8)
+    assert (delay >> 3, delay & 7) == (474, 4)
+    released = model.pair_delay(model.pixel_legs(0, 35000, 600, k, 512, release_clamp=True), 7, 8)
+    assert (released >> 3, released & 7) == (444, 2)
+    early = [model.pair_delay(legs, t, r) - model.pair_delay(model.pixel_legs(0, 35000, 600, k, 512, True), t, r)
+             for t in range(16) for r in range(16)]
+    assert 30 <= min(early) >> 3 and max(early) >> 3 <= 60
+
+
+def test_fifty_mhz_pixel():
+    legs = model.pixel_legs(30000, 2000, 600, 8886, 512)
+    assert model.pair_delay(legs, 0, 15) >> 3 == 509
+    assert model.in_window(model.pair_delay(legs, 0, 15), 512)
+    released = model.pixel_legs(30000, 2000, 600, 8886, 512, release_clamp=True)
+    assert model.pair_delay(released, 0, 15) >> 3 == 495
+
+
+def test_release_erratum_case():
+    # Release 2.2 reads sample 247 where the geometry puts the echo at 254
+    k = model.samples_per_length(25 * 256, 5900)
+    released = model.pair_delay(model.pixel_legs(30000, 2000, 600, k), 0, 15)
+    assert (released, released >> 3) == (1980, 247)
+    assert model.axis_clamps(30000, 2000, 0, 600)
+    true_delay = model.pair_delay(model.pixel_legs(30000, 2000, 600, k, 512), 0, 15)
+    assert (true_delay, true_delay >> 3) == (2038, 254)
+    assert model.in_window(released) and model.in_window(true_delay)
+
+
+def test_release_clamp_reach():
+    # A clamped axis saturates release 2.2's leg from 46.07 MHz at 5,900 m/s
+    least_k = next(k for k in range(1, 65536) if (65535 * k + 2 ** 17) >> 18 >= 2047)
+    assert least_k == 8187
+    least_rate = next(rate for rate in range(65536) if model.samples_per_length(rate, 5900) >= least_k)
+    assert least_rate == 11793 and 46.0 < least_rate / 256 < 46.1
+    assert model.leg(0, 40000, 7, 0, model.samples_per_length(least_rate, 5900)) == 2047
+    assert model.leg(0, 40000, 7, 0, model.samples_per_length(least_rate - 1, 5900)) == 2046
+
+
+def test_deep_axis_clamp_and_forced_leg():
+    k = 4443
+    assert not model.axis_clamps(0, 131071 // 2, 7, 0, 512)
+    assert model.leg_radius(0, 65535, 7, 0, 512) == 131070
+    assert model.axis_clamps(0, 65536, 7, 0, 512)
+    assert model.leg_radius(0, 65536, 7, 0, 512) == 131071
+    assert model.raw_leg(0, 65536, 7, 0, k, 512) < 4088
+    assert model.leg(0, 65536, 7, 0, k, 512) == 4095
+    assert model.leg(0, 65535, 7, 0, k, 512) == model.raw_leg(0, 65535, 7, 0, k, 512) < 2300
+    lateral = (131072 - 15 * 600) // 2
+    assert model.axis_clamps(lateral, 0, 0, 600, 512) and not model.axis_clamps(lateral - 1, 0, 0, 600, 512)
+    # A forced leg alone puts the pair beyond the window
+    legs = [4095] + [0] * 15
+    assert not model.in_window(model.pair_delay(legs, 0, 1), 512)
+    assert model.pair_delay(legs, 0, 1) >> 3 == 511
+
+
+def test_deep_root_bound():
+    assert model.leg_radius(10 ** 7, -(10 ** 7), 0, 65535, 512) == 185362
+    assert model.leg_radius(131071 // 2, 131071 // 2, 7, 1, 512) <= 185362
+    assert math.isqrt(2 * 131071 ** 2) == 185362
+    assert 185362 < 1 << 18 and 92680 < 1 << 17
+    assert (2 * 131071 ** 2).bit_length() == 35
+    assert (185362 * 65535).bit_length() == 34
+    assert (185362 * 65535 >> 17).bit_length() == 17
+
+
+def test_leg_saturation_rates():
+    # The least K that gives a leg of 4,095 from a radius of 92,680 (both
+    # axes at 32.767 mm) is 11,582. The deep root reaches 185,362, where
+    # 5,791 is enough, and a clamped axis forces 4,095 at any K.
+    def least_k(radius):
+        return next(k for k in range(1, 65536) if (radius * k + 2 ** 17) >> 18 >= 4095)
+
+    assert least_k(92680) == 11582
+    assert least_k(185362) == 5791
+    assert model.samples_per_length(16896, 5900) >= 11582
+    assert model.samples_per_length(16640, 5900) < 11582
+    assert model.raw_leg(65535, 65535, 7, 0, 5791, 512) >= 4095 > model.raw_leg(65535, 65535, 7, 0, 5790, 512)
+
+
+def test_deep_legs_saturate():
+    k = 11729
+    seen = set()
+    for raw_z in range(45000, 47000):
+        raw = model.raw_leg(0, raw_z, 7, 0, k, 512)
+        assert model.leg(0, raw_z, 7, 0, k, 512) == min(raw, 4095)
+        seen.add(raw)
+    assert {4094, 4095, 4096} <= seen
+
+
+def test_depth_256_unchanged_by_depth_argument():
+    rng = random.Random(21)
+    for _ in range(3000):
+        x = rng.randrange(-80000, 80000)
+        z = rng.randrange(-80000, 80000)
+        element = rng.randrange(16)
+        pitch = rng.randrange(65536)
+        k = rng.randrange(65536)
+        ax = min(abs(2 * x - (2 * element - 15) * pitch), 65535)
+        az = min(abs(2 * z), 65535)
+        expected = min(2047, (math.isqrt(ax * ax + az * az) * k + 2 ** 17) >> 18)
+        assert model.leg(x, z, element, pitch, k) == model.leg(x, z, element, pitch, k, 256) == expected
+
+
+def test_deep_window():
+    samples = [(index % 251) - 125 for index in range(512)]
+    assert model.interpolate(63, samples, 512) is None
+    assert model.interpolate(64, samples, 512) == 8 * samples[8]
+    assert model.interpolate(510 * 8 + 7, samples, 512) == 8 * samples[510] + 7 * (samples[511] - samples[510])
+    assert model.interpolate(511 * 8, samples, 512) is None
+    assert model.interpolate(2 * 4095, samples, 512) is None
+    for delay in range(1 << 13):
+        assert (model.interpolate(delay, samples, 512) is None) == (delay < 64 or delay >= 4088)
+    assert model.interpolate(2039, samples[:256]) is not None and model.interpolate(2040, samples[:256]) is None
+
+
+# ------------------------------------------------------------------------------
+# Deep part: capture, memory and schedule
+# ------------------------------------------------------------------------------
+
+def test_deep_beat_order():
+    assert model.beat_fields(8191, 512) == (15, 15, 31)
+    assert model.sample_location(15, 15, 511, 512) == (15, 1023, 7)
+    assert model.beat_words(8191, 0, 512)[:2] == (7, 1023)
+    for transmit, receive, chunk in ((0, 0, 0), (3, 14, 8), (15, 15, 31), (8, 1, 17)):
+        beat = model.beat_index(transmit, receive, chunk, 512)
+        assert beat == 512 * transmit + 32 * receive + chunk
+        assert model.beat_fields(beat, 512) == (transmit, receive, chunk)
+        assert model.word_address(transmit, receive, chunk, 512) == 64 * transmit + 32 * (receive % 2) + chunk
+    assert model.beat_index(3, 14, 8) == 256 * 3 + 16 * 14 + 8
+    capture = [0] * 8192
+    capture[512 * 3 + 32 * 14 + 30] = 0x80 << (8 * 5)
+    samples = model.capture_samples(capture)
+    assert samples[3][14][16 * 30 + 5] == -128
+    assert sum(abs(value) for plane in samples for row in plane for value in row) == 128
+
+
+def test_deep_memory_map_is_one_to_one():
+    seen = set()
+    for transmit in range(16):
+        for receive in range(16):
+            for index in range(512):
+                location = model.sample_location(transmit, receive, index, 512)
+                macro, address, byte = location
+                assert 0 <= macro < 16 and 0 <= address < 1024 and 0 <= byte < 8
+                assert macro >> 1 == receive >> 1 and macro & 1 == index & 1
+                assert (address >> 9) & 1 == transmit >> 3
+                seen.add(location)
+    assert len(seen) == 16 * 1024 * 8
+
+
+def test_deep_memory_images_hold_capture():
+    rng = random.Random(8)
+    capture = [rng.getrandbits(128) for _ in range(8192)]
+    samples = model.capture_samples(capture)
+    assert model.samples_capture(samples) == capture
+    images = model.macro_images(capture)
+    assert len(images) == 16 and all(len(image) == 1024 for image in images)
+    assert model.read_samples(images, 512) == samples
+
+
+def test_deep_schedule_and_offset():
+    # Legs issued R+4 to R+19 reach the table by R+33 at depth 512, before
+    # the slot swap at R+35, so OFFSET stays 80.
+    assert (BASE.generator_stages, DEEP.generator_stages) == (12, 13)
+    last_issue, swap = 19, 35
+    assert last_issue + BASE.generator_stages + 1 == 32 < swap
+    assert last_issue + DEEP.generator_stages + 1 == 33 < swap
+    assert [model.pixel_edge(n, 8, 512) for n in range(3)] == [80, 112, 144]
+    assert model.pixel_edge(255, 8, 512) == model.pixel_edge(255)
+
+
+# ------------------------------------------------------------------------------
+# Deep part: MBIST
+# ------------------------------------------------------------------------------
+
+def test_deep_march_length():
+    operations = list(model.march_operations(512))
+    assert len(operations) == 10 * 1024 and len(operations) + 2 == 10242
+    assert operations[1024] == (0, "r", 0)
+    assert operations[5120] == (1023, "r", 0)
+    assert operations[-1] == (1023, "r", 0)
+    assert list(model.march_operations()) == list(model.march_operations(256))
+
+
+def test_mbist_passes_clean_macros():
+    assert model.march_failures(512) == []
+    assert model.march_failures(256) == []
+
+
+def test_mbist_word_above_511():
+    failing = model.march_failures(512, stuck_cells=[(9, 700, 5, 1)])
+    assert failing == [9]
+    result = model.mbist_result(failing)
+    assert (result.fail_mask, result.lowest, result.passed) == (1 << 9, 9, 0)
+    assert model.march_failures(512, stuck_cells=[(9, 700, 5, 0)]) == [9]
+
+
+def test_mbist_engine_address_bit_9_stuck():
+    failing = model.march_failures(512, engine_stuck_bit=9)
+    result = model.mbist_result(failing)
+    assert (result.fail_mask, result.lowest, result.passed) == (0xFFFF, 0, 0)
+    assert model.march_failures(512, engine_stuck_bit=8) == list(range(16))
+
+
+def test_functional_address_bit_9_stuck():
+    # March C- runs through the BIST port, so a stuck functional A_ADDR[9]
+    # passes it. Imaging a capture whose transmits t and t + 8 differ shows it.
+    assert model.mbist_result(model.march_failures(512)).passed == 1
+    capture, values, pixels = read_case("addr_bit9", DEEP_CASES)
+    samples = model.capture_samples(capture)
+    assert all(samples[t][r] != samples[t + 8][r] for t in range(8) for r in range(16))
+    for macro in range(16):
+        stuck = model.frame(capture, values, stuck_macros=(macro,))
+        assert sum(a != b for a, b in zip(stuck, pixels)) >= 8, macro
+    images = model.macro_images(capture, stuck_macros=(5,))
+    assert model.stored_sample(images, 2, 4, 33, (5,)) == samples[10][4][33]
+    assert model.stored_sample(images, 2, 4, 32, (5,)) == samples[2][4][32]
+
+
+# ------------------------------------------------------------------------------
+# Deep cases
+# ------------------------------------------------------------------------------
+
+DEEP_NAMES = sorted(read_case_list(DEEP_CASES))
+
+
+def test_deep_case_list():
+    cases = read_case_list(DEEP_CASES)
+    assert set(read_case_list()) < set(cases)
+    assert {"deep_25", "deep_40", "deep_50", "addr_bit9"} <= set(cases)
+    for name, (nx, nz, k, _) in cases.items():
+        capture_lines = read_hex(os.path.join(DEEP_CASES, name + "_capture.hex"))
+        config_lines = read_hex(os.path.join(DEEP_CASES, name + "_config.hex"))
+        pixel_lines = read_hex(os.path.join(DEEP_CASES, name + "_pixels.hex"))
+        assert len(capture_lines) == 8192 and all(len(line) == 32 for line in capture_lines)
+        assert len(config_lines) == 9 and all(len(line) == 4 for line in config_lines)
+        assert len(pixel_lines) == (nx + 1) * (nz + 1) <= 256
+        _, values, _ = read_case(name, DEEP_CASES)
+        assert model.divider_result(values) == k
+    assert model.adopt(read_case("default", DEEP_CASES)[1]) == model.default_config()
+
+
+@pytest.mark.parametrize("name", DEEP_NAMES)
+def test_deep_case_pixels_match_model(name):
+    capture, values, pixels = read_case(name, DEEP_CASES)
+    assert model.frame(capture, values) == pixels
+
+
+def test_deep_edge_legs_case():
+    cases = read_case_list(DEEP_CASES)
+    capture, values, _ = read_case("edge_legs", DEEP_CASES)
+    assert cases["edge_legs"][2] >= 11582
+    notes = make_cases.coverage(capture, values)
+    assert notes["leg_below_max"] and notes["leg_at_max"] and notes["leg_beyond"]
+    assert notes["index_last"] and notes["index_beyond"] and not notes["leg_forced"]
+    for claim in ("leg 4094", "leg 4095", "leg beyond 4095", "i 510", "i 511"):
+        assert claim in cases["edge_legs"][3]
+
+
+def test_deep_far_edge_reaches_every_lane():
+    cases = read_case_list(DEEP_CASES)
+    _, values, _ = read_case("far_edge", DEEP_CASES)
+    counts = make_cases.lane_delays(values, (4087, 4088), 512)
+    assert min(counts.values()) >= 4, counts
+    assert "i 510" in cases["far_edge"][3] and "i 511" in cases["far_edge"][3]
+
+
+def test_deep_extreme_case_forces_legs():
+    cases = read_case_list(DEEP_CASES)
+    _, values, pixels = read_case("extreme", DEEP_CASES)
+    assert "forced leg" in cases["extreme"][3]
+    for n, element in ((0, 8), (2, 7)):
+        x, z = model.pixel_position(values, n)
+        legs = model.pixel_legs(x, z, 65535, 65535, 512)
+        assert legs[element] == 250
+        assert all(leg == 4095 for e, leg in enumerate(legs) if e != element)
+    assert pixels == [0x000001, 0, 0x000101] + [0] * 6
+
+
+@pytest.mark.parametrize("name, rate, focus, gain", [("deep_25", 6400, (0, 11), 2), ("deep_40", 10240, (7,), 2),
+                                                     ("deep_50", 12800, (4,), 1.2)])
+def test_deep_pixels_need_the_wide_clamp(name, rate, focus, gain):
+    capture, values, pixels = read_case(name, DEEP_CASES)
+    assert values["RATE"] == rate and values["SPEED"] == 5900
+    released = model.frame(capture, values, release_clamp=True)
+    assert released != pixels
+    brightest = max(pixels, key=lambda data: data >> 8)
+    assert pixels.index(brightest) in focus
+    for n in focus:
+        assert (pixels[n] >> 8) > gain * (released[n] >> 8)
+    adopted = model.adopt(values)
+    clamped = [n for n in range(model.pixel_count(values))
+               if any(model.axis_clamps(*model.pixel_position(values, n), e, 600) for e in range(16))]
+    assert set(focus) <= set(clamped)
+
+
+def test_review_pixels_in_deep_cases():
+    for name, position, pair, delay in (("deep_40", (0, 35000), (7, 8), 3796),
+                                        ("deep_50", (30000, 2000), (0, 15), 4077)):
+        _, values, _ = read_case(name, DEEP_CASES)
+        positions = [model.pixel_position(values, n) for n in range(model.pixel_count(values))]
+        assert position in positions
+        legs = model.pixel_legs(*position, 600, model.divider_result(values), 512)
+        assert model.pair_delay(legs, *pair) == delay
+
+
+def test_erratum_case_shows_clamp():
+    capture, values, pixels = read_case("erratum_25")
+    k = model.divider_result(values)
+    samples = model.capture_samples(capture)
+    assert model.pixel_position(values, 4) == (30000, 2000)
+    true_legs = model.pixel_legs(30000, 2000, 600, k, 512)
+    focused = model.pixel(samples, true_legs)
+    assert focused.magnitude > 1.2 * (pixels[4] >> 8)
+    assert max(range(9), key=lambda n: pixels[n] >> 8) != 4
+    assert model.pair_delay(model.pixel_legs(30000, 2000, 600, k), 0, 15) == 1980
