@@ -73,8 +73,8 @@ Address  Name      Access  Default  Format
 0x018    NZ        RW      15       [7:0] pixel count in z minus 1
 =======  ========  ======  =======  ===================================================
 
-Reads of PITCH to NZ return the staging registers, not the held or adopted
-sets. Writes to IDENT and STATUS change nothing, and their response
+IDENT reads 0x7F41 in Tundra-TFM-D (section 4). Reads of PITCH to NZ
+return the staging registers, not the held or adopted sets. Writes to IDENT and STATUS change nothing, and their response
 carries the register's contents. STATUS bit 14 is high from an accepted commit until the four-phase
 handshake has completed. The generation and frame counts are those of the
 core and restart from zero at a core reset.
@@ -136,3 +136,15 @@ Specification, section 15). Its ports, registers, marks and behaviour at
 the pins are those of revision 2.0 in every cycle, so software can't tell
 it from releases 2.0 and 2.1. The release number in the hand-off manifest
 and the data sheet do.
+
+Revision 3.0 is the deep-capture derivative Tundra-TFM-D, a part of its
+own with 512 samples per A-scan (Tundra-TFM Block Specification, section
+16). Its pins, clocks, register map and register formats are those of
+release 2.2. A capture is 8,192 beats, with beat ``b = 512 t + 32 r + c``
+and ``c`` from 0 to 31, so it takes at least 8,192 cycles of ``clk``. The
+frame timing counts from the acceptance of beat 8,191, and the first pixel
+leaves at frame start plus 80 cycles as before. IDENT reads 0x7F41
+(revision 1) and the IDCODE is 0x10F32001 (version 1, part number
+0x0F32), so software tells the derivative from release 2.2 over the ring
+or through the TAP. A memory test takes 10,242 cycles of operations and
+guard cycles. The parts of release 2.2 are unchanged.

@@ -17,7 +17,9 @@ and forms every pixel of an image from all 256 transmit-receive pairs. Eight
 lanes each interpolate one pair per cycle, so one pixel leaves every 32 cycles
 of the 115 MHz core clock, or of 135 MHz in the faster grade (section 14).
 The block is implemented flat in IHP SG13G2. The top module is ``tfm_top``,
-and the sign-off levels are ``tfm`` and ``tfm135``.
+and the sign-off levels are ``tfm`` and ``tfm135``. A derivative with 512
+samples per A-scan, Tundra-TFM-D, is built from the same RTL and described
+in section 16.
 
 The block alternates between two phases. In capture, the write path accepts
 4,096 beats from the west stream and writes each beat into both macros of one
@@ -30,7 +32,7 @@ the last pixel has left. A memory test (MBIST) is entered only from the TAP.
 The port list and register map are in the Tundra-TFM Interface
 Specification. This document fixes the behaviour, the arithmetic, the timing
 and the physical plan. The reference model (``model/``) implements sections
-4 to 7 bit for bit, and where the two disagree this document is right.
+4 to 7 and 16 bit for bit, and where the two disagree this document is right.
 
 2 Clocks and Modes
 ==================
@@ -242,8 +244,8 @@ following steps, each exact in integers:
 #. ``leg = min(2047, floor((r K + 2^17) / 2^18))``, in eighths of a sample.
 
 A pixel further than 32.767 mm from an element along either axis is clamped
-there, which saturates the leg at every rate and speed that a contact probe
-uses. A contact probe transmits and receives on the same elements, so one
+there. The clamp saturates the leg only where ``K`` is at least 8,187
+(section 17.1). A contact probe transmits and receives on the same elements, so one
 generator computes the 16 legs of a pixel, and the pair delay is
 ``D(t, r) = leg(t) + leg(r)``, 12 bits, so ``D(t, r) = D(r, t)`` always.
 
@@ -617,6 +619,10 @@ Revision  Change
           cycle. The macro clock lead is set per pair against its
           launching registers, 1.2 ns at the slow corner and 0.56 ns at
           the fast one (section 11).
+3.0       Deep-capture derivative Tundra-TFM-D with 512 samples per
+          A-scan, IDENT 0x7F41 and IDCODE 0x10F32001 (section 16). The
+          parts of release 2.2 are unchanged. Erratum of releases 1.0 to
+          2.2 on the reach of the axis clamp (sections 6.3 and 17).
 ========  ============================================================
 
 14 Speed Grade of 135 MHz
@@ -762,3 +768,219 @@ and are the only ones clocked in the idle state.
   acknowledge, resend request and ``adopt`` of the configuration (5), the
   MBIST start synchronizer and ``run_before`` (3), the divider's ``done``
   pulse (1) and each pair's ``write_enable_q`` (8).
+
+
+16 Deep-Capture Derivative (Tundra-TFM-D)
+=========================================
+
+Tundra-TFM-D stores 512 samples per A-scan instead of 256, so the depth
+range doubles at a given sample rate. It is release 2.2's RTL with the
+depth parameter ``DEPTH`` of ``tfm_top`` at 512 and its own marks. The top
+module is ``tfm_deep_top``, which holds one instance of ``tfm_top`` with
+``DEPTH = 512``, ``IDENT = 16'h7F41`` and ``IDCODE = 32'h10F32001`` and
+nothing else, and the sign-off level is ``tfm_deep`` at 115 MHz. There is
+no 135 MHz grade. The ports, clocks, modes, resets, register map, ring and
+TAP protocols, lane arithmetic, pixel format and throughput are those of
+release 2.2, and every section of this document applies to the derivative
+except where this section gives another value.
+
+16.1 Part and marks
+-------------------
+
+The store is sixteen RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 by
+336.46 um) in release 2.2's eight pairs, with the same pins and a 10-bit
+``A_ADDR`` and ``A_BIST_ADDR``. The values that differ from release 2.2 are
+given in the following table.
+
+=======================  ==========================  ==============================
+Item                     Release 2.2                 Tundra-TFM-D
+=======================  ==========================  ==============================
+Samples per A-scan       256                         512
+Beats per capture        4,096                       8,192
+Word address in a pair   9 bits                      10 bits
+Macro                    512x64                      1024x64
+Axis clamp               16 bits, 65,535             17 bits, 131,071, leg forced
+Leg                      11 bits, at most 2,047      12 bits, at most 4,095
+Pair delay ``D``         12 bits                     13 bits
+Window                   samples 8 to 254            samples 8 to 510
+March C- words           512                         1,024
+IDENT (ring, 0x000)      0x7F33                      0x7F41
+IDCODE (TAP)             0x30F31001                  0x10F32001
+=======================  ==========================  ==============================
+
+IDENT holds revision 1 in bits 3 to 0. The IDCODE holds version 1 in bits
+31 to 28, part number 0x0F32 in bits 27 to 12 and a zero manufacturer
+field. No other register, and no field of STATUS or MBIST_STATUS, reads
+differently.
+
+16.2 Beat order and memory map
+------------------------------
+
+A capture is 8,192 beats of 128 bits. Beat ``b = 512 t + 32 r + c`` carries
+chunk ``c`` (0 to 31, samples ``16 c`` to ``16 c + 15``) of receive element
+``r`` for transmit ``t``, with the bytes placed as in section 4.1. The
+capture ends with the acceptance of beat 8,191 (``t`` 15, ``r`` 15, ``c``
+31).
+
+A beat of element ``r`` goes to pair ``r div 2`` at word address
+``a = 64 t + 32 (r mod 2) + c``, and the bytes of each macro's word are
+those of section 4.2. Beat 8,191 is written to word 1,023 of pair 7.
+Address bit 9 is bit 3 of the transmit, so transmits ``t`` and ``t + 8`` of
+one receive element differ only in that bit.
+
+16.3 Legs
+---------
+
+The leg of element ``e`` is computed in half micrometres, in the following
+steps, each exact in integers:
+
+#. ``dx = 2 x - (2 e - 15) PITCH`` and ``dz = 2 z``;
+#. ``ax = min(|dx|, 131071)`` and ``az = min(|dz|, 131071)``, and an axis
+   is clamped when its distance is above 131,071;
+#. ``r = floor(sqrt(ax^2 + az^2))``, at most 185,362;
+#. ``leg = 4095`` while either axis is clamped, else
+   ``leg = min(4095, floor((r K + 2^17) / 2^18))``, in eighths of a sample.
+
+The pair delay is ``D(t, r) = leg(t) + leg(r)`` in 13 bits, at most 8,190.
+A leg of 4,095 alone puts its pair beyond the window, because ``D`` is then
+at least 4,095 and ``i`` at least 511. The leg is forced because a clamped
+axis gives a radius that is too short. Below ``K`` = 8,176 (46.0 MHz at
+5,900 m/s) that short leg can land inside the window and read an early
+sample.
+
+The width of each step is given in the following table. The scaled value is
+the product shifted right by 17, and the leg is its upper bits rounded by
+its lowest bit.
+
+=====================  ============================  ============================
+Step                   Release 2.2                   Tundra-TFM-D
+=====================  ============================  ============================
+Clamped axis           16 bits                       17 bits and a clamp flag
+Sum of squares         33 bits                       35 bits
+Root                   17 bits, at most 92,680       18 bits, at most 185,362
+Root times ``K``       33 bits                       34 bits
+Scaled value           16 bits                       17 bits
+Leg                    11 bits, saturates at 2,047   12 bits, saturates at 4,095
+Issue to leg           12 cycles                     at most 13 cycles
+=====================  ============================  ============================
+
+The cases of the following table fix the arithmetic at the axis clamp. Each
+is at 5,900 m/s with PITCH 600. The last column gives ``D`` with a 16-bit
+clamp and no forced leg, which is what the derivative would read with
+release 2.2's generator.
+
+===========  ======  ===================  =========  ===========  ==============
+RATE         ``K``   Pixel (um)           Elements   ``D``        16-bit clamp
+===========  ======  ===================  =========  ===========  ==============
+10240 (40)   7,108   x 0, z 35,000        7 and 8    3,796 (474)  3,554 (444)
+12800 (50)   8,886   x 30,000, z 2,000    0 and 15   4,077 (509)  3,960 (495)
+6400 (25)    4,443   x 30,000, z 2,000    0 and 15   2,038 (254)  1,980 (247)
+===========  ======  ===================  =========  ===========  ==============
+
+A natural leg of 4,095 needs ``K`` of at least 5,791 with both axes at
+131,071, and at least 11,582 (about 65 MHz at 5,900 m/s) where both axes
+stay within 65,535.
+
+16.4 Window
+-----------
+
+The window holds samples 8 to 510. A pair with ``i`` below 8 or above 510
+contributes nothing and reads neither of its macros. A pair at ``i = 510``
+reads samples 510 and 511, both in chunk 31. The interpolation and the
+pixel are those of sections 6.4 and 6.5.
+
+16.5 Frame timing
+-----------------
+
+The frame timing is that of section 7.3, with ``E`` the edge at which beat
+8,191 is accepted, or the divider's edge if later. OFFSET is 80 with
+LANES = 8, as in release 2.2, because the generator's added stage still
+fills the leg table before the slot swap. Counted from the start ``R`` of a
+slot, the legs issued from ``R + 4`` to ``R + 19`` reach the table by
+``R + 33``, and the table swaps at ``R + 35``. A pixel still leaves 11 cycles after its last
+pair is addressed, and one pixel every 32 cycles. A capture takes at least
+8,192 cycles.
+
+16.6 MBIST
+----------
+
+March C- runs over the 1,024 words of every macro as in section 8.2. The
+10,240 operations and the two guard cycles take 10,242 cycles, and a run
+takes 10,250 cycles of ``clk`` or fewer. MBIST_STATUS names failing macros,
+not addresses. The status expected for the address faults of the larger
+macro is given in the following table (bit fields as in section 8.3).
+
+===========================================  =========  ========  ======  ==========
+Fault                                        Status     Mask      Lowest  Pass
+===========================================  =========  ========  ======  ==========
+None                                         0x000003   0x0000    0       1
+Word above 511 of one macro corrupted        0x240801   0x0200    9       0
+(word 700 of macro 9)
+Engine's address bit 9 (``A_BIST_ADDR[9]``   0x03FFFD   0xFFFF    0       0
+of every macro) stuck at 0
+One macro's functional address bit 9         0x000003   0x0000    0       1
+(``A_ADDR[9]``) stuck at 0
+===========================================  =========  ========  ======  ==========
+
+With the engine's bit 9 stuck, words 512 to 1,023 alias onto words 0 to 511,
+so ``up(r0, w1)`` reads a 1 where it expects 0 in every macro. A stuck
+functional bit is not seen by MBIST, because the test uses the BIST port.
+In function, transmits 8 to 15 then overwrite transmits 0 to 7 in that
+macro, and imaging a capture whose transmits ``t`` and ``t + 8`` carry
+different data gives pixels other than the model's. Case ``addr_bit9`` of
+the deep cases is such a capture, and it changes the image for a stuck bit
+in any one of the 16 macros.
+
+16.7 Reference cases
+--------------------
+
+The reference model writes the derivative's cases into ``tests/cases/deep``
+with their own ``cases.txt`` (``model/make_cases.py --depth 512``), in the
+file formats of release 2.2's cases. They keep release 2.2's case names,
+with the grids moved into the deeper range, and add the cases of the
+following table.
+
+===========  ==========================================================
+Case         Content
+===========  ==========================================================
+edge_legs    66 MHz (``K`` 11,729), legs 4,094, 4,095 and beyond, ``i``
+             510 and 511
+far_edge     One row at 30.04 mm, pairs at ``D`` 4,087 and 4,088 in
+             every lane
+deep_25      25 MHz, axes beyond 32.767 mm, reflectors at pixels 0 and 11
+deep_40      40 MHz, pixel 7 at x 0, z 35,000 um with its reflector
+deep_50      50 MHz, pixel 4 at x 30,000, z 2,000 um with its reflector
+addr_bit9    Transmits 0 to 7 and 8 to 15 see different reflectors
+extreme      Forced legs from axes beyond 131,071 half micrometres
+===========  ==========================================================
+
+17 Errata
+=========
+
+17.1 Reach of the axis clamp (releases 1.0 to 2.2)
+--------------------------------------------------
+
+Section 6.3 of releases 1.0 to 2.2 stated that a clamped axis saturates the
+leg at every rate and speed that a contact probe uses. That is false below
+``K`` = 8,187, which is 46.07 MHz (RATE 11,793) at 5,900 m/s. Below it a
+clamped axis gives a leg under 2,047, and a pair that uses it can land
+inside the window at a sample that is too early. The arithmetic of section
+6.3 and the pixels of these releases are unchanged by this erratum.
+
+The failing case is given in the following table. It is at 25 MHz (RATE
+6400, ``K`` 4,443), 5,900 m/s and PITCH 600, for the pair of elements 0 and
+15 of the pixel at x = 30,000 um, z = 2,000 um. Element 0 lies 34.5 mm off
+in x, so its axis is clamped.
+
+==================  =======  ======  ========
+Arithmetic          ``D``    ``i``   ``f``
+==================  =======  ======  ========
+Release 2.2         1,980    247     4
+Geometry            2,038    254     6
+==================  =======  ======  ========
+
+Case ``erratum_25`` in ``tests/cases`` (listed in ``errata.txt``) holds a
+reflector at that pixel and the released part's pixels. A system that
+needs the geometric image keeps every pixel within 32.767 mm of every
+element along each axis, or runs at 46.07 MHz or above at 5,900 m/s.
+Tundra-TFM-D widens the clamp and forces the leg instead (section 16.3).
