@@ -28,7 +28,7 @@ COHERENCE_MAX = 255
 
 Part = namedtuple("Part", "depth chunks beats macro_words address_bits axis_clamp forced_leg "
                           "root_max leg_max delay_bits window_last march_cycles mbist_cycle_limit "
-                          "generator_stages ident idcode")
+                          "generator_stage_limit ident idcode")
 
 DEPTHS = (256, 512)
 
@@ -59,7 +59,8 @@ def part(depth=256, release_clamp=False):
         march_cycles=march_cycles,
         # eight cycles of start and drain over the march, as in release 2.2
         mbist_cycle_limit=march_cycles + 8,
-        generator_stages=13 if deep else 12,
+        # most cycles from issue to leg that keep OFFSET at 80
+        generator_stage_limit=13 if deep else 12,
         ident=0x7F41 if deep else 0x7F33,
         idcode=0x10F32001 if deep else 0x30F31001,
     )

@@ -881,10 +881,10 @@ def test_deep_memory_images_hold_capture():
 def test_deep_schedule_and_offset():
     # Legs issued R+4 to R+19 reach the table by R+33 at depth 512, before
     # the slot swap at R+35, so OFFSET stays 80.
-    assert (BASE.generator_stages, DEEP.generator_stages) == (12, 13)
+    assert (BASE.generator_stage_limit, DEEP.generator_stage_limit) == (12, 13)
     last_issue, swap = 19, 35
-    assert last_issue + BASE.generator_stages + 1 == 32 < swap
-    assert last_issue + DEEP.generator_stages + 1 == 33 < swap
+    assert last_issue + BASE.generator_stage_limit + 1 == 32 < swap
+    assert last_issue + DEEP.generator_stage_limit + 1 == 33 < swap
     assert [model.pixel_edge(n, 8, 512) for n in range(3)] == [80, 112, 144]
     assert model.pixel_edge(255, 8, 512) == model.pixel_edge(255)
 
