@@ -894,10 +894,10 @@ pixel are those of sections 6.4 and 6.5.
 
 The frame timing is that of section 7.3, with ``E`` the edge at which beat
 8,191 is accepted, or the divider's edge if later. OFFSET is 80 with
-LANES = 8, as in release 2.2, because the generator's added stage still
-fills the leg table before the slot swap. Counted from the start ``R`` of a
-slot, the legs issued from ``R + 4`` to ``R + 19`` reach the table by
-``R + 33``, and the table swaps at ``R + 35``. A pixel still leaves 11 cycles after its last
+LANES = 8, as in release 2.2, because a generator with one stage more than
+release 2.2's still fills the leg table before the slot swap. Counted from
+the start ``R`` of a slot, the legs issued from ``R + 4`` to ``R + 19`` then
+reach the table by ``R + 33``, and the table swaps at ``R + 35``. A pixel still leaves 11 cycles after its last
 pair is addressed, and one pixel every 32 cycles. A capture takes at least
 8,192 cycles.
 
