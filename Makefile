@@ -19,6 +19,8 @@ FLOW_WORK_tfm_deep = build/flow_deep
 TOP        = $(TOP_$(LEVEL))
 MACRO      = $(shell sed -n 's/^export MACRO_NAME *= *//p' flow/level_$(LEVEL).mk)
 
+FLOW_SDC   = $(shell sed -n 's/^export TFM_FLOW_SDC *= *//p' flow/level_$(LEVEL).mk)
+
 # Scripts that run outside the flow take the macro from here
 export MACRO_NAME = $(MACRO)
 DESIGN     = $(DESIGN_$(LEVEL))
@@ -114,7 +116,7 @@ synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.f
-	$(call synthesize,$(TOP),$(SYNTH)/files.f,constraints/flow.sdc,$(SYNTH),$(MACRO)) 2>&1 | tee $(SYNTH)/synth.log
+	$(call synthesize,$(TOP),$(SYNTH)/files.f,$(FLOW_SDC),$(SYNTH),$(MACRO)) 2>&1 | tee $(SYNTH)/synth.log
 	@test -s $@
 	@$(call synth_check,$(SYNTH))
 
@@ -231,7 +233,7 @@ ci-flow:
 	rm -rf $(CI_BUILD)
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/$(LEVEL) FLOW_WORK=$(CI_BUILD)/flow $(CI_BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base/3_3_place_gp.odb
 	RESULTS_DIR=$(CI_BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base LOG_DIR=$(CI_BUILD)/flow/logs/ihp-sg13g2/$(LEVEL)/base \
-	    SDC_PATH=constraints/flow.sdc $(PNR) flow/ci_check.tcl 2>&1 | tee $(CI_BUILD)/ci_check.log
+	    SDC_PATH=$(FLOW_SDC) $(PNR) flow/ci_check.tcl 2>&1 | tee $(CI_BUILD)/ci_check.log
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
 	$(ORFS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

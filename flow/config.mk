@@ -18,7 +18,7 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/$(MACRO_NAME)
 # ------------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/$(TFM_LEVEL)/synth/synth.v
-export SDC_FILE             = $(PROJECT_ROOT)/constraints/flow.sdc
+export SDC_FILE             = $(PROJECT_ROOT)/$(TFM_FLOW_SDC)
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 
 export CORNERS        = slow fast
@@ -125,7 +125,7 @@ export TFM_RECOVER_BUFFERS      ?= 0
 export PRE_CTS_TCL              = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL             = $(FLOW_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
-export TFM_SDC                  = $(PROJECT_ROOT)/constraints/flow.sdc
+export TFM_SDC                  = $(PROJECT_ROOT)/$(TFM_FLOW_SDC)
 export TFM_MACRO_LEAD           = 1.2
 export TFM_MACRO_LEAD_FAST      = 0.56
 export TFM_MACRO_LEAD_TOLERANCE = 0.15

@@ -7,6 +7,9 @@ export DESIGN_NICKNAME = tfm_deep
 
 export MACRO_NAME = RM_IHPSG13_1P_1024x64_c2_bm_bist
 
+# Constraints of synthesis and layout, at 115 MHz
+export TFM_FLOW_SDC = constraints/flow_deep.sdc
+
 # Frozen outline, in die coordinates (um)
 export TFM_DIE_AREA  = 0 0 4270.00 2135.00
 export TFM_CORE_AREA = 11.52 11.34 4258.08 2123.10
