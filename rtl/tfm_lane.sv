@@ -4,7 +4,12 @@
 
 module tfm_lane #(
   parameter  int LANES          = 8,
-  localparam int PAIRS_PER_LANE = tfm_pkg::PAIRS / LANES
+  parameter  int DEPTH          = 256,
+  localparam int PAIRS_PER_LANE = tfm_pkg::PAIRS / LANES,
+  localparam int DELAY_BITS     = tfm_pkg::delay_bits(DEPTH),
+  localparam int WORD_BITS      = tfm_pkg::word_bits(DEPTH),
+  localparam int CHUNK_BITS     = tfm_pkg::chunk_bits(DEPTH),
+  localparam int INDEX_BITS     = DELAY_BITS - 3
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -12,7 +17,7 @@ module tfm_lane #(
   input  logic                            datapath_open,
 
   input  logic                            pair_valid,
-  input  logic [11:0]                     pair_delay,
+  input  logic [DELAY_BITS-1:0]           pair_delay,
   // verilator lint_off UNUSEDSIGNAL
   // Constant low with eight lanes, where each lane has one pair.
   input  logic                            pair_select,
@@ -20,8 +25,8 @@ module tfm_lane #(
   input  logic                            pixel_start,
 
   output logic [PAIRS_PER_LANE-1:0]       read_en,
-  output logic [8:0]                      read_addr_even,
-  output logic [8:0]                      read_addr_odd,
+  output logic [WORD_BITS-1:0]            read_addr_even,
+  output logic [WORD_BITS-1:0]            read_addr_odd,
   output logic [2:0]                      byte_even,
   output logic [2:0]                      byte_odd,
   output logic                            swap,
@@ -65,24 +70,24 @@ module tfm_lane #(
   // Sample i lies in the even macro when i is even and in the odd macro
   // when it is odd, with i + 1 in the other one. The even index is i
   // rounded up to even, and the odd index is i with bit 0 set.
-  logic [8:0] index;
-  logic       in_window;
-  logic       pair_hit;
-  logic [6:0] even_half;
+  logic [INDEX_BITS-1:0] index;
+  logic                  in_window;
+  logic                  pair_hit;
+  logic [INDEX_BITS-3:0] even_half;
 
-  // The window holds samples 8 to 254. Samples 0 to 7 hold the transmit
-  // ring-down and the wear-face echo (the near-field dead zone), and sample
-  // 255 has no successor to interpolate with. A pair outside the window
-  // reads neither macro and adds nothing to the pixel.
-  assign index     = pair_delay[11:3];
-  assign in_window = !index[8] && (index[7:3] != 5'd0) && (index[7:0] != 8'd255);
+  // The window holds samples 8 to DEPTH - 2. Samples 0 to 7 hold the
+  // transmit ring-down and the wear-face echo (the near-field dead zone),
+  // and sample DEPTH - 1 has no successor to interpolate with. A pair
+  // outside the window reads neither macro and adds nothing to the pixel.
+  assign index     = pair_delay[DELAY_BITS-1:3];
+  assign in_window = !index[INDEX_BITS-1] && (index[INDEX_BITS-2:3] != '0) && !(&index[INDEX_BITS-2:0]);
   assign pair_hit  = pair_valid && in_window;
-  assign even_half = index[7:1] + 7'(index[0]);
+  assign even_half = index[INDEX_BITS-2:1] + (INDEX_BITS-2)'(index[0]);
 
   logic [PAIRS_PER_LANE-1:0] read_en_next;
 
-  logic [3:0] chunk_even;
-  logic [3:0] chunk_odd;
+  logic [CHUNK_BITS-1:0] chunk_even;
+  logic [CHUNK_BITS-1:0] chunk_odd;
   logic       valid_0;
   logic [2:0] byte_even_0;
   logic [2:0] byte_odd_0;
@@ -103,8 +108,8 @@ module tfm_lane #(
     end else begin
       read_en       <= read_en_next;
       slot_position <= next_position;
-      chunk_even    <= even_half[6:3];
-      chunk_odd     <= index[7:4];
+      chunk_even    <= even_half[INDEX_BITS-3:3];
+      chunk_odd     <= index[INDEX_BITS-2:4];
       valid_0       <= pair_hit;
       byte_even_0   <= even_half[2:0];
       byte_odd_0    <= index[3:1];

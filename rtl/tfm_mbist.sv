@@ -2,24 +2,27 @@
 // tfm_mbist.sv                 March C- engine for the sixteen macros
 // ==============================================================================
 
-module tfm_mbist (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        run_request,
-  output logic        active,
-  output logic        done,
-  output logic [15:0] fail_mask,
-  output logic [3:0]  lowest_fail,
-  output logic        bist_en,
-  output logic        bist_men,
-  output logic        bist_wen,
-  output logic        bist_ren,
-  output logic [8:0]  bist_addr,
-  output logic        bist_data,
-  output logic        compare_en,
-  output logic        compare_data,
-  input  logic [15:0] mismatch
+module tfm_mbist #(
+  parameter  int DEPTH     = 256,
+  localparam int ADDR_BITS = tfm_pkg::word_bits(DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 run_request,
+  output logic                 active,
+  output logic                 done,
+  output logic [15:0]          fail_mask,
+  output logic [3:0]           lowest_fail,
+  output logic                 bist_en,
+  output logic                 bist_men,
+  output logic                 bist_wen,
+  output logic                 bist_ren,
+  output logic [ADDR_BITS-1:0] bist_addr,
+  output logic                 bist_data,
+  output logic                 compare_en,
+  output logic                 compare_data,
+  input  logic [15:0]          mismatch
 );
 
   // ---------------------------------------------------------------------------
@@ -73,6 +76,8 @@ module tfm_mbist (
     DRAIN = 2'd2
   } step_t;
 
+  localparam logic [ADDR_BITS-1:0] LAST_WORD = ADDR_BITS'(tfm_pkg::words(DEPTH) - 1);
+
   step_t      step;
   logic [2:0] element;
   logic       second;
@@ -86,14 +91,14 @@ module tfm_mbist (
   assign single       = (element == 3'd0) | (element == 3'd5);
   assign down         = (element == 3'd3) | (element == 3'd4);
   assign step_address = single | second;
-  assign element_end  = step_address & (bist_addr == (down ? 9'd0 : 9'd511));
+  assign element_end  = step_address & (bist_addr == (down ? '0 : LAST_WORD));
 
   // The address holds where the direction turns, after elements 2 and 4
   assign turn = (element == 3'd2) | (element == 3'd4);
 
   // The drain counts on the address from 0 to 3, which covers the trailing
   // guard cycle and the compare latency of the last read.
-  assign finish = (step == DRAIN) & (bist_addr == 9'd3);
+  assign finish = (step == DRAIN) & (bist_addr == ADDR_BITS'(3));
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,13 +106,13 @@ module tfm_mbist (
       step      <= LEAD;
       element   <= 3'd0;
       second    <= 1'b0;
-      bist_addr <= 9'd0;
+      bist_addr <= '0;
     end else if (start) begin
       active    <= 1'b1;
       step      <= LEAD;
       element   <= 3'd0;
       second    <= 1'b0;
-      bist_addr <= 9'd0;
+      bist_addr <= '0;
     end else begin
       case (step)
         LEAD:
@@ -118,16 +123,16 @@ module tfm_mbist (
             element <= element + 3'd1;
             if (element == 3'd5) begin
               step      <= DRAIN;
-              bist_addr <= 9'd0;
+              bist_addr <= '0;
             end else if (!turn) begin
-              bist_addr <= down ? bist_addr - 9'd1 : bist_addr + 9'd1;
+              bist_addr <= down ? bist_addr - ADDR_BITS'(1) : bist_addr + ADDR_BITS'(1);
             end
           end else if (step_address) begin
-            bist_addr <= down ? bist_addr - 9'd1 : bist_addr + 9'd1;
+            bist_addr <= down ? bist_addr - ADDR_BITS'(1) : bist_addr + ADDR_BITS'(1);
           end
         end
         default: begin
-          bist_addr <= bist_addr + 9'd1;
+          bist_addr <= bist_addr + ADDR_BITS'(1);
           if (finish)
             active <= 1'b0;
         end
@@ -144,7 +149,7 @@ module tfm_mbist (
 
   // BIST_EN covers one guard cycle on each side of the march, with MEN low
   assign marching  = active & (step == MARCH);
-  assign bist_en   = active & ((step != DRAIN) | (bist_addr == 9'd0));
+  assign bist_en   = active & ((step != DRAIN) | (bist_addr == '0));
   assign bist_men  = marching;
   assign bist_ren  = marching & (element != 3'd0) & ~second;
   assign bist_wen  = marching & (element != 3'd5) & (single | second);

@@ -3,51 +3,53 @@
 // ==============================================================================
 
 module tfm_pair #(
-  parameter int PAIR = 0
+  parameter  int PAIR      = 0,
+  parameter  int DEPTH     = 256,
+  localparam int WORD_BITS = tfm_pkg::word_bits(DEPTH)
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode_active,
-  input  logic        scan_en,
-  input  logic        datapath_open,
-  input  logic        mbist_active,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode_active,
+  input  logic                 scan_en,
+  input  logic                 datapath_open,
+  input  logic                 mbist_active,
 
-  input  logic        write_strobe,
-  input  logic [2:0]  write_pair,
-  input  logic [8:0]  write_addr,
-  input  logic [63:0] write_even,
-  input  logic [63:0] write_odd,
+  input  logic                 write_strobe,
+  input  logic [2:0]           write_pair,
+  input  logic [WORD_BITS-1:0] write_addr,
+  input  logic [63:0]          write_even,
+  input  logic [63:0]          write_odd,
 
-  input  logic        read_en,
-  input  logic [8:0]  read_addr_even,
-  input  logic [8:0]  read_addr_odd,
-  input  logic [2:0]  byte_even,
-  input  logic [2:0]  byte_odd,
-  input  logic        swap,
-  output logic [7:0]  sample_low,
-  output logic [7:0]  sample_high,
+  input  logic                 read_en,
+  input  logic [WORD_BITS-1:0] read_addr_even,
+  input  logic [WORD_BITS-1:0] read_addr_odd,
+  input  logic [2:0]           byte_even,
+  input  logic [2:0]           byte_odd,
+  input  logic                 swap,
+  output logic [7:0]           sample_low,
+  output logic [7:0]           sample_high,
 
-  input  logic        bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic [8:0]  bist_addr,
-  input  logic        bist_data,
-  input  logic        compare_en,
-  input  logic        compare_data,
-  output logic [1:0]  mismatch
+  input  logic                 bist_en,
+  input  logic                 bist_men,
+  input  logic                 bist_wen,
+  input  logic                 bist_ren,
+  input  logic [WORD_BITS-1:0] bist_addr,
+  input  logic                 bist_data,
+  input  logic                 compare_en,
+  input  logic                 compare_data,
+  output logic [1:0]           mismatch
 );
 
   // ===========================================================================
   // Write registers
   // ===========================================================================
 
-  logic        write_select;
-  logic        write_clk;
-  logic        write_enable_q;
-  logic [8:0]  write_addr_q;
-  logic [63:0] write_even_q;
-  logic [63:0] write_odd_q;
+  logic                 write_select;
+  logic                 write_clk;
+  logic                 write_enable_q;
+  logic [WORD_BITS-1:0] write_addr_q;
+  logic [63:0]          write_even_q;
+  logic [63:0]          write_odd_q;
 
   assign write_select = write_strobe && (write_pair == 3'(PAIR));
 
@@ -86,13 +88,13 @@ module tfm_pair #(
   // and in reset like the datapath. The engine's controls are low from the
   // edge that ends the run, and only its address steps once more, which
   // bist_addr_q misses while the BIST port is off.
-  logic       bist_clk;
-  logic       bist_en_q;
-  logic       bist_men_q;
-  logic       bist_wen_q;
-  logic       bist_ren_q;
-  logic [8:0] bist_addr_q;
-  logic       bist_data_q;
+  logic                 bist_clk;
+  logic                 bist_en_q;
+  logic                 bist_men_q;
+  logic                 bist_wen_q;
+  logic                 bist_ren_q;
+  logic [WORD_BITS-1:0] bist_addr_q;
+  logic                 bist_data_q;
 
   tfm_clock_gate u_bist_gate (
     .clk     (clk),
@@ -125,10 +127,10 @@ module tfm_pair #(
 
   // Test mode keeps the BIST port off, and shifting keeps the macros
   // disabled, so that scan data never reaches the store.
-  logic       macro_men;
-  logic       macro_bist_en;
-  logic [8:0] addr_even;
-  logic [8:0] addr_odd;
+  logic                 macro_men;
+  logic                 macro_bist_en;
+  logic [WORD_BITS-1:0] addr_even;
+  logic [WORD_BITS-1:0] addr_odd;
 
   assign macro_men     = (write_enable_q || read_en) && !(test_mode_active && scan_en);
   assign macro_bist_en = bist_en_q && !test_mode_active;
@@ -138,37 +140,94 @@ module tfm_pair #(
   logic [63:0] dout_even;
   logic [63:0] dout_odd;
 
-  tfm_sram u_even (
-    .clk       (clk),
-    .men       (macro_men),
-    .wen       (write_enable_q),
-    .ren       (read_en),
-    .addr      (addr_even),
-    .din       (write_even_q),
-    .dout      (dout_even),
-    .bist_en   (macro_bist_en),
-    .bist_men  (bist_men_q),
-    .bist_wen  (bist_wen_q),
-    .bist_ren  (bist_ren_q),
-    .bist_addr (bist_addr_q),
-    .bist_din  ({64{bist_data_q}})
-  );
+  // The macro is picked by depth in a generate block that carries the
+  // half's name, so its path stays u_even.u_macro and u_odd.u_macro at
+  // both depths. Both clock pins take the core clock because only A_CLK
+  // times A_DOUT, and every write covers the whole word, so both bit masks
+  // are tied high.
+  if (DEPTH == 512) begin : u_even
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (write_enable_q),
+      .A_REN       (read_en),
+      .A_ADDR      (addr_even),
+      .A_DIN       (write_even_q),
+      .A_DLY       (1'b1),
+      .A_DOUT      (dout_even),
+      .A_BM        ({64{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (macro_bist_en),
+      .A_BIST_MEN  (bist_men_q),
+      .A_BIST_WEN  (bist_wen_q),
+      .A_BIST_REN  (bist_ren_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({64{bist_data_q}}),
+      .A_BIST_BM   ({64{1'b1}})
+    );
+  end else begin : u_even
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (write_enable_q),
+      .A_REN       (read_en),
+      .A_ADDR      (addr_even),
+      .A_DIN       (write_even_q),
+      .A_DLY       (1'b1),
+      .A_DOUT      (dout_even),
+      .A_BM        ({64{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (macro_bist_en),
+      .A_BIST_MEN  (bist_men_q),
+      .A_BIST_WEN  (bist_wen_q),
+      .A_BIST_REN  (bist_ren_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({64{bist_data_q}}),
+      .A_BIST_BM   ({64{1'b1}})
+    );
+  end
 
-  tfm_sram u_odd (
-    .clk       (clk),
-    .men       (macro_men),
-    .wen       (write_enable_q),
-    .ren       (read_en),
-    .addr      (addr_odd),
-    .din       (write_odd_q),
-    .dout      (dout_odd),
-    .bist_en   (macro_bist_en),
-    .bist_men  (bist_men_q),
-    .bist_wen  (bist_wen_q),
-    .bist_ren  (bist_ren_q),
-    .bist_addr (bist_addr_q),
-    .bist_din  ({64{bist_data_q}})
-  );
+  if (DEPTH == 512) begin : u_odd
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (write_enable_q),
+      .A_REN       (read_en),
+      .A_ADDR      (addr_odd),
+      .A_DIN       (write_odd_q),
+      .A_DLY       (1'b1),
+      .A_DOUT      (dout_odd),
+      .A_BM        ({64{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (macro_bist_en),
+      .A_BIST_MEN  (bist_men_q),
+      .A_BIST_WEN  (bist_wen_q),
+      .A_BIST_REN  (bist_ren_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({64{bist_data_q}}),
+      .A_BIST_BM   ({64{1'b1}})
+    );
+  end else begin : u_odd
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (macro_men),
+      .A_WEN       (write_enable_q),
+      .A_REN       (read_en),
+      .A_ADDR      (addr_odd),
+      .A_DIN       (write_odd_q),
+      .A_DLY       (1'b1),
+      .A_DOUT      (dout_odd),
+      .A_BM        ({64{1'b1}}),
+      .A_BIST_CLK  (clk),
+      .A_BIST_EN   (macro_bist_en),
+      .A_BIST_MEN  (bist_men_q),
+      .A_BIST_WEN  (bist_wen_q),
+      .A_BIST_REN  (bist_ren_q),
+      .A_BIST_ADDR (bist_addr_q),
+      .A_BIST_DIN  ({64{bist_data_q}}),
+      .A_BIST_BM   ({64{1'b1}})
+    );
+  end
 
   // ===========================================================================
   // Read registers

@@ -43,9 +43,6 @@ package tfm_pkg;
   localparam logic [9:0] ADDR_NX     = 10'h017;
   localparam logic [9:0] ADDR_NZ     = 10'h018;
 
-  localparam logic [15:0] IDENT_VALUE = 16'h7F33;
-  localparam logic [31:0] IDCODE      = 32'h30F31001;
-
   // TAP instructions
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
   localparam logic [3:0] IR_SCAN         = 4'b0010;
@@ -54,14 +51,45 @@ package tfm_pkg;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
 
   // Frame geometry
-  localparam int SAMPLES  = 256;
-  localparam int ELEMENTS = 16;
-  localparam int PAIRS    = 8;
-  localparam int BEATS    = 4096;
+  localparam int ELEMENTS    = 16;
+  localparam int PAIRS       = 8;
+  localparam int PIXEL_PAIRS = ELEMENTS * ELEMENTS;
 
-  // Cycles from the frame start edge to pixel 0
+  // Sizes by depth, the samples of one A-scan (256 or 512)
+  function automatic int beats(input int depth);
+    return ELEMENTS * depth;
+  endfunction
+
+  function automatic int beat_bits(input int depth);
+    return $clog2(beats(depth));
+  endfunction
+
+  function automatic int chunk_bits(input int depth);
+    return $clog2(depth / 16);
+  endfunction
+
+  function automatic int words(input int depth);
+    return 2 * depth;
+  endfunction
+
+  function automatic int word_bits(input int depth);
+    return $clog2(words(depth));
+  endfunction
+
+  // A leg in 1/8 samples saturates one below 8 DEPTH, and a pair delay is
+  // the sum of two legs
+  function automatic int leg_bits(input int depth);
+    return $clog2(8 * depth);
+  endfunction
+
+  function automatic int delay_bits(input int depth);
+    return leg_bits(depth) + 1;
+  endfunction
+
+  // Cycles from the frame start edge to pixel 0, two slots of the
+  // PIXEL_PAIRS pairs of a pixel plus the datapath
   function automatic int frame_offset(input int lanes);
-    return 2 * (SAMPLES / lanes) + 16;
+    return 2 * (PIXEL_PAIRS / lanes) + 16;
   endfunction
 
 endpackage

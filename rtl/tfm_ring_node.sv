@@ -4,7 +4,9 @@
 
 module tfm_ring_node
   import tfm_pkg::*;
-(
+#(
+  parameter logic [15:0] IDENT = 16'h7F33
+) (
   input  logic        ring_clk,
   input  logic        port_rst_n,
   input  logic        rst_n,
@@ -273,7 +275,7 @@ module tfm_ring_node
 
   always_comb begin
     case (in_addr)
-      ADDR_IDENT:  read_value = IDENT_VALUE;
+      ADDR_IDENT:  read_value = IDENT;
       ADDR_STATUS: read_value = status;
       ADDR_PITCH:  read_value = staging_pitch;
       ADDR_SPEED:  read_value = staging_speed;

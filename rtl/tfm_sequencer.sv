@@ -4,47 +4,49 @@
 
 module tfm_sequencer #(
   parameter  int LANES      = 8,
-  localparam int SLOT       = 256 / LANES,
-  localparam int CYCLE_BITS = $clog2(SLOT)
+  parameter  int DEPTH      = 256,
+  localparam int SLOT       = tfm_pkg::PIXEL_PAIRS / LANES,
+  localparam int CYCLE_BITS = $clog2(SLOT),
+  localparam int DELAY_BITS = tfm_pkg::delay_bits(DEPTH)
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // Frame control
-  input  logic                   capture_done,
-  input  logic                   divider_busy,
-  input  logic                   divider_done,
+  input  logic                               capture_done,
+  input  logic                               divider_busy,
+  input  logic                               divider_done,
   // Rate and speed are read by the divider, not here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  tfm_pkg::config_t       adopted_config,
+  input  tfm_pkg::config_t                   adopted_config,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                   mbist_active,
-  input  logic                   frame_done,
-  output logic                   imaging,
-  output logic                   busy,
-  output logic                   datapath_open,
+  input  logic                               mbist_active,
+  input  logic                               frame_done,
+  output logic                               imaging,
+  output logic                               busy,
+  output logic                               datapath_open,
 
   // Pair for the lane address registers
-  output logic                   pair_valid,
-  output logic [LANES-1:0][11:0] pair_delay,
-  output logic                   pair_select,
-  output logic                   pixel_start,
-  output logic                   pixel_end,
-  output logic                   frame_first,
-  output logic                   frame_last,
+  output logic                               pair_valid,
+  output logic [LANES-1:0][DELAY_BITS-1:0]   pair_delay,
+  output logic                               pair_select,
+  output logic                               pixel_start,
+  output logic                               pixel_end,
+  output logic                               frame_first,
+  output logic                               frame_last,
 
   // Leg generator
-  output logic                   issue_valid,
-  output logic [3:0]             issue_element,
-  output logic signed [23:0]     pixel_x,
-  output logic signed [23:0]     pixel_z,
-  output logic signed [20:0]     element_offset,
+  output logic                               issue_valid,
+  output logic [3:0]                         issue_element,
+  output logic signed [23:0]                 pixel_x,
+  output logic signed [23:0]                 pixel_z,
+  output logic signed [20:0]                 element_offset,
 
   // Leg table
-  output logic                   table_swap,
-  output logic [CYCLE_BITS-1:0]  slot_cycle,
-  input  logic [LANES-1:0][11:0] lane_delay
+  output logic                               table_swap,
+  output logic [CYCLE_BITS-1:0]              slot_cycle,
+  input  logic [LANES-1:0][DELAY_BITS-1:0]   lane_delay
 );
 
   // ============================================================================

@@ -2,9 +2,9 @@
 // tfm_tap_data.sv              TAP data registers
 // ==============================================================================
 
-module tfm_tap_data
-  import tfm_pkg::*;
-(
+module tfm_tap_data #(
+  parameter logic [31:0] IDCODE = 32'h30F31001
+) (
   input  logic        tck,
   input  logic        rst_n,
   input  logic        scan_en,

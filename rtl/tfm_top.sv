@@ -3,7 +3,10 @@
 // ==============================================================================
 
 module tfm_top #(
-  parameter int LANES = 8
+  parameter int          LANES  = 8,
+  parameter int          DEPTH  = 256,
+  parameter logic [15:0] IDENT  = 16'h7F33,
+  parameter logic [31:0] IDCODE = 32'h30F31001
 ) (
   // West
   input  logic         s_valid,
@@ -48,7 +51,10 @@ module tfm_top #(
   import tfm_pkg::*;
 
   localparam int PAIRS_PER_LANE = PAIRS / LANES;
-  localparam int SLOT_BITS      = $clog2(256 / LANES);
+  localparam int SLOT_BITS      = $clog2(PIXEL_PAIRS / LANES);
+  localparam int WORD_BITS      = word_bits(DEPTH);
+  localparam int LEG_BITS       = leg_bits(DEPTH);
+  localparam int DELAY_BITS     = delay_bits(DEPTH);
 
   // ===========================================================================
   // Resets
@@ -122,21 +128,23 @@ module tfm_top #(
     .dr_tdo           (dr_tdo)
   );
 
-  logic        mbist_active;
-  logic        mbist_done;
-  logic [15:0] mbist_fail_mask;
-  logic [3:0]  mbist_lowest;
-  logic        bist_en;
-  logic        bist_men;
-  logic        bist_wen;
-  logic        bist_ren;
-  logic [8:0]  bist_addr;
-  logic        bist_data;
-  logic        compare_en;
-  logic        compare_data;
-  logic [15:0] mismatch;
+  logic                 mbist_active;
+  logic                 mbist_done;
+  logic [15:0]          mbist_fail_mask;
+  logic [3:0]           mbist_lowest;
+  logic                 bist_en;
+  logic                 bist_men;
+  logic                 bist_wen;
+  logic                 bist_ren;
+  logic [WORD_BITS-1:0] bist_addr;
+  logic                 bist_data;
+  logic                 compare_en;
+  logic                 compare_data;
+  logic [15:0]          mismatch;
 
-  tfm_tap_data u_tap_data (
+  tfm_tap_data #(
+    .IDCODE (IDCODE)
+  ) u_tap_data (
     .tck             (tck),
     .rst_n           (tck_domain_rst_n),
     .scan_en         (scan_en),
@@ -151,7 +159,9 @@ module tfm_top #(
     .mbist_lowest    (mbist_lowest)
   );
 
-  tfm_mbist u_mbist (
+  tfm_mbist #(
+    .DEPTH (DEPTH)
+  ) u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -188,7 +198,9 @@ module tfm_top #(
 
   // The held set is cleared only while both resets are asserted, so the
   // ring node sees the core reset pin through a synchronizer of its own.
-  tfm_ring_node u_ring (
+  tfm_ring_node #(
+    .IDENT (IDENT)
+  ) u_ring (
     .ring_clk             (ring_clk),
     .port_rst_n           (ring_port_rst_n),
     .rst_n                (ring_domain_rst_n),
@@ -242,28 +254,29 @@ module tfm_top #(
     .done    (divider_done)
   );
 
-  logic                   capture_done;
-  logic                   imaging;
-  logic                   datapath_open;
-  logic                   pair_valid;
-  logic [LANES-1:0][11:0] pair_delay;
-  logic                   pair_select;
-  logic                   pixel_start;
-  logic                   pixel_end;
-  logic                   frame_first;
-  logic                   frame_last;
+  logic                             capture_done;
+  logic                             imaging;
+  logic                             datapath_open;
+  logic                             pair_valid;
+  logic [LANES-1:0][DELAY_BITS-1:0] pair_delay;
+  logic                             pair_select;
+  logic                             pixel_start;
+  logic                             pixel_end;
+  logic                             frame_first;
+  logic                             frame_last;
 
-  logic                   issue_valid;
-  logic [3:0]             issue_element;
-  logic signed [23:0]     pixel_x;
-  logic signed [23:0]     pixel_z;
-  logic signed [20:0]     element_offset;
-  logic                   table_swap;
-  logic [SLOT_BITS-1:0]   slot_cycle;
-  logic [LANES-1:0][11:0] lane_delay;
+  logic                             issue_valid;
+  logic [3:0]                       issue_element;
+  logic signed [23:0]               pixel_x;
+  logic signed [23:0]               pixel_z;
+  logic signed [20:0]               element_offset;
+  logic                             table_swap;
+  logic [SLOT_BITS-1:0]             slot_cycle;
+  logic [LANES-1:0][DELAY_BITS-1:0] lane_delay;
 
   tfm_sequencer #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .DEPTH (DEPTH)
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -294,11 +307,13 @@ module tfm_top #(
     .lane_delay     (lane_delay)
   );
 
-  logic        leg_valid;
-  logic [3:0]  leg_element;
-  logic [10:0] leg;
+  logic                leg_valid;
+  logic [3:0]          leg_element;
+  logic [LEG_BITS-1:0] leg;
 
-  tfm_tof u_tof (
+  tfm_tof #(
+    .DEPTH (DEPTH)
+  ) u_tof (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -315,7 +330,8 @@ module tfm_top #(
   );
 
   tfm_legs #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .DEPTH (DEPTH)
   ) u_legs (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -332,13 +348,15 @@ module tfm_top #(
   // Capture
   // ===========================================================================
 
-  logic        write_strobe;
-  logic [2:0]  write_pair;
-  logic [8:0]  write_addr;
-  logic [63:0] write_even;
-  logic [63:0] write_odd;
+  logic                 write_strobe;
+  logic [2:0]           write_pair;
+  logic [WORD_BITS-1:0] write_addr;
+  logic [63:0]          write_even;
+  logic [63:0]          write_odd;
 
-  tfm_write_path u_write (
+  tfm_write_path #(
+    .DEPTH (DEPTH)
+  ) u_write (
     .clk          (clk),
     .port_rst_n   (core_port_rst_n),
     .rst_n        (core_rst_n),
@@ -366,8 +384,8 @@ module tfm_top #(
   // sum 7, accumulator 8, coherence and magnitude 9 and 10, pixel port 11.
 
   logic [LANES-1:0][PAIRS_PER_LANE-1:0] lane_read_en;
-  logic [LANES-1:0][8:0]                lane_addr_even;
-  logic [LANES-1:0][8:0]                lane_addr_odd;
+  logic [LANES-1:0][WORD_BITS-1:0]      lane_addr_even;
+  logic [LANES-1:0][WORD_BITS-1:0]      lane_addr_odd;
   logic [LANES-1:0][2:0]                lane_byte_even;
   logic [LANES-1:0][2:0]                lane_byte_odd;
   logic [LANES-1:0]                     lane_swap;
@@ -377,7 +395,8 @@ module tfm_top #(
   // Pair p is served by lane p mod LANES
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     tfm_pair #(
-      .PAIR (p)
+      .PAIR  (p),
+      .DEPTH (DEPTH)
     ) u_pair (
       .clk              (clk),
       .rst_n            (channel_rst_n[p]),
@@ -425,7 +444,8 @@ module tfm_top #(
     end
 
     tfm_lane #(
-      .LANES (LANES)
+      .LANES (LANES),
+      .DEPTH (DEPTH)
     ) u_lane (
       .clk            (clk),
       .rst_n          (channel_rst_n[l]),

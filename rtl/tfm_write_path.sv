@@ -2,34 +2,39 @@
 // tfm_write_path.sv            Capture stream into the sample store
 // ==============================================================================
 
-module tfm_write_path (
-  input  logic         clk,
-  input  logic         port_rst_n,
-  input  logic         rst_n,
-  input  logic         scan_en,
+module tfm_write_path #(
+  parameter  int DEPTH      = 256,
+  localparam int BEAT_BITS  = tfm_pkg::beat_bits(DEPTH),
+  localparam int WORD_BITS  = tfm_pkg::word_bits(DEPTH),
+  localparam int CHUNK_BITS = tfm_pkg::chunk_bits(DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  port_rst_n,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  input  logic         s_valid,
-  input  logic         s_first,
-  input  logic [127:0] s_data,
-  output logic         s_ready,
+  input  logic                  s_valid,
+  input  logic                  s_first,
+  input  logic [127:0]          s_data,
+  output logic                  s_ready,
 
-  input  logic         imaging,
-  input  logic         mbist_active,
-  output logic         capture_done,
+  input  logic                  imaging,
+  input  logic                  mbist_active,
+  output logic                  capture_done,
 
-  output logic         write_strobe,
-  output logic [2:0]   write_pair,
-  output logic [8:0]   write_addr,
-  output logic [63:0]  write_even,
-  output logic [63:0]  write_odd
+  output logic                  write_strobe,
+  output logic [2:0]            write_pair,
+  output logic [WORD_BITS-1:0]  write_addr,
+  output logic [63:0]           write_even,
+  output logic [63:0]           write_odd
 );
 
   // ===========================================================================
   // Beat acceptance
   // ===========================================================================
 
-  logic        discarding;
-  logic [11:0] beat_count;
+  logic                 discarding;
+  logic [BEAT_BITS-1:0] beat_count;
 
   logic accept;
   logic keep;
@@ -37,7 +42,7 @@ module tfm_write_path (
 
   assign accept    = s_valid && s_ready;
   assign keep      = accept && (s_first || !discarding) && !mbist_active;
-  assign last_beat = keep && !s_first && (beat_count == 12'(tfm_pkg::BEATS - 1));
+  assign last_beat = keep && !s_first && (beat_count == BEAT_BITS'(tfm_pkg::beats(DEPTH) - 1));
 
   // The last beat has to lower s_ready at the edge that takes it, so the
   // stream pins reach s_ready and the sequencer through a few gates.
@@ -55,7 +60,7 @@ module tfm_write_path (
       discarding <= 1'b1;
     end else if (keep) begin
       discarding <= 1'b0;
-      beat_count <= s_first ? 12'd1 : beat_count + 12'd1;
+      beat_count <= s_first ? BEAT_BITS'(1) : beat_count + BEAT_BITS'(1);
     end
   end
 
@@ -63,10 +68,10 @@ module tfm_write_path (
   // Input registers
   // ===========================================================================
 
-  logic         beat_valid;
-  logic [11:0]  beat_index;
-  logic [127:0] beat_data;
-  logic         beat_clk;
+  logic                 beat_valid;
+  logic [BEAT_BITS-1:0] beat_index;
+  logic [127:0]         beat_data;
+  logic                 beat_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,10 +105,11 @@ module tfm_write_path (
   // Write bus
   // ===========================================================================
 
-  // Beat b = 256 t + 16 r + c goes to pair r / 2 at word {t, r[0], c}.
+  // Beat b = 2 DEPTH t + (DEPTH / 16) r + c goes to pair r / 2 at word
+  // {t, r[0], c}.
   assign write_strobe = beat_valid;
-  assign write_pair   = beat_index[7:5];
-  assign write_addr   = {beat_index[11:8], beat_index[4:0]};
+  assign write_pair   = beat_index[CHUNK_BITS+3:CHUNK_BITS+1];
+  assign write_addr   = {beat_index[CHUNK_BITS+7:CHUNK_BITS+4], beat_index[CHUNK_BITS:0]};
 
   // Even samples to the even macro, odd samples to the odd one
   for (genvar j = 0; j < 8; j++) begin : g_split
