@@ -2,7 +2,7 @@
 # lockstep.mk                  RTL under test beside release 2.1's
 # ==============================================================================
 
-.PHONY: bench-lockstep bench-lockstep-bad lockstep-runs
+.PHONY: bench-lockstep bench-lockstep-bad bench-lockstep-param-bad lockstep-runs
 
 # ------------------------------------------------------------------------------
 # Lockstep with release 2.1
@@ -62,7 +62,7 @@ LOCKSTEP_LATE_DECL = s/^  logic leaving;$$/  logic leaving;\n  logic last_late =
 LOCKSTEP_LATE_LOAD = s/^    p_valid <= leaving;$$/    p_valid   <= (leaving \&\& !pixel_last) || last_late;\n    last_late <= leaving \&\& pixel_last;/
 LOCKSTEP_BAD_FAULT = LOCKSTEP FAIL $(LOCKSTEP_BAD_RUN): [0-9]* mismatches on p_valid, first on p_valid at
 
-bench-lockstep-bad:
+bench-lockstep-bad: bench-lockstep-param-bad
 	rm -rf $(LOCKSTEP_BAD) && mkdir -p $(LOCKSTEP_BAD)
 	cp -r rtl $(LOCKSTEP_BAD)/rtl
 	sed -i -e '$(LOCKSTEP_LATE_DECL)' -e '$(LOCKSTEP_LATE_LOAD)' $(LOCKSTEP_BAD)/rtl/tfm_pixel_out.sv
@@ -77,3 +77,30 @@ bench-lockstep-bad:
 	grep '^$(LOCKSTEP_BAD_FAULT)' $$log || { \
 	    grep '^LOCKSTEP FAIL' $$log; echo "$@: the compare failed, but not on p_valid alone"; exit 1; }; \
 	echo "$@: the late p_valid was found, as it must be"
+
+# ------------------------------------------------------------------------------
+# Added parameter off its release value
+# ------------------------------------------------------------------------------
+
+# tfm_top with DEPTH defaulting to 512, the derivative's depth, which the
+# build of the wrapper must refuse before anything is simulated
+LOCKSTEP_PARAM_BAD   = build/lockstep_param_bad
+LOCKSTEP_PARAM_FROM  = ^\(  parameter int  *DEPTH  *= \)256,$$
+LOCKSTEP_PARAM_FAULT = new parameter DEPTH of tfm_top defaults to int 512, not to release 2.2's int 256
+
+bench-lockstep-param-bad:
+	rm -rf $(LOCKSTEP_PARAM_BAD) && mkdir -p $(LOCKSTEP_PARAM_BAD)/release
+	cp -r rtl $(LOCKSTEP_PARAM_BAD)/rtl
+	sed -i 's/$(LOCKSTEP_PARAM_FROM)/\1512,/' $(LOCKSTEP_PARAM_BAD)/rtl/tfm_top.sv
+	@grep -q 'DEPTH *= 512,' $(LOCKSTEP_PARAM_BAD)/rtl/tfm_top.sv || { \
+	    echo "$@: the default of DEPTH was not found in rtl/tfm_top.sv"; exit 1; }
+	@git cat-file -e '$(LOCKSTEP_COMMIT)^{commit}' 2>/dev/null || { \
+	    echo "$@: commit $(LOCKSTEP_COMMIT) of release 2.1 is not in this clone"; exit 1; }
+	git archive $(LOCKSTEP_COMMIT) design.json rtl | tar -x -C $(LOCKSTEP_PARAM_BAD)/release
+	@log=$(LOCKSTEP_PARAM_BAD)/build.log; \
+	if python3 tb/lockstep.py build --rtl $(LOCKSTEP_PARAM_BAD)/rtl --design $(LOCKSTEP_DESIGN) \
+	        --release $(LOCKSTEP_PARAM_BAD)/release --grades $(LOCKSTEP_GRADES) --out $(LOCKSTEP_PARAM_BAD) > $$log 2>&1; then \
+	    cat $$log; echo "$@: the wrapper was built with DEPTH at 512"; exit 1; fi; \
+	cat $$log; grep -q "$(LOCKSTEP_PARAM_FAULT)" $$log || { \
+	    echo "$@: the build stopped, but not on the default of DEPTH"; exit 1; }; \
+	echo "$@: the default of DEPTH at 512 was refused, as it must be"

@@ -133,6 +133,46 @@ def top_header(path):
 
 
 # ------------------------------------------------------------------------------
+# Added parameters
+# ------------------------------------------------------------------------------
+
+# Parameters that tfm_top gained after release 2.1, with the type and the
+# value that keep release 2.2's part. The wrapper passes only release 2.1's
+# parameters, so the RTL under test runs with these defaults.
+ADDED = {
+    "DEPTH":  ("int",          "256"),
+    "IDENT":  ("logic [15:0]", "16'h7F33"),
+    "IDCODE": ("logic [31:0]", "32'h30F31001"),
+}
+
+
+def literal(text):
+    match = re.fullmatch(r"(?:(\d+)\s*)?'\s*([sS]?)([hHdDbBoO])\s*([0-9a-fA-F_]+)", text)
+    if match:
+        return int(match.group(4).replace("_", ""), {"h": 16, "d": 10, "b": 2, "o": 8}[match.group(3).lower()])
+    if re.fullmatch(r"\d[\d_]*", text):
+        return int(text.replace("_", ""))
+    return None
+
+
+def check_parameters(head, release):
+    release_names = [name for _, name, _ in release]
+    kept          = [parameter for parameter in head if parameter[1] in release_names]
+    if kept != release:
+        fail("parameters of tfm_top differ from release 2.1's: " +
+             ", ".join(f"{kind} {name} = {value}".strip() for kind, name, value in sorted(set(kept) ^ set(release))))
+    for kind, name, value in head:
+        if name in release_names:
+            continue
+        if name not in ADDED:
+            fail(f"tfm_top has a new parameter {name}, which is not one that release 2.2's part may add")
+        added_kind, added_value = ADDED[name]
+        if kind != added_kind or literal(value) is None or literal(value) != literal(added_value):
+            fail(f"new parameter {name} of tfm_top defaults to {kind} {value}, not to release 2.2's "
+                 f"{added_kind} {added_value}")
+
+
+# ------------------------------------------------------------------------------
 # Wrapper
 # ------------------------------------------------------------------------------
 
@@ -321,8 +361,7 @@ def build(args):
         difference = sorted(set(head_ports) ^ set(release_ports))
         fail("ports of tfm_top differ from release 2.1's: " + ", ".join(" ".join(port) for port in difference)
              if difference else "ports of tfm_top are in another order than release 2.1's")
-    if head_parameters != release_parameters:
-        fail("parameters of tfm_top differ from release 2.1's")
+    check_parameters(head_parameters, release_parameters)
 
     clocks = [clock["port"] for clock in json.loads(release_design.read_text())["clocks"]]
     copies = renamed_copy(head_files, "head", out / "head") + \
