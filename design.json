@@ -79,7 +79,7 @@
       "+test=powerup +seed=2",
       "+test=mbist",
       "+test=mbist_fail +sram_fail=0200",
-      "+test=mbist_fail +sram_fail=2040",
+      "+test=mbist_fail +sram_fail=0040 +sram_couple=2000",
       "+test=mbist_fail +sram_fail=FFFF",
       "+test=window"
     ]

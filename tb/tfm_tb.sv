@@ -15,11 +15,10 @@ module tfm_tb;
   localparam int  LANES          = 8;
   localparam int  SLOT           = 256 / LANES;
   localparam int  OFFSET         = (LANES == 8) ? 80 : 144;
-  localparam int  BEATS          = 4096;
   localparam int  READY_RISE     = 16;
   localparam int  DIVIDER_CYCLES = 40;
-  localparam int  MBIST_CYCLES   = 5130;
-  localparam int  MARCH_CYCLES   = 5120;
+  localparam int  MBIST_CYCLES   = 10 * WORDS + 10;
+  localparam int  MARCH_CYCLES   = 10 * WORDS;
   localparam real RING_PERIOD    = 25.0;
   localparam real TCK_PERIOD     = 50.0;
 
@@ -74,7 +73,14 @@ module tfm_tb;
   wire          tdo;
   wire [15:0]   scan_out;
 
-  tfm_top dut (
+  // The derivative's top instantiates tfm_top with its depth and marks
+`ifdef TFM_DEEP
+  `define TFM_TB_DUT tfm_deep_top
+`else
+  `define TFM_TB_DUT tfm_top
+`endif
+
+  `TFM_TB_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .s_valid        (s_valid),
@@ -186,16 +192,16 @@ module tfm_tb;
   // ============================================================================
 
   // One bit wider than the file so that a short or missing file shows
-  logic [131:0] case_capture_raw [4096];
+  logic [131:0] case_capture_raw [BEATS];
   logic [19:0]  case_words_raw   [9];
   logic [31:0]  case_pixels      [65536];
-  logic [127:0] case_capture     [4096];
+  logic [127:0] case_capture     [BEATS];
   config_set    case_config;
   int           case_count = 0;
   string        case_name  = "";
 
   // Runs start from the project root
-  string cases_folder = "tests/cases/";
+  string cases_folder = CASE_FOLDER;
 
   task automatic load_case(string name);
     string folder;
@@ -231,8 +237,8 @@ module tfm_tb;
                    case_count, samples_per_length(case_config)));
   endtask
 
-  // K of each case from the case list, against the bench's own divider
-  task automatic check_case_list(string name);
+  // K of each case from its case list, against the bench's own divider
+  task automatic check_case_list(string name, string list = "cases.txt");
     int    handle;
     string line;
     string word;
@@ -241,9 +247,9 @@ module tfm_tb;
     int    scale;
     bit    found;
     found  = 0;
-    handle = $fopen({cases_folder, "cases.txt"}, "r");
+    handle = $fopen({cases_folder, list}, "r");
     if (handle == 0) begin
-      fail({cases_folder, "cases.txt cannot be read"});
+      fail({cases_folder, list, " cannot be read"});
       return;
     end
     while (!$feof(handle)) begin
@@ -259,7 +265,7 @@ module tfm_tb;
       end
     end
     $fclose(handle);
-    if (!found) fail($sformatf("cases.txt does not list %s", name));
+    if (!found) fail($sformatf("%s does not list %s", list, name));
   endtask
 
   // ============================================================================
@@ -307,7 +313,7 @@ module tfm_tb;
   longint    imaging_edge    = -1;
   longint    ready_due       = -1;
   longint    beats_accepted  = 0;
-  longint    beat_edge [4096];
+  longint    beat_edge [BEATS];
 
   // MBIST
   bit        mbist_request   = 0;
@@ -496,10 +502,10 @@ module tfm_tb;
   endfunction
 
   // Power window inside the first run's all-write element, which the
-  // specification puts in the 512 cycles after the first guard cycle
+  // specification puts in the WORDS cycles after the first guard cycle
   function automatic void print_write_window();
     $display("FIGURE mbist_write_from_ns %0.1f", $realtime + 8.0 * clk_period);
-    $display("FIGURE mbist_write_to_ns %0.1f", $realtime + 504.0 * clk_period);
+    $display("FIGURE mbist_write_to_ns %0.1f", $realtime + real'(WORDS - 8) * clk_period);
   endfunction
 
   function automatic void mbist_edge(longint k);
@@ -679,7 +685,7 @@ module tfm_tb;
   // Stream driver
   // ============================================================================
 
-  logic [127:0] source [4096];
+  logic [127:0] source [BEATS];
   bit     stream_active   = 0;
   int     stream_position = 0;
   int     stream_last     = 0;
@@ -1152,7 +1158,7 @@ module tfm_tb;
   localparam logic [3:0] IR_MBIST_RUN    = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h30F31001;
+  localparam logic [31:0] IDCODE         = IDCODE_VALUE;
 
   function automatic tap_state_t tap_next(tap_state_t state, logic select);
     case (state)
@@ -1194,12 +1200,19 @@ module tfm_tb;
     tap_grace      = 1;
   end
 
+  // Edges that have sampled trst_n low, for the idle tdo from A + 3
+  int trst_edges = 0;
+
   always @(posedge tck) begin
     tck_edge = tck_edge + 1;
     if (trst_n !== 1'b1) begin
+      trst_edges = trst_edges + 1;
+      if (tap_defined && trst_edges > PORT_DELAY && tdo !== 1'b0)
+        fail($sformatf("tdo %b %0d tck edges into a TAP reset", tdo, trst_edges - 1));
       tap_state   = TLR;
       tap_defined = 1;
     end else begin
+      trst_edges = 0;
       if (tap_defined && !tap_grace && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
         fail($sformatf("tdo %b in TAP state %s", tdo, tap_state.name()));
       if (tap_defined && $isunknown(tdo)) fail("tdo unknown");
@@ -1315,6 +1328,23 @@ module tfm_tb;
     tap_move(1'b1);
     if (tap_state != UPD_DR) fail($sformatf("bench: TAP in %s, not Update-DR", tap_state.name()));
     tap_move(1'b0);
+  endtask
+
+  // trst_n held for five cycles from Shift-DR with tdo high
+  task automatic tap_reset_in_shift();
+    tap_instruction(IR_IDCODE);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    if (tap_state != SHIFT_DR) fail("bench: TAP not in Shift-DR of IDCODE");
+    @(negedge tck);
+    #1;
+    if (tdo !== IDCODE[0]) fail($sformatf("tdo %b for IDCODE bit 0 in Shift-DR", tdo));
+    tms    <= 1'b1;
+    trst_n <= 1'b0;
+    repeat (5) @(negedge tck);
+    trst_n <= 1'b1;
+    @(tck_rise);
   endtask
 
   task automatic read_idcode_after_reset();
@@ -1439,7 +1469,7 @@ module tfm_tb;
       status_reads = status_reads + 1;
       if (value[15] || int'(value[11:8]) != 1 || int'(value[7:0]) > frames)
         fail($sformatf("STATUS %04h during the workload", value));
-      if (clk_edge > 60000 * frames) begin
+      if (clk_edge > 60000 * (DEPTH / 256) * frames) begin
         fail("workload frames not finished");
         break;
       end
@@ -1572,18 +1602,20 @@ module tfm_tb;
     config_set values;
     int        scale;
     int        reach;
+    int        depth;
     values             = default_config();
     values[CFG_PITCH]  = 16'(300 + random_below(901));
     values[CFG_SPEED]  = 16'(1480 + random_below(4921));
     values[CFG_RATE]   = 16'(5120 + random_below(20481));
     scale              = samples_per_length(values);
-    reach              = 1020 * 131072 / scale;
+    reach              = (4 * WINDOW_LAST + 4) * 131072 / scale;
     values[CFG_NX]     = 16'(random_below(8));
     values[CFG_NZ]     = 16'(random_below(8));
     values[CFG_DX]     = 16'((random_below(2) ? -1 : 1) * (50 + random_below(reach / 8 > 1 ? reach / 8 : 1)));
     values[CFG_DZ]     = 16'(50 + random_below(reach / 10 > 1 ? reach / 10 : 1));
     values[CFG_X0]     = 16'(random_below(2 * (reach / 3) + 1) - reach / 3);
-    values[CFG_Z0]     = 16'(reach / 10 + random_below(reach / 2 - reach / 10 + 1));
+    depth              = reach / 10 + random_below(reach / 2 - reach / 10 + 1);
+    values[CFG_Z0]     = 16'((depth > 32767) ? 32767 : depth);
     return values;
   endfunction
 
@@ -1626,22 +1658,48 @@ module tfm_tb;
   // ============================================================================
 
   task automatic test_edges();
-    string     names [8];
+    string     names [$];
+    string     lists [$];
     config_set values;
     names = '{"grid_1x1", "grid_256x1", "grid_1x256", "edge_legs", "speed_a", "speed_b", "extreme", "saturate"};
+    foreach (names[i]) lists.push_back("cases.txt");
+`ifdef TFM_DEEP
+    foreach (DEEP_CASES[i]) begin
+      names.push_back(DEEP_CASES[i]);
+      lists.push_back("cases.txt");
+    end
+`else
+    names.push_back("erratum_25");
+    lists.push_back("errata.txt");
+`endif
 
     power_up();
     wait_adopted(1);
+    reference.clear_tally();
+    reference.tally = 1;
     foreach (names[i]) begin
       load_case(names[i]);
-      check_case_list(names[i]);
+      check_case_list(names[i], lists[i]);
       commit_and_adopt(case_config);
       run_case_frame();
     end
-    expect_status(0, 0, generation, 8);
+    reference.tally = 0;
+    expect_status(0, 0, generation, names.size());
 
-    // Pixels at the 32.767 mm clamp in depth and across, at a rate that
-    // keeps every leg below 2047, so that the upper root bits reach the image
+    // Legs at and beyond the limit
+    note($sformatf("case legs: %0d below %0d, %0d at it, %0d saturated, %0d on a clamped axis", reference.leg_kinds[LEG_BELOW],
+                   LEG_LIMIT, reference.leg_kinds[LEG_AT_LIMIT], reference.leg_kinds[LEG_SATURATED],
+                   reference.leg_kinds[LEG_CLAMPED]));
+    if (reference.leg_kinds[LEG_AT_LIMIT] == 0 || reference.leg_kinds[LEG_SATURATED] == 0)
+      fail($sformatf("bench: no case leg at %0d or beyond it", LEG_LIMIT));
+
+    // Word WORDS - 1 of a macro, and the last beat's samples in it
+    note($sformatf("case pairs reading word %0d: %0d, of them from beat %0d: %0d", WORDS - 1,
+                   reference.last_word_pairs, BEATS - 1, reference.last_beat_pairs));
+    if (reference.last_beat_pairs == 0) fail($sformatf("bench: no case pair reads beat %0d", BEATS - 1));
+
+    // Pixels at 32.767 mm in depth and across, at a rate that keeps every
+    // leg below the limit, so that the upper root bits reach the image
     values = default_config();
     values[CFG_RATE] = 16'd4000;
     values[CFG_X0]   = 16'd20000;
@@ -1649,12 +1707,68 @@ module tfm_tb;
     values[CFG_DX]   = 16'd800;
     values[CFG_DZ]   = 16'd1;
     values[CFG_NZ]   = 16'd3;
-    note($sformatf("clamp frame: %s, K %0d", config_text(values), samples_per_length(values)));
+    image_set(values, "clamp frame");
+    expect_status(0, 0, generation, names.size() + 1);
+
+    // The clamp cases of the specification, which the cases image: pixel
+    // x = 30 mm, z = 2 mm at 25 and 50 MHz, and x = 0, z = 35 mm at 40 MHz
+    values = with_word(with_word(with_word(default_config(), CFG_RATE, 6400), CFG_X0, 30000), CFG_DX, 1000);
+    values = with_word(with_word(values, CFG_NX, 2), CFG_NZ, 0);
+`ifdef TFM_DEEP
+    expect_delay(values, 0, 0, 15, 2038, 254);
+    values = with_word(with_word(values, CFG_RATE, 12800), CFG_NX, 0);
+    expect_delay(values, 0, 0, 15, 4077, 509);
+    values = with_word(with_word(with_word(default_config(), CFG_RATE, 10240), CFG_X0, 0), CFG_Z0, 17500);
+    values = with_word(with_word(with_word(values, CFG_DZ, 17500), CFG_NX, 0), CFG_NZ, 1);
+    expect_delay(values, 1, 7, 8, 3796, 474);
+
+    // Legs forced to the limit where an axis passes 65.535 mm at 20 MHz,
+    // where an unforced clamp would land inside the window: elements 0 to
+    // 9 of pixel 2 across (x = 67 mm), and every element of row 2 in depth
+    values = with_word(with_word(with_word(default_config(), CFG_RATE, 5120), CFG_X0, 1466), CFG_DX, 32767);
+    values = with_word(with_word(with_word(values, CFG_Z0, 1000), CFG_DZ, 32767), CFG_NX, 2);
+    values = with_word(values, CFG_NZ, 2);
+    reference.clear_tally();
+    reference.tally = 1;
+    image_set(values, "forced legs at 20 MHz");
+    reference.tally = 0;
+    note($sformatf("forced legs: %0d of %0d legs clamped on an axis", reference.leg_kinds[LEG_CLAMPED],
+                   16 * pixel_count(values)));
+    if (reference.leg_kinds[LEG_CLAMPED] == 0) fail("bench: no clamped axis in the forced-leg frame");
+
+    // Roots above 131,071 inside the window
+    values = with_word(with_word(with_word(default_config(), CFG_RATE, 5120), CFG_X0, 25000), CFG_DX, 25000);
+    values = with_word(with_word(with_word(values, CFG_Z0, 25000), CFG_DZ, 25000), CFG_NX, 1);
+    values = with_word(values, CFG_NZ, 1);
+    image_set(values, "roots above 17 bits at 20 MHz");
+    expect_status(0, 0, generation, names.size() + 3);
+`else
+    // Erratum of the 16-bit clamp: sample 247 where the geometry gives 254
+    expect_delay(values, 0, 0, 15, 1980, 247);
+`endif
+  endtask
+
+  // A set committed and imaged on a random capture
+  task automatic image_set(config_set values, string label);
+    note($sformatf("%s: %s, K %0d", label, config_text(values), samples_per_length(values)));
     foreach (source[b]) source[b] = random_beat();
     commit_and_adopt(values);
     core_config = values;
+    next_label  = label;
     run_frame();
-    expect_status(0, 0, generation, 9);
+    next_label  = "";
+  endtask
+
+  // The reference's D of one pair against a figure worked out by hand, with
+  // -1 for a delay known only by its sample
+  task automatic expect_delay(config_set values, int n, int transmit, int receive, int delay, int index);
+    int found;
+    found = pair_delay(values, n, transmit, receive);
+    if ((delay >= 0 && found != delay) || found / 8 != index)
+      fail($sformatf("bench: pixel %0d pair (%0d, %0d) has D %0d, expected %0d (sample %0d)",
+                     n, transmit, receive, found, delay, index));
+    else
+      note($sformatf("pixel %0d pair (%0d, %0d): D %0d, sample %0d", n, transmit, receive, found, found / 8));
   endtask
 
   // ============================================================================
@@ -2331,6 +2445,7 @@ module tfm_tb;
     tap_data(0, 64'h0, out);
     tap_data(32, 64'h0, out);
     if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h after an empty IR shift", out[31:0]));
+    tap_reset_in_shift();
     read_mbist_status(status);
     if (status !== 22'h0) fail($sformatf("MBIST_STATUS %s before any run", mbist_text(status)));
 
@@ -2416,6 +2531,12 @@ module tfm_tb;
     // so a pair region that leaves reset late shows in the pixels.
     load_case("near_edge");
     commit_and_adopt(case_config);
+
+    // That reset also aborts an MBIST run, so the pairs' BIST ports must
+    // be released within it
+    tap_instruction(IR_MBIST_RUN);
+    tap_instruction(IR_SCAN);
+    if (wp_state != WP_MBIST || !mbist_low_seen) fail("bench: no MBIST run before the test-mode reset");
     foreach (source[b]) source[b] = case_capture[b];
     core_config     = case_config;
     frame_from_case = 1;
@@ -2449,11 +2570,19 @@ module tfm_tb;
 
   task automatic test_mbist_fail();
     logic [15:0] faulty;
+    logic [15:0] coupled;
     logic [21:0] status;
     int          lowest;
 
-    faulty = '0;
-    if (!$value$plusargs("sram_fail=%h", faulty) || faulty == 0) fail("mbist_fail needs +sram_fail=MASK");
+    // A BIST address bit read as 0 aliases the upper half of every macro
+    // onto the lower one, so the march fails in all sixteen
+    faulty  = '0;
+    coupled = '0;
+    void'($value$plusargs("sram_fail=%h", faulty));
+    void'($value$plusargs("sram_couple=%h", coupled));
+    faulty = faulty | coupled;
+    if ($test$plusargs("sram_bist_low=")) faulty = 16'hFFFF;
+    if (faulty == 0) fail("mbist_fail needs +sram_fail=MASK, +sram_couple=MASK or +sram_bist_low=BIT");
     lowest = 0;
     for (int m = 15; m >= 0; m--) if (faulty[m]) lowest = m;
 
@@ -2478,7 +2607,84 @@ module tfm_tb;
   endtask
 
   // ============================================================================
-  // Run 10, window edges
+  // Run 10, functional address bit of one macro
+  // ============================================================================
+
+  // The macro reads A_ADDR's top bit as 0, so transmits 8 to 15 overwrite
+  // 0 to 7 in it. MBIST uses the BIST port and passes. The fault must show
+  // in imaging as the aliased store gives it, in pixels that differ from the
+  // fault-free store's.
+  task automatic test_alias();
+    logic [15:0] selected;
+    logic [21:0] status;
+    int          macro;
+    int          differ;
+    logic [23:0] healthy;
+    logic [23:0] aliased;
+
+    selected = '0;
+    macro    = -1;
+    void'($value$plusargs("sram_addr_low=%h", selected));
+    for (int m = 15; m >= 0; m--) if (selected[m]) macro = m;
+    if (macro < 0 || selected != 16'(1 << macro)) begin
+      fail("alias needs +sram_addr_low=MASK with one macro");
+      return;
+    end
+
+    power_up();
+    tap_move(1'b0);
+    wait_adopted(1);
+
+    // MBIST cannot see the functional port
+    while (at_s_ready !== 1'b1) @(clk_tick);
+    tap_instruction(IR_MBIST_RUN);
+    wait_mbist_end(1);
+    check_mbist_length();
+    read_mbist_status(status);
+    if (status !== 22'h3) fail($sformatf("MBIST_STATUS %s with macro %0d's address bit stuck, expected done and pass",
+                                         mbist_text(status), macro));
+    tap_instruction(IR_IDCODE);
+
+    // Transmits t and t + 8 carry different data. The case's pixels are
+    // the fault-free store's.
+`ifdef TFM_DEEP
+    load_case("addr_bit9");
+    check_case_list("addr_bit9");
+    commit_and_adopt(case_config);
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config = case_config;
+`else
+    foreach (source[b]) source[b] = random_beat();
+    for (int b = 0; b < BEATS / 2; b++)
+      if (source[b] == source[b + BEATS / 2]) source[b] = ~source[b];
+    core_config = default_config();
+`endif
+    reference.alias_macro = macro;
+    next_label  = $sformatf("macro %0d aliased", macro);
+    run_frame();
+    next_label  = "";
+
+    differ = 0;
+    for (int n = 0; n < pixel_count(core_config); n++) begin
+      aliased = reference.pixel(core_config, n);
+      reference.alias_macro = -1;
+      healthy = reference.pixel(core_config, n);
+      reference.alias_macro = macro;
+      if (healthy != aliased) differ = differ + 1;
+`ifdef TFM_DEEP
+      if (healthy !== case_pixels[n][23:0])
+        fail($sformatf("case addr_bit9 pixel %0d: the case file gives %06h, the bench reference %06h", n,
+                       case_pixels[n][23:0], healthy));
+`endif
+    end
+    reference.alias_macro = -1;
+    if (differ == 0) fail($sformatf("bench: no pixel tells macro %0d's aliased store from the fault-free one", macro));
+    note($sformatf("macro %0d aliased: MBIST_STATUS %s, %0d of %0d pixels differ from the fault-free store's, each as the aliased store gives it",
+                   macro, mbist_text(status), differ, pixel_count(core_config)));
+  endtask
+
+  // ============================================================================
+  // Run 11, window edges
   // ============================================================================
 
   task automatic test_window();
@@ -2538,9 +2744,11 @@ module tfm_tb;
       "powerup":    limit_us = 600.0;
       "mbist":      limit_us = 1200.0;
       "mbist_fail": limit_us = 200.0;
+      "alias":      limit_us = 300.0;
       "window":     limit_us = 400.0;
       default:      limit_us = 10.0;
     endcase
+    limit_us = limit_us * real'(DEPTH / 256);
 
     fork
       begin
@@ -2560,6 +2768,7 @@ module tfm_tb;
       "powerup":    test_powerup();
       "mbist":      test_mbist();
       "mbist_fail": test_mbist_fail();
+      "alias":      test_alias();
       "window":     test_window();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

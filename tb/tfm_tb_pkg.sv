@@ -26,13 +26,35 @@ package tfm_tb_pkg;
   localparam logic [9:0] ADDR_COMMIT = 10'h002;
   localparam logic [9:0] ADDR_CONFIG = 10'h010;
 
-  localparam logic [15:0] IDENT_VALUE = 16'h7F33;
+  // ----------------------------------------------------------------------------
+  // Part under test
+  // ----------------------------------------------------------------------------
+
+`ifdef TFM_DEEP
+  localparam int          DEPTH        = 512;
+  localparam logic [15:0] IDENT_VALUE  = 16'h7F41;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10F32001;
+  localparam string       CASE_FOLDER  = "tests/cases/deep/";
+  localparam string       DEEP_CASES [3] = '{"deep_25", "deep_40", "deep_50"};
+`else
+  localparam int          DEPTH        = 256;
+  localparam logic [15:0] IDENT_VALUE  = 16'h7F33;
+  localparam logic [31:0] IDCODE_VALUE = 32'h30F31001;
+  localparam string       CASE_FOLDER  = "tests/cases/";
+`endif
+
+  // Capture, macro words and arithmetic limits of the depth
+  localparam int     BEATS      = 16 * DEPTH;
+  localparam int     CHUNKS     = DEPTH / 16;
+  localparam int     WORDS      = 2 * DEPTH;
+  localparam int     LEG_LIMIT  = 8 * DEPTH - 1;
+  localparam longint AXIS_LIMIT = 256 * DEPTH - 1;
 
   // Sample indices inside the window, and the pair delays either side of
   // its two edges
   localparam int WINDOW_FIRST  = 8;
-  localparam int WINDOW_LAST   = 254;
-  localparam int EDGE_DELAY [4] = '{63, 64, 2039, 2040};
+  localparam int WINDOW_LAST   = DEPTH - 2;
+  localparam int EDGE_DELAY [4] = '{63, 64, 8 * WINDOW_LAST + 7, 8 * WINDOW_LAST + 8};
 
   function automatic config_set default_config();
     config_set values;
@@ -94,22 +116,58 @@ package tfm_tb_pkg;
     return root;
   endfunction
 
-  function automatic int leg_length(longint x, longint z, int element, int pitch, int scale);
+  // Leg kinds: below the limit, exactly at it, saturated, and clamped on an
+  // axis (forced to the limit at depth 512)
+  localparam int LEG_BELOW     = 0;
+  localparam int LEG_AT_LIMIT  = 1;
+  localparam int LEG_SATURATED = 2;
+  localparam int LEG_CLAMPED   = 3;
+
+  function automatic int leg_length(longint x, longint z, int element, int pitch, int scale,
+                                    output int kind);
     longint dx;
     longint dz;
     longint ax;
     longint az;
+    bit     clamped;
     longint unsigned radius;
     longint unsigned leg;
     dx = 2 * x - longint'(2 * element - 15) * pitch;
     dz = 2 * z;
     ax = (dx < 0) ? -dx : dx;
     az = (dz < 0) ? -dz : dz;
-    if (ax > 65535) ax = 65535;
-    if (az > 65535) az = 65535;
+    clamped = (ax > AXIS_LIMIT) || (az > AXIS_LIMIT);
+    if (ax > AXIS_LIMIT) ax = AXIS_LIMIT;
+    if (az > AXIS_LIMIT) az = AXIS_LIMIT;
     radius = square_root(longint'(ax * ax + az * az));
     leg    = (radius * scale + (64'd1 << 17)) >> 18;
-    return (leg > 2047) ? 2047 : int'(leg);
+    kind   = clamped ? LEG_CLAMPED : (leg > LEG_LIMIT) ? LEG_SATURATED :
+             (leg == LEG_LIMIT) ? LEG_AT_LIMIT : LEG_BELOW;
+`ifdef TFM_DEEP
+    // The derivative forces the leg to the limit while an axis clamps
+    if (clamped) leg = LEG_LIMIT;
+`endif
+    return (leg > LEG_LIMIT) ? LEG_LIMIT : int'(leg);
+  endfunction
+
+  // Position of pixel n of a set
+  function automatic void pixel_place(config_set values, int n, output longint x, output longint z);
+    int columns;
+    columns = int'(values[CFG_NX][7:0]) + 1;
+    x = longint'($signed(values[CFG_X0])) + longint'(n % columns) * longint'($signed(values[CFG_DX]));
+    z = longint'($signed(values[CFG_Z0])) + longint'(n / columns) * longint'($signed(values[CFG_DZ]));
+  endfunction
+
+  // D of pair (t, r) at pixel n
+  function automatic int pair_delay(config_set values, int n, int transmit, int receive);
+    longint x;
+    longint z;
+    int     scale;
+    int     kind;
+    pixel_place(values, n, x, z);
+    scale = samples_per_length(values);
+    return leg_length(x, z, transmit, int'(values[CFG_PITCH]), scale, kind) +
+           leg_length(x, z, receive, int'(values[CFG_PITCH]), scale, kind);
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -118,24 +176,35 @@ package tfm_tb_pkg;
 
   class image_reference;
 
-    logic [127:0] store [4096];
+    logic [127:0] store [BEATS];
 
-    // Pairs of the pixels computed while tally is set. Lane L of eight
-    // handles receive elements 2 L and 2 L + 1.
+    // Macro whose functional address reads its top bit as 0, so that the
+    // words of transmit t + 8 overwrite those of t; -1 for none
+    int alias_macro;
+
+    // Pairs and legs of the pixels computed while tally is set. Lane L of
+    // eight handles receive elements 2 L and 2 L + 1.
     bit tally;
     int dead_pairs;
     int lane_dead   [8];
     int lane_inside [8];
     int lane_edge   [8][4];
+    int leg_kinds   [4];
+    int last_word_pairs;
+    int last_beat_pairs;
 
     function new();
       foreach (store[b]) store[b] = '0;
-      tally = 0;
+      alias_macro = -1;
+      tally       = 0;
       clear_tally();
     endfunction
 
     function automatic void clear_tally();
-      dead_pairs = 0;
+      dead_pairs      = 0;
+      last_word_pairs = 0;
+      last_beat_pairs = 0;
+      for (int k = 0; k < 4; k++) leg_kinds[k] = 0;
       for (int l = 0; l < 8; l++) begin
         lane_dead[l]   = 0;
         lane_inside[l] = 0;
@@ -143,14 +212,22 @@ package tfm_tb_pkg;
       end
     endfunction
 
-    function automatic void count_pair(int receive, int delay);
+    // Pairs that read the last word of a macro (transmit 15, odd receive
+    // element, last chunk), and the last beat's samples among them
+    function automatic void count_pair(int transmit, int receive, int delay);
       int lane;
-      lane = receive / 2;
-      if (delay / 8 < WINDOW_FIRST) begin
+      int index;
+      lane  = receive / 2;
+      index = delay / 8;
+      if (index < WINDOW_FIRST) begin
         dead_pairs      = dead_pairs + 1;
         lane_dead[lane] = lane_dead[lane] + 1;
-      end else if (delay / 8 <= WINDOW_LAST) begin
+      end else if (index <= WINDOW_LAST) begin
         lane_inside[lane] = lane_inside[lane] + 1;
+        if (transmit == 15 && receive % 2 == 1 && (index + 1) / 16 == CHUNKS - 1) begin
+          last_word_pairs = last_word_pairs + 1;
+          if (receive == 15) last_beat_pairs = last_beat_pairs + 1;
+        end
       end
       for (int e = 0; e < 4; e++)
         if (delay == EDGE_DELAY[e]) lane_edge[lane][e] = lane_edge[lane][e] + 1;
@@ -158,14 +235,16 @@ package tfm_tb_pkg;
 
     function automatic int sample(int transmit, int receive, int index);
       logic [127:0] beat;
-      beat = store[256 * transmit + 16 * receive + index / 16];
+      if (alias_macro >= 0 && receive / 2 == alias_macro / 2 && index % 2 == alias_macro % 2)
+        transmit = transmit | 8;
+      beat = store[DEPTH * transmit + CHUNKS * receive + index / 16];
       return int'($signed(beat[8 * (index % 16) +: 8]));
     endfunction
 
     // p_data of pixel n: magnitude in [23:8], coherence in [7:0]
     function automatic logic [23:0] pixel(config_set values, int n);
       int     legs [16];
-      int     columns;
+      int     kind;
       longint x;
       longint z;
       int     scale;
@@ -181,12 +260,12 @@ package tfm_tb_pkg;
       int     coherence;
       longint magnitude;
 
-      columns = int'(values[CFG_NX][7:0]) + 1;
-      x = longint'($signed(values[CFG_X0])) + longint'(n % columns) * longint'($signed(values[CFG_DX]));
-      z = longint'($signed(values[CFG_Z0])) + longint'(n / columns) * longint'($signed(values[CFG_DZ]));
+      pixel_place(values, n, x, z);
       scale = samples_per_length(values);
-      for (int e = 0; e < 16; e++)
-        legs[e] = leg_length(x, z, e, int'(values[CFG_PITCH]), scale);
+      for (int e = 0; e < 16; e++) begin
+        legs[e] = leg_length(x, z, e, int'(values[CFG_PITCH]), scale, kind);
+        if (tally) leg_kinds[kind] = leg_kinds[kind] + 1;
+      end
 
       sum      = 0;
       positive = 0;
@@ -196,7 +275,7 @@ package tfm_tb_pkg;
           delay    = legs[t] + legs[r];
           index    = delay / 8;
           fraction = delay % 8;
-          if (tally) count_pair(r, delay);
+          if (tally) count_pair(t, r, delay);
           if (index >= WINDOW_FIRST && index <= WINDOW_LAST) begin
             low   = sample(t, r, index);
             high  = sample(t, r, index + 1);
