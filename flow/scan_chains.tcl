@@ -237,6 +237,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # register of its own run that is none
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
+    set moves 0
     for {set index 0} {$index < [llength $members] - 1} {incr index} {
         set here [lindex $members $index]
         if {[dict get $domain $here] eq [dict get $domain [lindex $members [expr {$index + 1}]]]
@@ -251,7 +252,57 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
         if {$swap < 0} {
-            error "chain $chain changes domain after synchronizer stage [plain_name $here]"
+            # The run holds synchronizer stages alone, as the derivative's
+            # ring reset stages did. The nearest register of the same clock
+            # that is none moves in behind the last stage, and the chain is
+            # walked again from its start
+            set nearest -1
+            for {set other 0} {$other < [llength $members]} {incr other} {
+                set candidate [lindex $members $other]
+                if {$other == $index || [dict get $domain $candidate] ne [dict get $domain $here]
+                    || [synchronizer_stage $candidate]} continue
+                if {$nearest < 0 || abs($other - $index) < abs($nearest - $index)} {
+                    set nearest $other
+                }
+            }
+            if {$nearest < 0} {
+                # None in this chain: the stage trades places with a register
+                # of its clock in another chain that is no stage and is
+                # followed by its own clock, so neither chain's length changes
+                set trade {}
+                for {set other 0} {$other < $chain_count && $trade eq ""} {incr other} {
+                    if {$other == $chain} continue
+                    set list [lindex $chains $other]
+                    for {set position 0} {$position < [llength $list] - 1} {incr position} {
+                        set candidate [lindex $list $position]
+                        if {[dict get $domain $candidate] eq [dict get $domain $here] && ![synchronizer_stage $candidate]
+                            && [dict get $domain [lindex $list [expr {$position + 1}]]] eq [dict get $domain $here]} {
+                            set trade [list $other $position]
+                            break
+                        }
+                    }
+                }
+                if {$trade eq ""} {
+                    error "chain $chain changes domain after synchronizer stage [plain_name $here]"
+                }
+                lassign $trade other position
+                set list [lindex $chains $other]
+                set candidate [lindex $list $position]
+                lset list $position $here
+                lset chains $other $list
+                lset members $index $candidate
+                puts "Scan chains: chain $chain trades synchronizer stage [plain_name $here] for [plain_name $candidate] of chain $other"
+                continue
+            }
+            if {[incr moves] > 100} {
+                error "chain $chain changes domain after synchronizer stage [plain_name $here]"
+            }
+            set moved [lindex $members $nearest]
+            set members [lreplace $members $nearest $nearest]
+            set members [linsert $members [expr {$nearest < $index ? $index : $index + 1}] $moved]
+            puts "Scan chains: chain $chain takes [plain_name $moved] behind synchronizer stage [plain_name $here]"
+            set index -1
+            continue
         }
         lset members $index [lindex $members $swap]
         lset members $swap $here
