@@ -261,29 +261,75 @@ FORCE:
 
 # Checks of the routed results that sign-off does not make. Each reads what
 # the flow left and fails on a missing input, so that none passes by
-# default. They read the final layout of the head, release 2.2, and keep
-# their results in folders named after it.
-RELEASE         = 2.2
+# default. They read the final layout of the level's release and keep
+# their results in folders named after level and release.
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+# Release 2.2 is judged at the 135 MHz grade, whose clock draws the most
+# power and leaves the least slack, and the derivative at its only grade.
+# The derivative's layout is named in its run record, so RELEASE_LAYOUT is
+# given on the command line at tfm_deep.
+RELEASE_tfm              = 2.2
+RELEASE_tfm_deep         = 3.0
+RELEASE_SIGNOFF_tfm      = tfm135
+RELEASE_SIGNOFF_tfm_deep = tfm_deep
+RELEASE_LAYOUT_tfm       = r68
+CHECKS_tfm               = build/checks/2.2
+CHECKS_tfm_deep          = build/checks/tfm_deep/3.0
+CHECK_GRADE_tfm          = 135
+CHECK_GRADE_tfm_deep     = 115
+PART_tfm                 = Tundra-TFM
+PART_tfm_deep            = Tundra-TFM-D
+IDENT_tfm                = 0x7F33
+IDENT_tfm_deep           = 0x7F41
+IDCODE_tfm               = 0x30F31001
+IDCODE_tfm_deep          = 0x10F32001
+DEPTH_tfm                = 256
+DEPTH_tfm_deep           = 512
+CORE_PREFIX_tfm          =
+CORE_PREFIX_tfm_deep     = u_tfm.
+MACRO_MODEL_tfm          = tb/sram_model.sv
+MACRO_MODEL_tfm_deep     = tb/sram_model_1024.sv
+
+ifeq ($(RELEASE_$(LEVEL)),)
+$(error the own checks have no settings for level $(LEVEL))
+endif
+
+RELEASE         = $(RELEASE_$(LEVEL))
 RELEASE_RESULTS = $(ECO)
-RELEASE_SIGNOFF = tfm135
-RELEASE_LAYOUT  = r68
+RELEASE_SIGNOFF = $(RELEASE_SIGNOFF_$(LEVEL))
+RELEASE_LAYOUT ?= $(RELEASE_LAYOUT_$(LEVEL))
 RELEASE_BENCH   = tb/tfm_tb.sv
+PART            = $(PART_$(LEVEL))
+DEPTH           = $(DEPTH_$(LEVEL))
+CORE_PREFIX     = $(CORE_PREFIX_$(LEVEL))
+MACRO_MODEL     = $(MACRO_MODEL_$(LEVEL))
 
 CHECK_RESULTS ?= $(RELEASE_RESULTS)
 
-# The own checks judge the layout at the 135 MHz grade, whose clock draws
-# the most power and leaves the least slack. Its func and mbist modes have
-# files of their own; shift and capture are shared by both grades
-CHECK_GRADE  = 135
+# The 135 MHz grade has func and mbist files of its own; shift and capture
+# are shared by every grade
+CHECK_GRADE  = $(CHECK_GRADE_$(LEVEL))
 CHECK_PERIOD = $(shell sed -n 's/^set clk_period *//p' constraints/grade_$(CHECK_GRADE).tcl)
-mode_sdc     = constraints/$(1)$(if $(filter func mbist,$(1)),$(CHECK_GRADE)).sdc
+mode_sdc     = constraints/$(1)$(if $(filter func mbist,$(1)),$(filter 135,$(CHECK_GRADE))).sdc
 FINAL_NETLIST  = $(CHECK_RESULTS)/6_final.v
 FINAL_DEF      = $(CHECK_RESULTS)/6_final.def
 FINAL_ODB      = $(CHECK_RESULTS)/6_final.odb
 FINAL_SDC      = $(CHECK_RESULTS)/6_final.sdc
 FINAL_SPEF     = $(CHECK_RESULTS)/6_final.spef
-CHECKS         = build/checks/$(RELEASE)
+CHECKS         = $(CHECKS_$(LEVEL))
 BAD            = tests/cases/checks_bad
+
+# The outline's bad case takes a core shrunk from the level's own outline
+SHRUNK_CORE_tfm      = $(BAD)/shrunk_core.txt
+SHRUNK_CORE_tfm_deep = $(BAD)/shrunk_core_deep.txt
+SHRUNK_CORE          = $(shell sed -n 's/^core //p' $(SHRUNK_CORE_$(LEVEL)))
+
+# Top, macro and depth that the netlist harnesses drive
+NETLIST_LEVEL = --top $(TOP) --macro $(MACRO) --model $(MACRO_MODEL) --prefix '$(CORE_PREFIX)' --depth $(DEPTH)
 
 # Lead of the macro clock pins over each pair's launching registers at both
 # corners, as the clock tree is built, and its tolerance where the flow
@@ -324,23 +370,24 @@ endef
 # ------------------------------------------------------------------------------
 
 check-chains:
-	python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(CHAINS)
+	python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --macro $(MACRO) --prefix '$(CORE_PREFIX)'
 
 check-chains-bad:
 	@mkdir -p $(CHECKS)/bad
 	python3 scripts/scan_list.py --chains $(CHAINS) --edits $(BAD)/chain_list.txt --out $(CHECKS)/bad/chains.txt
-	$(call expect_failure,python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(CHECKS)/bad/chains.txt,without a lockup latch)
+	$(call expect_failure,python3 scripts/scan_chains.py --netlist $(FINAL_NETLIST) --chains $(CHECKS)/bad/chains.txt \
+	    --macro $(MACRO) --prefix '$(CORE_PREFIX)',without a lockup latch)
 
 check-scan-shift:
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) \
-	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/scan_shift
+	    --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/scan_shift
 
 check-scan-shift-bad:
 	@mkdir -p $(CHECKS)/bad
 	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) \
-	    --edits $(BAD)/broken_chain.txt --out $(CHECKS)/bad/broken_chain.v
+	    --edits $(BAD)/broken_chain.txt --out $(CHECKS)/bad/broken_chain.v --prefix '$(CORE_PREFIX)'
 	$(call expect_failure,python3 scripts/scan_shift.py --netlist $(CHECKS)/bad/broken_chain.v --chains $(CHAINS) \
-	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/scan_shift,FAULT .* chain 5:)
+	    --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/bad/scan_shift,FAULT .* chain 5:)
 
 # ------------------------------------------------------------------------------
 # MBIST, reset and macro access in simulation
@@ -348,26 +395,26 @@ check-scan-shift-bad:
 
 # Every macro good, then a stuck cell in macro 9 that MBIST_STATUS must name
 check-mbist:
-	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/mbist \
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/mbist \
 	    --period $(CHECK_PERIOD)
-	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/mbist \
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/mbist \
 	    --period $(CHECK_PERIOD) --faulty 0200
 
 check-mbist-bad:
-	$(call expect_failure,python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	$(call expect_failure,python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/mbist --period $(CHECK_PERIOD) --faulty $(shell sed -n 's/^faulty //p' $(BAD)/mbist_faulty_macro.txt) \
 	    --expect 0000,macro 9 failed)
 
 check-reset:
-	python3 scripts/reset_sim.py --simulator '$(SIM_COMMAND)' --out $(CHECKS)/reset --period $(CHECK_PERIOD)
-	python3 scripts/reset_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/reset \
+	python3 scripts/reset_sim.py --design $(DESIGN) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/reset --period $(CHECK_PERIOD)
+	python3 scripts/reset_sim.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/reset \
 	    --period $(CHECK_PERIOD)
 
 check-reset-bad:
 	@mkdir -p $(CHECKS)/bad
 	patch -s -o - rtl/tfm_mbist.sv < $(BAD)/unreset_mbist_active.patch > $(CHECKS)/bad/tfm_mbist.sv
-	$(call expect_failure,python3 scripts/reset_sim.py --replace $(CHECKS)/bad/tfm_mbist.sv \
-	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/reset --period $(CHECK_PERIOD),s_ready unknown)
+	$(call expect_failure,python3 scripts/reset_sim.py --design $(DESIGN) --replace $(CHECKS)/bad/tfm_mbist.sv \
+	    --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/bad/reset --period $(CHECK_PERIOD),s_ready unknown)
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -387,9 +434,9 @@ check-utilization-bad:
 SIGNOFF_REPORT ?= build/signoff/$(RELEASE_SIGNOFF)/report.json
 
 check-ir-peak:
-	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/imaging_activity.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/ir_peak/activity --period $(CHECK_PERIOD)
-	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/ir_peak/activity --vcd $(CHECKS)/ir_peak/activity/mbist.vcd --period $(CHECK_PERIOD)
 	python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/ir_peak/activity/imaging.vcd \
@@ -397,9 +444,9 @@ check-ir-peak:
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/ir_peak
 
 check-ir-peak-bad:
-	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/imaging_activity.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/ir_peak/activity --period $(CHECK_PERIOD)
-	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/ir_peak/activity --vcd $(CHECKS)/bad/ir_peak/activity/mbist.vcd --period $(CHECK_PERIOD)
 	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/bad/ir_peak/activity/imaging.vcd \
@@ -422,7 +469,7 @@ check-clocks-bad:
 # tool's engine books a flop's clock-pin energy at half.
 MODE_POWER     = $(CHECKS)/mode_power
 MODE_ACTIVITY  = $(MODE_POWER)/activity
-MODE_SIGNOFF   = build/signoff/$(if $(filter 115,$(CHECK_GRADE)),tfm,tfm135)/report.json
+MODE_SIGNOFF   = build/signoff/$(RELEASE_SIGNOFF)/report.json
 MODE_OPEN_ROAD = openroad -no_init -no_splash -threads 4 -exit
 MODE_CHECK     = python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --grade $(CHECK_GRADE) \
                  --period $(CHECK_PERIOD) --spef $(FINAL_SPEF) --signoff-report $(MODE_SIGNOFF) \
@@ -432,13 +479,13 @@ mode_dumps     = $(foreach window,imaging acquisition mbist shift idle,--activit
 .PHONY: check-mode-power check-mode-power-bad check-mode-power-idle-bad check-mode-power-acquisition-bad
 
 check-mode-power:
-	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/imaging_activity.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(MODE_ACTIVITY) --period $(CHECK_PERIOD)
-	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/imaging_activity.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(MODE_ACTIVITY) --period $(CHECK_PERIOD) --window acquisition
-	python3 scripts/mode_activity.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/mode_activity.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(MODE_ACTIVITY) --period $(CHECK_PERIOD)
-	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(MODE_ACTIVITY) --vcd $(MODE_ACTIVITY)/mbist.vcd --period $(CHECK_PERIOD)
 	$(MODE_CHECK) $(call mode_dumps,$(MODE_ACTIVITY)) --out $(MODE_POWER)
 
@@ -458,7 +505,7 @@ check-mode-power-idle-bad check-mode-power-acquisition-bad: check-mode-power-%-b
 # capture cycles. Every functional pin must be seen at 0 and 1.
 check-macro-access:
 	python3 scripts/macro_access.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) \
-	    --simulator '$(SIM_COMMAND)' --out $(CHECKS)/macro_access
+	    --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/macro_access
 
 # A_MEN of macro 5 tied low, A_DIN[5] of macro 5 stuck at 0 and A_ADDR[3]
 # of macro 11 stuck at 1, each in a netlist and a log of its own
@@ -467,41 +514,44 @@ check-macro-access-bad: check-macro-enable-bad check-macro-data-bad check-macro-
 check-macro-enable-bad:
 	@mkdir -p $(CHECKS)/bad
 	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/dead_macro_enable.txt \
-	    --out $(CHECKS)/bad/dead_macro_enable.v
+	    --out $(CHECKS)/bad/dead_macro_enable.v --prefix '$(CORE_PREFIX)'
 	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/dead_macro_enable.v \
-	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_access,macro  5  FAIL)
+	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/bad/macro_access,macro  5  FAIL)
 
 check-macro-data-bad:
 	@mkdir -p $(CHECKS)/bad
 	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/stuck_macro_data.txt \
-	    --out $(CHECKS)/bad/stuck_macro_data.v
+	    --out $(CHECKS)/bad/stuck_macro_data.v --prefix '$(CORE_PREFIX)'
 	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/stuck_macro_data.v \
-	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_data,macro  5  FAIL.*A_DIN\[5\])
+	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/bad/macro_data,macro  5  FAIL.*A_DIN\[5\])
 
 check-macro-address-bad:
 	@mkdir -p $(CHECKS)/bad
 	python3 scripts/netlist_edit.py --netlist $(FINAL_NETLIST) --edits $(BAD)/stuck_macro_address.txt \
-	    --out $(CHECKS)/bad/stuck_macro_address.v
+	    --out $(CHECKS)/bad/stuck_macro_address.v --prefix '$(CORE_PREFIX)'
 	$(call expect_failure,python3 scripts/macro_access.py --netlist $(CHECKS)/bad/stuck_macro_address.v \
-	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' --out $(CHECKS)/bad/macro_address,macro 11  FAIL.*A_ADDR\[3\] at 1)
+	    --chains $(CHAINS) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) --out $(CHECKS)/bad/macro_address,macro 11  FAIL.*A_ADDR\[3\] at 1)
 
 # The imaging window alone, solved at nine tenths of the power that the
 # check states, so that only the rule that the taps carry P/V within 1% fails
 check-ir-taps-bad:
-	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/imaging_activity.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/ir_taps/activity --period $(CHECK_PERIOD)
 	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/bad/ir_taps/activity/imaging.vcd --pnr '$(CHECK_PNR)' \
 	    --out $(CHECKS)/bad/ir_taps --edit $(BAD)/ir_power_short.tcl,taps carry [0-9.]* mA. not P/V)
 
-# Both windows simulated at the 115 MHz grade's period while the check is
-# given the 135 MHz grade's, so that only the window period fails
-IR_PERIOD_BAD = $(BAD)/ir_window_period.txt
+# Both windows simulated at the period of one grade while the check is
+# given the other's (115 and 135 MHz at tfm, the reverse at tfm_deep), so
+# that only the window period fails
+IR_PERIOD_BAD_tfm      = $(BAD)/ir_window_period.txt
+IR_PERIOD_BAD_tfm_deep = $(BAD)/ir_window_period_deep.txt
+IR_PERIOD_BAD          = $(IR_PERIOD_BAD_$(LEVEL))
 
 check-ir-period-bad:
-	python3 scripts/imaging_activity.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/imaging_activity.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/ir_period/activity --period $(shell sed -n 's/^window //p' $(IR_PERIOD_BAD))
-	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' \
+	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/ir_period/activity --vcd $(CHECKS)/bad/ir_period/activity/mbist.vcd \
 	    --period $(shell sed -n 's/^window //p' $(IR_PERIOD_BAD))
 	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
@@ -541,6 +591,7 @@ EXCEPTION_ARGS   = --db $(FINAL_ODB) --spef $(FINAL_SPEF) --pnr '$(CHECK_PNR)' -
                    --bench $(RELEASE_BENCH) --layout $(EXCEPTION_LAYOUT)
 
 exception-table:
+	@test -n "$(EXCEPTION_LAYOUT)" || { echo "exception-table: RELEASE_LAYOUT names no layout of level $(LEVEL)"; exit 1; }
 	@mkdir -p $(EXCEPTIONS)
 	python3 scripts/exception_table.py $(EXCEPTION_ARGS) $(foreach mode,func shift capture mbist,--mode $(mode)=$(call mode_sdc,$(mode))) \
 	    --reference flow=constraints/flow.sdc --signoff-report $(SIGNOFF_REPORT) --out $(EXCEPTIONS) \

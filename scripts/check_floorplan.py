@@ -11,8 +11,9 @@ import sys
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+MACRO = os.environ.get("MACRO_NAME") or sys.exit("FAIL: MACRO_NAME, the level's memory macro, is not set")
 LEFS = [PLATFORM / "lef" / name for name in
-        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", f"{MACRO}.lef")]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 VERTICAL_LAYERS = {"Metal2": 0.48, "Metal4": 0.48}
 WIDEST_SUPPLY = {"Metal5": 30.0, "TopMetal1": 30.0}

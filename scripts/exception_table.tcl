@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 set mode     $::env(EXCEPTION_MODE)
 set sdc      [file normalize $::env(EXCEPTION_SDC)]
 set out      $::env(EXCEPTION_OUT)

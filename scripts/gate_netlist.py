@@ -9,7 +9,6 @@ from pathlib import Path
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_MODELS = [KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
                KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"]
-MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Cells that pass a clock on unchanged, with the pin that carries it
 CLOCK_PASS = {"buf": "A", "inv": "A", "dlygate": "A", "slgcp": "CLK", "lgcp": "CLK"}
@@ -21,12 +20,13 @@ TOKEN = re.compile(r"\\\S+|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[A-Za-z_][\w$]*|\[\s*-?
 class Netlist:
     """Instances, ports and connectivity of one flat module, one entry per bit."""
 
-    def __init__(self, path, top=None):
+    def __init__(self, path, macro, top=None):
         self.ports = {}
         self.instances = {}
         self.widths = {}
         self.aliases = {}
-        self.directions = read_directions()
+        self.macro = macro
+        self.directions = read_directions(macro)
         self._read(Path(path).read_text(), top)
         self._index()
 
@@ -205,8 +205,8 @@ def cell_kind(master):
     return match[1] if match else master
 
 
-def read_directions():
-    """Pin directions of every kit cell and of the SRAM macro."""
+def read_directions(macro):
+    """Pin directions of every kit cell and of the level's SRAM macro."""
     directions = {}
     for path in CELL_MODELS:
         text = path.read_text()
@@ -216,7 +216,7 @@ def read_directions():
                 for name in names.split(","):
                     pins[name.strip()] = kind
             directions[match[1]] = pins
-    directions[MACRO] = {"A_DOUT": "output"}
+    directions[macro] = {"A_DOUT": "output"}
     return directions
 
 
@@ -266,3 +266,8 @@ def ahead(netlist, net):
             else:
                 found.append((cell, pin, inversions))
     return found
+
+
+def core_name(name, prefix):
+    """Name below tfm_top, without the prefix of the level's wrapper."""
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name

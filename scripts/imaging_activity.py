@@ -17,31 +17,44 @@ import sim_run
 HARNESS = sim_run.ROOT / "tb" / "netlist" / "tfm_activity_tb.sv"
 TOP = "tfm_activity_tb"
 
-# Sixteen pixel slots after pixel 120, in the middle of the default 16 x 16
-# frame and well clear of its start and end. The acquisition window takes
-# 512 beats in the middle of the first frame's 4,096, each taken in its
-# own cycle.
-WINDOWS = {"imaging": ["+window_pixel=120", "+window_slots=16"],
-           "acquisition": ["+window_beat=1792", "+window_beats=512"]}
+ACQUISITION_BEATS = 512
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
+parser.add_argument("--design", required=True, help="the level's design description, whose bench runs the workload")
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--period", type=float, required=True, help="clk period in ns, the grade's")
-parser.add_argument("--window", choices=sorted(WINDOWS), default="imaging")
+parser.add_argument("--window", choices=("acquisition", "imaging"), default="imaging")
+sim_run.add_level(parser)
 args = parser.parse_args()
+figures = sim_run.Figures(args.depth)
+
+# Sixteen pixel slots after pixel 120, in the middle of the default 16 x 16
+# frame and well clear of its start and end. The acquisition window takes
+# 512 beats in the middle of the first capture (beats 1,792 of 4,096 on,
+# or 3,840 of 8,192), each taken in its own cycle.
+WINDOWS = {"imaging": ["+window_pixel=120", "+window_slots=16"],
+           "acquisition": [f"+window_beat={(figures.beats - ACQUISITION_BEATS) // 2}",
+                           f"+window_beats={ACQUISITION_BEATS}"]}
 
 # ------------------------------------------------------------------------------
 # File list
 # ------------------------------------------------------------------------------
 
-design = json.loads((sim_run.ROOT / "design.json").read_text())
+# The bench picks its design under test and depth from the defines of the
+# level's design description
+design = json.loads((sim_run.ROOT / args.design).read_text())
+if design["top"] != args.top:
+    sys.exit(f"FAIL: {args.design} describes {design['top']}, not {args.top}")
 bench = [sim_run.ROOT / name for name in design["bench"]["files"]]
-files = [Path(args.netlist), sim_run.MACRO_MODEL, *gate_netlist.CELL_MODELS, *bench, HARNESS]
+defines = design["bench"].get("defines", [])
+files = [Path(args.netlist), Path(args.model), *gate_netlist.CELL_MODELS, *bench, HARNESS]
 for path in files:
     if not path.is_file():
         sys.exit(f"FAIL: {path} is missing")
+if not re.search(rf"^module\s+{args.macro}\b", Path(args.model).read_text(), flags=re.M):
+    sys.exit(f"FAIL: {args.model} holds no model of {args.macro}")
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
@@ -49,7 +62,8 @@ name = args.window
 dump = out / f"{name}.vcd"
 dump.unlink(missing_ok=True)
 file_list = out / f"{name}.f"
-file_list.write_text("".join(f"{path.resolve()}\n" for path in files))
+file_list.write_text("".join(f"+define+{define}\n" for define in defines) +
+                     "".join(f"{path.resolve()}\n" for path in files))
 
 # ------------------------------------------------------------------------------
 # Run

@@ -14,6 +14,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import macro_energy
+
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 TECH_LEF = PLATFORM / "lef" / "sg13g2_tech.lef"
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
@@ -28,8 +30,9 @@ RAILS = ("VDD", "VSS")
 # Energy of each macro per cycle, the kit's typical figures: a read in
 # every imaging cycle, a write in every cycle of the all-write element of
 # March C-. Over the clk period in ns it gives mW.
-MACRO_PJ = {"imaging": 68.9, "mbist": 80.0}
-MACRO_TEXT = {"imaging": "68.9 pJ a read", "mbist": "80.0 pJ a write"}
+MACRO, READ_PJ, WRITE_PJ = macro_energy.level_macro()
+MACRO_PJ = {"imaging": READ_PJ, "mbist": WRITE_PJ}
+MACRO_TEXT = {"imaging": f"{READ_PJ} pJ a read", "mbist": f"{WRITE_PJ} pJ a write"}
 
 # Every window must run clk at the configuration's period
 PERIOD_TOLERANCE = 0.001

@@ -18,23 +18,29 @@ MACROS = 16
 PAIRS = 8
 CAPTURES = 3
 WIDTH = 64
-DEPTH_BITS = 9
 WORD_MASK = (1 << WIDTH) - 1
-ADDRESS_MASK = (1 << DEPTH_BITS) - 1
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
+sim_run.add_level(parser)
 args = parser.parse_args()
+
+# Word address {t, r mod 2, chunk} of 9 bits at depth 256 and 10 at 512,
+# and the pair delay three bits wider than the address
+ADDRESS_BITS = sim_run.Figures(args.depth).address_bits
+ADDRESS_MASK = (1 << ADDRESS_BITS) - 1
+CHUNK_BITS = ADDRESS_BITS - 5
+DELAY_BITS = ADDRESS_BITS + 3
 
 for path in (args.netlist, args.chains):
     if not Path(path).is_file():
         sys.exit(f"FAIL: {path} is missing")
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-netlist = gate_netlist.Netlist(args.netlist)
+netlist = gate_netlist.Netlist(args.netlist, args.macro)
 try:
     chains = scan_list.read(args.chains)
 except ValueError as error:
@@ -51,7 +57,7 @@ place = {name: (index, position) for index, names in order.items() for position,
 # leaves a complete plan and shows up in the simulation
 registers = {}
 for name in place:
-    base = name.split("$")[0]
+    base = gate_netlist.core_name(name.split("$")[0], args.prefix)
     if base in registers:
         sys.exit(f"FAIL: two scan flops for {base}")
     registers[base] = name
@@ -91,7 +97,7 @@ def tied(net):
 
 macros = {}
 for name, (master, _) in netlist.instances.items():
-    if master != gate_netlist.MACRO:
+    if master != args.macro:
         continue
     match = re.search(r"g_pair\[(\d+)\][./].*u_(even|odd)[./]", name)
     if not match:
@@ -107,7 +113,7 @@ for name, (master, _) in netlist.instances.items():
         read.append((flop, polarity(load_flop(pins[f"A_DOUT[{bit}]"]), flop)))
     flop = register(f"{pair}.write_enable_q")
     enable = (flop, polarity(driver_flop(pins["A_WEN"]), flop))
-    address = [register(f"{pair}.write_addr_q[{bit}]") for bit in range(DEPTH_BITS)]
+    address = [register(f"{pair}.write_addr_q[{bit}]") for bit in range(ADDRESS_BITS)]
 
     # A mask bit driven by logic would need writes of its own in the plan
     masks = [bit for bit in range(WIDTH) if not tied(pins[f"A_BM[{bit}]"])]
@@ -135,7 +141,7 @@ print(f"A_BM tied on all {MACROS} macros, so it is not counted")
 # low, so no second write follows.
 draw = random.Random(2)
 words = {number: draw.getrandbits(WIDTH) for number in range(MACROS)}
-addresses = {pair: draw.getrandbits(DEPTH_BITS) for pair in range(PAIRS)}
+addresses = {pair: draw.getrandbits(ADDRESS_BITS) for pair in range(PAIRS)}
 
 
 STATE_BITS = 3
@@ -159,16 +165,16 @@ def plan(flip):
 
         # read_addr = {slot_position[3:0], slot_position[4], chunk}, and the
         # slot counts up by one at edge 1
-        slot = (address >> 5) | (((address >> 4) & 1) << 4)
+        slot = (address >> (CHUNK_BITS + 1)) | (((address >> CHUNK_BITS) & 1) << 4)
         lane = f"g_lane[{pair}].u_lane"
         set_bits(state, [register(f"{lane}.slot_position[{bit}]") for bit in range(5)], (slot - 1) % 32)
         state[register(f"{lane}.read_en")] = "0"
 
-        # pair_delay[11:3] is the sample index, here {0, chunk, 1000}. Bit 3
-        # keeps the index at 8 or more, since a pair below sample 8 reads no
-        # macro, and it changes neither chunk.
-        set_bits(state, [register(f"u_sequencer.pair_delay[{12 * pair + bit}]") for bit in range(12)],
-                 ((address & 15) << 7) | (1 << 6))
+        # The pair delay above its three fraction bits is the sample index,
+        # here {0, chunk, 1000}. Bit 3 keeps the index at 8 or more, since a
+        # pair below sample 8 reads no macro, and it changes neither chunk.
+        set_bits(state, [register(f"u_sequencer.pair_delay[{DELAY_BITS * pair + bit}]") for bit in range(DELAY_BITS)],
+                 ((address & ((1 << CHUNK_BITS) - 1)) << 7) | (1 << 6))
 
         for number in (2 * pair, 2 * pair + 1):
             macro = macros[number]
@@ -195,7 +201,7 @@ for number, macro in sorted(macros.items()):
 lines += ["  end", "endmodule", ""]
 probe.write_text("\n".join(lines))
 
-PROBE = re.compile(r"PROBE (\d+) (\d+) (\S) (\S) (\S) (\S) (\S{%d}) (\S{%d}) (\S{%d})" % (DEPTH_BITS, WIDTH, WIDTH))
+PROBE = re.compile(r"PROBE (\d+) (\d+) (\S) (\S) (\S) (\S) (\S{%d}) (\S{%d}) (\S{%d})" % (ADDRESS_BITS, WIDTH, WIDTH))
 
 
 def simulate(state, name):
@@ -205,7 +211,7 @@ def simulate(state, name):
     load.write_text("".join("".join(state[name] for name in order[index]) + "\n" for index in range(CHAINS)))
     code, text = sim_run.run(args.simulator, [args.netlist],
                              ["+test=capture", f"+capture={CAPTURES}", f"+load={load}", f"+unload={unload}"],
-                             out, name, probe=probe)
+                             out, name, args, probe=probe)
     if not sim_run.verdict(code, text, "CAPTURE"):
         sys.exit(f"FAIL: the capture run {name} did not finish")
     pins = {}
@@ -230,7 +236,7 @@ def simulate(state, name):
 # edge with the BIST port off, A_WEN, A_REN and A_ADDR on an access, A_DIN
 # on a write, and A_DOUT at the last edge, whose value the read registers
 # unload
-BUSES = (("A_DIN", WIDTH), ("A_DOUT", WIDTH), ("A_ADDR", DEPTH_BITS))
+BUSES = (("A_DIN", WIDTH), ("A_DOUT", WIDTH), ("A_ADDR", ADDRESS_BITS))
 REQUIRED = [f"{bus}[{bit}]" for bus, width in BUSES for bit in range(width)] + ["A_WEN", "A_MEN", "A_REN"]
 seen = {number: {pin: set() for pin in REQUIRED} for number in range(MACROS)}
 
@@ -299,7 +305,7 @@ for flip, name in ((False, "word"), (True, "complement")):
         accessed[number].append(f"{address:03x}")
         if (men, wen, bist) != ("1", "1", "0"):
             problems[number].append(f"{name}: no write to {address:03x} at edge 1 (MEN {men} WEN {wen} BIST_EN {bist})")
-        elif written != format(address, "09b"):
+        elif written != format(address, f"0{ADDRESS_BITS}b"):
             problems[number].append(f"{name}: write at edge 1 to {shown(written)}, loaded {address:03x}")
         elif (read_men, read_wen, read_ren, read_bist) != ("1", "0", "1", "0") or reading != written:
             problems[number].append(f"{name}: no read of {address:03x} at edge 2 (MEN {read_men} WEN {read_wen} "

@@ -11,8 +11,6 @@ from pathlib import Path
 import gate_netlist
 import sim_run
 
-WORDS = 512
-
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--simulator", required=True)
@@ -21,13 +19,15 @@ parser.add_argument("--period", type=float, required=True, help="clk period in n
 parser.add_argument("--faulty", default="0000", help="macros given a stuck cell, hexadecimal mask")
 parser.add_argument("--expect", default=None, help="failing macros that MBIST_STATUS must name")
 parser.add_argument("--vcd", default="", help="dump of the all-write element of the run")
+sim_run.add_level(parser)
 args = parser.parse_args()
+figures = sim_run.Figures(args.depth)
 
 if not Path(args.netlist).is_file():
     sys.exit(f"FAIL: {args.netlist} is missing")
 expect = args.faulty if args.expect is None else args.expect
 
-plusargs = ["+test=mbist", f"+period_ns={args.period}", f"+expect_fail={expect}"]
+plusargs = ["+test=mbist", f"+period_ns={args.period}", f"+expect_fail={expect}", f"+run_cycles={figures.mbist_cycles}"]
 if int(args.faulty, 16):
     plusargs.append(f"+sram_fail={args.faulty}")
 name = f"mbist_{args.faulty}"
@@ -44,13 +44,13 @@ probe = sim_run.PROBE
 if args.vcd:
     dump = Path(args.vcd).resolve()
     dump.unlink(missing_ok=True)
-    netlist = gate_netlist.Netlist(args.netlist)
+    netlist = gate_netlist.Netlist(args.netlist, args.macro)
     state, macros = {}, []
     for instance, (master, pins) in netlist.instances.items():
-        match = re.fullmatch(r"u_mbist\.(active|step|element)(?:\[(\d)\])?\$\w+", instance)
+        match = re.fullmatch(re.escape(args.prefix) + r"u_mbist\.(active|step|element)(?:\[(\d)\])?\$\w+", instance)
         if match and gate_netlist.is_flop(master) and "Q" in pins:
             state[(match[1], int(match[2] or 0))] = instance
-        elif master == gate_netlist.MACRO:
+        elif master == args.macro:
             macros.append(instance)
     widths = {"active": 1, "step": 2, "element": 3}
     missing = [f"{field}[{bit}]" for field, width in widths.items() for bit in range(width)
@@ -109,7 +109,7 @@ endmodule
 # Run
 # ------------------------------------------------------------------------------
 
-code, text = sim_run.run(args.simulator, [args.netlist], plusargs, out, name, probe=probe)
+code, text = sim_run.run(args.simulator, [args.netlist], plusargs, out, name, args, probe=probe)
 for line in text.splitlines():
     if re.match(r"(sram_model: macro|MBIST_STATUS|macro \d+ failed|WINDOW )", line):
         print(f"  {line}")
@@ -134,8 +134,8 @@ def window_fail(reason):
 
 if args.vcd:
     window = re.search(r"^WINDOW from (\S+) ns to (\S+) ns, (\d+) clk periods$", text, flags=re.M)
-    if not window or int(window[3]) != WORDS or not dump.is_file():
-        window_fail(f"{WORDS} write periods and a dump are needed")
+    if not window or int(window[3]) != figures.words or not dump.is_file():
+        window_fail(f"{figures.words} write periods and a dump are needed")
     header, last, cut = [], None, False
     part = dump.with_suffix(".part")
     with open(dump) as source, open(part, "w") as target:

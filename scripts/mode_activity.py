@@ -29,6 +29,7 @@ parser.add_argument("--chains", required=True)
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--period", type=float, required=True, help="clk period in ns, the grade's")
+sim_run.add_level(parser)
 args = parser.parse_args()
 
 for path in (args.netlist, args.chains):
@@ -51,12 +52,12 @@ out.mkdir(parents=True, exist_ok=True)
 # The idle probe follows state flops found by their RTL names. Each must
 # reset to 0, since a flop that sets may be mapped onto a resetting cell that
 # holds the complement.
-netlist = gate_netlist.Netlist(args.netlist)
+netlist = gate_netlist.Netlist(args.netlist, args.macro)
 STATE = {"u_config.generation_gray": 4, "u_config.commit_ack": 1, "u_ring.commit_req": 1,
          "u_divider.busy": 1, "u_sequencer.state": 3, "u_mbist.active": 1}
 state_flops = {}
 for instance, (master, pins) in netlist.instances.items():
-    match = re.fullmatch(r"(u_\w+\.\w+)(?:\[(\d+)\])?(\$_DFFE?_PN0P?_)", instance)
+    match = re.fullmatch(r"(u_\w+\.\w+)(?:\[(\d+)\])?(\$_DFFE?_PN0P?_)", gate_netlist.core_name(instance, args.prefix))
     if match and match[1] in STATE and gate_netlist.is_flop(master) and "Q" in pins:
         state_flops[(match[1], int(match[2] or 0))] = instance
 missing = [f"{field}[{bit}]" for field, width in STATE.items() for bit in range(width)
@@ -179,7 +180,7 @@ for name, window in WINDOWS.items():
     probe.write_text(PROBE.format(state=window["state"], start=window["start"], check=window["check"],
                                   clock=window["clock"], periods=window["periods"]))
     plusargs = [f"+test={window['test']}", *window["plusargs"], f"+vcd={dump}"]
-    code, text = sim_run.run(args.simulator, [args.netlist], plusargs, out, name, probe=probe)
+    code, text = sim_run.run(args.simulator, [args.netlist], plusargs, out, name, args, probe=probe)
     found = re.search(r"^WINDOW from (\S+) ns to (\S+) ns, (\d+) \S+ periods$", text, flags=re.M)
     for line in re.findall(r"^IDLE rst_n .*$", text, flags=re.M) + ([found[0]] if found else []):
         print(f"  {line}")

@@ -12,6 +12,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import macro_energy
+
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
 WINDOWS = ("imaging", "acquisition", "mbist", "shift", "idle")
@@ -94,8 +96,7 @@ if abs(signoff_period / args.period - 1.0) > PERIOD_TOLERANCE:
 # dump at every rising A_CLK, from the port that A_BIST_EN selects, and
 # priced at the kit's typical energies.
 MACROS = 16
-READ_PJ = 68.9
-WRITE_PJ = 80.0
+MACRO, READ_PJ, WRITE_PJ = macro_energy.level_macro()
 CONTROLS = ("A_CLK", "A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN")
 
 

@@ -15,12 +15,14 @@ import scan_list
 #   bypass CHAIN POSITION          scan input of that flop taken from the one before
 #   connect INSTANCE PIN NET       pin moved to another net or constant
 #   connect INSTANCE PIN[BIT] NET  one bit of a bus pin moved
+# Instances are named below tfm_top and take the level's prefix
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--edits", required=True)
 parser.add_argument("--chains")
 parser.add_argument("--out", required=True)
+parser.add_argument("--prefix", required=True, help="instance prefix of tfm_top's cells, '' at tfm_top")
 args = parser.parse_args()
 
 
@@ -139,11 +141,13 @@ for line in Path(args.edits).read_text().splitlines():
         print(f"{target}: SCD moved to {net}, so {before} leaves chain {words[1]}")
     elif words[0] == "connect" and len(words) == 4 and re.fullmatch(r"\w+\[\d+\]", words[2]):
         pin, bit = re.fullmatch(r"(\w+)\[(\d+)\]", words[2]).groups()
-        text, old = set_pin_bit(text, words[1], pin, int(bit), words[3])
-        print(f"{words[1]}: {words[2]} moved from {old} to {words[3]}")
+        instance = args.prefix + words[1]
+        text, old = set_pin_bit(text, instance, pin, int(bit), words[3])
+        print(f"{instance}: {words[2]} moved from {old} to {words[3]}")
     elif words[0] == "connect" and len(words) == 4:
-        text = set_pin(text, words[1], words[2], words[3])
-        print(f"{words[1]}: {words[2]} moved to {words[3]}")
+        instance = args.prefix + words[1]
+        text = set_pin(text, instance, words[2], words[3])
+        print(f"{instance}: {words[2]} moved to {words[3]}")
     else:
         sys.exit(f"FAIL: cannot read edit '{line}'")
 

@@ -21,13 +21,15 @@ RESET_STAGE = re.compile(r"(^|[./])u_\w+_reset[./]stage\d")
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True)
+parser.add_argument("--macro", required=True, help="memory macro of the level")
+parser.add_argument("--prefix", required=True, help="instance prefix of tfm_top's cells, '' at tfm_top")
 args = parser.parse_args()
 
 for path in (args.netlist, args.chains):
     if not Path(path).is_file():
         sys.exit(f"FAIL: {path} is missing")
 
-netlist = gate_netlist.Netlist(args.netlist)
+netlist = gate_netlist.Netlist(args.netlist, args.macro)
 try:
     chains = scan_list.read(args.chains)
 except ValueError as error:
@@ -103,7 +105,7 @@ for index, chain in sorted(chains.items()):
         if element.instance in seen:
             faults.append(f"{element.instance} is on chains {seen[element.instance]} and {index}")
         seen[element.instance] = index
-        if KEEP_OUT.search(element.instance):
+        if KEEP_OUT.search(gate_netlist.core_name(element.instance, args.prefix)):
             faults.append(f"chain {index}: TAP controller flop {element.instance}")
 missing = sorted(scan_flops - set(seen))
 for name in missing[:20]:

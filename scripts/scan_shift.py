@@ -17,6 +17,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--simulator", required=True)
 parser.add_argument("--out", required=True)
+sim_run.add_level(parser)
 args = parser.parse_args()
 
 for path in (args.netlist, args.chains):
@@ -34,7 +35,7 @@ if sorted(chains) != list(range(CHAINS)):
 lengths = [len(scan_list.flops(chains[index])) for index in range(CHAINS)]
 plusargs = ["+test=shift"] + [f"+chain{index}={length}" for index, length in enumerate(lengths)]
 
-code, text = sim_run.run(args.simulator, [args.netlist], plusargs, args.out, "scan_shift")
+code, text = sim_run.run(args.simulator, [args.netlist], plusargs, args.out, "scan_shift", args)
 for line in text.splitlines():
     if line.startswith("chain "):
         print(f"  {line}")

@@ -10,7 +10,8 @@ import sys
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
-LEFS = [PLATFORM / "lef" / name for name in ("sg13g2_stdcell.lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+MACRO = os.environ.get("MACRO_NAME") or sys.exit("FAIL: MACRO_NAME, the level's memory macro, is not set")
+LEFS = [PLATFORM / "lef" / name for name in ("sg13g2_stdcell.lef", f"{MACRO}.lef")]
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)_")
 
 # Same target and tolerance as at placement
