@@ -639,39 +639,45 @@ ci-early:
 ci-floorplan:
 	python3 scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --chains $(CI_RESULTS)/scan_chains.txt
 
-# Views for chip integration from the final layout. One extraction by
-# OpenROAD, whose extractor sign-off uses, gives the SPEF of both corners,
-# and each corner's Liberty view is written from its own SPEF in a session
-# of its own, with the clocks of the 135 MHz grade. Each mode's SDC of both
-# grades is written without sources or variables and must give every
-# endpoint at both corners the slack that the project's SDC gives. The
-# comparison must also fail on a copy whose port budgets lost their
-# reference pins. func of each grade is then read back one corner a session
-# against the figures of that grade's sign-off report, which must exist,
-# and a difference over 10 ps is reported, not failed.
-OPEN_ROAD     = openroad -no_init -no_splash -threads $(THREADS) -exit
-HANDOFF_MODES = func shift capture mbist func135 mbist135
-HANDOFF_FUNC  = tfm:func tfm135:func135
+# Views for chip integration from the final layout of the level, named
+# after its top. One extraction by OpenROAD, whose extractor sign-off uses,
+# gives the SPEF of both corners, and each corner's Liberty view is written
+# from its own SPEF in a session of its own, with the clocks of the grade
+# that the checks judge. Each mode's SDC of every grade of the level is
+# written without sources or variables and must give every endpoint at both
+# corners the slack that the project's SDC gives. The comparison must also
+# fail on a copy whose port budgets lost their reference pins. func of each
+# grade is then read back one corner a session against the figures of that
+# grade's sign-off report, which must exist, and a difference over 10 ps is
+# reported, not failed.
+OPEN_ROAD              = openroad -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_MODES_tfm      = func shift capture mbist func135 mbist135
+HANDOFF_MODES_tfm_deep = func shift capture mbist
+HANDOFF_FUNC_tfm       = tfm:func tfm135:func135
+HANDOFF_FUNC_tfm_deep  = tfm_deep:func
+HANDOFF_MODES          = $(HANDOFF_MODES_$(LEVEL))
+HANDOFF_FUNC           = $(HANDOFF_FUNC_$(LEVEL))
+HANDOFF_ENV            = HANDOFF_DIR=$(HANDOFF) HANDOFF_TOP=$(TOP)
 
 handoff: HANDOFF_WORK = build/handoff_work/$(RELEASE)
 handoff: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF_WORK) $(OPEN_ROAD) flow/handoff_extract.tcl
+	RESULTS_DIR=$(RELEASE_RESULTS) $(HANDOFF_ENV) WORK_DIR=$(HANDOFF_WORK) $(OPEN_ROAD) flow/handoff_extract.tcl
 	for corner in slow fast; do \
-	    RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) CORNER=$$corner GRADE=$(CHECK_GRADE) $(PNR) flow/handoff.tcl || exit 1; \
+	    RESULTS_DIR=$(RELEASE_RESULTS) $(HANDOFF_ENV) CORNER=$$corner GRADE=$(CHECK_GRADE) $(PNR) flow/handoff.tcl || exit 1; \
 	done
-	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF)/tfm_top.gds
+	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
 	for mode in $(HANDOFF_MODES); do \
-	    RESULTS_DIR=$(RELEASE_RESULTS) HANDOFF_DIR=$(HANDOFF) MODE=$$mode $(PNR) flow/handoff_sdc.tcl || exit 1; \
-	    for sdc in constraints/$$mode.sdc $(HANDOFF)/tfm_top_$$mode.sdc; do \
-	        HANDOFF_DIR=$(HANDOFF) CORNERS="slow fast" SDC=$$sdc SLACKS=$(HANDOFF_WORK)/$$(basename $$sdc .sdc).tsv \
+	    RESULTS_DIR=$(RELEASE_RESULTS) $(HANDOFF_ENV) MODE=$$mode $(PNR) flow/handoff_sdc.tcl || exit 1; \
+	    for sdc in constraints/$$mode.sdc $(HANDOFF)/$(TOP)_$$mode.sdc; do \
+	        $(HANDOFF_ENV) CORNERS="slow fast" SDC=$$sdc SLACKS=$(HANDOFF_WORK)/$$(basename $$sdc .sdc).tsv \
 	            $(PNR) flow/handoff_timing.tcl || exit 1; \
 	    done; \
 	    python3 scripts/sdc_readback.py --mode $$mode --project $(HANDOFF_WORK)/$$mode.tsv \
-	        --handoff $(HANDOFF_WORK)/tfm_top_$$mode.tsv | tee $(HANDOFF_WORK)/readback_$$mode.txt || exit 1; \
+	        --handoff $(HANDOFF_WORK)/$(TOP)_$$mode.tsv | tee $(HANDOFF_WORK)/readback_$$mode.txt || exit 1; \
 	done
-	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF)/tfm_top_func.sdc > $(HANDOFF_WORK)/unreferenced.sdc
-	HANDOFF_DIR=$(HANDOFF) CORNERS="slow fast" SDC=$(HANDOFF_WORK)/unreferenced.sdc \
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF)/$(TOP)_func.sdc > $(HANDOFF_WORK)/unreferenced.sdc
+	$(HANDOFF_ENV) CORNERS="slow fast" SDC=$(HANDOFF_WORK)/unreferenced.sdc \
 	    SLACKS=$(HANDOFF_WORK)/unreferenced.tsv $(PNR) flow/handoff_timing.tcl
 	@if python3 scripts/sdc_readback.py --mode func --project $(HANDOFF_WORK)/func.tsv \
 	        --handoff $(HANDOFF_WORK)/unreferenced.tsv > $(HANDOFF_WORK)/unreferenced.txt 2>&1; then \
@@ -682,7 +688,7 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 	for pair in $(HANDOFF_FUNC); do \
 	    level=$${pair%%:*}; mode=$${pair##*:}; \
 	    for corner in slow fast; do \
-	        HANDOFF_DIR=$(HANDOFF) CORNERS=$$corner SDC=$(HANDOFF)/tfm_top_$$mode.sdc \
+	        $(HANDOFF_ENV) CORNERS=$$corner SDC=$(HANDOFF)/$(TOP)_$$mode.sdc \
 	            SLACKS=$(HANDOFF_WORK)/signoff_$${level}_$$corner.tsv $(PNR) flow/handoff_timing.tcl || exit 1; \
 	    done; \
 	    python3 scripts/signoff_compare.py --report build/signoff/$$level/report.json --mode func \
@@ -690,16 +696,20 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 	        | tee $(HANDOFF_WORK)/signoff_compare_$$level.txt || exit 1; \
 	done
 
-# Every result from a clean checkout: the sign-off of both grades, the own checks and bad
-# inputs, the bad benches, the layout reports and the speed study, and the
-# hand-off, which reads the sign-off's report and the checks' results. All run to the end, and the target fails
+# Every result of the level from a clean checkout: the sign-off of each of
+# its grades, the own checks and bad inputs, the bad benches, the layout
+# reports and the speed study, and the hand-off, which reads the sign-off's
+# report and the checks' results. All run to the end, and the target fails
 # if any failed. SIGNOFF_ARGS takes --release for the release bars.
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS            ?=
+SIGNOFF_LEVELS_tfm      = tfm tfm135
+SIGNOFF_LEVELS_tfm_deep = tfm_deep
 
 signoff: gds eco
 	status=0; \
-	signoff run signoff/tfm.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tfm135.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for level in $(SIGNOFF_LEVELS_$(LEVEL)); do \
+	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks checks-bad bench-bad || status=1; \
 	$(MAKE) --no-print-directory reports reports-bad speed-study speed-study-bad || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-results || status=1; \
@@ -719,7 +729,8 @@ IR_SUMMARY ?= $(CHECKS)/ir_peak/report.txt
 
 handoff-results:
 	python3 scripts/handoff_results.py --handoff $(HANDOFF) --layout $(CHECK_RESULTS) --eco $(RELEASE_RESULTS) \
-	    --checks $(CHECKS) --summary $(IR_SUMMARY) --signoff-report $(SIGNOFF_REPORT) --top $(TOP) --release $(RELEASE)
+	    --checks $(CHECKS) --summary $(IR_SUMMARY) --signoff-report $(SIGNOFF_REPORT) --top $(TOP) --release $(RELEASE) \
+	    --part $(PART) --ident $(IDENT_$(LEVEL)) --idcode $(IDCODE_$(LEVEL))
 
 # A voltage file cut off in a row, as a solve leaves it when it is stopped
 check-drop-map-bad:

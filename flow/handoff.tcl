@@ -7,6 +7,7 @@ set results  $::env(RESULTS_DIR)
 set out      $::env(HANDOFF_DIR)
 set corner   $::env(CORNER)
 set macro    $::env(MACRO_NAME)
+set top      $::env(HANDOFF_TOP)
 
 # One corner a session, because a view written with several corners loaded
 # takes the slow clock-to-output at the fast corner too
@@ -17,7 +18,7 @@ foreach file [dict get $libs $corner] {
     read_liberty $platform/lib/$file
 }
 read_db $results/6_final.odb
-read_spef $out/tfm_top_$corner.spef
+read_spef $out/${top}_$corner.spef
 
 # Clocks of the grade and the functional case, without the driving cells,
 # which the view would otherwise count into every arc
@@ -27,7 +28,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-write_timing_model $out/tfm_top_$corner.lib
+write_timing_model $out/${top}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/tfm_top.lef
+    write_abstract_lef -bloat_occupied_layers $out/$top.lef
 }

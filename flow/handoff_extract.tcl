@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results  $::env(RESULTS_DIR)
 set out      $::env(HANDOFF_DIR)
 set work     $::env(WORK_DIR)
+set top      $::env(HANDOFF_TOP)
 source [file join [file dirname [info script]] parasitics.tcl]
 
 # OpenROAD reads the layout from its DEF and extracts it with the extractor
@@ -33,7 +34,7 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $bare $out/tfm_top.v
+write_verilog -remove_cells $bare $out/$top.v
 
 # ------------------------------------------------------------------------------
 # Extraction and corners
@@ -42,5 +43,5 @@ write_verilog -remove_cells $bare $out/tfm_top.v
 restore_via_resistance $platform/lef/sg13g2_tech.lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/tfm_top_nominal.spef
-corner_spefs $work/tfm_top_nominal.spef $out/tfm_top
+write_spef $work/${top}_nominal.spef
+corner_spefs $work/${top}_nominal.spef $out/$top

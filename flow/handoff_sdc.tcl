@@ -7,6 +7,7 @@ set results  $::env(RESULTS_DIR)
 set out      $::env(HANDOFF_DIR)
 set mode     $::env(MODE)
 set macro    $::env(MACRO_NAME)
+set view     $::env(HANDOFF_TOP)
 
 # Both corners are loaded, so that each port budget counts from a register
 # near its clock's mean arrival at either corner
@@ -21,7 +22,7 @@ dict for {corner files} $libs {
 }
 read_db $results/6_final.odb
 foreach corner [dict keys $libs] {
-    read_spef -corner $corner $out/tfm_top_$corner.spef
+    read_spef -corner $corner $out/${view}_$corner.spef
 }
 set ::clock_tree_built 1
 
@@ -314,7 +315,7 @@ foreach line $lines {
     }
 }
 
-set name tfm_top_$mode.sdc
+set name ${view}_$mode.sdc
 set file [open $out/$name w]
 puts $file "# [string repeat = 78]"
 puts $file [format "# %-29s%s" $name [dict get [layout $top] title]]

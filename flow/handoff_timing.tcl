@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set handoff  $::env(HANDOFF_DIR)
 set corners  $::env(CORNERS)
 set macro    $::env(MACRO_NAME)
+set top      $::env(HANDOFF_TOP)
 
 set libs [dict create \
     slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${macro}_slow_1p08V_125C.lib] \
@@ -16,10 +17,10 @@ foreach corner $corners {
         read_liberty -corner $corner $platform/lib/$file
     }
 }
-read_verilog $handoff/tfm_top.v
-link_design tfm_top
+read_verilog $handoff/$top.v
+link_design $top
 foreach corner $corners {
-    read_spef -corner $corner $handoff/tfm_top_$corner.spef
+    read_spef -corner $corner $handoff/${top}_$corner.spef
 }
 
 # The project's constraints find the built clock trees through this flag.

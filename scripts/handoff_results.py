@@ -31,7 +31,13 @@ parser.add_argument("--signoff-report", required=True, help="report.json of the 
 parser.add_argument("--top", required=True)
 parser.add_argument("--release", required=True,
                     help="release number, which tells apart releases that share their marks")
+parser.add_argument("--part", required=True, help="part name of the level")
+parser.add_argument("--ident", required=True, help="IDENT of the part, as 0x7F33")
+parser.add_argument("--idcode", required=True, help="IDCODE of the part, as 0x30F31001")
 args = parser.parse_args()
+
+# Releases of one part that carry the same marks
+SHARED_MARKS = {"Tundra-TFM": "2.0 to 2.2"}
 
 handoff = Path(args.handoff)
 results = handoff / "results"
@@ -199,9 +205,12 @@ def entry(name):
 commit = run(["git", "rev-parse", "HEAD"]).strip()
 changed = run(["git", "status", "--porcelain"]).splitlines()
 listed_on = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime())
-manifest = [f"Hand-off of {args.top}, release {args.release}, listed on {listed_on} at commit {commit}",
-            "Releases 2.0 to 2.2 share the marks IDENT 0x7F33 and IDCODE 0x30F31001: the release number",
-            "above and the data sheet tell them apart."]
+manifest = [f"Hand-off of {args.top}, release {args.release}, listed on {listed_on} at commit {commit}"]
+if args.part in SHARED_MARKS:
+    manifest += [f"Releases {SHARED_MARKS[args.part]} share the marks IDENT {args.ident} and IDCODE {args.idcode}: "
+                 "the release number", "above and the data sheet tell them apart."]
+else:
+    manifest += [f"Part {args.part}, marks IDENT {args.ident} and IDCODE {args.idcode}."]
 if changed:
     manifest += ["The work tree differs from that commit in these files:"] + [f"    {line}" for line in changed]
 manifest += ["Written is the time of the file, or of the run that it was copied from. Commit then is the newest",
