@@ -502,8 +502,13 @@ module tfm_tb;
   endfunction
 
   // Power window inside the first run's all-write element, which the
-  // specification puts in the WORDS cycles after the first guard cycle
+  // specification puts in the WORDS cycles after the first guard cycle.
+  // Later runs may be aborted inside the window, so only the first prints.
+  bit write_window_printed = 0;
+
   function automatic void print_write_window();
+    if (write_window_printed) return;
+    write_window_printed = 1;
     $display("FIGURE mbist_write_from_ns %0.1f", $realtime + 8.0 * clk_period);
     $display("FIGURE mbist_write_to_ns %0.1f", $realtime + real'(WORDS - 8) * clk_period);
   endfunction
@@ -528,8 +533,7 @@ module tfm_tb;
         if (at_s_ready === 1'b0) begin
           mbist_low_seen = 1;
           mbist_low_edge = k;
-          if (mbist_runs == 0)
-            print_write_window();
+          print_write_window();
         end else if (k >= mbist_limit) begin
           fail($sformatf("s_ready still high %0d edges after MBIST_RUN became current", MBIST_START));
           mbist_low_seen = 1;
