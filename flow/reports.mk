@@ -2,24 +2,30 @@
 # reports.mk                   Spare, scan enable, hold and repair cell reports
 # ==============================================================================
 
-# Each report reads one final layout, by default the head's ECO variant, and
-# writes to build/reports/NAME/TAG. TAG names the release and variant of a
-# released layout (1.0-eco) and head-VARIANT otherwise. For a released
-# layout, the margin comes from that release's own flow settings.
-LAYOUT        ?= $(ECO)
-REPORT_TAG    ?= $(if $(filter build/release/%,$(LAYOUT)),$(word 3,$(subst /, ,$(LAYOUT))),head)-$(notdir $(LAYOUT))
-REPORT_CONFIG  = $(if $(filter build/release/%,$(LAYOUT)),$(RELEASES)/$(word 3,$(subst /, ,$(LAYOUT)))/src/flow/config.mk,flow/config.mk)
-REPORTS        = build/reports
-REPORT_WORK    = build/reports_work/$(REPORT_TAG)
-REPORT_BAD     = build/reports_work/bad
-REPORT_MODES   = func mbist shift capture
+# Each report reads one final layout, by default the level's ECO variant,
+# and writes to build/reports/NAME/TAG. At tfm, TAG names the release and
+# variant of a released layout (1.0-eco) and head-VARIANT otherwise. At
+# tfm_deep it names the level and release (tfm_deep-3.0-eco). For a
+# released layout, the margin comes from that release's own flow settings.
+LAYOUT              ?= $(ECO)
+REPORT_TAG_tfm       = $(if $(filter build/release/%,$(LAYOUT)),$(word 3,$(subst /, ,$(LAYOUT))),head)-$(notdir $(LAYOUT))
+REPORT_TAG_tfm_deep  = $(LEVEL)-$(RELEASE)-$(notdir $(LAYOUT))
+REPORT_TAG          ?= $(REPORT_TAG_$(LEVEL))
+REPORT_CONFIG        = $(if $(filter build/release/%,$(LAYOUT)),$(RELEASES)/$(word 3,$(subst /, ,$(LAYOUT)))/src/flow/config.mk,flow/config.mk)
+REPORTS              = build/reports
+REPORT_WORK          = build/reports_work/$(REPORT_TAG)
+REPORT_BAD_tfm       = build/reports_work/bad
+REPORT_BAD_tfm_deep  = build/reports_work/$(LEVEL)-bad
+REPORT_BAD           = $(REPORT_BAD_$(LEVEL))
+REPORT_MODES         = func mbist shift capture
 
 # Release 1.0's layout stands beside the head's where make release-1.0 has
-# built it
-SPARE_COMPARE       ?= $(wildcard $(RELEASES)/1.0/src/$(ECO)/6_final.def)
+# built it. The derivative has no earlier layout to compare with.
+SPARE_COMPARE_tfm    = $(wildcard $(RELEASES)/1.0/src/$(ECO)/6_final.def)
+SPARE_COMPARE       ?= $(SPARE_COMPARE_$(LEVEL))
 SPARE_COMPARE_LABEL ?= 1.0-eco
 HOLD_MARGIN          = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(REPORT_CONFIG))
-REPORT_SPEFS         = --spef slow=$(REPORT_WORK)/tfm_top_slow.spef --spef fast=$(REPORT_WORK)/tfm_top_fast.spef
+REPORT_SPEFS         = --spef slow=$(REPORT_WORK)/$(TOP)_slow.spef --spef fast=$(REPORT_WORK)/$(TOP)_fast.spef
 
 .PHONY: reports reports-bad report-parasitics report-spares report-scan-enable report-hold-buffers \
         report-repair-buffers report-spares-bad report-scan-enable-bad report-hold-buffers-bad \
@@ -48,7 +54,7 @@ endef
 report-parasitics:
 	@test -s $(LAYOUT)/6_final.def || { echo "$(LAYOUT)/6_final.def is missing"; exit 1; }
 	@mkdir -p $(REPORT_WORK)
-	REPORT_LAYOUT=$(LAYOUT) REPORT_WORK=$(REPORT_WORK) $(MODE_OPEN_ROAD) scripts/corner_parasitics.tcl \
+	REPORT_LAYOUT=$(LAYOUT) REPORT_WORK=$(REPORT_WORK) REPORT_TOP=$(TOP) $(MODE_OPEN_ROAD) scripts/corner_parasitics.tcl \
 	    > $(REPORT_WORK)/parasitics.log 2>&1 || { tail -20 $(REPORT_WORK)/parasitics.log; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -56,7 +62,7 @@ report-parasitics:
 # ------------------------------------------------------------------------------
 
 report-spares:
-	python3 scripts/spare_distance.py --def $(LAYOUT)/6_final.def --label $(REPORT_TAG) \
+	python3 scripts/spare_distance.py --def $(LAYOUT)/6_final.def --label $(REPORT_TAG) --prefix '$(CORE_PREFIX)' \
 	    $(if $(SPARE_COMPARE),--compare $(SPARE_COMPARE) --compare-label $(SPARE_COMPARE_LABEL)) \
 	    --out $(REPORTS)/spares/$(REPORT_TAG)
 
@@ -64,7 +70,7 @@ report-spares:
 report-spares-bad:
 	@mkdir -p $(REPORT_BAD)
 	sed '/^END COMPONENTS/,$$d' $(LAYOUT)/6_final.def > $(REPORT_BAD)/unclosed.def
-	$(call report_failure,python3 scripts/spare_distance.py --def $(REPORT_BAD)/unclosed.def \
+	$(call report_failure,python3 scripts/spare_distance.py --def $(REPORT_BAD)/unclosed.def --prefix '$(CORE_PREFIX)' \
 	    --out $(REPORT_BAD)/spares,has no complete COMPONENTS section)
 
 # ------------------------------------------------------------------------------
@@ -97,10 +103,10 @@ report-hold-buffers: report-parasitics
 # The fast corner's parasitics cut off halfway
 report-hold-buffers-bad: report-parasitics
 	@mkdir -p $(REPORT_BAD)
-	head -c $$(($$(stat -c %s $(REPORT_WORK)/tfm_top_fast.spef) / 2)) $(REPORT_WORK)/tfm_top_fast.spef \
+	head -c $$(($$(stat -c %s $(REPORT_WORK)/$(TOP)_fast.spef) / 2)) $(REPORT_WORK)/$(TOP)_fast.spef \
 	    > $(REPORT_BAD)/cut_fast.spef
 	$(call report_failure,python3 scripts/hold_buffers.py --db $(LAYOUT)/6_final.odb \
-	    --spef slow=$(REPORT_WORK)/tfm_top_slow.spef --spef fast=$(REPORT_BAD)/cut_fast.spef \
+	    --spef slow=$(REPORT_WORK)/$(TOP)_slow.spef --spef fast=$(REPORT_BAD)/cut_fast.spef \
 	    --sdc func=$(call mode_sdc,func) --margin $(HOLD_MARGIN) --pnr '$(CHECK_PNR)' \
 	    --out $(REPORT_BAD)/hold_buffers,the func session at the fast corner stopped)
 

@@ -6,11 +6,15 @@ STUDY_RESULTS ?= $(ECO)
 
 # The slow-corner SPEF of this sign-off run is read when the run exported
 # the layout's own DEF, else the DEF is extracted as sign-off extracts it
-STUDY_SIGNOFF ?= build/signoff/$(RELEASE_SIGNOFF)
-STUDY_OUT      = build/study/speed
-STUDY_WORK     = build/study_work/speed
-STUDY_BAD      = build/study_work/bad
-STUDY_ARGS     = --results $(STUDY_RESULTS) --pnr '$(CHECK_PNR)' --openroad '$(MODE_OPEN_ROAD)'
+STUDY_SIGNOFF       ?= build/signoff/$(RELEASE_SIGNOFF)
+
+# Results of the derivative go to folders named after its level and release
+STUDY_NAME_tfm       = speed
+STUDY_NAME_tfm_deep  = $(LEVEL)-$(RELEASE)/speed
+STUDY_OUT            = build/study/$(STUDY_NAME_$(LEVEL))
+STUDY_WORK           = build/study_work/$(STUDY_NAME_$(LEVEL))
+STUDY_BAD            = build/study_work/$(if $(filter tfm,$(LEVEL)),bad,$(LEVEL)-$(RELEASE)/bad)
+STUDY_ARGS           = --results $(STUDY_RESULTS) --pnr '$(CHECK_PNR)' --openroad '$(MODE_OPEN_ROAD)'
 
 .PHONY: speed-study speed-study-bad
 

@@ -5,6 +5,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set layout   $::env(REPORT_LAYOUT)
 set work     $::env(REPORT_WORK)
+set top      $::env(REPORT_TOP)
 source [file join [file dirname [info script]] .. flow parasitics.tcl]
 
 if {![file isfile $layout/6_final.def]} {
@@ -13,7 +14,7 @@ if {![file isfile $layout/6_final.def]} {
 }
 file mkdir $work
 
-foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef] {
+foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef $::env(MACRO_NAME).lef] {
     read_lef $platform/lef/$lef
 }
 read_def $layout/6_final.def
@@ -23,7 +24,7 @@ read_def $layout/6_final.def
 restore_via_resistance $platform/lef/sg13g2_tech.lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/tfm_top_nominal.spef
-corner_spefs $work/tfm_top_nominal.spef $work/tfm_top
-file delete $work/tfm_top_nominal.spef
+write_spef $work/${top}_nominal.spef
+corner_spefs $work/${top}_nominal.spef $work/$top
+file delete $work/${top}_nominal.spef
 puts "Parasitics written to $work"

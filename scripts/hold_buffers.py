@@ -16,7 +16,7 @@ from pathlib import Path
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ("fast", "slow")
-MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+MACRO = os.environ.get("MACRO_NAME") or sys.exit("FAIL: MACRO_NAME, the level's memory macro, is not set")
 
 
 def fail(message):

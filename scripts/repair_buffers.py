@@ -11,8 +11,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
-LEFS = [PLATFORM / "lef" / "sg13g2_stdcell.lef", PLATFORM / "lef" / "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"]
-MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+MACRO = os.environ.get("MACRO_NAME") or sys.exit("FAIL: MACRO_NAME, the level's memory macro, is not set")
+LEFS = [PLATFORM / "lef" / "sg13g2_stdcell.lef", PLATFORM / "lef" / f"{MACRO}.lef"]
 
 FILL = re.compile(r"sg13g2_(fill|decap)_\d+")
 TIE = re.compile(r"sg13g2_tie(hi|lo)")

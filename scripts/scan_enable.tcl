@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 set corner   $::env(SCAN_CORNER)
 set mode     $::env(SCAN_MODE)
 set cells    [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]

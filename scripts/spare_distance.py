@@ -12,8 +12,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+MACRO = os.environ.get("MACRO_NAME") or sys.exit("FAIL: MACRO_NAME, the level's memory macro, is not set")
 CELL_LEF = PLATFORM / "lef" / "sg13g2_stdcell.lef"
-MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Register groups by their names in the layout, brackets unescaped and the
 # synthesis suffix ($_DFF_PN0_ and the like) taken off
@@ -58,6 +58,7 @@ parser.add_argument("--label", default="head")
 parser.add_argument("--compare", help="final DEF of an earlier layout, shown beside")
 parser.add_argument("--compare-label", default="compare")
 parser.add_argument("--out", required=True)
+parser.add_argument("--prefix", required=True, help="instance prefix of tfm_top's cells, '' at tfm_top")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -152,7 +153,7 @@ def analyse(path):
     for label, pattern in GROUPS:
         members = []
         for name, (master, x, y) in cells.items():
-            if SEQUENTIAL.match(master) and re.fullmatch(pattern, name.split("$")[0]):
+            if SEQUENTIAL.match(master) and re.fullmatch(re.escape(args.prefix) + pattern, name.split("$")[0]):
                 if master not in sizes:
                     fail(f"{path}: register {name} has master {master}, which the cell LEF lacks")
                 members.append((name, (x, y)))

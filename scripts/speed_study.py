@@ -17,9 +17,9 @@ from pathlib import Path
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
 SLOW_SPEF = "parasitics/slow_1p08V_125C.spef"
 SIGNOFF_DEF = "layout/final.def"
-MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 REPORTED = 3
 LONG_NET_UM = 200.0
+MACRO = os.environ.get("MACRO_NAME") or sys.exit("FAIL: MACRO_NAME, the level's memory macro, is not set")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--results", required=True, help="folder of the routed layout (6_final.odb, 6_final.def)")

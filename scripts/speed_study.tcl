@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro    RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro    $::env(MACRO_NAME)
 set out      $::env(STUDY_OUT)
 
 proc need {path} {
