@@ -328,6 +328,9 @@ SHRUNK_CORE_tfm      = $(BAD)/shrunk_core.txt
 SHRUNK_CORE_tfm_deep = $(BAD)/shrunk_core_deep.txt
 SHRUNK_CORE          = $(shell sed -n 's/^core //p' $(SHRUNK_CORE_$(LEVEL)))
 
+# TopMetal1 straps of each supply trunk, one source each at a tap
+TRUNK_STRAPS = $(shell sed -n 's/^export TFM_TRUNK_STRAPS *= *//p' flow/level_$(LEVEL).mk)
+
 # Top, macro and depth that the netlist harnesses drive
 NETLIST_LEVEL = --top $(TOP) --macro $(MACRO) --model $(MACRO_MODEL) --prefix '$(CORE_PREFIX)' --depth $(DEPTH)
 
@@ -423,8 +426,12 @@ check-reset-bad:
 check-utilization:
 	python3 scripts/utilization.py --def $(FINAL_DEF)
 
+# A macro of the level's own in a core that it overfills
+OVER_FULL_tfm      = $(BAD)/over_full.def
+OVER_FULL_tfm_deep = $(BAD)/over_full_deep.def
+
 check-utilization-bad:
-	$(call expect_failure,python3 scripts/utilization.py --def $(BAD)/over_full.def,utilization: FAIL)
+	$(call expect_failure,python3 scripts/utilization.py --def $(OVER_FULL_$(LEVEL)),utilization: FAIL)
 
 # Imaging and the all-write element of MBIST, each with the activity of a
 # window of its run on the netlist. Each target simulates into a folder of
@@ -438,7 +445,7 @@ check-ir-peak:
 	    --out $(CHECKS)/ir_peak/activity --period $(CHECK_PERIOD)
 	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/ir_peak/activity --vcd $(CHECKS)/ir_peak/activity/mbist.vcd --period $(CHECK_PERIOD)
-	python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
+	python3 scripts/ir_peak.py --straps $(TRUNK_STRAPS) --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/ir_peak/activity/imaging.vcd \
 	    --activity mbist=$(CHECKS)/ir_peak/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/ir_peak
@@ -448,7 +455,7 @@ check-ir-peak-bad:
 	    --out $(CHECKS)/bad/ir_peak/activity --period $(CHECK_PERIOD)
 	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/ir_peak/activity --vcd $(CHECKS)/bad/ir_peak/activity/mbist.vcd --period $(CHECK_PERIOD)
-	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
+	$(call expect_failure,python3 scripts/ir_peak.py --straps $(TRUNK_STRAPS) --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/bad/ir_peak/activity/imaging.vcd \
 	    --activity mbist=$(CHECKS)/bad/ir_peak/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_peak \
@@ -537,7 +544,7 @@ check-macro-address-bad:
 check-ir-taps-bad:
 	python3 scripts/imaging_activity.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/ir_taps/activity --period $(CHECK_PERIOD)
-	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
+	$(call expect_failure,python3 scripts/ir_peak.py --straps $(TRUNK_STRAPS) --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) --period $(CHECK_PERIOD) \
 	    --activity imaging=$(CHECKS)/bad/ir_taps/activity/imaging.vcd --pnr '$(CHECK_PNR)' \
 	    --out $(CHECKS)/bad/ir_taps --edit $(BAD)/ir_power_short.tcl,taps carry [0-9.]* mA. not P/V)
 
@@ -554,7 +561,7 @@ check-ir-period-bad:
 	python3 scripts/mbist_sim.py --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
 	    --out $(CHECKS)/bad/ir_period/activity --vcd $(CHECKS)/bad/ir_period/activity/mbist.vcd \
 	    --period $(shell sed -n 's/^window //p' $(IR_PERIOD_BAD))
-	$(call expect_failure,python3 scripts/ir_peak.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
+	$(call expect_failure,python3 scripts/ir_peak.py --straps $(TRUNK_STRAPS) --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \
 	    --period $(shell sed -n 's/^check //p' $(IR_PERIOD_BAD)) \
 	    --activity imaging=$(CHECKS)/bad/ir_period/activity/imaging.vcd \
 	    --activity mbist=$(CHECKS)/bad/ir_period/activity/mbist.vcd \

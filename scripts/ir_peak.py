@@ -57,6 +57,7 @@ parser.add_argument("--activity", action="append", default=[], metavar="WORKLOAD
                     help="dump of a workload window, imaging or mbist; once for each workload")
 parser.add_argument("--signoff-report", default="", help="sign-off's report.json, whose power figure is the MBIST floor")
 parser.add_argument("--edit", default="", help="Tcl sourced after the database is read, for the bad case")
+parser.add_argument("--straps", type=int, required=True, help="TopMetal1 straps in each trunk, one source each at a tap")
 args = parser.parse_args()
 
 # Printout into the report file as well, line by line, so that a run that
@@ -442,9 +443,9 @@ def tap_currents(folder, rail, log):
     for line in (folder / f"{rail}.src").read_text().splitlines():
         x, y, size, _ = (float(value) for value in line.split(","))
         squares.append((x, y, size))
-    if not count or not squares or len(squares) != 2 * int(count[1]):
+    if not count or not squares or len(squares) != args.straps * int(count[1]):
         sys.exit(f"FAIL: {folder / (rail + '.src')} holds {len(squares)} sources for "
-                 f"{count[1] if count else 'an unknown number of'} taps, not two for each")
+                 f"{count[1] if count else 'an unknown number of'} taps, not {args.straps} for each")
 
     with open(folder / f"{rail}.em.csv") as handle:
         rows = list(csv.DictReader(handle))
@@ -468,10 +469,10 @@ def tap_currents(folder, rail, log):
 
     # The straps of one tap follow each other in the source file
     split = []
-    for first in range(0, len(squares), 2):
-        pair = squares[first:first + 2]
-        split.append((min(x - size / 2 for x, _, size in pair), max(x + size / 2 for x, _, size in pair),
-                      currents[first] + currents[first + 1]))
+    for first in range(0, len(squares), args.straps):
+        straps = squares[first:first + args.straps]
+        split.append((min(x - size / 2 for x, _, size in straps), max(x + size / 2 for x, _, size in straps),
+                      sum(currents[first:first + args.straps])))
     idle = [f"({x:.1f}, {y:.1f})" for (x, y, _), edges in zip(squares, leaving) if not edges]
     return split, idle
 
