@@ -14,7 +14,6 @@
     "rtl/tfm_reset_sync.sv",
     "rtl/tfm_ring_node.sv",
     "rtl/tfm_sequencer.sv",
-    "rtl/tfm_sram.sv",
     "rtl/tfm_sum_tree.sv",
     "rtl/tfm_sync2.sv",
     "rtl/tfm_tap.sv",
