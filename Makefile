@@ -60,7 +60,7 @@ CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl f
                   flow/timing_report.tcl flow/shift_hold.tcl flow/recover_buffers.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: test model-test bench-check bench-check-135 ci-early ci-floorplan handoff signoff
+.PHONY: test model-test bench-check bench-check-135 bench-check-deep ci-deep ci-early ci-floorplan handoff signoff signoff-layout
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
         check-floorplan check-floorplan-bad check-outline-bad ci-flow equivalence FORCE
 all: gds
@@ -601,14 +601,14 @@ exception-table:
 	@test -n "$(EXCEPTION_LAYOUT)" || { echo "exception-table: RELEASE_LAYOUT names no layout of level $(LEVEL)"; exit 1; }
 	@mkdir -p $(EXCEPTIONS)
 	python3 scripts/exception_table.py $(EXCEPTION_ARGS) $(foreach mode,func shift capture mbist,--mode $(mode)=$(call mode_sdc,$(mode))) \
-	    --reference flow=constraints/flow.sdc --signoff-report $(SIGNOFF_REPORT) --out $(EXCEPTIONS) \
+	    --reference flow=$(FLOW_SDC) --signoff-report $(SIGNOFF_REPORT) --out $(EXCEPTIONS) \
 	    | tee $(EXCEPTIONS)/report.txt
 
 # func with a false path that matches nothing and a multicycle path without
 # a reason, beside the other modes as they are
 check-exception-table-bad:
 	$(call expect_failure,python3 scripts/exception_table.py $(EXCEPTION_ARGS) --mode func=$(BAD)/exceptions_bad.sdc \
-	    $(foreach mode,shift capture mbist,--mode $(mode)=$(call mode_sdc,$(mode))) --reference flow=constraints/flow.sdc \
+	    $(foreach mode,shift capture mbist,--mode $(mode)=$(call mode_sdc,$(mode))) --reference flow=$(FLOW_SDC) \
 	    --out $(CHECKS)/bad/exceptions,1 matching nothing. 1 without a reason)
 
 # ==============================================================================
@@ -621,7 +621,13 @@ HANDOFF    = build/handoff/$(RELEASE)
 
 # What CI runs, in this order
 test: model-test bench-check bench-check-135 bench-wrap-bad bench-lockstep bench-lockstep-bad ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
-      check-outline-bad check-reset-bad check-utilization-bad
+      check-outline-bad check-reset-bad check-utilization-bad ci-deep
+
+# The deep-capture part's bench, its flow through global placement with the
+# same checks, the early sign-off of its placed DEF, the equivalence of its
+# netlist and the floorplan and scan check, in builds of its own
+ci-deep:
+	$(MAKE) --no-print-directory LEVEL=tfm_deep bench-check-deep ci-flow equivalence ci-early ci-floorplan
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_grades.py
@@ -629,19 +635,23 @@ model-test:
 bench-check:
 	signoff run signoff/tfm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-# The locked bench at the 135 MHz grade's clock
+# The bench at the 135 MHz grade's clock, and at the deep-capture part
 bench-check-135:
 	signoff run signoff/tfm135.toml -j $(THREADS) --only design,bench --out build/signoff_ci_135
 
+bench-check-deep:
+	signoff run signoff/tfm_deep.toml -j $(THREADS) --only design,bench --out build/signoff_ci_deep
+
 # Detailed placement after the CI flow, so that the DEF is legal, and the
-# early check of each level on it, so that both grades' constraints and
-# taps are judged before routing
+# early check of each sign-off level of the layout on it, so that every
+# grade's constraints and taps are judged before routing
 ci-early:
 	@test -s $(CI_RESULTS)/3_3_place_gp.odb || { echo "run make ci-flow first"; exit 1; }
 	$(MAKE) --no-print-directory BUILD=$(CI_BUILD)/$(LEVEL) FLOW_WORK=$(CI_BUILD)/flow $(CI_RESULTS)/3_place.odb
 	RESULTS_DIR=$(CI_RESULTS) DEF_OUT=$(CI_DEF) $(PNR) flow/write_def.tcl
-	signoff run signoff/tfm.toml -j $(THREADS) --early $(CI_DEF) --out build/signoff_ci_early
-	signoff run signoff/tfm135.toml -j $(THREADS) --early $(CI_DEF) --out build/signoff_ci_early_135
+	for level in $(SIGNOFF_LEVELS_$(LEVEL)); do \
+	    signoff run signoff/$$level.toml -j $(THREADS) --early $(CI_DEF) --out build/signoff_ci_early_$$level || exit 1; \
+	done
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --chains $(CI_RESULTS)/scan_chains.txt
@@ -703,23 +713,43 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 	        | tee $(HANDOFF_WORK)/signoff_compare_$$level.txt || exit 1; \
 	done
 
-# Every result of the level from a clean checkout: the sign-off of each of
-# its grades, the own checks and bad inputs, the bad benches, the layout
-# reports and the speed study, and the hand-off, which reads the sign-off's
-# report and the checks' results. All run to the end, and the target fails
-# if any failed. SIGNOFF_ARGS takes --release for the release bars.
+# Every result of a layout from a clean checkout: the sign-off of each of
+# its levels, the own checks and bad inputs, the layout reports and the
+# speed study, and the hand-off, which reads the sign-off's report and the
+# checks' results. All run to the end, and the target fails if any failed.
+# SIGNOFF_ARGS takes --release for the release bars.
 SIGNOFF_ARGS            ?=
 SIGNOFF_LEVELS_tfm      = tfm tfm135
 SIGNOFF_LEVELS_tfm_deep = tfm_deep
 
-signoff: gds eco
+signoff-layout: gds eco
 	status=0; \
 	for level in $(SIGNOFF_LEVELS_$(LEVEL)); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks checks-bad bench-bad || status=1; \
+	$(MAKE) --no-print-directory checks checks-bad || status=1; \
 	$(MAKE) --no-print-directory reports reports-bad speed-study speed-study-bad || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-results || status=1; \
+	exit $$status
+
+# Both layouts side by side, since the kit's DRC decks take most of a
+# sign-off run on one core each, then the bad benches. Each layout's output
+# goes to its log under build/, which is printed when both have ended
+SIGNOFF_LAYOUTS = tfm tfm_deep
+
+signoff:
+	@mkdir -p build
+	status=0; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	    { $(MAKE) --no-print-directory signoff-layout LEVEL=$$layout > build/signoff_$$layout.log 2>&1; \
+	      echo $$? > build/signoff_$$layout.status; } & \
+	done; \
+	wait; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	    echo "==== layout $$layout"; cat build/signoff_$$layout.log; \
+	    test "$$(cat build/signoff_$$layout.status)" = 0 || { echo "signoff: layout $$layout failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory bench-bad || status=1; \
 	exit $$status
 
 # ==============================================================================
