@@ -386,6 +386,29 @@ foreach net [lsort -unique $routed_nets] {
     }
 }
 
+# Every input port must meet a buffer, as sign-off's electrical check asks.
+# Repair on the tree took r73's s_valid buffer away and left the port on a
+# NAND gate alone. Such a port gets a buffer of its own again, which repair
+# may not remove, and its net is routed again
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    set buffered 0
+    foreach load $loads {
+        incr buffered [regexp {^sg13g2_(buf|inv|dlygate)} [[[$load getInst] getMaster] getName]]
+    }
+    if {$buffered} continue
+    if {[llength [get_clocks -quiet [$bterm getName]]]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+                    -buffer_name port_buffer -net_name port_buffer_net]
+    set_dont_touch $buffer
+    puts "ECO: input [$bterm getName] meets [llength $loads] pins without a buffer, and takes [get_full_name $buffer]"
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 # Hold waits for the extracted wires: the nets that lost a hold cell have
 # none until then, and on them repair put back 440 cells where 30 ends
