@@ -247,9 +247,9 @@ equivalence:
 # Picture
 # ------------------------------------------------------------------------------
 
-picture: doc/layout.png
+picture: doc/layout_$(LEVEL).png
 
-doc/layout.png: $(STAMPS)/picture
+doc/layout_$(LEVEL).png: $(STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO)/6_final.def IMAGE_FILE=$@ \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
 

@@ -793,3 +793,100 @@ are given in the following table with their covers.
      - Low
      - A port end is reported and left to the final timing report.
      - r69 after the fix; r68 rebuilt with it has the same DEF.
+
+7 Release 3.0 Review
+====================
+
+Release 3.0 adds the deep-capture part Tundra-TFM-D (level ``tfm_deep``)
+and keeps release 2.2's part at levels ``tfm`` and ``tfm135``. The
+findings of the plan's review of the derivative (DR-27 to DR-31) and the
+faults that the release's own runs found are given in the following table
+with their covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R-54
+     - The 16-bit axis clamp puts wrong samples inside the deeper window:
+       at 40 MHz a pixel at x = 0, z = 35,000 um gives the pair of elements
+       7 and 8 D = 3,554 instead of 3,796 (DR-27). The released parts'
+       specification claimed that the clamp saturates the leg at every
+       rate a contact probe uses, which is false below about 46 MHz at
+       5,900 m/s.
+     - High
+     - At depth 512 each axis clamps at 17 bits, the root has 18 bits, and
+       the leg is forced to 4,095 while an axis still clamps. Depth 256
+       keeps release 2.2's arithmetic, and the Tundra-TFM Block
+       Specification, section 17, states the clamp's reach as an erratum
+       of releases 1.0 to 2.2.
+     - Model tests (D = 3,796 and 4,077 at depth 512, 3,554 and 3,960 with
+       the release clamp, 1,980 in the erratum case); bench cases
+       ``deep_25``, ``deep_40``, ``deep_50`` at depth 512 and
+       ``erratum_25`` at depth 256; unit bench and equivalence of the
+       generator at depth 256 against release 2.2's.
+   * - R-55
+     - A depth parameter on ``tfm_top`` stops the lockstep bench, and an
+       added level of hierarchy breaks the flow's queries (DR-28).
+     - Medium
+     - ``tfm_top`` takes DEPTH, IDENT and IDCODE with release 2.2's values
+       as defaults and ``tfm_deep_top`` holds it as ``u_tfm``. The lockstep
+       bench accepts added parameters only at those values, the macros
+       keep the path ``u_even.u_macro`` and ``u_odd.u_macro``, and the
+       flow's patterns strip ``u_tfm``. One bench source serves both
+       parts through the define ``TFM_DEEP``.
+     - ``make bench-lockstep`` (24 of 24 runs equal) and
+       ``bench-lockstep-param-bad``; r73 built from the same flow on
+       release 2.2's RTL gave r68's DEF; r72 built and signed off at
+       ``tfm_deep``.
+   * - R-56
+     - A 100 um pair channel repeats a channel height that overflowed, and
+       the first cut summed to more than the die (DR-29).
+     - Medium
+     - The derivative keeps release 2.2's 90 um bands and 120 um channels,
+       which leaves a middle band of 347.18 um, and the width beyond the
+       columns goes into three equal openings of 356.69 um.
+     - Global routing of r72: no overflow, 8.3% of the tracks (flow
+       record, r71).
+   * - R-57
+     - The outline was derived from the wrong cell area (DR-30).
+     - Low
+     - The outline is derived from the derivative's first synthesis over
+       the core: 4,271.40 by 2,135.70 um (9.122 mm2).
+     - Own utilization check on r72 (52.90%) and sign-off's die-area goal
+       of ``tfm_deep``.
+   * - R-58
+     - MBIST_STATUS names macros, not addresses, so a stuck address bit
+       cannot be shown as planned (DR-31).
+     - Low
+     - Three cases with their expected status: word 700 of macro 9
+       corrupted (0x240801), the engine's address bit 9 stuck at 0 in every
+       macro (0x03FFFD) and macro 9's functional address bit 9 stuck, which
+       MBIST passes and an imaging run with other data in transmits t and
+       t + 8 shows.
+     - Bench runs ``mbist_fail +sram_fail=0200 +sram_fail_word=700``,
+       ``mbist_fail +sram_bist_low=9`` and ``alias +sram_addr_low=0200`` of
+       ``tfm_deep``, on the RTL and both netlists (gatesim); the own
+       netlist MBIST check on r72 names macro 9.
+   * - R-59
+     - Scan stitching stopped the derivative's placement when a chain's run
+       of ``ring_clk`` registers held synchronizer stages alone before a
+       domain change (r72).
+     - Low
+     - Such a stage trades places with a register of its clock in another
+       chain, so that every chain keeps its length.
+     - r72 (16 chains of 324); sign-off crossings of ``tfm_deep``; r73's
+       chains unchanged.
+   * - R-60
+     - The own checks, reports, speed study and hand-off read release
+       2.2's macro, top and depth.
+     - Low
+     - Each takes the level's top, macro, model, prefix and depth from the
+       Makefile, with no default, and keeps its results in a folder named
+       after level and release.
+     - ``make checks checks-bad`` at both layouts, and their bad inputs.
