@@ -323,6 +323,8 @@ module tfm_tb;
   bit        mbist_from_idle = 0;
   int        mbist_cycles    = -1;
   int        mbist_runs      = 0;
+  longint    mbist_edge_seen = -1;
+  longint    abandoned_due   = -1;
 
   // What the next frame must show, set by the tests
   config_set core_config;
@@ -478,6 +480,7 @@ module tfm_tb;
     if (frame_active && k > frame_stop_edge) begin
       frame_active     = 0;
       frames_abandoned = frames_abandoned + 1;
+      abandoned_due    = frame_due;
     end
     if (at_p_valid === 1'b1) begin
       if (!frame_active) fail("p_valid high with no frame in imaging");
@@ -518,6 +521,7 @@ module tfm_tb;
       mbist_request = 0;
       if (wp_state != WP_MBIST && !core_in_reset(k)) begin
         wp_state        = WP_MBIST;
+        mbist_edge_seen = k;
         mbist_limit     = k + MBIST_START;
         mbist_low_seen  = 0;
         mbist_from_idle = at_s_ready;
@@ -2718,6 +2722,75 @@ module tfm_tb;
           fail($sformatf("bench: lane %0d has no pair at D %0d", l, EDGE_DELAY[e]));
     end
     $display("FIGURE dead_zone_pairs %0d", reference.dead_pairs);
+
+    mbist_behind_pixel();
+  endtask
+
+  // MBIST_RUN becomes current where the next pixel is due 13 or 14 edges
+  // later, just past the start bound. That pixel's pairs are all issued
+  // before the run can start, so only the pixel port's hold stops it.
+  task automatic mbist_behind_pixel();
+    logic        unused;
+    realtime     update_time;
+    real         edges;
+    longint      update_edge;
+    longint      due;
+    int          target;
+    int          runs;
+    bit          placed;
+
+    // Frame of the last case
+    target = frames_finished + 1;
+    runs   = mbist_runs + 1;
+    foreach (source[b]) source[b] = case_capture[b];
+    core_config     = case_config;
+    frame_from_case = 1;
+    stream_start(0, BEATS - 1);
+    while (!(frame_active && frame_next >= 2)) @(clk_tick);
+
+    // MBIST_RUN shifted, held in Pause-IR
+    if (tap_state == TLR) tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) tap_clock(i == 3, IR_MBIST_RUN[i], unused);
+    tap_move(1'b0);
+
+    // Update-IR falls two and a half tck cycles after this rising edge.
+    // A clk edge within 1 ns of that fall is avoided, as its order is open.
+    placed = 0;
+    for (int c = 0; c < 200 && !placed; c++) begin
+      update_time = $realtime + 2.5 * TCK_PERIOD;
+      edges       = (update_time - clk_edge_time) / clk_period;
+      update_edge = clk_edge + longint'($ceil(edges));
+      due         = frame_due;
+      while (due <= update_edge) due = due + SLOT;
+      if ((due - update_edge == 13 || due - update_edge == 14) &&
+          edges - $floor(edges) > 1.0 / clk_period && $ceil(edges) - edges > 1.0 / clk_period &&
+          frame_next + int'((due - frame_due) / SLOT) < frame_total - 1)
+        placed = 1;
+      else
+        tap_move(1'b0);
+    end
+    if (!placed) begin
+      fail("bench: no tck cycle places MBIST_RUN behind a pixel");
+      return;
+    end
+    // The power window's figures come from the MBIST run alone
+    write_window_printed = 1;
+    abandoned_due        = -1;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_update(IR_MBIST_RUN);
+
+    wait_clk(2 * SLOT);
+    if (mbist_edge_seen != update_edge || abandoned_due != due)
+      fail($sformatf("bench: MBIST_RUN current at edge %0d with pixel due at %0d, planned %0d and %0d",
+                     mbist_edge_seen, abandoned_due, update_edge, due));
+    wait_mbist_end(runs);
+    if (frames_finished >= target) fail("frame finished although MBIST started behind a pixel");
+    frame_from_case = 0;
   endtask
 
   // ============================================================================
