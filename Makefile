@@ -268,16 +268,17 @@ FORCE:
 # Levels
 # ------------------------------------------------------------------------------
 
-# Release 2.2 is judged at the 135 MHz grade, whose clock draws the most
-# power and leaves the least slack, and the derivative at its only grade.
-# The derivative's layout is named in its run record, so RELEASE_LAYOUT is
-# given on the command line at tfm_deep.
-RELEASE_tfm              = 2.2
+# Release 3.0 holds both layouts: release 2.2's part rebuilt at the head
+# (r74), judged at the 135 MHz grade, whose clock draws the most power and
+# leaves the least slack, and the derivative (r72) at its only grade.
+# Release 2.2's own layout is built by make release-2.2.
+RELEASE_tfm              = 3.0
 RELEASE_tfm_deep         = 3.0
 RELEASE_SIGNOFF_tfm      = tfm135
 RELEASE_SIGNOFF_tfm_deep = tfm_deep
-RELEASE_LAYOUT_tfm       = r68
-CHECKS_tfm               = build/checks/2.2
+RELEASE_LAYOUT_tfm       = r74
+RELEASE_LAYOUT_tfm_deep  = r72
+CHECKS_tfm               = build/checks/tfm/3.0
 CHECKS_tfm_deep          = build/checks/tfm_deep/3.0
 CHECK_GRADE_tfm          = 135
 CHECK_GRADE_tfm_deep     = 115
@@ -617,7 +618,7 @@ check-exception-table-bad:
 
 CI_RESULTS = $(CI_BUILD)/flow/results/ihp-sg13g2/$(LEVEL)/base
 CI_DEF     = $(CI_BUILD)/placed.def
-HANDOFF    = build/handoff/$(RELEASE)
+HANDOFF    = build/handoff/$(RELEASE)/$(LEVEL)
 
 # What CI runs, in this order
 test: model-test bench-check bench-check-135 bench-wrap-bad bench-lockstep bench-lockstep-bad ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
@@ -676,7 +677,7 @@ HANDOFF_MODES          = $(HANDOFF_MODES_$(LEVEL))
 HANDOFF_FUNC           = $(HANDOFF_FUNC_$(LEVEL))
 HANDOFF_ENV            = HANDOFF_DIR=$(HANDOFF) HANDOFF_TOP=$(TOP)
 
-handoff: HANDOFF_WORK = build/handoff_work/$(RELEASE)
+handoff: HANDOFF_WORK = build/handoff_work/$(RELEASE)/$(LEVEL)
 handoff: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	RESULTS_DIR=$(RELEASE_RESULTS) $(HANDOFF_ENV) WORK_DIR=$(HANDOFF_WORK) $(OPEN_ROAD) flow/handoff_extract.tcl
@@ -789,8 +790,7 @@ check-drop-map-bad:
 # Each released layout is rebuilt from its own commit, checked out in a
 # folder of its own, by that commit's `make signoff`: release 1.0 builds its layout,
 # release 1.1 builds release 1.0 and then its metal-only ECO, and releases
-# 2.0, 2.1 and 2.2 build their own layouts. The head's tb/ is release
-# 2.0's.
+# 2.0, 2.1 and 2.2 build their own layouts.
 RELEASE_COMMIT_1.0 = d2208ada003454c6f489972e378783a134d87dc1
 RELEASE_COMMIT_1.1 = 086222d2bf84cec4ee2f4634d8221b92c322c7db
 RELEASE_COMMIT_2.0 = 516abf171c8a884f92ab2917c13a0e2a201b6e79
