@@ -1,43 +1,64 @@
 name,figure,value
-tfm,bench_cycles,91943
+tfm,bench_cycles,92182
 tfm,bench_cycles_per_pixel,32
 tfm,bench_dead_zone_pairs,156
 tfm,bench_idcode,8.21236e+08
 tfm,bench_ident,32563
 tfm,bench_mbist_cycles,5125
-tfm,bench_mbist_write_from_ns,451397
-tfm,bench_mbist_write_to_ns,455710
-tfm,cell_area_um2,516396
+tfm,bench_mbist_write_from_ns,31597.8
+tfm,bench_mbist_write_to_ns,35911
+tfm,cell_area_um2,516739
 tfm,core_area_um2,5.49395e+06
 tfm,die_area_um2,5.60817e+06
 tfm,excepted_endpoints,51348
 tfm,exceptions,19
-tfm,hold_slack_ns,0.042009
+tfm,hold_slack_ns,0.045117
 tfm,max_delays_ns,123.696
 tfm,period_ns,8.696
-tfm,power_mw,173.4
-tfm,setup_slack_ns,1.88321
-tfm,synth_cells,18207
+tfm,power_mw,172.439
+tfm,setup_slack_ns,1.73596
+tfm,synth_cells,18039
 tfm,timed_endpoints,75835
-tfm,wire_length_um,3.03723e+06
-tfm135,bench_cycles,92932
+tfm,wire_length_um,3.07412e+06
+tfm135,bench_cycles,93201
 tfm135,bench_cycles_per_pixel,32
 tfm135,bench_dead_zone_pairs,156
 tfm135,bench_idcode,8.21236e+08
 tfm135,bench_ident,32563
 tfm135,bench_mbist_cycles,5125
-tfm135,bench_mbist_write_from_ns,390680
-tfm135,bench_mbist_write_to_ns,394354
-tfm135,cell_area_um2,516396
+tfm135,bench_mbist_write_from_ns,31577.5
+tfm135,bench_mbist_write_to_ns,35251.4
+tfm135,cell_area_um2,516739
 tfm135,core_area_um2,5.49395e+06
 tfm135,die_area_um2,5.60817e+06
 tfm135,excepted_endpoints,51348
 tfm135,exceptions,19
-tfm135,hold_slack_ns,0.042009
+tfm135,hold_slack_ns,0.045117
 tfm135,max_delays_ns,122.407
 tfm135,period_ns,7.407
-tfm135,power_mw,203.307
-tfm135,setup_slack_ns,0.63221
-tfm135,synth_cells,18207
+tfm135,power_mw,202.17
+tfm135,setup_slack_ns,0.484962
+tfm135,synth_cells,18039
 tfm135,timed_endpoints,75835
-tfm135,wire_length_um,3.03723e+06
+tfm135,wire_length_um,3.07412e+06
+tfm_deep,bench_cycles,137223
+tfm_deep,bench_cycles_per_pixel,32
+tfm_deep,bench_dead_zone_pairs,156
+tfm_deep,bench_idcode,2.84369e+08
+tfm_deep,bench_ident,32577
+tfm_deep,bench_mbist_cycles,10245
+tfm_deep,bench_mbist_write_from_ns,31597.8
+tfm_deep,bench_mbist_write_to_ns,40363.4
+tfm_deep,cell_area_um2,525592
+tfm_deep,core_area_um2,8.97611e+06
+tfm_deep,die_area_um2,9.12243e+06
+tfm_deep,excepted_endpoints,52428
+tfm_deep,exceptions,19
+tfm_deep,hold_slack_ns,0.042999
+tfm_deep,max_delays_ns,123.696
+tfm_deep,period_ns,8.696
+tfm_deep,power_mw,231.043
+tfm_deep,setup_slack_ns,1.00587
+tfm_deep,synth_cells,17666
+tfm_deep,timed_endpoints,77367
+tfm_deep,wire_length_um,3.65669e+06
