@@ -128,8 +128,12 @@ def placed_box(master, x, y, orient, box):
     return (x + x1, y + y1, x + x2, y + y2)
 
 
-def overlap(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+# Boxes that only touch do not overlap. Coordinates are sums of microns, so
+# a row piece that ends on a halo's edge can come out a rounding step over
+# it (the derivative's rows in the openings between columns)
+def overlap(a, b, slack=1e-6):
+    return (a[0] < b[2] - slack and b[0] < a[2] - slack
+            and a[1] < b[3] - slack and b[1] < a[3] - slack)
 
 
 def pin_side(master):
