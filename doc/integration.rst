@@ -1351,3 +1351,160 @@ sinks, so the target leaves almost no room above the leaves.
 The path exceptions cover 51,348 endpoints over the four modes of the 135
 MHz grade on r68, from 19 distinct exceptions, equal to sign-off's count
 (``make exception-table``, run s33; release 2.1: 50,680).
+
+17 Release 3.0, the Deep-Capture Part
+=====================================
+
+Release 3.0 adds Tundra-TFM-D, a part for thick sections that holds 512
+samples an A-scan instead of 256, so that the depth range doubles at a
+given sample rate. It is built from the same RTL with a depth parameter
+(top ``tfm_deep_top``, which holds ``tfm_top`` as ``u_tfm``), stores the
+capture in sixteen RM_IHPSG13_1P_1024x64_c2_bm_bist macros, runs at
+115 MHz only and is signed off as level ``tfm_deep`` on its own layout,
+r72. Its marks are IDENT 0x7F41 and IDCODE 0x10F32001. The Tundra-TFM
+Block Specification, section 16, gives its beat order, memory map,
+arithmetic, window, frame timing, MBIST length and status. Release 2.2's
+part keeps its pins, registers and behaviour at levels ``tfm`` and
+``tfm135``, on a layout rebuilt at the head (r74, flow record r71).
+``make handoff LEVEL=tfm_deep`` builds the derivative's views in
+``build/handoff/3.0/tfm_deep``, with the files of section 12 named after
+``tfm_deep_top`` and the SDC of func, shift, capture and mbist at 115 MHz.
+
+17.1 Pins and Outline
+---------------------
+
+The derivative has release 2.2's ports with their names, widths, layers
+and edges. The die is 4,271.40 by 2,135.70 um (9.122 mm2), 2:1 with the
+long side west to east, and the core 4,248.00 by 2,113.02 um at 52.9%
+utilization. The pin spans are given in the following table, as pin
+centres in um from the south-west corner of the die, as in section 2.
+
+=====  ======================  ======  =====  ====  =====================
+Edge   Port                    Layer   Dir    Bits  Span (um)
+=====  ======================  ======  =====  ====  =====================
+West   ``s_data``              Metal3  in    128   1,047.06 to 1,156.26
+West   ``s_valid``             Metal3  in    1     1,079.82
+West   ``s_ready``             Metal3  out   1     1,083.18
+West   ``s_first``             Metal3  in    1     1,094.94
+North  ``ring_clk``            Metal2  in    1     1,054.56
+North  ``ring_rst_n``          Metal2  in    1     1,055.52
+North  ``ring_in_valid``       Metal2  in    1     1,056.48
+North  ``ring_in_data``        Metal2  in    32    1,057.44 to 1,087.20
+North  ``rst_n``               Metal2  in    1     2,132.64
+North  ``clk``                 Metal2  in    1     2,139.36
+North  ``ring_out_data``       Metal2  out   32    3,183.84 to 3,213.60
+North  ``ring_out_valid``      Metal2  out   1     3,214.56
+East   ``p_data``              Metal3  out   24    1,038.66 to 1,067.22
+East   ``p_valid``             Metal3  out   1     1,054.62
+East   ``p_first``             Metal3  out   1     1,068.06
+South  ``tdi``                 Metal2  in    1     2,016.48
+South  ``tms``                 Metal2  in    1     2,017.44
+South  ``trst_n``              Metal2  in    1     2,018.40
+South  ``tck``                 Metal2  in    1     2,019.36
+South  ``test_mode``           Metal2  in    1     2,020.32
+South  ``tdo``                 Metal2  out   1     2,021.28
+South  ``scan_out``            Metal2  out   16    2,125.92 to 2,147.04
+South  ``scan_en``             Metal2  in    1     2,144.16
+South  ``scan_in``             Metal2  in    16    2,237.28 to 2,255.52
+=====  ======================  ======  =====  ====  =====================
+
+The supply enters at five TopMetal1 taps a rail on the north edge, as in
+release 2.2. Each trunk is three straps of 19 um, 2 um apart, in place of
+two, because the all-write peak is 1.33 times release 2.2's at 115 MHz
+and the trunks run 27% further south. The macros stand in four columns
+and two rows of pairs, even macros in R0 above their pair channel and odd
+ones in MX below it, with three openings of 356.69 um between the columns.
+
+17.2 Clocks
+-----------
+
+The clocks, modes and port budgets are those of level ``tfm``. The clock
+insertion of each clock at its registers is given in the following table,
+from the own clock check on r72 under the flow's constraints (ns).
+
+==========  =======================  =======================
+Clock       Slow, min / mean / max   Fast, min / mean / max
+==========  =======================  =======================
+clk         3.659 / 3.836 / 3.965    1.627 / 1.715 / 1.792
+ring_clk    4.103 / 4.211 / 4.287    1.802 / 1.857 / 1.918
+tck         4.297 / 4.307 / 4.340    1.843 / 1.850 / 1.861
+==========  =======================  =======================
+
+The ``clk`` insertion is 0.42 ns longer at the slow corner than release
+2.2's r74 (3.412 ns), because the die is wider. The Liberty views hold it
+in every arc, and a chip that balances its own tree against the block's
+must take it from the views. The macro clock leads each pair's own
+launching registers and its read registers, as in section 16.3. The lead
+and the worst slacks of each pair's two macros are given in the following
+table (own clock check on r72, flow's constraints at 115 MHz, ns).
+
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+Pair  Slow corner                              Fast corner
+----  ---------------------------------------  ---------------------------------------
+\     Lead    Input setup  Input hold  Read    Lead    Input setup  Input hold  Read
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+0     1.197   4.801        0.279       1.461   0.589   6.865        0.193       5.987
+1     1.194   4.133        0.317       1.432   0.665   6.496        0.293       6.064
+2     1.331   5.165        0.486       1.594   0.674   6.869        0.308       6.060
+3     1.222   3.980        0.305       1.495   0.605   6.417        0.212       6.008
+4     1.458   4.379        0.447       1.635   0.636   6.651        0.200       5.998
+5     1.437   5.240        0.463       1.599   0.650   6.984        0.236       6.015
+6     1.488   5.088        0.538       1.695   0.620   6.984        0.216       6.003
+7     1.352   4.867        0.334       1.492   0.591   6.913        0.155       5.946
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+
+The slower macro access (7.16 to 7.58 ns at the slow corner) leaves the
+read path 1.432 ns or more at 115 MHz, which is why the derivative has no
+135 MHz grade.
+
+17.3 Power by Window
+--------------------
+
+The power of each window is given in the following table at 115 MHz,
+split into macros, clock tree, registers and the rest, from the own mode
+power check on r72's final netlist with its SPEF at the typical corner.
+The macro figures rest on the kit's typical macro energies (91.8 pJ a
+read, 110.9 pJ a write), so every figure is an estimate. Logic is the
+window's total less the macros.
+
+=================================  ========  ==========  =========  ======  ========  ========
+Window (mW)                        Macros    Clock tree  Registers  Rest    Total     Logic
+=================================  ========  ==========  =========  ======  ========  ========
+Imaging                            169.00    10.78       20.68      4.28    204.75    35.75
+Acquisition, a beat a cycle        4.53      5.12        5.32       10.44   25.40     20.88
+Memory test, all-write             204.09    11.35       15.43      0.45    231.32    27.23
+Scan shift, BIST controls at rest  2.46      3.93        11.14      4.73    22.26     19.80
+Idle, clocks running               0.01      4.36        0.92       0.00    5.29      5.28
+=================================  ========  ==========  =========  ======  ========  ========
+
+The all-write window of the memory test is the peak, 231.32 mW against
+sign-off's 231.04 mW (run s39), 1.33 times release 2.2's 173.40 mW at
+115 MHz, almost all of it in the macros. Imaging draws 204.75 mW. As in
+section 16.2, the acquisition window's macro figure is under-booked by
+the power engine: the two writes a cycle that the simulation counts come
+to 25.51 mW, so the window's total is better taken as 46.38 mW.
+
+Sign-off's static drop in the all-write window is 13.69 mV (1.141%) on
+the worse rail, under its bar of 1.6%. At 1.25 times each workload's
+peak the own drop check gives 22.38 mV (1.87%) in the all-write window
+and 19.41 mV (1.62%) in imaging, under the limit of 24 mV (2%), with the
+current density at most 61% of the bar (Via1 of VSS, imaging).
+
+17.4 What Differs for Chip Integration
+--------------------------------------
+
+Against release 2.2's part, the chip sees the following.
+
+- The block is 1.64 times the area (9.122 against 5.608 mm2) and 2:1 as
+  before, so the floorplan of the chip changes. The pins keep their edges
+  and layers, and their spans move with the die (section 17.1).
+- A capture takes 8,192 beats (b = 512 t + 32 r + c), twice as long at
+  the same stream rate. The first pixel still leaves 80 cycles after the
+  frame start, one pixel every 32 cycles.
+- A March C- run takes 10,242 cycles of operations and guard cycles, and
+  ``s_ready`` stays low for about 10,245 cycles.
+- IDENT reads 0x7F41 over the ring and IDCODE 0x10F32001 through the TAP.
+  The register map is unchanged.
+- The supply peak is 231 mW at 115 MHz in the memory test, against
+  173 mW for release 2.2's part, and the five taps a rail carry it.
+- The clock insertion is about 0.4 ns longer (section 17.2).

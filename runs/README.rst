@@ -94,6 +94,10 @@ r67   2026-12-24  GDS, ECO      +0.585      0.000      +0.056      0         0  
 r68   2026-12-24  GDS, ECO      +0.632      0.000      +0.042      0         0         516,396
 r69   2026-12-24  GDS, ECO      +0.502      0.000      +0.034      0         0         not kept
 r70   2026-12-24  GDS, ECO      +0.528      0.000      +0.040      0         0         not kept
+r71   2026-12-24  GDS, ECO      +0.079      0.000      +0.040      0         0         not kept
+r72   2026-12-24  GDS, ECO      +1.006      0.000      +0.043      0         0         525,592
+r73   2026-12-24  GDS, ECO      +0.396      0.000      +0.041      0         0         516,694
+r74   2026-12-24  GDS, ECO      +0.485      0.000      +0.045      0         0         516,739
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
 Runs r13 to r15, r20, r22, e01, r37, r38, r49, r54, r58, r64, r65 and r68 give the sign-off
@@ -104,7 +108,10 @@ r50 to r53, r55, r57, r62 to r67, r69 and r70 the flow's own after the ECO stage
 the slow corner, its worst; from r39 on the worse of the func and shift modes at the fast
 corner), and DRC counts the router's markers. Runs r24 to r38 build release 2.0 from
 synthesis, r39 to r54 release 2.1 at the 135 MHz grade's clock (7.407 ns), and r55 to r70
-release 2.2 at the same clock. From r39 on,
+release 2.2 at the same clock. r72 and r74 give sign-off's slack (s39 at
+115 MHz for tfm_deep, s38 at 135 MHz for tfm), r71 and r73 the flow's own
+after the ECO stage; r72 is built at 115 MHz and r71, r73 and r74 at 135
+MHz. From r39 on,
 overflow is the total of the router's final congestion report after global routing. The change
 that each run made and its record are given in the following table.
 
@@ -184,6 +191,11 @@ r68   r55     no domain change behind a synchronizer stage; release 2.2
 r69   r55     leaves aim at a slew of 160 ps, side folder, not kept
 r70   r55     repair buffers recovered after repair on the tree, side folder,
               not kept
+r71   r71     tfm_deep on a stand-in netlist with the 1024x64 macros, side
+              folder, not kept
+r72   r71     tfm_deep on the derivative's RTL, outline frozen; release 3.0
+r73   r71     tfm on the head's RTL, side folder, not kept
+r74   r71     tfm with the ECO round's port buffer; release 3.0
 x02   s18     speed study of release 2.1's layout, not sign-off
 ====  ======  ====================================================================
 
@@ -253,6 +265,14 @@ s34   r69     s24     PASS over slack, clocks and electrical at 135 MHz; clock
 s35   r68     s24     PASS for both levels with the release bars from a clean
                       clone (make signoff), 30 passed each; own checks, bad
                       inputs, reports, study and hand-off pass; release 2.2
+s36   r72     s36     PASS over 20 groups of tfm_deep (no bench, power or
+                      record), DRC 54 minutes
+s37   r74     s36     PASS whole with --record at 115 MHz (tfm), 29 passed
+s38   r74     s36     PASS whole with --record at 135 MHz (tfm135), 29 passed;
+                      r73 failed electrical here before the port buffer
+s39   r72     s36     PASS whole with --record (tfm_deep), 29 passed
+s40   r68     s36     PASS for both levels from release 2.2's commit (make
+                      release-2.2), 29 passed each, DEF equal to r68's
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
