@@ -38,6 +38,7 @@ RULES = [
     ("hold", "ECO delay cells", r"eco_hold_delay\d+", BUFFER),
     ("ports", "input port buffers", r"input\d+", BUFFER),
     ("ports", "output port buffers", r"output\d+", BUFFER),
+    ("ports", "ECO input port buffers", r"port_buffer\d+", BUFFER),
     ("ports", "scan input buffers", r"scan_in_buffer_\d+", BUFFER),
     ("ports", "scan output buffers", r"scan_out_buffer_\d+", BUFFER),
     ("ports", "scan output gates", r"scan_out_gate_\d+", None),
