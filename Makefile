@@ -348,7 +348,7 @@ MACRO_BOUNDS    = --lead $(MACRO_LEAD) --lead-fast $(MACRO_LEAD_FAST) $(if $(MAC
         check-scan-shift-bad check-mbist-bad check-reset-bad check-ir-peak-bad check-clocks-bad \
         check-chains-bad check-utilization-bad check-macro-access-bad \
         check-macro-enable-bad check-macro-data-bad check-macro-address-bad check-ir-taps-bad \
-        check-signoff-compare-slacks-bad check-signoff-compare-figures-bad \
+        check-signoff-compare-slacks-bad check-signoff-compare-figures-bad check-signoff-compare-role-bad \
         exception-table check-exception-table-bad
 
 checks: check-chains check-scan-shift check-mbist check-reset check-macro-access check-utilization \
@@ -357,7 +357,7 @@ checks: check-chains check-scan-shift check-mbist check-reset check-macro-access
 checks-bad: check-chains-bad check-scan-shift-bad check-mbist-bad check-reset-bad check-macro-access-bad \
             check-utilization-bad check-ir-peak-bad check-ir-taps-bad check-ir-period-bad check-clocks-bad check-drop-map-bad \
             check-outline-bad check-synth-bad check-mode-power-bad check-exception-table-bad \
-            check-signoff-compare-slacks-bad check-signoff-compare-figures-bad
+            check-signoff-compare-slacks-bad check-signoff-compare-figures-bad check-signoff-compare-role-bad
 
 # A bad case passes when its check fails and names the fault it was given
 define expect_failure
@@ -584,6 +584,12 @@ check-signoff-compare-slacks-bad:
 check-signoff-compare-figures-bad:
 	$(call expect_failure,python3 scripts/signoff_compare.py --report $(BAD)/signoff_report_no_func.json --mode func \
 	    --slacks slow=$(BAD)/signoff_slacks_slow.tsv,has 0 figures for setup in func)
+
+# A slacks file with a check that the comparison does not count, which must
+# stop it rather than fall out of the worst figure
+check-signoff-compare-role-bad:
+	$(call expect_failure,python3 scripts/signoff_compare.py --report $(BAD)/signoff_report_func.json --mode func \
+	    --slacks slow=$(BAD)/signoff_slacks_role.tsv,has a check that is not counted)
 
 # ------------------------------------------------------------------------------
 # Timing exceptions

@@ -694,6 +694,34 @@ Fast        Setup    +2.8875         +2.8862         1.3 ps
 Fast        Hold     +0.0933         +0.0932         0.1 ps
 ==========  =======  ==============  ==============  ==============
 
+The read-back of release 3.0 (release run s42, commit c4738a2) counts,
+as sign-off does, every check of a kind: register, port and asynchronous
+checks. Its worst func slacks against sign-off's are given in the
+following table, in ns, computed from the run's slack files by the head's
+comparison script.
+
+==========  ======  ==================  ==================  ==================
+Level       Corner  Setup, hand-off     Hold, hand-off      Largest
+                    and sign-off        and sign-off        difference
+==========  ======  ==================  ==================  ==================
+tfm         Slow    +1.7355, +1.7360    +0.1963, +0.1961    0.5 ps
+tfm         Fast    +3.4240, +3.4234    +0.0450, +0.0451    0.6 ps
+tfm135      Slow    +0.4845, +0.4850    +0.1963, +0.1961    0.5 ps
+tfm135      Fast    +2.3105, +2.3832    +0.0450, +0.0451    72.7 ps
+tfm_deep    Slow    +1.0055, +1.0059    +0.2149, +0.2111    3.8 ps
+tfm_deep    Fast    +3.2292, +3.2290    +0.0422, +0.0430    0.8 ps
+==========  ======  ==================  ==================  ==================
+
+The one difference over 10 ps is the output setup of ``p_data`` at the
+fast corner and 135 MHz. The hand-off SDC counts the output budget from
+the register nearest the mean arrival at both corners together (pair 4's
+``read_odd[1]``), while sign-off takes the register nearest the mean at
+the fast corner alone (lane 5's ``fraction_1[2]``, 1.427 ns). The views
+then read 72.7 ps less slack than sign-off, which errs on the safe side
+for the chip. The comparison script of s42 counted register checks only,
+so its log shows 130.3 ps against a register path at that figure (+2.5135
+against +2.3832 ns); the head counts the port and asynchronous checks too.
+
 12 Hand-off Contents
 ====================
 
@@ -1382,30 +1410,30 @@ centres in um from the south-west corner of the die, as in section 2.
 =====  ======================  ======  =====  ====  =====================
 Edge   Port                    Layer   Dir    Bits  Span (um)
 =====  ======================  ======  =====  ====  =====================
-West   ``s_data``              Metal3  in    128   1,047.06 to 1,156.26
-West   ``s_valid``             Metal3  in    1     1,079.82
-West   ``s_ready``             Metal3  out   1     1,083.18
-West   ``s_first``             Metal3  in    1     1,094.94
-North  ``ring_clk``            Metal2  in    1     1,054.56
-North  ``ring_rst_n``          Metal2  in    1     1,055.52
-North  ``ring_in_valid``       Metal2  in    1     1,056.48
-North  ``ring_in_data``        Metal2  in    32    1,057.44 to 1,087.20
-North  ``rst_n``               Metal2  in    1     2,132.64
-North  ``clk``                 Metal2  in    1     2,139.36
-North  ``ring_out_data``       Metal2  out   32    3,183.84 to 3,213.60
-North  ``ring_out_valid``      Metal2  out   1     3,214.56
-East   ``p_data``              Metal3  out   24    1,038.66 to 1,067.22
-East   ``p_valid``             Metal3  out   1     1,054.62
-East   ``p_first``             Metal3  out   1     1,068.06
-South  ``tdi``                 Metal2  in    1     2,016.48
-South  ``tms``                 Metal2  in    1     2,017.44
-South  ``trst_n``              Metal2  in    1     2,018.40
-South  ``tck``                 Metal2  in    1     2,019.36
-South  ``test_mode``           Metal2  in    1     2,020.32
-South  ``tdo``                 Metal2  out   1     2,021.28
-South  ``scan_out``            Metal2  out   16    2,125.92 to 2,147.04
-South  ``scan_en``             Metal2  in    1     2,144.16
-South  ``scan_in``             Metal2  in    16    2,237.28 to 2,255.52
+West   ``s_data``              Metal3  in     128   1,047.06 to 1,156.26
+West   ``s_valid``             Metal3  in     1     1,079.82
+West   ``s_ready``             Metal3  out    1     1,083.18
+West   ``s_first``             Metal3  in     1     1,094.94
+North  ``ring_clk``            Metal2  in     1     1,054.56
+North  ``ring_rst_n``          Metal2  in     1     1,055.52
+North  ``ring_in_valid``       Metal2  in     1     1,056.48
+North  ``ring_in_data``        Metal2  in     32    1,057.44 to 1,087.20
+North  ``rst_n``               Metal2  in     1     2,132.64
+North  ``clk``                 Metal2  in     1     2,139.36
+North  ``ring_out_data``       Metal2  out    32    3,183.84 to 3,213.60
+North  ``ring_out_valid``      Metal2  out    1     3,214.56
+East   ``p_data``              Metal3  out    24    1,038.66 to 1,067.22
+East   ``p_valid``             Metal3  out    1     1,054.62
+East   ``p_first``             Metal3  out    1     1,068.06
+South  ``tdi``                 Metal2  in     1     2,016.48
+South  ``tms``                 Metal2  in     1     2,017.44
+South  ``trst_n``              Metal2  in     1     2,018.40
+South  ``tck``                 Metal2  in     1     2,019.36
+South  ``test_mode``           Metal2  in     1     2,020.32
+South  ``tdo``                 Metal2  out    1     2,021.28
+South  ``scan_out``            Metal2  out    16    2,125.92 to 2,147.04
+South  ``scan_en``             Metal2  in     1     2,144.16
+South  ``scan_in``             Metal2  in     16    2,237.28 to 2,255.52
 =====  ======================  ======  =====  ====  =====================
 
 The supply enters at five TopMetal1 taps a rail on the north edge, as in

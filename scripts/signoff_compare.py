@@ -10,7 +10,11 @@ import sys
 from pathlib import Path
 
 HEADER = ["corner", "delay", "check", "clock", "endpoint", "slack"]
-KINDS = {"setup": "setup", "latch setup": "setup", "hold": "hold", "latch hold": "hold"}
+# Sign-off's worst setup and hold figures are the least slack over every
+# check of their kind, the port and asynchronous checks included, so the
+# hand-off side counts the same checks.
+KINDS = {"setup": "setup", "latch setup": "setup", "output setup": "setup", "recovery": "setup",
+         "hold": "hold", "latch hold": "hold", "output hold": "hold", "removal": "hold"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True, help="report.json of a sign-off run of this layout")
@@ -56,7 +60,9 @@ def handoff_figure(check, corner, name):
             slack = float(fields[5]) * 1e9
         except (IndexError, ValueError):
             sys.exit(f"signoff compare: FAIL, {path}:{number} is no slack line: {line}")
-        if fields[0] == corner and KINDS.get(fields[2]) == check:
+        if len(fields) != len(HEADER) or fields[2] not in KINDS:
+            sys.exit(f"signoff compare: FAIL, {path}:{number} has a check that is not counted: {line}")
+        if fields[0] == corner and KINDS[fields[2]] == check:
             worst = slack if worst is None else min(worst, slack)
     if worst is None:
         sys.exit(f"signoff compare: FAIL, {path} has no {check} slack at the {corner} corner")
