@@ -273,6 +273,13 @@ s38   r74     s36     PASS whole with --record at 135 MHz (tfm135), 29 passed;
 s39   r72     s36     PASS whole with --record (tfm_deep), 29 passed
 s40   r68     s36     PASS for both levels from release 2.2's commit (make
                       release-2.2), 29 passed each, DEF equal to r68's
+s41   r74,    s36     PASS at tfm, tfm135 and tfm_deep with the release bars
+      r72             from a clean clone (make signoff), 30 passed each; the
+                      repair-buffer report stopped, so make signoff failed
+s42   r74,    s36     PASS at tfm, tfm135 and tfm_deep with the release bars
+      r72             from a clean clone (make signoff), 30 passed each; own
+                      checks, bad inputs, reports, study and hand-off pass;
+                      release 3.0
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

@@ -24,6 +24,12 @@ s38   r74     ``signoff run signoff/tfm135.toml -j 4 --record``           PASS, 
 s39   r72     ``signoff run signoff/tfm_deep.toml -j 4 --record``         PASS, 29
 s40   r68     ``make release-2.2 THREADS=4`` (release 2.2's commit)       PASS, 29
                                                                           each
+s41   r74,    ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, clean    PASS, 30
+      r72     clone of 7f28cf3 beside the lock                            each;
+                                                                          make
+                                                                          failed
+s42   r74,    ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, clean    PASS, 30
+      r72     clone of c4738a2 beside the lock                            each
 ====  ======  ==========================================================  =========
 
 s36 judged the derivative's first layout before the testbench of depth 512
@@ -33,6 +39,40 @@ release 2.2 from its own commit and signed off both of its levels with a
 DEF equal to r68's, and its own checks, reports, study and hand-off
 passed (exit 0 after 112 minutes). The lock check was not applicable in
 that clone, as in s24.
+
+s41 and s42 are release 3.0's runs, each from a clean clone beside the
+lock with ``tfm`` and ``tfm_deep`` built side by side. Both rebuilt DEFs
+equal to r74's (9375c70e) and r72's (4d34b2bd), and both gave SIGNOFF
+PASS with the release bars at ``tfm``, ``tfm135`` and ``tfm_deep``, 30
+passed each, with the figures of s37 to s39. s41 then stopped in the
+repair-buffer report at ``tfm``, because the ECO round's input port
+buffer ``port_buffer5471`` was not counted among the port cells, so its
+``make signoff`` failed; commit c4738a2 counts it. s42 passed every own
+check, bad input, report, speed study and hand-off and exited 0 in 31 min
+57 s. Its own checks gave the following figures, beside sign-off's.
+
+=================================  ==========================  ==========================
+Own check (s42)                    tfm (r74, 135 MHz grade)    tfm_deep (r72)
+=================================  ==========================  ==========================
+Drop at 1.25 x, all-write peak     16.42 mV (1.37%)            22.38 mV (1.87%)
+Drop at 1.25 x, imaging peak       15.35 mV (1.28%)            19.41 mV (1.62%)
+Current density at 1.25 x, worst   48% of 70% of the LEF       61% of 70% of the LEF
+                                   limit (Via1, VSS)           limit (Via1, VSS)
+Scan chains                        16 of 317 to 318, 4         16 of 324, 4 lockup
+                                   lockup latches, shifted     latches, shifted
+MBIST on the final netlist         passes; macro 9 named       passes; macro 9 named
+Speed study, func and mbist        144.7 MHz (6.907 ns)        130.5 MHz (7.660 ns)
+Hand-off views against sign-off    0 of 4 over 10 ps; at       0 of 4 over 10 ps
+                                   tfm135 1 of 4, the fast
+                                   setup (130.3 ps in the
+                                   log, 72.7 ps with port
+                                   checks counted)
+=================================  ==========================  ==========================
+
+The hand-off difference at ``tfm135`` is a note of the comparison, not a
+failure: the views read less setup slack than sign-off at the output
+ports, because the hand-off SDC counts the output budget from another
+reference register (Tundra-TFM Integration Notes, section 11).
 
 2 Slack by Mode and Corner
 ==========================
