@@ -86,9 +86,8 @@ load_ff    = 10
 figure = "bench_cycles_per_pixel"
 max    = 32
 
-# Die of a 2:1 outline at 53% utilization of the core, for 0.44 to
-# 0.63 mm2 of cells beside 4.223 mm2 of macros
+# Frozen outline, 4,271.40 by 2,135.70 um at 53% utilization
 [[goal]]
 figure = "die_area_um2"
-min    = 8950000
-max    = 9300000
+min    = 9120000
+max    = 9130000
