@@ -5,7 +5,7 @@
 module tfm_ring_node
   import tfm_pkg::*;
 #(
-  parameter logic [15:0] IDENT = 16'h7F33
+  parameter logic [15:0] IDENT = 16'h7F34
 ) (
   input  logic        ring_clk,
   input  logic        port_rst_n,

@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module tfm_tap_data #(
-  parameter logic [31:0] IDCODE = 32'h30F31001
+  parameter logic [31:0] IDCODE = 32'h40F31001
 ) (
   input  logic        tck,
   input  logic        rst_n,

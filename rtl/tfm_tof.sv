@@ -29,8 +29,9 @@ module tfm_tof #(
   // Widths
   // ============================================================================
 
-  // The deep part clamps each axis one bit later and adds a root step
-  localparam int AXIS_W   = (DEPTH == 512) ? 17 : 16;
+  // Each axis clamps at 17 bits at either depth, so that a clamped axis
+  // gives a leg beyond the window (revision 4.0 of the base part)
+  localparam int AXIS_W   = 17;
   localparam int ROOT_W   = AXIS_W + 1;
   localparam int SCALED_W = ROOT_W - 1;
   localparam int LEG_MAX  = (1 << LEG_W) - 1;
@@ -180,9 +181,8 @@ module tfm_tof #(
   // Before step j the root holds FIRST_STEP - j bits, the remainder
   // FIRST_STEP + 1 - j bits, and 2 j radicand bits are still to come. The
   // radicand is below 2^(2 FIRST_STEP + 1), so the first step sees a single
-  // bit. The first stage takes the narrow steps down to 14 and every later
-  // stage two. At depth 512 the added step 17 is one of the narrow ones,
-  // and the stage still has less logic than the last.
+  // bit. The first stage takes the narrow steps 17 to 14 and every later
+  // stage two, so the first still has less logic than the last.
   localparam int FIRST_STEP = AXIS_W;
 
   function automatic bit registered_after(input int step);
@@ -296,11 +296,13 @@ module tfm_tof #(
   assign rounded = SCALED_W'(scaled[SCALED_W-1:1]) + SCALED_W'(scaled[0]);
 
   // Saturate
-  if (DEPTH == 512) begin : g_deep
-    // An axis that still clamps would put the leg inside the deeper window,
-    // so the leg saturates instead. The flag runs beside the valid bits from
-    // the clamp stage on. The depth distance is even, so it has clamped
-    // exactly when depth_clamped is all ones.
+  // The block keeps the scope name of the derivative's release, so that its
+  // netlist and layout stay as released.
+  if (1) begin : g_deep
+    // An axis that still clamps would put the leg inside the window, so the
+    // leg saturates instead. The flag runs beside the valid bits from the
+    // clamp stage on. The depth distance is even, so it has clamped exactly
+    // when depth_clamped is all ones.
     logic [STAGES-1:1] clamped_pipe;
     logic              axis_clamped;
 
@@ -316,8 +318,6 @@ module tfm_tof #(
 
     assign leg = (clamped_pipe[STAGES-1] || rounded > SCALED_W'(LEG_MAX)) ? LEG_W'(LEG_MAX)
                                                                          : rounded[LEG_W-1:0];
-  end else begin : g_base
-    assign leg = (rounded > SCALED_W'(LEG_MAX)) ? LEG_W'(LEG_MAX) : rounded[LEG_W-1:0];
   end
 
 endmodule

@@ -5,8 +5,8 @@
 module tfm_top #(
   parameter int          LANES  = 8,
   parameter int          DEPTH  = 256,
-  parameter logic [15:0] IDENT  = 16'h7F33,
-  parameter logic [31:0] IDCODE = 32'h30F31001
+  parameter logic [15:0] IDENT  = 16'h7F34,
+  parameter logic [31:0] IDCODE = 32'h40F31001
 ) (
   // West
   input  logic         s_valid,
