@@ -268,25 +268,27 @@ FORCE:
 # Levels
 # ------------------------------------------------------------------------------
 
-# Release 3.0 holds both layouts: release 2.2's part rebuilt at the head
-# (r74), judged at the 135 MHz grade, whose clock draws the most power and
-# leaves the least slack, and the derivative (r72) at its only grade.
-# Release 2.2's own layout is built by make release-2.2.
-RELEASE_tfm              = 3.0
+# Release 4.0 holds both layouts: revision 4.0 of the base part (r75),
+# judged at the 135 MHz grade, whose clock draws the most power and leaves
+# the least slack, and the derivative of release 3.0 (r72) at its only
+# grade. Release 3.0's own layouts are built by make release-3.0.
+RELEASE_tfm              = 4.0
 RELEASE_tfm_deep         = 3.0
 RELEASE_SIGNOFF_tfm      = tfm135
 RELEASE_SIGNOFF_tfm_deep = tfm_deep
-RELEASE_LAYOUT_tfm       = r74
+RELEASE_LAYOUT_tfm       = r75
 RELEASE_LAYOUT_tfm_deep  = r72
-CHECKS_tfm               = build/checks/tfm/3.0
+CHECKS_tfm               = build/checks/tfm/4.0
 CHECKS_tfm_deep          = build/checks/tfm_deep/3.0
 CHECK_GRADE_tfm          = 135
 CHECK_GRADE_tfm_deep     = 115
 PART_tfm                 = Tundra-TFM
 PART_tfm_deep            = Tundra-TFM-D
-IDENT_tfm                = 0x7F33
+REVISION_tfm             = 4.0
+REVISION_tfm_deep        = 3.0
+IDENT_tfm                = 0x7F34
 IDENT_tfm_deep           = 0x7F41
-IDCODE_tfm               = 0x30F31001
+IDCODE_tfm               = 0x40F31001
 IDCODE_tfm_deep          = 0x10F32001
 DEPTH_tfm                = 256
 DEPTH_tfm_deep           = 512
@@ -774,7 +776,7 @@ IR_SUMMARY ?= $(CHECKS)/ir_peak/report.txt
 handoff-results:
 	python3 scripts/handoff_results.py --handoff $(HANDOFF) --layout $(CHECK_RESULTS) --eco $(RELEASE_RESULTS) \
 	    --checks $(CHECKS) --summary $(IR_SUMMARY) --signoff-report $(SIGNOFF_REPORT) --top $(TOP) --release $(RELEASE) \
-	    --part $(PART) --ident $(IDENT_$(LEVEL)) --idcode $(IDCODE_$(LEVEL))
+	    --part $(PART) --revision $(REVISION_$(LEVEL)) --ident $(IDENT_$(LEVEL)) --idcode $(IDCODE_$(LEVEL))
 
 # A voltage file cut off in a row, as a solve leaves it when it is stopped
 check-drop-map-bad:

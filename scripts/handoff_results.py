@@ -29,6 +29,7 @@ parser.add_argument("--checks", required=True, help="folder of the own checks")
 parser.add_argument("--summary", required=True, help="report of the drop check")
 parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run of this layout")
 parser.add_argument("--top", required=True)
+parser.add_argument("--revision", required=True, help="revision of the part's specification, as 4.0")
 parser.add_argument("--release", required=True,
                     help="release number, which tells apart releases that share their marks")
 parser.add_argument("--part", required=True, help="part name of the level")
@@ -37,7 +38,7 @@ parser.add_argument("--idcode", required=True, help="IDCODE of the part, as 0x30
 args = parser.parse_args()
 
 # Releases of one part that carry the same marks
-SHARED_MARKS = {"Tundra-TFM": "2.0 to 2.2"}
+SHARED_MARKS = {"0x7F33": "2.0 to 3.0"}
 
 handoff = Path(args.handoff)
 results = handoff / "results"
@@ -206,11 +207,12 @@ commit = run(["git", "rev-parse", "HEAD"]).strip()
 changed = run(["git", "status", "--porcelain"]).splitlines()
 listed_on = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime())
 manifest = [f"Hand-off of {args.top}, release {args.release}, listed on {listed_on} at commit {commit}"]
-if args.part in SHARED_MARKS:
-    manifest += [f"Releases {SHARED_MARKS[args.part]} share the marks IDENT {args.ident} and IDCODE {args.idcode}: "
+if args.ident in SHARED_MARKS:
+    manifest += [f"Part {args.part}, revision {args.revision}."]
+    manifest += [f"Releases {SHARED_MARKS[args.ident]} share the marks IDENT {args.ident} and IDCODE {args.idcode}: "
                  "the release number", "above and the data sheet tell them apart."]
 else:
-    manifest += [f"Part {args.part}, marks IDENT {args.ident} and IDCODE {args.idcode}."]
+    manifest += [f"Part {args.part}, revision {args.revision}, marks IDENT {args.ident} and IDCODE {args.idcode}."]
 if changed:
     manifest += ["The work tree differs from that commit in these files:"] + [f"    {line}" for line in changed]
 manifest += ["Written is the time of the file, or of the run that it was copied from. Commit then is the newest",
