@@ -37,18 +37,21 @@ def reflector_capture(seed, values, x, z, depth=256):
     return reflectors_capture(seed, values, [(x, z, range(model.ELEMENTS))], depth)
 
 
-def reflectors_capture(seed, values, points, depth=256, echo_depth=None):
+def reflectors_capture(seed, values, points, depth=256, geometric=False):
     # Low noise plus one echo per pair at the delay of each point reflector,
-    # for the transmits listed with the point. The echoes lie at the legs
-    # of echo_depth's generator, so a capture for the 256-sample part can
-    # place them at the true distance instead of the clamped one.
+    # for the transmits listed with the point. With geometric set, the
+    # echoes lie at the unclamped distance, so that the capture also holds
+    # the pairs whose legs the generator clamps or forces.
     rng = random.Random(seed)
     adopted = model.adopt(values)
     k = model.samples_per_length(adopted["RATE"], adopted["SPEED"])
     samples = [[[rng.randrange(-6, 7) for _ in range(depth)]
                 for _ in range(model.ELEMENTS)] for _ in range(model.ELEMENTS)]
     for x, z, transmits in points:
-        legs = model.pixel_legs(x, z, adopted["PITCH"], k, echo_depth or depth)
+        if geometric:
+            legs = model.pixel_geometric_legs(x, z, adopted["PITCH"], k)
+        else:
+            legs = model.pixel_legs(x, z, adopted["PITCH"], k, depth)
         for transmit in transmits:
             for receive in range(model.ELEMENTS):
                 centre = model.pair_delay(legs, transmit, receive) >> 3
@@ -190,14 +193,20 @@ def cases(depth=256):
 
 
 def errata_cases():
-    # Release 2.2 at 25 MHz, pair of elements 0 and 15 of the pixel at
-    # x = 30,000 um, z = 2,000 um. Element 0 lies 34.5 mm off in x, so the
-    # released part reads sample 247 where the echo lies at sample 254.
-    # The pixel file holds the released part's result.
-    values = config(RATE=6400, X0=29000, DX=1000, Z0=1000, DZ=1000, NX=2, NZ=2)
-    capture = reflectors_capture(12, values, [(30000, 2000, range(model.ELEMENTS))], echo_depth=512)
+    # Both cases hold revision 4.0's pixels and echoes at the geometric
+    # delays. In erratum_25 element 0 lies 34.5 mm off in x from pixel 4,
+    # where release 2.2's clamp reads sample 247 for pair (0, 15) and the
+    # echo lies at 254. In low_rate_1200 element 0 lies just beyond
+    # 65.535 mm from pixel 6, so revision 4.0 forces its leg and leaves
+    # out 14 pairs whose echoes lie inside the window.
+    every = range(model.ELEMENTS)
+    erratum = config(RATE=6400, X0=29000, DX=1000, Z0=1000, DZ=1000, NX=2, NZ=2)
+    low_rate = config(PITCH=1200, RATE=3200, X0=32536, DX=4000, Z0=2000, DZ=6000, NX=7, NZ=1)
     return [
-        ("erratum_25", capture, values, "25 MHz, axis clamp of release 2.2, reflector at pixel 4"),
+        ("erratum_25", reflectors_capture(12, erratum, [(30000, 2000, every)], geometric=True), erratum,
+         "25 MHz, clamp of release 2.2 past 32.767 mm, pixels of revision 4.0, reflector at pixel 4"),
+        ("low_rate_1200", reflectors_capture(17, low_rate, [(56536, 2000, every)], geometric=True), low_rate,
+         "12.5 MHz, PITCH 1200, forced legs of revision 4.0 past 65.535 mm, reflector at pixel 6"),
     ]
 
 
@@ -364,24 +373,25 @@ def write_case(folder, name, capture, values):
 
 def write_list(folder, list_name, case_list, quiet):
     rows = []
+    width = max(10, *(len(case[0]) for case in case_list))
     for name, capture, values, text in case_list:
         assert model.pixel_count(values) <= 256
         assert model.adopt(values) == values, name
         write_case(folder, name, capture, values)
         notes = coverage(capture, values)
         adopted = model.adopt(values)
-        rows.append("%-10s %3d %3d %5d  %s" % (name, adopted["NX"], adopted["NZ"],
-                                              notes["k"], description(text, notes)))
+        rows.append("%-*s %3d %3d %5d  %s" % (width, name, adopted["NX"], adopted["NZ"],
+                                             notes["k"], description(text, notes)))
         if not quiet:
-            print("%-10s pixels %3d  K %5d  legs %4d to %4d (raw %5d)  inside %5.1f%%  M max %5d"
-                  % (name, model.pixel_count(values), notes["k"], notes["leg_min"],
+            print("%-*s pixels %3d  K %5d  legs %4d to %4d (raw %5d)  inside %5.1f%%  M max %5d"
+                  % (width, name, model.pixel_count(values), notes["k"], notes["leg_min"],
                      notes["leg_max"], notes["raw_max"], 100 * notes["inside"],
                      notes["magnitude_max"]))
     write_lines(os.path.join(folder, list_name), rows)
 
 
 def main():
-    # Depth 256 writes release 2.2's cases and the errata list, depth 512
+    # Depth 256 writes revision 4.0's cases and the errata list, depth 512
     # the derivative's cases in their own folder.
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--depth", type=int, choices=model.DEPTHS, default=256)

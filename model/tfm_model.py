@@ -35,15 +35,22 @@ DEPTHS = (256, 512)
 
 @functools.lru_cache(maxsize=None)
 def part(depth=256, release_clamp=False):
-    # release_clamp keeps release 2.2's 16-bit axis clamp, without the forced
-    # leg, at any depth. It models the derivative as it would read without
-    # the wider generator.
+    # Revision 4.0 of the base part and the derivative share the 17-bit
+    # clamp and the forced leg. release_clamp gives release 2.2's generator
+    # instead, which releases 1.0 to 3.0 of the base part carry, and at
+    # depth 512 the derivative as it would read with that generator.
     assert depth in DEPTHS
     deep = depth == 512
-    axis_bits = 17 if deep and not release_clamp else 16
+    axis_bits = 16 if release_clamp else 17
     axis_clamp = (1 << axis_bits) - 1
     words = 2 * depth
     march_cycles = 10 * words + 2
+    if deep:
+        ident, idcode = 0x7F41, 0x10F32001
+    elif release_clamp:
+        ident, idcode = 0x7F33, 0x30F31001
+    else:
+        ident, idcode = 0x7F34, 0x40F31001
     return Part(
         depth=depth,
         chunks=depth // 16,
@@ -60,9 +67,9 @@ def part(depth=256, release_clamp=False):
         # eight cycles of start and drain over the march, as in release 2.2
         mbist_cycle_limit=march_cycles + 8,
         # most cycles from issue to leg that keep OFFSET at 80
-        generator_stage_limit=13 if deep else 12,
-        ident=0x7F41 if deep else 0x7F33,
-        idcode=0x10F32001 if deep else 0x30F31001,
+        generator_stage_limit=12 if release_clamp and not deep else 13,
+        ident=ident,
+        idcode=idcode,
     )
 
 
@@ -79,7 +86,7 @@ def capture_depth(capture):
 Register = namedtuple("Register", "address name access default mask signed")
 
 REGISTERS = (
-    Register(0x000, "IDENT",  "R",  0x7F33, 0xFFFF, False),
+    Register(0x000, "IDENT",  "R",  0x7F34, 0xFFFF, False),
     Register(0x001, "STATUS", "R",  0x0000, 0xCFFF, False),
     Register(0x002, "COMMIT", "W",  0x0000, 0x0000, False),
     Register(0x010, "PITCH",  "RW", 600,    0xFFFF, False),
@@ -155,7 +162,7 @@ def pass_flit(word):
     return encode_flit(flit.resp, flit.write, flit.hops - 1, flit.addr, flit.value)
 
 
-def execute_flit(word, staging, status=0, depth=256):
+def execute_flit(word, staging, status=0, depth=256, release_clamp=False):
     # Executes a request addressed to this node against the staging set and
     # returns the response. COMMIT reads zero and its side effect on the held
     # set is left to the caller.
@@ -169,7 +176,7 @@ def execute_flit(word, staging, status=0, depth=256):
         staging[register.name] = flit.value & register.mask
 
     if register.name == "IDENT":
-        value = part(depth).ident
+        value = part(depth, release_clamp).ident
     elif register.name == "STATUS":
         value = status & register.mask
     elif register.name == "COMMIT":
@@ -230,8 +237,8 @@ def raw_leg(x, z, element, pitch, k, depth=256, release_clamp=False):
 
 
 def leg(x, z, element, pitch, k, depth=256, release_clamp=False):
-    # A clamped axis gives a radius that is too short, so the deep part
-    # forces the leg out of the window instead.
+    # A clamped axis gives a radius that is too short, so the 17-bit
+    # generator forces the leg out of the window instead.
     spec = part(depth, release_clamp)
     if spec.forced_leg and axis_clamps(x, z, element, pitch, depth, release_clamp):
         return spec.leg_max
@@ -244,6 +251,17 @@ def pixel_legs(x, z, pitch, k, depth=256, release_clamp=False):
 
 def pixel_raw_legs(x, z, pitch, k, depth=256, release_clamp=False):
     return [raw_leg(x, z, element, pitch, k, depth, release_clamp) for element in range(ELEMENTS)]
+
+
+def geometric_leg(x, z, element, pitch, k):
+    # Neither clamped nor saturated, so a capture can place echoes where
+    # the generator forces a leg
+    dx, dz = axis_distances(x, z, element, pitch)
+    return (math.isqrt(dx * dx + dz * dz) * k + (1 << 17)) >> 18
+
+
+def pixel_geometric_legs(x, z, pitch, k):
+    return [geometric_leg(x, z, element, pitch, k) for element in range(ELEMENTS)]
 
 
 def pair_delay(legs, transmit, receive):
@@ -356,6 +374,41 @@ def frame(capture, config, release_clamp=False, stuck_macros=()):
 
 
 # ------------------------------------------------------------------------------
+# Pixels changed by the clamp
+# ------------------------------------------------------------------------------
+
+ClampPair = namedtuple("ClampPair", "transmit receive released_delay delay")
+ClampPixel = namedtuple("ClampPixel", "pixel x z pairs")
+
+
+def clamp_changed_details(config, depth=256):
+    # Pairs whose D differs between release 2.2's generator and the 17-bit
+    # one. A pair outside the window under both reads nothing either way,
+    # so it is left out and every listed pixel can change with the capture.
+    adopted = adopt(config)
+    k = samples_per_length(adopted["RATE"], adopted["SPEED"])
+    changed = []
+    for n in range(pixel_count(config)):
+        x, z = pixel_position(config, n)
+        released = pixel_legs(x, z, adopted["PITCH"], k, depth, release_clamp=True)
+        legs = pixel_legs(x, z, adopted["PITCH"], k, depth)
+        pairs = []
+        for transmit in range(ELEMENTS):
+            for receive in range(ELEMENTS):
+                before = pair_delay(released, transmit, receive)
+                after = pair_delay(legs, transmit, receive)
+                if before != after and (in_window(before, depth) or in_window(after, depth)):
+                    pairs.append(ClampPair(transmit, receive, before, after))
+        if pairs:
+            changed.append(ClampPixel(n, x, z, pairs))
+    return changed
+
+
+def clamp_changed_pixels(config, depth=256):
+    return [change.pixel for change in clamp_changed_details(config, depth)]
+
+
+# ------------------------------------------------------------------------------
 # Memory map
 # ------------------------------------------------------------------------------
 
@@ -436,8 +489,9 @@ def frame_start(last_beat_edge, divider_edge):
 
 
 def pixel_edge(n, lanes=8, depth=256):
-    # The deep part's added generator stage still fills the leg table
-    # before the slot swap, so the offset does not depend on the depth.
+    # The generator stage that revision 4.0 and the deep part add still
+    # fills the leg table before the slot swap, so the offsets stay those
+    # of release 2.2.
     assert depth in DEPTHS
     return PIXEL_OFFSET[lanes] + slot_cycles(lanes) * n
 
@@ -446,7 +500,7 @@ def pixel_edge(n, lanes=8, depth=256):
 # TAP and MBIST
 # ------------------------------------------------------------------------------
 
-IDCODE = 0x30F31001
+IDCODE = 0x40F31001
 IR_CAPTURE = 0b0001
 
 INSTRUCTIONS = {

@@ -60,7 +60,7 @@ def all_case_pixels():
 def test_register_defaults():
     defaults = {register.name: register.default for register in model.REGISTERS}
     assert defaults == {
-        "IDENT": 0x7F33, "STATUS": 0, "COMMIT": 0, "PITCH": 600, "SPEED": 5900,
+        "IDENT": 0x7F34, "STATUS": 0, "COMMIT": 0, "PITCH": 600, "SPEED": 5900,
         "RATE": 12800, "X0": -2400, "Z0": 2000, "DX": 300, "DZ": 300, "NX": 15, "NZ": 15,
     }
     assert model.REGISTER_BY_NAME["PITCH"].address == 0x010
@@ -106,6 +106,8 @@ def test_flit_execution():
     assert reply.value == 600
 
     reply = model.decode_flit(model.execute_flit(model.encode_flit(0, 1, 0, 0x000, 1), staging))
+    assert reply.value == 0x7F34
+    reply = model.decode_flit(model.execute_flit(model.encode_flit(0, 0, 0, 0x000, 0), staging, release_clamp=True))
     assert reply.value == 0x7F33
     reply = model.decode_flit(model.execute_flit(model.encode_flit(0, 1, 0, 0x002, 5), staging))
     assert reply.value == 0
@@ -185,15 +187,21 @@ def test_legs_follow_geometry():
 
 
 def test_radius_bound():
-    assert model.leg_radius(10 ** 7, -(10 ** 7), 0, 65535) == 92680
-    assert model.leg_radius(-(10 ** 7), 10 ** 7, 15, 0) == 92680
+    assert model.leg_radius(10 ** 7, -(10 ** 7), 0, 65535) == 185362
+    assert model.leg_radius(-(10 ** 7), 10 ** 7, 15, 0) == 185362
+    assert model.leg_radius(10 ** 7, -(10 ** 7), 0, 65535, release_clamp=True) == 92680
+    assert model.leg_radius(-(10 ** 7), 10 ** 7, 15, 0, release_clamp=True) == 92680
     assert math.isqrt(2 * 65535 ** 2) == 92680
 
 
 def test_axis_clamp():
-    assert model.leg_radius(32768 + 7, 0, 15, 1) == 65535
-    assert model.leg_radius(0, -32769, 7, 0) == 65535
-    assert model.leg_radius(0, 32767, 7, 0) == 65534
+    assert model.leg_radius(32768 + 7, 0, 15, 1, release_clamp=True) == 65535
+    assert model.leg_radius(0, -32769, 7, 0, release_clamp=True) == 65535
+    assert model.leg_radius(0, 32767, 7, 0, release_clamp=True) == 65534
+    assert not model.axis_clamps(0, -32769, 7, 0)
+    assert model.leg_radius(0, -32769, 7, 0) == 65538
+    assert model.leg_radius(65544, 0, 15, 1) == 131071
+    assert model.axis_clamps(65536, 0, 7, 0) and not model.axis_clamps(65535, 0, 7, 0)
 
 
 def test_legs_saturate():
@@ -547,10 +555,14 @@ def test_pixel_offset_lead_in():
 # ------------------------------------------------------------------------------
 
 def test_idcode():
-    assert model.IDCODE >> 28 == 3
+    assert model.IDCODE == 0x40F31001
+    assert model.IDCODE >> 28 == 4
     assert (model.IDCODE >> 12) & 0xFFFF == 0x0F31
     assert (model.IDCODE >> 1) & 0x7FF == 0
     assert model.IDCODE & 1 == 1
+    released = model.part(256, release_clamp=True).idcode
+    assert released == 0x30F31001 and released >> 28 == 3
+    assert released & 0x0FFFFFFF == model.IDCODE & 0x0FFFFFFF
     assert model.instruction(0b0001) == ("IDCODE", 32)
     assert model.instruction(0b0101) == ("MBIST_STATUS", 22)
     assert model.instruction(0b0011) == ("BYPASS", 1)
@@ -634,7 +646,7 @@ def test_case_pixels_match_model(name):
 
 def test_errata_case_list():
     errata = read_case_list(CASES, "errata.txt")
-    assert sorted(errata) == ["erratum_25"]
+    assert sorted(errata) == ["erratum_25", "low_rate_1200"]
     assert not set(errata) & set(read_case_list())
     for name, (nx, nz, k, _) in errata.items():
         capture, values, pixels = read_case(name)
@@ -649,6 +661,7 @@ def test_errata_case_list():
 
 DEEP = model.part(512)
 BASE = model.part(256)
+RELEASED = model.part(256, release_clamp=True)
 
 
 def geometric_delay(x, z, transmit, receive, pitch, rate, speed):
@@ -661,15 +674,21 @@ def geometric_delay(x, z, transmit, receive, pitch, rate, speed):
 def test_parts():
     assert (BASE.beats, BASE.macro_words, BASE.address_bits) == (4096, 512, 9)
     assert (DEEP.beats, DEEP.macro_words, DEEP.address_bits) == (8192, 1024, 10)
-    assert (BASE.axis_clamp, BASE.root_max, BASE.leg_max, BASE.window_last) == (65535, 92680, 2047, 254)
+    assert (BASE.axis_clamp, BASE.root_max, BASE.leg_max, BASE.window_last) == (131071, 185362, 2047, 254)
+    assert (RELEASED.axis_clamp, RELEASED.root_max, RELEASED.leg_max, RELEASED.window_last) == (65535, 92680, 2047, 254)
     assert (DEEP.axis_clamp, DEEP.root_max, DEEP.leg_max, DEEP.window_last) == (131071, 185362, 4095, 510)
-    assert (BASE.delay_bits, DEEP.delay_bits) == (12, 13)
+    assert (BASE.delay_bits, RELEASED.delay_bits, DEEP.delay_bits) == (12, 12, 13)
     assert 2 * DEEP.leg_max < 1 << DEEP.delay_bits and 2 * BASE.leg_max < 1 << BASE.delay_bits
     assert (BASE.march_cycles, DEEP.march_cycles) == (5122, 10242)
-    assert BASE.mbist_cycle_limit == model.MBIST_CYCLE_LIMIT
+    assert BASE.mbist_cycle_limit == RELEASED.mbist_cycle_limit == model.MBIST_CYCLE_LIMIT
     assert BASE.ident == model.REGISTER_BY_NAME["IDENT"].default and BASE.idcode == model.IDCODE
-    assert not BASE.forced_leg and DEEP.forced_leg
-    assert model.part(256, release_clamp=True) == BASE
+    assert (BASE.ident, BASE.idcode) == (0x7F34, 0x40F31001)
+    assert (RELEASED.ident, RELEASED.idcode) == (0x7F33, 0x30F31001)
+    assert BASE.forced_leg and DEEP.forced_leg and not RELEASED.forced_leg
+    assert BASE._replace(axis_clamp=65535, forced_leg=False, root_max=92680, generator_stage_limit=12,
+                         ident=0x7F33, idcode=0x30F31001) == RELEASED
+    deep_released = model.part(512, release_clamp=True)
+    assert (deep_released.axis_clamp, deep_released.forced_leg, deep_released.ident) == (65535, False, 0x7F41)
 
 
 def test_deep_marks():
@@ -679,8 +698,9 @@ def test_deep_marks():
     assert (DEEP.idcode >> 12) & 0xFFFF == 0x0F32
     assert (DEEP.idcode >> 1) & 0x7FF == 0 and DEEP.idcode & 1 == 1
     staging = model.default_config()
-    for depth, ident in ((256, 0x7F33), (512, 0x7F41)):
-        reply = model.execute_flit(model.encode_flit(0, 0, 0, 0x000, 0), staging, depth=depth)
+    for depth, release_clamp, ident in ((256, False, 0x7F34), (256, True, 0x7F33), (512, False, 0x7F41)):
+        reply = model.execute_flit(model.encode_flit(0, 0, 0, 0x000, 0), staging, depth=depth,
+                                   release_clamp=release_clamp)
         assert model.decode_flit(reply).value == ident
 
 
@@ -735,15 +755,21 @@ def test_fifty_mhz_pixel():
     assert model.pair_delay(released, 0, 15) >> 3 == 495
 
 
-def test_release_erratum_case():
-    # Release 2.2 reads sample 247 where the geometry puts the echo at 254
+@pytest.mark.parametrize("release_clamp, delay, index, fraction", [(True, 1980, 247, 4), (False, 2038, 254, 6)])
+def test_erratum_pair(release_clamp, delay, index, fraction):
+    # Pair (0, 15) of the pixel at x = 30,000 um, z = 2,000 um at 25 MHz.
+    # Element 0 lies 34.5 mm off in x, beyond the released 16-bit clamp.
     k = model.samples_per_length(25 * 256, 5900)
-    released = model.pair_delay(model.pixel_legs(30000, 2000, 600, k), 0, 15)
-    assert (released, released >> 3) == (1980, 247)
-    assert model.axis_clamps(30000, 2000, 0, 600)
-    true_delay = model.pair_delay(model.pixel_legs(30000, 2000, 600, k, 512), 0, 15)
-    assert (true_delay, true_delay >> 3) == (2038, 254)
-    assert model.in_window(released) and model.in_window(true_delay)
+    assert k == 4443
+    legs = model.pixel_legs(30000, 2000, 600, k, release_clamp=release_clamp)
+    found = model.pair_delay(legs, 0, 15)
+    assert (found, found >> 3, found & 7) == (delay, index, fraction)
+    assert model.in_window(found)
+    assert model.axis_clamps(30000, 2000, 0, 600, release_clamp=release_clamp) == release_clamp
+    assert model.pair_delay(model.pixel_legs(30000, 2000, 600, k, 512, release_clamp), 0, 15) == delay
+    if not release_clamp:
+        assert model.pair_delay(model.pixel_geometric_legs(30000, 2000, 600, k), 0, 15) == delay
+        assert abs(delay - geometric_delay(30000, 2000, 0, 15, 600, 25 * 256, 5900)) < 2
 
 
 def test_release_clamp_reach():
@@ -752,8 +778,10 @@ def test_release_clamp_reach():
     assert least_k == 8187
     least_rate = next(rate for rate in range(65536) if model.samples_per_length(rate, 5900) >= least_k)
     assert least_rate == 11793 and 46.0 < least_rate / 256 < 46.1
-    assert model.leg(0, 40000, 7, 0, model.samples_per_length(least_rate, 5900)) == 2047
-    assert model.leg(0, 40000, 7, 0, model.samples_per_length(least_rate - 1, 5900)) == 2046
+    k = model.samples_per_length(least_rate, 5900)
+    assert model.leg(0, 40000, 7, 0, k, release_clamp=True) == 2047
+    assert model.leg(0, 40000, 7, 0, model.samples_per_length(least_rate - 1, 5900), release_clamp=True) == 2046
+    assert model.leg(0, 40000, 7, 0, k) == min(2047, model.geometric_leg(0, 40000, 7, 0, k))
 
 
 def test_deep_axis_clamp_and_forced_leg():
@@ -807,18 +835,30 @@ def test_deep_legs_saturate():
     assert {4094, 4095, 4096} <= seen
 
 
-def test_depth_256_unchanged_by_depth_argument():
+def test_depth_256_legs_follow_both_arithmetics():
+    # Release 2.2's 16-bit clamp through release_clamp, revision 4.0's
+    # 17-bit clamp with its forced leg by default
     rng = random.Random(21)
+    forced = 0
     for _ in range(3000):
         x = rng.randrange(-80000, 80000)
         z = rng.randrange(-80000, 80000)
         element = rng.randrange(16)
         pitch = rng.randrange(65536)
         k = rng.randrange(65536)
-        ax = min(abs(2 * x - (2 * element - 15) * pitch), 65535)
-        az = min(abs(2 * z), 65535)
-        expected = min(2047, (math.isqrt(ax * ax + az * az) * k + 2 ** 17) >> 18)
+        dx = abs(2 * x - (2 * element - 15) * pitch)
+        dz = abs(2 * z)
+        ax, az = min(dx, 65535), min(dz, 65535)
+        released = min(2047, (math.isqrt(ax * ax + az * az) * k + 2 ** 17) >> 18)
+        assert model.leg(x, z, element, pitch, k, release_clamp=True) == released
+        assert model.leg(x, z, element, pitch, k, 256, True) == released
+        if max(dx, dz) > 131071:
+            expected = 2047
+            forced += 1
+        else:
+            expected = min(2047, (math.isqrt(dx * dx + dz * dz) * k + 2 ** 17) >> 18)
         assert model.leg(x, z, element, pitch, k) == model.leg(x, z, element, pitch, k, 256) == expected
+    assert forced > 300
 
 
 def test_deep_window():
@@ -881,10 +921,12 @@ def test_deep_memory_images_hold_capture():
 def test_deep_schedule_and_offset():
     # Legs issued R+4 to R+19 reach the table by R+33 at depth 512, before
     # the slot swap at R+35, so OFFSET stays 80.
-    assert (BASE.generator_stage_limit, DEEP.generator_stage_limit) == (12, 13)
+    assert (RELEASED.generator_stage_limit, BASE.generator_stage_limit, DEEP.generator_stage_limit) == (12, 13, 13)
     last_issue, swap = 19, 35
-    assert last_issue + BASE.generator_stage_limit + 1 == 32 < swap
+    assert last_issue + RELEASED.generator_stage_limit + 1 == 32 < swap
+    assert last_issue + BASE.generator_stage_limit + 1 == 33 < swap
     assert last_issue + DEEP.generator_stage_limit + 1 == 33 < swap
+    assert model.PIXEL_OFFSET[8] == 80
     assert [model.pixel_edge(n, 8, 512) for n in range(3)] == [80, 112, 144]
     assert model.pixel_edge(255, 8, 512) == model.pixel_edge(255)
 
@@ -1010,7 +1052,8 @@ def test_deep_pixels_need_the_wide_clamp(name, rate, focus, gain):
         assert (pixels[n] >> 8) > gain * (released[n] >> 8)
     adopted = model.adopt(values)
     clamped = [n for n in range(model.pixel_count(values))
-               if any(model.axis_clamps(*model.pixel_position(values, n), e, 600) for e in range(16))]
+               if any(model.axis_clamps(*model.pixel_position(values, n), e, 600, release_clamp=True)
+                      for e in range(16))]
     assert set(focus) <= set(clamped)
 
 
@@ -1025,12 +1068,183 @@ def test_review_pixels_in_deep_cases():
 
 
 def test_erratum_case_shows_clamp():
+    # No axis of the grid passes 65.535 mm, so revision 4.0's legs are the
+    # geometric ones. The elements lie 25 to 35 mm to the side, which blurs
+    # the image in depth, so pixel 1 above the reflector is as bright and
+    # only the row of pixel 4 is compared.
     capture, values, pixels = read_case("erratum_25")
     k = model.divider_result(values)
     samples = model.capture_samples(capture)
     assert model.pixel_position(values, 4) == (30000, 2000)
-    true_legs = model.pixel_legs(30000, 2000, 600, k, 512)
-    focused = model.pixel(samples, true_legs)
-    assert focused.magnitude > 1.2 * (pixels[4] >> 8)
-    assert max(range(9), key=lambda n: pixels[n] >> 8) != 4
-    assert model.pair_delay(model.pixel_legs(30000, 2000, 600, k), 0, 15) == 1980
+    assert pixels == model.frame(capture, values)
+    for n in range(9):
+        x, z = model.pixel_position(values, n)
+        assert model.pixel_legs(x, z, 600, k) == model.pixel_geometric_legs(x, z, 600, k)
+    assert model.pixel(samples, model.pixel_geometric_legs(30000, 2000, 600, k)).data == pixels[4]
+    assert max(range(3, 6), key=lambda n: pixels[n] >> 8) == 4
+    released = model.frame(capture, values, release_clamp=True)
+    assert (pixels[4] >> 8) > 1.2 * (released[4] >> 8)
+    assert model.pair_delay(model.pixel_legs(30000, 2000, 600, k), 0, 15) == 2038
+    assert model.pair_delay(model.pixel_legs(30000, 2000, 600, k, release_clamp=True), 0, 15) == 1980
+    assert model.clamp_changed_pixels(values) == list(range(9))
+
+
+# ------------------------------------------------------------------------------
+# Revision 4.0: forced legs and changed pixels
+# ------------------------------------------------------------------------------
+
+LOW_RATE = dict(PITCH=1200, RATE=3200, X0=32536, DX=4000, Z0=2000, DZ=6000, NX=7, NZ=1)
+CLAMP_FRAME = dict(RATE=4000, X0=20000, Z0=32767, DX=800, DZ=1, NX=15, NZ=3)
+
+
+def lost_pairs(x, z, pitch, k):
+    # Pairs that revision 4.0 leaves out while their geometric D lies in
+    # the window
+    legs = model.pixel_legs(x, z, pitch, k)
+    geometric = model.pixel_geometric_legs(x, z, pitch, k)
+    return [(t, r) for t in range(16) for r in range(16)
+            if model.in_window(geometric[t] + geometric[r]) and not model.in_window(legs[t] + legs[r])]
+
+
+def largest_losing_k(pitch, positions, start):
+    return next((k for k in range(start, start - 200, -1) if any(lost_pairs(x, z, pitch, k) for x, z in positions)),
+                None)
+
+
+def low_rate_bound(pitch):
+    # A forced leg has a radius of at least 2^17 half micrometres and the
+    # other leg of its pair one within 30 PITCH of that, so D is at least
+    # K (2^18 - 30 PITCH) / 2^18 less one for the rounding of both legs.
+    return Fraction(2040 * 2 ** 18, 2 ** 18 - 30 * pitch)
+
+
+def largest_rate(k, speed=5900):
+    return max(rate for rate in range(65536) if model.samples_per_length(rate, speed) <= k)
+
+
+@pytest.mark.parametrize("pitch, largest_k, mhz", [(300, 2112, 11.9), (600, 2189, 12.3), (1200, 2364, 13.3)])
+def test_low_rate_limit_across(pitch, largest_k, mhz):
+    # A forced leg removes pairs from the image only while K is at most
+    # 2,040 x 2^18 / (2^18 - 30 PITCH). Distances grow away from the
+    # threshold pixel, so the search stays next to it and a sparse grid
+    # beyond it confirms that nothing is lost above the bound.
+    threshold = (131072 - 15 * pitch + 1) // 2
+    assert model.axis_clamps(threshold, 0, 0, pitch) and not model.axis_clamps(threshold - 1, 0, 0, pitch)
+    near = [(sign * x, z) for sign in (1, -1) for x in range(threshold - 2, threshold + 3) for z in range(4)]
+    bound = low_rate_bound(pitch)
+    found = largest_losing_k(pitch, near, math.floor(bound) + 20)
+    assert found == largest_k
+    assert found <= bound < found + 2
+    assert lost_pairs(threshold, 0, pitch, found) == [(0, 15), (15, 0)]
+    beyond = [(x, z) for x in range(threshold, threshold + 4 * pitch, 37) for z in range(0, 20000, 997)]
+    assert not any(lost_pairs(x, z, pitch, math.floor(bound) + 1) for x, z in beyond)
+    rate = largest_rate(found)
+    assert round(rate / 256, 1) == mhz
+    assert round(float(bound) * 5900 / 4096 / 256, 1) == mhz
+
+
+@pytest.mark.parametrize("pitch", [0, 300, 600, 1200])
+def test_low_rate_limit_in_depth(pitch):
+    # With both axes of every element clamped in depth, D is at least K
+    # less one, so no pair is lost above K 2,040 (11.5 MHz) at any pitch.
+    positions = [((2 * element - 15) * pitch // 2, z) for element in range(16) for z in range(65535, 65539)]
+    found = largest_losing_k(pitch, positions, 2060)
+    assert found == 2038
+    assert round(largest_rate(found) / 256, 1) == 11.5
+    beyond = [(x, z) for x in range(-30000, 30001, 4999) for z in range(65536, 90000, 2999)]
+    assert not any(lost_pairs(x, z, pitch, 2041) for x, z in beyond)
+
+
+def test_low_rate_pixel():
+    # 12.5 MHz, PITCH 1200, pixel at x = 56,536 um, z = 2,000 um. Element
+    # 0 lies 131,072 half micrometres off in x, one past the clamp.
+    k = model.samples_per_length(3200, 5900)
+    assert k == 2221 and k < low_rate_bound(1200)
+    clamped = [e for e in range(16) if model.axis_clamps(56536, 2000, e, 1200)]
+    assert clamped == [0]
+    lost = lost_pairs(56536, 2000, 1200, k)
+    assert len(lost) == 14
+    assert lost == [(0, r) for r in range(9, 16)] + [(t, 0) for t in range(9, 16)]
+    geometric = model.pair_delay(model.pixel_geometric_legs(56536, 2000, 1200, k), 0, 15)
+    released = model.pair_delay(model.pixel_legs(56536, 2000, 1200, k, release_clamp=True), 0, 15)
+    revised = model.pair_delay(model.pixel_legs(56536, 2000, 1200, k), 0, 15)
+    assert (geometric, geometric >> 3) == (1917, 239)
+    assert (released, released >> 3) == (1112, 139)
+    assert model.in_window(geometric) and model.in_window(released) and not model.in_window(revised)
+    assert abs(geometric - geometric_delay(56536, 2000, 0, 15, 1200, 3200, 5900)) < 2
+    assert not lost_pairs(56535, 2000, 1200, k)
+
+
+def test_low_rate_case():
+    capture, values, pixels = read_case("low_rate_1200")
+    assert values == dict(model.default_config(), **LOW_RATE)
+    assert model.divider_result(values) == 2221
+    assert model.pixel_position(values, 6) == (56536, 2000)
+    assert pixels == model.frame(capture, values)
+    samples = model.capture_samples(capture)
+    geometric = model.pixel_geometric_legs(56536, 2000, 1200, 2221)
+
+    # Echoes of the pairs that revision 4.0 leaves out
+    for transmit, receive in lost_pairs(56536, 2000, 1200, 2221):
+        index = model.pair_delay(geometric, transmit, receive) >> 3
+        assert samples[transmit][receive][index] >= 104
+    assert samples[0][15][239] >= 104
+
+    focused = model.pixel(samples, geometric)
+    assert max(range(16), key=lambda n: pixels[n] >> 8) == 6
+    assert pixels[6] & 0xFF < focused.coherence
+    assert 1.1 * (pixels[6] >> 8) < focused.magnitude
+    released = model.frame(capture, values, release_clamp=True)
+    assert max(data >> 8 for data in released) < (pixels[6] >> 8) // 100
+    losing = [n for n in range(16) if lost_pairs(*model.pixel_position(values, n), 1200, 2221)]
+    assert losing == [6, 7, 14, 15]
+
+
+def test_clamp_frame():
+    # Rows at z = 32,767 to 32,770 um, columns from x = 20,000 to 32,000 um.
+    # Rows 1 to 3 pass the released clamp in depth and columns 11 to 15
+    # along x for element 0. No axis passes 65.535 mm, so the pairs leave
+    # the window on their own legs, none forced.
+    values = dict(model.default_config(), **CLAMP_FRAME)
+    assert model.divider_result(values) == 2776 and model.pixel_count(values) == 64
+    changes = model.clamp_changed_details(values)
+    assert len(changes) == 32
+    assert [change.pixel for change in changes] == model.clamp_changed_pixels(values)
+    pairs = [pair for change in changes for pair in change.pairs]
+    leaving = [pair for pair in pairs if model.in_window(pair.released_delay) and not model.in_window(pair.delay)]
+    entering = [pair for pair in pairs if model.in_window(pair.delay) and not model.in_window(pair.released_delay)]
+    assert (len(leaving), len(entering), len(pairs)) == (72, 0, 2762)
+    pixel_15 = next(change for change in changes if change.pixel == 15)
+    assert (pixel_15.x, pixel_15.z) == (32000, 32767)
+    assert model.ClampPair(0, 0, 1962, 2078) in pixel_15.pairs
+    assert not any(model.axis_clamps(x, z, e, 600) for n in range(64)
+                   for x, z in [model.pixel_position(values, n)] for e in range(16))
+
+
+@pytest.mark.parametrize("name", ["clamp_frame", "erratum_25", "low_rate_1200", "extreme", "default"])
+def test_clamp_changed_pixels_match_frames(name):
+    # Random captures change the listed pixels and no others
+    if name == "clamp_frame":
+        values = dict(model.default_config(), **CLAMP_FRAME)
+    else:
+        values = read_case(name)[1]
+    listed = model.clamp_changed_pixels(values)
+    seen = set()
+    for seed in range(3):
+        capture = make_cases.random_capture(40 + seed)
+        released = model.frame(capture, values, release_clamp=True)
+        revised = model.frame(capture, values)
+        seen |= {n for n, (a, b) in enumerate(zip(released, revised)) if a != b}
+    assert seen == set(listed)
+    if name in ("extreme", "default"):
+        assert listed == []
+
+
+def test_clamp_changed_pixels_need_a_change():
+    values = dict(model.default_config(), **CLAMP_FRAME)
+    details = model.clamp_changed_details(values)
+    for change in details:
+        for pair in change.pairs:
+            assert pair.released_delay != pair.delay
+            assert model.in_window(pair.released_delay) or model.in_window(pair.delay)
+    assert model.clamp_changed_pixels(model.default_config()) == []
