@@ -63,11 +63,12 @@ bench-wrap-bad:
 # ------------------------------------------------------------------------------
 
 # Revision 1.1's RTL is that of commit 086222d with the change request's
-# patch applied. It images as revision 2.0 does, so only the marks may fail.
+# patch applied. It images as releases 2.0 to 3.0 do, and these four runs
+# hold no pair that the 17-bit clamp changes, so only the marks may fail.
 BENCH_MARKS        = $(BENCH_BAD)/marks
 BENCH_R11          = 086222d
-BENCH_IDENT_FAULT  = IDENT 7f32, expected 7f33
-BENCH_IDCODE_FAULT = IDCODE 20f31001 after trst_n, expected 30f31001
+BENCH_IDENT_FAULT  = IDENT 7f32, expected 7f34
+BENCH_IDCODE_FAULT = IDCODE 20f31001 after trst_n, expected 40f31001
 
 bench-marks-bad:
 	rm -rf $(BENCH_MARKS) && mkdir -p $(BENCH_MARKS)/src

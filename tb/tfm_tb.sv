@@ -1515,6 +1515,7 @@ module tfm_tb;
       load_case(names[i]);
       check_case_list(names[i]);
       sets[i] = case_config;
+      clamp_note({"case ", names[i]}, frame_counts(sets[i]));
     end
 
     // rand_a committed while idle
@@ -1575,6 +1576,7 @@ module tfm_tb;
     for (int i = 0; i < 10; i++) begin
       values = random_config();
       note($sformatf("random set %0d: %s, K %0d", i, config_text(values), samples_per_length(values)));
+      clamp_note($sformatf("random set %0d", i), frame_counts(values));
       foreach (source[b]) source[b] = random_beat();
       commit_and_adopt(values);
       core_config = values;
@@ -1587,6 +1589,7 @@ module tfm_tb;
     for (int i = 0; i < SURFACE_SETS; i++) begin
       values = surface_config();
       note($sformatf("surface set %0d: %s, K %0d", i, config_text(values), samples_per_length(values)));
+      clamp_note($sformatf("surface set %0d", i), frame_counts(values));
       foreach (source[b]) source[b] = random_beat();
       commit_and_adopt(values);
       core_config = values;
@@ -1604,6 +1607,11 @@ module tfm_tb;
     stream_junk = 0;
     expect_status(0, 0, generation, 13 + SURFACE_SETS);
   endtask
+
+  function automatic void clamp_note(string label, clamp_counts counts);
+    note($sformatf("%s: %0d pairs in %0d pixels changed by the 17-bit clamp", label,
+                   counts.changed_pairs, counts.changed_pixels));
+  endfunction
 
   // A probe and grid on which most pairs fall inside the window
   function automatic config_set random_config();
@@ -1666,9 +1674,10 @@ module tfm_tb;
   // ============================================================================
 
   task automatic test_edges();
-    string     names [$];
-    string     lists [$];
-    config_set values;
+    string       names [$];
+    string       lists [$];
+    config_set   values;
+    clamp_counts counts;
     names = '{"grid_1x1", "grid_256x1", "grid_1x256", "edge_legs", "speed_a", "speed_b", "extreme", "saturate"};
     foreach (names[i]) lists.push_back("cases.txt");
 `ifdef TFM_DEEP
@@ -1679,6 +1688,8 @@ module tfm_tb;
 `else
     names.push_back("erratum_25");
     lists.push_back("errata.txt");
+    names.push_back("low_rate_1200");
+    lists.push_back("errata.txt");
 `endif
 
     power_up();
@@ -1688,6 +1699,12 @@ module tfm_tb;
     foreach (names[i]) begin
       load_case(names[i]);
       check_case_list(names[i], lists[i]);
+      if (lists[i] == "errata.txt") begin
+        counts = frame_counts(case_config);
+        clamp_note({"case ", names[i]}, counts);
+        if (counts.changed_pairs == 0)
+          fail($sformatf("bench: case %s has no pair that the 17-bit clamp changes", names[i]));
+      end
       commit_and_adopt(case_config);
       run_case_frame();
     end
@@ -1706,8 +1723,15 @@ module tfm_tb;
                    reference.last_word_pairs, BEATS - 1, reference.last_beat_pairs));
     if (reference.last_beat_pairs == 0) fail($sformatf("bench: no case pair reads beat %0d", BEATS - 1));
 
-    // Pixels at 32.767 mm in depth and across, at a rate that keeps every
-    // leg below the limit, so that the upper root bits reach the image
+    // Pixels at 32.767 mm at K 2,776, where no axis passes 131,071 and no leg
+    // reaches the limit, so every leg is geometric. Rows 1 to 3 lie 65,536
+    // to 65,540 half-um deep and columns 11 to 15 hold elements up to 73,000
+    // half-um off across, both past the 16-bit clamp, and the roots reach
+    // 98,104. The 16-bit clamp would change 32 of the 64 pixels, those of
+    // columns 11 to 15 and 12 of rows 2 and 3, where the deeper axis moves
+    // one or two legs by one. At depth 256 the 72 pairs of columns 14 and 15
+    // above D 2,039 leave the window, which the 16-bit clamp kept inside. At
+    // depth 512 every pair stays inside.
     values = default_config();
     values[CFG_RATE] = 16'd4000;
     values[CFG_X0]   = 16'd20000;
@@ -1715,15 +1739,29 @@ module tfm_tb;
     values[CFG_DX]   = 16'd800;
     values[CFG_DZ]   = 16'd1;
     values[CFG_NZ]   = 16'd3;
+    counts = frame_counts(values);
+    counts_note("clamp frame", counts);
+    clamp_note("clamp frame", counts);
+    if (counts.geometric_legs != counts.legs) fail("bench: the clamp frame has a leg that is not geometric");
+    if (counts.wide_axis_inside == 0 || counts.wide_root_inside == 0)
+      fail("bench: the clamp frame has no pair inside the window past the 16-bit clamp");
+    if (counts.changed_pairs == 0) fail("bench: the 17-bit clamp changes no pair of the clamp frame");
+`ifdef TFM_DEEP
+    if (counts.pairs_past_edge != 0) fail("bench: a pair of the clamp frame leaves the window");
+`else
+    if (counts.pairs_past_edge == 0) fail("bench: no pair of the clamp frame leaves the window");
+`endif
     image_set(values, "clamp frame");
+    release_note("clamp frame", values);
     expect_status(0, 0, generation, names.size() + 1);
+    expect_delay(values, 15, 0, 0, 2078, 259);
 
     // The clamp cases of the specification, which the cases image: pixel
     // x = 30 mm, z = 2 mm at 25 and 50 MHz, and x = 0, z = 35 mm at 40 MHz
     values = with_word(with_word(with_word(default_config(), CFG_RATE, 6400), CFG_X0, 30000), CFG_DX, 1000);
     values = with_word(with_word(values, CFG_NX, 2), CFG_NZ, 0);
-`ifdef TFM_DEEP
     expect_delay(values, 0, 0, 15, 2038, 254);
+`ifdef TFM_DEEP
     values = with_word(with_word(values, CFG_RATE, 12800), CFG_NX, 0);
     expect_delay(values, 0, 0, 15, 4077, 509);
     values = with_word(with_word(with_word(default_config(), CFG_RATE, 10240), CFG_X0, 0), CFG_Z0, 17500);
@@ -1751,9 +1789,77 @@ module tfm_tb;
     image_set(values, "roots above 17 bits at 20 MHz");
     expect_status(0, 0, generation, names.size() + 3);
 `else
-    // Erratum of the 16-bit clamp: sample 247 where the geometry gives 254
-    expect_delay(values, 0, 0, 15, 1980, 247);
+    // Pixel x = 56,536 um, z = 2 mm of the low-rate case, where element 0
+    // lies 131,072 half-um off across, so its leg is forced and takes the
+    // pairs out of the window whose geometric delays lie inside it
+    values = with_word(with_word(with_word(default_config(), CFG_PITCH, 1200), CFG_RATE, 3200), CFG_X0, 28268);
+    values = with_word(with_word(with_word(values, CFG_DX, 28268), CFG_NX, 1), CFG_NZ, 0);
+    expect_delay(values, 1, 0, 15, 2853, 356);
+    expect_forced_out(values, 1, 0, 14);
+
+    // Axes past 32.767 mm inside the window at 10 MHz (K 1,777), with x from
+    // 30 to 48 mm and z from 2 to 50 mm. No axis passes 131,071, so every
+    // leg is geometric and every pair lies inside, and the 16-bit clamp reads
+    // each pair with an axis above 65,535 half-um early.
+    values = with_word(with_word(with_word(default_config(), CFG_RATE, 2560), CFG_X0, 30000), CFG_DX, 6000);
+    values = with_word(with_word(with_word(values, CFG_Z0, 2000), CFG_DZ, 16000), CFG_NX, 3);
+    values = with_word(values, CFG_NZ, 3);
+    counts = frame_counts(values);
+    counts_note("wide-axis frame", counts);
+    clamp_note("wide-axis frame", counts);
+    if (counts.wide_axis_inside == 0 || counts.wide_axis_early == 0)
+      fail($sformatf("bench: no pair inside the window with an axis above %0d in the wide-axis frame", RELEASE_AXIS));
+    if (counts.geometric_legs != counts.legs || counts.pairs_dead + counts.pairs_past_edge != 0)
+      fail("bench: the wide-axis frame has a leg that is not geometric or a pair outside the window");
+    image_set(values, "wide-axis frame");
+    release_note("wide-axis frame", values);
+    expect_status(0, 0, generation, names.size() + 2);
 `endif
+  endtask
+
+  function automatic void counts_note(string label, clamp_counts counts);
+    note($sformatf("%s: %0d of %0d legs geometric, widest root %0d, %0d pairs outside the window", label,
+                   counts.geometric_legs, counts.legs, counts.widest_radius, counts.pairs_dead + counts.pairs_past_edge));
+    note($sformatf("%s: inside the window %0d pairs with an axis above %0d, %0d of them early with the 16-bit clamp",
+                   label, counts.wide_axis_inside, RELEASE_AXIS, counts.wide_axis_early));
+    note($sformatf("%s: inside the window %0d pairs with a root above %0d, %0d above %0d", label,
+                   counts.wide_root_inside, RELEASE_ROOT, counts.root_18_inside, AXIS_LIMIT));
+  endfunction
+
+  // Pixels of the last frame's capture that the 16-bit clamp images
+  // otherwise, so that the frame can tell the two arithmetics apart
+  function automatic void release_note(string label, config_set values);
+    logic [23:0] released;
+    int          differ;
+    differ = 0;
+    for (int n = 0; n < pixel_count(values); n++) begin
+      reference.release_clamp = 1;
+      released = reference.pixel(values, n);
+      reference.release_clamp = 0;
+      if (reference.pixel(values, n) != released) differ++;
+    end
+    note($sformatf("%s: %0d of %0d pixels differ with the 16-bit clamp", label, differ, pixel_count(values)));
+    if (differ == 0) fail($sformatf("bench: the 16-bit clamp images the %s alike", label));
+  endfunction
+
+  // Pair count at pixel n that a forced leg of element takes out of the
+  // window, against a figure worked out by hand
+  task automatic expect_forced_out(config_set values, int n, int element, int pairs);
+    clamp_counts counts;
+    leg_info     info;
+    longint      x;
+    longint      z;
+    pixel_place(values, n, x, z);
+    info = leg_detail(x, z, element, int'(values[CFG_PITCH]), samples_per_length(values));
+    counts = '{default: 0};
+    count_pixel(values, n, counts);
+    if (info.kind != LEG_CLAMPED || info.leg != LEG_LIMIT)
+      fail($sformatf("bench: pixel %0d element %0d has leg %0d, not forced", n, element, info.leg));
+    if (counts.forced_out != pairs)
+      fail($sformatf("bench: pixel %0d has %0d pairs forced out of the window, expected %0d", n, counts.forced_out, pairs));
+    else
+      note($sformatf("pixel %0d: leg of element %0d forced (axis %0d), %0d pairs with geometric delays inside the window left out",
+                     n, element, info.axis, counts.forced_out));
   endtask
 
   // A set committed and imaged on a random capture

@@ -38,8 +38,8 @@ package tfm_tb_pkg;
   localparam string       DEEP_CASES [3] = '{"deep_25", "deep_40", "deep_50"};
 `else
   localparam int          DEPTH        = 256;
-  localparam logic [15:0] IDENT_VALUE  = 16'h7F33;
-  localparam logic [31:0] IDCODE_VALUE = 32'h30F31001;
+  localparam logic [15:0] IDENT_VALUE  = 16'h7F34;
+  localparam logic [31:0] IDCODE_VALUE = 32'h40F31001;
   localparam string       CASE_FOLDER  = "tests/cases/";
 `endif
 
@@ -48,7 +48,12 @@ package tfm_tb_pkg;
   localparam int     CHUNKS     = DEPTH / 16;
   localparam int     WORDS      = 2 * DEPTH;
   localparam int     LEG_LIMIT  = 8 * DEPTH - 1;
-  localparam longint AXIS_LIMIT = 256 * DEPTH - 1;
+
+  // Axis clamp of revision 4.0 and of the derivative, and the 16-bit clamp
+  // and largest root of releases 1.0 to 3.0 at depth 256
+  localparam longint AXIS_LIMIT   = 131071;
+  localparam longint RELEASE_AXIS = 65535;
+  localparam longint RELEASE_ROOT = 92680;
 
   // Sample indices inside the window, and the pair delays either side of
   // its two edges
@@ -116,38 +121,66 @@ package tfm_tb_pkg;
     return root;
   endfunction
 
-  // Leg kinds: below the limit, exactly at it, saturated, and clamped on an
-  // axis (forced to the limit at depth 512)
+  // Leg kinds: below the limit, exactly at it, saturated, and forced to the
+  // limit by a clamped axis
   localparam int LEG_BELOW     = 0;
   localparam int LEG_AT_LIMIT  = 1;
   localparam int LEG_SATURATED = 2;
   localparam int LEG_CLAMPED   = 3;
 
-  function automatic int leg_length(longint x, longint z, int element, int pitch, int scale,
-                                    output int kind);
-    longint dx;
-    longint dz;
-    longint ax;
-    longint az;
-    bit     clamped;
-    longint unsigned radius;
+  typedef struct {
+    int     leg;
+    int     kind;
+    longint axis;
+    longint radius;
+  } leg_info;
+
+  // Leg of element e with the 17-bit clamp and forced leg, or with the
+  // 16-bit clamp of releases 1.0 to 3.0, which leaves a clamped leg
+  // unforced. The axis is the larger distance before the clamp.
+  function automatic leg_info leg_detail(longint x, longint z, int element, int pitch, int scale,
+                                         bit release_clamp = 0);
+    leg_info info;
+    longint  dx;
+    longint  dz;
+    longint  ax;
+    longint  az;
+    longint  limit;
+    bit      clamped;
     longint unsigned leg;
+    limit = release_clamp ? RELEASE_AXIS : AXIS_LIMIT;
     dx = 2 * x - longint'(2 * element - 15) * pitch;
     dz = 2 * z;
     ax = (dx < 0) ? -dx : dx;
     az = (dz < 0) ? -dz : dz;
-    clamped = (ax > AXIS_LIMIT) || (az > AXIS_LIMIT);
-    if (ax > AXIS_LIMIT) ax = AXIS_LIMIT;
-    if (az > AXIS_LIMIT) az = AXIS_LIMIT;
-    radius = square_root(longint'(ax * ax + az * az));
-    leg    = (radius * scale + (64'd1 << 17)) >> 18;
-    kind   = clamped ? LEG_CLAMPED : (leg > LEG_LIMIT) ? LEG_SATURATED :
-             (leg == LEG_LIMIT) ? LEG_AT_LIMIT : LEG_BELOW;
-`ifdef TFM_DEEP
-    // The derivative forces the leg to the limit while an axis clamps
-    if (clamped) leg = LEG_LIMIT;
-`endif
-    return (leg > LEG_LIMIT) ? LEG_LIMIT : int'(leg);
+    info.axis = (ax > az) ? ax : az;
+    clamped = (ax > limit) || (az > limit);
+    if (ax > limit) ax = limit;
+    if (az > limit) az = limit;
+    info.radius = longint'(square_root(longint'(ax * ax + az * az)));
+    leg         = (longint'(info.radius) * scale + (64'd1 << 17)) >> 18;
+    info.kind   = clamped ? LEG_CLAMPED : (leg > LEG_LIMIT) ? LEG_SATURATED :
+                  (leg == LEG_LIMIT) ? LEG_AT_LIMIT : LEG_BELOW;
+    if (clamped && !release_clamp) leg = LEG_LIMIT;
+    info.leg = (leg > LEG_LIMIT) ? LEG_LIMIT : int'(leg);
+    return info;
+  endfunction
+
+  function automatic int leg_length(longint x, longint z, int element, int pitch, int scale,
+                                    output int kind);
+    leg_info info;
+    info = leg_detail(x, z, element, pitch, scale);
+    kind = info.kind;
+    return info.leg;
+  endfunction
+
+  // Leg of the distances as they are, neither clamped nor saturated
+  function automatic int geometric_leg(longint x, longint z, int element, int pitch, int scale);
+    longint dx;
+    longint dz;
+    dx = 2 * x - longint'(2 * element - 15) * pitch;
+    dz = 2 * z;
+    return int'((square_root(longint'(dx * dx + dz * dz)) * scale + (64'd1 << 17)) >> 18);
   endfunction
 
   // Position of pixel n of a set
@@ -171,6 +204,94 @@ package tfm_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------------------
+  // Pairs at the axis clamp
+  // ----------------------------------------------------------------------------
+
+  // Counts of a set against the 16-bit clamp. A changed pair has a D other
+  // than the 16-bit clamp's and lies inside the window with one of the two,
+  // so a pair outside under both is not counted. A forced-out pair is
+  // outside the window with a forced leg, but inside it with the geometric
+  // legs.
+  typedef struct {
+    int     legs;
+    int     geometric_legs;
+    int     pairs_dead;
+    int     pairs_past_edge;
+    int     wide_axis_inside;
+    int     wide_axis_early;
+    int     wide_root_inside;
+    int     root_18_inside;
+    int     forced_out;
+    int     changed_pairs;
+    int     changed_pixels;
+    longint widest_radius;
+  } clamp_counts;
+
+  function automatic bit in_window(int delay);
+    return delay / 8 >= WINDOW_FIRST && delay / 8 <= WINDOW_LAST;
+  endfunction
+
+  function automatic void count_pixel(config_set values, int n, inout clamp_counts counts);
+    leg_info info     [16];
+    leg_info released [16];
+    int      geometry [16];
+    longint  x;
+    longint  z;
+    int      scale;
+    int      pitch;
+    int      delay;
+    int      narrow_delay;
+    longint  axis;
+    longint  radius;
+    bit      changed;
+    pixel_place(values, n, x, z);
+    scale = samples_per_length(values);
+    pitch = int'(values[CFG_PITCH]);
+    for (int e = 0; e < 16; e++) begin
+      info[e]     = leg_detail(x, z, e, pitch, scale);
+      released[e] = leg_detail(x, z, e, pitch, scale, 1);
+      geometry[e] = geometric_leg(x, z, e, pitch, scale);
+      counts.legs = counts.legs + 1;
+      if (info[e].kind == LEG_BELOW || info[e].kind == LEG_AT_LIMIT)
+        counts.geometric_legs = counts.geometric_legs + 1;
+      if (info[e].radius > counts.widest_radius) counts.widest_radius = info[e].radius;
+    end
+
+    changed = 0;
+    for (int t = 0; t < 16; t++) begin
+      for (int r = 0; r < 16; r++) begin
+        delay        = info[t].leg + info[r].leg;
+        narrow_delay = released[t].leg + released[r].leg;
+        axis         = (info[t].axis > info[r].axis) ? info[t].axis : info[r].axis;
+        radius       = (info[t].radius > info[r].radius) ? info[t].radius : info[r].radius;
+        if (delay / 8 < WINDOW_FIRST) counts.pairs_dead = counts.pairs_dead + 1;
+        if (delay / 8 > WINDOW_LAST)  counts.pairs_past_edge = counts.pairs_past_edge + 1;
+        if (in_window(delay) && axis > RELEASE_AXIS) begin
+          counts.wide_axis_inside = counts.wide_axis_inside + 1;
+          if (narrow_delay < delay) counts.wide_axis_early = counts.wide_axis_early + 1;
+        end
+        if (in_window(delay) && radius > RELEASE_ROOT) counts.wide_root_inside = counts.wide_root_inside + 1;
+        if (in_window(delay) && radius > AXIS_LIMIT)   counts.root_18_inside   = counts.root_18_inside + 1;
+        if (!in_window(delay) && (info[t].kind == LEG_CLAMPED || info[r].kind == LEG_CLAMPED) &&
+            in_window(geometry[t] + geometry[r]))
+          counts.forced_out = counts.forced_out + 1;
+        if (delay != narrow_delay && (in_window(delay) || in_window(narrow_delay))) begin
+          counts.changed_pairs = counts.changed_pairs + 1;
+          changed = 1;
+        end
+      end
+    end
+    if (changed) counts.changed_pixels = counts.changed_pixels + 1;
+  endfunction
+
+  function automatic clamp_counts frame_counts(config_set values);
+    clamp_counts counts;
+    counts = '{default: 0};
+    for (int n = 0; n < pixel_count(values); n++) count_pixel(values, n, counts);
+    return counts;
+  endfunction
+
+  // ----------------------------------------------------------------------------
   // Imaging reference
   // ----------------------------------------------------------------------------
 
@@ -181,6 +302,9 @@ package tfm_tb_pkg;
     // Macro whose functional address reads its top bit as 0, so that the
     // words of transmit t + 8 overwrite those of t; -1 for none
     int alias_macro;
+
+    // Legs of the 16-bit clamp instead of the 17-bit one
+    bit release_clamp;
 
     // Pairs and legs of the pixels computed while tally is set. Lane L of
     // eight handles receive elements 2 L and 2 L + 1.
@@ -195,8 +319,9 @@ package tfm_tb_pkg;
 
     function new();
       foreach (store[b]) store[b] = '0;
-      alias_macro = -1;
-      tally       = 0;
+      alias_macro   = -1;
+      release_clamp = 0;
+      tally         = 0;
       clear_tally();
     endfunction
 
@@ -243,9 +368,9 @@ package tfm_tb_pkg;
 
     // p_data of pixel n: magnitude in [23:8], coherence in [7:0]
     function automatic logic [23:0] pixel(config_set values, int n);
-      int     legs [16];
-      int     kind;
-      longint x;
+      int      legs [16];
+      leg_info info;
+      longint  x;
       longint z;
       int     scale;
       int     delay;
@@ -263,8 +388,9 @@ package tfm_tb_pkg;
       pixel_place(values, n, x, z);
       scale = samples_per_length(values);
       for (int e = 0; e < 16; e++) begin
-        legs[e] = leg_length(x, z, e, int'(values[CFG_PITCH]), scale, kind);
-        if (tally) leg_kinds[kind] = leg_kinds[kind] + 1;
+        info    = leg_detail(x, z, e, int'(values[CFG_PITCH]), scale, release_clamp);
+        legs[e] = info.leg;
+        if (tally) leg_kinds[info.kind] = leg_kinds[info.kind] + 1;
       end
 
       sum      = 0;
