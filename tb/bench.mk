@@ -6,7 +6,7 @@ ifndef SIM_COMMAND
 include tools/tools.mk
 endif
 
-.PHONY: bench-bad bench-wrap-bad bench-marks-bad mutants-seeds
+.PHONY: bench-bad bench-wrap-bad bench-marks-bad bench-clamp-bad mutants-seeds
 
 BENCH_BAD   = build/bench_bad
 BENCH_JOBS  = 4
@@ -36,7 +36,7 @@ define bench_expect_fault
 	echo "$@: $(2) failed on its fault, as it must"
 endef
 
-bench-bad: bench-wrap-bad bench-marks-bad
+bench-bad: bench-wrap-bad bench-marks-bad bench-clamp-bad
 
 # ------------------------------------------------------------------------------
 # Wrapped grid coordinate
@@ -106,3 +106,23 @@ mutants-seeds:
 	        echo "mutants-seeds: draw $$draw misses the mutants bar"; status=1; }; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Axis clamp of releases 1.0 to 3.0
+# ------------------------------------------------------------------------------
+
+# Release 3.0's RTL keeps the 16-bit clamp at depth 256, so the edges run
+# must fail on the first case that revision 4.0 images otherwise
+BENCH_CLAMP       = $(BENCH_BAD)/clamp
+BENCH_R30         = c4738a2
+BENCH_CLAMP_FAULT = frame [0-9]* (case erratum_25) pixel 0 at edge [0-9]*: p_data 000b1a, expected 000d1d
+
+bench-clamp-bad:
+	rm -rf $(BENCH_CLAMP) && mkdir -p $(BENCH_CLAMP)/src
+	@git cat-file -e '$(BENCH_R30)^{commit}' 2>/dev/null || { \
+	    echo "$@: commit $(BENCH_R30) of release 3.0 is not in this clone, so its RTL cannot be built"; exit 1; }
+	git archive $(BENCH_R30) design.json rtl | tar -x -C $(BENCH_CLAMP)/src
+	@grep -q "AXIS_W   = (DEPTH == 512) ? 17 : 16;" $(BENCH_CLAMP)/src/rtl/tfm_tof.sv || { \
+	    echo "$@: release 3.0's generator does not carry the 16-bit clamp at depth 256"; exit 1; }
+	$(call bench_files,$(BENCH_CLAMP)/src/design.json,$(BENCH_CLAMP)/src)
+	$(call bench_expect_fault,$(BENCH_CLAMP)/src/files.f,+test=edges,$(BENCH_CLAMP)/edges.log,$(BENCH_CLAMP_FAULT))
