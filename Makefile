@@ -629,7 +629,7 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)/$(LEVEL)
 
 # What CI runs, in this order
-test: model-test bench-check bench-check-135 bench-wrap-bad bench-lockstep bench-lockstep-bad ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
+test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
       check-outline-bad check-reset-bad check-utilization-bad ci-deep
 
 # The deep-capture part's bench, its flow through global placement with the

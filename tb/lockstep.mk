@@ -1,8 +1,9 @@
 # ==============================================================================
-# lockstep.mk                  RTL under test beside release 2.1's
+# lockstep.mk                  RTL under test beside an earlier release
 # ==============================================================================
 
-.PHONY: bench-lockstep bench-lockstep-bad bench-lockstep-param-bad lockstep-runs
+.PHONY: bench-lockstep bench-lockstep-deep bench-lockstep-bad bench-lockstep-pixel-bad \
+        bench-lockstep-deep-bad bench-lockstep-param-bad lockstep-runs lockstep-deep-bad
 
 # ------------------------------------------------------------------------------
 # Lockstep with release 2.1
@@ -11,28 +12,41 @@
 # Every bench run of both grades, with tfm_top replaced by a wrapper that
 # runs the RTL in LOCKSTEP_RTL beside release 2.1's and compares their pins.
 # The file list of the RTL under test comes from LOCKSTEP_DESIGN.
-LOCKSTEP_RTL     ?= rtl
-LOCKSTEP_DESIGN  ?= design.json
-LOCKSTEP_OUT     ?= build/lockstep
-LOCKSTEP_COMMIT   = 63d092b9efc564da1cac904545642e766f18a6d0
-LOCKSTEP_GRADES   = design.json design135.json
-LOCKSTEP_THREADS  = 2
-LOCKSTEP_SECONDS  = 600
+LOCKSTEP_RTL       ?= rtl
+LOCKSTEP_DESIGN    ?= design.json
+LOCKSTEP_OUT       ?= build/lockstep
+LOCKSTEP_COMMIT    ?= 63d092b9efc564da1cac904545642e766f18a6d0
+LOCKSTEP_REFERENCE ?= 2.1
+LOCKSTEP_RELEASE   ?= design.json
+LOCKSTEP_GRADES    ?= design.json design135.json
+LOCKSTEP_TB        ?= $(BENCH_TB)
+LOCKSTEP_THREADS    = 2
+LOCKSTEP_SECONDS    = 600
 
-# Release 2.1's RTL, the renamed copies, the wrapper, the file list and the
-# run table into the folder $(1), with the RTL under test from $(2)
+# The reference's RTL, the renamed copies, the wrapper, the file list and
+# the run table into the folder $(1), with the RTL under test from $(2)
 define lockstep_build
 	@git cat-file -e '$(LOCKSTEP_COMMIT)^{commit}' 2>/dev/null || { \
-	    echo "$@: commit $(LOCKSTEP_COMMIT) of release 2.1 is not in this clone"; exit 1; }
+	    echo "$@: commit $(LOCKSTEP_COMMIT) of release $(LOCKSTEP_REFERENCE) is not in this clone"; exit 1; }
 	mkdir -p $(1)/release $(1)/runs
-	git archive $(LOCKSTEP_COMMIT) design.json rtl | tar -x -C $(1)/release
+	git archive $(LOCKSTEP_COMMIT) $(LOCKSTEP_RELEASE) rtl | tar -x -C $(1)/release
 	python3 tb/lockstep.py build --rtl $(2) --design $(LOCKSTEP_DESIGN) --release $(1)/release \
-	    --grades $(LOCKSTEP_GRADES) --out $(1)
-	printf '%s\n' $(BENCH_TB) >> $(1)/files.f
+	    --release-design $(LOCKSTEP_RELEASE) --reference $(LOCKSTEP_REFERENCE) --grades $(LOCKSTEP_GRADES) --out $(1)
+	printf '%s\n' $(LOCKSTEP_TB) >> $(1)/files.f
 endef
 
 # Plusargs of the run $(2) in the table of the folder $(1)
-lockstep_plusargs = $$(awk -F '\t' '$$1 == "$(2)" { print $$2 }' $(1)/runs.txt) +lockstep_run=$(2)
+lockstep_plusargs = $$(awk -F '\t' '$$1 == "$(2)" { print $$2 }' $(1)/runs.txt) +lockstep_run=$(2) \
+                    +lockstep_record=$(1)/runs/$(2).record
+
+# The run $(2) of the folder $(1) into its log, and its exit and times into
+# the status file that the summary reads. A run cut off by the time limit
+# exits 124.
+define lockstep_run
+	@begin=$$(date +%s%N); \
+	timeout $(LOCKSTEP_SECONDS) $(call bench_sim,$(1)/files.f,$(call lockstep_plusargs,$(1),$(2))) > $(1)/runs/$(2).log 2>&1; \
+	echo $$? $$begin $$(date +%s%N) > $(1)/runs/$(2).status
+endef
 
 # Up to BENCH_JOBS runs at a time, at LOCKSTEP_THREADS threads each
 bench-lockstep:
@@ -46,13 +60,33 @@ bench-lockstep:
 
 lockstep-runs: $(patsubst %,$(LOCKSTEP_OUT)/runs/%.log,$(LOCKSTEP_RUNS))
 
-# A run records its exit and times and never stops the others, since the
-# summary judges them all. A run cut off by the time limit exits 124.
+# A run never stops the others, since the summary judges them all
 $(LOCKSTEP_OUT)/runs/%.log:
 	@echo "lockstep: $*"
-	@begin=$$(date +%s%N); \
-	timeout $(LOCKSTEP_SECONDS) $(call bench_sim,$(LOCKSTEP_OUT)/files.f,$(call lockstep_plusargs,$(LOCKSTEP_OUT),$*)) > $@ 2>&1; \
-	echo $$? $$begin $$(date +%s%N) > $(LOCKSTEP_OUT)/runs/$*.status
+	$(call lockstep_run,$(LOCKSTEP_OUT),$*)
+
+# ------------------------------------------------------------------------------
+# Lockstep of the derivative with release 3.0
+# ------------------------------------------------------------------------------
+
+# tfm_deep_top at depth 512 beside release 3.0's, the runs of level
+# tfm_deep with its define and macro model, and no difference accepted
+LOCKSTEP_DEEP_COMMIT = c4738a2abfbc2268a395df62c9ece7fa9b04b03e
+LOCKSTEP_DEEP_TB     = $(subst tb/sram_model.sv,tb/sram_model_1024.sv,$(BENCH_TB))
+LOCKSTEP_DEEP        = LOCKSTEP_DESIGN=design_deep.json LOCKSTEP_COMMIT=$(LOCKSTEP_DEEP_COMMIT) \
+                       LOCKSTEP_REFERENCE=3.0 LOCKSTEP_RELEASE=design_deep.json LOCKSTEP_GRADES=design_deep.json \
+                       LOCKSTEP_TB="$(LOCKSTEP_DEEP_TB)"
+
+bench-lockstep-deep:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LOCKSTEP_DEEP) \
+	    LOCKSTEP_OUT=build/lockstep_deep bench-lockstep
+
+# ------------------------------------------------------------------------------
+# Faulty copies of the RTL
+# ------------------------------------------------------------------------------
+
+# Faulty runs take the threads of a lockstep run
+bench-lockstep-bad bench-lockstep-pixel-bad lockstep-deep-bad: SIM_THREADS = $(LOCKSTEP_THREADS)
 
 # The last pixel of each frame leaves with p_valid one cycle late, so only
 # p_valid differs, in two cycles a frame
@@ -62,31 +96,87 @@ LOCKSTEP_LATE_DECL = s/^  logic leaving;$$/  logic leaving;\n  logic last_late =
 LOCKSTEP_LATE_LOAD = s/^    p_valid <= leaving;$$/    p_valid   <= (leaving \&\& !pixel_last) || last_late;\n    last_late <= leaving \&\& pixel_last;/
 LOCKSTEP_BAD_FAULT = LOCKSTEP FAIL $(LOCKSTEP_BAD_RUN): [0-9]* mismatches on p_valid, first on p_valid at
 
-bench-lockstep-bad: bench-lockstep-param-bad
+bench-lockstep-bad: bench-lockstep-param-bad bench-lockstep-pixel-bad bench-lockstep-deep-bad
 	rm -rf $(LOCKSTEP_BAD) && mkdir -p $(LOCKSTEP_BAD)
 	cp -r rtl $(LOCKSTEP_BAD)/rtl
 	sed -i -e '$(LOCKSTEP_LATE_DECL)' -e '$(LOCKSTEP_LATE_LOAD)' $(LOCKSTEP_BAD)/rtl/tfm_pixel_out.sv
 	@grep -q 'last_late <= leaving' $(LOCKSTEP_BAD)/rtl/tfm_pixel_out.sv || { \
 	    echo "$@: the p_valid register was not found in rtl/tfm_pixel_out.sv"; exit 1; }
 	$(call lockstep_build,$(LOCKSTEP_BAD),$(LOCKSTEP_BAD)/rtl)
+	$(call lockstep_run,$(LOCKSTEP_BAD),$(LOCKSTEP_BAD_RUN))
 	@log=$(LOCKSTEP_BAD)/runs/$(LOCKSTEP_BAD_RUN).log; \
-	timeout $(LOCKSTEP_SECONDS) $(call bench_sim,$(LOCKSTEP_BAD)/files.f,$(call lockstep_plusargs,$(LOCKSTEP_BAD),$(LOCKSTEP_BAD_RUN))) > $$log 2>&1; \
-	status=$$?; grep -m 4 '^LOCKSTEP MISMATCH' $$log; \
+	grep -m 4 '^LOCKSTEP MISMATCH' $$log; \
 	if ! grep -q '^LOCKSTEP FAIL' $$log; then \
-	    tail -n 30 $$log; echo "$@: the compare did not fail on the faulty RTL (exit $$status)"; exit 1; fi; \
+	    tail -n 30 $$log; echo "$@: the compare did not fail on the faulty RTL"; exit 1; fi; \
 	grep '^$(LOCKSTEP_BAD_FAULT)' $$log || { \
 	    grep '^LOCKSTEP FAIL' $$log; echo "$@: the compare failed, but not on p_valid alone"; exit 1; }; \
 	echo "$@: the late p_valid was found, as it must be"
 
+# Bit 0 of the coherence is inverted in every pixel, so p_data alone
+# differs. The edges run images pixels that the model lists as changed by
+# the clamp and pixels that it does not, and the summary must refuse both:
+# the first for its value, the second for its place.
+LOCKSTEP_PIXEL_BAD       = build/lockstep_pixel_bad
+LOCKSTEP_PIXEL_BAD_RUN   = edges
+LOCKSTEP_PIXEL_FROM      = ^\(    p_data  <= leaving ? {magnitude, coherence\)} : '0;$$
+LOCKSTEP_PIXEL_PLACE     = ^FAIL $(LOCKSTEP_PIXEL_BAD_RUN) frame [0-9]* pixel [0-9]*: p_data [0-9a-f]* ([^)]*), not a pixel that the model lists
+LOCKSTEP_PIXEL_VALUE     = ^FAIL $(LOCKSTEP_PIXEL_BAD_RUN) frame [0-9]* pixel [0-9]*: p_data [0-9a-f]* ([^)]*), the model gives
+LOCKSTEP_PIXEL_VERDICT   = ^LOCKSTEP FAIL $(LOCKSTEP_PIXEL_BAD_RUN): [0-9]* of [0-9]* pixel records not accepted, first at frame [0-9]* pixel [0-9]*$$
+
+bench-lockstep-pixel-bad:
+	rm -rf $(LOCKSTEP_PIXEL_BAD) && mkdir -p $(LOCKSTEP_PIXEL_BAD)
+	cp -r rtl $(LOCKSTEP_PIXEL_BAD)/rtl
+	sed -i "s/$(LOCKSTEP_PIXEL_FROM)/\1 ^ 8'h01} : '0;/" $(LOCKSTEP_PIXEL_BAD)/rtl/tfm_pixel_out.sv
+	@grep -q "coherence ^ 8'h01}" $(LOCKSTEP_PIXEL_BAD)/rtl/tfm_pixel_out.sv || { \
+	    echo "$@: the p_data register was not found in rtl/tfm_pixel_out.sv"; exit 1; }
+	$(call lockstep_build,$(LOCKSTEP_PIXEL_BAD),$(LOCKSTEP_PIXEL_BAD)/rtl)
+	$(call lockstep_run,$(LOCKSTEP_PIXEL_BAD),$(LOCKSTEP_PIXEL_BAD_RUN))
+	@log=$(LOCKSTEP_PIXEL_BAD)/summary.txt; refused=$(LOCKSTEP_PIXEL_BAD)/runs/$(LOCKSTEP_PIXEL_BAD_RUN).refused; \
+	if python3 tb/lockstep.py summary --out $(LOCKSTEP_PIXEL_BAD) --run $(LOCKSTEP_PIXEL_BAD_RUN) > $$log 2>&1; then \
+	    cat $$log; echo "$@: the summary passed the inverted coherence bit"; exit 1; fi; \
+	cat $$log; \
+	grep -q '$(LOCKSTEP_PIXEL_VERDICT)' $$log || { \
+	    echo "$@: the summary failed, but not on the pixel records"; exit 1; }; \
+	grep -m 1 '$(LOCKSTEP_PIXEL_PLACE)' $$refused || { \
+	    echo "$@: no pixel was refused for lying outside the model's list"; exit 1; }; \
+	grep -m 1 '$(LOCKSTEP_PIXEL_VALUE)' $$refused || { \
+	    echo "$@: no pixel of the model's list was refused for its value"; exit 1; }; \
+	echo "$@: pixels outside the model's list and off its values were refused, as they must be"
+
+# The same inverted bit in the derivative, whose bench accepts no pixel
+# difference, so p_data must be the only mismatching pin
+LOCKSTEP_DEEP_BAD       = build/lockstep_deep_bad
+LOCKSTEP_DEEP_BAD_RUN   = workload_deep
+LOCKSTEP_DEEP_BAD_FAULT = LOCKSTEP FAIL $(LOCKSTEP_DEEP_BAD_RUN): [0-9]* mismatches on p_data, first on p_data at
+
+bench-lockstep-deep-bad:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LOCKSTEP_DEEP) lockstep-deep-bad
+
+lockstep-deep-bad:
+	rm -rf $(LOCKSTEP_DEEP_BAD) && mkdir -p $(LOCKSTEP_DEEP_BAD)
+	cp -r rtl $(LOCKSTEP_DEEP_BAD)/rtl
+	sed -i "s/$(LOCKSTEP_PIXEL_FROM)/\1 ^ 8'h01} : '0;/" $(LOCKSTEP_DEEP_BAD)/rtl/tfm_pixel_out.sv
+	@grep -q "coherence ^ 8'h01}" $(LOCKSTEP_DEEP_BAD)/rtl/tfm_pixel_out.sv || { \
+	    echo "bench-lockstep-deep-bad: the p_data register was not found in rtl/tfm_pixel_out.sv"; exit 1; }
+	$(call lockstep_build,$(LOCKSTEP_DEEP_BAD),$(LOCKSTEP_DEEP_BAD)/rtl)
+	$(call lockstep_run,$(LOCKSTEP_DEEP_BAD),$(LOCKSTEP_DEEP_BAD_RUN))
+	@log=$(LOCKSTEP_DEEP_BAD)/runs/$(LOCKSTEP_DEEP_BAD_RUN).log; \
+	grep -m 2 '^LOCKSTEP MISMATCH' $$log; \
+	if ! grep -q '^LOCKSTEP FAIL' $$log; then \
+	    tail -n 30 $$log; echo "bench-lockstep-deep-bad: the compare did not fail on the faulty RTL"; exit 1; fi; \
+	grep '^$(LOCKSTEP_DEEP_BAD_FAULT)' $$log || { \
+	    grep '^LOCKSTEP FAIL' $$log; echo "bench-lockstep-deep-bad: the compare failed, but not on p_data alone"; exit 1; }; \
+	echo "bench-lockstep-deep-bad: the inverted bit was found at the derivative's pins, as it must be"
+
 # ------------------------------------------------------------------------------
-# Added parameter off its release value
+# Added parameter off its revision value
 # ------------------------------------------------------------------------------
 
 # tfm_top with DEPTH defaulting to 512, the derivative's depth, which the
 # build of the wrapper must refuse before anything is simulated
 LOCKSTEP_PARAM_BAD   = build/lockstep_param_bad
 LOCKSTEP_PARAM_FROM  = ^\(  parameter int  *DEPTH  *= \)256,$$
-LOCKSTEP_PARAM_FAULT = new parameter DEPTH of tfm_top defaults to int 512, not to release 2.2's int 256
+LOCKSTEP_PARAM_FAULT = new parameter DEPTH of tfm_top defaults to int 512, not to revision 4.0's int 256
 
 bench-lockstep-param-bad:
 	rm -rf $(LOCKSTEP_PARAM_BAD) && mkdir -p $(LOCKSTEP_PARAM_BAD)/release
