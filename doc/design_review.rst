@@ -890,3 +890,153 @@ with their covers.
        Makefile, with no default, and keeps its results in a folder named
        after level and release.
      - ``make checks checks-bad`` at both layouts, and their bad inputs.
+
+8 Release 4.0 Review
+====================
+
+Release 4.0 is revision 4.0 of the base part, on layout r75 at levels
+``tfm`` and ``tfm135``, beside release 3.0's derivative. A 135 MHz grade of
+the derivative was planned, reviewed and withdrawn. The findings of that
+review (DR-32 to DR-36), of the plan review of revision 4.0 (DR-37 to
+DR-40) and of the review of the documents (R-61 to R-63) are given in the
+following table with their covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-32
+     - The 1024x64 macro cannot cycle at 135 MHz. Its data sheet gives a
+       one-cycle data access and no shorter cycle time, and its Liberty
+       view has no minimum-period arc, so no timing check sees the limit.
+       The slow access is 7.35 ns in the data sheet and up to 7.58 ns in
+       the Liberty view, 7.72 to 7.96 ns with the 5% derate, against
+       7.407 ns. A larger lead only moves the read register's sample time.
+       The 512x64 macro keeps +0.35 ns at 135 MHz (6.725 x 1.05 =
+       7.06 ns), and the 1024x64 macro +0.74 ns at 115 MHz.
+     - High
+     - No 135 MHz grade of the derivative. Its fastest clock is about
+       125 MHz.
+     - No 135 MHz level of the derivative; integration notes, section
+       17.2 (R-62).
+   * - DR-33
+     - The plan's speed recovery counted faster adders and moved steps
+       that the derivative already has. The derivative's speed study on r72 puts its five worst families in
+       the generator (``scaled``, ``depth_square``, ``radicand``, the root
+       steps and ``root``, 33 to 38 gates) at +1.006 to +1.111 ns at
+       8.696 ns.
+     - Medium
+     - Later speed work plans from the study's families and from the
+       widened arithmetic.
+     - Speed study of revision 4.0's layout r75.
+   * - DR-34
+     - Current density was read against the wrong base. Release 3.0's
+       61% is of the bar, which is 70% of the LEF limit, so it is 43% of
+       the limit.
+     - Low
+     - Density is stated against the bar and against the LEF limit.
+     - The own drop check's density line, which gives both.
+   * - DR-35
+     - A locked die-area goal leaves no room for an outline change, and
+       the derivative's goal is narrowed to 9.12 to 9.13 mm2.
+     - Low
+     - An outline change needs new locked limits first.
+     - The lock, whose die-area goal for the derivative is its frozen
+       outline, 9.12 to 9.13 mm2.
+   * - DR-36
+     - Timings are equal in each domain's own cycles, not in time. March
+       C- of the derivative takes 10,242 clk cycles, 89.06 us at 115 MHz
+       and 75.86 us at 135 MHz (1,781 or 1,517 tck cycles).
+     - Low
+     - The data sheet gives the times at the TAP and the ring for each
+       grade.
+     - The specification's grade section (R-61), and its section 16.6
+       for the derivative.
+   * - DR-37
+     - The lockstep bench and the base part's mark goals refuse revision
+       4.0. The lockstep bench accepts only 0x7F33 and 0x30F31001, and
+       sign-off's goals are 32,563 and 821,235,713. Putting the widened
+       arithmetic behind a parameter with the old default would pass and
+       compare the old arithmetic.
+     - Medium
+     - The widened arithmetic is unconditional. The lockstep bench accepts
+       revision 4.0's defaults, and the goals are 32,564 and
+       1,089,671,169.
+     - ``make bench-lockstep`` and its bad inputs
+       (``bench-lockstep-bad``); sign-off's goals ``bench_ident`` and
+       ``bench_idcode`` at ``tfm`` and ``tfm135`` (32,564 and
+       1,089,671,169).
+   * - DR-38
+     - The low-rate limit of the forced leg depends on the pitch. A pair
+       can be lost while ``K`` is at most about 2,040 x 2^18 / (2^18 - 30
+       PITCH), which at 5,900 m/s is 11.9 MHz at PITCH 300 um, 12.3 MHz at
+       600 um and 13.3 MHz at 1,200 um, and 11.5 MHz in depth at any
+       pitch.
+     - Low
+     - The specification gives the limit with its formula and a case at
+       PITCH 1,200 um (Tundra-TFM Block Specification, section 17.2).
+     - The model's tests of the limit across, in depth and at the pixel
+       x = 56,536 um, z = 2,000 um; the bench's case ``low_rate_1200`` at
+       PITCH 1,200 in the edges run.
+   * - DR-39
+     - The derivative's speed study was misquoted. Only ranks 1 to 5, 10
+       and 12 of r72's 16 families are in the generator. The divider
+       remainder (+1.121 ns), the accumulator magnitude (+1.190 ns) and
+       the MBIST compare (+1.207 ns) are not, and the 39 gates belong to
+       ``lateral``.
+     - Low
+     - The families are quoted as the study ranks them.
+     - Speed study of revision 4.0's layout r75.
+   * - DR-40
+     - The testbench changes in more than the marks and one case. The
+       edges run's clamp frame (RATE 4,000, ``K`` 2,776, X0 20,000, Z0
+       32,767, 16 by 4 pixels) was written with every pair in the window.
+       With the widened arithmetic 32 of its 64 pixels change and 72
+       pairs leave the window, and pair (0, 0) at x = 32,000 um, z =
+       32,767 um moves from ``D`` 1,962 to 2,078. The random run draws
+       ``K`` down to 3,276 with grids to about 49 mm, so its sets can
+       change. A low-rate case built from a generator that forces the same
+       legs places no echo for the lost pairs.
+     - Low
+     - The clamp frame is restated, the random sets that change are
+       listed, and the low-rate echoes are placed at the unclamped
+       geometric delays.
+     - Bench runs ``edges`` and ``random`` with the case
+       ``low_rate_1200``; the lockstep bench's list of changed pixels.
+   * - R-61
+     - The specification's grade section said that the ring, TAP, MBIST
+       and reset timings are unchanged in cycles. They are unchanged in
+       each domain's own cycles, not in time. March C- at 135 MHz ends in
+       fewer tck cycles than at 115 MHz, and the ring's commit handshake
+       is shorter.
+     - Low
+     - The grade section gives the times at the TAP and the ring for each
+       grade. A run ends within 893 tck cycles at 115 MHz and 760 at
+       135 MHz. The commit handshake, derived from the specification's
+       sections 5.1 and 5.2 and the synchronizer stages, holds pending for
+       5 or 6 ring_clk cycles at 115 MHz and 5 at 135 MHz.
+     - Tundra-TFM Block Specification, section 14 (DR-36).
+   * - R-62
+     - The integration notes, section 17.2, gave the read slack as the
+       reason why the derivative has no 135 MHz grade. The reason is the
+       macro's one-cycle data access, 7.35 to 7.58 ns at the slow corner
+       and 7.72 to 7.96 ns derated, against 7.407 ns. The macro's Liberty
+       view has no minimum-period arc, so no timing check compares the
+       access with the macro's own next edge.
+     - Low
+     - Section 17.2 gives that reason and the highest clock at which the
+       derated access fits one cycle, 125.6 MHz (7.96 ns).
+     - Integration notes, section 17.2 (DR-32).
+   * - R-63
+     - The derivative's trunks were widened 1.5 times, and its own drop
+       fell only from 23.8 to 22.38 mV, so most of the drop does not lie
+       in the trunks.
+     - Low
+     - The grid record of each layout splits the drop by layer and
+       region.
+     - The grid record of each layout, with the drop split by layer.

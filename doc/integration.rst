@@ -24,7 +24,8 @@ run s08 rebuilt that layout from a clean clone with the same figures.
 Section 14 gives what release 2.0 changes and the figures of its own layout,
 which replace them, and section 15 the 135 MHz grade of release 2.1 and its
 layout. Section 13 records release 1.1, a metal-only change of release
-1.0's layout.
+1.0's layout. Sections 16 to 18 give release 2.2, the deep-capture part of
+release 3.0 and revision 4.0 of the base part, which is release 4.0.
 
 2 Pins
 ======
@@ -1481,9 +1482,19 @@ Pair  Slow corner                              Fast corner
 7     1.352   4.867        0.334       1.492   0.591   6.913        0.155       5.946
 ====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
 
-The slower macro access (7.16 to 7.58 ns at the slow corner) leaves the
-read path 1.432 ns or more at 115 MHz, which is why the derivative has no
-135 MHz grade.
+The read path keeps 1.432 ns or more at 115 MHz. That slack does not
+decide the grade. The 1024x64 macro's data sheet gives a one-cycle data
+access and no cycle time shorter than it. The access is 7.35 ns at the slow
+corner in the data sheet and up to 7.58 ns in the Liberty view, or 7.72 to
+7.96 ns with the 5% derate, which is longer than the 7.407 ns period of the
+135 MHz grade. The Liberty view has no minimum-period arc, so no timing
+check compares the access with the macro's own next clock edge, and a
+larger macro clock lead would only move the time at which the read
+register samples. The derivative therefore has no 135 MHz grade. The
+derated access of 7.96 ns fits one cycle up to 125.6 MHz, so about
+125 MHz is the fastest clock for the derivative. At 115 MHz the access
+leaves 0.74 ns of the cycle. The 512x64 macro of the base part, whose
+data sheet gives 6.725 ns (7.06 ns derated), leaves 0.35 ns at 135 MHz.
 
 17.3 Power by Window
 --------------------
@@ -1536,3 +1547,106 @@ Against release 2.2's part, the chip sees the following.
 - The supply peak is 231 mW at 115 MHz in the memory test, against
   173 mW for release 2.2's part, and the five taps a rail carry it.
 - The clock insertion is about 0.4 ns longer (section 17.2).
+
+18 Release 4.0, Revision 4.0 of the Base Part
+=============================================
+
+Release 4.0 implements revision 4.0 of the Tundra-TFM Block Specification
+in the base part, with 256 samples an A-scan in sixteen
+RM_IHPSG13_1P_512x64_c2_bm_bist macros. Its generator takes the arithmetic
+of Tundra-TFM-D, which fixes the erratum of the axis clamp that releases
+1.0 to 3.0 carry (Tundra-TFM Block Specification, section 17.1). It is a
+full-layer revision. One new layout, r75, built at 7.407 ns within the
+frozen floorplan, is signed off as level ``tfm`` at 115 MHz and as level
+``tfm135`` at 135 MHz. ``make handoff`` builds its views in
+``build/handoff/4.0/tfm``, with the files of section 12. Tundra-TFM-D stays
+release 3.0's part pin for pin, on layout r72 and with release 3.0's
+netlist byte for byte, so its integration does not change.
+
+18.1 Marks and Pins
+-------------------
+
+The marks and the arithmetic change against release 3.0's base part as the
+following table gives.
+
+===============================  ==========================  ==========================
+Item                             Release 3.0                 Release 4.0
+===============================  ==========================  ==========================
+IDENT (ring, 0x000)              0x7F33, revision 3          0x7F34, revision 4
+IDCODE (TAP)                     0x30F31001, version 3       0x40F31001, version 4
+Axis clamp                       65,535 half-um              131,071 half-um
+Leg while an axis clamps         from the clamped radius     forced to 2,047
+===============================  ==========================  ==========================
+
+The part number in the IDCODE stays 0x0F31. The ports, register map, port
+budgets, outline of 3,349.08 by 1,674.54 um, macro placement and frame
+timing are those of release 3.0's base part. The first pixel leaves at
+``E`` + 80, one pixel follows every 32 cycles, and a pixel leaves 11 cycles
+after its last pair is addressed. The memory test, the ring and
+the TAP keep their cycles in each clock domain. The chip takes each pin's
+place from release 4.0's LEF, as section 2 requires.
+
+18.2 Pixels
+-----------
+
+A pixel changes only where one of its pairs has an axis beyond 32.767 mm
+from an element and ``K`` is below 8,187 (46.07 MHz at 5,900 m/s). Every
+other pixel is release 3.0's. The pairs that change are the following.
+
+- A pair with an axis between 32.767 and 65.535 mm reads its geometric
+  sample, where release 3.0 could read one too early. Where its geometric
+  ``D`` passes 2,039 it now reads nothing.
+- A pair with an axis beyond 65.535 mm is left out of the pixel, as a pair
+  beyond the capture is. At a low rate its geometric ``D`` can still lie in
+  the window, and the pixel then loses the pair. That can happen only while
+  ``K`` is at most about 2,040 x 2^18 / (2^18 - 30 PITCH), which at
+  5,900 m/s is 11.9 MHz at PITCH 300 um, 12.3 MHz at 600 um and 13.3 MHz at
+  1,200 um, and 11.5 MHz for an axis in depth at any pitch.
+
+Above that limit and below 46.07 MHz at 5,900 m/s, every pair that release
+3.0 read early reads its geometric sample or, where its ``D`` passes 2,039,
+none. The cases of the following table show both kinds, for the pair of
+elements 0 and 15 at 5,900 m/s, with ``D`` and its sample index. In
+``low_rate_1200`` 14 pairs whose geometric ``D`` lies inside the window are
+left out.
+
+===============  ======  =====  ======  ===================  ===========  ===========  ============
+Case             RATE    ``K``  PITCH   Pixel (um)           Geometric    Release 3.0  Release 4.0
+===============  ======  =====  ======  ===================  ===========  ===========  ============
+erratum_25       6400    4,443  600     x 30,000, z 2,000    2,038 (254)  1,980 (247)  2,038 (254)
+low_rate_1200    3200    2,221  1,200   x 56,536, z 2,000    1,917 (239)  1,112 (139)  left out
+===============  ======  =====  ======  ===================  ===========  ===========  ============
+
+18.3 What Changes for Chip Integration
+--------------------------------------
+
+Against release 3.0's base part, the chip and its software change in the
+following points.
+
+- Software that tells the parts apart by IDENT or IDCODE must take 0x7F34
+  and 0x40F31001 as the base part. A check of IDENT bits 3 to 0 or of the
+  IDCODE's version field reads 4, and a check of the part number alone
+  passes as before. Releases 2.0 to 3.0 of the base part share 0x7F33 and
+  0x30F31001, and Tundra-TFM-D reads 0x7F41 and 0x10F32001.
+- Host logic that compensates for the erratum must act only on parts that
+  read IDENT 0x7F31 to 0x7F33. That covers a grid held within 32.767 mm of
+  every element, a sample rate held at 46.07 MHz or above, and any
+  correction of the early samples, which would move release 4.0's
+  geometric samples.
+- A system that images with an axis beyond 65.535 mm below the limit of
+  section 18.2 loses those pairs. It keeps each axis within 65.535 mm of
+  every element, or runs above the limit of its pitch.
+- The grades are equal in cycles but not in time. The Tundra-TFM Block
+  Specification, section 14, gives the times at the TAP and the ring for
+  each grade. A host that times the memory test in ``tck`` cycles, from
+  Update-IR of MBIST_RUN to Capture-DR of MBIST_STATUS, needs 895 at
+  115 MHz and 762 at 135 MHz. A second COMMIT is always accepted 7
+  ``ring_clk`` edges after the first at 115 MHz and 6 at 135 MHz, so a host
+  that commits again without reading STATUS bit 14 must wait that long.
+  These times held for releases 2.1 to 3.0 as well.
+
+18.4 Layout Figures
+-------------------
+
+The figures of release 4.0's layout come from layout r75 and its sign-off
+at levels ``tfm`` and ``tfm135``.

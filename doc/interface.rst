@@ -58,7 +58,7 @@ table.
 =======  ========  ======  =======  ===================================================
 Address  Name      Access  Default  Format
 =======  ========  ======  =======  ===================================================
-0x000    IDENT     R       0x7F33   Block identity, revision in bits 3 to 0 (3)
+0x000    IDENT     R       0x7F34   Block identity, revision in bits 3 to 0 (4)
 0x001    STATUS    R       0x0000   [15] refused, [14] pending, [11:8] generation,
                                     [7:0] completed frames
 0x002    COMMIT    W       0x0000   Any write commits the staging set; reads 0
@@ -148,3 +148,17 @@ leaves at frame start plus 80 cycles as before. IDENT reads 0x7F41
 0x0F32), so software tells the derivative from release 2.2 over the ring
 or through the TAP. A memory test takes 10,242 cycles of operations and
 guard cycles. The parts of release 2.2 are unchanged.
+
+Revision 4.0 changes IDENT from 0x7F33 to 0x7F34 and the IDCODE from
+0x30F31001 to 0x40F31001, so software tells it from releases 2.0 to 3.0 by
+IDENT bits 3 to 0 or by the IDCODE's version field, which read 4 against 3.
+The ports, the register map and formats, the frame timing and every
+protocol are those of release 3.0's base part. The generator takes the
+arithmetic of Tundra-TFM-D (Tundra-TFM Block Specification, section 6.3),
+which changes pixels only below ``K`` = 8,187 (46.07 MHz at 5,900 m/s) and
+only where a pair has an axis beyond 32.767 mm. Such a pair reads its
+geometric sample if its axes lie within 65.535 mm, where releases 1.0 to
+3.0 can read one too early. A pair with an axis beyond 65.535 mm is left
+out of the pixel, which at low rates can drop a pair that the window would
+hold. The Tundra-TFM Block Specification, section 17, gives both cases.
+Tundra-TFM-D is unchanged.

@@ -31,8 +31,9 @@ the last pixel has left. A memory test (MBIST) is entered only from the TAP.
 
 The port list and register map are in the Tundra-TFM Interface
 Specification. This document fixes the behaviour, the arithmetic, the timing
-and the physical plan. The reference model (``model/``) implements sections
-4 to 7 and 16 bit for bit, and where the two disagree this document is right.
+and the physical plan of revision 4.0, and section 13 lists the earlier
+revisions. The reference model (``model/``) implements sections 4 to 7 and 16
+bit for bit, and where the two disagree this document is right.
 
 2 Clocks and Modes
 ==================
@@ -185,7 +186,8 @@ the commit until the core has acknowledged and the request and acknowledge
 have both returned low (a four-phase handshake). An accepted commit clears
 the refused flag.
 
-The core samples the request through a two-stage synchronizer. On a rising
+The core samples the request through a two-stage synchronizer, and the ring
+node samples the acknowledge through one of its own. On a rising
 request it adopts the held set, unless imaging or MBIST is in progress, in
 which case it adopts when that ends. Adoption copies the held set into the
 adopted set, increments the 4-bit generation count, raises the acknowledge,
@@ -239,15 +241,47 @@ The leg of element ``e`` for a pixel is computed in half micrometres, in the
 following steps, each exact in integers:
 
 #. ``dx = 2 x - (2 e - 15) PITCH`` and ``dz = 2 z``;
-#. ``ax = min(|dx|, 65535)`` and ``az = min(|dz|, 65535)``;
-#. ``r = floor(sqrt(ax^2 + az^2))``, at most 92,680;
-#. ``leg = min(2047, floor((r K + 2^17) / 2^18))``, in eighths of a sample.
+#. ``ax = min(|dx|, 131071)`` and ``az = min(|dz|, 131071)``, and an axis
+   is clamped when its distance is above 131,071;
+#. ``r = floor(sqrt(ax^2 + az^2))``, at most 185,362;
+#. ``leg = 2047`` while either axis is clamped, else
+   ``leg = min(2047, floor((r K + 2^17) / 2^18))``, in eighths of a sample.
 
-A pixel further than 32.767 mm from an element along either axis is clamped
-there. The clamp saturates the leg only where ``K`` is at least 8,187
-(section 17.1). A contact probe transmits and receives on the same elements, so one
+A contact probe transmits and receives on the same elements, so one
 generator computes the 16 legs of a pixel, and the pair delay is
-``D(t, r) = leg(t) + leg(r)``, 12 bits, so ``D(t, r) = D(r, t)`` always.
+``D(t, r) = leg(t) + leg(r)``, 12 bits, so ``D(t, r) = D(r, t)`` always. A
+leg of 2,047 alone puts its pair beyond the window, because ``D`` is then at
+least 2,047 and ``i`` at least 255. The leg is forced because a clamped axis
+gives a radius that is too short, and at a low ``K`` that leg could read an
+early sample inside the window. A pair whose axes lie within 65.535 mm of
+the pixel therefore reads its geometric sample wherever that lies in the
+window, and a pair with an axis beyond 65.535 mm is left out of the pixel
+(section 17.2).
+
+The width of each step is given in the following table, beside those of
+releases 1.0 to 3.0, which clamp each axis at 16 bits and force no leg
+(section 17.1), and of Tundra-TFM-D, which shares the generator (section
+16). The scaled value is the product shifted right by 17, and the leg is its
+upper bits rounded by its lowest bit.
+
+=====================  ===========================  ===========================  ===========================
+Step                   Releases 1.0 to 3.0          Revision 4.0                 Tundra-TFM-D
+=====================  ===========================  ===========================  ===========================
+Clamped axis           16 bits                      17 bits and a clamp flag     17 bits and a clamp flag
+Sum of squares         33 bits                      35 bits                      35 bits
+Root                   17 bits, at most 92,680      18 bits, at most 185,362     18 bits, at most 185,362
+Root times ``K``       33 bits                      34 bits                      34 bits
+Scaled value           16 bits                      17 bits                      17 bits
+Leg                    11 bits, saturates at        11 bits, saturates and is    12 bits, saturates and is
+                       2,047                        forced at 2,047              forced at 4,095
+Pair delay ``D``       12 bits                      12 bits                      13 bits
+Issue to leg           12 cycles                    12 cycles                    12 cycles
+=====================  ===========================  ===========================  ===========================
+
+OFFSET 80 leaves room for one stage more (section 16.5). The speed study
+of revision 4.0's layout r75 at 7.407 ns leaves the widened generator's
+worst family, the scaled value, +0.720 ns of setup slack at the slow corner,
+so the generator keeps the 12 stages of release 2.2.
 
 6.4 Interpolation
 -----------------
@@ -378,14 +412,14 @@ is driven low outside Shift-IR and Shift-DR.
 ========  ============  =====  ==============================================
 Code      Instruction   DR     Data register
 ========  ============  =====  ==============================================
-0001      IDCODE        32     0x30F31001 (default after reset)
+0001      IDCODE        32     0x40F31001 (default after reset)
 0010      SCAN          1      Bypass; arms test mode
 0100      MBIST_RUN     1      Bypass; starts a run
 0101      MBIST_STATUS  22     Run result, captured in Capture-DR
 1111      BYPASS        1      Bypass
 ========  ============  =====  ==============================================
 
-The IDCODE holds version 3 in bits 31 to 28, part number 0x0F31 in bits 27
+The IDCODE holds version 4 in bits 31 to 28, part number 0x0F31 in bits 27
 to 12 and a zero manufacturer field. MBIST_STATUS shifts out least
 significant bit first, with the fields in the following table.
 
@@ -594,8 +628,8 @@ middle band, clear of the openings between the columns.
 
 The revisions of this specification and of the Tundra-TFM Interface
 Specification are given in the following table. Revision 1.1 was built as
-a metal-only change of release 1.0's layout. Revision 2.0 is a new layout,
-built from synthesis on within the frozen floorplan of section 9.
+a metal-only change of release 1.0's layout. Revisions 2.0 and 4.0 are new
+layouts, built from synthesis on within the frozen floorplan of section 9.
 
 ========  ============================================================
 Revision  Change
@@ -621,29 +655,77 @@ Revision  Change
           the fast one (section 11).
 3.0       Deep-capture derivative Tundra-TFM-D with 512 samples per
           A-scan, IDENT 0x7F41 and IDCODE 0x10F32001 (section 16). The
-          parts of release 2.2 are unchanged. Erratum of releases 1.0 to
-          2.2 on the reach of the axis clamp (sections 6.3 and 17).
+          parts of release 2.2 are unchanged. Erratum of the base part on
+          the reach of the axis clamp (section 17.1).
+4.0       The base part takes the generator arithmetic of Tundra-TFM-D:
+          each axis clamps at 17 bits, the root has 18 bits and the leg
+          is forced to 2,047 while an axis clamps (section 6.3). This
+          fixes the erratum of section 17.1 and sets the limit of section
+          17.2. The generator keeps 12 stages and OFFSET stays 80. IDENT
+          0x7F34 and IDCODE 0x40F31001, version 4 (section 8.3). The
+          ports, registers, frame timing and all other behaviour at the
+          pins are those of release 3.0's base part. Tundra-TFM-D is
+          unchanged.
 ========  ============================================================
 
 14 Speed Grade of 135 MHz
 =========================
 
-The 135 MHz grade is revision 2.0's part with ``clk`` at 7.407 ns in func
-and mbist, so imaging and the memory test run 16.5% faster. Every event at
-the pins keeps its count of cycles: the first pixel leaves at frame start
-plus 80 cycles and one pixel follows every 32 cycles, and the ring, TAP,
-MBIST and reset timings are unchanged in cycles. The scan clocks stay at
-25 MHz, ``ring_clk`` at 40 MHz and ``tck`` at 20 MHz. The port budgets keep
-their values in ns: 3.5 ns into the west inputs and 4.3 ns out of the east
-outputs and ``s_ready``, 45% of ``ring_clk`` on the ring ports and 50% of
-the test period on the test ports. The setup uncertainty of ``clk`` is
-0.223 ns.
+The 135 MHz grade is the base part with ``clk`` at 7.407 ns in func and
+mbist, so imaging and the memory test run 16.5% faster. Every sequence keeps
+its count of cycles in each clock domain: the first pixel leaves at frame
+start plus 80 cycles and one pixel follows every 32 cycles, and the resets,
+the ring, the MBIST run and the TAP take the cycles of sections 3, 5 and 8.
+The scan clocks stay at 25 MHz, ``ring_clk`` at 40 MHz and ``tck`` at
+20 MHz. The port budgets keep their values in ns: 3.5 ns into the west
+inputs and 4.3 ns out of the east outputs and ``s_ready``, 45% of
+``ring_clk`` on the ring ports and 50% of the test period on the test
+ports. The setup uncertainty of ``clk`` is 0.223 ns.
+
+The grades are therefore equal in cycles but not in time. A sequence in
+``clk`` is shorter at 135 MHz, and where the ring or the TAP waits for the
+core it sees the end in fewer of its own cycles. The commit handshake
+follows from sections 5.1 and 5.2 and the two-stage synchronizers of the
+request and the acknowledge. The core adopts at the third ``clk`` edge
+after the request rises and drops the acknowledge at the third after it
+falls. The ring node sees each acknowledge edge at its second ``ring_clk``
+edge, and drops the request one edge after seeing the acknowledge. Three
+``clk`` cycles fit within one ``ring_clk`` cycle at 135 MHz (22.2 ns) but
+not at 115 MHz (26.1 ns), which makes the handshake shorter at 135 MHz.
+
+The times at each grade, worked out from these cycle counts at the nominal
+periods, are given in the following table. The MBIST rows
+count from the ``tck`` edge at which MBIST_RUN becomes current (Update-IR),
+for a run of at most 5,130 ``clk`` cycles (section 8.2), and the done flag
+crosses into ``tck`` through two stages. The commit rows count from the
+``ring_clk`` edge that takes the COMMIT flit, with the core neither imaging
+nor testing.
+
+=====================================  ==========================  ==========================
+Event                                  115 MHz (8.696 ns)          135 MHz (7.407 ns)
+=====================================  ==========================  ==========================
+``rst_n``, 12 ``clk`` cycles           104.4 ns                    88.9 ns
+March C-, 5,122 ``clk`` cycles         44.54 us                    37.94 us
+MBIST done in the core, at most        44.61 us, 893 ``tck``       38.00 us, 760 ``tck``
+                                       cycles                      cycles
+MBIST_STATUS captures done from        ``tck`` edge 895            ``tck`` edge 762
+Commit adopted by the core             17.4 to 26.1 ns             14.8 to 22.2 ns
+New generation in STATUS from          ``ring_clk`` edge 3 or 4    ``ring_clk`` edge 3
+Pending (STATUS bit 14) high to        ``ring_clk`` edge 5 or 6    ``ring_clk`` edge 5
+                                       (125 or 150 ns)             (125 ns)
+=====================================  ==========================  ==========================
+
+A second COMMIT is always accepted from ``ring_clk`` edge 6 at 135 MHz
+and from edge 7 at 115 MHz. A host that times the memory test in ``tck``
+cycles needs 762 of them at 135 MHz, and a wait of 895 serves both grades.
 
 One layout serves both grades, and it is signed off as level ``tfm`` at
-8.696 ns and as level ``tfm135`` at 7.407 ns. The marks are revision 2.0's
-(IDENT 0x7F33, IDCODE 0x30F31001), so the grade is told apart by its part
-number and data sheet. The grade met its clock with revision 2.0's RTL and
-no added stage.
+8.696 ns and as level ``tfm135`` at 7.407 ns. In revision 4.0 that is
+layout r75, built at 7.407 ns. Its marks are IDENT 0x7F34 and IDCODE
+0x40F31001 at both grades (releases 2.1 to 3.0 carried revision 2.0's), so
+the grade is told apart by its part number and data sheet. The grade met
+its clock with revision 2.0's RTL and no added stage, and revision 4.0's
+widened generator keeps the 12 stages (section 6.3).
 
 15 Clock gating (release 2.2)
 =============================
@@ -651,27 +733,29 @@ no added stage.
 Every ``clk`` register that holds through a phase is clocked through a
 latch-based gate (``tfm_clock_gate``), whose enable is listed with its
 registers in the following table. Every gate is also opened by ``scan_en``
-in scan shift.
+in scan shift. The generator's counts are those of revision 4.0, which
+are also those of Tundra-TFM-D.
 
 =================================  ========================  ==============  ====================
 Gate                               Registers (count)         Enable          Load cycles covered
 =================================  ========================  ==============  ====================
-u_tof.u_pipe_gate                  valid_pipe, element_pipe  datapath_open   clear before imaging
-                                   (60)                                      ends
+u_tof.u_pipe_gate                  valid_pipe,               datapath_open   clear before imaging
+                                   element_pipe,                             ends
+                                   clamped_pipe (71)
 u_tof.u_depth_gate                 depth_clamped,            datapath_open   data, loaded from
-                                   depth_square (47)                         START on
+                                   depth_square (50)                         START on
 u_tof.u_lateral_gate               lateral (26)              datapath_open   data, loaded from
                                                                              START on
-u_tof.u_clamp_gate                 lateral_clamped (16)      datapath_open   data, loaded from
+u_tof.u_clamp_gate                 lateral_clamped (17)      datapath_open   data, loaded from
                                                                              START on
-u_tof.u_radicand_gate              radicand (33)             datapath_open   data, loaded from
+u_tof.u_radicand_gate              radicand (35)             datapath_open   data, loaded from
                                                                              START on
 u_tof.g_step[j].*.u_gate           root_in, remainder_in,    datapath_open   data, loaded from
-                                   rest_in (35 each, odd j                   START on
+                                   rest_in (37 each, odd j                   START on
                                    from 13 to 1)
-u_tof.u_root_gate                  root (17)                 datapath_open   data, loaded from
+u_tof.u_root_gate                  root (18)                 datapath_open   data, loaded from
                                                                              START on
-u_tof.u_scaled_gate                scaled (16)               datapath_open   data, loaded from
+u_tof.u_scaled_gate                scaled (17)               datapath_open   data, loaded from
                                                                              START on
 u_sequencer.u_slot_gate            slot_cycle, output        datapath_open   still from the
                                    flags, issue and pair                     second edge after
@@ -735,7 +819,7 @@ reset already low still clears its registers at a clock edge. An enable
 marked as its own load enable replaces the register's hold multiplexer, so
 a gate opened in a wrong cycle changes the register.
 
-The behaviour at the pins is that of revision 2.0 in every cycle. Outside
+The gates change the behaviour at the pins in no cycle. Outside
 imaging and the memory test a few registers keep values that release 2.1
 would have replaced, and each is read only after it loads again:
 
@@ -774,38 +858,42 @@ and are the only ones clocked in the idle state.
 =========================================
 
 Tundra-TFM-D stores 512 samples per A-scan instead of 256, so the depth
-range doubles at a given sample rate. It is release 2.2's RTL with the
+range doubles at a given sample rate. It is the base part's RTL with the
 depth parameter ``DEPTH`` of ``tfm_top`` at 512 and its own marks. The top
 module is ``tfm_deep_top``, which holds one instance of ``tfm_top`` with
 ``DEPTH = 512``, ``IDENT = 16'h7F41`` and ``IDCODE = 32'h10F32001`` and
-nothing else, and the sign-off level is ``tfm_deep`` at 115 MHz. There is
-no 135 MHz grade. The ports, clocks, modes, resets, register map, ring and
-TAP protocols, lane arithmetic, pixel format and throughput are those of
-release 2.2, and every section of this document applies to the derivative
-except where this section gives another value.
+nothing else, and the sign-off level is ``tfm_deep`` at 115 MHz. The
+derivative is release 3.0's part, and its netlist is release 3.0's byte for
+byte. Revision 4.0 of the base part takes over its generator arithmetic
+(section 6.3). There is no 135 MHz grade, because the 1024x64 macro's
+one-cycle data access is longer than 7.407 ns (Tundra-TFM Integration
+Notes, section 17.2). The ports, clocks, modes, resets, register map, ring
+and TAP protocols, lane arithmetic, pixel format and throughput are those
+of the base part, and every section of this document applies to the
+derivative except where this section gives another value.
 
 16.1 Part and marks
 -------------------
 
 The store is sixteen RM_IHPSG13_1P_1024x64_c2_bm_bist macros (784.48 by
-336.46 um) in release 2.2's eight pairs, with the same pins and a 10-bit
-``A_ADDR`` and ``A_BIST_ADDR``. The values that differ from release 2.2 are
-given in the following table.
+336.46 um) in the base part's eight pairs, with the same pins and a 10-bit
+``A_ADDR`` and ``A_BIST_ADDR``. The values that differ from revision 4.0 of
+the base part are given in the following table. The axis clamp and the
+forced leg are the same in both.
 
 =======================  ==========================  ==============================
-Item                     Release 2.2                 Tundra-TFM-D
+Item                     Revision 4.0                Tundra-TFM-D
 =======================  ==========================  ==============================
 Samples per A-scan       256                         512
 Beats per capture        4,096                       8,192
 Word address in a pair   9 bits                      10 bits
 Macro                    512x64                      1024x64
-Axis clamp               16 bits, 65,535             17 bits, 131,071, leg forced
 Leg                      11 bits, at most 2,047      12 bits, at most 4,095
 Pair delay ``D``         12 bits                     13 bits
 Window                   samples 8 to 254            samples 8 to 510
 March C- words           512                         1,024
-IDENT (ring, 0x000)      0x7F33                      0x7F41
-IDCODE (TAP)             0x30F31001                  0x10F32001
+IDENT (ring, 0x000)      0x7F34                      0x7F41
+IDCODE (TAP)             0x40F31001                  0x10F32001
 =======================  ==========================  ==============================
 
 IDENT holds revision 1 in bits 3 to 0. The IDCODE holds version 1 in bits
@@ -831,38 +919,14 @@ one receive element differ only in that bit.
 16.3 Legs
 ---------
 
-The leg of element ``e`` is computed in half micrometres, in the following
-steps, each exact in integers:
-
-#. ``dx = 2 x - (2 e - 15) PITCH`` and ``dz = 2 z``;
-#. ``ax = min(|dx|, 131071)`` and ``az = min(|dz|, 131071)``, and an axis
-   is clamped when its distance is above 131,071;
-#. ``r = floor(sqrt(ax^2 + az^2))``, at most 185,362;
-#. ``leg = 4095`` while either axis is clamped, else
-   ``leg = min(4095, floor((r K + 2^17) / 2^18))``, in eighths of a sample.
-
-The pair delay is ``D(t, r) = leg(t) + leg(r)`` in 13 bits, at most 8,190.
-A leg of 4,095 alone puts its pair beyond the window, because ``D`` is then
-at least 4,095 and ``i`` at least 511. The leg is forced because a clamped
-axis gives a radius that is too short. Below ``K`` = 8,176 (46.0 MHz at
-5,900 m/s) that short leg can land inside the window and read an early
-sample.
-
-The width of each step is given in the following table. The scaled value is
-the product shifted right by 17, and the leg is its upper bits rounded by
-its lowest bit.
-
-=====================  ============================  ============================
-Step                   Release 2.2                   Tundra-TFM-D
-=====================  ============================  ============================
-Clamped axis           16 bits                       17 bits and a clamp flag
-Sum of squares         33 bits                       35 bits
-Root                   17 bits, at most 92,680       18 bits, at most 185,362
-Root times ``K``       33 bits                       34 bits
-Scaled value           16 bits                       17 bits
-Leg                    11 bits, saturates at 2,047   12 bits, saturates at 4,095
-Issue to leg           12 cycles                     at most 13 cycles
-=====================  ============================  ============================
+The legs follow the steps of section 6.3 with a limit of 4,095 in place of
+2,047: ``leg = 4095`` while either axis is clamped, else
+``leg = min(4095, floor((r K + 2^17) / 2^18))``. Section 6.3 gives the width
+of each step. The pair delay is ``D(t, r) = leg(t) + leg(r)`` in 13 bits, at
+most 8,190. A leg of 4,095 alone puts its pair beyond the window, because
+``D`` is then at least 4,095 and ``i`` at least 511. Without the forced leg,
+a clamped axis could land a pair inside the window at an early sample below
+``K`` = 8,176 (46.0 MHz at 5,900 m/s).
 
 The cases of the following table fix the arithmetic at the axis clamp. Each
 is at 5,900 m/s with PITCH 600. The last column gives ``D`` with a 16-bit
@@ -894,21 +958,24 @@ pixel are those of sections 6.4 and 6.5.
 
 The frame timing is that of section 7.3, with ``E`` the edge at which beat
 8,191 is accepted, or the divider's edge if later. OFFSET is 80 with
-LANES = 8, as in release 2.2, because a generator with one stage more than
-release 2.2's still fills the leg table before the slot swap. Counted from
-the start ``R`` of a slot, the legs issued from ``R + 4`` to ``R + 19`` then
-reach the table by ``R + 33``, and the table swaps at ``R + 35``. A pixel still leaves 11 cycles after its last
-pair is addressed, and one pixel every 32 cycles. A capture takes at least
-8,192 cycles.
+LANES = 8, as in the base part. The generator has 12 stages at both depths,
+and a 13th would still fill the leg table before the slot swap. Counted
+from the start ``R`` of a slot, the legs issued from ``R + 4`` to ``R + 19``
+would then reach the table by ``R + 33``, and the table swaps at ``R + 35``.
+A pixel still leaves 11 cycles after its last pair is addressed, and one
+pixel every 32 cycles. A capture takes at least 8,192 cycles.
 
 16.6 MBIST
 ----------
 
 March C- runs over the 1,024 words of every macro as in section 8.2. The
 10,240 operations and the two guard cycles take 10,242 cycles, and a run
-takes 10,250 cycles of ``clk`` or fewer. MBIST_STATUS names failing macros,
-not addresses. The status expected for the address faults of the larger
-macro is given in the following table (bit fields as in section 8.3).
+takes 10,250 cycles of ``clk`` or fewer. At 115 MHz the march takes
+89.06 us and a run ends within 89.13 us (1,783 ``tck`` cycles), so
+MBIST_STATUS captures done from ``tck`` edge 1,785, counted as in section
+14. MBIST_STATUS names failing macros, not addresses. The status expected
+for the address faults of the larger macro is given in the following table
+(bit fields as in section 8.3).
 
 ===========================================  =========  ========  ======  ==========
 Fault                                        Status     Mask      Lowest  Pass
@@ -954,33 +1021,88 @@ addr_bit9    Transmits 0 to 7 and 8 to 15 see different reflectors
 extreme      Forced legs from axes beyond 131,071 half micrometres
 ===========  ==========================================================
 
-17 Errata
-=========
+17 Errata and Limits
+====================
 
-17.1 Reach of the axis clamp (releases 1.0 to 2.2)
+17.1 Reach of the axis clamp (releases 1.0 to 3.0)
 --------------------------------------------------
 
-Section 6.3 of releases 1.0 to 2.2 stated that a clamped axis saturates the
-leg at every rate and speed that a contact probe uses. That is false below
-``K`` = 8,187, which is 46.07 MHz (RATE 11,793) at 5,900 m/s. Below it a
-clamped axis gives a leg under 2,047, and a pair that uses it can land
-inside the window at a sample that is too early. The arithmetic of section
-6.3 and the pixels of these releases are unchanged by this erratum.
+Releases 1.0 to 3.0 of the base part clamp each axis at 65,535 half
+micrometres (32.767 mm) and force no leg. Section 6.3 of these releases
+stated that a clamped axis saturates the leg at every rate and speed that a
+contact probe uses. That is false below ``K`` = 8,187, which is 46.07 MHz
+(RATE 11,793) at 5,900 m/s. Below it a clamped axis gives a leg under
+2,047, and a pair that uses it can land inside the window at a sample that
+is too early. The erratum is carried by every base part that reads IDENT
+0x7F31 to 0x7F33 and IDCODE 0x10F31001 to 0x30F31001, in either grade.
+Revision 4.0 fixes it with the clamp and forced leg of section 6.3, which
+Tundra-TFM-D has carried from its first release.
 
 The failing case is given in the following table. It is at 25 MHz (RATE
 6400, ``K`` 4,443), 5,900 m/s and PITCH 600, for the pair of elements 0 and
 15 of the pixel at x = 30,000 um, z = 2,000 um. Element 0 lies 34.5 mm off
-in x, so its axis is clamped.
+in x, so its axis is clamped in releases 1.0 to 3.0 and not in revision
+4.0.
 
-==================  =======  ======  ========
-Arithmetic          ``D``    ``i``   ``f``
-==================  =======  ======  ========
-Release 2.2         1,980    247     4
-Geometry            2,038    254     6
-==================  =======  ======  ========
+==========================  =======  ======  ========
+Arithmetic                  ``D``    ``i``   ``f``
+==========================  =======  ======  ========
+Releases 1.0 to 3.0         1,980    247     4
+Revision 4.0 and geometry   2,038    254     6
+==========================  =======  ======  ========
 
-Case ``erratum_25`` in ``tests/cases`` (listed in ``errata.txt``) holds a
-reflector at that pixel and the released part's pixels. A system that
+Above the limit of section 17.2 and below 46.07 MHz at 5,900 m/s, every
+pair that releases 1.0 to 3.0 read early reads its geometric sample in
+revision 4.0, or none if its ``D`` passes 2,039. At ``K`` = 8,187 and above
+both arithmetics give the same legs. Case ``erratum_25`` in ``tests/cases``
+(listed in ``errata.txt``) holds a reflector at the pixel of the table and
+revision 4.0's pixels. A system with a part of releases 1.0 to 3.0 that
 needs the geometric image keeps every pixel within 32.767 mm of every
 element along each axis, or runs at 46.07 MHz or above at 5,900 m/s.
-Tundra-TFM-D widens the clamp and forces the leg instead (section 16.3).
+
+17.2 Reach of the widened clamp (revision 4.0)
+----------------------------------------------
+
+Revision 4.0 forces the leg while an axis is beyond 131,071 half
+micrometres (65.535 mm), so a pair with such an axis is left out of the
+pixel, as a pair beyond the capture is. This is a limit of the design, not
+an erratum. The pair's other leg is then long too, because two elements
+lie at most 30 PITCH half micrometres apart, and its geometric ``D`` is at
+least about ``K (2^18 - 30 PITCH) / 2^18``. A pair can therefore be lost
+only while
+
+``K <= 2040 x 2^18 / (2^18 - 30 PITCH)``, approximately.
+
+An axis beyond 65.535 mm in depth clamps both legs of every pair, and the
+bound is then about ``K`` = 2,040 at any pitch. The bounds at 5,900 m/s are
+given in the following table. Above them a forced leg leaves out no pair
+that the window would hold.
+
+========================  ===================
+Clamped axis              Highest rate
+========================  ===================
+Across, PITCH 300 um      11.9 MHz
+Across, PITCH 600 um      12.3 MHz
+Across, PITCH 1,200 um    13.3 MHz
+Depth, any PITCH          11.5 MHz
+========================  ===================
+
+A case below the bound is given in the following table. It is at 12.5 MHz
+(RATE 3,200, ``K`` 2,221), 5,900 m/s and PITCH 1,200, for the pair of
+elements 0 and 15 of the pixel at x = 56,536 um, z = 2,000 um. Element 0
+lies 131,072 half micrometres off in x, one beyond the clamp, so its leg is
+forced. The pixel loses 14 pairs whose geometric ``D`` lies inside the
+window, which are element 0 with elements 9 to 15 in either order.
+
+==========================  =======  ==============
+Arithmetic                  ``D``    ``i``
+==========================  =======  ==============
+Geometry                    1,917    239
+Releases 1.0 to 3.0         1,112    139
+Revision 4.0                2,853    356, left out
+==========================  =======  ==============
+
+Case ``low_rate_1200`` in ``tests/cases`` (listed in ``errata.txt``) holds a
+reflector at that pixel, with its echoes at the geometric delays, and
+revision 4.0's pixels. A system that needs every pair keeps each axis
+within 65.535 mm of every element, or runs above the bound of its pitch.

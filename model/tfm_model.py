@@ -489,9 +489,9 @@ def frame_start(last_beat_edge, divider_edge):
 
 
 def pixel_edge(n, lanes=8, depth=256):
-    # The generator stage that revision 4.0 and the deep part add still
-    # fills the leg table before the slot swap, so the offsets stay those
-    # of release 2.2.
+    # A generator of up to one stage more than release 2.2's still fills the
+    # leg table before the slot swap, so the offsets are those of release
+    # 2.2 at either depth.
     assert depth in DEPTHS
     return PIXEL_OFFSET[lanes] + slot_cycles(lanes) * n
 
