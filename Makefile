@@ -354,10 +354,10 @@ MACRO_BOUNDS    = --lead $(MACRO_LEAD) --lead-fast $(MACRO_LEAD_FAST) $(if $(MAC
         exception-table check-exception-table-bad
 
 checks: check-chains check-scan-shift check-mbist check-reset check-macro-access check-utilization \
-        check-ir-peak check-clocks check-mode-power exception-table
+        check-ir-peak check-drop-split check-clocks check-mode-power exception-table
 
 checks-bad: check-chains-bad check-scan-shift-bad check-mbist-bad check-reset-bad check-macro-access-bad \
-            check-utilization-bad check-ir-peak-bad check-ir-taps-bad check-ir-period-bad check-clocks-bad check-drop-map-bad \
+            check-utilization-bad check-ir-peak-bad check-drop-split-bad check-ir-taps-bad check-ir-period-bad check-clocks-bad check-drop-map-bad \
             check-outline-bad check-synth-bad check-mode-power-bad check-exception-table-bad \
             check-signoff-compare-slacks-bad check-signoff-compare-figures-bad check-signoff-compare-role-bad
 
@@ -463,6 +463,34 @@ check-ir-peak-bad:
 	    --activity mbist=$(CHECKS)/bad/ir_peak/activity/mbist.vcd --signoff-report $(SIGNOFF_REPORT) \
 	    --pnr '$(CHECK_PNR)' --out $(CHECKS)/bad/ir_peak \
 	    --edit $(BAD)/ir_one_tap.tcl,ir peak: FAIL in imaging and mbist)
+
+# ------------------------------------------------------------------------------
+# Drop split
+# ------------------------------------------------------------------------------
+
+# Drop of each rail of the drop check's solves split by layer and region,
+# with the chain from the tap to each worst node. It reads the folder that
+# check-ir-peak leaves and the layout that the check solved.
+DROP_SPLIT = python3 scripts/drop_split.py --db $(FINAL_ODB) --pnr '$(CHECK_PNR)' --straps $(TRUNK_STRAPS)
+
+check-drop-split:
+	$(DROP_SPLIT) --checks $(CHECKS)/ir_peak --out $(CHECKS)/drop_split
+
+# The check's solves with one current file cut short after a whole row. The
+# other files are linked, so the check's own folder stays as it is.
+DROP_CUT      = $(BAD)/drop_split_cut.txt
+DROP_CUT_FILE = $(shell sed -n 's/^file //p' $(DROP_CUT))
+DROP_CUT_ROWS = $(shell sed -n 's/^rows //p' $(DROP_CUT))
+
+check-drop-split-bad:
+	@rm -rf $(CHECKS)/bad/drop_split
+	@for workload in imaging mbist; do mkdir -p $(CHECKS)/bad/drop_split/ir_peak/$$workload && \
+	    ln -s $(abspath $(CHECKS)/ir_peak/$$workload)/* $(CHECKS)/bad/drop_split/ir_peak/$$workload/; done
+	@rm $(CHECKS)/bad/drop_split/ir_peak/$(DROP_CUT_FILE)
+	@head -n $$(($(DROP_CUT_ROWS) + 1)) $(CHECKS)/ir_peak/$(DROP_CUT_FILE) > $(CHECKS)/bad/drop_split/ir_peak/$(DROP_CUT_FILE)
+	$(call expect_failure,$(DROP_SPLIT) --checks $(CHECKS)/bad/drop_split/ir_peak --out $(CHECKS)/bad/drop_split/out,which holds $(DROP_CUT_ROWS) pieces)
+
+.PHONY: check-drop-split check-drop-split-bad
 
 check-clocks:
 	python3 scripts/clock_skew.py --db $(FINAL_ODB) --sdc $(FINAL_SDC) --spef $(FINAL_SPEF) \

@@ -90,7 +90,8 @@ bench-marks-bad:
 
 # The default draw and two more, each into a folder of its own under
 # MUTANT_OUT. Every draw is run, and the target fails if any misses a bar.
-MUTANT_OUT   ?= build/bench_mutants
+MUTANT_LEVEL ?= tfm
+MUTANT_OUT   ?= build/bench_mutants$(if $(filter-out tfm,$(MUTANT_LEVEL)),_$(MUTANT_LEVEL))
 MUTANT_SEEDS  = 1 2
 
 mutants-seeds:
@@ -98,7 +99,7 @@ mutants-seeds:
 	for draw in default $(addprefix seed,$(MUTANT_SEEDS)); do \
 	    seed=$${draw#seed}; option=$$([ $$draw = default ] || echo "--seed $$seed"); \
 	    rm -rf $(MUTANT_OUT)/$$draw; \
-	    signoff run signoff/tfm.toml -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants $$option \
+	    signoff run signoff/$(MUTANT_LEVEL).toml -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants $$option \
 	        --out $(MUTANT_OUT)/$$draw; \
 	    python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["mutants"]; \
 	        [print(sys.argv[2] + ": " + item["name"] + " " + item["status"] + ", " + item["text"]) for item in check["items"]]; \
