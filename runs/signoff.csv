@@ -2,45 +2,45 @@ name,figure,value
 tfm,bench_cycles,92182
 tfm,bench_cycles_per_pixel,32
 tfm,bench_dead_zone_pairs,156
-tfm,bench_idcode,8.21236e+08
-tfm,bench_ident,32563
+tfm,bench_idcode,1.08967e+09
+tfm,bench_ident,32564
 tfm,bench_mbist_cycles,5125
 tfm,bench_mbist_write_from_ns,31597.8
 tfm,bench_mbist_write_to_ns,35911
-tfm,cell_area_um2,516739
+tfm,cell_area_um2,522796
 tfm,core_area_um2,5.49395e+06
 tfm,die_area_um2,5.60817e+06
-tfm,excepted_endpoints,51348
+tfm,excepted_endpoints,51678
 tfm,exceptions,19
-tfm,hold_slack_ns,0.045117
+tfm,hold_slack_ns,0.054294
 tfm,max_delays_ns,123.696
 tfm,period_ns,8.696
-tfm,power_mw,172.439
-tfm,setup_slack_ns,1.73596
-tfm,synth_cells,18039
-tfm,timed_endpoints,75835
-tfm,wire_length_um,3.07412e+06
+tfm,power_mw,173.693
+tfm,setup_slack_ns,1.97166
+tfm,synth_cells,17475
+tfm,timed_endpoints,76264
+tfm,wire_length_um,3.11392e+06
 tfm135,bench_cycles,93201
 tfm135,bench_cycles_per_pixel,32
 tfm135,bench_dead_zone_pairs,156
-tfm135,bench_idcode,8.21236e+08
-tfm135,bench_ident,32563
+tfm135,bench_idcode,1.08967e+09
+tfm135,bench_ident,32564
 tfm135,bench_mbist_cycles,5125
 tfm135,bench_mbist_write_from_ns,31577.5
 tfm135,bench_mbist_write_to_ns,35251.4
-tfm135,cell_area_um2,516739
+tfm135,cell_area_um2,522796
 tfm135,core_area_um2,5.49395e+06
 tfm135,die_area_um2,5.60817e+06
-tfm135,excepted_endpoints,51348
+tfm135,excepted_endpoints,51678
 tfm135,exceptions,19
-tfm135,hold_slack_ns,0.045117
+tfm135,hold_slack_ns,0.054294
 tfm135,max_delays_ns,122.407
 tfm135,period_ns,7.407
-tfm135,power_mw,202.17
-tfm135,setup_slack_ns,0.484962
-tfm135,synth_cells,18039
-tfm135,timed_endpoints,75835
-tfm135,wire_length_um,3.07412e+06
+tfm135,power_mw,203.646
+tfm135,setup_slack_ns,0.720664
+tfm135,synth_cells,17475
+tfm135,timed_endpoints,76264
+tfm135,wire_length_um,3.11392e+06
 tfm_deep,bench_cycles,137223
 tfm_deep,bench_cycles_per_pixel,32
 tfm_deep,bench_dead_zone_pairs,156
