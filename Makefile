@@ -511,10 +511,11 @@ MODE_SIGNOFF   = build/signoff/$(RELEASE_SIGNOFF)/report.json
 MODE_OPEN_ROAD = openroad -no_init -no_splash -threads 4 -exit
 MODE_CHECK     = python3 scripts/mode_power.py --def $(FINAL_DEF) --constraints constraints --grade $(CHECK_GRADE) \
                  --period $(CHECK_PERIOD) --spef $(FINAL_SPEF) --signoff-report $(MODE_SIGNOFF) \
-                 --openroad '$(MODE_OPEN_ROAD)'
+                 --openroad '$(MODE_OPEN_ROAD)' --unit $(CORE_PREFIX)u_tof
 mode_dumps     = $(foreach window,imaging acquisition mbist shift idle,--activity $(window)=$(1)/$(window).vcd)
 
-.PHONY: check-mode-power check-mode-power-bad check-mode-power-idle-bad check-mode-power-acquisition-bad
+.PHONY: check-mode-power check-mode-power-bad check-mode-power-idle-bad check-mode-power-acquisition-bad \
+        check-mode-power-unit-bad
 
 check-mode-power:
 	python3 scripts/imaging_activity.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --simulator '$(SIM_COMMAND)' $(NETLIST_LEVEL) \
@@ -528,8 +529,13 @@ check-mode-power:
 	$(MODE_CHECK) $(call mode_dumps,$(MODE_ACTIVITY)) --out $(MODE_POWER)
 
 # The idle window's dump is missing, and then the acquisition window's, each
-# from a folder that holds the other four
-check-mode-power-bad: check-mode-power-idle-bad check-mode-power-acquisition-bad
+# from a folder that holds the other four, and then a unit without cells
+check-mode-power-bad: check-mode-power-idle-bad check-mode-power-acquisition-bad check-mode-power-unit-bad
+
+check-mode-power-unit-bad:
+	@rm -rf $(CHECKS)/bad/mode_power_unit && mkdir -p $(CHECKS)/bad/mode_power_unit
+	$(call expect_failure,$(MODE_CHECK) --unit $(CORE_PREFIX)u_absent $(call mode_dumps,$(MODE_ACTIVITY)) \
+	    --out $(CHECKS)/bad/mode_power_unit,holds no cells of unit $(CORE_PREFIX)u_absent)
 
 check-mode-power-idle-bad check-mode-power-acquisition-bad: check-mode-power-%-bad:
 	@rm -rf $(CHECKS)/bad/mode_power_$* && mkdir -p $(CHECKS)/bad/mode_power_$*

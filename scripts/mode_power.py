@@ -45,6 +45,8 @@ parser.add_argument("--openroad", required=True, help="command that runs a Tcl s
 parser.add_argument("--out", required=True)
 parser.add_argument("--activity", action="append", default=[], metavar="WINDOW=VCD",
                     help=f"dump of a window, one of {', '.join(WINDOWS)}; once for each")
+parser.add_argument("--unit", action="append", default=[], metavar="PATH",
+                    help="unit whose cells' share of the imaging window is given, as u_tof")
 parser.add_argument("--signoff-report", required=True, help="sign-off's report.json, whose MBIST power the engine must give")
 args = parser.parse_args()
 sys.stdout.reconfigure(line_buffering=True)
@@ -201,7 +203,8 @@ def analyse(window):
     environment = dict(os.environ, MODE_DEF=str(Path(args.def_file).resolve()),
                        MODE_SDC=str(sdc[window].resolve()), MODE_SPEF=str(Path(args.spef).resolve()),
                        MODE_ACTIVITY=str(Path(activities[window]).resolve()), MODE_SCOPE=SCOPES[window],
-                       MODE_REST="1" if window == "shift" else "")
+                       MODE_REST="1" if window == "shift" else "",
+                       MODE_UNITS=" ".join(args.unit) if window == "imaging" else "")
     command = f"{args.openroad} {shlex.quote(str(SCRIPT))}"
     print(f"{window}, {MODES[window]} mode: {command}")
     result = subprocess.run(command, shell=True, env=environment, cwd=ROOT, stdout=subprocess.PIPE,
@@ -263,7 +266,22 @@ def analyse(window):
         if abs(parts - groups["Total"]) > 0.01 * groups["Total"] + 0.05:
             sys.exit(f"FAIL: the {window} groups ({case}) add to {parts:.2f} mW, not {groups['Total']:.2f} mW")
         cases[case] = groups
-    return dict(cases=cases, pins=pins, annotated=annotated, sdc_period_ns=sdc_period)
+    # Each unit's instances, whose totals must add up over every listed cell
+    units = {}
+    for unit in args.unit if window == "imaging" else ():
+        table = re.search(rf"^UNIT {re.escape(unit)} (\d+) BEGIN\n(.*?)^UNIT {re.escape(unit)} END$", log, re.M | re.S)
+        if not table or int(table[1]) == 0:
+            sys.exit(f"FAIL: the {window} report holds no cells of unit {unit}")
+        rows = [line.split() for line in table[2].splitlines()]
+        rows = [words for words in rows if len(words) == 5 and words[4].startswith(unit + ".")]
+        if len(rows) != int(table[1]):
+            sys.exit(f"FAIL: the {window} report gives {len(rows)} of the {table[1]} cells of unit {unit}")
+        try:
+            units[unit] = dict(cells=len(rows), total_mw=1e3 * sum(float(words[3]) for words in rows),
+                               switching_mw=1e3 * sum(float(words[1]) for words in rows))
+        except ValueError:
+            sys.exit(f"FAIL: cannot read the power of unit {unit}")
+    return dict(cases=cases, pins=pins, annotated=annotated, sdc_period_ns=sdc_period, units=units)
 
 
 def split(groups):
@@ -309,6 +327,14 @@ for window in WINDOWS:
     lines.append(f"{TITLES[window]:<34} {counted['reads_per_cycle']:8.2f} {counted['writes_per_cycle']:8.2f} "
                  f"{counted['counted_macro_mw']:8.2f} {figures[window]['macros']:8.2f} "
                  f"{figures[window]['logic'] + counted['counted_macro_mw']:8.2f}")
+if args.unit:
+    imaging = figures["imaging"]
+    lines += ["", "Cells of each unit in the imaging window (the unit's own cells, without the clock tree and the "
+              "flow's buffers on its nets), and their share of its logic power.", "",
+              f"{'unit':<34} {'cells':>8} {'total':>8} {'share':>8}  (mW)"]
+    for unit, values in results["imaging"]["units"].items():
+        lines.append(f"{unit:<34} {values['cells']:8d} {values['total_mw']:8.2f} "
+                     f"{100 * values['total_mw'] / imaging['logic']:7.1f}%")
 lines += ["",
           f"MBIST reference {reference:.2f} mW against sign-off's {signoff_mw:.2f} mW "
           f"({100 * share:+.2f}%, within {100 * AGREEMENT:.0f}% needed)",
@@ -329,6 +355,7 @@ report = {
                          "power_mw": figures[window],
                          "groups_mw": results[window]["cases"]} for window in WINDOWS},
     "shift_as_read_mw": shift_read,
+    "imaging_units_mw": results["imaging"]["units"],
     "macro_energy_pj": {"read": READ_PJ, "write": WRITE_PJ},
     "mbist_agreement": {"own_mw": reference, "signoff_mw": signoff_mw, "share": share, "limit": AGREEMENT,
                         "signoff_report": args.signoff_report, "pass": agrees},

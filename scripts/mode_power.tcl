@@ -37,6 +37,14 @@ puts "POWER read BEGIN"
 report_power -corner typ -digits 5
 puts "POWER read END"
 
+# Power of the cells of each named unit, instance by instance
+foreach unit [split $::env(MODE_UNITS)] {
+    set cells [get_cells $unit.*]
+    puts "UNIT $unit [llength $cells] BEGIN"
+    report_power -corner typ -digits 5 -instances $cells
+    puts "UNIT $unit END"
+}
+
 # In shift the BIST controls of the macros carry scan data while A_BIST_EN is
 # low. The macro view still books a write on every A_BIST_CLK edge that finds
 # A_BIST_MEN and A_BIST_WEN high, so the window is also given with them low.
