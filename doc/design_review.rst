@@ -933,7 +933,11 @@ following table with their covers.
      - Medium
      - Later speed work plans from the study's families and from the
        widened arithmetic.
-     - Speed study of revision 4.0's layout r75.
+     - Speed study of revision 4.0's layout r75 (flow record r75,
+       section 5): the generator's three worst families at 7.407 ns are
+       the scaled value (+0.720 ns), the root (+0.803 ns) and the root
+       steps (+0.885 ns), all limited by logic depth, so the generator
+       keeps 12 stages.
    * - DR-34
      - Current density was read against the wrong base. Release 3.0's
        61% is of the bar, which is 70% of the LEF limit, so it is 43% of
@@ -967,10 +971,11 @@ following table with their covers.
      - The widened arithmetic is unconditional. The lockstep bench accepts
        revision 4.0's defaults, and the goals are 32,564 and
        1,089,671,169.
-     - ``make bench-lockstep`` and its bad inputs
-       (``bench-lockstep-bad``); sign-off's goals ``bench_ident`` and
-       ``bench_idcode`` at ``tfm`` and ``tfm135`` (32,564 and
-       1,089,671,169).
+     - ``make bench-lockstep`` (24 of 24 runs pass, 71 pixels accepted in
+       each edges run, each listed by the model and equal to its value)
+       and its bad inputs (``bench-lockstep-bad``); sign-off's goals
+       ``bench_ident`` and ``bench_idcode`` at ``tfm`` and ``tfm135``
+       (32,564 and 1,089,671,169, runs s45 and s46).
    * - DR-38
      - The low-rate limit of the forced leg depends on the pitch. A pair
        can be lost while ``K`` is at most about 2,040 x 2^18 / (2^18 - 30
@@ -991,7 +996,11 @@ following table with their covers.
        ``lateral``.
      - Low
      - The families are quoted as the study ranks them.
-     - Speed study of revision 4.0's layout r75.
+     - Speed study of revision 4.0's layout r75 (flow record r75,
+       section 5): the generator's three worst families at 7.407 ns are
+       the scaled value (+0.720 ns), the root (+0.803 ns) and the root
+       steps (+0.885 ns), all limited by logic depth, so the generator
+       keeps 12 stages.
    * - DR-40
      - The testbench changes in more than the marks and one case. The
        edges run's clamp frame (RATE 4,000, ``K`` 2,776, X0 20,000, Z0
@@ -1007,7 +1016,9 @@ following table with their covers.
        listed, and the low-rate echoes are placed at the unclamped
        geometric delays.
      - Bench runs ``edges`` and ``random`` with the case
-       ``low_rate_1200``; the lockstep bench's list of changed pixels.
+       ``low_rate_1200`` (no random set of the sign-off seed holds a pair
+       that the clamp changes); the lockstep bench's list of changed
+       pixels (9, 16, 30 and 16 in the edges run's four clamp frames).
    * - R-61
      - The specification's grade section said that the ring, TAP, MBIST
        and reset timings are unchanged in cycles. They are unchanged in
@@ -1039,4 +1050,6 @@ following table with their covers.
      - Low
      - The grid record of each layout splits the drop by layer and
        region.
-     - The grid record of each layout, with the drop split by layer.
+     - Flow record r75, section 6: the drop-split check on r75 and r72
+       (trunks 39 to 43% of the worst drop, narrow straps 18 to 28%,
+       Metal5 22 to 30%).

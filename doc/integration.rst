@@ -1649,4 +1649,91 @@ following points.
 -------------------
 
 The figures of release 4.0's layout come from layout r75 and its sign-off
-at levels ``tfm`` and ``tfm135``.
+at levels ``tfm`` and ``tfm135`` (runs s45 and s46), and from the own checks
+on r75 at the 135 MHz grade. The outline, pins, macro placement and grid are
+release 3.0's. The main figures are given in the following table beside
+release 3.0's r74.
+
+=================================  ========================  ========================
+Figure                             Release 3.0 (r74)         Release 4.0 (r75)
+=================================  ========================  ========================
+Setup, func and mbist, slow        +0.485 ns at 135 MHz,     +0.721 ns at 135 MHz,
+                                   +1.736 ns at 115 MHz      +1.972 ns at 115 MHz
+Hold, every mode and corner        +0.045 ns                 +0.054 ns
+Cells synthesized, placed          18,039, 24,393            17,475, 24,754
+Cell area, utilization             516,739 um2, 53.1%        522,796 um2, 53.2%
+clk tree cells                     1,238                     1,329
+Clock skew, latency (sign-off)     0.324 ns, 3.729 ns        0.245 ns, 3.879 ns
+Sign-off power, all-write          172.44 mW, 202.17 mW      173.69 mW, 203.65 mW
+(115 MHz, 135 MHz)
+Sign-off drop (115 MHz, 135 MHz)   0.758%, 0.888%            0.759%, 0.890%
+=================================  ========================  ========================
+
+The ``clk`` insertion at each clock's registers is given in the following
+table, from the own clock check on r75 under the flow's constraints (ns).
+
+==========  =======================  =======================
+Clock       Slow, min / mean / max   Fast, min / mean / max
+==========  =======================  =======================
+clk         3.401 / 3.532 / 3.630    1.513 / 1.605 / 1.702
+ring_clk    3.994 / 4.035 / 4.146    1.709 / 1.753 / 1.859
+tck         3.665 / 3.667 / 3.688    1.596 / 1.598 / 1.606
+==========  =======================  =======================
+
+The macro clock leads each pair's launching registers as in section 16.3.
+The lead and the worst slacks of each pair's two macros are given in the
+following table (own clock check on r75, flow's constraints at 135 MHz,
+ns). No hold cell stands on a macro input.
+
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+Pair  Slow corner                              Fast corner
+----  ---------------------------------------  ---------------------------------------
+\     Lead    Input setup  Input hold  Read    Lead    Input setup  Input hold  Read
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+0     1.296   3.349        0.344       1.155   0.616   5.453        0.215       5.080
+1     1.243   3.251        0.330       1.091   0.645   5.358        0.245       5.095
+2     1.252   4.263        0.350       1.095   0.606   5.841        0.217       5.088
+3     1.386   4.055        0.380       1.174   0.657   5.766        0.233       5.130
+4     1.204   3.788        0.205       1.011   0.550   5.726        0.119       4.992
+5     1.516   4.099        0.491       1.297   0.640   5.873        0.208       5.082
+6     1.484   3.726        0.452       1.321   0.627   5.618        0.186       5.098
+7     1.335   3.923        0.310       1.103   0.571   5.828        0.132       4.998
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+
+The power of each window at the 135 MHz grade is given in the following
+table (own mode-power check on r75, typical corner, estimates on the kit's
+typical macro energies, mW). The generator's own cells take 3.89 mW of the
+imaging window's logic power (r74: 3.76 mW), and the larger clk tree takes
+12.57 mW (r74: 11.35 mW).
+
+====================================  ======  ==========  =========  =====  ======  =====
+Window                                Macros  Clock tree  Registers  Rest   Total   Logic
+====================================  ======  ==========  =========  =====  ======  =====
+Imaging                               148.87  12.57       24.24      4.78   190.46  41.59
+Acquisition, a beat a cycle           4.27    5.59        6.43       9.11   25.41   21.14
+Memory test, all-write                172.81  13.06       17.89      0.50   204.25  31.44
+Scan shift, BIST controls at rest     2.44    3.80        11.02      4.07   21.33   18.88
+Idle, clocks running                  0.01    4.82        1.04       0.00   5.87    5.86
+====================================  ======  ==========  =========  =====  ======  =====
+
+The acquisition window's macro figure is under-booked by the power engine,
+as in section 16.2. With the writes counted at the kit's energy its total is
+42.74 mW.
+
+The drop and current density at 1.25 times each workload's peak at the
+135 MHz grade are given in the following table (own drop check on r75). The
+density is given against the bar of 70% of the LEF limit.
+
+=================  =========  =============  ==============  ======================
+Workload           Power      Drop, VDD      Drop, VSS       Worst density
+=================  =========  =============  ==============  ======================
+All-write (MBIST)  254.6 mW   16.45 mV       16.44 mV        49% of the bar (Via1,
+                              (1.37%)        (1.37%)         VDD), 34% of the limit
+Imaging            241.9 mW   15.47 mV       15.08 mV        51% of the bar (Via1,
+                              (1.29%)        (1.26%)         VSS), 36% of the limit
+=================  =========  =============  ==============  ======================
+
+About 43% of the worst drop lies in the TopMetal1 trunks, 24 to 28% in the
+narrow TopMetal1 straps and 22 to 24% in the Metal5 straps, and the
+split of both layouts by region is given in the flow record r75,
+section 6.

@@ -145,8 +145,55 @@ Rank  Family                       Ends   Slack   Depth  Limit
 3     ``u_tof.g_step.remainder``   154    +0.885  31     logic depth, root steps
 ====  ===========================  =====  ======  =====  ============================
 
-6 Not Run Here
+6 Grid: Drop by Region
+======================
+
+The own drop check solves each rail at 1.25 times each workload's peak, and
+the drop-split check (``make check-drop-split``) splits the worst node's
+drop of each solve by region. A region's share is its pieces' current times
+the current they carry when one ampere is drawn at the worst node alone, so
+the shares add up to the drop, and each is what the node gains per unit of
+that region's resistance. The solve holds each tap's pin at the supply, so
+the taps show no drop, and the package is not modelled. The shares at the
+MBIST all-write peak are given in the following table for both layouts of
+release 4.0 (own checks after s44 and s46, r75 at the 135 MHz grade; mV and
+share of the worst drop).
+
+===========================  ===============  ===============  ===============  ===============
+Region                       r75, VDD         r75, VSS         r72, VDD         r72, VSS
+===========================  ===============  ===============  ===============  ===============
+Worst drop                   16.45            16.44            22.18            22.38
+TopMetal1 trunks             7.05 (42.8%)     7.01 (42.6%)     8.99 (40.5%)     8.74 (39.0%)
+TopMetal1 narrow straps      4.59 (27.9%)     4.00 (24.3%)     4.38 (19.8%)     4.06 (18.1%)
+Metal5 over the macros       1.35 (8.2%)      1.58 (9.6%)      3.55 (16.0%)     3.65 (16.3%)
+Metal5 over the rows         2.24 (13.6%)     2.30 (14.0%)     2.70 (12.2%)     3.12 (13.9%)
+Metal4 stripes of macros     0.12 (0.7%)      0.25 (1.5%)      0.80 (3.6%)      0.86 (3.8%)
+Metal1 rails                 0.77 (4.7%)      0.87 (5.3%)      1.33 (6.0%)      1.49 (6.7%)
+Via cuts, all layers         0.33 (2.0%)      0.42 (2.6%)      0.43 (1.9%)      0.46 (2.1%)
+===========================  ===============  ===============  ===============  ===============
+
+In the imaging window the shares are alike: on r75 the trunks take 42.3 to
+42.6% of 15.08 and 15.47 mV, the narrow straps 21.8 to 26.8% and Metal5
+20.1 to 22.3%, and on r72 the trunks take 39.7 to 41.3% of 19.32 and
+19.41 mV and Metal5 27.6 to 29.7%. The worst nodes of the all-write peak
+lie at macro stripe ends at the south edge (pair 7's odd macro on VDD,
+pair 4's on VSS), farthest from the north taps.
+
+The derivative's trunks were widened to three straps, and they still carry
+39 to 41% of its worst drop, so they are the largest single region but not
+most of it. The rest lies in the narrow TopMetal1 straps (18 to 20%), the
+Metal5 straps (28 to 30%, of which over the macros 16%), the Metal1 rails
+(6 to 7%), the macro stripes (4%) and the cuts (2%). The plan's 23.8 mV was
+an estimate scaled from release 2.2, not a solve of r72's outline with two
+straps a trunk, so the step to 22.38 mV does not measure what the widening
+bought. To first order a region gains its share times the fraction by which
+its resistance falls: a fourth trunk strap would take about 2.2 mV off
+r72's worst drop, narrow straps 1.5 times as wide about 1.3 to 1.4 mV, and
+Metal5 over the macros 1.5 times as wide about 1.1 to 1.2 mV. These are
+first-order estimates from the shares, and no layout with those changes
+was solved.
+
+7 Not Run Here
 ==============
 
-Sign-off and the own checks that need sign-off's report (drop, power by
-window) are recorded with the release runs (runs/s43.rst).
+The sign-off runs of r75 and r72 are recorded in runs/s43.rst.
