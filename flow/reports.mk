@@ -29,11 +29,12 @@ REPORT_SPEFS         = --spef slow=$(REPORT_WORK)/$(TOP)_slow.spef --spef fast=$
 
 .PHONY: reports reports-bad report-parasitics report-spares report-scan-enable report-hold-buffers \
         report-repair-buffers report-spares-bad report-scan-enable-bad report-hold-buffers-bad \
-        report-repair-buffers-bad
+        report-repair-buffers-bad report-repair-silent-bad
 
 reports: report-spares report-scan-enable report-hold-buffers report-repair-buffers
 
-reports-bad: report-spares-bad report-scan-enable-bad report-hold-buffers-bad report-repair-buffers-bad
+reports-bad: report-spares-bad report-scan-enable-bad report-hold-buffers-bad report-repair-buffers-bad \
+             report-repair-silent-bad
 
 # A bad case passes when its report fails and names the fault it was given
 define report_failure
@@ -130,3 +131,13 @@ report-repair-buffers-bad:
 	sed '0,/^ *- rebuffer\([0-9]*\) /s//    - stray_buffer\1 /' $(LAYOUT)/6_final.def > $(REPORT_BAD)/stray_buffer.def
 	$(call report_failure,python3 scripts/repair_buffers.py --def $(REPORT_BAD)/stray_buffer.def \
 	    --netlist $(LAYOUT_BASE)/1_2_yosys.v $(REPAIR_LOGS) --out $(REPORT_BAD)/repair_buffers,cells are unclassified)
+
+# The ECO round's log without the setup repair's command and findings, as
+# a round that never repaired would leave it
+report-repair-silent-bad:
+	@rm -rf $(REPORT_BAD)/silent/eco && mkdir -p $(REPORT_BAD)/silent/eco
+	cp $(subst /results/,/logs/,$(LAYOUT))/*.log $(REPORT_BAD)/silent/eco/
+	sed -i -E '/repair_timing|RSZ-009[4-9]\]|RSZ-004[56]\]/d' $(REPORT_BAD)/silent/eco/6_0_eco.log
+	$(call report_failure,python3 scripts/repair_buffers.py --def $(LAYOUT)/6_final.def \
+	    --netlist $(LAYOUT_BASE)/1_2_yosys.v --logs $(subst /results/,/logs/,$(LAYOUT_BASE)) --logs $(REPORT_BAD)/silent/eco \
+	    --out $(REPORT_BAD)/repair_silent,6_0_eco.log shows no repair_timing)

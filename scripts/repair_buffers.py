@@ -87,7 +87,12 @@ STEPS = [
     ("6_0_eco.log", "ECO", "delay cells", r"^ECO: hold round \d+, (\d+) load pins"),
 ]
 
-# A step that ran leaves its command in the log, even where it found nothing
+# A step that ran leaves its command or its findings in the log, even where
+# it found nothing. The command's own line is a run-time summary that the
+# tool leaves out for a command that ends quickly, so the repair's findings
+# count too (RSZ-0094 to RSZ-0099 for setup, RSZ-0045 and RSZ-0046 for hold).
+FINDINGS = {"repair_design": r"\brepair_design\b|RSZ-003[4-8]\]",
+            "repair_timing": r"\brepair_timing\b|RSZ-009[4-9]\]|RSZ-004[56]\]"}
 COMMANDS = {"3_4_place_resized.log": "repair_design", "4_1_cts.log": "repair_timing",
             "4_2_shift_hold.log": "repair_timing", "6_0_eco.log": "repair_timing"}
 
@@ -244,7 +249,7 @@ for log, step, item, pattern in STEPS:
     if not found:
         fail(f"{log} is in none of the log folders")
     content = found[0].read_text()
-    if log in COMMANDS and COMMANDS[log] not in content:
+    if log in COMMANDS and not re.search(FINDINGS[COMMANDS[log]], content):
         fail(f"{found[0]} shows no {COMMANDS[log]}")
     values = [int(value) for value in re.findall(pattern, content, re.M)]
     steps.append((step, item, sum(values), len(values), found[0].name))
