@@ -723,6 +723,25 @@ for the chip. The comparison script of s42 counted register checks only,
 so its log shows 130.3 ps against a register path at that figure (+2.5135
 against +2.3832 ns); the head counts the port and asynchronous checks too.
 
+The read-back of release 4.0 (release run s48, layouts r75 and r72) is
+given in the following table in the same form.
+
+==========  ======  ==================  ==================  ==================
+Level       Corner  Setup, hand-off     Hold, hand-off      Largest
+                    and sign-off        and sign-off        difference
+==========  ======  ==================  ==================  ==================
+tfm         Slow    +1.9712, +1.9717    +0.1900, +0.1896    0.5 ps
+tfm         Fast    +3.3606, +3.3589    +0.0579, +0.0602    2.2 ps
+tfm135      Slow    +0.7202, +0.7207    +0.1900, +0.1896    0.5 ps
+tfm135      Fast    +2.2368, +2.3014    +0.0579, +0.0602    64.7 ps
+tfm_deep    Slow    +1.0055, +1.0059    +0.2149, +0.2111    3.8 ps
+tfm_deep    Fast    +3.2292, +3.2290    +0.0422, +0.0430    0.8 ps
+==========  ======  ==================  ==================  ==================
+
+The one difference over 10 ps is again the output setup at the fast
+corner and 135 MHz, for the reason given above, and the views err on the
+safe side by 64.7 ps.
+
 12 Hand-off Contents
 ====================
 

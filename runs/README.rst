@@ -292,6 +292,16 @@ s46   r75     s43     PASS whole with --record at 135 MHz (tfm135), 29 passed
 s47   r74,    s43     PASS at tfm, tfm135 and tfm_deep from release 3.0's
       r72             commit (make release-3.0), 29 passed each, DEFs equal
                       to r74's and r72's
+s48   r75,    s43     PASS at tfm, tfm135 and tfm_deep with the release bars
+      r72             from a clean clone (make signoff), 30 passed each; own
+                      checks, bad inputs, reports, study and hand-off pass
+s49   r75,    s43     PASS at all three levels with the release bars from a
+      r72             clean clone, 30 passed each; the repair-buffer report
+                      stopped at tfm_deep, so make signoff failed
+s50   r75,    s43     PASS at tfm, tfm135 and tfm_deep with the release bars
+      r72             from a clean clone (make signoff), 30 passed each; own
+                      checks, bad inputs, reports, study and hand-off pass;
+                      release 4.0
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

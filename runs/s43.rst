@@ -24,6 +24,14 @@ s45   r75     ``signoff run signoff/tfm.toml -j 4 --record``              PASS, 
 s46   r75     ``signoff run signoff/tfm135.toml -j 4 --record``           PASS, 29
 s47   r74,    ``make release-3.0 THREADS=4 SIGNOFF_ARGS=--release``       PASS, 29
       r72     (release 3.0's commit)                                      each
+s48   r75,    ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, clean    PASS, 30
+      r72     clone of 8400808 beside the lock                            each
+s49   r75,    ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, clean    PASS, 30
+      r72     clone of 3a97677 beside the lock                            each;
+                                                                          make
+                                                                          failed
+s50   r75,    ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, clean    PASS, 30
+      r72     clone of 3f4eea2 beside the lock                            each
 ====  ======  ==========================================================  =========
 
 s43 judged r75 before revision 4.0's testbench had landed. Every group it
@@ -42,6 +50,28 @@ commit's own ``make signoff``: SIGNOFF PASS at ``tfm``, ``tfm135`` and
 speed study and hand-off of release 3.0 passing (exit 0 in 45 min 19 s).
 The lock check was not applicable in that clone, which has no lock beside
 it.
+
+s48 to s50 are release 4.0's runs, each from a clean clone beside the lock
+with ``tfm`` and ``tfm_deep`` built side by side. Each rebuilt DEFs equal to
+r75's (b71f7dad) and r72's (4d34b2bd) and gave SIGNOFF PASS with the release
+bars at ``tfm``, ``tfm135`` and ``tfm_deep``, 30 passed each, with the
+figures of s44 to s46. s48 ran on commit 8400808, before the mode-power
+check gave the generator's share, and exited 0 in 38 min 48 s. s49 then
+stopped in the repair-buffer report at ``tfm_deep``, which looked for the
+setup repair's command in r72's ECO log::
+
+    repair buffers: FAIL: build/flow_deep/logs/ihp-sg13g2/tfm_deep/eco/6_0_eco.log shows no repair_timing
+
+The repair had found no setup violation and ended quickly, and the tool
+leaves out a command's run-time line, the only one that named it, for a
+command that ends quickly. s48's log held it. Commit 3f4eea2 takes the
+repair's own findings as proof too, with a bad input of an ECO log that
+holds neither. s50 on 3f4eea2 passed every own check, bad input, report,
+speed study and hand-off, with 31 bad inputs failing as they must at each
+layout, and exited 0 in 34 min 35 s. Commit 3f4eea2 is release 4.0. Its
+hand-off read-back is that of s48 (Tundra-TFM Integration Notes, section
+11), with one difference over 10 ps, 64.7 ps of output setup at the fast
+corner and 135 MHz, on the safe side.
 
 2 Slack by Mode and Corner
 ==========================
