@@ -73,9 +73,11 @@ module tfm_tb;
   wire          tdo;
   wire [15:0]   scan_out;
 
-  // The derivative's top instantiates tfm_top with its depth and marks
+  // Each derivative's top instantiates tfm_top with its depth and marks
 `ifdef TFM_DEEP
   `define TFM_TB_DUT tfm_deep_top
+`elsif TFM_SQUARE
+  `define TFM_TB_DUT tfm_square_top
 `else
   `define TFM_TB_DUT tfm_top
 `endif

@@ -36,6 +36,11 @@ package tfm_tb_pkg;
   localparam logic [31:0] IDCODE_VALUE = 32'h10F32001;
   localparam string       CASE_FOLDER  = "tests/cases/deep/";
   localparam string       DEEP_CASES [3] = '{"deep_25", "deep_40", "deep_50"};
+`elsif TFM_SQUARE
+  localparam int          DEPTH        = 256;
+  localparam logic [15:0] IDENT_VALUE  = 16'h7F51;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10F33001;
+  localparam string       CASE_FOLDER  = "tests/cases/";
 `else
   localparam int          DEPTH        = 256;
   localparam logic [15:0] IDENT_VALUE  = 16'h7F34;
