@@ -2,8 +2,9 @@
 # lockstep.mk                  RTL under test beside an earlier release
 # ==============================================================================
 
-.PHONY: bench-lockstep bench-lockstep-deep bench-lockstep-bad bench-lockstep-pixel-bad \
-        bench-lockstep-deep-bad bench-lockstep-param-bad lockstep-runs lockstep-deep-bad
+.PHONY: bench-lockstep bench-lockstep-deep bench-lockstep-square bench-lockstep-bad \
+        bench-lockstep-pixel-bad bench-lockstep-deep-bad bench-lockstep-square-bad bench-lockstep-param-bad \
+        lockstep-runs lockstep-deep-bad lockstep-square-bad
 
 # ------------------------------------------------------------------------------
 # Lockstep with release 2.1
@@ -82,11 +83,26 @@ bench-lockstep-deep:
 	    LOCKSTEP_OUT=build/lockstep_deep bench-lockstep
 
 # ------------------------------------------------------------------------------
+# Lockstep of the square-outline part with release 4.0
+# ------------------------------------------------------------------------------
+
+# tfm_square_top beside release 4.0's tfm_top, which the wrapper gives the
+# part's depth and marks, in the runs of level tfm_square with its define.
+# No difference is accepted.
+LOCKSTEP_SQUARE_COMMIT = 3f4eea2a0cc3901a4ec9764c23c1aff3a1f21c62
+LOCKSTEP_SQUARE        = LOCKSTEP_DESIGN=design_square.json LOCKSTEP_COMMIT=$(LOCKSTEP_SQUARE_COMMIT) \
+                         LOCKSTEP_REFERENCE=4.0 LOCKSTEP_RELEASE=design.json LOCKSTEP_GRADES=design_square.json
+
+bench-lockstep-square:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LOCKSTEP_SQUARE) \
+	    LOCKSTEP_OUT=build/lockstep_square bench-lockstep
+
+# ------------------------------------------------------------------------------
 # Faulty copies of the RTL
 # ------------------------------------------------------------------------------
 
 # Faulty runs take the threads of a lockstep run
-bench-lockstep-bad bench-lockstep-pixel-bad lockstep-deep-bad: SIM_THREADS = $(LOCKSTEP_THREADS)
+bench-lockstep-bad bench-lockstep-pixel-bad lockstep-deep-bad lockstep-square-bad: SIM_THREADS = $(LOCKSTEP_THREADS)
 
 # The last pixel of each frame leaves with p_valid one cycle late, so only
 # p_valid differs, in two cycles a frame
@@ -96,7 +112,7 @@ LOCKSTEP_LATE_DECL = s/^  logic leaving;$$/  logic leaving;\n  logic last_late =
 LOCKSTEP_LATE_LOAD = s/^    p_valid <= leaving;$$/    p_valid   <= (leaving \&\& !pixel_last) || last_late;\n    last_late <= leaving \&\& pixel_last;/
 LOCKSTEP_BAD_FAULT = LOCKSTEP FAIL $(LOCKSTEP_BAD_RUN): [0-9]* mismatches on p_valid, first on p_valid at
 
-bench-lockstep-bad: bench-lockstep-param-bad bench-lockstep-pixel-bad bench-lockstep-deep-bad
+bench-lockstep-bad: bench-lockstep-param-bad bench-lockstep-pixel-bad bench-lockstep-deep-bad bench-lockstep-square-bad
 	rm -rf $(LOCKSTEP_BAD) && mkdir -p $(LOCKSTEP_BAD)
 	cp -r rtl $(LOCKSTEP_BAD)/rtl
 	sed -i -e '$(LOCKSTEP_LATE_DECL)' -e '$(LOCKSTEP_LATE_LOAD)' $(LOCKSTEP_BAD)/rtl/tfm_pixel_out.sv
@@ -167,6 +183,44 @@ lockstep-deep-bad:
 	grep '^$(LOCKSTEP_DEEP_BAD_FAULT)' $$log || { \
 	    grep '^LOCKSTEP FAIL' $$log; echo "bench-lockstep-deep-bad: the compare failed, but not on p_data alone"; exit 1; }; \
 	echo "bench-lockstep-deep-bad: the inverted bit was found at the derivative's pins, as it must be"
+
+# tfm_square_top with the base part's marks, as a derivative top that kept
+# tfm_top's defaults would read them. The ring run must fail on
+# ring_out_data alone and the mbist run on tdo alone.
+LOCKSTEP_SQUARE_BAD        = build/lockstep_square_bad
+LOCKSTEP_SQUARE_IDENT      = s/\(\.IDENT  *\)(16'h7F51)/\1(16'h7F34)/
+LOCKSTEP_SQUARE_IDCODE     = s/\(\.IDCODE  *\)(32'h10F33001)/\1(32'h40F31001)/
+LOCKSTEP_SQUARE_RING       = ring_seed_3_square
+LOCKSTEP_SQUARE_TAP        = mbist_square
+LOCKSTEP_SQUARE_RING_FAULT = LOCKSTEP FAIL $(LOCKSTEP_SQUARE_RING): [0-9]* mismatches on ring_out_data, first on ring_out_data at
+LOCKSTEP_SQUARE_TAP_FAULT  = LOCKSTEP FAIL $(LOCKSTEP_SQUARE_TAP): [0-9]* mismatches on tdo, first on tdo at
+
+bench-lockstep-square-bad:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LOCKSTEP_SQUARE) lockstep-square-bad
+
+# The faulty mark's run $(1) must fail with the verdict $(2) alone
+define lockstep_square_expect
+	@log=$(LOCKSTEP_SQUARE_BAD)/runs/$(1).log; \
+	grep -m 2 '^LOCKSTEP MISMATCH' $$log; \
+	if ! grep -q '^LOCKSTEP FAIL' $$log; then \
+	    tail -n 30 $$log; echo "bench-lockstep-square-bad: the $(1) run did not fail on the faulty marks"; exit 1; fi; \
+	grep '^$(2)' $$log || { \
+	    grep '^LOCKSTEP FAIL' $$log; echo "bench-lockstep-square-bad: the $(1) run failed, but not on its mark's pin alone"; exit 1; }
+endef
+
+lockstep-square-bad:
+	rm -rf $(LOCKSTEP_SQUARE_BAD) && mkdir -p $(LOCKSTEP_SQUARE_BAD)
+	cp -r rtl $(LOCKSTEP_SQUARE_BAD)/rtl
+	sed -i -e "$(LOCKSTEP_SQUARE_IDENT)" -e "$(LOCKSTEP_SQUARE_IDCODE)" $(LOCKSTEP_SQUARE_BAD)/rtl/tfm_square_top.sv
+	@grep -q "(16'h7F34)" $(LOCKSTEP_SQUARE_BAD)/rtl/tfm_square_top.sv && \
+	    grep -q "(32'h40F31001)" $(LOCKSTEP_SQUARE_BAD)/rtl/tfm_square_top.sv || { \
+	    echo "bench-lockstep-square-bad: the marks were not found in rtl/tfm_square_top.sv"; exit 1; }
+	$(call lockstep_build,$(LOCKSTEP_SQUARE_BAD),$(LOCKSTEP_SQUARE_BAD)/rtl)
+	$(call lockstep_run,$(LOCKSTEP_SQUARE_BAD),$(LOCKSTEP_SQUARE_RING))
+	$(call lockstep_run,$(LOCKSTEP_SQUARE_BAD),$(LOCKSTEP_SQUARE_TAP))
+	$(call lockstep_square_expect,$(LOCKSTEP_SQUARE_RING),$(LOCKSTEP_SQUARE_RING_FAULT))
+	$(call lockstep_square_expect,$(LOCKSTEP_SQUARE_TAP),$(LOCKSTEP_SQUARE_TAP_FAULT))
+	@echo "bench-lockstep-square-bad: the base part's marks were found on ring_out_data and tdo, as they must be"
 
 # ------------------------------------------------------------------------------
 # Added parameter off its revision value

@@ -59,11 +59,23 @@ RELEASE_MARKS = (
     ("IDCODE",      "32'h30F31001", "IDCODE"),
 )
 
-Reference = namedtuple("Reference", "name part added marks clamp")
+# Release 4.0 holds its marks as parameters of tfm_top. Its copy is given
+# the square-outline part's values from this table, not from the RTL under
+# test, so a mark that tfm_square_top sets wrongly is a mismatch at the pins.
+SQUARE_PARAMETERS = {
+    "DEPTH":  ("int",          "256"),
+    "IDENT":  ("logic [15:0]", "16'h7F51"),
+    "IDCODE": ("logic [31:0]", "32'h10F33001"),
+}
+
+# A reference with a top of its own is instantiated under the name of the
+# RTL under test's top and given the parameters of that part
+Reference = namedtuple("Reference", "name part added marks clamp top given")
 
 REFERENCES = {
-    "2.1": Reference("release 2.1", "revision 4.0", REVISION_PARAMETERS, RELEASE_MARKS, True),
-    "3.0": Reference("release 3.0", "the derivative", {}, (), False),
+    "2.1": Reference("release 2.1", "revision 4.0", REVISION_PARAMETERS, RELEASE_MARKS, True, None, {}),
+    "3.0": Reference("release 3.0", "the derivative", {}, (), False, None, {}),
+    "4.0": Reference("release 4.0", "the square-outline part", {}, (), False, "tfm_top", SQUARE_PARAMETERS),
 }
 
 
@@ -221,6 +233,20 @@ def check_parameters(head, release, top, reference):
                  f"{added_kind} {added_value}")
 
 
+def given_parameters(head, release, top, release_top, reference):
+    if head:
+        fail(f"{top} has parameters {', '.join(name for _, name, _ in head)}, which the wrapper does not pass "
+             f"to {reference.name}'s {release_top}")
+    declared = {name: kind for kind, name, _ in release}
+    for name, (kind, value) in reference.given.items():
+        if name not in declared:
+            fail(f"{reference.name}'s {release_top} has no parameter {name}, which {reference.part} sets")
+        if declared[name] != kind:
+            fail(f"parameter {name} of {reference.name}'s {release_top} is {declared[name]}, where "
+                 f"{reference.part} sets {kind} {value}")
+    return [(name, value) for name, (_, value) in reference.given.items()]
+
+
 # ------------------------------------------------------------------------------
 # Wrapper
 # ------------------------------------------------------------------------------
@@ -231,12 +257,12 @@ def packed(kind):
     return " ".join(part for part in ("logic", signing.group(1) if signing else "", ranges) if part)
 
 
-def instance(top, prefix, parameters, ports):
-    lines = [f"  {prefix}_{top}"]
+def instance(module, prefix, parameters, ports):
+    lines = [f"  {prefix}_{module}"]
     if parameters:
         lines[0] += " #("
-        width = max(len(name) for _, name, _ in parameters)
-        lines += [f"    .{name:<{width}} ({name})," for _, name, _ in parameters]
+        width = max(len(name) for name, _ in parameters)
+        lines += [f"    .{name:<{width}} ({value})," for name, value in parameters]
         lines[-1] = lines[-1].rstrip(",")
         lines.append("  )")
     lines[-1] += f" u_{prefix} ("
@@ -340,7 +366,7 @@ def frame_record(fields, beats):
     ]
 
 
-def wrapper(top, reference, parameters, ports, clocks, fields=None, beats=None):
+def wrapper(top, reference, parameters, ports, clocks, fields=None, beats=None, given=()):
     outputs = [(kind, name) for direction, kind, name in ports if direction == "output"]
     if any(direction == "inout" for direction, _, _ in ports):
         fail(f"{top} has an inout port, which the wrapper cannot compare")
@@ -358,7 +384,7 @@ def wrapper(top, reference, parameters, ports, clocks, fields=None, beats=None):
              "`timescale 1ns/1ps",
              ""]
 
-    # Header, as the reference declares it
+    # Header, with the parameters that both copies take
     if parameters:
         lines.append(f"module {top} #(")
         lines += [f"  parameter {kind} {name} = {value}," if kind else f"  parameter {name} = {value},"
@@ -378,9 +404,9 @@ def wrapper(top, reference, parameters, ports, clocks, fields=None, beats=None):
     for prefix in COPIES:
         lines += [f"  {packed(kind):<{width}} {prefix}_{name};" for kind, name in outputs]
         lines.append("")
-    for prefix in COPIES:
-        lines += instance(top, prefix, parameters, ports)
-        lines.append("")
+    passed = [(name, name) for _, name, _ in parameters]
+    lines += instance(top, "head", passed, ports) + [""]
+    lines += instance(reference.top or top, "release", passed + list(given), ports) + [""]
     width = max(len(name) for _, name in outputs)
     lines += [f"  assign {name:<{width}} = head_{name};" for _, name in outputs]
     lines.append("")
@@ -534,24 +560,31 @@ def build(args):
 
     design         = json.loads(Path(args.design).read_text())
     top            = design["top"]
+    release_name   = reference.top or top
     release_design = Path(args.release) / args.release_design
     head_files     = rtl_files(args.design, args.rtl)
     release_files  = rtl_files(release_design, Path(args.release) / "rtl")
-    if json.loads(release_design.read_text())["top"] != top:
-        fail(f"the top of {reference.name} is not {top}")
+    if json.loads(release_design.read_text())["top"] != release_name:
+        fail(f"the top of {reference.name} is not {release_name}")
 
-    top_file    = f"{top}.sv"
-    head_top    = next((path for path in head_files if path.name == top_file), None)
-    release_top = next((path for path in release_files if path.name == top_file), None)
-    if not head_top or not release_top:
-        fail(f"a file list has no {top_file}")
+    head_top    = next((path for path in head_files if path.name == f"{top}.sv"), None)
+    release_top = next((path for path in release_files if path.name == f"{release_name}.sv"), None)
+    if not head_top:
+        fail(f"{args.design} lists no {top}.sv")
+    if not release_top:
+        fail(f"{reference.name}'s {args.release_design} lists no {release_name}.sv")
     head_parameters, head_ports       = top_header(head_top, top)
-    release_parameters, release_ports = top_header(release_top, top)
+    release_parameters, release_ports = top_header(release_top, release_name)
     if head_ports != release_ports:
         difference = sorted(set(head_ports) ^ set(release_ports))
-        fail(f"ports of {top} differ from {reference.name}'s: " + ", ".join(" ".join(port) for port in difference)
-             if difference else f"ports of {top} are in another order than {reference.name}'s")
-    check_parameters(head_parameters, release_parameters, top, reference)
+        fail(f"ports of {top} differ from {reference.name}'s {release_name}: " +
+             ", ".join(" ".join(port) for port in difference)
+             if difference else f"ports of {top} are in another order than {reference.name}'s {release_name}")
+    header, given = release_parameters, []
+    if reference.given:
+        header, given = [], given_parameters(head_parameters, release_parameters, top, release_name, reference)
+    else:
+        check_parameters(head_parameters, release_parameters, top, reference)
     head_defaults = {name: value for _, name, value in head_parameters}
     needed        = [mark[2] for mark in reference.marks] + (["DEPTH"] if reference.clamp else [])
     missing       = [name for name in needed if name not in head_defaults]
@@ -571,7 +604,7 @@ def build(args):
     clocks = [clock["port"] for clock in json.loads(release_design.read_text())["clocks"]]
     copies = renamed_copy({path: path.read_text() for path in head_files}, "head", out / "head") + \
              renamed_copy(release_sources, "release", out / "release_copy")
-    (out / f"{top}.sv").write_text(wrapper(top, reference, release_parameters, release_ports, clocks, fields, beats))
+    (out / f"{top}.sv").write_text(wrapper(top, reference, header, release_ports, clocks, fields, beats, given))
     defines = [f"+define+{name}\n" for name in design["bench"].get("defines", [])]
     (out / "files.f").write_text("".join(defines) + "".join(f"{path}\n" for path in copies + [out / f"{top}.sv"]))
 
@@ -583,6 +616,9 @@ def build(args):
           f"clocks {', '.join(clocks)}")
     if marks:
         print(f"lockstep: marks of {reference.name}'s copy set to {reference.part}'s: {', '.join(marks)}")
+    if given:
+        print(f"lockstep: {reference.name}'s {release_name} given {reference.part}'s "
+              + ", ".join(f"{name} {value}" for name, value in given))
     if reference.clamp:
         print(f"lockstep: p_data differences judged by {model_path} ({beats} beats a capture)")
 
