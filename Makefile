@@ -11,10 +11,13 @@ LEVEL ?= tfm
 
 TOP_tfm            = tfm_top
 TOP_tfm_deep       = tfm_deep_top
+TOP_tfm_square     = tfm_square_top
 DESIGN_tfm         = design.json
 DESIGN_tfm_deep    = design_deep.json
+DESIGN_tfm_square  = design_square.json
 FLOW_WORK_tfm      = build/flow
 FLOW_WORK_tfm_deep = build/flow_deep
+FLOW_WORK_tfm_square = build/flow_square
 
 TOP        = $(TOP_$(LEVEL))
 MACRO      = $(shell sed -n 's/^export MACRO_NAME *= *//p' flow/level_$(LEVEL).mk)
@@ -38,6 +41,7 @@ PLACED_DEF = $(PLACED)/placed.def
 CHAINS     = $(BUILD)/scan/chains.txt
 CI_BUILD_tfm      = build/ci
 CI_BUILD_tfm_deep = build/ci_deep
+CI_BUILD_tfm_square = build/ci_square
 CI_BUILD   = $(CI_BUILD_$(LEVEL))
 
 include tools/tools.mk
@@ -55,14 +59,14 @@ COMMON_FILES    = flow/config.mk flow/level_$(LEVEL).mk flow/names.tcl flow/pair
 FLOORPLAN_FILES = $(COMMON_FILES) $(addprefix flow/,floorplan.tcl scan_twins.tcl scan_swap.tcl pins.tcl \
                   macros.tcl pairs.tcl rows.tcl pin_registers.tcl channels.tcl ring_region.tcl pdn.tcl supply_pins.tcl tracks.tcl fastroute.tcl)
 PLACE_FILES     = $(COMMON_FILES) flow/global_place.tcl flow/scan_chains.tcl flow/reset_trees.tcl \
-                  flow/scan_enable.tcl flow/spares.tcl flow/ties.tcl
+                  flow/scan_enable.tcl flow/channel_mouths.tcl flow/spares.tcl flow/ties.tcl
 CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl flow/clock_report.tcl \
                   flow/timing_report.tcl flow/shift_hold.tcl flow/recover_buffers.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: test model-test bench-check bench-check-135 bench-check-deep ci-deep ci-early ci-floorplan handoff signoff signoff-layout
+.PHONY: test model-test bench-check bench-check-135 bench-check-deep bench-check-square ci-deep ci-square ci-early ci-floorplan handoff signoff signoff-layout
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
-        check-floorplan check-floorplan-bad check-outline-bad ci-flow equivalence FORCE
+        check-floorplan check-floorplan-bad check-floorplan-columns-bad check-outline-bad ci-flow equivalence FORCE
 all: gds
 
 # ------------------------------------------------------------------------------
@@ -204,7 +208,7 @@ early: $(PLACED_DEF)
 	signoff run signoff/tfm.toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff_early
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --chains $(CHAINS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --level flow/level_$(LEVEL).mk --chains $(CHAINS)
 
 # The checker must fail on a known bad floorplan
 check-floorplan-bad:
@@ -214,6 +218,20 @@ check-floorplan-bad:
 	else \
 	    echo "check_floorplan.py failed the bad floorplan, as it must"; \
 	fi
+
+# Beside two macro columns, the level's placed DEF with pair 1's even macro
+# 10 um nearer pair 0's odd one, and again with its fourth trunk moved 40 um
+# east of the pitch
+FLOORPLAN_BAD_DEF ?= $(CI_DEF)
+
+check-floorplan-columns-bad:
+	python3 scripts/floorplan_bad.py --def $(FLOORPLAN_BAD_DEF) --out $(CHECKS)/bad/back_edges.def \
+	    --macro 'g_pair\[1\]\.u_pair\.u_even\.u_macro' --macro-dy 10
+	$(call expect_failure,python3 scripts/check_floorplan.py --def $(CHECKS)/bad/back_edges.def --config flow/config.mk \
+	    --level flow/level_$(LEVEL).mk,FAIL  back edges)
+	python3 scripts/floorplan_bad.py --def $(FLOORPLAN_BAD_DEF) --out $(CHECKS)/bad/trunks.def --trunk 3 --trunk-dx 40
+	$(call expect_failure,python3 scripts/check_floorplan.py --def $(CHECKS)/bad/trunks.def --config flow/config.mk \
+	    --level flow/level_$(LEVEL).mk,FAIL  trunks)
 
 # The floorplan stage must stop on a frozen core that the netlist has
 # outgrown, in a flow folder of its own
@@ -274,28 +292,40 @@ FORCE:
 # grade. Release 3.0's own layouts are built by make release-3.0.
 RELEASE_tfm              = 4.0
 RELEASE_tfm_deep         = 3.0
+RELEASE_tfm_square       = 5.0
 RELEASE_SIGNOFF_tfm      = tfm135
 RELEASE_SIGNOFF_tfm_deep = tfm_deep
+RELEASE_SIGNOFF_tfm_square = tfm_square
 RELEASE_LAYOUT_tfm       = r75
 RELEASE_LAYOUT_tfm_deep  = r72
+RELEASE_LAYOUT_tfm_square = r76
 CHECKS_tfm               = build/checks/tfm/4.0
 CHECKS_tfm_deep          = build/checks/tfm_deep/3.0
+CHECKS_tfm_square        = build/checks/tfm_square/5.0
 CHECK_GRADE_tfm          = 135
 CHECK_GRADE_tfm_deep     = 115
+CHECK_GRADE_tfm_square   = 115
 PART_tfm                 = Tundra-TFM
 PART_tfm_deep            = Tundra-TFM-D
+PART_tfm_square          = Tundra-TFM-S
 REVISION_tfm             = 4.0
 REVISION_tfm_deep        = 3.0
+REVISION_tfm_square      = 4.0
 IDENT_tfm                = 0x7F34
 IDENT_tfm_deep           = 0x7F41
+IDENT_tfm_square         = 0x7F51
 IDCODE_tfm               = 0x40F31001
 IDCODE_tfm_deep          = 0x10F32001
+IDCODE_tfm_square        = 0x10F33001
 DEPTH_tfm                = 256
 DEPTH_tfm_deep           = 512
+DEPTH_tfm_square         = 256
 CORE_PREFIX_tfm          =
 CORE_PREFIX_tfm_deep     = u_tfm.
+CORE_PREFIX_tfm_square   = u_tfm.
 MACRO_MODEL_tfm          = tb/sram_model.sv
 MACRO_MODEL_tfm_deep     = tb/sram_model_1024.sv
+MACRO_MODEL_tfm_square   = tb/sram_model.sv
 
 ifeq ($(RELEASE_$(LEVEL)),)
 $(error the own checks have no settings for level $(LEVEL))
@@ -329,6 +359,7 @@ BAD            = tests/cases/checks_bad
 # The outline's bad case takes a core shrunk from the level's own outline
 SHRUNK_CORE_tfm      = $(BAD)/shrunk_core.txt
 SHRUNK_CORE_tfm_deep = $(BAD)/shrunk_core_deep.txt
+SHRUNK_CORE_tfm_square = $(BAD)/shrunk_core_square.txt
 SHRUNK_CORE          = $(shell sed -n 's/^core //p' $(SHRUNK_CORE_$(LEVEL)))
 
 # TopMetal1 straps of each supply trunk, one source each at a tap
@@ -432,6 +463,7 @@ check-utilization:
 # A macro of the level's own in a core that it overfills
 OVER_FULL_tfm      = $(BAD)/over_full.def
 OVER_FULL_tfm_deep = $(BAD)/over_full_deep.def
+OVER_FULL_tfm_square = $(BAD)/over_full.def
 
 check-utilization-bad:
 	$(call expect_failure,python3 scripts/utilization.py --def $(OVER_FULL_$(LEVEL)),utilization: FAIL)
@@ -590,6 +622,7 @@ check-ir-taps-bad:
 # that only the window period fails
 IR_PERIOD_BAD_tfm      = $(BAD)/ir_window_period.txt
 IR_PERIOD_BAD_tfm_deep = $(BAD)/ir_window_period_deep.txt
+IR_PERIOD_BAD_tfm_square = $(BAD)/ir_window_period_deep.txt
 IR_PERIOD_BAD          = $(IR_PERIOD_BAD_$(LEVEL))
 
 check-ir-period-bad:
@@ -663,8 +696,9 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)/$(LEVEL)
 
 # What CI runs, in this order
-test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep ci-flow equivalence ci-early ci-floorplan check-floorplan-bad \
-      check-outline-bad check-reset-bad check-utilization-bad ci-deep
+test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep \
+      bench-lockstep-square ci-flow equivalence ci-early ci-floorplan check-floorplan-bad check-outline-bad check-reset-bad \
+      check-utilization-bad ci-deep ci-square
 
 # The deep-capture part's bench, its flow through global placement with the
 # same checks, the early sign-off of its placed DEF, the equivalence of its
@@ -672,18 +706,27 @@ test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad benc
 ci-deep:
 	$(MAKE) --no-print-directory LEVEL=tfm_deep bench-check-deep ci-flow equivalence ci-early ci-floorplan
 
+# The same for the square-outline part
+ci-square:
+	$(MAKE) --no-print-directory LEVEL=tfm_square bench-check-square ci-flow equivalence ci-early ci-floorplan \
+	    check-floorplan-columns-bad
+
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_grades.py
 
 bench-check:
 	signoff run signoff/tfm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-# The bench at the 135 MHz grade's clock, and at the deep-capture part
+# The bench at the 135 MHz grade's clock, at the deep-capture part and at
+# the square-outline part
 bench-check-135:
 	signoff run signoff/tfm135.toml -j $(THREADS) --only design,bench --out build/signoff_ci_135
 
 bench-check-deep:
 	signoff run signoff/tfm_deep.toml -j $(THREADS) --only design,bench --out build/signoff_ci_deep
+
+bench-check-square:
+	signoff run signoff/tfm_square.toml -j $(THREADS) --only design,bench --out build/signoff_ci_square
 
 # Detailed placement after the CI flow, so that the DEF is legal, and the
 # early check of each sign-off level of the layout on it, so that every
@@ -697,7 +740,8 @@ ci-early:
 	done
 
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --chains $(CI_RESULTS)/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(CI_DEF) --config flow/config.mk --level flow/level_$(LEVEL).mk \
+	    --chains $(CI_RESULTS)/scan_chains.txt
 
 # Views for chip integration from the final layout of the level, named
 # after its top. One extraction by OpenROAD, whose extractor sign-off uses,
@@ -713,8 +757,10 @@ ci-floorplan:
 OPEN_ROAD              = openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_MODES_tfm      = func shift capture mbist func135 mbist135
 HANDOFF_MODES_tfm_deep = func shift capture mbist
+HANDOFF_MODES_tfm_square = func shift capture mbist
 HANDOFF_FUNC_tfm       = tfm:func tfm135:func135
 HANDOFF_FUNC_tfm_deep  = tfm_deep:func
+HANDOFF_FUNC_tfm_square  = tfm_square:func
 HANDOFF_MODES          = $(HANDOFF_MODES_$(LEVEL))
 HANDOFF_FUNC           = $(HANDOFF_FUNC_$(LEVEL))
 HANDOFF_ENV            = HANDOFF_DIR=$(HANDOFF) HANDOFF_TOP=$(TOP)
@@ -764,6 +810,7 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 SIGNOFF_ARGS            ?=
 SIGNOFF_LEVELS_tfm      = tfm tfm135
 SIGNOFF_LEVELS_tfm_deep = tfm_deep
+SIGNOFF_LEVELS_tfm_square = tfm_square
 
 signoff-layout: gds eco
 	status=0; \
@@ -778,7 +825,7 @@ signoff-layout: gds eco
 # Both layouts side by side, since the kit's DRC decks take most of a
 # sign-off run on one core each, then the bad benches. Each layout's output
 # goes to its log under build/, which is printed when both have ended
-SIGNOFF_LAYOUTS = tfm tfm_deep
+SIGNOFF_LAYOUTS = tfm tfm_deep tfm_square
 
 signoff:
 	@mkdir -p build

@@ -1,8 +1,8 @@
 # ==============================================================================
-# flow_deep.sdc                Place-and-route constraints of level tfm_deep
+# flow_115.sdc                 Place-and-route constraints of the 115 MHz levels
 # ==============================================================================
 
-# The derivative has only the 115 MHz grade
+# The derivatives tfm_deep and tfm_square have only the 115 MHz grade
 source constraints/grade_115.tcl
 source constraints/clocks_func.tcl
 source constraints/environment.tcl

@@ -5,26 +5,26 @@
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
-# Sample stream, west
+# Sample stream
 # ------------------------------------------------------------------------------
 
 set core [at_mean_arrival clk]
-set west_inputs [get_ports {s_valid s_first s_data[*]}]
-set_input_delay  {*}$core -max 3.5 $west_inputs
-set_input_delay  {*}$core -min 0.0 $west_inputs
+set sample_inputs [get_ports {s_valid s_first s_data[*]}]
+set_input_delay  {*}$core -max 3.5 $sample_inputs
+set_input_delay  {*}$core -min 0.0 $sample_inputs
 set_output_delay {*}$core -max 4.3 [get_ports s_ready]
 set_output_delay {*}$core -min 0.0 [get_ports s_ready]
 
 # ------------------------------------------------------------------------------
-# Pixel stream, east
+# Pixel stream
 # ------------------------------------------------------------------------------
 
-set east_outputs [get_ports {p_valid p_first p_data[*]}]
-set_output_delay {*}$core -max 4.3 $east_outputs
-set_output_delay {*}$core -min 0.0 $east_outputs
+set pixel_outputs [get_ports {p_valid p_first p_data[*]}]
+set_output_delay {*}$core -max 4.3 $pixel_outputs
+set_output_delay {*}$core -min 0.0 $pixel_outputs
 
 # ------------------------------------------------------------------------------
-# Register ring, north
+# Register ring
 # ------------------------------------------------------------------------------
 
 set ring [at_mean_arrival ring_clk]
@@ -37,7 +37,7 @@ set_output_delay {*}$ring -max $ring_budget $ring_outputs
 set_output_delay {*}$ring -min 0.0          $ring_outputs
 
 # ------------------------------------------------------------------------------
-# TAP, south
+# TAP
 # ------------------------------------------------------------------------------
 
 set tap [at_mean_arrival tck]
@@ -50,7 +50,7 @@ set_output_delay {*}$tap -clock_fall -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tap -clock_fall -min 0.0         [get_ports tdo]
 
 # ------------------------------------------------------------------------------
-# Scan ends, south
+# Scan ends
 # ------------------------------------------------------------------------------
 
 # The chains start and end on core flops, so their ends count against clk

@@ -38,8 +38,14 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # exactly, ties and placement buffers as a share measured in the last run
 export TFM_UTILIZATION  = 0.53
 export TFM_PLACE_GROWTH = 0.15
-export TFM_ASPECT       = 2.0
+export TFM_ASPECT      ?= 2.0
 export TFM_DIE_MARGIN   = 11.34
+
+# Macro arrangement and port edges of the level: rows of four pairs with
+# the sample stream west (tfm, tfm_deep), or two columns of four pair
+# stacks with the sample stream south (tfm_square)
+export TFM_ARRANGEMENT ?= rows
+export TFM_PIN_EDGES   ?= samples:west pixels:east ring:north test:south clock:north
 
 # Keep-out of 14 sites beside and two rows above and below each macro
 export MACRO_PLACE_HALO = 6.72 7.56

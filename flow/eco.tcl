@@ -196,14 +196,26 @@ proc hold_delays {margin} {
     }
     set count 0
     foreach name [lsort -unique $short_pins] {
-        # An output port ends a path too, and takes no delay cell here: it
-        # stays short and the misses below report it
+        # An output port ends a path too. Its delay cell goes ahead of the
+        # port's output buffer, since the port net itself is the chip's:
+        # beside the clk root the pixel registers are clocked up to 0.44 ns
+        # ahead of the mean that their budget counts from (first layout of
+        # the square part)
         set pin [get_pins -quiet $name]
+        set ends $pin
         if {![llength $pin]} {
-            puts "ECO: hold at port $name left short, a port takes no delay cell"
-            continue
+            set ends [get_ports $name]
+            set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == output"] 0]
+            set cell_name [expr {[llength $driver] ? [get_full_name [get_cells -of_objects $driver]] : ""}]
+            set inst [expr {$cell_name ne "" ? [$block findInst $cell_name] : "NULL"}]
+            if {$inst eq "NULL" || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                puts "ECO: hold at port $name left short, no output buffer drives it"
+                continue
+            }
+            set pin [get_pins "$cell_name/A"]
+            set name [get_full_name $pin]
         }
-        set setup [find_timing_paths -to $pin -scenes {slow shift_slow} -path_delay max]
+        set setup [find_timing_paths -to $ends -scenes {slow shift_slow} -path_delay max]
         set room [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] : "none"}]
         if {$room eq "none" || $room < 0.2} {
             puts "ECO: hold at $name left short, setup slack $room"
@@ -434,8 +446,10 @@ extract $results/6_0_eco_after
 misses
 
 # Delay cells where the extracted design keeps less than the ECO's hold
-# margin, then routing and extraction again, up to three rounds
-for {set round 1} {$round <= 3} {incr round} {
+# margin, then routing and extraction again, up to five rounds. The route
+# after a round can leave a new short end: the square part's third round
+# left shift-mode hold at 0.021 ns
+for {set round 1} {$round <= 5} {incr round} {
     remove_fillers
     global_route -start_incremental
     set count [hold_delays $::env(TFM_ECO_HOLD_MARGIN)]

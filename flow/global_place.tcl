@@ -13,4 +13,5 @@ foreach region [$block getRegions] {
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] reset_trees.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]
+source [file join [file dirname [info script]] channel_mouths.tcl]
 source [file join [file dirname [info script]] spares.tcl]

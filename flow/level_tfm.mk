@@ -1,5 +1,5 @@
 # ==============================================================================
-# level_tfm.mk                 Level tfm: release 2.2's part, both grades
+# level_tfm.mk                 Level tfm: revision 4.0 of the base part
 # ==============================================================================
 
 export DESIGN_NAME     = tfm_top

@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = tfm_deep
 export MACRO_NAME = RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 # Constraints of synthesis and layout, at 115 MHz
-export TFM_FLOW_SDC = constraints/flow_deep.sdc
+export TFM_FLOW_SDC = constraints/flow_115.sdc
 
 # Frozen outline, in die coordinates (um), derived from the first synthesis
 # of the derivative: 376,016 um2 of cells, 75,247 um2 of scan growth and

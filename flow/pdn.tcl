@@ -57,6 +57,13 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
     lappend openings [list [lindex $left 1] [lindex $right 0]]
 }
 
+# Between two macro columns lies the core column, whose rows need the grid
+# as any other rows do. Moved out of it, the trunks at its edges would
+# stack a VDD and a VSS trunk on one x, so every strap keeps its pitch
+if {$::env(TFM_ARRANGEMENT) eq "columns"} {
+    set openings {}
+}
+
 # A strap of this half width moved clear of every opening, to the nearer side
 proc clear_of_openings {centre half openings} {
     foreach opening $openings {
@@ -80,8 +87,44 @@ set trunk_gap     2.0
 set trunk_count   $::env(TFM_TRUNK_STRAPS)
 set trunk_spacing [expr {$die_w / 10}]
 set trunk_half    [expr {($trunk_count * $trunk_strap + ($trunk_count - 1) * $trunk_gap) / 2}]
+
+# A trunk over a macro column's side edge takes TopVia1 cuts from the core
+# grid and the macro grid side by side, which shorted in 375 places on the
+# first route of the square part. With two macro columns the trunks keep
+# their pitch and shift together by the least offset that clears every
+# side edge by 5 um
+set trunk_offset 0.0
+if {$::env(TFM_ARRANGEMENT) eq "columns"} {
+    set edges {}
+    foreach column $columns {
+        lappend edges {*}$column
+    }
+    proc straddles {offset spacing half edges} {
+        for {set index 0} {$index < 10} {incr index} {
+            set centre [expr {($index + 0.5) * $spacing + $offset}]
+            foreach edge $edges {
+                if {abs($centre - $edge) < $half + 5.0} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+    for {set step 0} {$step <= $trunk_spacing / 2} {incr step} {
+        foreach offset [list $step -$step] {
+            if {![straddles $offset $trunk_spacing $trunk_half $edges]} break
+        }
+        if {![straddles $offset $trunk_spacing $trunk_half $edges]} break
+    }
+    if {[straddles $offset $trunk_spacing $trunk_half $edges]} {
+        error "no offset of the trunks clears the macro columns' side edges"
+    }
+    set trunk_offset [expr {double($offset)}]
+    puts [format "Power grid: trunks shifted by %.1f um, clear of the macro columns' side edges" $trunk_offset]
+}
+
 for {set index 0} {$index < 10} {incr index} {
-    set centre [clear_of_openings [expr {($index + 0.5) * $trunk_spacing}] $trunk_half $openings]
+    set centre [clear_of_openings [expr {($index + 0.5) * $trunk_spacing + $trunk_offset}] $trunk_half $openings]
     set first [expr {$centre - $trunk_half + $trunk_strap / 2}]
     set net [expr {$index % 2 ? "VSS" : "VDD"}]
     add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_strap -pitch [expr {$core_x1 - $core_x0}] \
@@ -97,7 +140,7 @@ set narrow_count  $::env(TFM_GRID_STRAPS)
 set narrow_straps 0
 for {set index -1} {$index <= 10} {incr index} {
     for {set step 1} {$step <= $narrow_count} {incr step} {
-        set centre [expr {($index + 0.5 + double($step) / ($narrow_count + 1)) * $trunk_spacing}]
+        set centre [expr {($index + 0.5 + double($step) / ($narrow_count + 1)) * $trunk_spacing + $trunk_offset}]
         set centre [clear_of_openings $centre [expr {$narrow_w / 2}] $openings]
         if {$centre - $narrow_w < $core_x0 || $centre + $narrow_w > $core_x1} continue
         set net [expr {($index + $step) % 2 ? "VSS" : "VDD"}]

@@ -10,12 +10,14 @@
 LAYOUT              ?= $(ECO)
 REPORT_TAG_tfm       = $(if $(filter build/release/%,$(LAYOUT)),$(word 3,$(subst /, ,$(LAYOUT))),head)-$(notdir $(LAYOUT))
 REPORT_TAG_tfm_deep  = $(LEVEL)-$(RELEASE)-$(notdir $(LAYOUT))
+REPORT_TAG_tfm_square = $(LEVEL)-$(RELEASE)-$(notdir $(LAYOUT))
 REPORT_TAG          ?= $(REPORT_TAG_$(LEVEL))
 REPORT_CONFIG        = $(if $(filter build/release/%,$(LAYOUT)),$(RELEASES)/$(word 3,$(subst /, ,$(LAYOUT)))/src/flow/config.mk,flow/config.mk)
 REPORTS              = build/reports
 REPORT_WORK          = build/reports_work/$(REPORT_TAG)
 REPORT_BAD_tfm       = build/reports_work/bad
 REPORT_BAD_tfm_deep  = build/reports_work/$(LEVEL)-bad
+REPORT_BAD_tfm_square = build/reports_work/$(LEVEL)-bad
 REPORT_BAD           = $(REPORT_BAD_$(LEVEL))
 REPORT_MODES         = func mbist shift capture
 

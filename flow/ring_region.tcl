@@ -22,7 +22,16 @@ if {[llength $units]} {
     set pairs [macro_pairs]
     set bottom [expr {[[[dict get $pairs 0 even] getBBox] yMax] + $halo}]
     set region [odb::dbRegion_create $block "north"]
-    odb::dbBox_create $region [$core xMin] $bottom [$core xMax] [$core yMax]
+
+    # With two macro columns the ring ports stand on the west edge in the
+    # north band, so the units keep to the band's west half, from which the
+    # adopted bits reach the core column
+    if {$::env(TFM_ARRANGEMENT) eq "columns"} {
+        set east [expr {([$core xMin] + [$core xMax]) / 2}]
+    } else {
+        set east [$core xMax]
+    }
+    odb::dbBox_create $region [$core xMin] $bottom $east [$core yMax]
     set group [odb::dbGroup_create $region "north"]
     set members 0
     foreach inst [$block getInsts] {

@@ -35,7 +35,8 @@ set high_master [$db findMaster sg13g2_tiehi]
 # needs long branches that the next registers cannot drive. Each group of
 # such registers therefore gets a set at its centre, as globally placed.
 # The rest lie in two lines of four in the middle band, away from the
-# openings between the columns, which carry the channels' north-south wiring
+# openings between the columns, which carry the channels' north-south
+# wiring, or in the core column between two macro columns
 set groups {}
 for {set lane 0} {$lane < 8} {incr lane} {
     lappend groups lane_$lane "^g_lane\\\[$lane\\\]\\.u_lane\\.(valid_\\d|read_en)\\$"
@@ -76,13 +77,27 @@ foreach {group pattern} $groups {
 }
 
 set pairs [macro_pairs]
-set band_low  [[[dict get $pairs 4 even] getBBox] yMax]
-set band_high [[[dict get $pairs 0 odd] getBBox] yMin]
-for {set pair 0} {$pair < 4} {incr pair} {
-    set box [[dict get $pairs $pair even] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 - round(30 * $dbu)}]
-    foreach share {0.33 0.67} {
-        lappend places [list middle $x [expr {round($band_low + $share * ($band_high - $band_low))}]]
+if {$::env(TFM_ARRANGEMENT) eq "columns"} {
+    # Two lines of four in the core column, at the heights of the channels
+    set column_low  [[[dict get $pairs 0 even] getBBox] xMax]
+    set column_high [[[dict get $pairs 4 even] getBBox] xMin]
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set low  [[[dict get $pairs $pair odd] getBBox] yMax]
+        set high [[[dict get $pairs $pair even] getBBox] yMin]
+        foreach share {0.33 0.67} {
+            lappend places [list column [expr {round($column_low + $share * ($column_high - $column_low))}] \
+                [expr {($low + $high) / 2}]]
+        }
+    }
+} else {
+    set band_low  [[[dict get $pairs 4 even] getBBox] yMax]
+    set band_high [[[dict get $pairs 0 odd] getBBox] yMin]
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set box [[dict get $pairs $pair even] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - round(30 * $dbu)}]
+        foreach share {0.33 0.67} {
+            lappend places [list middle $x [expr {round($band_low + $share * ($band_high - $band_low))}]]
+        }
     }
 }
 

@@ -11,6 +11,7 @@ STUDY_SIGNOFF       ?= build/signoff/$(RELEASE_SIGNOFF)
 # Results of the derivative go to folders named after its level and release
 STUDY_NAME_tfm       = speed
 STUDY_NAME_tfm_deep  = $(LEVEL)-$(RELEASE)/speed
+STUDY_NAME_tfm_square = $(LEVEL)-$(RELEASE)/speed
 STUDY_OUT            = build/study/$(STUDY_NAME_$(LEVEL))
 STUDY_WORK           = build/study_work/$(STUDY_NAME_$(LEVEL))
 STUDY_BAD            = build/study_work/$(if $(filter tfm,$(LEVEL)),bad,$(LEVEL)-$(RELEASE)/bad)

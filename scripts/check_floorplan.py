@@ -19,13 +19,15 @@ VERTICAL_LAYERS = {"Metal2": 0.48, "Metal4": 0.48}
 WIDEST_SUPPLY = {"Metal5": 30.0, "TopMetal1": 30.0}
 DETOUR = 400.0
 
-# Port sides, first match wins
-SIDES = [
-    (r"(clk|rst_n|ring_.*)$", "north"),
-    (r"s_.*", "west"),
-    (r"p_.*", "east"),
-    (r"(tck|tms|tdi|trst_n|tdo|scan_.*|test_mode)$", "south"),
-]
+# Port groups, each on the edge that the level's settings give it
+GROUPS = {
+    "clock": r"clk|rst_n",
+    "ring": r"ring_.*",
+    "samples": r"s_.*",
+    "pixels": r"p_.*",
+    "test": r"tck|tms|tdi|trst_n|tdo|scan_.*|test_mode",
+}
+DEFAULT_EDGES = "samples:west pixels:east ring:north test:south clock:north"
 
 
 # ------------------------------------------------------------------------------
@@ -110,6 +112,15 @@ def read_def(path):
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     for shape in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)", section[1] if section else ""):
         design["supply"].append((shape[1], scale(shape[2])))
+
+    # Full-height TopMetal1 stripes by net, as centre line and width
+    design["stripes"] = []
+    for net in re.finditer(r"^\s*-\s+(\S+)(.*?);", section[1] if section else "", re.M | re.S):
+        for stripe in re.finditer(r"(?:ROUTED|NEW)\s+TopMetal1\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
+                                  r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)", net[2]):
+            width, x, y1, x2, y2 = stripe.groups()
+            if x2 in ("*", x) and y2 != "*":
+                design["stripes"].append((net[1], scale(x), scale(width), abs(scale(y2) - scale(y1))))
     return design
 
 
@@ -185,6 +196,7 @@ def check(design, masters, settings, fastroute, report):
     aspect = float(settings.get("TFM_ASPECT", "2.0"))
     report.item("outline", abs(die_w / die_h - aspect) < 1e-3,
                 f"die {die_w:.2f} x {die_h:.2f} um, {die_w / die_h:.4f}:1 west to east, target {aspect:g}:1")
+    arrangement = settings.get("TFM_ARRANGEMENT", "rows")
 
     # Keep-outs
     halo_x, halo_y = map(float, settings.get("MACRO_PLACE_HALO", "0 0").split())
@@ -204,18 +216,31 @@ def check(design, masters, settings, fastroute, report):
                 + (f", such as {intruders[0]}" if intruders else ""))
 
     # Pin sides
+    sides = dict(item.split(":") for item in settings.get("TFM_PIN_EDGES", DEFAULT_EDGES).split())
+    macro_low = min((y for _, _, y, _ in macros.values()), default=die_y1)
+    macro_high = max((y + masters[m]["size"][1] for m, _, y, _ in macros.values()), default=die_y2)
     wrong, off_centre = [], []
     edges = {"west": lambda x, y: x - die_x1, "east": lambda x, y: die_x2 - x,
              "south": lambda x, y: y - die_y1, "north": lambda x, y: die_y2 - y}
     for name, (x, y, layer) in design["pins"].items():
         bare = re.sub(r"\\?\[.*", "", name)
-        expected = next((side for pattern, side in SIDES if re.fullmatch(pattern, bare)), None)
+        group = next((group for group, pattern in GROUPS.items() if re.fullmatch(pattern, bare)), None)
+        expected = sides.get(group)
         actual = min(edges, key=lambda side: edges[side](x, y))
         if expected is None or expected != actual:
             wrong.append(f"{name} on {actual}, expected {expected}")
-        if bare in ("clk", "rst_n") and abs(x - (die_x1 + die_w / 2)) > 0.05 * die_w:
+            continue
+        along, length = (x - die_x1, die_w) if actual in ("north", "south") else (y - die_y1, die_h)
+        if group == "clock" and abs(along - length / 2) > 0.05 * length:
             off_centre.append(name)
-        if bare.startswith(("s_", "p_")) and abs(y - (die_y1 + die_h / 2)) > 0.15 * die_h:
+        if group in ("samples", "pixels") and abs(along - length / 2) > 0.15 * length:
+            off_centre.append(name)
+
+        # Beside two macro columns, the ring keeps to the north band and the
+        # test ports to the south band, so that no port wire crosses a column
+        if arrangement == "columns" and group == "ring" and y < macro_high:
+            off_centre.append(name)
+        if arrangement == "columns" and group == "test" and y > macro_low:
             off_centre.append(name)
     report.item("pin sides", not wrong and not off_centre and design["pins"],
                 f"{len(design['pins'])} pins, {len(wrong)} on a wrong side, {len(off_centre)} away from their span"
@@ -244,6 +269,55 @@ def check(design, masters, settings, fastroute, report):
     report.item("macros", not faults and len(pairs) == 8,
                 f"{len(macros)} macros in {len(pairs)} pairs, R0 and MX only, pins facing their channel"
                 + (f": {faults[0]}" if faults else ""))
+
+    # Back edges of macros one above the other carry Metal2 obstructions
+    # just inside them, so they stand two halos apart at least
+    pair_of = {name: (int(m[1]) if (m := re.search(r"pair\D*?(\d+)", name.replace("\\", ""))) else None)
+               for name in macros}
+    closest = None
+    for lower, (master, x, y, _) in macros.items():
+        width, height = masters[master]["size"]
+        for upper, (master_up, x_up, y_up, _) in macros.items():
+            width_up = masters[master_up]["size"][0]
+            if upper == lower or y_up < y + height or x_up >= x + width or x >= x_up + width_up:
+                continue
+            if pair_of[upper] is not None and pair_of[upper] == pair_of[lower]:
+                continue
+            gap = y_up - y - height
+            if closest is None or gap < closest[0]:
+                closest = (gap, lower, upper)
+    if closest is None:
+        report.item("back edges", True, "no macro stands above another of a different pair")
+    else:
+        report.item("back edges", closest[0] >= 2 * halo_y - 1e-6,
+                    f"closest back edges {closest[0]:.2f} um apart ({closest[1]} under {closest[2]}), "
+                    f"at least {2 * halo_y:.2f} um asked")
+
+    # Supply trunks alternate from the west, never two on one x. Between two
+    # macro columns the trunks keep one pitch over the core column
+    trunk_width = 19.0
+    trunks = sorted((x, net) for net, x, width, length in design["stripes"]
+                    if abs(width - trunk_width) < 1e-6 and length > 0.9 * die_h)
+    merged = []
+    for x, net in trunks:
+        if merged and merged[-1][1] == net and x - merged[-1][2] < 2 * trunk_width + 2.0 + 1e-6:
+            merged[-1][2] = x
+        else:
+            merged.append([x, net, x])
+    centres = [((first + last) / 2, net) for first, net, last in merged]
+    trunk_faults = []
+    if len(centres) != 10:
+        trunk_faults.append(f"{len(centres)} trunks, not 10")
+    trunk_faults += [f"{net_a} at {x_a:.1f} and {net_b} at {x_b:.1f} um" for (x_a, net_a), (x_b, net_b)
+                     in zip(centres, centres[1:]) if net_a == net_b or x_b - x_a < 2 * trunk_width]
+    if arrangement == "columns":
+        pitch = die_w / 10
+        trunk_faults += [f"trunks at {x_a:.1f} and {x_b:.1f} um, {x_b - x_a:.1f} um apart"
+                         for (x_a, _), (x_b, _) in zip(centres, centres[1:]) if abs(x_b - x_a - pitch) > 1.0]
+    report.item("trunks", not trunk_faults,
+                f"{len(centres)} TopMetal1 trunks, alternating from the west"
+                + (f", at a pitch of {die_w / 10:.2f} um" if arrangement == "columns" else "")
+                + (f": {trunk_faults[0]}" if trunk_faults else ""))
 
     # Routing layers
     low, high = settings.get("MIN_ROUTING_LAYER", ""), settings.get("MAX_ROUTING_LAYER", "")
@@ -419,11 +493,14 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--level", help="settings of the level, which override the flow's")
     parser.add_argument("--lef", action="append")
     parser.add_argument("--chains", help="scan chain list of the flow")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
+    if args.level:
+        settings.update(read_settings(args.level))
     fastroute = {}
     fastroute_file = Path(args.config).with_name("fastroute.tcl")
     if fastroute_file.exists():
