@@ -13,7 +13,9 @@ source [file join [file dirname [info script]] pairs.tcl]
 # (floorplan check of the first placement). Every net that enters a
 # channel therefore enters through a buffer of its own at the channel's
 # mouth, and repair then buffers the trunks in the core column and the
-# branches inside each channel
+# branches inside each channel. Design repair first takes out the buffers
+# that it finds without need, 1,322 of 2,215 on the square part's first
+# layout, whose placement left 15 crossing nets at the busiest opening
 if {$::env(TFM_ARRANGEMENT) eq "columns"} {
     set block [ord::get_db_block]
     set db    [ord::get_db]

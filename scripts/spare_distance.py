@@ -36,14 +36,15 @@ ANTENNA = re.compile(r"sg13g2_antenna")
 CLOCK_TREE = re.compile(r"clkbuf_|clkload|clk_macro_buffer_|clk_macro_delay_|\w+_root_delay_\d+")
 BUFFER_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 FLOW_BUFFER = re.compile(r"(input|output|load_slew|fanout|max_cap|wire|hold|rebuffer|split)\d+"
-                         r"|reset_tree_\d+|scan_enable_tree_\d+|scan_(in|out)_buffer_\d+")
+                         r"|reset_tree_\d+|scan_enable_tree_\d+|scan_(in|out)_buffer_\d+|channel_mouth_\d+_\d+")
 
 LOGIC_DEFINITION = (
     "Logic cells are all instances except fill and decap cells, taps, tie cells, antenna diodes, "
     "spare cells and their ties, the SRAM macros, clock-tree buffers and inverters (clkbuf_*, "
     "clk_macro_buffer_*, clk_macro_delay_* and the clock roots' *_root_delay_*), and buffers, inverters and delay cells "
     "that the flow names as it inserts them (input, output, load_slew, fanout, max_cap, wire, hold, "
-    "rebuffer and split N, reset_tree_N, scan_enable_tree_N, scan_in_buffer_N and scan_out_buffer_N)."
+    "rebuffer and split N, reset_tree_N, scan_enable_tree_N, scan_in_buffer_N, scan_out_buffer_N and "
+    "channel_mouth_P_N)."
 )
 
 
