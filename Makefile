@@ -64,7 +64,7 @@ CTS_FILES       = $(COMMON_FILES) flow/clock_prepare.tcl flow/clock_macros.tcl f
                   flow/timing_report.tcl flow/shift_hold.tcl flow/recover_buffers.tcl
 ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: test model-test bench-check bench-check-135 bench-check-deep bench-check-square ci-deep ci-square ci-early ci-floorplan handoff signoff signoff-layout
+.PHONY: test model-test bench-check bench-check-135 bench-check-deep bench-check-square ci-deep ci-square ci-derivatives ci-early ci-floorplan handoff signoff signoff-layout
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
         check-floorplan check-floorplan-bad check-floorplan-columns-bad check-outline-bad ci-flow equivalence FORCE
 all: gds
@@ -698,7 +698,7 @@ HANDOFF    = build/handoff/$(RELEASE)/$(LEVEL)
 # What CI runs, in this order
 test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep \
       bench-lockstep-square ci-flow equivalence ci-early ci-floorplan check-floorplan-bad check-outline-bad check-reset-bad \
-      check-utilization-bad ci-deep ci-square
+      check-utilization-bad ci-derivatives
 
 # The deep-capture part's bench, its flow through global placement with the
 # same checks, the early sign-off of its placed DEF, the equivalence of its
@@ -710,6 +710,22 @@ ci-deep:
 ci-square:
 	$(MAKE) --no-print-directory LEVEL=tfm_square bench-check-square ci-flow equivalence ci-early ci-floorplan \
 	    check-floorplan-columns-bad
+
+# Both derivatives side by side at half the threads each, their output in
+# logs under build/ that are printed when both have ended
+ci-derivatives:
+	@mkdir -p build
+	status=0; \
+	for level in deep square; do \
+	    { $(MAKE) --no-print-directory ci-$$level THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/ci_$$level.log 2>&1; \
+	      echo $$? > build/ci_$$level.status; } & \
+	done; \
+	wait; \
+	for level in deep square; do \
+	    echo "==== ci-$$level"; cat build/ci_$$level.log; \
+	    test "$$(cat build/ci_$$level.status)" = 0 || { echo "ci-derivatives: ci-$$level failed"; status=1; }; \
+	done; \
+	exit $$status
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_grades.py

@@ -89,8 +89,8 @@ set trunk_spacing [expr {$die_w / 10}]
 set trunk_half    [expr {($trunk_count * $trunk_strap + ($trunk_count - 1) * $trunk_gap) / 2}]
 
 # A trunk over a macro column's side edge takes TopVia1 cuts from the core
-# grid and the macro grid side by side, which shorted in 375 places on the
-# first route of the square part. With two macro columns the trunks keep
+# grid and the macro grid side by side, which left 250 cut short, cut
+# spacing and minimum cut markers on the first route of the square part. With two macro columns the trunks keep
 # their pitch and shift together by the least offset that clears every
 # side edge by 5 um
 set trunk_offset 0.0
