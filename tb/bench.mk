@@ -6,7 +6,7 @@ ifndef SIM_COMMAND
 include tools/tools.mk
 endif
 
-.PHONY: bench-bad bench-wrap-bad bench-marks-bad bench-clamp-bad mutants-seeds
+.PHONY: bench-bad bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad mutants-seeds
 
 BENCH_BAD   = build/bench_bad
 BENCH_JOBS  = 4
@@ -36,7 +36,7 @@ define bench_expect_fault
 	echo "$@: $(2) failed on its fault, as it must"
 endef
 
-bench-bad: bench-wrap-bad bench-marks-bad bench-clamp-bad
+bench-bad: bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad
 
 # ------------------------------------------------------------------------------
 # Wrapped grid coordinate
@@ -127,3 +127,28 @@ bench-clamp-bad:
 	    echo "$@: release 3.0's generator does not carry the 16-bit clamp at depth 256"; exit 1; }
 	$(call bench_files,$(BENCH_CLAMP)/src/design.json,$(BENCH_CLAMP)/src)
 	$(call bench_expect_fault,$(BENCH_CLAMP)/src/files.f,+test=edges,$(BENCH_CLAMP)/edges.log,$(BENCH_CLAMP_FAULT))
+
+# The random run on the same RTL must fail at the first far set, whose
+# pairs past 32.767 mm the 16-bit clamp reads early. A copy of the bench
+# without far sets must fail for want of such a set, so that the property
+# cannot leave the run unnoticed.
+BENCH_RANDOM_CLAMP = $(BENCH_BAD)/random_clamp
+BENCH_RANDOM_FAULT = frame [0-9]* (far set 0) pixel 14 at edge [0-9]*: p_data 000702, expected 000301
+BENCH_NO_FAR_FAULT = bench: no set of the random run has a pair inside the window with an axis above 65535
+
+bench-random-clamp-bad:
+	rm -rf $(BENCH_RANDOM_CLAMP) && mkdir -p $(BENCH_RANDOM_CLAMP)/src $(BENCH_RANDOM_CLAMP)/no_far
+	@git cat-file -e '$(BENCH_R30)^{commit}' 2>/dev/null || { \
+	    echo "$@: commit $(BENCH_R30) of release 3.0 is not in this clone, so its RTL cannot be built"; exit 1; }
+	git archive $(BENCH_R30) design.json rtl | tar -x -C $(BENCH_RANDOM_CLAMP)/src
+	@grep -q "AXIS_W   = (DEPTH == 512) ? 17 : 16;" $(BENCH_RANDOM_CLAMP)/src/rtl/tfm_tof.sv || { \
+	    echo "$@: release 3.0's generator does not carry the 16-bit clamp at depth 256"; exit 1; }
+	$(call bench_files,$(BENCH_RANDOM_CLAMP)/src/design.json,$(BENCH_RANDOM_CLAMP)/src)
+	$(call bench_expect_fault,$(BENCH_RANDOM_CLAMP)/src/files.f,+test=random +seed=7,$(BENCH_RANDOM_CLAMP)/random.log,$(BENCH_RANDOM_FAULT))
+	sed 's/^\(  localparam int  FAR_SETS *= *\)[0-9]*;/\10;/' tb/tfm_tb.sv > $(BENCH_RANDOM_CLAMP)/no_far/tfm_tb.sv
+	@grep -q "FAR_SETS       = 0;" $(BENCH_RANDOM_CLAMP)/no_far/tfm_tb.sv || { \
+	    echo "$@: the count of far sets was not found in tb/tfm_tb.sv"; exit 1; }
+	cp -r rtl $(BENCH_RANDOM_CLAMP)/no_far/rtl
+	$(call bench_files,design.json,$(BENCH_RANDOM_CLAMP)/no_far)
+	sed -i 's#^tb/tfm_tb.sv$$#$(BENCH_RANDOM_CLAMP)/no_far/tfm_tb.sv#' $(BENCH_RANDOM_CLAMP)/no_far/files.f
+	$(call bench_expect_fault,$(BENCH_RANDOM_CLAMP)/no_far/files.f,+test=random +seed=7,$(BENCH_RANDOM_CLAMP)/no_far.log,$(BENCH_NO_FAR_FAULT))

@@ -36,8 +36,10 @@ module tfm_tb;
   // the clk edges from the Update-IR falling edge to a stopped port.
   localparam int  MBIST_START    = 12;
 
-  // Random sets imaged at the wear face in the random run
+  // Random sets imaged at the wear face, and beyond 32.767 mm, in the
+  // random run
   localparam int  SURFACE_SETS   = 4;
+  localparam int  FAR_SETS       = 3;
 
   localparam int  RESET_CORE     = 12;
   localparam int  RESET_RING     = 4;
@@ -1517,7 +1519,7 @@ module tfm_tb;
       load_case(names[i]);
       check_case_list(names[i]);
       sets[i] = case_config;
-      clamp_note({"case ", names[i]}, frame_counts(sets[i]));
+      reach_note({"case ", names[i]}, sets[i]);
     end
 
     // rand_a committed while idle
@@ -1578,7 +1580,7 @@ module tfm_tb;
     for (int i = 0; i < 10; i++) begin
       values = random_config();
       note($sformatf("random set %0d: %s, K %0d", i, config_text(values), samples_per_length(values)));
-      clamp_note($sformatf("random set %0d", i), frame_counts(values));
+      reach_note($sformatf("random set %0d", i), values);
       foreach (source[b]) source[b] = random_beat();
       commit_and_adopt(values);
       core_config = values;
@@ -1591,7 +1593,7 @@ module tfm_tb;
     for (int i = 0; i < SURFACE_SETS; i++) begin
       values = surface_config();
       note($sformatf("surface set %0d: %s, K %0d", i, config_text(values), samples_per_length(values)));
-      clamp_note($sformatf("surface set %0d", i), frame_counts(values));
+      reach_note($sformatf("surface set %0d", i), values);
       foreach (source[b]) source[b] = random_beat();
       commit_and_adopt(values);
       core_config = values;
@@ -1606,13 +1608,74 @@ module tfm_tb;
       if (reference.lane_dead[l] == 0 || reference.lane_inside[l] == 0)
         fail($sformatf("bench: lane %0d has no pair on one side of sample %0d in the surface sets", l, WINDOW_FIRST));
     end
+
+    // Grids past 32.767 mm at a low K
+    for (int i = 0; i < FAR_SETS; i++) begin
+      values = far_config(i);
+      note($sformatf("far set %0d: %s, K %0d", i, config_text(values), samples_per_length(values)));
+      reach_note($sformatf("far set %0d", i), values);
+      foreach (source[b]) source[b] = random_beat();
+      commit_and_adopt(values);
+      core_config = values;
+      next_label  = $sformatf("far set %0d", i);
+      run_frame(random_below(60));
+    end
+    next_label  = "";
     stream_junk = 0;
-    expect_status(0, 0, generation, 13 + SURFACE_SETS);
+    expect_status(0, 0, generation, 13 + SURFACE_SETS + FAR_SETS);
+
+    // Without such a set the run would not tell the two clamps apart
+    note($sformatf("random run: %0d sets with a pair inside the window past %0d half-um:%s",
+                   far_reaching, RELEASE_AXIS, far_list));
+    if (far_reaching == 0)
+      fail($sformatf("bench: no set of the random run has a pair inside the window with an axis above %0d",
+                     RELEASE_AXIS));
   endtask
 
   function automatic void clamp_note(string label, clamp_counts counts);
     note($sformatf("%s: %0d pairs in %0d pixels changed by the 17-bit clamp", label,
                    counts.changed_pairs, counts.changed_pixels));
+  endfunction
+
+  // Widest axis of a pair inside the window
+  function automatic longint widest_axis_inside(config_set values);
+    leg_info info [16];
+    longint  x;
+    longint  z;
+    longint  axis;
+    longint  widest;
+    int      scale;
+    widest = 0;
+    scale  = samples_per_length(values);
+    for (int n = 0; n < pixel_count(values); n++) begin
+      pixel_place(values, n, x, z);
+      for (int e = 0; e < 16; e++) info[e] = leg_detail(x, z, e, int'(values[CFG_PITCH]), scale);
+      for (int t = 0; t < 16; t++) begin
+        for (int r = 0; r < 16; r++) begin
+          axis = (info[t].axis > info[r].axis) ? info[t].axis : info[r].axis;
+          if (in_window(info[t].leg + info[r].leg) && axis > widest) widest = axis;
+        end
+      end
+    end
+    return widest;
+  endfunction
+
+  // Sets of the random run with a pair inside the window past the 16-bit
+  // clamp
+  int    far_reaching = 0;
+  string far_list     = "";
+
+  function automatic void reach_note(string label, config_set values);
+    clamp_counts counts;
+    longint      widest;
+    counts = frame_counts(values);
+    clamp_note(label, counts);
+    if (counts.wide_axis_inside == 0) return;
+    widest = widest_axis_inside(values);
+    note($sformatf("%s: %0d pairs inside the window with an axis above %0d, %0d of them early with the 16-bit clamp, widest axis %0d (%0.3f mm)",
+                   label, counts.wide_axis_inside, RELEASE_AXIS, counts.wide_axis_early, widest, real'(widest) / 2000.0));
+    far_reaching = far_reaching + 1;
+    far_list     = {far_list, " ", label};
   endfunction
 
   // A probe and grid on which most pairs fall inside the window
@@ -1668,6 +1731,90 @@ module tfm_tb;
     values[CFG_X0]     = 16'(-(columns - 1) * step / 2 + random_below(step + 1) - step / 2);
     values[CFG_Z0]     = 16'(random_below(near + 1) - near / 2);
     values[CFG_DZ]     = 16'(10 + random_below(near / 2 + 1));
+    return values;
+  endfunction
+
+  // A probe and grid with one pixel past 32.767 mm, in depth in even sets
+  // and across in odd ones, at a K whose window reaches 38.5 to 72 mm. That
+  // pixel lies more than 33.768 mm from its nearest element along the axis
+  // and within 95% of the reach of it, so the element's own pair falls
+  // inside the window, and the 16-bit clamp shortens its axis by at least
+  // 2,000 half-um, which moves its leg.
+  function automatic config_set far_config(int index);
+    config_set values;
+    int        pitch;
+    int        speed;
+    int        reach;
+    int        x;
+    int        z;
+    int        distance;
+    int        columns;
+    int        rows;
+    int        column;
+    int        row;
+    int        low;
+    int        high;
+    int        step_x;
+    int        step_z;
+    values             = default_config();
+    pitch              = 300 + random_below(901);
+    speed              = 1480 + random_below(4921);
+    reach              = 38500 + random_below(33501);
+    values[CFG_PITCH]  = 16'(pitch);
+    values[CFG_SPEED]  = 16'(speed);
+    values[CFG_RATE]   = 16'((4 * (WINDOW_LAST + 1) * 131072 / reach * speed + 2048) / 4096);
+    reach              = 4 * (WINDOW_LAST + 1) * 131072 / samples_per_length(values);
+
+    if (index % 2 == 0) begin
+      // Depth. Z0 holds at most 32,767, so the pixel lies in row 1 or below.
+      z       = 33768 + random_below(9 * reach / 10 - 33768 + 1);
+      x       = random_below(6 * reach / 10 + 1) - 3 * reach / 10;
+      rows    = 2 + random_below(7);
+      row     = 1 + random_below(rows - 1);
+      low     = (z - 32767 + row - 1) / row;
+      if (low < 50) low = 50;
+      high    = z / row;
+      if (high > 32767) high = 32767;
+      if (high > low + reach / 8) high = low + reach / 8;
+      step_z  = low + random_below(high - low + 1);
+      columns = 1 + random_below(8);
+      column  = random_below(columns);
+      high    = (32767 - (x < 0 ? -x : x)) / (column > 0 ? column : 1);
+      if (high > reach / 8) high = reach / 8;
+      step_x  = (random_below(2) ? -1 : 1) * (50 + random_below(high - 50 + 1));
+    end else begin
+      // Across, beyond the outer element on either side. X0 holds at most
+      // 32,767 in size, so the pixel lies in column 1 or further.
+      distance = 33768 + random_below(9 * reach / 10 - 33768 + 1);
+      x        = (15 * pitch + 1) / 2 + distance;
+      z        = random_below(3 * reach / 10 + 1);
+      columns  = 3 + random_below(6);
+      column   = (x - 32767 + 32766) / 32767;
+      column   = column + random_below(columns - column);
+      low      = (x - 32767 + column - 1) / column;
+      if (low < 50) low = 50;
+      high     = (x + 32767) / column;
+      if (high > 32767) high = 32767;
+      if (high > low + reach / 8) high = low + reach / 8;
+      step_x   = low + random_below(high - low + 1);
+      if (random_below(2)) begin
+        x      = -x;
+        step_x = -step_x;
+      end
+      rows     = 1 + random_below(8);
+      row      = random_below(rows);
+      if (row > 0 && z / row < 50) row = 0;
+      high     = 50 + reach / 10;
+      if (row > 0 && high > z / row) high = z / row;
+      step_z   = 50 + random_below(high - 50 + 1);
+    end
+
+    values[CFG_NX] = 16'(columns - 1);
+    values[CFG_NZ] = 16'(rows - 1);
+    values[CFG_DX] = 16'(step_x);
+    values[CFG_DZ] = 16'(step_z);
+    values[CFG_X0] = 16'(x - column * step_x);
+    values[CFG_Z0] = 16'(z - row * step_z);
     return values;
   endfunction
 
@@ -2029,6 +2176,69 @@ module tfm_tb;
     core_config = next;
   endtask
 
+  // COMMIT while idle, with STATUS read at each of the following ring
+  // edges. The clk phase at a ring edge repeats every eight ring edges at
+  // both grades, so the commits take each of the eight in turn.
+  localparam int COMMIT_READS = 12;
+
+  task automatic time_commit_handshake(int commits);
+    int          tickets [COMMIT_READS + 1];
+    logic [31:0] reply;
+    int          state;
+    longint      commit_at;
+    realtime     ring_time;
+    realtime     phase;
+    int          adopted;
+    int          pending;
+    int          adopted_least;
+    int          adopted_most;
+    int          pending_least;
+    int          pending_most;
+    adopted_least = COMMIT_READS;
+    adopted_most  = 0;
+    pending_least = COMMIT_READS;
+    pending_most  = 0;
+    for (int i = 0; i < commits; i++) begin
+      commit_at = ring_edge + 4;
+      while (commit_at % 8 != i % 8) commit_at++;
+      tickets[0] = ring_post(flit_of(0, 1, 0, ADDR_COMMIT, 16'h0), commit_at);
+      for (int k = 1; k <= COMMIT_READS; k++)
+        tickets[k] = ring_post(flit_of(0, 0, 0, ADDR_STATUS, 16'h0), commit_at + k);
+      while (ring_edge < commit_at) @(ring_tick);
+      ring_time = ring_edge_time;
+      @(clk_tick);
+      phase = clk_edge_time - ring_time;
+
+      // First read with the new generation, last with the commit pending
+      generation = generation + 1;
+      adopted    = -1;
+      pending    = 0;
+      for (int k = 0; k <= COMMIT_READS; k++) begin
+        ring_wait(tickets[k], reply, state);
+        if (state != 1) fail($sformatf("commit timing: ring ticket %0d not answered", tickets[k]));
+        if (k == 0) continue;
+        if (adopted < 0 && int'(reply[11:8]) == generation % 16) adopted = k;
+        if (reply[14]) pending = k;
+      end
+      if (adopted < 0 || pending == COMMIT_READS) begin
+        fail($sformatf("commit timing: STATUS %04h %0d ring edges after COMMIT", reply[15:0], COMMIT_READS));
+        continue;
+      end
+      note($sformatf("commit timing: clk edge %0.3f ns after the COMMIT ring edge, generation in STATUS from ring edge %0d, pending to edge %0d",
+                     phase, adopted, pending));
+      if (adopted < adopted_least) adopted_least = adopted;
+      if (adopted > adopted_most)  adopted_most  = adopted;
+      if (pending < pending_least) pending_least = pending;
+      if (pending > pending_most)  pending_most  = pending;
+    end
+    note($sformatf("commit timing over %0d commits: generation in STATUS from ring edge %0d to %0d (%0.3f to %0.3f us), pending to edge %0d to %0d (%0.3f to %0.3f us)",
+                   commits, adopted_least, adopted_most, adopted_least * RING_PERIOD / 1000.0,
+                   adopted_most * RING_PERIOD / 1000.0, pending_least, pending_most,
+                   pending_least * RING_PERIOD / 1000.0, pending_most * RING_PERIOD / 1000.0));
+    $display("FIGURE commit_generation_edges %0d", adopted_most);
+    $display("FIGURE commit_pending_edges %0d", pending_most);
+  endtask
+
   task automatic test_commit();
     config_set   set_c;
     config_set   set_d;
@@ -2236,6 +2446,10 @@ module tfm_tb;
       core_config = held_set;
     end
     run_frame();
+    expect_status(0, 0, generation, frames_since_reset);
+
+    // Handshake times seen at the ring, with the held set unchanged
+    time_commit_handshake(24);
     expect_status(0, 0, generation, frames_since_reset);
   endtask
 
@@ -2491,6 +2705,54 @@ module tfm_tb;
                      mbist_cycles, MARCH_CYCLES, MBIST_CYCLES + 2));
   endtask
 
+  // MBIST_STATUS captured every fifth tck edge from Run-Test/Idle, with
+  // only the done bit shifted out, until it shows done. Edges are counted
+  // from the Update-IR falling edge of MBIST_RUN. The first run brackets
+  // the edge from which done is captured within five edges, and each later
+  // run places one capture in the middle of what is left, so three runs
+  // find the edge to within one or two.
+  longint  mbist_done_edge  = -1;
+  longint  mbist_busy_edge  = -1;
+  realtime mbist_done_delay = 0.0;
+  int      mbist_timed_runs = 0;
+
+  task automatic time_mbist_done(string label, longint start_edge, realtime start_time);
+    logic    done;
+    longint  probe;
+    longint  capture;
+    longint  busy;
+    realtime delay;
+    probe = (mbist_done_edge < 0) ? 0 : mbist_busy_edge + (mbist_done_edge - mbist_busy_edge + 1) / 2;
+    if (tap_ir != IR_MBIST_STATUS) tap_instruction(IR_MBIST_STATUS);
+    while ((tck_edge + 3 - start_edge) % 5 != probe % 5) tap_move(1'b0);
+    busy = -1;
+    tap_move(1'b1);
+    forever begin
+      tap_move(1'b0);
+      tap_move(1'b0);
+      capture = tck_edge - start_edge;
+      delay   = $realtime - start_time;
+      tap_clock(1'b1, 1'b0, done);
+      tap_move(1'b1);
+      if (done === 1'b1) break;
+      busy = capture;
+      if (capture > 3 * MBIST_CYCLES * clk_period / TCK_PERIOD) begin
+        fail($sformatf("MBIST %s: no done in MBIST_STATUS %0d tck edges after MBIST_RUN", label, capture));
+        break;
+      end
+      tap_move(1'b1);
+    end
+    tap_move(1'b0);
+    note($sformatf("MBIST %s: MBIST_STATUS shows done at tck edge %0d after MBIST_RUN (%0.3f us), not at edge %0d",
+                   label, capture, delay / 1000.0, busy));
+    mbist_timed_runs = mbist_timed_runs + 1;
+    if (mbist_done_edge < 0 || capture < mbist_done_edge) begin
+      mbist_done_edge  = capture;
+      mbist_done_delay = delay;
+    end
+    if (busy > mbist_busy_edge) mbist_busy_edge = busy;
+  endtask
+
   // rst_n pulse with s_ready high, and the edge at which s_ready is first low
   task automatic reset_reaction(output int seen);
     longint at;
@@ -2519,6 +2781,8 @@ module tfm_tb;
     logic [3:0]  codes [4];
     int          target;
     longint      at;
+    longint      start_edge;
+    realtime     start_time;
 
     power_up();
     read_idcode_after_reset();
@@ -2586,6 +2850,9 @@ module tfm_tb;
     stream_start(0, BEATS - 1);
     while (wp_count < 2000) @(clk_tick);
     tap_instruction(IR_MBIST_RUN);
+    start_edge = tck_edge - 1;
+    start_time = tap_update_time;
+    time_mbist_done("in capture", start_edge, start_time);
     wait_mbist_end(1);
     check_mbist_length();
     stream_active = 0;
@@ -2602,11 +2869,27 @@ module tfm_tb;
     stream_start(0, BEATS - 1);
     while (!(frame_active && frame_next >= 10)) @(clk_tick);
     tap_instruction(IR_MBIST_RUN);
+    start_edge = tck_edge - 1;
+    start_time = tap_update_time;
+    time_mbist_done("in imaging", start_edge, start_time);
     wait_mbist_end(1);
     if (frames_finished >= target) fail("frame finished although MBIST started in its imaging");
     frame_from_case = 0;
     wait_clk(SLOT * 4);
     run_case_frame();
+
+    // Run from idle, timed at the TAP
+    while (at_s_ready !== 1'b1) @(clk_tick);
+    tap_instruction(IR_MBIST_RUN);
+    start_edge = tck_edge - 1;
+    start_time = tap_update_time;
+    time_mbist_done("from idle", start_edge, start_time);
+    wait_mbist_end(1);
+    check_mbist_length();
+    note($sformatf("MBIST done: MBIST_STATUS first shows it at tck edge %0d (%0.3f us), and a capture at edge %0d does not, over %0d runs",
+                   mbist_done_edge, mbist_done_delay / 1000.0, mbist_busy_edge, mbist_timed_runs));
+    $display("FIGURE mbist_done_tck %0d", mbist_done_edge);
+    $display("FIGURE mbist_done_us %0.3f", mbist_done_delay / 1000.0);
 
     // rst_n clears the results, and abandons a run
     read_mbist_status(status);
