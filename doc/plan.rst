@@ -694,9 +694,10 @@ edge, and drops the request one edge after seeing the acknowledge. Three
 not at 115 MHz (26.1 ns), which makes the handshake shorter at 135 MHz.
 
 The times at each grade, worked out from these cycle counts at the nominal
-periods, are given in the following table. The MBIST rows
-count from the ``tck`` edge at which MBIST_RUN becomes current (Update-IR),
-for a run of at most 5,130 ``clk`` cycles (section 8.2), and the done flag
+periods, are given in the following table. The MBIST rows count the rising
+``tck`` edges after the falling edge in Update-IR at which MBIST_RUN becomes
+current, so edge ``n`` comes ``n - 0.5`` cycles after it. They hold for a
+run of at most 5,130 ``clk`` cycles (section 8.2), after which the done flag
 crosses into ``tck`` through two stages. The commit rows count from the
 ``ring_clk`` edge that takes the COMMIT flit, with the core neither imaging
 nor testing.
@@ -706,18 +707,43 @@ Event                                  115 MHz (8.696 ns)          135 MHz (7.40
 =====================================  ==========================  ==========================
 ``rst_n``, 12 ``clk`` cycles           104.4 ns                    88.9 ns
 March C-, 5,122 ``clk`` cycles         44.54 us                    37.94 us
-MBIST done in the core, at most        44.61 us, 893 ``tck``       38.00 us, 760 ``tck``
-                                       cycles                      cycles
-MBIST_STATUS captures done from        ``tck`` edge 895            ``tck`` edge 762
+MBIST done in the core, at most        44.61 us, before ``tck``    38.00 us, before ``tck``
+                                       edge 893                    edge 761
+MBIST_STATUS captures done from        ``tck`` edge 895            ``tck`` edge 763
 Commit adopted by the core             17.4 to 26.1 ns             14.8 to 22.2 ns
 New generation in STATUS from          ``ring_clk`` edge 3 or 4    ``ring_clk`` edge 3
 Pending (STATUS bit 14) high to        ``ring_clk`` edge 5 or 6    ``ring_clk`` edge 5
                                        (125 or 150 ns)             (125 ns)
 =====================================  ==========================  ==========================
 
+A count of whole ``tck`` cycles from the Update-IR falling edge gives edge
+762 at 135 MHz, half a cycle short, and a capture at edge 762 does not show
+done.
+
+The testbench measures the MBIST and commit times at the pins (Tundra-TFM
+Testbench, section 3.2). The MBIST times hold for three runs, in capture,
+in imaging and from idle, and the commit times for 24 commits at eight
+``clk`` phases. The figures of sign-off's bench runs of levels ``tfm`` and
+``tfm135``, made with ``--only design,bench`` into
+``build/signoff_r64_tfm`` and ``build/signoff_r64_tfm135``, are given in
+the following table. They equal the derived figures. The adoption inside
+the core does not show at the pins and is not measured.
+
+=====================================  ==========================  ==========================
+Measured                               115 MHz (8.696 ns)          135 MHz (7.407 ns)
+=====================================  ==========================  ==========================
+MBIST_STATUS first shows done          ``tck`` edge 895, 44.725    ``tck`` edge 763, 38.125
+                                       us after Update-IR          us after Update-IR
+Latest capture without done            ``tck`` edge 894            ``tck`` edge 762
+New generation in STATUS from          ``ring_clk`` edge 3 or 4    ``ring_clk`` edge 3
+                                       (0.075 or 0.100 us)         (0.075 us)
+Pending (STATUS bit 14) high to        ``ring_clk`` edge 5 or 6    ``ring_clk`` edge 5
+                                       (0.125 or 0.150 us)         (0.125 us)
+=====================================  ==========================  ==========================
+
 A second COMMIT is always accepted from ``ring_clk`` edge 6 at 135 MHz
 and from edge 7 at 115 MHz. A host that times the memory test in ``tck``
-cycles needs 762 of them at 135 MHz, and a wait of 895 serves both grades.
+cycles needs 763 of them at 135 MHz, and a wait of 895 serves both grades.
 
 One layout serves both grades, and it is signed off as level ``tfm`` at
 8.696 ns and as level ``tfm135`` at 7.407 ns. In revision 4.0 that is
