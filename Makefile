@@ -696,7 +696,7 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)/$(LEVEL)
 
 # What CI runs, in this order
-test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep \
+test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-random-clamp-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep \
       bench-lockstep-square ci-flow equivalence ci-early ci-floorplan check-floorplan-bad check-outline-bad check-reset-bad \
       check-utilization-bad ci-derivatives
 

@@ -31,12 +31,12 @@ REPORT_SPEFS         = --spef slow=$(REPORT_WORK)/$(TOP)_slow.spef --spef fast=$
 
 .PHONY: reports reports-bad report-parasitics report-spares report-scan-enable report-hold-buffers \
         report-repair-buffers report-spares-bad report-scan-enable-bad report-hold-buffers-bad \
-        report-repair-buffers-bad report-repair-silent-bad
+        report-repair-buffers-bad report-repair-silent-bad report-path-groups report-path-groups-bad
 
-reports: report-spares report-scan-enable report-hold-buffers report-repair-buffers
+reports: report-spares report-scan-enable report-hold-buffers report-repair-buffers report-path-groups
 
 reports-bad: report-spares-bad report-scan-enable-bad report-hold-buffers-bad report-repair-buffers-bad \
-             report-repair-silent-bad
+             report-repair-silent-bad report-path-groups-bad
 
 # A bad case passes when its report fails and names the fault it was given
 define report_failure
@@ -143,3 +143,25 @@ report-repair-silent-bad:
 	$(call report_failure,python3 scripts/repair_buffers.py --def $(LAYOUT)/6_final.def \
 	    --netlist $(LAYOUT_BASE)/1_2_yosys.v --logs $(subst /results/,/logs/,$(LAYOUT_BASE)) --logs $(REPORT_BAD)/silent/eco \
 	    --out $(REPORT_BAD)/repair_silent,6_0_eco.log shows no repair_timing)
+
+# ------------------------------------------------------------------------------
+# Path groups
+# ------------------------------------------------------------------------------
+
+# The write path from the beat register to every pair's write registers,
+# the adopted configuration to its readers and the whole shift mode, each
+# with its worst setup and hold at both corners. scan_en has a report of
+# its own, since shift holds it constant
+PATH_GROUPS = --group 'write:func,mbist:*u_write.beat_*:*g_pair*write_*_q*' \
+              --group 'configuration:func,mbist:*u_config.adopted_config*:' --group 'shift:shift::'
+
+report-path-groups: report-parasitics
+	python3 scripts/path_groups.py --db $(LAYOUT)/6_final.odb $(REPORT_SPEFS) \
+	    $(foreach mode,$(REPORT_MODES),--sdc $(mode)=$(call mode_sdc,$(mode))) $(PATH_GROUPS) \
+	    --pnr '$(CHECK_PNR)' --out $(REPORTS)/path_groups/$(REPORT_TAG)
+
+# A group whose end points match no cell
+report-path-groups-bad: report-parasitics
+	$(call report_failure,python3 scripts/path_groups.py --db $(LAYOUT)/6_final.odb $(REPORT_SPEFS) \
+	    --sdc func=$(call mode_sdc,func) --group 'absent:func:*u_write.beat_*:*no_such_register*' \
+	    --pnr '$(CHECK_PNR)' --out $(REPORT_BAD)/path_groups,group absent has no to point in func)
