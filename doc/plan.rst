@@ -19,7 +19,8 @@ of the 115 MHz core clock, or of 135 MHz in the faster grade (section 14).
 The block is implemented flat in IHP SG13G2. The top module is ``tfm_top``,
 and the sign-off levels are ``tfm`` and ``tfm135``. A derivative with 512
 samples per A-scan, Tundra-TFM-D, is built from the same RTL and described
-in section 16.
+in section 16, and Tundra-TFM-S, revision 4.0 in a square outline for a
+second instrument ASIC, in section 18.
 
 The block alternates between two phases. In capture, the write path accepts
 4,096 beats from the west stream and writes each beat into both macros of one
@@ -574,10 +575,17 @@ the registers that launch into their inputs (address, data, mask, enables
 and BIST pins), at both corners, since those registers are clocked earlier
 than the mean of all ``clk`` registers. The targets are 1.2 ns at the slow
 corner and 0.56 ns at the fast one, which cover the macro's hold, 50 ps of
-uncertainty and 0.1 ns of repair margin, with a tolerance of 0.15 ns. A
-chain of buffers at the ``clk`` root delays the registers' tree, and the
-macro branches take repeaters on long runs. The inputs then keep about
-7.407 - 1.2 - 0.97 - 0.223 = 5.0 ns to arrive at the 135 MHz grade.
+uncertainty and 0.1 ns of repair margin. A chain of buffers at the ``clk``
+root delays the registers' tree, and the macro branches take repeaters on
+long runs. The inputs then keep about 7.407 - 1.2 - 0.97 - 0.223 = 5.0 ns
+to arrive at the 135 MHz grade.
+
+Each lead must reach its target less 0.15 ns, which is 1.05 ns at the slow
+corner and 0.41 ns at the fast one. The tolerance is one-sided, because a
+longer lead costs the inputs setup time and nothing else. The slow lead may
+run up to 0.5 ns over its target, to 1.70 ns, which leaves the inputs
+7.407 - 1.70 - 0.97 - 0.223 = 4.5 ns at the 135 MHz grade, and the fast
+lead has no upper bound.
 
 The port budgets are 3.5 ns on the west inputs, 4.3 ns on the east outputs
 and on ``s_ready``, 45% of the period on ring ports and 50% of the test
@@ -666,6 +674,10 @@ Revision  Change
           ports, registers, frame timing and all other behaviour at the
           pins are those of release 3.0's base part. Tundra-TFM-D is
           unchanged.
+5.0       Square-outline derivative Tundra-TFM-S, revision 4.0 laid out
+          for a square slot with the pins on other edges, IDENT 0x7F51
+          and IDCODE 0x10F33001 (section 18). The parts of release 4.0
+          are unchanged.
 ========  ============================================================
 
 14 Speed Grade of 135 MHz
@@ -997,9 +1009,17 @@ pixel every 32 cycles. A capture takes at least 8,192 cycles.
 March C- runs over the 1,024 words of every macro as in section 8.2. The
 10,240 operations and the two guard cycles take 10,242 cycles, and a run
 takes 10,250 cycles of ``clk`` or fewer. At 115 MHz the march takes
-89.06 us and a run ends within 89.13 us (1,783 ``tck`` cycles), so
-MBIST_STATUS captures done from ``tck`` edge 1,785, counted as in section
-14. MBIST_STATUS names failing macros, not addresses. The status expected
+89.06 us and a run ends within 89.13 us. The ``tck`` edges are counted as
+in section 14, from the Update-IR falling edge, so edge ``n`` comes
+``n - 0.5`` cycles after it. The run therefore ends before edge 1,784
+(89.175 us), and MBIST_STATUS captures done from ``tck`` edge 1,786
+(89.275 us). A count of 1,783 whole ``tck`` cycles gives edge 1,785, half a
+cycle short, and a capture at edge 1,785 does not show done. Over its
+three runs, the testbench's mbist run of level ``tfm_deep`` (sign-off's
+bench run into ``build/signoff_r64_tfm_deep``, Tundra-TFM Testbench,
+section 3.2) captured done at edge 1,787 and no done at edge 1,785, so done
+shows from edge 1,786 or 1,787, which holds the derived edge. MBIST_STATUS
+names failing macros, not addresses. The status expected
 for the address faults of the larger macro is given in the following table
 (bit fields as in section 8.3).
 
@@ -1132,3 +1152,214 @@ Case ``low_rate_1200`` in ``tests/cases`` (listed in ``errata.txt``) holds a
 reflector at that pixel, with its echoes at the geometric delays, and
 revision 4.0's pixels. A system that needs every pair keeps each axis
 within 65.535 mm of every element, or runs above the bound of its pitch.
+
+18 Square-Outline Derivative (Tundra-TFM-S)
+===========================================
+
+Tundra-TFM-S is revision 4.0 of the base part laid out for the square slot
+of a second instrument ASIC, which has its acquisition block to the south
+of the slot and its scan converter to the north. The top module is
+``tfm_square_top``, which holds one instance of ``tfm_top``, ``u_tfm``,
+with ``DEPTH = 256``, ``IDENT = 16'h7F51`` and ``IDCODE = 32'h10F33001``
+and nothing else. The sign-off level is ``tfm_square`` at 115 MHz only,
+and the part is added in release 5.0. Its RTL is revision 4.0's, so every
+section of this document applies to it except the marks of section 8.3,
+the outline, floorplan and pins of section 9 and the grid of section 10,
+for which this section gives the part's own values. The part has no
+135 MHz grade (section 14).
+
+18.1 Part and marks
+-------------------
+
+The values that differ from revision 4.0 of the base part are given in the
+following table.
+
+=======================  ==============================  ==============================
+Item                     Revision 4.0                    Tundra-TFM-S
+=======================  ==============================  ==============================
+Top module               ``tfm_top``                     ``tfm_square_top``
+Sign-off levels          ``tfm`` (115 MHz) and           ``tfm_square`` (115 MHz)
+                         ``tfm135`` (135 MHz)
+Die                      3,349.08 by 1,674.54 um, 2:1    2,366.88 by 2,366.28 um,
+                                                         square
+Macros                   Four columns, pairs 0 to 3      Two columns of four pair
+                         north and 4 to 7 south          stacks, pairs 0 to 3 west and
+                                                         4 to 7 east
+Sample stream pins       West edge                       South edge
+Pixel stream pins        East edge                       North edge
+Ring pins                North edge                      West edge
+TAP and scan pins        South edge                      East edge
+IDENT (ring, 0x000)      0x7F34                          0x7F51
+IDCODE (TAP)             0x40F31001                      0x10F33001
+=======================  ==============================  ==============================
+
+IDENT holds revision 1 in bits 3 to 0. The IDCODE holds version 1 in bits
+31 to 28, part number 0x0F33 in bits 27 to 12 and a zero manufacturer
+field. No other register, and no field of STATUS or MBIST_STATUS, reads
+differently from revision 4.0.
+
+18.2 What is the same
+---------------------
+
+The part behaves at its pins as revision 4.0 at 115 MHz in every cycle,
+except in its marks. The following are those of revision 4.0.
+
+- The port names, widths and directions and the register map (Tundra-TFM
+  Interface Specification).
+- The clocks and modes of section 2: ``clk`` at 8.696 ns, ``ring_clk`` at
+  25 ns and ``tck`` at 50 ns in func and mbist, and every clock at 40 ns in
+  shift and capture.
+- The resets of section 3, the capture of 4,096 beats of section 4, the
+  configuration of section 5, and the arithmetic, window and pixel of
+  section 6 at depth 256.
+- The frame timing of section 7.3. The first pixel leaves at ``E`` + 80 and
+  one pixel follows every 32 cycles, 11 cycles after its last pair is
+  addressed.
+- The scan chains, March C- and TAP of section 8, and the times of the
+  115 MHz column of section 14, in which MBIST_STATUS captures done from
+  ``tck`` edge 895.
+- The port budgets, uncertainties and macro clock lead of section 11 at
+  8.696 ns, and the 162 spare cells in 19 sets of section 12, of which the
+  eight sets without a register group stand as section 18.4 gives.
+
+18.3 Pins
+---------
+
+The sample pins face the acquisition block to the south and the pixel
+pins the scan converter to the north. The groups, their layers and the
+spans within which their pins must stand are given in the following table, in die coordinates from the south-west corner (x along
+the north and south edges, y along the west and east edges). The middle of
+the north and south edges is x = 1,183.44 um.
+
+=====  ==========================================  ======  ====  ==========================
+Edge   Ports                                       Layer   Pins  Span (um)
+=====  ==========================================  ======  ====  ==========================
+South  ``s_valid``, ``s_ready``, ``s_first``,      Metal2  131   x 1,093.44 to 1,273.44
+       ``s_data``
+North  ``clk``, ``rst_n``                          Metal2  2     x 1,179.44 to 1,187.44
+North  ``p_valid``, ``p_first``, ``p_data``        Metal2  26    x 1,143.44 to 1,223.44
+West   ``ring_clk``, ``ring_rst_n``,               Metal3  35    y 2,291.28 to 2,346.28
+       ``ring_in_valid``, ``ring_in_data``
+West   ``ring_out_valid``, ``ring_out_data``       Metal3  33    y 2,236.28 to 2,286.28
+East   ``tck``, ``tms``, ``tdi``, ``trst_n``,      Metal3  39    y 30.00 to 100.00
+       ``tdo``, ``scan_in``, ``scan_out``,
+       ``scan_en``, ``test_mode``
+=====  ==========================================  ======  ====  ==========================
+
+The stream enters under the core column, whose write bus reaches every
+pair channel. The pixel port leaves at the middle of the north edge beside
+``clk``, by the ``clk`` root and the pixel port registers. Both ring groups
+lie in the north band, by the ring node, and the test group lies in the
+south band, so that no wire of either crosses a macro column. The pins are
+0.20 um wide and 0.72 um deep. Signals use Metal2 to Metal5, the grid uses
+Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
+
+18.4 Outline and floorplan
+--------------------------
+
+The outline is square. The core follows from the synthesized cell area as
+in section 9.1 with ``W = H``:
+
+``A_core = (2.402 mm2 + A_cells) / 0.53``, ``W = H = sqrt(A_core)``.
+
+The floorplan stage derived the core of the following table from the first
+synthesis of level ``tfm_square``, with the scan flops counted exactly and
+15% for ties and placement buffers.
+
+=========================  ======================================
+Figure                     Value
+=========================  ======================================
+Standard cells             371,246 um2
+Scan growth                74,158 um2 (5,109 flops)
+Placement growth           66,811 um2 (15% of the cells)
+Macros                     2,401,639 um2 (16)
+Placed area                2,913,854 um2
+Derived core               2,346.72 by 2,347.38 um, 52.90%
+=========================  ======================================
+
+The outline is frozen at the base part's core area as a square, 15,620 um2
+under the derived core, which the stage allows up to the 126,058 um2 that
+the placement growth takes. The frozen figures are given in the following
+table. The core is a whole number of sites (0.48 um) and rows (3.78 um),
+and the die adds margins of 11.52 um across and 11.34 um up and down.
+
+=========================  ======================================
+Figure                     Frozen value
+=========================  ======================================
+Die                        2,366.88 by 2,366.28 um
+Die area                   5.601 mm2
+Core                       11.52, 11.34 to 2,355.36, 2,354.94 um
+                           (2,343.84 by 2,343.60 um, 4,883 sites
+                           by 620 rows)
+Core area                  5.493 mm2
+Utilization                53.05% of the core at the floorplan
+                           stage, 53.08% routed (layout r76)
+=========================  ======================================
+
+A core 2,343.84 um wide cannot hold four macro columns of 784.48 um, so the
+pairs stand in two columns. Pairs 0 to 3 stack from north to south at the
+west core edge and pairs 4 to 7 at the east edge. Each stack holds its even
+macro above in R0 and its odd macro below in MX, with both pin edges facing
+the pair channel between them. The pin edges lie on the router's 7.2 um
+grid, which makes each channel 122.4 um high, the step of the grid nearest
+to 120 um. The stacks stand at least two macro halos (15.12 um) apart, because
+the macro's Metal2 obstructions end 0.025 um inside its back edge, and two
+abutted stacks would place them 0.05 um apart against the Metal2 spacing of
+0.21 um. With the next pin edge rounded up to the grid, the gap is
+20.52 um. The heights of the
+stacks are given in the following table, in die coordinates. The east
+column holds its pairs at the same heights as the west one.
+
+=============  ======================  ======================  ======================
+Pairs          Odd macro (MX), y (um)  Channel, y (um)         Even macro (R0), y (um)
+=============  ======================  ======================  ======================
+0 and 4        1,709.46 to 1,900.80    1,900.80 to 2,023.20    2,023.20 to 2,214.54
+1 and 5        1,183.86 to 1,375.20    1,375.20 to 1,497.60    1,497.60 to 1,688.94
+2 and 6        658.26 to 849.60        849.60 to 972.00        972.00 to 1,163.34
+3 and 7        132.66 to 324.00        324.00 to 446.40        446.40 to 637.74
+=============  ======================  ======================  ======================
+
+The four stacks of 505.08 um and their three gaps take 2,081.88 um of the
+core height. They leave a north band of 140.40 um (y = 2,214.54 to
+2,354.94 um), which holds the ring node and the configuration in its west
+half by the ring pins, and a south band of 121.32 um (y = 11.34 to
+132.66 um), which holds the input registers under the stacks and the test
+ports at its east end. The west column runs from x = 28.80 to 813.28 um
+and the east column from 1,548.00 to 2,332.48 um, 17.28 and 22.88 um from
+the core edges, so the core column between them is 734.72 um wide. The
+macros block Metal1 to Metal4, so the core column holds the shared logic
+and carries the wiring between the pairs and the bands. Each pair and its
+lane stand in their own channel, and the eight spare sets that belong to no
+register group stand in the core column at the channels' heights.
+
+A pair channel opens only onto the core column. Every net that enters a
+channel from outside it therefore enters through a buffer of its own at the
+channel's mouth, 10 um into the core column, and the repair that follows
+buffers the trunk of the net in the core column and its branches inside
+the channel. Without these buffers, placement and repair estimate such a
+net as running straight over the macro stacks, and their buffers left the
+margins beside the columns with more crossing nets than tracks.
+
+18.5 Grid
+---------
+
+The grid is that of section 10 with the following differences. The ten
+trunks, each two 19 um TopMetal1 straps 2 um apart, alternate VDD and VSS
+from the west at a uniform pitch of a tenth of the die width (236.69 um)
+over the whole width, the core column included. The base part's trunks
+stand clear of the openings between its macro columns, and moved out of the
+core column in the same way, two pairs of trunks would each stack a VDD and
+a VSS trunk on one x at the column's edges. The trunks also
+shift together by the least offset that keeps each one 5 um clear of every
+side edge of a macro column, 35.0 um to the east, because a trunk over a
+side edge takes TopVia1 cuts of the core grid and of the macro grid side
+by side. The five north taps of each rail stand over the trunks of that
+rail.
+
+Between the trunks stand 79 narrow TopMetal1 straps of 4 um, alternating
+VDD and VSS. Metal5 straps cross the core every 12 rows, 13 more fill the
+gaps of the top sixteen rows, and Metal5 straps of 4 um every 60 um cross
+the Metal4 stripes of every macro. The static drop must stay within 2%
+(24 mV) at 1.25 times the peak draw, as in section 10. With two straps a
+trunk the worst drop is 19.35 mV (1.61%) at 1.25 times the all-write peak,
+on VSS at pair 3's odd macro (layout r76), so the trunks keep two straps.
