@@ -1332,6 +1332,12 @@ and carries the wiring between the pairs and the bands. Each pair and its
 lane stand in their own channel, and the eight spare sets that belong to no
 register group stand in the core column at the channels' heights.
 
+The write path keeps revision 4.0's single beat register, at the south end
+of the core column by the stream pins. The write registers of all eight
+pair channels load from it in the next cycle, so the write bus must reach
+the farthest channel, pair 0's at the north-west corner, within one cycle
+of ``clk``. No register stages it on the way.
+
 A pair channel opens only onto the core column. Every net that enters a
 channel from outside it therefore enters through a buffer of its own at the
 channel's mouth, 10 um into the core column, and the repair that follows
