@@ -25,7 +25,8 @@ Section 14 gives what release 2.0 changes and the figures of its own layout,
 which replace them, and section 15 the 135 MHz grade of release 2.1 and its
 layout. Section 13 records release 1.1, a metal-only change of release
 1.0's layout. Sections 16 to 18 give release 2.2, the deep-capture part of
-release 3.0 and revision 4.0 of the base part, which is release 4.0.
+release 3.0 and revision 4.0 of the base part, which is release 4.0, and
+section 19 the square-outline part of release 5.0.
 
 2 Pins
 ======
@@ -1659,7 +1660,7 @@ following points.
   Specification, section 14, gives the times at the TAP and the ring for
   each grade. A host that times the memory test in ``tck`` cycles, from
   Update-IR of MBIST_RUN to Capture-DR of MBIST_STATUS, needs 895 at
-  115 MHz and 762 at 135 MHz. A second COMMIT is always accepted 7
+  115 MHz and 763 at 135 MHz. A second COMMIT is always accepted 7
   ``ring_clk`` edges after the first at 115 MHz and 6 at 135 MHz, so a host
   that commits again without reading STATUS bit 14 must wait that long.
   These times held for releases 2.1 to 3.0 as well.
@@ -1756,3 +1757,384 @@ About 43% of the worst drop lies in the TopMetal1 trunks, 24 to 28% in the
 narrow TopMetal1 straps and 22 to 24% in the Metal5 straps, and the
 split of both layouts by region is given in the flow record r75,
 section 6.
+
+19 Release 5.0, the Square-Outline Part
+=======================================
+
+Release 5.0 adds Tundra-TFM-S, revision 4.0 of the base part laid out for
+the square slot of a second instrument ASIC, with the acquisition block to
+its south and the scan converter to its north. Its top ``tfm_square_top``
+holds ``tfm_top`` as ``u_tfm`` at depth 256 with IDENT 0x7F51 and IDCODE
+0x10F33001, and nothing else. The part runs at 115 MHz only and is signed
+off as level ``tfm_square`` on its own layout, r76. Its ports, registers,
+clocks, modes, port budgets, frame timing, memory test and TAP are those of
+revision 4.0 at 115 MHz, and only the outline, the pin edges, the
+floorplan, the grid, the clock and scan layout and the marks differ. The
+Tundra-TFM Block Specification, section 18, gives the part. The parts of
+release 4.0 keep their layouts, r75 at levels ``tfm`` and ``tfm135`` and
+r72 at ``tfm_deep``.
+
+``make handoff LEVEL=tfm_square`` builds the part's views in
+``build/handoff/5.0/tfm_square``, with the files of section 12 named after
+``tfm_square_top`` and the SDC of func, shift, capture and mbist at
+115 MHz. Unless a figure names another run, the figures of this section
+come from layout r76 (DEF sha256 487797d5), its sign-off run s51
+(``signoff run signoff/tfm_square.toml``, every group passing but the
+record row, which the record run s52 adds) and the own checks of
+``make checks LEVEL=tfm_square`` in ``build/checks/tfm_square/5.0``. The
+flow record r76 gives the runs that led to the layout.
+
+19.1 Pins and Outline
+---------------------
+
+The die is 2,366.88 by 2,366.28 um (5.601 mm2) and the core 2,343.84 by
+2,343.60 um, at 53.08% utilization (own utilization check). The pin spans
+are given in the following table, as pin centres in um from the south-west
+corner of the die, as in section 2. The pins on the north and south edges
+are on Metal2 and those on the west and east edges on Metal3, 0.20 um wide
+and 0.72 um deep, and the chip takes each pin's place from the part's LEF.
+
+=====  ======================  ======  =====  ====  =====================
+Edge   Port                    Layer   Dir    Bits  Span (um)
+=====  ======================  ======  =====  ====  =====================
+West   ``ring_out_valid``      Metal3  out    1     2,259.18
+West   ``ring_out_data``       Metal3  out    32    2,260.02 to 2,286.06
+West   ``ring_clk``            Metal3  in     1     2,291.94
+West   ``ring_rst_n``          Metal3  in     1     2,292.78
+West   ``ring_in_valid``       Metal3  in     1     2,293.62
+West   ``ring_in_data``        Metal3  in     32    2,294.46 to 2,320.50
+North  ``clk``                 Metal2  in     1     1,180.32
+North  ``rst_n``               Metal2  in     1     1,187.04
+North  ``p_first``             Metal2  out    1     1,198.56
+North  ``p_valid``             Metal2  out    1     1,199.52
+North  ``p_data``              Metal2  out    24    1,200.48 to 1,222.56
+East   ``scan_in``             Metal3  in     16    30.66 to 43.26
+East   ``scan_out``            Metal3  out    16    78.54 to 93.66
+East   ``trst_n``              Metal3  in     1     94.50
+East   ``tms``                 Metal3  in     1     95.34
+East   ``test_mode``           Metal3  in     1     96.18
+East   ``tdo``                 Metal3  out    1     97.02
+East   ``tdi``                 Metal3  in     1     97.86
+East   ``tck``                 Metal3  in     1     98.70
+East   ``scan_en``             Metal3  in     1     99.54
+South  ``s_data``              Metal2  in     128   1,093.92 to 1,217.76
+South  ``s_first``             Metal2  in     1     1,209.12
+South  ``s_ready``             Metal2  out    1     1,212.96
+South  ``s_valid``             Metal2  in     1     1,218.72
+=====  ======================  ======  =====  ====  =====================
+
+The 39 test pins on the east edge and both ring groups on the west edge
+stand beside the south and north bands, clear of the macro columns. The
+supply enters at five TopMetal1 taps a rail on the north edge, at y =
+2,356.28 to 2,366.28 um, each two 19 um straps with a 2 um slit. Their
+places are given in the following table.
+
+=====  ======  ======================  =====  ======  ======================
+Rail   Tap     x span (um)             Rail   Tap     x span (um)
+=====  ======  ======================  =====  ======  ======================
+VDD    1       133.34 to 173.34        VSS    1       370.03 to 410.03
+VDD    2       606.72 to 646.72        VSS    2       843.41 to 883.41
+VDD    3       1,080.10 to 1,120.10    VSS    3       1,316.78 to 1,356.78
+VDD    4       1,553.47 to 1,593.47    VSS    4       1,790.16 to 1,830.16
+VDD    5       2,026.85 to 2,066.85    VSS    5       2,263.54 to 2,303.54
+=====  ======  ======================  =====  ======  ======================
+
+19.2 Floorplan and Grid
+-----------------------
+
+The macros stand in two columns of four pair stacks, pairs 0 to 3 west (x
+= 28.80 to 813.28 um) and pairs 4 to 7 east (x = 1,548.00 to 2,332.48 um),
+from north to south. Each stack holds its even macro in R0 above and its
+odd macro in MX below a pair channel of 122.4 um between the pin edges, and
+the stacks stand 20.52 um apart. The core column between the macro columns
+is 734.72 um wide, the north band 140.40 um and the south band 121.32 um.
+The macro places, which the floorplan stage's log prints, are given in the
+following table. The east column holds its pairs at the same y.
+
+====  ====================  ====================
+Pair  Even macro (R0), y    Odd macro (MX), y
+====  ====================  ====================
+0, 4  2,023.20 um           1,709.46 um
+1, 5  1,497.60 um           1,183.86 um
+2, 6  972.00 um             658.26 um
+3, 7  446.40 um             132.66 um
+====  ====================  ====================
+
+Every net that enters a pair channel from outside it enters through a
+buffer at the channel's mouth in the core column. Global placement put in
+2,215 of them, and design repair's buffer removal left 893 (repair-buffer
+report). Without them the floorplan check of the first placement found 98
+crossing nets on 66 tracks in the 17 um margin west of the west column,
+because placement estimates ran the write bus and the BIST controls
+straight over the macro stacks. With them the busiest opening holds 15
+crossing nets on 88 tracks, and global routing ends with no overflow
+(flow record r76).
+
+The ten trunks, two 19 um TopMetal1 straps each, stand at a uniform pitch
+of 236.69 um, a tenth of the die width, over the whole width, the core
+column included. They are shifted together by 35.0 um, so that no trunk
+stands over a side edge of a macro column. The first route without the
+shift left 250 TopVia1 markers there (64 cut shorts, 178 cut spacings and
+8 minimum cuts), where the core grid and the macro grid put cuts side by
+side, and the route of r76 has none. Between the trunks stand 79 narrow TopMetal1 straps
+of 4 um. Metal5 straps cross the core every 12 rows, 13 Metal5 straps fill
+the top rows, and the macro grids lay Metal5 over each macro's Metal4
+stripes. Each trunk keeps two straps, because the first solve of the grid
+stayed under 20 mV at 1.25 times the all-write peak (19.35 mV, section
+19.5).
+
+19.3 Clocks
+-----------
+
+The clocks, modes and port budgets are those of level ``tfm``. The
+insertion of each clock at its registers and their skew are given in the
+following table, from the own clock check on r76 under the flow's
+constraints (ns).
+
+==========  =====  ===========================  ===========================
+Clock       Sinks  Slow: min / mean / max       Fast: min / mean / max
+                   (skew)                       (skew)
+==========  =====  ===========================  ===========================
+clk         4,758  3.514 / 3.679 / 3.807        1.589 / 1.667 / 1.753
+                   (0.293)                      (0.164)
+ring_clk    324    4.362 / 4.386 / 4.481        1.986 / 2.001 / 2.105
+                   (0.119)                      (0.120)
+tck         50     3.969 / 3.989 / 3.993        1.752 / 1.761 / 1.764
+                   (0.025)                      (0.013)
+==========  =====  ===========================  ===========================
+
+The ``clk`` insertion is 0.15 ns longer at the slow corner than r75's
+(3.532 ns mean, section 18.4). The Liberty views hold it in every arc, so a
+chip that balances its own tree against the block's takes it from the
+views. The ``clk`` tree holds 1,240 cells: 1,088 from the tree builder, 58
+in the root chain and the macro branches and 94 gates (r75: 1,329). Sign-off
+gives a clock skew of 0.274 ns and a latency of 4.188 ns (run s51; r75:
+0.245 and 3.879 ns).
+
+The macro clock leads each pair's launching registers as in section 16.3,
+and it must be at least 1.05 ns at the slow corner and 0.41 ns at the fast
+one. The lead and the worst slacks of each pair's two macros are given in
+the following table (own clock check on r76, flow's constraints at
+115 MHz, ns). Every lead lies within the check's bounds of 1.05 to 1.70 ns
+at the slow corner and 0.41 ns or more at the fast one.
+
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+Pair  Slow corner                              Fast corner
+----  ---------------------------------------  ---------------------------------------
+\     Lead    Input setup  Input hold  Read    Lead    Input setup  Input hold  Read
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+0     1.161   5.065        0.254       2.285   0.595   6.876        0.208       6.321
+1     1.119   4.721        0.174       2.200   0.529   6.783        0.126       6.236
+2     1.353   4.459        0.364       2.465   0.562   6.773        0.140       6.277
+3     1.405   4.955        0.363       2.394   0.563   6.954        0.119       6.232
+4     1.189   5.589        0.332       2.340   0.635   7.045        0.261       6.362
+5     1.286   5.173        0.362       2.405   0.622   6.995        0.222       6.338
+6     1.475   4.653        0.484       2.513   0.592   6.852        0.175       6.282
+7     1.611   4.301        0.583       2.615   0.629   6.710        0.193       6.295
+====  ======  ===========  ==========  ======  ======  ===========  ==========  ======
+
+The pixel port registers stand by the ``clk`` root at the middle of the
+north band and are clocked up to 0.44 ns ahead of the mean arrival from
+which the pixel port budget counts. The ECO round therefore puts a port's
+hold delay cell ahead of the port's output buffer, and it takes up to five
+hold rounds.
+
+19.4 Power by Window
+--------------------
+
+The power of each window is given in the following table at 115 MHz, from
+the own mode power check on r76's final netlist with its SPEF at the
+typical corner. The macro figures rest on the kit's typical macro energies,
+so every figure is an estimate. Logic is the window's total less the
+macros.
+
+=================================  ========  ==========  =========  ======  ========  ========
+Window (mW)                        Macros    Clock tree  Registers  Rest    Total     Logic
+=================================  ========  ==========  =========  ======  ========  ========
+Imaging                            126.80    10.56       20.86      3.80    162.02    35.22
+Acquisition, a beat a cycle        3.64      4.60        5.70       7.38    21.33     17.69
+Memory test, all-write             147.19    10.98       15.27      0.46    173.89    26.70
+Scan shift, BIST controls at rest  2.44      3.71        11.04      3.89    21.08     18.64
+Idle, clocks running               0.01      3.91        0.91       0.00    4.83      4.83
+=================================  ========  ==========  =========  ======  ========  ========
+
+The memory test's all-write window is the peak, and sign-off gives
+173.54 mW for it (run s51; r75 at 115 MHz, run s45: 173.69 mW). The
+generator's own cells take 3.34 mW of the imaging window's logic power
+(9.5%). As in section 16.2, the acquisition window's macro figure is
+under-booked by the power engine, and with its two writes a cycle counted
+at the kit's energy the window's total is 36.09 mW.
+
+19.5 Drop and Density
+---------------------
+
+Sign-off's static drop in the all-write window is 12.46 mV (1.038%) on the
+worse rail (run s51), under its bar of 1.6%, against r75's 0.759% at
+115 MHz, because the trunks run 2.34 mm from the north taps where the 2:1
+part's run 1.65 mm. The drop and current density at 1.25 times each
+workload's peak are given in the following table (own drop check on r76).
+The density is given against the bar of 70% of the LEF limit and against
+the limit.
+
+=================  =========  =============  ==============  ======================
+Workload           Power      Drop, VDD      Drop, VSS       Worst density
+=================  =========  =============  ==============  ======================
+All-write (MBIST)  216.9 mW   18.05 mV       19.35 mV        44% of the bar (Via1,
+                              (1.50%)        (1.61%)         VSS), 31% of the limit
+Imaging            206.0 mW   16.78 mV       17.86 mV        41% of the bar (Via1,
+                              (1.40%)        (1.49%)         VSS), 29% of the limit
+=================  =========  =============  ==============  ======================
+
+The limit is 24 mV (2%). The worst node of VSS lies at pair 3's odd macro
+in the south-west corner in both windows, and that of VDD at pair 7's odd
+macro in the south-east corner in the all-write window, farthest from the
+north taps. Metal1 of VSS reaches 41% of the bar in the all-write window.
+The busiest tap is VSS tap 1, with 30.3% of its rail's current in the
+all-write window, 54.7 mA at 1.25 times the peak.
+
+The drop-split check splits the worst drop of each all-write solve by
+region. The shares are given in the following table beside r75's, whose
+own checks ran at the 135 MHz grade, so r75's drop is that of 1.25 times
+its 135 MHz peak (254.6 mW, section 18.4; flow record r75, section 6).
+The figures are in mV with their share of the worst drop.
+
+===========================  ===============  ===============  ===============  ===============
+Region                       r76, VDD         r76, VSS         r75, VDD         r75, VSS
+===========================  ===============  ===============  ===============  ===============
+Worst drop                   18.05            19.35            16.45            16.44
+TopMetal1 trunks             8.45 (46.8%)     7.39 (38.2%)     7.05 (42.8%)     7.01 (42.6%)
+TopMetal1 narrow straps      5.31 (29.4%)     5.95 (30.8%)     4.59 (27.9%)     4.00 (24.3%)
+Metal5 over the macros       1.55 (8.6%)      1.87 (9.7%)      1.35 (8.2%)      1.58 (9.6%)
+Metal5 over the rows         1.59 (8.8%)      2.27 (11.7%)     2.24 (13.6%)     2.30 (14.0%)
+Metal4 stripes of macros     0.14 (0.8%)      0.39 (2.0%)      0.12 (0.7%)      0.25 (1.5%)
+Metal1 rails                 0.65 (3.6%)      0.93 (4.8%)      0.77 (4.7%)      0.87 (5.3%)
+Via cuts, all layers         0.37 (2.0%)      0.54 (2.8%)      0.33 (2.0%)      0.42 (2.6%)
+===========================  ===============  ===============  ===============  ===============
+
+The trunks and the narrow straps, which grow with the part's height, hold
+69 to 76% of the square part's worst drop, against 67 to 71% on r75. In
+the imaging window the shares are alike: the trunks take 47.2% of VDD's
+16.78 mV and 38.8% of VSS's 17.86 mV, and the narrow straps 29.3 and
+31.1%.
+
+19.6 Timing
+-----------
+
+The worst slacks of each mode at each corner are given in the following
+table, from sign-off run s51 (ns).
+
+=========  ==============  ==============  ==============  ==============  ==============  ==============
+Mode       Slow setup      Slow hold       Typical setup   Typical hold    Fast setup      Fast hold
+=========  ==============  ==============  ==============  ==============  ==============  ==============
+func       +1.119          +0.162          +2.886          +0.108          +3.324          +0.055
+mbist      +1.119          +0.162          +2.886          +0.108          +3.324          +0.055
+shift      +12.509         +0.162          +15.091         +0.108          +16.522         +0.041
+capture    +8.786          +0.162          +13.109         +0.108          +15.512         +0.055
+=========  ==============  ==============  ==============  ==============  ==============  ==============
+
+The slow setup of func and mbist is +1.119 ns against r75's +1.972 ns at
+115 MHz (run s45). The part is synthesized and laid out at 8.696 ns, where
+r75 was built at 7.407 ns for both grades, so repair sizes its paths only
+to 115 MHz. The ECO round's own extraction gave +1.031 ns of slow setup,
++0.043 ns of fast hold and +0.042 ns of fast hold in shift.
+
+The speed study of r76 at the slow corner (not sign-off) reaches 7.544 ns
+(132.5 MHz) in func and in mbist. Its three worst families at 8.696 ns are
+all in the generator and all limited by logic depth, as the following
+table gives.
+
+====  ============================================  ====  ======  =====
+Rank  Family                                        Ends  Slack   Gates
+====  ============================================  ====  ======  =====
+1     ``u_tfm.u_tof.radicand``                      70    +1.118  36
+2     ``u_tfm.u_tof.g_step.g_next.remainder_in``    154   +1.240  35
+3     ``u_tfm.u_tof.root``                          36    +1.258  37
+====  ============================================  ====  ======  =====
+
+The paths that the square floorplan makes long, and the shift mode, are
+given in the following table, from the path-group report and the scan-enable report on r76 (own
+extraction, ns). The write path runs from the beat register at the south
+end of the core column to the write registers of all eight pair channels,
+1,104 ends, and its worst end lies in pair 0's channel at the north-west
+corner, about 1.6 mm north and 1.2 mm west of the beat register. The
+adopted configuration stands in the west half of the north band by the
+ring node, and its 237 ends include the sequencer's grid registers in the
+core column, which hold its worst setup end.
+
+=============================  ======================  ===========================
+Path                           Setup, slow             Hold
+=============================  ======================  ===========================
+Write path                     +2.917                  +0.267 fast
+Adopted configuration          +1.338                  +0.157 fast
+Shift mode, every path         +12.509                 +0.042 fast
+``scan_en`` in capture         +8.787                  +1.230 slow, +0.429 fast
+=============================  ======================  ===========================
+
+The ``scan_en`` tree has 964 buffers and inverters in 14 levels and
+reaches its last load 6.425 ns after the port at the slow corner.
+
+19.7 Cells by Class
+-------------------
+
+Synthesis gives 17,485 cells (sign-off's count, run s51) against r75's
+17,475. The generator ``u_tof`` comes out at 4,183 cells and 59,796 um2
+against r75's 4,239 cells and 60,462 um2, since the part is synthesized at
+8.696 ns and r75 at 7.407 ns. The placed cells are given by class in the
+following table, from ``make report-repair-buffers`` on r76 and on r75.
+
+=======================================  ===========  ===========
+Class                                    r76          r75
+=======================================  ===========  ===========
+Logic, synthesized                       16,618       16,617
+Spare cells and their ties               210          210
+Tie cells                                300          300
+Antenna diodes                           12           44
+Clock trees, all clocks                  1,320        1,392
+Hold cells                               231          226
+Port and scan port cells                 273          277
+Lockup latches                           4            4
+Scan enable tree                         525          655
+Reset trees                              342          615
+Channel mouth buffers                    893          0
+Design repair (slew, fanout, cap.)       2,027        1,878
+Setup repair                             1,056        2,536
+All placed cells                         23,811       24,754
+=======================================  ===========  ===========
+
+The hold cells are 156 from hold repair and 75 delay cells of the ECO round
+(r75: 173 and 53). Setup repair puts in 1,480 fewer cells than r75's,
+which was built at 7.407 ns. The scan enable tree's figure counts the
+cells that its builder placed, and the 964 cells of section 19.6 include
+the buffers that repair added to it.
+
+19.8 What Differs for Chip Integration
+--------------------------------------
+
+Against the 2:1 part of release 4.0, the chip sees the following.
+
+- The block is square, 2,366.88 by 2,366.28 um (5.601 mm2, against
+  5.608 mm2), for a square slot with the acquisition block to the south
+  and the scan converter to the north. The floorplan of the chip changes.
+- The pins stand on other edges (section 19.1). The sample stream enters
+  at the middle of the south edge, and the pixel stream leaves at the
+  middle of the north edge beside ``clk`` and ``rst_n``. The ring enters
+  and leaves on the west edge by the north corner, ``ring_in`` above
+  ``ring_out``, and the TAP and scan ports stand on the east edge by the
+  south corner. The pins on the west and east edges are on Metal3, and
+  those on the north and south edges on Metal2.
+- The supply still enters only at five TopMetal1 taps a rail on the north
+  edge, at the places of section 19.1, and the chip's grid must feed all
+  ten. The drop budget of section 7 holds. The busiest tap carries about
+  44 mA at the all-write peak.
+- The part runs at 115 MHz only. The hand-off holds the SDC of func,
+  shift, capture and mbist at 115 MHz and no 135 MHz file, and its Liberty
+  views are written with the 115 MHz clocks. ``make handoff
+  LEVEL=tfm_square`` builds them in ``build/handoff/5.0/tfm_square``,
+  named after ``tfm_square_top`` (``tfm_square_top.gds``,
+  ``tfm_square_top.lef`` and so on).
+- IDENT reads 0x7F51 over the ring and IDCODE 0x10F33001 through the TAP,
+  part number 0x0F33. Software that tells the parts apart by their marks
+  must take these as Tundra-TFM-S. The register map, the frame timing and
+  the times at the TAP and the ring of the 115 MHz grade are unchanged.
+- The ``clk`` insertion is about 0.15 ns longer at the slow corner than
+  r75's (section 19.3).
