@@ -1053,3 +1053,143 @@ following table with their covers.
      - Flow record r75, section 6: the drop-split check on r75 and r72
        (trunks 39 to 43% of the worst drop, narrow straps 18 to 28%,
        Metal5 22 to 30%).
+
+9 Release 5.0 Review
+====================
+
+Release 5.0 adds the square-outline part Tundra-TFM-S, revision 4.0 of the
+base part on its own layout r76 at level ``tfm_square``, beside release
+4.0's parts. The findings of the plan's review of the part (DR-41 to DR-45)
+and the faults found since release 4.0 in the bench and the flow settings
+(R-64 to R-66) are given in the following table with their covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-41
+     - Stacked back to back, the four pair stacks of a column fill the
+       height between the bands, so neighbouring stacks touch at their
+       back edges. The macro's LEF ends 1,288 Metal2 obstruction shapes
+       0.025 um inside the back edge, and the mirrored macro of the next
+       stack keeps their x, so the shapes of two abutted stacks stand
+       0.05 um apart against the Metal2 spacing of 0.21 um. DRC fails at
+       every such boundary.
+     - Medium
+     - Stacks stand at least two macro halos (15.12 um) apart. With the
+       pin edges on the router's 7.2 um grid the gap is 20.52 um, and the
+       bands give up the height (north 140.40 um, south 121.32 um).
+     - The floorplan check's back-edge rule (closest back edges 20.52 um
+       apart, at least 15.12 um) and its bad input
+       ``check-floorplan-columns-bad``, in which pair 1's even macro
+       10 um nearer pair 0's odd one fails on the back edges; DRC of s51
+       with no violation.
+   * - DR-42
+     - The grid script spaces the ten trunks at a tenth of the die width
+       (236.69 um) and moves a trunk out of any opening between macro
+       columns. In the square part the opening is the whole core column,
+       so the four trunks over it would move out in pairs and put a VSS
+       and a VDD trunk on one x at each edge of the column.
+     - Low
+     - With two macro columns the trunks keep one pitch over the whole
+       width, the core column included, and shift together by the least
+       offset that keeps each 5 um clear of a macro column's side edge,
+       35.0 um. The first route of the part without the shift left 250
+       TopVia1 markers where the core grid and the macro grid put cuts
+       side by side over those edges.
+     - The floorplan check's trunk rule (ten trunks alternating from the
+       west at one pitch of 236.69 um) and its bad input
+       ``check-floorplan-columns-bad``, in which the fourth trunk moved
+       40 um east fails on the trunks; r76's route with no marker and DRC
+       of s51; the own drop check on r76 (19.35 mV, 1.61%, at 1.25 times
+       the all-write peak).
+   * - DR-43
+     - The plan staged the write bus up the core column, but the write
+       path registers each beat once and every pair's write registers
+       load from that register in the next cycle. The RTL stays revision
+       4.0's, so no register holds the second stage. The path runs about
+       1.6 mm north and 1.2 mm west to pair 0's channel, and each bit fans
+       out to all eight channels.
+     - Low
+     - The beat register is the only stage, and the write bus must reach
+       the farthest channel within one cycle (Tundra-TFM Block
+       Specification, section 18.4).
+     - The path-group report on r76: the write path from the beat
+       register to all 1,104 write register ends keeps +2.917 ns of setup
+       at the slow corner and +0.267 ns of hold at the fast one; sign-off
+       s51 (+1.119 ns slow setup in func).
+   * - DR-44
+     - The plan gave the east edge 37 pins. The TAP's five pins, 16 scan
+       inputs, 16 scan outputs, ``scan_en`` and ``test_mode`` make 39,
+       which take 33 um of the edge at 0.84 um.
+     - Low
+     - The specification gives 39 pins on the east edge, within y = 30
+       to 100 um (Tundra-TFM Block Specification, section 18.3).
+     - The floorplan check's pin sides (266 pins, none on a wrong side or
+       away from its span); the pin table of the integration
+       notes, section 19.1 (y = 30.66 to 99.54 um).
+   * - DR-45
+     - The plan held each macro clock lead within 0.15 ns of its target
+       on both sides. r75's slow leads run from 1.204 to 1.516 ns, so
+       pairs 3, 5 and 6 (1.386, 1.516 and 1.484 ns) would fail, although
+       a lead of 1.52 ns still leaves the inputs 8.696 - 1.52 - 0.97 -
+       0.261 = 5.95 ns at 115 MHz.
+     - Low
+     - The lead is aimed at 1.2 ns at the slow corner and 0.56 ns at the
+       fast one and must be at least 1.05 and 0.41 ns. The slow lead may
+       run up to 0.5 ns over, to 1.70 ns, and the fast lead has no upper
+       bound (Tundra-TFM Block Specification, section 11).
+     - The own clock check's lead per pair on r76 at both corners (1.119
+       to 1.611 ns slow and 0.529 to 0.635 ns fast, within 1.05 to
+       1.70 ns and 0.41 ns or more; integration notes, section 19.3).
+   * - R-64
+     - No set of the random run reached the widened clamp at the sign-off
+       seed. At depth 256 a pair with an axis past 32.767 mm lies inside
+       the window only below ``K`` of about 4,700, and seeds 1 to 60 drew
+       no such set, so only the edges run's frames imaged it.
+     - Medium
+     - The random run ends with three far sets, each with one pixel past
+       32.767 mm from its nearest element, in depth or across, whose pair
+       lies inside the window at any seed and depth. They are checked
+       against the reference as the other sets are, and the run fails
+       when no set holds such a pair.
+     - Bench run ``random`` of sign-off's bench at ``tfm``, ``tfm135``,
+       ``tfm_deep`` and ``tfm_square`` (509 to 6,144 such pairs in each
+       far set at seed 7); bad input ``bench-random-clamp-bad``, in which
+       release 3.0 fails at pixel 14 of far set 0 (000702 for 000301) and
+       the bench without far sets fails on its own check; the lockstep
+       against release 2.1 accepted 82 pixels of the random run at
+       115 MHz and 74 at 135 MHz.
+   * - R-65
+     - The grade section's TAP and ring times were derived from cycle
+       counts and not measured. Its 135 MHz MBIST edge was half a cycle
+       short: edge ``n`` comes ``n - 0.5`` ``tck`` cycles after the
+       Update-IR falling edge, so done shows from edge 763, not 762.
+       Section 16.6 counted the deep part's edge in the same way and gave
+       1,785, where done shows from 1,786.
+     - Low
+     - The mbist run times MBIST done at the TAP in capture, in imaging
+       and from idle, and the commit run times the handshake at the ring
+       over 24 commits. The grade section gives the measured times beside
+       the derived ones, with the edges counted from the Update-IR falling
+       edge, and section 16.6 gives edge 1,786.
+     - Sign-off's bench runs into ``build/signoff_r64_tfm``,
+       ``build/signoff_r64_tfm135``, ``build/signoff_r64_tfm_deep`` and
+       ``build/signoff_r64_tfm_square``: done from edge 895 at 115 MHz
+       and 763 at 135 MHz, none at 894 and 762, and at ``tfm_deep`` none
+       at 1,785 and done at 1,787; new generation from ring edge 3 or 4
+       and pending to edge 5 or 6 at 115 MHz, 3 and 5 at 135 MHz
+       (specification, sections 14 and 16.6).
+   * - R-66
+     - The banner of ``flow/level_tfm.mk`` still named release 2.2's part
+       at both grades, while the level builds revision 4.0 of the base
+       part (layout r75).
+     - Low
+     - The banner names revision 4.0 of the base part.
+     - ``flow/level_tfm.mk`` from commit d9f0317, whose rebuild of level
+       ``tfm`` gave r75's DEF (sha256 b71f7dad).
