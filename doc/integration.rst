@@ -1876,10 +1876,10 @@ column included. They are shifted together by 35.0 um, so that no trunk
 stands over a side edge of a macro column. The first route without the
 shift left 250 TopVia1 markers there (64 cut shorts, 178 cut spacings and
 8 minimum cuts), where the core grid and the macro grid put cuts side by
-side, and the route of r76 has none. Between the trunks stand 79 narrow TopMetal1 straps
-of 4 um. Metal5 straps cross the core every 12 rows, 13 Metal5 straps fill
-the top rows, and the macro grids lay Metal5 over each macro's Metal4
-stripes. Each trunk keeps two straps, because the first solve of the grid
+side, and the route of r76 has none. Between the trunks stand 79 narrow
+TopMetal1 straps of 4 um. Metal5 straps cross the core every 12 rows, 13
+Metal5 straps fill the top rows, and the macro grids lay Metal5 over each
+macro's Metal4 stripes. Each trunk keeps two straps, because the first solve of the grid
 stayed under 20 mV at 1.25 times the all-write peak (19.35 mV, section
 19.5).
 
@@ -2120,12 +2120,15 @@ Against the 2:1 part of release 4.0, the chip sees the following.
   middle of the north edge beside ``clk`` and ``rst_n``. The ring enters
   and leaves on the west edge by the north corner, ``ring_in`` above
   ``ring_out``, and the TAP and scan ports stand on the east edge by the
-  south corner. The pins on the west and east edges are on Metal3, and
-  those on the north and south edges on Metal2.
+  south corner. Each pin takes the layer of its edge, so the ring, TAP
+  and scan pins are now on Metal3 and the stream and pixel pins on
+  Metal2.
 - The supply still enters only at five TopMetal1 taps a rail on the north
   edge, at the places of section 19.1, and the chip's grid must feed all
-  ten. The drop budget of section 7 holds. The busiest tap carries about
-  44 mA at the all-write peak.
+  ten. The block's drop budget of 1.6% at the peak (section 7) holds, and
+  sign-off's 1.038% uses about two thirds of it, where r75's 0.759% used
+  about half. The busiest tap carries about 44 mA at the all-write
+  peak.
 - The part runs at 115 MHz only. The hand-off holds the SDC of func,
   shift, capture and mbist at 115 MHz and no 135 MHz file, and its Liberty
   views are written with the 115 MHz clocks. ``make handoff
