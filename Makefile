@@ -824,6 +824,7 @@ handoff: $(RELEASE_RESULTS)/6_final.gds
 # checks' results. All run to the end, and the target fails if any failed.
 # SIGNOFF_ARGS takes --release for the release bars.
 SIGNOFF_ARGS            ?=
+SIGNOFF_JOBS            ?= $(THREADS)
 SIGNOFF_LEVELS_tfm      = tfm tfm135
 SIGNOFF_LEVELS_tfm_deep = tfm_deep
 SIGNOFF_LEVELS_tfm_square = tfm_square
@@ -831,23 +832,28 @@ SIGNOFF_LEVELS_tfm_square = tfm_square
 signoff-layout: gds eco
 	status=0; \
 	for level in $(SIGNOFF_LEVELS_$(LEVEL)); do \
-	    signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks checks-bad || status=1; \
 	$(MAKE) --no-print-directory reports reports-bad speed-study speed-study-bad || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-results || status=1; \
 	exit $$status
 
-# Both layouts side by side, since the kit's DRC decks take most of a
+# The three layouts side by side, since the kit's DRC decks take most of a
 # sign-off run on one core each, then the bad benches. Each layout's output
-# goes to its log under build/, which is printed when both have ended
+# goes to its log under build/, which is printed when all have ended. The
+# sign-off runs share the threads, because each DRC deck holds about 2 GB:
+# four runs at three jobs beside two at four ran out of memory, and the
+# system stopped one of them
 SIGNOFF_LAYOUTS = tfm tfm_deep tfm_square
 
 signoff:
 	@mkdir -p build
 	status=0; \
 	for layout in $(SIGNOFF_LAYOUTS); do \
-	    { $(MAKE) --no-print-directory signoff-layout LEVEL=$$layout > build/signoff_$$layout.log 2>&1; \
+	    { $(MAKE) --no-print-directory signoff-layout LEVEL=$$layout \
+	          SIGNOFF_JOBS=$$(( ($(THREADS) + $(words $(SIGNOFF_LAYOUTS)) - 1) / $(words $(SIGNOFF_LAYOUTS)) )) \
+	          > build/signoff_$$layout.log 2>&1; \
 	      echo $$? > build/signoff_$$layout.status; } & \
 	done; \
 	wait; \
