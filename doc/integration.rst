@@ -1778,10 +1778,14 @@ r72 at ``tfm_deep``.
 ``build/handoff/5.0/tfm_square``, with the files of section 12 named after
 ``tfm_square_top`` and the SDC of func, shift, capture and mbist at
 115 MHz. Unless a figure names another run, the figures of this section
-come from layout r76 (DEF sha256 487797d5), its sign-off run s51
-(``signoff run signoff/tfm_square.toml``, every group passing but the
-record row, which the record run s52 adds) and the own checks of
-``make checks LEVEL=tfm_square`` in ``build/checks/tfm_square/5.0``. The
+come from layout r76 (DEF sha256 487797d5), its record run s52
+(``signoff run signoff/tfm_square.toml --record``, passed whole) and the
+own checks of ``make checks LEVEL=tfm_square`` in
+``build/checks/tfm_square/5.0``. The earlier run s51 without the record
+gave the same slacks, power and drop, with every group passing but the
+record row. Both runs read the same DEF. Run s52 read the GDS that the flow
+wrote again after s51 had begun (sha256 b3a9f3e1 against e4bdecaf), and
+DRC and LVS passed on both. The
 flow record r76 gives the runs that led to the layout.
 
 19.1 Pins and Outline
@@ -1908,7 +1912,7 @@ The ``clk`` insertion is 0.15 ns longer at the slow corner than r75's
 chip that balances its own tree against the block's takes it from the
 views. The ``clk`` tree holds 1,240 cells: 1,088 from the tree builder, 58
 in the root chain and the macro branches and 94 gates (r75: 1,329). Sign-off
-gives a clock skew of 0.274 ns and a latency of 4.188 ns (run s51; r75:
+gives a clock skew of 0.274 ns and a latency of 4.188 ns (run s52; r75:
 0.245 and 3.879 ns).
 
 The macro clock leads each pair's launching registers as in section 16.3,
@@ -1959,7 +1963,7 @@ Idle, clocks running               0.01      3.91        0.91       0.00    4.83
 =================================  ========  ==========  =========  ======  ========  ========
 
 The memory test's all-write window is the peak, and sign-off gives
-173.54 mW for it (run s51; r75 at 115 MHz, run s45: 173.69 mW). The
+173.54 mW for it (run s52; r75 at 115 MHz, run s45: 173.69 mW). The
 generator's own cells take 3.34 mW of the imaging window's logic power
 (9.5%). As in section 16.2, the acquisition window's macro figure is
 under-booked by the power engine, and with its two writes a cycle counted
@@ -1969,7 +1973,7 @@ at the kit's energy the window's total is 36.09 mW.
 ---------------------
 
 Sign-off's static drop in the all-write window is 12.46 mV (1.038%) on the
-worse rail (run s51), under its bar of 1.6%, against r75's 0.759% at
+worse rail (run s52), under its bar of 1.6%, against r75's 0.759% at
 115 MHz, because the trunks run 2.34 mm from the north taps where the 2:1
 part's run 1.65 mm. The drop and current density at 1.25 times each
 workload's peak are given in the following table (own drop check on r76).
@@ -2021,7 +2025,7 @@ the imaging window the shares are alike: the trunks take 47.2% of VDD's
 -----------
 
 The worst slacks of each mode at each corner are given in the following
-table, from sign-off run s51 (ns).
+table, from sign-off run s52 (ns).
 
 =========  ==============  ==============  ==============  ==============  ==============  ==============
 Mode       Slow setup      Slow hold       Typical setup   Typical hold    Fast setup      Fast hold
@@ -2076,7 +2080,7 @@ reaches its last load 6.425 ns after the port at the slow corner.
 19.7 Cells by Class
 -------------------
 
-Synthesis gives 17,485 cells (sign-off's count, run s51) against r75's
+Synthesis gives 17,485 cells (sign-off's count, run s52) against r75's
 17,475. The generator ``u_tof`` comes out at 4,183 cells and 59,796 um2
 against r75's 4,239 cells and 60,462 um2, since the part is synthesized at
 8.696 ns and r75 at 7.407 ns. The placed cells are given by class in the
