@@ -1088,7 +1088,7 @@ and the faults found since release 4.0 in the bench and the flow settings
        apart, at least 15.12 um) and its bad input
        ``check-floorplan-columns-bad``, in which pair 1's even macro
        10 um nearer pair 0's odd one fails on the back edges; DRC of s51
-       with no violation.
+       and of the record run s52 with no violation.
    * - DR-42
      - The grid script spaces the ten trunks at a tenth of the die width
        (236.69 um) and moves a trunk out of any opening between macro
@@ -1106,7 +1106,7 @@ and the faults found since release 4.0 in the bench and the flow settings
        west at one pitch of 236.69 um) and its bad input
        ``check-floorplan-columns-bad``, in which the fourth trunk moved
        40 um east fails on the trunks; r76's route with no marker and DRC
-       of s51; the own drop check on r76 (19.35 mV, 1.61%, at 1.25 times
+       of s51 and s52; the own drop check on r76 (19.35 mV, 1.61%, at 1.25 times
        the all-write peak).
    * - DR-43
      - The plan staged the write bus up the core column, but the write
@@ -1122,7 +1122,7 @@ and the faults found since release 4.0 in the bench and the flow settings
      - The path-group report on r76: the write path from the beat
        register to all 1,104 write register ends keeps +2.917 ns of setup
        at the slow corner and +0.267 ns of hold at the fast one; sign-off
-       s51 (+1.119 ns slow setup in func).
+       runs s51 and s52 (+1.119 ns slow setup in func).
    * - DR-44
      - The plan gave the east edge 37 pins. The TAP's five pins, 16 scan
        inputs, 16 scan outputs, ``scan_en`` and ``test_mode`` make 39,
