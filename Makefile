@@ -66,7 +66,8 @@ ROUTE_FILES     = $(COMMON_FILES) flow/global_route.tcl flow/detail_route.tcl fl
 
 .PHONY: test model-test bench-check bench-check-135 bench-check-deep bench-check-square ci-deep ci-square ci-derivatives ci-early ci-floorplan handoff signoff signoff-layout
 .PHONY: all synth floorplan place cts grt route final gds eco early picture \
-        check-floorplan check-floorplan-bad check-floorplan-columns-bad check-outline-bad ci-flow equivalence FORCE
+        check-floorplan check-floorplan-bad check-floorplan-columns-bad check-floorplan-back-edges-bad \
+        check-floorplan-trunks-bad check-outline-bad ci-flow equivalence FORCE
 all: gds
 
 # ------------------------------------------------------------------------------
@@ -224,11 +225,15 @@ check-floorplan-bad:
 # east of the pitch
 FLOORPLAN_BAD_DEF ?= $(CI_DEF)
 
-check-floorplan-columns-bad:
+check-floorplan-columns-bad: check-floorplan-back-edges-bad check-floorplan-trunks-bad
+
+check-floorplan-back-edges-bad:
 	python3 scripts/floorplan_bad.py --def $(FLOORPLAN_BAD_DEF) --out $(CHECKS)/bad/back_edges.def \
 	    --macro 'g_pair\[1\]\.u_pair\.u_even\.u_macro' --macro-dy 10
 	$(call expect_failure,python3 scripts/check_floorplan.py --def $(CHECKS)/bad/back_edges.def --config flow/config.mk \
 	    --level flow/level_$(LEVEL).mk,FAIL  back edges)
+
+check-floorplan-trunks-bad:
 	python3 scripts/floorplan_bad.py --def $(FLOORPLAN_BAD_DEF) --out $(CHECKS)/bad/trunks.def --trunk 3 --trunk-dx 40
 	$(call expect_failure,python3 scripts/check_floorplan.py --def $(CHECKS)/bad/trunks.def --config flow/config.mk \
 	    --level flow/level_$(LEVEL).mk,FAIL  trunks)

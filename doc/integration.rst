@@ -1870,9 +1870,10 @@ buffer at the channel's mouth in the core column. Global placement put in
 report). Without them the floorplan check of the first placement found 98
 crossing nets on 66 tracks in the 17 um margin west of the west column,
 because placement estimates ran the write bus and the BIST controls
-straight over the macro stacks. With them the busiest opening holds 15
-crossing nets on 88 tracks, and global routing ends with no overflow
-(flow record r76).
+straight over the macro stacks. With them the busiest margin held 15
+crossing nets on 88 tracks on the first placement, and on r76 the busiest
+opening is the core column itself with 463 crossing nets on 2,831 tracks
+(16%). Global routing ends with no overflow (flow record r76).
 
 The ten trunks, two 19 um TopMetal1 straps each, stand at a uniform pitch
 of 236.69 um, a tenth of the die width, over the whole width, the core

@@ -16,7 +16,9 @@ export TFM_ASPECT      = 1.0
 export TFM_ARRANGEMENT = columns
 export TFM_PIN_EDGES   = samples:south pixels:north ring:west test:east clock:north
 
-# Frozen outline, in die coordinates (um): to be frozen from the first synthesis
+# Frozen outline, in die coordinates (um): the base part's core area as a
+# square, 4,883 sites by 620 rows, within the core that the first synthesis
+# of tfm_square derives at 53% (2,346.72 by 2,347.38 um)
 export TFM_DIE_AREA  = 0 0 2366.88 2366.28
 export TFM_CORE_AREA = 11.52 11.34 2355.36 2354.94
 

@@ -76,8 +76,8 @@ Run    Stage         Setup   Hold    Overflow  DRC  Busiest opening at
 =====  ============  ======  ======  ========  ===  ==========================
 r76a   global route  +0.384  -0.245  0         -    98 nets on 66 tracks
 r76b   ECO           +1.245  +0.012  0         250  15 nets on 88 tracks
-r76c   ECO           +1.031  +0.021  0         0    15 nets on 88 tracks
-r76    ECO           +1.031  +0.042  0         0    15 nets on 88 tracks
+r76c   ECO           +1.031  +0.021  0         0    463 nets on 2,831 tracks
+r76    ECO           +1.031  +0.042  0         0    463 nets on 2,831 tracks
 =====  ============  ======  ======  ========  ===  ==========================
 
 r76 signs off with +1.119 ns of setup and +0.041 ns of hold (run s51,
@@ -101,8 +101,9 @@ there by up to 0.8 mm each way.
 ``flow/channel_mouths.tcl`` gives every net that enters a pair channel a
 buffer of its own at the channel's mouth, 10 um into the core column. It
 put in 2,215 buffers on 1,064 nets; design repair then took out those it
-found without need, and 893 remain. The busiest opening of r76b and r76
-holds 15 crossing nets on 88 tracks, and global routing's tightest cell is
+found without need, and 893 remain. The busiest opening of r76b was the
+east margin with 15 crossing nets on 88 tracks, and that of r76 is the core
+column itself with 463 on 2,831 (16%), and global routing's tightest cell is
 on the core column's east edge beside pair 6's odd macro, at 106% (r76b)
 and 115% (r76), with 0.0% and 0.4% of the die above 100%.
 
