@@ -99,6 +99,7 @@ r72   2026-12-24  GDS, ECO      +1.006      0.000      +0.043      0         0  
 r73   2026-12-24  GDS, ECO      +0.396      0.000      +0.041      0         0         516,694
 r74   2026-12-24  GDS, ECO      +0.485      0.000      +0.045      0         0         516,739
 r75   2026-12-25  GDS, ECO      +0.721      0.000      +0.054      0         0         522,796
+r76   2026-12-25  GDS, ECO      +1.119      0.000      +0.041      0         0         514,243
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
 Runs r13 to r15, r20, r22, e01, r37, r38, r49, r54, r58, r64, r65 and r68 give the sign-off
@@ -109,10 +110,10 @@ r50 to r53, r55, r57, r62 to r67, r69 and r70 the flow's own after the ECO stage
 the slow corner, its worst; from r39 on the worse of the func and shift modes at the fast
 corner), and DRC counts the router's markers. Runs r24 to r38 build release 2.0 from
 synthesis, r39 to r54 release 2.1 at the 135 MHz grade's clock (7.407 ns), and r55 to r70
-release 2.2 at the same clock. r72, r74 and r75 give sign-off's slack (s39 at
-115 MHz for tfm_deep, s38 and s46 at 135 MHz for tfm), r71 and r73 the flow's own
-after the ECO stage; r72 is built at 115 MHz and r71, r73, r74 and r75 at 135
-MHz. From r39 on,
+release 2.2 at the same clock. r72, r74, r75 and r76 give sign-off's slack (s39 at
+115 MHz for tfm_deep, s38 and s46 at 135 MHz for tfm, s51 at 115 MHz for
+tfm_square), r71 and r73 the flow's own after the ECO stage; r72 and r76 are
+built at 115 MHz and r71, r73, r74 and r75 at 135 MHz. From r39 on,
 overflow is the total of the router's final congestion report after global routing. The change
 that each run made and its record are given in the following table.
 
@@ -199,6 +200,9 @@ r73   r71     tfm on the head's RTL, side folder, not kept
 r74   r71     tfm with the ECO round's port buffer; release 3.0
 r75   r75     revision 4.0 of the base part, widened generator at 12
               stages; release 4.0
+r76   r76     Tundra-TFM-S, revision 4.0 in a square outline at 115 MHz,
+              two columns of pair stacks, channel mouth buffers, trunks
+              clear of the column edges; release 5.0
 x02   s18     speed study of release 2.1's layout, not sign-off
 ====  ======  ====================================================================
 
@@ -302,6 +306,15 @@ s50   r75,    s43     PASS at tfm, tfm135 and tfm_deep with the release bars
       r72             from a clean clone (make signoff), 30 passed each; own
                       checks, bad inputs, reports, study and hand-off pass;
                       release 4.0
+s51   r76     s51     PASS over 29 groups of tfm_square; record failed, no
+                      row yet
+s52   r76     s51     PASS whole with --record (tfm_square), 29 passed
+s53   r72     s51     PASS whole with --record (tfm_deep) on the new bench,
+                      29 passed
+s54   r75     s51     PASS whole with --record at 115 MHz (tfm) on the new
+                      bench, 29 passed
+s55   r75     s51     PASS whole with --record at 135 MHz (tfm135) on the new
+                      bench, 29 passed
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

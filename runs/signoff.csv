@@ -1,10 +1,14 @@
 name,figure,value
-tfm,bench_cycles,92182
+tfm,bench_commit_generation_edges,4
+tfm,bench_commit_pending_edges,6
+tfm,bench_cycles,97374
 tfm,bench_cycles_per_pixel,32
 tfm,bench_dead_zone_pairs,156
 tfm,bench_idcode,1.08967e+09
 tfm,bench_ident,32564
 tfm,bench_mbist_cycles,5125
+tfm,bench_mbist_done_tck,895
+tfm,bench_mbist_done_us,44.725
 tfm,bench_mbist_write_from_ns,31597.8
 tfm,bench_mbist_write_to_ns,35911
 tfm,cell_area_um2,522796
@@ -20,12 +24,16 @@ tfm,setup_slack_ns,1.97166
 tfm,synth_cells,17475
 tfm,timed_endpoints,76264
 tfm,wire_length_um,3.11392e+06
-tfm135,bench_cycles,93201
+tfm135,bench_commit_generation_edges,3
+tfm135,bench_commit_pending_edges,5
+tfm135,bench_cycles,98405
 tfm135,bench_cycles_per_pixel,32
 tfm135,bench_dead_zone_pairs,156
 tfm135,bench_idcode,1.08967e+09
 tfm135,bench_ident,32564
 tfm135,bench_mbist_cycles,5125
+tfm135,bench_mbist_done_tck,763
+tfm135,bench_mbist_done_us,38.125
 tfm135,bench_mbist_write_from_ns,31577.5
 tfm135,bench_mbist_write_to_ns,35251.4
 tfm135,cell_area_um2,522796
@@ -41,12 +49,16 @@ tfm135,setup_slack_ns,0.720664
 tfm135,synth_cells,17475
 tfm135,timed_endpoints,76264
 tfm135,wire_length_um,3.11392e+06
-tfm_deep,bench_cycles,137223
+tfm_deep,bench_commit_generation_edges,4
+tfm_deep,bench_commit_pending_edges,6
+tfm_deep,bench_cycles,147561
 tfm_deep,bench_cycles_per_pixel,32
 tfm_deep,bench_dead_zone_pairs,156
 tfm_deep,bench_idcode,2.84369e+08
 tfm_deep,bench_ident,32577
 tfm_deep,bench_mbist_cycles,10245
+tfm_deep,bench_mbist_done_tck,1787
+tfm_deep,bench_mbist_done_us,89.325
 tfm_deep,bench_mbist_write_from_ns,31597.8
 tfm_deep,bench_mbist_write_to_ns,40363.4
 tfm_deep,cell_area_um2,525592
@@ -62,3 +74,28 @@ tfm_deep,setup_slack_ns,1.00587
 tfm_deep,synth_cells,17666
 tfm_deep,timed_endpoints,77367
 tfm_deep,wire_length_um,3.65669e+06
+tfm_square,bench_commit_generation_edges,4
+tfm_square,bench_commit_pending_edges,6
+tfm_square,bench_cycles,97374
+tfm_square,bench_cycles_per_pixel,32
+tfm_square,bench_dead_zone_pairs,156
+tfm_square,bench_idcode,2.84373e+08
+tfm_square,bench_ident,32593
+tfm_square,bench_mbist_cycles,5125
+tfm_square,bench_mbist_done_tck,895
+tfm_square,bench_mbist_done_us,44.725
+tfm_square,bench_mbist_write_from_ns,31597.8
+tfm_square,bench_mbist_write_to_ns,35911
+tfm_square,cell_area_um2,514243
+tfm_square,core_area_um2,5.49302e+06
+tfm_square,die_area_um2,5.6007e+06
+tfm_square,excepted_endpoints,51678
+tfm_square,exceptions,19
+tfm_square,hold_slack_ns,0.041075
+tfm_square,max_delays_ns,123.696
+tfm_square,period_ns,8.696
+tfm_square,power_mw,173.541
+tfm_square,setup_slack_ns,1.11932
+tfm_square,synth_cells,17485
+tfm_square,timed_endpoints,76264
+tfm_square,wire_length_um,3.00695e+06
