@@ -2146,3 +2146,27 @@ Against the 2:1 part of release 4.0, the chip sees the following.
   the times at the TAP and the ring of the 115 MHz grade are unchanged.
 - The ``clk`` insertion is about 0.15 ns longer at the slow corner than
   r75's (section 19.3).
+
+19.9 Hand-off Read-back
+-----------------------
+
+The release run of release 5.0 built the part's views from a clean clone
+(``make handoff LEVEL=tfm_square``, run s57) and read each corner's
+Liberty view, SPEF and func SDC back in a session of its own against the
+figures of its sign-off run, as section 11 describes. The figures are
+given in the following table.
+
+=======  ======  =============  =============  ===============
+Corner   Check   Hand-off (ns)  Sign-off (ns)  Difference (ps)
+=======  ======  =============  =============  ===============
+Slow     Setup   1.1183         1.1193         -1.1
+Slow     Hold    0.1622         0.1623         -0.1
+Fast     Setup   3.3243         3.3241         +0.2
+Fast     Hold    0.0514         0.0553         -3.9
+=======  ======  =============  =============  ===============
+
+No figure differs by more than 10 ps, and each difference leaves the view
+on the safe side but the fast-corner setup, which reads 0.2 ps more
+slack. The manifest of ``build/handoff/5.0/tfm_square/results`` names the
+part Tundra-TFM-S, revision 4.0, release 5.0 and the marks 0x7F51 and
+0x10F33001, and lists each file with its sha256.

@@ -315,6 +315,13 @@ s54   r75     s51     PASS whole with --record at 115 MHz (tfm) on the new
                       bench, 29 passed
 s55   r75     s51     PASS whole with --record at 135 MHz (tfm135) on the new
                       bench, 29 passed
+s56   r75,    s51     PASS at tfm, tfm135 and tfm_deep from release 4.0's
+      r72             commit (make release-4.0), 29 passed each, DEFs equal
+                      to r75's and r72's
+s57   r75,    s51     PASS at tfm, tfm135, tfm_deep and tfm_square with the
+      r72,            release bars from a clean clone (make signoff), 30
+      r76             passed each; own checks, bad inputs, reports, study and
+                      hand-off pass; release 5.0
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

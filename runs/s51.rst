@@ -23,6 +23,11 @@ s52   r76     ``signoff run signoff/tfm_square.toml -j 3 --record``       PASS, 
 s53   r72     ``signoff run signoff/tfm_deep.toml -j 3 --record``         PASS, 29
 s54   r75     ``signoff run signoff/tfm.toml -j 3 --record``              PASS, 29
 s55   r75     ``signoff run signoff/tfm135.toml -j 3 --record``           PASS, 29
+s56   r75,    ``make release-4.0 THREADS=4 SIGNOFF_ARGS=--release``       PASS, 29
+      r72     (release 4.0's commit)                                      each
+s57   r75,    ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, clean    PASS, 30
+      r72,    clone of 293e2be beside the lock                            each
+      r76
 ====  ======  ==========================================================  =========
 
 s51 was the first whole run of the square part. Every group passed but the
@@ -95,3 +100,31 @@ three MBIST runs leave that edge at 1,786 or 1,787, and the bench prints
 the later. The square part's setup of +1.119 ns at 8.696 ns is above
 its target of +0.50 ns, and its sign-off drop of 1.038% is above r75's at
 the same clock because its trunks run 2.34 mm from the north taps.
+
+4 Release 4.0 Rebuilt
+=====================
+
+s56 rebuilt release 4.0 from commit 3f4eea2 in ``build/release/4.0`` with
+that commit's own ``make signoff``. It gave SIGNOFF PASS at ``tfm``,
+``tfm135`` and ``tfm_deep`` with the release bars, 29 passed each, DEFs
+equal to r75's (b71f7dad) and r72's (4d34b2bd), and every own check, bad
+input, report, speed study and hand-off of release 4.0 passing, exit 0 in
+67 min 24 s. The lock check was not applicable in that clone, which has no
+lock beside it. A first start of the same command stopped when the system
+ran out of memory beside the four record runs, and was abandoned; s56 ran
+after the record runs had ended.
+
+5 Release Run
+=============
+
+s57 is release 5.0's run, from a clean clone of 293e2be beside the lock
+with ``tfm``, ``tfm_deep`` and ``tfm_square`` built side by side and their
+sign-off runs at three jobs each. It rebuilt DEFs equal to r75's
+(b71f7dad), r72's (4d34b2bd) and r76's (487797d5) and gave SIGNOFF PASS
+with the release bars at ``tfm``, ``tfm135``, ``tfm_deep`` and
+``tfm_square``, 30 passed each, with the figures of s52 to s55. Every own
+check passed, all 104 bad inputs, those of the three layouts' checks,
+reports and studies and the bad benches, failed on their faults, and the reports, the speed studies and the
+hand-offs of the three parts passed, with the 5.0 hand-off of
+Tundra-TFM-S read back within 3.9 ps of s57's sign-off figures. The run
+exited 0 in 82 min 39 s, while CI ran beside it for 18 minutes.
