@@ -9,9 +9,9 @@ set core_tap_bound  [expr {min($clk_period, $tck_period)}]
 # clk and ring_clk
 # ------------------------------------------------------------------------------
 
-# The configuration handshake and status counters cross through two-stage
-# synchronizers, and the held set stays still while the core adopts it, so
-# one period of the faster clock bounds every path
+# The configuration handshake, the status counts and their zero flag cross
+# through two-stage synchronizers, and the held set stays still while the
+# core adopts it, so one period of the faster clock bounds every path
 set_max_delay -ignore_clock_latency $core_ring_bound -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency $core_ring_bound -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold has no meaning between the asynchronous core and ring clocks

@@ -16,6 +16,7 @@ module tfm_config_core
   output config_t    adopted_config,
   output logic       adopt,
   input  logic       frame_done,
+  output logic       counts_zero,
   output logic [3:0] generation_gray,
   output logic [7:0] frames_gray
 );
@@ -80,7 +81,7 @@ module tfm_config_core
   // ---------------------------------------------------------------------------
 
   // Both are kept in Gray code only, since they are read across the ring
-  // crossing bit by bit.
+  // crossing bit by bit, beside counts_zero, which makes both read zero.
   function automatic logic [3:0] next_gray4(input logic [3:0] gray);
     logic [3:0] binary;
     for (int b = 0; b < 4; b++)
@@ -97,26 +98,59 @@ module tfm_config_core
     return binary ^ (binary >> 1);
   endfunction
 
-  // The generation steps on the adopted set's gate, and the frame count on
-  // a gate of its own behind frame_done. Both are open in reset.
+  // A core reset raises counts_zero at once, the counts clear at the second
+  // clk edge after the release, and counts_zero falls at the fourth. So a
+  // count changes in more than one bit only while counts_zero has been high
+  // for a clk cycle and stays high for another, and otherwise one bit at a
+  // time: every mixture of old and new bits that the ring takes reads a
+  // value that the core held. The counts have no reset of their own.
+  logic [1:0] clear_count;
+  logic       counts_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= 2'd0;
+      counts_zero <= 1'b1;
+    end else begin
+      if (clear_count != 2'd3)
+        clear_count <= clear_count + 2'd1;
+      if (clear_count == 2'd3)
+        counts_zero <= 1'b0;
+    end
+  end
+
+  assign counts_clear = (clear_count == 2'd1);
+
+  // The generation steps with each adoption and the frame count behind
+  // frame_done, each on a gate of its own that the clear also opens. Neither
+  // steps in the clearing cycle, since the request synchronizer and the
+  // sequencer are still in their reset states then.
+  logic generation_clk;
   logic frames_clk;
+
+  tfm_clock_gate u_generation_gate (
+    .clk     (clk),
+    .enable  (adopt_now | counts_clear),
+    .scan_en (scan_en),
+    .gclk    (generation_clk)
+  );
 
   tfm_clock_gate u_frames_gate (
     .clk     (clk),
-    .enable  (frame_done | ~rst_n),
+    .enable  (frame_done | counts_clear),
     .scan_en (scan_en),
     .gclk    (frames_clk)
   );
 
-  always_ff @(posedge adopted_clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge generation_clk) begin
+    if (counts_clear)
       generation_gray <= 4'h0;
     else
       generation_gray <= next_gray4(generation_gray);
   end
 
-  always_ff @(posedge frames_clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge frames_clk) begin
+    if (counts_clear)
       frames_gray <= 8'h00;
     else
       frames_gray <= next_gray8(frames_gray);

@@ -188,18 +188,23 @@ module tfm_mbist #(
   // Results
   // ---------------------------------------------------------------------------
 
+  // A core reset clears done alone. The fail mask changes only at a start,
+  // which clears done at the same edge, and while the run is active, so it
+  // is stable whenever done is high and the done bit alone withdraws it.
   always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done      <= 1'b0;
+    if (!rst_n)
+      done <= 1'b0;
+    else if (start)
+      done <= 1'b0;
+    else if (finish)
+      done <= 1'b1;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (start)
       fail_mask <= 16'h0000;
-    end else if (start) begin
-      done      <= 1'b0;
-      fail_mask <= 16'h0000;
-    end else begin
+    else if (active)
       fail_mask <= fail_mask | mismatch;
-      if (finish)
-        done <= 1'b1;
-    end
   end
 
   // Results held from done to the next run, read behind done

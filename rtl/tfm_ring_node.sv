@@ -20,6 +20,7 @@ module tfm_ring_node
   output logic        commit_req,
   input  logic        commit_ack,
   input  logic        resend_req,
+  input  logic        core_counts_zero,
   input  logic [3:0]  core_generation_gray,
   input  logic [7:0]  core_frames_gray
 );
@@ -31,6 +32,7 @@ module tfm_ring_node
   logic       core_reset_seen;
   logic       ack_seen;
   logic       resend_seen;
+  logic       counts_zero;
   logic [3:0] generation_gray;
   logic [7:0] frames_gray;
 
@@ -50,12 +52,14 @@ module tfm_ring_node
     .q     ({ack_seen, resend_seen})
   );
 
-  // Generation and frame counts via tfm_sync2, Gray coded bit by bit
-  tfm_sync2 #(.WIDTH(12)) u_count_sync (
+  // Generation and frame counts via tfm_sync2, Gray coded bit by bit, with
+  // the core's zero flag. They are core values, which a ring reset keeps, so
+  // this synchronizer is unreset like the core reset's.
+  tfm_sync2 #(.WIDTH(13)) u_count_sync (
     .clk   (ring_clk),
-    .rst_n (rst_n),
-    .d     ({core_generation_gray, core_frames_gray}),
-    .q     ({generation_gray, frames_gray})
+    .rst_n (1'b1),
+    .d     ({core_counts_zero, core_generation_gray, core_frames_gray}),
+    .q     ({counts_zero, generation_gray, frames_gray})
   );
 
   // ---------------------------------------------------------------------------
@@ -263,12 +267,12 @@ module tfm_ring_node
   logic [15:0] written_value;
   logic [15:0] reply_value;
 
-  // Gray to binary
+  // Gray to binary, both counts zero while the core's zero flag is high
   always_comb begin
     for (int b = 0; b < 4; b++)
-      generation[b] = ^(generation_gray >> b);
+      generation[b] = ~counts_zero & ^(generation_gray >> b);
     for (int b = 0; b < 8; b++)
-      frames[b] = ^(frames_gray >> b);
+      frames[b] = ~counts_zero & ^(frames_gray >> b);
   end
 
   assign status = {refused, pending, 2'b00, generation, frames};

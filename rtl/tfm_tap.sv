@@ -98,7 +98,11 @@ module tfm_tap
 
   // The current instruction is held decoded. Each select is a register, so
   // mbist_run leaves this domain as a clean level for the core's tfm_sync2.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // As IEEE 1149.1 asks, the register loads on the falling edge of tck in
+  // Update-IR and in Test-Logic-Reset, so a new instruction takes effect
+  // while the controller is still in Update-IR, also where tck stops low
+  // there.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       select_idcode <= 1'b1;
       select_scan   <= 1'b0;

@@ -193,6 +193,7 @@ module tfm_top #(
   logic       adopt;
   logic       frame_done;
   logic       sequencer_busy;
+  logic       counts_zero;
   logic [3:0] generation_gray;
   logic [7:0] frames_gray;
 
@@ -214,6 +215,7 @@ module tfm_top #(
     .commit_req           (commit_req),
     .commit_ack           (commit_ack),
     .resend_req           (resend_req),
+    .core_counts_zero     (counts_zero),
     .core_generation_gray (generation_gray),
     .core_frames_gray     (frames_gray)
   );
@@ -230,6 +232,7 @@ module tfm_top #(
     .adopted_config  (adopted_config),
     .adopt           (adopt),
     .frame_done      (frame_done),
+    .counts_zero     (counts_zero),
     .generation_gray (generation_gray),
     .frames_gray     (frames_gray)
   );

@@ -73,9 +73,9 @@ reason = "the tester strobes the scan outputs only while shifting, when the thre
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_config.commit_ack", "*u_config.frames_gray", "*u_config.generation_gray", "*u_config.resend_req",
-          "*u_mbist.done", "*u_ring.commit_req", "*u_tap.mbist_run"]
-reason = "handshake levels and Gray-coded counts, each bit through a two-stage synchronizer"
+from   = ["*u_config.commit_ack", "*u_config.counts_zero", "*u_config.frames_gray", "*u_config.generation_gray",
+          "*u_config.resend_req", "*u_mbist.done", "*u_ring.commit_req", "*u_tap.mbist_run"]
+reason = "handshake levels and Gray-coded counts, each bit through a two-stage synchronizer; a count changes one bit at a time, or several only while the zero flag beside it has been high for a clk cycle and stays high for another"
 
 [[crossing]]
 scheme = "reset"
@@ -113,4 +113,4 @@ reason = "the held set is frozen while the commit request is high and is loaded 
 [[crossing]]
 scheme = "qualified"
 from   = ["*u_mbist.fail_mask"]
-reason = "the fail mask, and the lowest failing macro decoded from it, are stable once done is high and are captured only while the synchronized done is high"
+reason = "the fail mask, and the lowest failing macro decoded from it, change only at a run's start, which clears done, and during the run, and a core reset keeps them, so they are stable while done is high and are captured only while the synchronized done is high; a start follows MBIST_RUN's update by a few clk cycles, far inside the eight tck cycles that the next instruction update takes, so done is seen low before MBIST_STATUS can capture"
