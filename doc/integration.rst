@@ -636,7 +636,8 @@ them.
 ======
 
 The memory test runs from the TAP: load MBIST_RUN, run at least 5,130 cycles
-of ``clk``, then load MBIST_STATUS and shift out its 22 bits. The test
+of ``clk`` (10,250 for Tundra-TFM-D), then load MBIST_STATUS and shift out
+its 22 bits. The test
 overwrites the sample store and abandons any frame.
 
 Scan needs ``test_mode`` high and the SCAN instruction loaded, with ``tms``

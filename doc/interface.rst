@@ -77,7 +77,7 @@ IDENT reads 0x7F41 in Tundra-TFM-D (section 4). Reads of PITCH to NZ
 return the staging registers, not the held or adopted sets. Writes to IDENT and STATUS change nothing, and their response
 carries the register's contents. STATUS bit 14 is high from an accepted commit until the four-phase
 handshake has completed. The generation and frame counts are those of the
-core and restart from zero at a core reset.
+core, restart from zero at a core reset and are kept through a ring reset.
 
 3 Contention
 ============
@@ -100,12 +100,17 @@ MBIST_RUN during capture or imaging                 The frame is abandoned, no f
                                                     low during the run, and beats are discarded afterwards
                                                     until s_first
 MBIST_RUN during a run                              No effect until MBIST_RUN is reloaded; the run continues
+MBIST_RUN made current while rst_n is low, or       No run until MBIST_RUN is reloaded
+before the fourth rising edge of clk after rst_n
+rises
 rst_n during a commit handshake                     The core's acknowledge falls; after release the core asks
                                                     for the held set again and adopts it
 ring_rst_n during a commit handshake                The request falls; whether the core adopted the held set is
                                                     shown by the generation count
 trst_n during an MBIST run                          The run continues in the core; its result is readable after
                                                     MBIST_STATUS is loaded again
+trst_n less than one clk cycle after MBIST_RUN      No run or a whole run
+becomes current
 s_first on a beat other than beat 0                 That beat is stored as beat 0 and the capture restarts
 s_valid without s_first while discarding            Accepted and dropped
 Ring request with hops above 0                      Passed on with hops decremented, nothing executed

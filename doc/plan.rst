@@ -82,19 +82,23 @@ Reset        Minimum length                  Effect
 ===========  ==============================  ====================================================
 rst_n        12 clk cycles (104 ns), with    Abandons capture, imaging or MBIST. s_ready and
              clk and ring_clk running        p_valid go low. The adopted configuration returns
-                                             to its defaults, MBIST results are cleared, and the
-                                             write path discards beats until the next s_first.
-                                             After release the core requests the held set again.
+                                             to its defaults, the STATUS counts restart from
+                                             zero, MBIST_STATUS reads zero, and the write path
+                                             discards beats until the next s_first. After
+                                             release the core requests the held set again.
 ring_rst_n   4 ring_clk cycles (100 ns)      ring_out_valid goes low and the staging registers
                                              and the refused flag return to their defaults. The
-                                             held set and the core's adopted set are kept.
+                                             held set, the core's adopted set and the STATUS
+                                             counts are kept.
 trst_n       2 tck cycles (100 ns), with     The TAP enters Test-Logic-Reset and selects IDCODE.
              tms high while trst_n rises     Test mode is disarmed.
 ===========  ==============================  ====================================================
 
 While ``rst_n`` and ``ring_rst_n`` are both asserted, the held set is loaded
 with the register defaults, so that a power-up, which asserts both, leaves
-every configuration set at its defaults.
+every configuration set at its defaults. A core reset that begins within
+one ``ring_clk`` cycle after ``ring_rst_n`` rises may also load the
+defaults.
 
 Resets are asserted and released synchronously in their own domain. A
 two-stage synchronizer samples the reset pin. The output port registers of
@@ -103,7 +107,9 @@ synchronizer's output falls, and the rest of the domain is cleared
 asynchronously one cycle later. A port therefore changes only at its own
 clock edge, goes idle before the logic behind it is cleared, and accepts no
 transfer while that logic is in reset. On release, the domain leaves reset
-one cycle after the synchronizer's output rises. The core domain's last
+one cycle after the synchronizer's output rises. After ``rst_n`` rises,
+``s_ready`` is high from the fourth rising edge of ``clk``, or the fifth
+where the rise meets the first edge. The core domain's last
 reset register is copied, one copy for each pair channel and one for the
 middle band, so that each drives a local tree. The copies switch in the same
 cycle. The TAP controller and its
@@ -137,8 +143,9 @@ the even macro of pair ``p`` and ``2 p + 1`` for its odd macro.
 4.3 Write path
 --------------
 
-``s_ready`` is high only in capture, and ``s_valid`` and ``s_ready`` high at
-a rising edge of ``clk`` transfer one beat. The write path counts beats from
+``s_ready`` is high in every cycle of capture and of discarding, and low
+otherwise. ``s_valid`` and ``s_ready`` high at a rising edge of ``clk``
+transfer one beat. The write path counts beats from
 0. A beat with ``s_first`` high is always taken as beat 0, so ``s_first`` in
 mid-capture restarts the capture at that beat. After a core reset or an
 MBIST run the write path is discarding: ``s_ready`` is high, and beats are
@@ -209,7 +216,11 @@ STATUS shows whether the core adopted them.
 
 The core's generation count and completed-frame count reach STATUS through
 Gray-coded synchronized counters, so a ring read returns a value that the
-core held within the last three ring cycles.
+core held within the last three ring cycles. A core reset raises a zero
+flag that crosses beside the counts and makes both read zero. The counts
+clear at the second ``clk`` edge after the release and the flag falls at
+the fourth, so a read never mixes old and cleared bits. The ring node's
+synchronizer of the counts has no reset, and a ring reset leaves them.
 
 6 Imaging Arithmetic
 ====================
@@ -397,18 +408,21 @@ lowered one cycle after the last, with ``A_BIST_MEN`` low in both guard
 cycles. A run takes 5,130 cycles of ``clk`` or fewer.
 
 The run starts on the rising edge, synchronized into the core, of the TAP's
-MBIST_RUN instruction being current. It aborts capture or imaging and holds
-``s_ready`` low, and afterwards the write path discards beats until the next
-``s_first``, because the test overwrites the store. The results stay until
-the next run or core reset.
+MBIST_RUN instruction being current. The run holds ``s_ready`` low from the
+fifth rising edge of ``clk`` after the falling edge of ``tck`` in
+Update-IR. It aborts capture or imaging, and afterwards the write path
+discards beats until the next ``s_first``, because the test overwrites the
+store. The results stay until the next run or core reset.
 
 8.3 TAP
 -------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
-captures ``0001``. The instructions are given in the following table. Any
-other code selects BYPASS. ``tdo`` changes on the falling edge of ``tck`` and
-is driven low outside Shift-IR and Shift-DR.
+captures ``0001``. A new instruction becomes current on the falling edge of
+``tck`` in Update-IR, and IDCODE on the falling edge in Test-Logic-Reset.
+The instructions are given in the following table. Any other code selects
+BYPASS. ``tdo`` changes on the falling edge of ``tck`` and is driven low
+outside Shift-IR and Shift-DR.
 
 ========  ============  =====  ==============================================
 Code      Instruction   DR     Data register
@@ -427,14 +441,15 @@ significant bit first, with the fields in the following table.
 =======  =====================================================================
 Bits     Field
 =======  =====================================================================
-0        done: a run has finished since the last core reset
+0        done: the last run has finished, and no core reset has followed it
 1        pass: done and no macro failed
 17:2     fail mask, bit 2 + m for macro m
 21:18    lowest failing macro number, 0 when none failed
 =======  =====================================================================
 
 The result bits cross into the TCK domain qualified by a synchronized done,
-and read as zero while done is low.
+and read as zero while done is low. The fail mask is cleared at a run's
+start and kept through a core reset, which clears done alone.
 
 9 Floorplan
 ===========
@@ -840,10 +855,12 @@ u_mbist.u_gate                     engine state, compare     start or        own
 u_write.u_beat_gate                beat_index, beat_data     keep            loads a kept beat,
                                    (140)                                     read behind
                                                                              beat_valid
-u_config.u_adopted_gate            adopted_config,           adopt_now or    own load enable
-                                   generation_gray (132)     reset
-u_config.u_frames_gate             frames_gray (8)           frame_done or   own load enable
+u_config.u_adopted_gate            adopted_config (128)      adopt_now or    own load enable
                                                              reset
+u_config.u_generation_gate         generation_gray (4)       adopt_now or    own load enable
+                                                             counts' clear
+u_config.u_frames_gate             frames_gray (8)           frame_done or   own load enable
+                                                             counts' clear
 =================================  ========================  ==============  ====================
 
 ``datapath_open`` is ``busy`` or the core reset, where ``busy`` is imaging
@@ -873,7 +890,7 @@ would have replaced, and each is read only after it loads again:
 - The read registers stay clear after a core reset, where release 2.1
   reloads the macro's held output.
 
-The following ``clk`` registers stay on the free-running clock, 140 in all,
+The following ``clk`` registers stay on the free-running clock, 143 in all,
 and are the only ones clocked in the idle state.
 
 - The port registers ``s_ready``, ``p_valid``, ``p_first`` and ``p_data``
@@ -888,6 +905,7 @@ and are the only ones clocked in the idle state.
   ``running`` is low, and after a reset or an adoption that load changes it.
 - The core's reset synchronizer (11), the request synchronizer,
   acknowledge, resend request and ``adopt`` of the configuration (5), the
+  counts' clear counter and zero flag (3), the
   MBIST start synchronizer and ``run_before`` (3), the divider's ``done``
   pulse (1) and each pair's ``write_enable_q`` (8).
 
