@@ -219,8 +219,11 @@ Gray-coded synchronized counters, so a ring read returns a value that the
 core held within the last three ring cycles. A core reset raises a zero
 flag that crosses beside the counts and makes both read zero. The counts
 clear at the second ``clk`` edge after the release and the flag falls at
-the fourth, so a read never mixes old and cleared bits. The ring node's
-synchronizer of the counts has no reset, and a ring reset leaves them.
+the fourth, so a read never mixes old and cleared bits. A count that steps
+at the ``clk`` edge at which a core reset begins holds its new value behind
+the flag, and a read in that cycle may return the new value before zero.
+The ring node's synchronizer of the counts has no reset, and a ring reset
+leaves them.
 
 6 Imaging Arithmetic
 ====================

@@ -102,7 +102,8 @@ module tfm_config_core
   // clk edge after the release, and counts_zero falls at the fourth. So a
   // count changes in more than one bit only while counts_zero has been high
   // for a clk cycle and stays high for another, and otherwise one bit at a
-  // time: every mixture of old and new bits that the ring takes reads a
+  // time, beside the flag where it steps at the edge that the reset begins
+  // at. Every mixture of old and new bits that the ring takes then reads a
   // value that the core held. The counts have no reset of their own.
   logic [1:0] clear_count;
   logic       counts_clear;

@@ -75,7 +75,7 @@ reason = "the tester strobes the scan outputs only while shifting, when the thre
 scheme = "synchroniser"
 from   = ["*u_config.commit_ack", "*u_config.counts_zero", "*u_config.frames_gray", "*u_config.generation_gray",
           "*u_config.resend_req", "*u_mbist.done", "*u_ring.commit_req", "*u_tap.mbist_run"]
-reason = "handshake levels and Gray-coded counts, each bit through a two-stage synchronizer; a count changes one bit at a time, or several only while the zero flag beside it has been high for a clk cycle and stays high for another"
+reason = "handshake levels and Gray-coded counts, each bit through a two-stage synchronizer; a count changes one bit at a time, beside the zero flag where it steps at the edge at which a core reset raises the flag, or in several bits only while the flag has been high for a clk cycle and stays high for another"
 
 [[crossing]]
 scheme = "reset"
