@@ -50,20 +50,20 @@ out.mkdir(parents=True, exist_ok=True)
 # ------------------------------------------------------------------------------
 
 # The idle probe follows state flops found by their RTL names. Each must
-# reset to 0, since a flop that sets may be mapped onto a resetting cell that
-# holds the complement.
+# reset to 0 or have no reset, since a flop that sets may be mapped onto a
+# resetting cell that holds the complement.
 netlist = gate_netlist.Netlist(args.netlist, args.macro)
 STATE = {"u_config.generation_gray": 4, "u_config.commit_ack": 1, "u_ring.commit_req": 1,
          "u_divider.busy": 1, "u_sequencer.state": 3, "u_mbist.active": 1}
 state_flops = {}
 for instance, (master, pins) in netlist.instances.items():
-    match = re.fullmatch(r"(u_\w+\.\w+)(?:\[(\d+)\])?(\$_DFFE?_PN0P?_)", gate_netlist.core_name(instance, args.prefix))
+    match = re.fullmatch(r"(u_\w+\.\w+)(?:\[(\d+)\])?(\$_DFFE?_PN0P?_|\$_DFFE?_PP?_)", gate_netlist.core_name(instance, args.prefix))
     if match and match[1] in STATE and gate_netlist.is_flop(master) and "Q" in pins:
         state_flops[(match[1], int(match[2] or 0))] = instance
 missing = [f"{field}[{bit}]" for field, width in STATE.items() for bit in range(width)
            if (field, bit) not in state_flops]
 if missing:
-    sys.exit(f"FAIL: the netlist has no state flop {', '.join(missing)} that resets to 0")
+    sys.exit(f"FAIL: the netlist has no state flop {', '.join(missing)} that resets to 0 or has no reset")
 
 
 def flops(field):
