@@ -6,7 +6,8 @@ ifndef SIM_COMMAND
 include tools/tools.mk
 endif
 
-.PHONY: bench-bad bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad mutants-seeds
+.PHONY: bench-bad bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
+        bench-count-check mutants-seeds
 
 BENCH_BAD   = build/bench_bad
 BENCH_JOBS  = 4
@@ -36,7 +37,16 @@ define bench_expect_fault
 	echo "$@: $(2) failed on its fault, as it must"
 endef
 
-bench-bad: bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad
+# A run on good RTL: $(1) the file list, $(2) the plusargs, $(3) the log
+define bench_expect_pass
+	@$(call bench_sim,$(1),$(2)) > $(3) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(3) || ! grep -q '^BENCH PASS' $(3); then \
+	    grep -m 5 '^ERROR' $(3); tail -n 5 $(3); echo "$@: $(2) did not pass (exit $$status)"; exit 1; fi; \
+	echo "$@: $(2) passed, log $(3)"
+endef
+
+bench-bad: bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
+           bench-count-check
 
 # ------------------------------------------------------------------------------
 # Wrapped grid coordinate
@@ -152,3 +162,68 @@ bench-random-clamp-bad:
 	$(call bench_files,design.json,$(BENCH_RANDOM_CLAMP)/no_far)
 	sed -i 's#^tb/tfm_tb.sv$$#$(BENCH_RANDOM_CLAMP)/no_far/tfm_tb.sv#' $(BENCH_RANDOM_CLAMP)/no_far/files.f
 	$(call bench_expect_fault,$(BENCH_RANDOM_CLAMP)/no_far/files.f,+test=random +seed=7,$(BENCH_RANDOM_CLAMP)/no_far.log,$(BENCH_NO_FAR_FAULT))
+
+# ------------------------------------------------------------------------------
+# Status count check
+# ------------------------------------------------------------------------------
+
+# The check is bound into the core, which sign-off's bench may not do, so
+# it runs here on the checkout's RTL with +count_check, at both depths
+BENCH_COUNT     = $(BENCH_BAD)/count_check
+BENCH_COUNT_BAD = status counts torn: generation 2 to 0 (.*), the mixture .* reads 3
+
+# File list of the checkout's RTL for the design description $(1), with its
+# defines, SRAM model, the bench and the check, into the file $(2)
+define count_files
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); defines = design["bench"].get("defines", []); \
+	    bench = [f.replace("sram_model.sv", "sram_model_1024.sv") if "TFM_DEEP" in defines else f for f in sys.argv[2:]]; \
+	    print("\n".join(["+define+" + name for name in defines] + design["files"] + bench))' \
+	    $(1) $(BENCH_TB) tb/tfm_count_check.sv > $(2)
+endef
+
+bench-count-check:
+	rm -rf $(BENCH_COUNT) && mkdir -p $(BENCH_COUNT)
+	$(call count_files,design.json,$(BENCH_COUNT)/files.f)
+	$(call count_files,design_deep.json,$(BENCH_COUNT)/files_deep.f)
+	@grep -q '^+define+TFM_DEEP$$' $(BENCH_COUNT)/files_deep.f && grep -q '^tb/sram_model_1024.sv$$' $(BENCH_COUNT)/files_deep.f || { \
+	    echo "$@: the deep part's file list lacks its define or SRAM model"; exit 1; }
+	$(call bench_expect_pass,$(BENCH_COUNT)/files.f,+test=commit +count_check,$(BENCH_COUNT)/commit.log)
+	$(call bench_expect_pass,$(BENCH_COUNT)/files.f,+test=resets +seed=5 +count_check,$(BENCH_COUNT)/resets.log)
+	$(call bench_expect_pass,$(BENCH_COUNT)/files.f,+test=powerup +seed=2 +count_check,$(BENCH_COUNT)/powerup.log)
+	$(call bench_expect_pass,$(BENCH_COUNT)/files.f,+test=mbist +count_check,$(BENCH_COUNT)/mbist.log)
+	$(call bench_expect_pass,$(BENCH_COUNT)/files_deep.f,+test=commit +count_check,$(BENCH_COUNT)/deep_commit.log)
+	$(call bench_expect_pass,$(BENCH_COUNT)/files_deep.f,+test=resets +seed=5 +count_check,$(BENCH_COUNT)/deep_resets.log)
+	$(call bench_expect_pass,$(BENCH_COUNT)/files_deep.f,+test=powerup +seed=2 +count_check,$(BENCH_COUNT)/deep_powerup.log)
+	$(call bench_expect_pass,$(BENCH_COUNT)/files_deep.f,+test=mbist +count_check,$(BENCH_COUNT)/deep_mbist.log)
+
+# ------------------------------------------------------------------------------
+# Release 5.0
+# ------------------------------------------------------------------------------
+
+# Release 5.0's RTL must fail each test that was added for its four
+# defects. Its core has no zero flag, so the count check is bound with the
+# flag tied low.
+BENCH_R50          = $(BENCH_BAD)/release_5.0
+BENCH_R50_COMMIT   = 293e2be
+BENCH_R50_RING     = STATUS 0000 read at release edge + [0-9]* of a ring reset alone, expected 0302
+BENCH_R50_STATUS   = MBIST_STATUS 000003 captured [0-9.]* ns after rst_n fell, expected 240801 or 000000
+BENCH_R50_UPDATE   = s_ready still high at clk edge 5 after the Update-IR falling edge of MBIST_RUN
+BENCH_R50_IDCODE   = tck stopped in Test-Logic-Reset with test_mode high: s_ready low [0-9]* edges after rst_n, expected 3
+
+bench-release-5.0-bad:
+	rm -rf $(BENCH_R50) && mkdir -p $(BENCH_R50)/src
+	@git cat-file -e '$(BENCH_R50_COMMIT)^{commit}' 2>/dev/null || { \
+	    echo "$@: commit $(BENCH_R50_COMMIT) of release 5.0 is not in this clone, so its RTL cannot be built"; exit 1; }
+	git archive $(BENCH_R50_COMMIT) design.json rtl | tar -x -C $(BENCH_R50)/src
+	@! grep -q counts_zero $(BENCH_R50)/src/rtl/tfm_config_core.sv || { \
+	    echo "$@: release 5.0's core carries a zero flag beside the counts"; exit 1; }
+	$(call bench_files,$(BENCH_R50)/src/design.json,$(BENCH_R50)/src)
+	$(call bench_expect_fault,$(BENCH_R50)/src/files.f,+test=ring +seed=3,$(BENCH_R50)/ring.log,$(BENCH_R50_RING))
+	$(call bench_expect_fault,$(BENCH_R50)/src/files.f,+test=mbist_fail +sram_fail=0200,$(BENCH_R50)/mbist_fail.log,$(BENCH_R50_STATUS))
+	$(call bench_expect_fault,$(BENCH_R50)/src/files.f,+test=mbist,$(BENCH_R50)/mbist.log,$(BENCH_R50_UPDATE))
+	$(call bench_expect_fault,$(BENCH_R50)/src/files.f,+test=resets +seed=5,$(BENCH_R50)/resets.log,$(BENCH_R50_IDCODE))
+	sed "s/^\(  \.counts_zero *\)(counts_zero)/\1(1'b0)/" tb/tfm_count_check.sv > $(BENCH_R50)/tfm_count_check.sv
+	@grep -q "^  \.counts_zero *(1'b0)" $(BENCH_R50)/tfm_count_check.sv || { \
+	    echo "$@: the zero flag of the count check's binding was not found in tb/tfm_count_check.sv"; exit 1; }
+	cp $(BENCH_R50)/src/files.f $(BENCH_R50)/count.f && echo $(BENCH_R50)/tfm_count_check.sv >> $(BENCH_R50)/count.f
+	$(call bench_expect_fault,$(BENCH_R50)/count.f,+test=resets +seed=5 +count_check,$(BENCH_R50)/count.log,$(BENCH_COUNT_BAD))

@@ -32,8 +32,11 @@ module tfm_tb;
   // One ring register from ring_in to ring_out
   localparam int  RING_LATENCY   = 1;
 
-  // The start of a run reaches the core through a synchronizer. This bounds
-  // the clk edges from the Update-IR falling edge to a stopped port.
+  // MBIST_RUN becomes current at the falling edge in Update-IR. Its two
+  // synchronizer stages, the start, the engine's active flag and the port
+  // register put s_ready low from the fifth clk edge after that fall. A frame
+  // in imaging may put out pixels up to MBIST_START edges after it.
+  localparam int  MBIST_STOP     = 5;
   localparam int  MBIST_START    = 12;
 
   // Random sets imaged at the wear face, and beyond 32.767 mm, in the
@@ -129,9 +132,15 @@ module tfm_tb;
     forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
+  // tck stops low while tck_hold is set, and resumes on its own grid
+  bit  tck_hold   = 0;
+
   initial begin
     #11.3;
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      if (tck || !tck_hold) tck = ~tck;
+    end
   end
 
   // ============================================================================
@@ -180,6 +189,7 @@ module tfm_tb;
   // The verdict is printed first, since $error can end the run
   task automatic finish_run();
     scan_verdict();
+    count_verdict();
     $display("FIGURE cycles %0d", clk_edge);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -520,8 +530,10 @@ module tfm_tb;
     $display("FIGURE mbist_write_to_ns %0.1f", $realtime + real'(WORDS - 8) * clk_period);
   endfunction
 
+  // Edges are counted from the first clk edge later than the Update-IR
+  // falling edge, so an edge at the same instant waits for the next one
   function automatic void mbist_edge(longint k);
-    if (mbist_request) begin
+    if (mbist_request && clk_edge_time > tap_update_time) begin
       mbist_request = 0;
       if (wp_state != WP_MBIST && !core_in_reset(k)) begin
         wp_state        = WP_MBIST;
@@ -541,7 +553,13 @@ module tfm_tb;
         if (at_s_ready === 1'b0) begin
           mbist_low_seen = 1;
           mbist_low_edge = k;
+          if (mbist_from_idle && k - mbist_edge_seen + 1 != MBIST_STOP)
+            fail($sformatf("s_ready low from clk edge %0d after the Update-IR falling edge of MBIST_RUN, expected from edge %0d",
+                           k - mbist_edge_seen + 1, MBIST_STOP));
           print_write_window();
+        end else if (mbist_from_idle && k - mbist_edge_seen + 1 == MBIST_STOP) begin
+          fail($sformatf("s_ready still high at clk edge %0d after the Update-IR falling edge of MBIST_RUN", MBIST_STOP));
+          mbist_from_idle = 0;
         end else if (k >= mbist_limit) begin
           fail($sformatf("s_ready still high %0d edges after MBIST_RUN became current", MBIST_START));
           mbist_low_seen = 1;
@@ -633,6 +651,7 @@ module tfm_tb;
     beat_taken    = taken;
 
     core_reset_edge(k);
+    count_edge(k);
     if (core_in_reset(k)) core_defined = 1;
     if (core_defined && $isunknown({at_s_ready, at_p_valid, at_p_first, at_p_data}))
       fail($sformatf("unknown value on s_ready %b, p_valid %b, p_first %b or p_data %h",
@@ -691,6 +710,33 @@ module tfm_tb;
   function automatic void scan_verdict();
     if (scan_decided && !scan_low && !scan_chains)
       fail($sformatf("scan_out held at %h through the run, expected low in RTL", scan_first));
+  endfunction
+
+  // ============================================================================
+  // Status count check
+  // ============================================================================
+
+  // The check of the counts' crossing sits inside the core, so only a build
+  // that binds it runs it. +count_check asks for it, and then the runs that
+  // reset the core during counting must have cleared a count held in more
+  // than one bit. It is armed once the first core reset has cleared the
+  // counts, since they start at random.
+  function automatic void count_edge(longint k);
+    if (!count_armed && core_release_edge >= 0 && k > core_release_edge + core_release_delay + 4)
+      count_armed = 1;
+    while (count_faults.size() > 0) fail(count_faults.pop_front());
+  endfunction
+
+  function automatic void count_verdict();
+    while (count_faults.size() > 0) fail(count_faults.pop_front());
+    if (count_checks > 0)
+      note($sformatf("count check: %0d changes of the status counts, %0d of them in more than one bit of a count",
+                     count_changes, count_clears));
+    if (!$test$plusargs("count_check")) return;
+    if (count_checks != 1)
+      fail($sformatf("bench: +count_check needs one count check bound into tfm_config_core, found %0d", count_checks));
+    else if (count_clears == 0 && test_name inside {"commit", "resets", "powerup", "mbist"})
+      fail("bench: no core reset cleared a status count held in more than one bit");
   endfunction
 
   // ============================================================================
@@ -1294,17 +1340,19 @@ module tfm_tb;
     tap_update(code);
   endtask
 
-  // The instruction becomes current at the falling edge in Update-IR
-  task automatic tap_update(logic [3:0] code);
+  // The instruction becomes current at the falling edge in Update-IR. With
+  // stop set, tck stays low after that edge until tck_hold is cleared.
+  task automatic tap_update(logic [3:0] code, bit stop = 0);
     logic previous_run;
     @(negedge tck);
     tap_update_time = $realtime;
+    tck_hold        = stop;
     tms <= 1'b0;
     tdi <= 1'b0;
     previous_run = (tap_ir == IR_MBIST_RUN);
     tap_ir       = code;
     if (code == IR_MBIST_RUN && !previous_run) mbist_request = 1;
-    @(tck_rise);
+    if (!stop) @(tck_rise);
   endtask
 
   // Capture-IR to Exit1-IR, Pause-IR, Exit2-IR and Update-IR with no shift,
@@ -2129,7 +2177,49 @@ module tfm_tb;
     generation = generation + 1;
     wait_adopted(generation);
     expect_status(0, 0, generation, 0);
+
+    // A second commit and two frames, so that STATUS reads 0x0302
+    load_case("grid_1x1");
+    commit_and_adopt(case_config);
+    run_case_frame();
+    run_case_frame();
+    status_through_ring_reset();
     note($sformatf("%0d ring flits checked", ring_flits_out));
+  endtask
+
+  // ring_rst_n alone keeps the core's counts, so STATUS keeps its value in
+  // every read from the first that the node answers after the release
+  localparam int RESET_READS = 12;
+
+  task automatic status_through_ring_reset();
+    int          tickets [RESET_READS + 1];
+    logic [31:0] reply;
+    logic [15:0] expected;
+    int          state;
+    int          answered;
+    longint      at;
+    expected = {2'b00, 2'b00, 4'(generation), 8'(frames_since_reset)};
+    expect_status(0, 0, generation, frames_since_reset);
+
+    // Reads booked at the release edge and each of the next RESET_READS
+    at = ring_edge + 4;
+    for (int i = 0; i <= RESET_READS; i++)
+      tickets[i] = ring_post(flit_of(0, 0, 0, ADDR_STATUS, 16'h0), at + RESET_RING + i);
+    ring_reset_pulse(at);
+
+    answered = 0;
+    for (int i = 0; i <= RESET_READS; i++) begin
+      ring_wait(tickets[i], reply, state);
+      if (state != 1) continue;
+      answered = answered + 1;
+      if (reply[15:0] !== expected)
+        fail($sformatf("STATUS %04h read at release edge + %0d of a ring reset alone, expected %04h",
+                       reply[15:0], i, expected));
+    end
+    if (answered < RESET_READS - RELEASE_DELAY)
+      fail($sformatf("only %0d of %0d STATUS reads answered after a ring reset alone", answered, RESET_READS + 1));
+    note($sformatf("ring reset alone: STATUS %04h in each of the %0d reads answered from release edge + %0d on",
+                   expected, answered, RESET_READS + 1 - answered));
   endtask
 
   // ============================================================================
@@ -2458,6 +2548,7 @@ module tfm_tb;
   // ============================================================================
 
   task automatic test_resets();
+    int          seen;
     logic [15:0] value;
     logic [63:0] out;
     longint      at;
@@ -2640,6 +2731,27 @@ module tfm_tb;
       note($sformatf("ring reset %0d ring edges into the resend: %s", delay, outcome));
       run_frame();
     end
+
+    // SCAN with test_mode high bypasses the core's reset synchronizers.
+    // Test-Logic-Reset makes IDCODE current at its first falling edge, so
+    // with tck stopped low after that edge a core reset meets them again.
+    tap_instruction(IR_SCAN);
+    test_mode          = 1'b1;
+    core_port_delay    = 1;
+    core_release_delay = 0;
+    reset_reaction(seen);
+    if (seen < 0 || seen > 1) fail($sformatf("SCAN with test_mode: s_ready low %0d edges after rst_n, expected 1", seen));
+    repeat (3) tap_move(1'b1);
+    if (tap_state != TLR) fail($sformatf("bench: TAP in %s, not Test-Logic-Reset", tap_state.name()));
+    @(negedge tck);
+    tck_hold           = 1;
+    tap_ir             = IR_IDCODE;
+    core_port_delay    = PORT_DELAY;
+    core_release_delay = RELEASE_DELAY;
+    reset_reaction(seen, "tck stopped in Test-Logic-Reset with test_mode high", PORT_DELAY);
+    test_mode = 1'b0;
+    tck_hold  = 0;
+    @(tck_rise);
   endtask
 
   // ============================================================================
@@ -2753,8 +2865,46 @@ module tfm_tb;
     if (busy > mbist_busy_edge) mbist_busy_edge = busy;
   endtask
 
-  // rst_n pulse with s_ready high, and the edge at which s_ready is first low
-  task automatic reset_reaction(output int seen);
+  // MBIST_RUN shifted in from Run-Test/Idle and made current at the falling
+  // edge in Update-IR, with tck stopped low after that edge for longer than
+  // a run. The run must start and end while tck is stopped.
+  task automatic mbist_tck_stopped();
+    logic        unused;
+    logic [21:0] status;
+    int          runs;
+    int          cycles;
+    cycles = (MBIST_CYCLES + 100) * DEPTH / 256;
+    while (at_s_ready !== 1'b1) @(clk_tick);
+    runs = mbist_runs + 1;
+    if (tap_state == TLR) tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) tap_clock(i == 3, IR_MBIST_RUN[i], unused);
+    tap_move(1'b1);
+    if (tap_state != UPD_IR) fail($sformatf("bench: TAP in %s, not Update-IR", tap_state.name()));
+    tap_update(IR_MBIST_RUN, 1);
+
+    wait_clk(cycles);
+    if (mbist_runs < runs || wp_state == WP_MBIST)
+      fail($sformatf("no MBIST run ended within %0d clk cycles of MBIST_RUN with tck stopped in Update-IR", cycles));
+    else
+      check_mbist_length();
+    note($sformatf("MBIST with tck stopped in Update-IR: s_ready low from clk edge %0d after its falling edge, for %0d cycles",
+                   mbist_low_edge - mbist_edge_seen + 1, mbist_cycles));
+    tck_hold = 0;
+    @(tck_rise);
+    read_mbist_status(status);
+    if (status !== 22'h3)
+      fail($sformatf("MBIST_STATUS %s after a run with tck stopped in Update-IR, expected done and pass",
+                     mbist_text(status)));
+  endtask
+
+  // rst_n pulse with s_ready high, and the edge at which s_ready is first low.
+  // With a label the edge is checked before the reset ends, ahead of the
+  // monitor's view of the release.
+  task automatic reset_reaction(output int seen, input string label = "", input int expected = 0);
     longint at;
     while (at_s_ready !== 1'b1) @(clk_tick);
     wait_clk(4);
@@ -2767,6 +2917,8 @@ module tfm_tb;
           @(clk_tick);
           if (seen < 0 && at_s_ready === 1'b0) seen = int'(clk_edge - at);
         end
+        if (label != "" && seen != expected)
+          fail($sformatf("%s: s_ready low %0d edges after rst_n, expected %0d", label, seen, expected));
       end
     join
     generation = 1;
@@ -2910,6 +3062,9 @@ module tfm_tb;
     if (status !== 22'h0) fail($sformatf("MBIST_STATUS %s after rst_n in a run", mbist_text(status)));
     run_case_frame();
 
+    // MBIST_RUN made current with tck stopped in Update-IR
+    mbist_tck_stopped();
+
     // SCAN arms test mode only with test_mode high
     tap_instruction(IR_SCAN);
     reset_reaction(seen);
@@ -3003,6 +3158,89 @@ module tfm_tb;
                      mbist_text(status), faulty, lowest));
     else
       note($sformatf("MBIST_STATUS %s", mbist_text(status)));
+    status_capture_sweep({4'(lowest), faulty, 1'b0, 1'b1}, faulty == 16'h0200 && DEPTH == 256);
+  endtask
+
+  // rst_n falls at the last clk edge at least each of these times before the
+  // tck edge that captures MBIST_STATUS. The capture must read the run's
+  // result or zero, and the next read zero. Each point needs a run of its
+  // own, since the reset withdraws the result.
+  localparam int  SWEEP_POINTS = 13;
+  localparam real SWEEP_NS [SWEEP_POINTS] = '{8.0, 20.0, 32.0, 44.0, 56.0, 68.0, 80.0, 92.0, 104.0, 116.0,
+                                              140.0, 170.0, 200.0};
+
+  // Only the run with macro 9 alone faulty at depth 256 takes the whole
+  // sweep, to keep the bench's time down. The other runs take three points,
+  // where the capture meets a reset that has reached the result before the
+  // cleared done has crossed into tck.
+  localparam int  SHORT_POINTS = 3;
+  localparam real SHORT_NS [SHORT_POINTS] = '{32.0, 68.0, 104.0};
+
+  task automatic status_capture_sweep(logic [21:0] result, bit whole);
+    logic [21:0] status;
+    logic [63:0] out;
+    logic        bit_out;
+    realtime     capture_time;
+    realtime     fall_time;
+    longint      fall_edge;
+    real         points [$];
+    int          kept;
+    int          cleared;
+    if (whole) foreach (SWEEP_NS[d]) points.push_back(SWEEP_NS[d]);
+    else foreach (SHORT_NS[d]) points.push_back(SHORT_NS[d]);
+    kept    = 0;
+    cleared = 0;
+    foreach (points[d]) begin
+      // A fresh result
+      while (at_s_ready !== 1'b1) @(clk_tick);
+      tap_instruction(IR_MBIST_RUN);
+      wait_clk(5200 * DEPTH / 256);
+      read_mbist_status(status);
+      if (status !== result)
+        fail($sformatf("MBIST_STATUS %06h before the reset of sweep point %0d, expected %06h", status, d, result));
+      if (tap_state != RTI) fail($sformatf("bench: TAP in %s, not Run-Test/Idle", tap_state.name()));
+
+      // Two cycles in Run-Test/Idle, then Select-DR, Capture-DR and the
+      // capturing edge, five tck edges after this one
+      capture_time = $realtime + 5.0 * TCK_PERIOD;
+      fall_edge    = clk_edge + longint'($floor((capture_time - points[d] - clk_edge_time) / clk_period));
+      fall_time    = clk_edge_time + real'(fall_edge - clk_edge) * clk_period;
+      out          = '0;
+      fork
+        core_reset_pulse(fall_edge + 1);
+        begin
+          tap_move(1'b0);
+          tap_move(1'b0);
+          tap_move(1'b1);
+          tap_move(1'b0);
+          tap_move(1'b0);
+          if (tap_state != SHIFT_DR) fail("bench: TAP not in Shift-DR for the sweep's capture");
+          for (int i = 0; i < 22; i++) begin
+            tap_clock(i == 21, 1'b0, bit_out);
+            out[i] = bit_out;
+          end
+          tap_move(1'b1);
+          tap_move(1'b0);
+        end
+      join
+      if (out[21:0] === result) kept = kept + 1;
+      else if (out[21:0] === 22'h0) cleared = cleared + 1;
+      else
+        fail($sformatf("MBIST_STATUS %06h captured %0.1f ns after rst_n fell, expected %06h or 000000",
+                       out[21:0], capture_time - fall_time, result));
+      note($sformatf("rst_n %0.1f ns before the capture of MBIST_STATUS: %06h", capture_time - fall_time, out[21:0]));
+
+      read_mbist_status(status);
+      if (status !== 22'h0)
+        fail($sformatf("MBIST_STATUS %06h read after rst_n fell %0.1f ns before the previous capture, expected 000000",
+                       status, capture_time - fall_time));
+      generation = 1;
+      wait_adopted(1);
+    end
+    note($sformatf("rst_n before the capture of MBIST_STATUS: the result in %0d and zero in %0d of %0d points",
+                   kept, cleared, points.size()));
+    if (whole && (kept == 0 || cleared == 0))
+      fail("bench: the sweep of rst_n before the capture of MBIST_STATUS did not read both the result and zero");
   endtask
 
   // ============================================================================
@@ -3206,12 +3444,12 @@ module tfm_tb;
       "workload":   limit_us = 500.0;
       "random":     limit_us = 2500.0;
       "edges":      limit_us = 1200.0;
-      "ring":       limit_us = 200.0;
+      "ring":       limit_us = 300.0;
       "commit":     limit_us = 12000.0;
       "resets":     limit_us = 3000.0;
       "powerup":    limit_us = 600.0;
       "mbist":      limit_us = 1200.0;
-      "mbist_fail": limit_us = 200.0;
+      "mbist_fail": limit_us = 1200.0;
       "alias":      limit_us = 300.0;
       "window":     limit_us = 400.0;
       default:      limit_us = 10.0;

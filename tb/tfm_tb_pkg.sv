@@ -427,4 +427,16 @@ package tfm_tb_pkg;
 
   endclass
 
+  // ----------------------------------------------------------------------------
+  // Count check
+  // ----------------------------------------------------------------------------
+
+  // Shared with the check of the status counts, which a build may bind into
+  // the core's configuration block. The bench reports its faults as its own.
+  bit     count_armed   = 0;
+  int     count_checks  = 0;
+  longint count_changes = 0;
+  longint count_clears  = 0;
+  string  count_faults [$];
+
 endpackage
