@@ -4,7 +4,7 @@
 
 .PHONY: bench-lockstep bench-lockstep-deep bench-lockstep-square bench-lockstep-bad \
         bench-lockstep-pixel-bad bench-lockstep-deep-bad bench-lockstep-square-bad bench-lockstep-param-bad \
-        lockstep-runs lockstep-deep-bad lockstep-square-bad
+        bench-lockstep-listed-bad lockstep-runs lockstep-deep-bad lockstep-square-bad lockstep-listed-bad
 
 # ------------------------------------------------------------------------------
 # Lockstep with release 2.1
@@ -12,7 +12,9 @@
 
 # Every bench run of both grades, with tfm_top replaced by a wrapper that
 # runs the RTL in LOCKSTEP_RTL beside release 2.1's and compares their pins.
-# The file list of the RTL under test comes from LOCKSTEP_DESIGN.
+# The file list of the RTL under test comes from LOCKSTEP_DESIGN. The runs
+# that differ from each reference by design, and the pins on which they may,
+# are listed in LOCKSTEP_DIFFERENCES.
 LOCKSTEP_RTL       ?= rtl
 LOCKSTEP_DESIGN    ?= design.json
 LOCKSTEP_OUT       ?= build/lockstep
@@ -21,18 +23,21 @@ LOCKSTEP_REFERENCE ?= 2.1
 LOCKSTEP_RELEASE   ?= design.json
 LOCKSTEP_GRADES    ?= design.json design135.json
 LOCKSTEP_TB        ?= $(BENCH_TB)
+LOCKSTEP_DIFFERENCES ?= tb/lockstep_differences.tsv
 LOCKSTEP_THREADS    = 2
 LOCKSTEP_SECONDS    = 600
 
 # The reference's RTL, the renamed copies, the wrapper, the file list and
-# the run table into the folder $(1), with the RTL under test from $(2)
+# the run table into the folder $(1), with the RTL under test from $(2) and
+# the table of expected differences from $(3) or LOCKSTEP_DIFFERENCES
 define lockstep_build
 	@git cat-file -e '$(LOCKSTEP_COMMIT)^{commit}' 2>/dev/null || { \
 	    echo "$@: commit $(LOCKSTEP_COMMIT) of release $(LOCKSTEP_REFERENCE) is not in this clone"; exit 1; }
 	mkdir -p $(1)/release $(1)/runs
 	git archive $(LOCKSTEP_COMMIT) $(LOCKSTEP_RELEASE) rtl | tar -x -C $(1)/release
 	python3 tb/lockstep.py build --rtl $(2) --design $(LOCKSTEP_DESIGN) --release $(1)/release \
-	    --release-design $(LOCKSTEP_RELEASE) --reference $(LOCKSTEP_REFERENCE) --grades $(LOCKSTEP_GRADES) --out $(1)
+	    --release-design $(LOCKSTEP_RELEASE) --reference $(LOCKSTEP_REFERENCE) --grades $(LOCKSTEP_GRADES) \
+	    --differences $(or $(3),$(LOCKSTEP_DIFFERENCES)) --out $(1)
 	printf '%s\n' $(LOCKSTEP_TB) >> $(1)/files.f
 endef
 
@@ -72,6 +77,7 @@ $(LOCKSTEP_OUT)/runs/%.log:
 
 # tfm_deep_top at depth 512 beside release 3.0's, the runs of level
 # tfm_deep with its define and macro model, and no difference accepted
+# beyond the table's
 LOCKSTEP_DEEP_COMMIT = c4738a2abfbc2268a395df62c9ece7fa9b04b03e
 LOCKSTEP_DEEP_TB     = $(subst tb/sram_model.sv,tb/sram_model_1024.sv,$(BENCH_TB))
 LOCKSTEP_DEEP        = LOCKSTEP_DESIGN=design_deep.json LOCKSTEP_COMMIT=$(LOCKSTEP_DEEP_COMMIT) \
@@ -88,7 +94,7 @@ bench-lockstep-deep:
 
 # tfm_square_top beside release 4.0's tfm_top, which the wrapper gives the
 # part's depth and marks, in the runs of level tfm_square with its define.
-# No difference is accepted.
+# No difference is accepted beyond the table's.
 LOCKSTEP_SQUARE_COMMIT = 3f4eea2a0cc3901a4ec9764c23c1aff3a1f21c62
 LOCKSTEP_SQUARE        = LOCKSTEP_DESIGN=design_square.json LOCKSTEP_COMMIT=$(LOCKSTEP_SQUARE_COMMIT) \
                          LOCKSTEP_REFERENCE=4.0 LOCKSTEP_RELEASE=design.json LOCKSTEP_GRADES=design_square.json
@@ -102,7 +108,8 @@ bench-lockstep-square:
 # ------------------------------------------------------------------------------
 
 # Faulty runs take the threads of a lockstep run
-bench-lockstep-bad bench-lockstep-pixel-bad lockstep-deep-bad lockstep-square-bad: SIM_THREADS = $(LOCKSTEP_THREADS)
+bench-lockstep-bad bench-lockstep-pixel-bad lockstep-deep-bad lockstep-square-bad lockstep-listed-bad: \
+    SIM_THREADS = $(LOCKSTEP_THREADS)
 
 # The last pixel of each frame leaves with p_valid one cycle late, so only
 # p_valid differs, in two cycles a frame
@@ -112,7 +119,8 @@ LOCKSTEP_LATE_DECL = s/^  logic leaving;$$/  logic leaving;\n  logic last_late =
 LOCKSTEP_LATE_LOAD = s/^    p_valid <= leaving;$$/    p_valid   <= (leaving \&\& !pixel_last) || last_late;\n    last_late <= leaving \&\& pixel_last;/
 LOCKSTEP_BAD_FAULT = LOCKSTEP FAIL $(LOCKSTEP_BAD_RUN): [0-9]* mismatches on p_valid, first on p_valid at
 
-bench-lockstep-bad: bench-lockstep-param-bad bench-lockstep-pixel-bad bench-lockstep-deep-bad bench-lockstep-square-bad
+bench-lockstep-bad: bench-lockstep-param-bad bench-lockstep-pixel-bad bench-lockstep-deep-bad bench-lockstep-square-bad \
+                    bench-lockstep-listed-bad
 	rm -rf $(LOCKSTEP_BAD) && mkdir -p $(LOCKSTEP_BAD)
 	cp -r rtl $(LOCKSTEP_BAD)/rtl
 	sed -i -e '$(LOCKSTEP_LATE_DECL)' -e '$(LOCKSTEP_LATE_LOAD)' $(LOCKSTEP_BAD)/rtl/tfm_pixel_out.sv
@@ -185,15 +193,17 @@ lockstep-deep-bad:
 	echo "bench-lockstep-deep-bad: the inverted bit was found at the derivative's pins, as it must be"
 
 # tfm_square_top with the base part's marks, as a derivative top that kept
-# tfm_top's defaults would read them. The ring run must fail on
-# ring_out_data alone and the mbist run on tdo alone.
+# tfm_top's defaults would read them. Both runs differ by design on these
+# pins as well (the table's rows), so each must fail first on its mark: the
+# ring run on the IDENT response and the mbist run on tdo in the IDCODE read
+# that comes before its first MBIST run.
 LOCKSTEP_SQUARE_BAD        = build/lockstep_square_bad
 LOCKSTEP_SQUARE_IDENT      = s/\(\.IDENT  *\)(16'h7F51)/\1(16'h7F34)/
 LOCKSTEP_SQUARE_IDCODE     = s/\(\.IDCODE  *\)(32'h10F33001)/\1(32'h40F31001)/
 LOCKSTEP_SQUARE_RING       = ring_seed_3_square
 LOCKSTEP_SQUARE_TAP        = mbist_square
-LOCKSTEP_SQUARE_RING_FAULT = LOCKSTEP FAIL $(LOCKSTEP_SQUARE_RING): [0-9]* mismatches on ring_out_data, first on ring_out_data at
-LOCKSTEP_SQUARE_TAP_FAULT  = LOCKSTEP FAIL $(LOCKSTEP_SQUARE_TAP): [0-9]* mismatches on tdo, first on tdo at
+LOCKSTEP_SQUARE_RING_FAULT = LOCKSTEP FAIL $(LOCKSTEP_SQUARE_RING): [0-9]* mismatches on ring_out_data, first on ring_out_data at [^(]*(head 80007f34, release 80007f51)$$
+LOCKSTEP_SQUARE_TAP_FAULT  = LOCKSTEP FAIL $(LOCKSTEP_SQUARE_TAP): [0-9]* mismatches on s_ready and tdo, first on tdo at
 
 bench-lockstep-square-bad:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LOCKSTEP_SQUARE) lockstep-square-bad
@@ -205,7 +215,7 @@ define lockstep_square_expect
 	if ! grep -q '^LOCKSTEP FAIL' $$log; then \
 	    tail -n 30 $$log; echo "bench-lockstep-square-bad: the $(1) run did not fail on the faulty marks"; exit 1; fi; \
 	grep '^$(2)' $$log || { \
-	    grep '^LOCKSTEP FAIL' $$log; echo "bench-lockstep-square-bad: the $(1) run failed, but not on its mark's pin alone"; exit 1; }
+	    grep '^LOCKSTEP FAIL' $$log; echo "bench-lockstep-square-bad: the $(1) run failed, but not first on its mark"; exit 1; }
 endef
 
 lockstep-square-bad:
@@ -243,8 +253,41 @@ bench-lockstep-param-bad:
 	git archive $(LOCKSTEP_COMMIT) design.json rtl | tar -x -C $(LOCKSTEP_PARAM_BAD)/release
 	@log=$(LOCKSTEP_PARAM_BAD)/build.log; \
 	if python3 tb/lockstep.py build --rtl $(LOCKSTEP_PARAM_BAD)/rtl --design $(LOCKSTEP_DESIGN) \
-	        --release $(LOCKSTEP_PARAM_BAD)/release --grades $(LOCKSTEP_GRADES) --out $(LOCKSTEP_PARAM_BAD) > $$log 2>&1; then \
+	        --release $(LOCKSTEP_PARAM_BAD)/release --grades $(LOCKSTEP_GRADES) --differences $(LOCKSTEP_DIFFERENCES) \
+	        --out $(LOCKSTEP_PARAM_BAD) > $$log 2>&1; then \
 	    cat $$log; echo "$@: the wrapper was built with DEPTH at 512"; exit 1; fi; \
 	cat $$log; grep -q "$(LOCKSTEP_PARAM_FAULT)" $$log || { \
 	    echo "$@: the build stopped, but not on the default of DEPTH"; exit 1; }; \
 	echo "$@: the default of DEPTH at 512 was refused, as it must be"
+
+# ------------------------------------------------------------------------------
+# Listed run that differs on a pin outside its row
+# ------------------------------------------------------------------------------
+
+# The table with s_ready left out of the square-outline part's resets run,
+# on the RTL of the checkout. The bench passes and the run differs on
+# ring_out_data and s_ready, so the summary must fail it for s_ready alone.
+LOCKSTEP_LISTED_BAD       = build/lockstep_listed_bad
+LOCKSTEP_LISTED_BAD_RUN   = resets_seed_5_square
+LOCKSTEP_LISTED_BAD_TABLE = $(LOCKSTEP_LISTED_BAD)/differences.tsv
+LOCKSTEP_LISTED_BAD_ROW   = s/^\(4\.0\t$(LOCKSTEP_LISTED_BAD_RUN)\t\)ring_out_data s_ready\t/\1ring_out_data\t/
+LOCKSTEP_LISTED_BAD_FAULT = ^lockstep: FAIL $(LOCKSTEP_LISTED_BAD_RUN): mismatches on s_ready, which the table does not list for the run$$
+
+bench-lockstep-listed-bad:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LOCKSTEP_SQUARE) lockstep-listed-bad
+
+lockstep-listed-bad:
+	rm -rf $(LOCKSTEP_LISTED_BAD) && mkdir -p $(LOCKSTEP_LISTED_BAD)
+	sed -e '$(LOCKSTEP_LISTED_BAD_ROW)' $(LOCKSTEP_DIFFERENCES) > $(LOCKSTEP_LISTED_BAD_TABLE)
+	@awk -F '\t' '$$1 == "4.0" && $$2 == "$(LOCKSTEP_LISTED_BAD_RUN)" && $$3 == "ring_out_data"' \
+	    $(LOCKSTEP_LISTED_BAD_TABLE) | grep -q . || { \
+	    echo "bench-lockstep-listed-bad: the row of $(LOCKSTEP_LISTED_BAD_RUN) was not found in $(LOCKSTEP_DIFFERENCES)"; exit 1; }
+	$(call lockstep_build,$(LOCKSTEP_LISTED_BAD),$(LOCKSTEP_RTL),$(LOCKSTEP_LISTED_BAD_TABLE))
+	$(call lockstep_run,$(LOCKSTEP_LISTED_BAD),$(LOCKSTEP_LISTED_BAD_RUN))
+	@log=$(LOCKSTEP_LISTED_BAD)/summary.txt; \
+	if python3 tb/lockstep.py summary --out $(LOCKSTEP_LISTED_BAD) --run $(LOCKSTEP_LISTED_BAD_RUN) > $$log 2>&1; then \
+	    cat $$log; echo "bench-lockstep-listed-bad: the summary passed s_ready outside the run's row"; exit 1; fi; \
+	cat $$log; \
+	grep -q '$(LOCKSTEP_LISTED_BAD_FAULT)' $$log || { \
+	    echo "bench-lockstep-listed-bad: the summary failed, but not on s_ready alone"; exit 1; }; \
+	echo "bench-lockstep-listed-bad: s_ready outside the run's row failed the run, as it must"

@@ -18,6 +18,8 @@ PORT        = re.compile(r"^(input|output|inout)?\s*(.*?)\s*(\w+)\s*((?:\[[^\]]*
 COPIES      = ("head", "release")
 SETTINGS    = "lockstep.json"
 SHOWN       = 10
+PIXEL_PINS  = ("p_data", "p_valid", "p_first")
+CITATION    = re.compile(r"\(Tundra-TFM Block Specification, sections? \d[^)]*\)")
 
 
 def fail(text):
@@ -77,6 +79,53 @@ REFERENCES = {
     "3.0": Reference("release 3.0", "the derivative", {}, (), False, None, {}),
     "4.0": Reference("release 4.0", "the square-outline part", {}, (), False, "tfm_top", SQUARE_PARAMETERS),
 }
+
+
+# ------------------------------------------------------------------------------
+# Expected differences
+# ------------------------------------------------------------------------------
+
+Listed = namedtuple("Listed", "pins reason")
+
+
+def read_differences(path, reference, runs, outputs):
+    # Rows of other references are skipped, but must name a known reference
+    path = Path(path)
+    if not path.is_file():
+        fail(f"the table of expected differences {path} is missing")
+    listed = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        where  = f"{path} line {number}"
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 4 or not all(fields):
+            fail(f"{where} does not hold a reference, a run, its pins and a reason")
+        release, run, pins, reason = fields
+        if release == "reference":
+            continue
+        if release not in REFERENCES:
+            fail(f"{where} names release {release}, which no bench is compared with")
+        if release != reference:
+            continue
+
+        pins    = pins.split()
+        unknown = [pin for pin in pins if pin not in outputs]
+        pixel   = [pin for pin in pins if pin in PIXEL_PINS]
+        if run not in runs:
+            fail(f"{where} lists {run}, which is not a run of this bench")
+        if run in listed:
+            fail(f"{where} lists {run} a second time")
+        if unknown:
+            fail(f"{where} lists {', '.join(unknown)}, which is not an output pin of the top")
+        if pixel:
+            fail(f"{where} lists {', '.join(pixel)}, but the pixel pins must stay equal in every run")
+        if len(set(pins)) != len(pins):
+            fail(f"{where} lists a pin twice")
+        if not CITATION.search(reason):
+            fail(f"{where} gives a reason that cites no section of the Tundra-TFM Block Specification")
+        listed[run] = Listed(pins, reason)
+    return listed
 
 
 # ------------------------------------------------------------------------------
@@ -608,8 +657,12 @@ def build(args):
     defines = [f"+define+{name}\n" for name in design["bench"].get("defines", [])]
     (out / "files.f").write_text("".join(defines) + "".join(f"{path}\n" for path in copies + [out / f"{top}.sv"]))
 
-    (out / "runs.txt").write_text("".join(f"{name}\t{plusargs}\n" for name, plusargs in runs(args.grades)))
-    (out / SETTINGS).write_text(json.dumps({"reference": args.reference, "top": top, "model": str(model_path)},
+    table   = runs(args.grades)
+    outputs = [name for direction, _, name in release_ports if direction == "output"]
+    listed  = read_differences(args.differences, args.reference, [name for name, _ in table], outputs)
+    (out / "runs.txt").write_text("".join(f"{name}\t{plusargs}\n" for name, plusargs in table))
+    (out / SETTINGS).write_text(json.dumps({"reference": args.reference, "top": top, "model": str(model_path),
+                                            "differences": args.differences, "outputs": outputs},
                                            indent=2) + "\n")
     print(f"lockstep: {len(head_files)} files of {args.rtl} and {len(release_files)} of {reference.name}, "
           f"{sum(1 for direction, _, _ in release_ports if direction == 'output')} output pins of {top}, "
@@ -621,6 +674,8 @@ def build(args):
               + ", ".join(f"{name} {value}" for name, value in given))
     if reference.clamp:
         print(f"lockstep: p_data differences judged by {model_path} ({beats} beats a capture)")
+    print(f"lockstep: {len(listed)} of {len(table)} runs listed in {args.differences} as differing from "
+          f"{reference.name}")
 
 
 # ------------------------------------------------------------------------------
@@ -713,7 +768,24 @@ def judge_pixels(model, reference, frames, captures, pixels):
 # Summary
 # ------------------------------------------------------------------------------
 
-def judge_run(out, name, reference, model):
+def mismatch_pins(rows, verdict, name):
+    # The pins of the verdict must be those of the PIN lines, with the same total
+    match  = re.match(r"^LOCKSTEP FAIL (\S+): (\d+) mismatches on (.+?), first on (\S+) at ", verdict)
+    counts = {}
+    for row in rows:
+        pin = re.match(r"^LOCKSTEP PIN (\S+): (\d+) mismatches from ", row)
+        if pin:
+            counts[pin.group(1)] = int(pin.group(2))
+    if not match:
+        return None
+    pins = match.group(3).split(" and ")
+    if match.group(1) != name or sorted(pins) != sorted(counts) or match.group(4) not in pins or \
+       sum(counts.values()) != int(match.group(2)):
+        return None
+    return pins
+
+
+def judge_run(out, name, reference, model, listed=None):
     # Bench and exit problems fail the run, lockstep problems its verdict too
     log      = out / "runs" / f"{name}.log"
     status   = out / "runs" / f"{name}.status"
@@ -736,27 +808,51 @@ def judge_run(out, name, reference, model):
         problems.append(f"{len(verdicts)} lockstep verdicts")
         return result, verdicts[-1] if verdicts else "none"
     verdict = verdicts[0]
+
+    # Mismatches, accepted only on the pins that the table lists for the run
+    differs = None
     if verdict.startswith("LOCKSTEP FAIL"):
-        problems.append("lockstep mismatch")
+        if listed is None:
+            problems.append("lockstep mismatch")
+            return result, verdict
+        differs = mismatch_pins(rows, verdict, name)
+        if differs is None:
+            problems.append("lockstep verdict not understood")
+            return result, verdict
+        outside = [pin for pin in differs if pin not in listed.pins]
+        if outside:
+            problems.append(f"mismatches on {' and '.join(outside)}, which the table does not list for the run")
+            return result, verdict
+        mismatches = re.match(r"^LOCKSTEP FAIL \S+: (\d+) mismatches", verdict).group(1)
+        accepted   = (f"LOCKSTEP LISTED {name}: {mismatches} mismatches on {' and '.join(differs)}, "
+                      f"where the table lists {' and '.join(listed.pins)}")
+    elif listed is not None:
+        problems.append(f"equal to {reference.name} on {' and '.join(listed.pins)}, which the table lists as "
+                        f"differing")
         return result, verdict
     if not reference.clamp:
-        if not verdict.startswith("LOCKSTEP PASS"):
+        if differs:
+            verdict = accepted
+        elif not verdict.startswith("LOCKSTEP PASS"):
             problems.append("pixel differences, which this reference does not accept")
         return result, verdict
 
-    # Pixels, judged by the model
-    pins = re.match(r"^LOCKSTEP (PASS|PIXELS) (\S+): (\d+) clk cycles, (\d+) compares"
-                    r"(?:, (\d+) pixels of (\d+) frames differ in p_data alone \(\d+ compares\))?$", verdict)
-    if not pins or (pins.group(1) == "PIXELS") != (pins.group(5) is not None):
-        problems.append("lockstep verdict not understood")
-        return result, verdict
-    run, cycles, compares = pins.group(2), pins.group(3), pins.group(4)
+    # Pixels, judged by the model. A run with listed mismatches has no pixel
+    # count in its verdict, so only its record's own counts are checked.
+    run, claimed = name, None
+    if not differs:
+        pins = re.match(r"^LOCKSTEP (PASS|PIXELS) (\S+): (\d+) clk cycles, (\d+) compares"
+                        r"(?:, (\d+) pixels of (\d+) frames differ in p_data alone \(\d+ compares\))?$", verdict)
+        if not pins or (pins.group(1) == "PIXELS") != (pins.group(5) is not None):
+            problems.append("lockstep verdict not understood")
+            return result, verdict
+        run, cycles, compares = pins.group(2), pins.group(3), pins.group(4)
+        claimed = (int(pins.group(5) or 0), int(pins.group(6) or 0))
     frames, captures, pixels, lockstep = read_record(out / "runs" / f"{name}.record", model.CONFIG_FIELDS)
     if not lockstep:
         differing = {(frame, pixel) for frame, pixel, _, _ in pixels}
         result.update(frames=len(frames), differing=len({frame for frame, _ in differing}), pixels=len(differing))
-        claimed = (int(pins.group(5) or 0), int(pins.group(6) or 0))
-        if claimed != (result["pixels"], result["differing"]):
+        if claimed is not None and claimed != (result["pixels"], result["differing"]):
             lockstep.append(f"verdict gives {claimed[0]} pixels of {claimed[1]} frames, the record "
                             f"{result['pixels']} of {result['differing']}")
         result["faults"] = judge_pixels(model, reference, frames, captures, pixels)
@@ -768,6 +864,8 @@ def judge_run(out, name, reference, model):
                    f"first at {result['faults'][0][0]}")
     elif lockstep:
         verdict = f"LOCKSTEP FAIL {run}: {lockstep[0]}"
+    elif differs:
+        verdict = f"{accepted}, {result['pixels']} pixels accepted as the model's clamp changes"
     else:
         verdict = (f"LOCKSTEP PASS {run}: {cycles} clk cycles, {compares} compares, "
                    f"{result['pixels']} pixels accepted as the model's clamp changes")
@@ -785,13 +883,16 @@ def summary(args):
     unknown   = [name for name in names if name not in table]
     if unknown:
         fail(f"no run {', '.join(unknown)} in {out / 'runs.txt'}")
+    if "differences" not in settings or "outputs" not in settings:
+        fail(f"{out / SETTINGS} names no table of expected differences, so the build is older than this check")
+    differences = read_differences(settings["differences"], settings["reference"], table, settings["outputs"])
 
     failed, verdicts, total = [], [], 0.0
     width  = max(len(name) for name in names + ["run"])
     header = f"{'run':<{width}}  {'status':<7} {'seconds':>8}"
     print(header + (f" {'frames':>7} {'differing':>10} {'pixels':>7}" if reference.clamp else "  lockstep verdict"))
     for name in names:
-        result, verdict = judge_run(out, name, reference, model)
+        result, verdict = judge_run(out, name, reference, model, differences.get(name))
         total += result["seconds"]
         row = f"{name:<{width}}  {'FAIL' if result['problems'] else 'pass':<7} {result['seconds']:>8.1f}"
         if reference.clamp:
@@ -811,8 +912,9 @@ def summary(args):
     wall = ""
     if (out / "start").is_file():
         wall = f", {(time.time_ns() - int((out / 'start').read_text())) / 1e9:.1f} s of wall time"
-    print(f"lockstep: {len(names) - len(failed)} of {len(names)} runs passed against {reference.name}, "
-          f"{total:.1f} s of simulation{wall}")
+    shown = sum(1 for name in names if name in differences and name not in {run for run, _ in failed})
+    print(f"lockstep: {len(names) - len(failed)} of {len(names)} runs passed against {reference.name}, {shown} of them "
+          f"with the differences that the table lists, {total:.1f} s of simulation{wall}")
     for name, result in failed:
         print(f"lockstep: FAIL {name}: {', '.join(result['problems'])}")
         for fault in result["faults"][:SHOWN]:
@@ -833,6 +935,8 @@ command.add_argument("--release-design", default="design.json", help="design fil
 command.add_argument("--reference", choices=sorted(REFERENCES), default="2.1",
                      help="release that the RTL is compared with, which sets the accepted differences")
 command.add_argument("--grades", nargs="+", required=True, help="design files whose bench runs are taken")
+command.add_argument("--differences", required=True,
+                     help="table of the runs that differ from each reference by design, with pins and reasons")
 command.add_argument("--out", required=True)
 
 command = commands.add_parser("summary", help="verdict of every run")
