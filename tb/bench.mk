@@ -7,7 +7,7 @@ include tools/tools.mk
 endif
 
 .PHONY: bench-bad bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
-        bench-count-check mutants-seeds
+        bench-status-reset-bad bench-count-check mutants-seeds
 
 BENCH_BAD   = build/bench_bad
 BENCH_JOBS  = 4
@@ -46,7 +46,7 @@ define bench_expect_pass
 endef
 
 bench-bad: bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
-           bench-count-check
+           bench-status-reset-bad bench-count-check
 
 # ------------------------------------------------------------------------------
 # Wrapped grid coordinate
@@ -93,6 +93,29 @@ bench-marks-bad:
 	$(call bench_expect_fault,$(BENCH_MARKS)/src/files.f,+test=mbist,$(BENCH_MARKS)/mbist.log,$(BENCH_IDCODE_FAULT))
 	$(call bench_expect_fault,$(BENCH_MARKS)/src/files.f,+test=resets +seed=5,$(BENCH_MARKS)/resets.log,$(BENCH_IDCODE_FAULT))
 	$(call bench_expect_fault,$(BENCH_MARKS)/src/files.f,+test=powerup +seed=2,$(BENCH_MARKS)/powerup.log,$(BENCH_IDCODE_FAULT))
+
+# ------------------------------------------------------------------------------
+# STATUS counts without the zero flag
+# ------------------------------------------------------------------------------
+
+# The ring node's decode of one count with the zero flag dropped, so that
+# STATUS shows the old count through a long core reset. Each count gets a
+# copy of its own, and the resets run must fail on each.
+BENCH_STATUS_RESET = $(BENCH_BAD)/status_reset
+BENCH_STATUS_FAULT = STATUS [0-9a-f]* read [0-9.]* ns after rst_n fell, expected generation 0 and frames 0
+
+bench-status-reset-bad:
+	rm -rf $(BENCH_STATUS_RESET) && mkdir -p $(BENCH_STATUS_RESET)
+	@for count in generation frames; do \
+	    mkdir -p $(BENCH_STATUS_RESET)/$$count && cp -r rtl $(BENCH_STATUS_RESET)/$$count/rtl; \
+	    sed -i "s/~counts_zero & ^($${count}_gray >> b)/^($${count}_gray >> b)/" $(BENCH_STATUS_RESET)/$$count/rtl/tfm_ring_node.sv; \
+	    grep -q "^ *$${count}\[b\] = ^($${count}_gray >> b);" $(BENCH_STATUS_RESET)/$$count/rtl/tfm_ring_node.sv || { \
+	        echo "$@: the $$count decode with the zero flag was not found in rtl/tfm_ring_node.sv"; exit 1; }; \
+	done
+	$(call bench_files,design.json,$(BENCH_STATUS_RESET)/generation)
+	$(call bench_files,design.json,$(BENCH_STATUS_RESET)/frames)
+	$(call bench_expect_fault,$(BENCH_STATUS_RESET)/generation/files.f,+test=resets +seed=5,$(BENCH_STATUS_RESET)/generation/run.log,$(BENCH_STATUS_FAULT))
+	$(call bench_expect_fault,$(BENCH_STATUS_RESET)/frames/files.f,+test=resets +seed=5,$(BENCH_STATUS_RESET)/frames/run.log,$(BENCH_STATUS_FAULT))
 
 # ------------------------------------------------------------------------------
 # Mutant draws

@@ -2650,6 +2650,12 @@ module tfm_tb;
     wait_frames(target);
     frame_from_case = 0;
 
+    // rst_n held long while idle, with STATUS read throughout
+    ring_load = 0;
+    ring_settle();
+    status_through_core_reset();
+    ring_load = 1;
+
     // rst_n alone, then the held set adopted again
     split = 100 + random_below(3000);
     stream_start(0, BEATS - 1);
@@ -2752,6 +2758,100 @@ module tfm_tb;
     test_mode = 1'b0;
     tck_hold  = 0;
     @(tck_rise);
+  endtask
+
+  // A core reset held well past its minimum, with STATUS read at every ring
+  // edge from before the fall of rst_n to after its rise. The zero flag
+  // reaches the ring within three ring cycles of the core's reset, which
+  // follows the pin after PORT_DELAY clk edges. Reads from one ring cycle
+  // beyond that until the release must give generation 0 and frames 0,
+  // and earlier ones the old counts or zero. After the release the resend
+  // may step the generation to 1.
+  localparam int LONG_RESET    = 40;
+  localparam int RELEASE_READS = 8;
+
+  task automatic status_through_core_reset();
+    int          tickets [$];
+    logic [31:0] reply;
+    logic [15:0] value;
+    int          state;
+    int          reads;
+    int          old_generation;
+    int          old_frames;
+    int          zero_reads;
+    longint      at;
+    longint      fall_edge;
+    realtime     first_read;
+    realtime     fall_time;
+    realtime     rise_time;
+    realtime     zero_from;
+    realtime     offset;
+    realtime     first_zero;
+    old_generation = generation % 16;
+    old_frames     = frames_since_reset % 256;
+    if (old_generation < 2 || old_frames < 1)
+      fail($sformatf("bench: long core reset from generation %0d and frames %0d, both must be above the power-up values",
+                     old_generation, old_frames));
+    expect_status(0, 0, old_generation, old_frames);
+
+    // Reads booked from the ring edge before the fall
+    at         = ring_edge + 4;
+    fall_edge  = clk_edge_at(at) + 1;
+    first_read = ring_edge_time + real'(at - ring_edge) * RING_PERIOD;
+    reads      = int'($ceil(real'(LONG_RESET + 1) * clk_period / RING_PERIOD)) + RELEASE_READS;
+    for (int i = 0; i < reads; i++)
+      tickets.push_back(ring_post(flit_of(0, 0, 0, ADDR_STATUS, 16'h0), at + i));
+
+    while (clk_edge < fall_edge - 1) @(clk_tick);
+    rst_n     <= 1'b0;
+    fall_time  = $realtime;
+    while (clk_edge < fall_edge + LONG_RESET - 1) @(clk_tick);
+    rst_n     <= 1'b1;
+    rise_time  = $realtime;
+    zero_from  = fall_time + real'(PORT_DELAY + 1) * clk_period + 4.0 * RING_PERIOD;
+
+    // Each read judged by its ring edge against the pin
+    zero_reads = 0;
+    first_zero = -1.0;
+    foreach (tickets[i]) begin
+      ring_wait(tickets[i], reply, state);
+      if (state != 1) begin
+        fail($sformatf("STATUS read %0d of a long core reset not answered", i));
+        continue;
+      end
+      value  = reply[15:0];
+      offset = first_read + real'(i) * RING_PERIOD - fall_time;
+      if (value[13:12] != 2'b00) fail($sformatf("STATUS %04h has bits 13:12 set", value));
+      if (offset < 0.0) begin
+        if (int'(value[11:8]) != old_generation || int'(value[7:0]) != old_frames)
+          fail($sformatf("STATUS %04h read before rst_n fell, expected generation %0d and frames %0d",
+                         value, old_generation, old_frames));
+      end else if (fall_time + offset > rise_time) begin
+        if (value[11:8] > 4'd1 || value[7:0] != 8'd0)
+          fail($sformatf("STATUS %04h read %0.1f ns after rst_n rose, expected generation 0 or 1 and frames 0",
+                         value, fall_time + offset - rise_time));
+      end else if (fall_time + offset >= zero_from) begin
+        zero_reads = zero_reads + 1;
+        if (value[11:0] != 12'h000)
+          fail($sformatf("STATUS %04h read %0.1f ns after rst_n fell, expected generation 0 and frames 0",
+                         value, offset));
+      end else begin
+        if ((int'(value[11:8]) != old_generation && value[11:8] != 4'd0) ||
+            (int'(value[7:0]) != old_frames && value[7:0] != 8'd0))
+          fail($sformatf("STATUS %04h read %0.1f ns after rst_n fell, expected generation %0d or 0 and frames %0d or 0",
+                         value, offset, old_generation, old_frames));
+      end
+      if (first_zero < 0.0 && offset >= 0.0 && fall_time + offset < rise_time && value[11:0] == 12'h000)
+        first_zero = offset;
+    end
+    if (zero_reads < 4)
+      fail($sformatf("bench: only %0d STATUS reads of the long core reset fell after the zero flag's crossing", zero_reads));
+    if (first_zero >= 0.0)
+      note($sformatf("long core reset of %0d clk cycles from generation %0d and frames %0d: STATUS zero from %0.1f ns after rst_n fell, required from %0.1f ns in %0d reads",
+                     LONG_RESET, old_generation, old_frames, first_zero, zero_from - fall_time, zero_reads));
+
+    wait_resend(1);
+    expect_status(0, 0, generation, 0);
   endtask
 
   // ============================================================================
