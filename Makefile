@@ -291,22 +291,22 @@ FORCE:
 # Levels
 # ------------------------------------------------------------------------------
 
-# Release 4.0 holds both layouts: revision 4.0 of the base part (r75),
-# judged at the 135 MHz grade, whose clock draws the most power and leaves
-# the least slack, and the derivative of release 3.0 (r72) at its only
-# grade. Release 3.0's own layouts are built by make release-3.0.
-RELEASE_tfm              = 4.0
-RELEASE_tfm_deep         = 3.0
-RELEASE_tfm_square       = 5.0
+# Release 5.1 holds the three layouts: the base part (r77), judged at the
+# 135 MHz grade, whose clock draws the most power and leaves the least
+# slack, Tundra-TFM-D (r78) and Tundra-TFM-S (r79), each at its only grade.
+# Earlier releases' layouts are built by make release-N.
+RELEASE_tfm              = 5.1
+RELEASE_tfm_deep         = 5.1
+RELEASE_tfm_square       = 5.1
 RELEASE_SIGNOFF_tfm      = tfm135
 RELEASE_SIGNOFF_tfm_deep = tfm_deep
 RELEASE_SIGNOFF_tfm_square = tfm_square
-RELEASE_LAYOUT_tfm       = r75
-RELEASE_LAYOUT_tfm_deep  = r72
-RELEASE_LAYOUT_tfm_square = r76
-CHECKS_tfm               = build/checks/tfm/4.0
-CHECKS_tfm_deep          = build/checks/tfm_deep/3.0
-CHECKS_tfm_square        = build/checks/tfm_square/5.0
+RELEASE_LAYOUT_tfm       = r77
+RELEASE_LAYOUT_tfm_deep  = r78
+RELEASE_LAYOUT_tfm_square = r79
+CHECKS_tfm               = build/checks/tfm/5.1
+CHECKS_tfm_deep          = build/checks/tfm_deep/5.1
+CHECKS_tfm_square        = build/checks/tfm_square/5.1
 CHECK_GRADE_tfm          = 135
 CHECK_GRADE_tfm_deep     = 115
 CHECK_GRADE_tfm_square   = 115
@@ -701,7 +701,8 @@ CI_DEF     = $(CI_BUILD)/placed.def
 HANDOFF    = build/handoff/$(RELEASE)/$(LEVEL)
 
 # What CI runs, in this order
-test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-random-clamp-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep \
+test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
+      bench-count-check bench-status-reset-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep \
       bench-lockstep-square ci-flow equivalence ci-early ci-floorplan check-floorplan-bad check-outline-bad check-reset-bad \
       check-utilization-bad ci-derivatives
 

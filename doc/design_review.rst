@@ -1193,3 +1193,94 @@ and the faults found since release 4.0 in the bench and the flow settings
      - The banner names revision 4.0 of the base part.
      - ``flow/level_tfm.mk`` from commit d9f0317, whose rebuild of level
        ``tfm`` gave r75's DEF (sha256 b71f7dad).
+
+10 Release 5.1 Review
+=====================
+
+Release 5.1 mends four faults of the RTL of every earlier release, which
+all parts share, and lays out the three parts again (r77 at ``tfm`` and
+``tfm135``, r78 at ``tfm_deep``, r79 at ``tfm_square``). The faults (R-67
+to R-70) and the places where the specification left a reader to guess
+(R-71) are given in the following table with their covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R-67
+     - STATUS read 0x0000 in the first two reads after a ring reset alone,
+       then the held counts again, because the ring node's synchronizer of
+       the core's counts took the ring domain's reset. A host polling for a
+       new generation saw a jump to 0.
+     - Medium
+     - The synchronizer of the counts is unreset, like that of the core
+       reset, so a ring reset leaves the core's counts (specification,
+       sections 3 and 5.3).
+     - Bench run ``ring +seed=3``: STATUS 0x0302 in every read from the
+       release on after two commits and two frames;
+       ``bench-release-5.0-bad`` fails release 5.0 on STATUS 0000.
+   * - R-68
+     - The core cleared both Gray counts in one step at a core reset, so a
+       ring edge at that instant could take a mixture of old and cleared
+       bits (generation 4 could read 7), which the crossing's reason
+       excludes.
+     - Medium
+     - A zero flag crosses beside the counts: the reset raises it, the
+       counts clear at the second ``clk`` edge after the release and the
+       flag falls at the fourth (specification, section 5.3). The crossing
+       reasons of the constraints and sign-off settings say so.
+     - ``make bench-count-check``: a check bound into the core takes every
+       mixture of old and new bits at each ``clk`` edge in the commit,
+       resets, powerup and mbist runs at both depths; with the flag tied
+       low, release 5.0 fails it (generation 2 to 0 reads 3). Sign-off's
+       crossing check passes on r77, r78 and r79.
+   * - R-69
+     - MBIST_STATUS captured 20 to 110 ns after ``rst_n`` fell read
+       0x000003, a pass, after a failing run, because the fail mask
+       cleared at the reset while the synchronized done still showed the
+       old run.
+     - High
+     - The fail mask is kept through a core reset and cleared only at a
+       run's start, so done alone withdraws the result (specification,
+       section 8.3). The crossing reason of the mask says so.
+     - Bench runs ``mbist_fail``: 13 capture points from 8 to 200 ns at
+       ``+sram_fail=0200`` and three in the other runs, each reading the
+       result or zero; ``bench-release-5.0-bad`` fails release 5.0 on
+       MBIST_STATUS 000003.
+   * - R-70
+     - The TAP made a new instruction current at the rising edge of
+       ``tck`` leaving Update-IR, and IDCODE at the edge leaving
+       Test-Logic-Reset, so with ``tck`` stopped low in Update-IR no
+       memory test started.
+     - Medium
+     - The decoded instruction register loads on the falling edge of
+       ``tck`` in Update-IR and Test-Logic-Reset, as IEEE 1149.1 asks
+       (specification, sections 8.2 and 8.3). The memory test's done
+       edges are measured again (section 14 and 16.6).
+     - Bench run ``mbist``: ``s_ready`` low from the fifth ``clk`` edge
+       after the falling edge, a whole run with ``tck`` stopped and
+       MBIST_STATUS 0x000003; run ``resets``: IDCODE current from the
+       falling edge in Test-Logic-Reset; ``bench-release-5.0-bad`` fails
+       release 5.0 on both.
+   * - R-71
+     - The specification did not give the first ``s_ready`` after a core
+       reset, the held set's defaults at a core reset just after a ring
+       reset, ``s_ready`` while discarding, the start of the memory test
+       in ``clk`` edges, a core reset or ``trst_n`` against MBIST_RUN, or
+       the deep part's wait before MBIST_STATUS, and its done field
+       disagreed with section 8.2.
+     - Low
+     - Sections 3, 4.3, 8.2 and 8.3 of the specification, section 3 of
+       the interface specification and section 9 of the integration notes
+       state each case.
+     - The testbench checks ``s_ready`` low in a reset and high while
+       discarding in every run, and the MBIST start at the fifth edge in
+       run ``mbist``. The first ``s_ready`` after a release, the defaults
+       near a ring reset and the reset and ``trst_n`` cases against
+       MBIST_RUN are stated as the RTL behaves and have no test of their
+       own.
