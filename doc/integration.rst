@@ -2171,3 +2171,71 @@ on the safe side but the fast-corner setup, which reads 0.2 ps more
 slack. The manifest of ``build/handoff/5.0/tfm_square/results`` names the
 part Tundra-TFM-S, revision 4.0, release 5.0 and the marks 0x7F51 and
 0x10F33001, and lists each file with its sha256.
+
+20 Release 5.1, Four Mends in Every Part
+========================================
+
+Release 5.1 changes four behaviours of the RTL that all three parts share
+and lays each part out again: r77 at levels ``tfm`` and ``tfm135``, r78 at
+``tfm_deep`` and r79 at ``tfm_square`` (flow record r77). Pins, outlines,
+floorplans, grids, marks, registers, frame timing and port budgets are
+those of release 5.0, so the chip's floorplan and wiring stay. ``make
+handoff`` builds each part's views in ``build/handoff/5.1/LEVEL``. Unless
+a figure names another run, the figures of this section come from run
+s58 and the own checks on the same layouts. The record runs of release
+5.1 had not ended when this section was written.
+
+20.1 What Differs for Chip Integration
+--------------------------------------
+
+Against release 5.0, the chip sees the following.
+
+- A new TAP instruction becomes current on the falling edge of ``tck`` in
+  Update-IR, and IDCODE on the falling edge in Test-Logic-Reset, as IEEE
+  1149.1 asks. A tester that stops ``tck`` low in Update-IR after loading
+  MBIST_RUN now starts the memory test. ``s_ready`` falls at the fifth
+  ``clk`` edge after that falling edge (Tundra-TFM Block Specification,
+  section 8.2), about half a ``tck`` cycle earlier than before.
+- MBIST_STATUS shows done from ``tck`` edge 895 at 115 MHz and 763 at
+  135 MHz as before, and from edge 1,785 at Tundra-TFM-D, one or two
+  edges earlier. A wait of 1,786 edges (section 16.6) still serves, and so do the
+  waits of section 9.
+- MBIST_STATUS captured in the few ``tck`` cycles after ``rst_n`` falls
+  reads the last run's result or zero, never a pass that no run gave
+  (section 8.3).
+- STATUS keeps the core's generation and frame counts through a ring reset
+  alone, and after a core reset the first generation shows one ``clk``
+  cycle later, behind the counts' zero flag (section 5.3).
+- The clk to ``ring_clk`` crossing carries one more bit, the zero flag,
+  under the same bound and reason (section 5). The hand-off SDC of every
+  mode keeps its exceptions.
+
+20.2 Layout Figures
+-------------------
+
+The figures of the new layouts that sign-off and the own checks gave are
+given in the following table (ns unless marked). Run s58 judged ``tfm135``
+and ``tfm_square`` whole, on a bench that was being edited, and its layout
+groups passed at both. At ``tfm`` (115 MHz) and ``tfm_deep`` the sign-off
+figures are open, and the flow's own extraction after the ECO round stands
+in (flow record r77).
+
+============================  ==============  ==============  ==============
+Figure                        r77, tfm135     r78, tfm_deep   r79, tfm_square
+============================  ==============  ==============  ==============
+Setup, slow (sign-off)        +0.594          open            +1.144
+Hold, fast (sign-off)         +0.044          open            +0.043
+Setup and hold (flow, ECO)    +0.629, +0.044  +1.068, +0.061  +1.140, +0.050
+Static drop at the peak       open            open            1.044% at
+                                                              173.91 mW
+Macro clock lead, slow        1.190 to 1.461  1.319 to 1.504  1.263 to 1.512
+Macro clock lead, fast        0.591 to 0.673  0.565 to 0.623  0.531 to 0.599
+clk skew, slow (own)          0.255           0.353           0.335
+clk tree cells (own)          1,263           1,362           1,333
+Placed cells                  23,549          24,014          24,204
+============================  ==============  ==============  ==============
+
+The own drop and density at 1.25 times each peak, the power by window and
+the hand-off read-back were not run on these layouts, so sections 18 and
+19 keep the figures of r75, r72 and r76 for them.
+

@@ -753,10 +753,11 @@ done.
 The testbench measures the MBIST and commit times at the pins (Tundra-TFM
 Testbench, section 3.2). The MBIST times hold for three runs, in capture,
 in imaging and from idle, and the commit times for 24 commits at eight
-``clk`` phases. The figures of sign-off's bench at levels ``tfm`` and
-``tfm135`` in the release run s60 are given in the following table. They
-equal the derived figures. The adoption inside the core does not show at
-the pins and is not measured.
+``clk`` phases. The figures of sign-off's bench runs of release 5.1's RTL
+at levels ``tfm`` and ``tfm135`` (``--only design,bench`` into
+``build/hb2_tfm`` and ``build/hb2_tfm135``) are given in the following
+table. They equal the derived figures. The adoption inside the core does
+not show at the pins and is not measured.
 
 =====================================  ==========================  ==========================
 Measured                               115 MHz (8.696 ns)          135 MHz (7.407 ns)
@@ -1035,11 +1036,11 @@ in section 14, from the Update-IR falling edge, so edge ``n`` comes
 (89.175 us), and MBIST_STATUS captures done from ``tck`` edge 1,786
 (89.275 us) at the latest. A run that ends before edge 1,783 shows done
 from edge 1,785. Over its three runs, the testbench's mbist run of level
-``tfm_deep`` (release run s60, Tundra-TFM Testbench, section 3.2) captured
-done at edge 1,785 and no done at edge 1,784, so a host that waits 1,786
-edges always reads done. MBIST_STATUS names failing macros, not
-addresses. The status expected
-for the address faults of the larger macro is given in the following table
+``tfm_deep`` (sign-off's bench run into ``build/hb2_tfm_deep``,
+Tundra-TFM Testbench, section 3.2) captured done at edge 1,785 and no done
+at edge 1,784, so a host that waits 1,786 edges always reads done.
+MBIST_STATUS names failing macros, not addresses. The status expected for
+the address faults of the larger macro is given in the following table
 (bit fields as in section 8.3).
 
 ===========================================  =========  ========  ======  ==========
