@@ -100,6 +100,9 @@ r73   2026-12-24  GDS, ECO      +0.396      0.000      +0.041      0         0  
 r74   2026-12-24  GDS, ECO      +0.485      0.000      +0.045      0         0         516,739
 r75   2026-12-25  GDS, ECO      +0.721      0.000      +0.054      0         0         522,796
 r76   2026-12-25  GDS, ECO      +1.119      0.000      +0.041      0         0         514,243
+r77   2026-12-25  GDS, ECO      +0.629      0.000      +0.044      0         0         not kept
+r78   2026-12-25  GDS, ECO      +1.068      0.000      +0.061      0         0         not kept
+r79   2026-12-25  GDS, ECO      +1.140      0.000      +0.050      0         0         not kept
 ====  ==========  ============  ==========  =========  ==========  ========  ========  ===========
 
 Runs r13 to r15, r20, r22, e01, r37, r38, r49, r54, r58, r64, r65 and r68 give the sign-off
@@ -112,8 +115,9 @@ corner), and DRC counts the router's markers. Runs r24 to r38 build release 2.0 
 synthesis, r39 to r54 release 2.1 at the 135 MHz grade's clock (7.407 ns), and r55 to r70
 release 2.2 at the same clock. r72, r74, r75 and r76 give sign-off's slack (s39 at
 115 MHz for tfm_deep, s38 and s46 at 135 MHz for tfm, s51 at 115 MHz for
-tfm_square), r71 and r73 the flow's own after the ECO stage; r72 and r76 are
-built at 115 MHz and r71, r73, r74 and r75 at 135 MHz. From r39 on,
+tfm_square), r71, r73 and r77 to r79 the flow's own after the ECO stage;
+r72, r76, r78 and r79 are built at 115 MHz and r71, r73, r74, r75 and r77
+at 135 MHz. From r39 on,
 overflow is the total of the router's final congestion report after global routing. The change
 that each run made and its record are given in the following table.
 
@@ -203,6 +207,9 @@ r75   r75     revision 4.0 of the base part, widened generator at 12
 r76   r76     Tundra-TFM-S, revision 4.0 in a square outline at 115 MHz,
               two columns of pair stacks, channel mouth buffers, trunks
               clear of the column edges; release 5.0
+r77   r77     release 5.1's RTL at tfm (four mends), release 5.0's flow
+r78   r77     release 5.1's RTL at tfm_deep
+r79   r77     release 5.1's RTL at tfm_square
 x02   s18     speed study of release 2.1's layout, not sign-off
 ====  ======  ====================================================================
 
@@ -322,6 +329,20 @@ s57   r75,    s51     PASS at tfm, tfm135, tfm_deep and tfm_square with the
       r72,            release bars from a clean clone (make signoff), 30
       r76             passed each; own checks, bad inputs, reports, study and
                       hand-off pass; release 5.0
+s58   r77,    s58     stopped; on a bench being edited, every layout group
+      r78,            passed where judged, whole at tfm135 and tfm_square
+      r79             (FAIL on the bench's step and the record)
+s59   r77,    s58     stopped when the bench gained a check
+      r78,
+      r79
+s60   r77,    s58     refused: the release bars and the record in one run;
+      r78,            the clean clone's layouts equal the main build's
+      r79
+s61   r77     s58     running when recorded (tfm, --record)
+s62   r77     s58     running when recorded (tfm135, --record)
+s63   r78     s58     running when recorded (tfm_deep, --record)
+s64   r79     s58     running when recorded (tfm_square, --record); a first
+                      start was stopped by the out-of-memory handler
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
