@@ -2,9 +2,9 @@
 .. r77.rst                      Layouts of release 5.1
 .. ==============================================================================
 
-===========================================================
+=============================================================
 r77: Layouts of Release 5.1, Levels tfm, tfm_deep, tfm_square
-===========================================================
+=============================================================
 
 1 Start
 =======
