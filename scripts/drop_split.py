@@ -847,9 +847,37 @@ def split(workload, rail, deck):
                 known.append((reach, pin_drop[other]))
             if len(known) == 2:
                 break
+
+        # A pin alone on its piece of rail: the two pins nearest the same
+        # stack on any piece of rail that it feeds
         if len(known) < 2:
-            fail(f"the rail of the worst {workload} {rail} pin {name} holds one pin, so its stack's drop "
-                 f"cannot be checked against the solve")
+            sides = []
+            for index, (other_start, other_end, other_inner, other_values) in enumerate(network.runs):
+                if item == other_start:
+                    path = list(zip(other_inner, other_values[:-1]))
+                elif item == other_end:
+                    path = list(zip(reversed(other_inner), reversed(other_values[1:])))
+                else:
+                    continue
+                found, reach = [], 0.0
+                for other, ohms in path:
+                    reach += ohms
+                    if other in pin_drop:
+                        found.append((reach, pin_drop[other]))
+                sides.append(found)
+            for stub in network.stubs:
+                if stub[0][1] != item:
+                    continue
+                reach = {item: 0.0}
+                for other, above, ohms in stub:
+                    reach[other] = reach[above] + ohms
+                sides.append(sorted((reach[other], pin_drop[other]) for other, _, _ in stub if other in pin_drop))
+            sides = [found[:2] for found in sides if len(found) >= 2]
+            if sides:
+                known = min(sides)
+        if len(known) < 2:
+            fail(f"no piece of rail at the stack of the worst {workload} {rail} pin {name} holds two pins, so "
+                 f"the stack's drop cannot be checked against the solve")
         (near, near_drop), (far, far_drop) = known
         foot_gap = drop[item] - (near_drop - (far_drop - near_drop) * near / (far - near))
         if abs(foot_gap) > tolerance(value):
