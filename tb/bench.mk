@@ -7,7 +7,7 @@ include tools/tools.mk
 endif
 
 .PHONY: bench-bad bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
-        bench-status-reset-bad bench-count-check mutants-seeds
+        bench-status-reset-bad bench-ring-bypass-bad bench-count-check mutants-seeds
 
 BENCH_BAD   = build/bench_bad
 BENCH_JOBS  = 4
@@ -46,7 +46,7 @@ define bench_expect_pass
 endef
 
 bench-bad: bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
-           bench-status-reset-bad bench-count-check
+           bench-status-reset-bad bench-ring-bypass-bad bench-count-check
 
 # ------------------------------------------------------------------------------
 # Wrapped grid coordinate
@@ -116,6 +116,34 @@ bench-status-reset-bad:
 	$(call bench_files,design.json,$(BENCH_STATUS_RESET)/frames)
 	$(call bench_expect_fault,$(BENCH_STATUS_RESET)/generation/files.f,+test=resets +seed=5,$(BENCH_STATUS_RESET)/generation/run.log,$(BENCH_STATUS_FAULT))
 	$(call bench_expect_fault,$(BENCH_STATUS_RESET)/frames/files.f,+test=resets +seed=5,$(BENCH_STATUS_RESET)/frames/run.log,$(BENCH_STATUS_FAULT))
+
+# ------------------------------------------------------------------------------
+# Ring reset without its test-mode bypass
+# ------------------------------------------------------------------------------
+
+# The ring's synchronizer with the domain reset's bypass select tied low,
+# so that in test mode the ring node still takes the synchronized reset.
+# The module is shared by three synchronizers, so the ring's instance gets
+# a renamed copy and the port reset keeps its bypass.
+BENCH_RING_BYPASS       = $(BENCH_BAD)/ring_bypass
+BENCH_RING_BYPASS_FAULT = SCAN with test_mode: PITCH read at the release edge of ring_rst_n not answered, expected 0258
+
+bench-ring-bypass-bad:
+	rm -rf $(BENCH_RING_BYPASS) && mkdir -p $(BENCH_RING_BYPASS)
+	cp -r rtl $(BENCH_RING_BYPASS)/rtl
+	sed -e 's/^module tfm_reset_sync /module tfm_reset_sync_ring /' \
+	    -e "/g_bypass/,/endmodule/ s/\.S  (test_mode)/.S  (1'b0)/" \
+	    rtl/tfm_reset_sync.sv >> $(BENCH_RING_BYPASS)/rtl/tfm_reset_sync.sv
+	sed -i 's/^  tfm_reset_sync u_ring_reset (/  tfm_reset_sync_ring u_ring_reset (/' $(BENCH_RING_BYPASS)/rtl/tfm_top.sv
+	@test "$$(grep -c '^module tfm_reset_sync_ring ' $(BENCH_RING_BYPASS)/rtl/tfm_reset_sync.sv)" = 1 || { \
+	    echo "$@: the renamed copy of tfm_reset_sync was not made"; exit 1; }
+	@test "$$(grep -c "\.S  (1'b0)" $(BENCH_RING_BYPASS)/rtl/tfm_reset_sync.sv)" = 1 && \
+	 test "$$(grep -c '\.S  (test_mode)' $(BENCH_RING_BYPASS)/rtl/tfm_reset_sync.sv)" = 3 || { \
+	    echo "$@: the domain bypass select was not found once in rtl/tfm_reset_sync.sv"; exit 1; }
+	@grep -q '^  tfm_reset_sync_ring u_ring_reset ($$' $(BENCH_RING_BYPASS)/rtl/tfm_top.sv || { \
+	    echo "$@: the ring's synchronizer u_ring_reset was not found in rtl/tfm_top.sv"; exit 1; }
+	$(call bench_files,design.json,$(BENCH_RING_BYPASS))
+	$(call bench_expect_fault,$(BENCH_RING_BYPASS)/files.f,+test=resets +seed=5,$(BENCH_RING_BYPASS)/run.log,$(BENCH_RING_BYPASS_FAULT))
 
 # ------------------------------------------------------------------------------
 # Mutant draws

@@ -885,16 +885,22 @@ module tfm_tb;
   config_set    commit_snapshot;
   int           ring_flits_out  = 0;
 
+  // The ring node's input has no register, so with the synchronizer
+  // bypassed a flit is taken at the edge that first samples the pin high.
+  // Test mode therefore puts the last edge in reset one before release.
+  int           ring_port_delay    = PORT_DELAY;
+  int           ring_release_delay = RELEASE_DELAY;
+
   function automatic bit ring_in_reset(longint j);
-    return j >= ring_assert_edge + PORT_DELAY &&
-           (ring_release_edge < 0 || j <= ring_release_edge + RELEASE_DELAY);
+    return j >= ring_assert_edge + ring_port_delay &&
+           (ring_release_edge < 0 || j <= ring_release_edge + ring_release_delay);
   endfunction
 
   // A flit is passed whole if it leaves before the port is cleared, and is
   // dropped from then until the node leaves reset.
   function automatic bit ring_drops(longint j);
-    return j > ring_assert_edge + PORT_DELAY - 1 - RING_LATENCY &&
-           (ring_release_edge < 0 || j <= ring_release_edge + RELEASE_DELAY);
+    return j > ring_assert_edge + ring_port_delay - 1 - RING_LATENCY &&
+           (ring_release_edge < 0 || j <= ring_release_edge + ring_release_delay);
   endfunction
 
   function automatic void staging_defaults();
@@ -949,6 +955,14 @@ module tfm_tb;
     ring_edge_time = $realtime;
     j              = ring_edge;
 
+    // Reset pin, first so that a bypassed reset is known at its own edge
+    if (ring_rst_n !== 1'b1 && ring_pin_last === 1'b1) begin
+      ring_assert_edge  = j;
+      ring_release_edge = -1;
+    end
+    if (ring_rst_n === 1'b1 && ring_pin_last !== 1'b1) ring_release_edge = j;
+    ring_pin_last = ring_rst_n;
+
     // Port
     if (ring_in_reset(j)) ring_defined = 1;
     if (ring_defined && $isunknown({at_ring_valid, at_ring_data}))
@@ -982,7 +996,7 @@ module tfm_tb;
     end
 
     // Input flit, with the registers cleared after the last whole one
-    if (j == ring_assert_edge + PORT_DELAY - RING_LATENCY) staging_defaults();
+    if (j == ring_assert_edge + ring_port_delay - RING_LATENCY) staging_defaults();
     if (ring_in_valid === 1'b1) begin
       if (ring_drops(j)) begin
         ring_reply_state[ring_pin_ticket] = 3;
@@ -996,13 +1010,6 @@ module tfm_tb;
       end
     end
 
-    // Reset pin
-    if (ring_rst_n !== 1'b1 && ring_pin_last === 1'b1) begin
-      ring_assert_edge  = j;
-      ring_release_edge = -1;
-    end
-    if (ring_rst_n === 1'b1 && ring_pin_last !== 1'b1) ring_release_edge = j;
-    ring_pin_last = ring_rst_n;
     -> ring_tick;
   end
 
@@ -2738,15 +2745,17 @@ module tfm_tb;
       run_frame();
     end
 
-    // SCAN with test_mode high bypasses the core's reset synchronizers.
-    // Test-Logic-Reset makes IDCODE current at its first falling edge, so
-    // with tck stopped low after that edge a core reset meets them again.
+    // SCAN with test_mode high bypasses the core's and the ring's reset
+    // synchronizers. Test-Logic-Reset makes IDCODE current at its first
+    // falling edge, so with tck stopped low after that edge a core reset
+    // meets them again.
     tap_instruction(IR_SCAN);
     test_mode          = 1'b1;
     core_port_delay    = 1;
     core_release_delay = 0;
     reset_reaction(seen);
     if (seen < 0 || seen > 1) fail($sformatf("SCAN with test_mode: s_ready low %0d edges after rst_n, expected 1", seen));
+    ring_reset_bypassed();
     repeat (3) tap_move(1'b1);
     if (tap_state != TLR) fail($sformatf("bench: TAP in %s, not Test-Logic-Reset", tap_state.name()));
     @(negedge tck);
@@ -2758,6 +2767,44 @@ module tfm_tb;
     test_mode = 1'b0;
     tck_hold  = 0;
     @(tck_rise);
+  endtask
+
+  // A staging register written, then ring_rst_n at its minimum with SCAN
+  // and test_mode high. A read at the edge that first samples the pin high
+  // must be answered with the default, which only a node that was cleared
+  // and has already left reset can give.
+  task automatic ring_reset_bypassed();
+    config_set   defaults;
+    logic [9:0]  address;
+    logic [31:0] reply;
+    longint      at;
+    int          ticket;
+    int          state;
+    defaults = default_config();
+    address  = ADDR_CONFIG + 10'(CFG_PITCH);
+    ring_settle();
+    ring_write(address, ~defaults[CFG_PITCH]);
+
+    // Read booked at the release edge
+    ring_port_delay    = 1;
+    ring_release_delay = -1;
+    at     = ring_edge + 4;
+    ticket = ring_post(flit_of(0, 0, 0, address, 16'h0), at + RESET_RING);
+    ring_reset_pulse(at);
+    if (ring_release_edge != at + RESET_RING)
+      fail($sformatf("bench: ring_rst_n sampled high at ring edge %0d, not %0d", ring_release_edge, at + RESET_RING));
+    ring_wait(ticket, reply, state);
+    if (state != 1)
+      fail($sformatf("SCAN with test_mode: PITCH read at the release edge of ring_rst_n not answered, expected %04h",
+                     defaults[CFG_PITCH]));
+    else if (reply[15:0] !== defaults[CFG_PITCH])
+      fail($sformatf("SCAN with test_mode: PITCH %04h read at the release edge of ring_rst_n, expected %04h",
+                     reply[15:0], defaults[CFG_PITCH]));
+    else
+      note($sformatf("SCAN with test_mode: PITCH %04h read at the release edge of ring_rst_n", reply[15:0]));
+    ring_settle();
+    ring_port_delay    = PORT_DELAY;
+    ring_release_delay = RELEASE_DELAY;
   endtask
 
   // A core reset held well past its minimum, with STATUS read at every ring
