@@ -702,9 +702,9 @@ HANDOFF    = build/handoff/$(RELEASE)/$(LEVEL)
 
 # What CI runs, in this order
 test: model-test bench-check bench-check-135 bench-wrap-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
-      bench-count-check bench-status-reset-bad bench-ring-bypass-bad bench-lockstep bench-lockstep-bad bench-lockstep-deep \
-      bench-lockstep-square ci-flow equivalence ci-early ci-floorplan check-floorplan-bad check-outline-bad check-reset-bad \
-      check-utilization-bad ci-derivatives
+      bench-count-check bench-status-reset-bad bench-ring-bypass-bad bench-count-clear-bad bench-lockstep bench-lockstep-bad \
+      bench-lockstep-deep bench-lockstep-square ci-flow equivalence ci-early ci-floorplan check-floorplan-bad check-outline-bad \
+      check-reset-bad check-utilization-bad ci-derivatives
 
 # The deep-capture part's bench, its flow through global placement with the
 # same checks, the early sign-off of its placed DEF, the equivalence of its

@@ -7,7 +7,7 @@ include tools/tools.mk
 endif
 
 .PHONY: bench-bad bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
-        bench-status-reset-bad bench-ring-bypass-bad bench-count-check mutants-seeds
+        bench-status-reset-bad bench-ring-bypass-bad bench-count-check bench-count-clear-bad mutants-seeds
 
 BENCH_BAD   = build/bench_bad
 BENCH_JOBS  = 4
@@ -46,7 +46,7 @@ define bench_expect_pass
 endef
 
 bench-bad: bench-wrap-bad bench-marks-bad bench-clamp-bad bench-random-clamp-bad bench-release-5.0-bad \
-           bench-status-reset-bad bench-ring-bypass-bad bench-count-check
+           bench-status-reset-bad bench-ring-bypass-bad bench-count-check bench-count-clear-bad
 
 # ------------------------------------------------------------------------------
 # Wrapped grid coordinate
@@ -247,13 +247,34 @@ bench-count-check:
 	$(call bench_expect_pass,$(BENCH_COUNT)/files_deep.f,+test=powerup +seed=2 +count_check,$(BENCH_COUNT)/deep_powerup.log)
 	$(call bench_expect_pass,$(BENCH_COUNT)/files_deep.f,+test=mbist +count_check,$(BENCH_COUNT)/deep_mbist.log)
 
+# The core's clear decoded from the reset state of its step count, so that
+# the counts clear at the first clk edge in a core reset and at the first
+# after the release. STATUS reads zero behind the flag all the while.
+BENCH_COUNT_CLEAR       = $(BENCH_BAD)/count_clear
+BENCH_COUNT_CLEAR_FAULT = status counts changed in a core reset
+
+bench-count-clear-bad:
+	rm -rf $(BENCH_COUNT_CLEAR) && mkdir -p $(BENCH_COUNT_CLEAR)
+	cp -r rtl $(BENCH_COUNT_CLEAR)/rtl
+	sed -i "s/(clear_count == 2'd1)/(clear_count == 2'd0)/" $(BENCH_COUNT_CLEAR)/rtl/tfm_config_core.sv
+	@test "$$(grep -c "clear_count == 2'd0" $(BENCH_COUNT_CLEAR)/rtl/tfm_config_core.sv)" = 1 && \
+	 ! grep -q "clear_count == 2'd1" $(BENCH_COUNT_CLEAR)/rtl/tfm_config_core.sv || { \
+	    echo "$@: the clear decode of the counts was not found once in rtl/tfm_config_core.sv"; exit 1; }
+	$(call count_files,design.json,$(BENCH_COUNT_CLEAR)/files.f)
+	sed -i 's#^rtl/#$(BENCH_COUNT_CLEAR)/rtl/#' $(BENCH_COUNT_CLEAR)/files.f
+	@grep -qx '$(BENCH_COUNT_CLEAR)/rtl/tfm_config_core.sv' $(BENCH_COUNT_CLEAR)/files.f && \
+	 ! grep -q '^rtl/' $(BENCH_COUNT_CLEAR)/files.f || { \
+	    echo "$@: the file list does not name the altered copy of the RTL alone"; exit 1; }
+	$(call bench_expect_fault,$(BENCH_COUNT_CLEAR)/files.f,+test=resets +seed=5 +count_check,$(BENCH_COUNT_CLEAR)/run.log,$(BENCH_COUNT_CLEAR_FAULT))
+
 # ------------------------------------------------------------------------------
 # Release 5.0
 # ------------------------------------------------------------------------------
 
 # Release 5.0's RTL must fail each test that was added for its four
-# defects. Its core has no zero flag, so the count check is bound with the
-# flag tied low.
+# defects. Its core has no zero flag and clears the counts in reset, so the
+# count check is bound with the flag tied low and the reset tied high, which
+# leaves it the mixtures alone.
 BENCH_R50          = $(BENCH_BAD)/release_5.0
 BENCH_R50_COMMIT   = 293e2be
 BENCH_R50_RING     = STATUS 0000 read at release edge + [0-9]* of a ring reset alone, expected 0302
@@ -273,8 +294,9 @@ bench-release-5.0-bad:
 	$(call bench_expect_fault,$(BENCH_R50)/src/files.f,+test=mbist_fail +sram_fail=0200,$(BENCH_R50)/mbist_fail.log,$(BENCH_R50_STATUS))
 	$(call bench_expect_fault,$(BENCH_R50)/src/files.f,+test=mbist,$(BENCH_R50)/mbist.log,$(BENCH_R50_UPDATE))
 	$(call bench_expect_fault,$(BENCH_R50)/src/files.f,+test=resets +seed=5,$(BENCH_R50)/resets.log,$(BENCH_R50_IDCODE))
-	sed "s/^\(  \.counts_zero *\)(counts_zero)/\1(1'b0)/" tb/tfm_count_check.sv > $(BENCH_R50)/tfm_count_check.sv
-	@grep -q "^  \.counts_zero *(1'b0)" $(BENCH_R50)/tfm_count_check.sv || { \
-	    echo "$@: the zero flag of the count check's binding was not found in tb/tfm_count_check.sv"; exit 1; }
+	sed -e "s/^\(  \.counts_zero *\)(counts_zero)/\1(1'b0)/" -e "s/^\(  \.rst_n *\)(rst_n)/\1(1'b1)/" \
+	    tb/tfm_count_check.sv > $(BENCH_R50)/tfm_count_check.sv
+	@grep -q "^  \.counts_zero *(1'b0)" $(BENCH_R50)/tfm_count_check.sv && grep -q "^  \.rst_n *(1'b1)" $(BENCH_R50)/tfm_count_check.sv || { \
+	    echo "$@: the zero flag or the reset of the count check's binding was not found in tb/tfm_count_check.sv"; exit 1; }
 	cp $(BENCH_R50)/src/files.f $(BENCH_R50)/count.f && echo $(BENCH_R50)/tfm_count_check.sv >> $(BENCH_R50)/count.f
 	$(call bench_expect_fault,$(BENCH_R50)/count.f,+test=resets +seed=5 +count_check,$(BENCH_R50)/count.log,$(BENCH_COUNT_BAD))
