@@ -2181,9 +2181,10 @@ and lays each part out again: r77 at levels ``tfm`` and ``tfm135``, r78 at
 floorplans, grids, marks, registers, frame timing and port budgets are
 those of release 5.0, so the chip's floorplan and wiring stay. ``make
 handoff`` builds each part's views in ``build/handoff/5.1/LEVEL``. Unless
-a figure names another run, the figures of this section come from run
-s58 and the own checks on the same layouts. The record runs of release
-5.1 had not ended when this section was written.
+a figure names another run, the figures of this section come from the
+record runs s65 (``tfm``), s66 (``tfm135``), s67 (``tfm_deep``) and s68
+(``tfm_square``), each SIGNOFF PASS, and the own checks on the same
+layouts.
 
 20.1 What Differs for Chip Integration
 --------------------------------------
@@ -2214,20 +2215,21 @@ Against release 5.0, the chip sees the following.
 -------------------
 
 The figures of the new layouts that sign-off and the own checks gave are
-given in the following table (ns unless marked). Run s58 judged ``tfm135``
-and ``tfm_square`` whole, on a bench that was being edited, and its layout
-groups passed at both. At ``tfm`` (115 MHz) and ``tfm_deep`` the sign-off
-figures are open, and the flow's own extraction after the ECO round stands
-in (flow record r77).
+given in the following table (ns unless marked). The own drop is that of
+the worst rail at 1.25 times the peak of the all-write window, against the
+limit of 24 mV (2%).
 
 ============================  ==============  ==============  ==============
 Figure                        r77, tfm135     r78, tfm_deep   r79, tfm_square
 ============================  ==============  ==============  ==============
-Setup, slow (sign-off)        +0.594          open            +1.144
-Hold, fast (sign-off)         +0.044          open            +0.043
+Setup, slow, func             +0.594          +1.008          +1.144
+Setup, slow, shift            +6.772          +8.131          +8.771
+Hold, fast, worst mode        +0.044          +0.048          +0.043
 Setup and hold (flow, ECO)    +0.629, +0.044  +1.068, +0.061  +1.140, +0.050
-Static drop at the peak       open            open            1.044% at
-                                                              173.91 mW
+Static drop at the peak       0.906% at       1.159% at       1.044% at
+                              203.28 mW       230.40 mW       173.91 mW
+Own drop, 1.25 times peak     16.46 mV, VDD   22.42 mV, VSS   19.39 mV, VSS
+Port skew                     0.129           0.198           0.162
 Macro clock lead, slow        1.190 to 1.461  1.319 to 1.504  1.263 to 1.512
 Macro clock lead, fast        0.591 to 0.673  0.565 to 0.623  0.531 to 0.599
 clk skew, slow (own)          0.255           0.353           0.335
@@ -2235,7 +2237,35 @@ clk tree cells (own)          1,263           1,362           1,333
 Placed cells                  23,549          24,014          24,204
 ============================  ==============  ==============  ==============
 
-The own drop and density at 1.25 times each peak, the power by window and
-the hand-off read-back were not run on these layouts, so sections 18 and
-19 keep the figures of r75, r72 and r76 for them.
+At 115 MHz, ``tfm`` has +1.845 ns of slow setup on r77 (s65) and a static
+drop of 0.773% at 173.38 mW. The imaging window's logic power at 135 MHz
+is 40.99 mW on r77 (own mode-power check), of which the clk tree takes
+12.20 mW, against 41.59 mW on r75.
 
+20.3 Hand-off Read-back
+-----------------------
+
+``make handoff`` and ``make handoff-results`` built each part's views from
+the main build's layouts and read each corner's Liberty view, SPEF and
+func SDC back in a session of its own against the record runs' figures,
+as section 11 describes. The figures are given in the following table (ns
+for the slacks).
+
+==========  ======  ==================  ==================  ==================
+Level       Corner  Setup, hand-off     Hold, hand-off      Largest
+                    and sign-off        and sign-off        difference
+==========  ======  ==================  ==================  ==================
+tfm         Slow    +1.8442, +1.8452    +0.2181, +0.2178    1.0 ps
+tfm         Fast    +3.3174, +3.3152    +0.0557, +0.0576    2.3 ps
+tfm135      Slow    +0.5932, +0.5942    +0.2181, +0.2178    1.0 ps
+tfm135      Fast    +2.3909, +2.4164    +0.0557, +0.0576    25.5 ps
+tfm_deep    Slow    +1.0077, +1.0083    +0.2203, +0.2242    4.0 ps
+tfm_deep    Fast    +3.3478, +3.3468    +0.0594, +0.0600    1.1 ps
+tfm_square  Slow    +1.1437, +1.1441    +0.1580, +0.1646    6.6 ps
+tfm_square  Fast    +3.2547, +3.2561    +0.0411, +0.0426    1.5 ps
+==========  ======  ==================  ==================  ==================
+
+The one difference over 10 ps is again the output setup at the fast
+corner and 135 MHz (section 11), and the views err on the safe side by
+25.5 ps. Every SDC of the hand-off gives the same endpoint slacks as the
+project's own constraints in each mode.

@@ -338,11 +338,17 @@ s59   r77,    s58     stopped when the bench gained a check
 s60   r77,    s58     refused: the release bars and the record in one run;
       r78,            the clean clone's layouts equal the main build's
       r79
-s61   r77     s58     running when recorded (tfm, --record)
-s62   r77     s58     running when recorded (tfm135, --record)
-s63   r78     s58     running when recorded (tfm_deep, --record)
-s64   r79     s58     running when recorded (tfm_square, --record); a first
-                      start was stopped by the out-of-memory handler
+s61   r77     s58     stopped at the end of a session (tfm, --record)
+s62   r77     s58     stopped at the end of a session (tfm135, --record)
+s63   r78     s58     stopped at the end of a session (tfm_deep, --record)
+s64   r79     s58     stopped at the end of a session (tfm_square,
+                      --record); a first start was stopped by the
+                      out-of-memory handler
+s65   r77     s58     PASS whole with --record at 115 MHz (tfm), 29 passed
+s66   r77     s58     PASS whole with --record at 135 MHz (tfm135), 29
+                      passed
+s67   r78     s58     PASS whole with --record (tfm_deep), 29 passed
+s68   r79     s58     PASS whole with --record (tfm_square), 29 passed
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced
