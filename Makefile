@@ -908,7 +908,8 @@ check-drop-map-bad:
 # folder of its own, by that commit's `make signoff`: release 1.0 builds its layout,
 # release 1.1 builds release 1.0 and then its metal-only ECO, releases
 # 2.0, 2.1 and 2.2 build their own layouts, releases 3.0 and 4.0 build
-# the layouts of both parts, and release 5.0 those of all three parts.
+# the layouts of both parts, and releases 5.0 and 5.1 those of all three
+# parts.
 RELEASE_COMMIT_1.0 = d2208ada003454c6f489972e378783a134d87dc1
 RELEASE_COMMIT_1.1 = 086222d2bf84cec4ee2f4634d8221b92c322c7db
 RELEASE_COMMIT_2.0 = 516abf171c8a884f92ab2917c13a0e2a201b6e79
@@ -917,11 +918,12 @@ RELEASE_COMMIT_2.2 = ab74ce03c4ab3af93e045b235a9f9f07e7ba5a0b
 RELEASE_COMMIT_3.0 = c4738a2abfbc2268a395df62c9ece7fa9b04b03e
 RELEASE_COMMIT_4.0 = 3f4eea2a0cc3901a4ec9764c23c1aff3a1f21c62
 RELEASE_COMMIT_5.0 = 293e2be36fff38f186066d7e8bf2ba9a8ca1aafd
+RELEASE_COMMIT_5.1 = 08285e40e1045c40576fad3620dfe4234dcc832d
 RELEASES           = build/release
 
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-4.0 release-5.0
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-4.0 release-5.0 release-5.1
 
-release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-4.0 release-5.0: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-3.0 release-4.0 release-5.0 release-5.1: release-%:
 	@git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || \
 	    { echo "$@: commit $(RELEASE_COMMIT_$*) is not in this clone's history"; exit 1; }
 	rm -rf $(RELEASES)/$* && mkdir -p $(RELEASES)/$*

@@ -2269,3 +2269,7 @@ The one difference over 10 ps is again the output setup at the fast
 corner and 135 MHz (section 11), and the views err on the safe side by
 25.5 ps. Every SDC of the hand-off gives the same endpoint slacks as the
 project's own constraints in each mode.
+
+The release run of release 5.1 (s69) built the views again from a clean
+clone of commit 08285e4 against its own sign-off reports, with the same
+figures at every level.

@@ -349,6 +349,10 @@ s66   r77     s58     PASS whole with --record at 135 MHz (tfm135), 29
                       passed
 s67   r78     s58     PASS whole with --record (tfm_deep), 29 passed
 s68   r79     s58     PASS whole with --record (tfm_square), 29 passed
+s69   r77,    s58     PASS at tfm, tfm135, tfm_deep and tfm_square with the
+      r78,            release bars from a clean clone (make signoff), 30
+      r79             passed each; own checks, bad inputs, reports, study and
+                      hand-off pass; release 5.1
 ====  ======  ======  ==========================================================
 
 A second whole run (s02, on r16) was stopped in DRC once r17 had replaced

@@ -11,7 +11,7 @@ s58: Sign-off of Release 5.1
 
 The sign-off runs of release 5.1 are given in the following table. All ran
 on layouts r77, r78 and r79 (flow record r77) in the main build, except
-s60, which ran in a clean clone. The machine was shared by up to four
+s60 and s69, which ran in a clean clone. The machine was shared by up to four
 sign-off runs, the bench work and mutant draws, so the times are long.
 s65 to s68 ran side by side on commit 3e2f671, beside one mutant draw at a
 time.
@@ -38,6 +38,9 @@ s65   r77     ``signoff run signoff/tfm.toml -j 3 --record``              PASS
 s66   r77     ``signoff run signoff/tfm135.toml -j 3 --record``           PASS
 s67   r78     ``signoff run signoff/tfm_deep.toml -j 3 --record``         PASS
 s68   r79     ``signoff run signoff/tfm_square.toml -j 3 --record``       PASS
+s69   r77,    ``make signoff THREADS=12 SIGNOFF_ARGS=--release``, clean   PASS
+      r78,    clone of 08285e4
+      r79
 ====  ======  ==========================================================  ==========
 
 s58 judged the new layouts before the bench was final. At ``tfm_square``
@@ -134,18 +137,20 @@ tfm         1     cef6e48   27/30 19/20  7, 25, 26, 107
 tfm         2     cef6e48   27/30 16/20  16, 23, 30, 92, 96, 97, 99
 tfm_deep    1     cef6e48   26/30 18/20  8, 17, 25, 28, 96, 97
 tfm_deep    2     cef6e48   27/30 18/20  5, 8, 22, 90, 101
+tfm_deep    2     488b028   28/30 18/20  8, 22, 90, 101
 tfm_square  1     cef6e48   25/30 18/20  8, 17, 25, 26, 28, 96, 97
 tfm_square  2     cef6e48   27/30 18/20  5, 8, 22, 90, 101
 tfm_square  2     488b028   28/30 18/20  8, 22, 90, 101
 ==========  ====  ========  ===========  ============================
 
-Survivor 5 at seed 2 ties the select of the ring reset's test-mode bypass
-low, so that the ring node takes the synchronized reset in test mode. The
-resets run now reads PITCH at the edge that first samples ``ring_rst_n``
-high with SCAN and ``test_mode`` high, and ``make bench-ring-bypass-bad``
-shows the mutant failing it. Survivor 19 of the default draw at ``tfm``
-moves the counts' clear into the core reset, behind the zero flag, and the
-status count check now judges the clk edges of the clear and the flag
+Survivor 5 of the seed 2 draws on bench cef6e48 ties the select of the
+ring reset's test-mode bypass low, so that the ring node takes the
+synchronized reset in test mode. The resets run now reads PITCH at the
+edge that first samples ``ring_rst_n`` high with SCAN and ``test_mode``
+high, and ``make bench-ring-bypass-bad`` shows the mutant failing it.
+Survivor 19 of the default draw at ``tfm`` moves the counts' clear into
+the core reset, behind the zero flag, and the status count check now
+judges the clk edges of the clear and the flag
 (``make bench-count-clear-bad``). The seed 1 draw at ``tfm_square`` misses
 the bar of 85% with 25 of 30, as in release 5.0. Every other survivor is
 listed in ``signoff/pending`` with its reason.
@@ -161,3 +166,19 @@ Notes, section 20.3). The drop split first failed at ``tfm_square``:
 The worst pin there sits alone on a piece of Metal1 rail past the last
 stack, so the check now takes the two pins nearest the same stack on any
 piece of rail that it feeds, and passed.
+
+s69 is the release run of release 5.1. A clean clone of commit 08285e4
+beside the lock rebuilt the three layouts with DEFs equal to the main
+build's (r77 sha256 0a6e2ec2, r78 28214245, r79 d2aad623) and signed off
+every level with the release bars, the record compared::
+
+    SIGNOFF PASS tfm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfm135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfm_deep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfm_square: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks, their 113 bad inputs, the layout reports, the speed study
+and the hand-off with its read-back passed at every layout, with the
+hand-off's figures equal to those of the main build (Tundra-TFM Integration
+Notes, section 20.3), and ``make signoff`` ended with exit 0 after 109 min
+16 s at twelve threads, beside CI on the same commit.
